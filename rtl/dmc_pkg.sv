@@ -87,4 +87,62 @@ package dmc_pkg;
     logic [LINE_BITS-1:0] line;
   } dmc_read_issue_t;
 
+  // Queue sizes
+  localparam int RQ_INDEX_BITS = 3;
+  localparam int WQ_INDEX_BITS = 3;
+
+  // One line request as held in a bank queue
+  typedef struct packed {
+    logic                 rank;
+    logic [ROW_BITS-1:0]  row;
+    logic [LINE_BITS-1:0] line;
+    logic [SLOT_BITS-1:0] slot;
+  } dmc_request_t;
+
+  // Head of a read queue, registered a cycle ahead of the pick
+  typedef struct packed {
+    logic                     valid;
+    logic [RQ_INDEX_BITS-1:0] index;
+    dmc_request_t             request;
+    logic                     critical;
+    logic                     urgent;
+  } dmc_read_head_t;
+
+  // Head of a write queue
+  typedef struct packed {
+    logic                     valid;
+    logic [WQ_INDEX_BITS-1:0] index;
+    dmc_request_t             request;
+    logic                     holds_critical;
+    logic                     holds_normal;
+    logic                     urgent;
+  } dmc_write_head_t;
+
+  // DRAM command from the scheduler to the DFI command unit
+  typedef enum logic [3:0] {
+    CMD_NONE = 4'd0,
+    CMD_ACTIVATE = 4'd1,
+    CMD_READ = 4'd2,
+    CMD_WRITE = 4'd3,
+    CMD_PRECHARGE = 4'd4,
+    CMD_PRECHARGE_ALL = 4'd5,
+    CMD_REFRESH = 4'd6,
+    CMD_MODE_REGISTER = 4'd7,
+    CMD_CKE_HIGH = 4'd8,
+    CMD_CKE_LOW = 4'd9
+  } dmc_command_op_t;
+
+  typedef struct packed {
+    dmc_command_op_t     op;
+    logic [1:0]          ranks;
+    logic [2:0]          bank;
+    logic [ROW_BITS-1:0] address;
+  } dmc_command_t;
+
+  // Write burst issued, from the scheduler to the write data path
+  typedef struct packed {
+    logic [SLOT_BITS-1:0] slot;
+    logic                 half;
+  } dmc_write_issue_t;
+
 endpackage
