@@ -1,0 +1,194 @@
+=========================
+sussex-dmc design review
+=========================
+
+The plan of sussex-dmc was reviewed against the requirements before design
+work, by working concrete cases through it by hand, and reviewed again later
+in the same way. Every row below held for the plan as it then stood, and the
+plan was changed as the fix column says. The last column names the testbench
+run (``+test=NAME``) or the run record that covers the case, and whether it
+has been run.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Nine writes to one bank fill its 8-entry write queue while only 8 lines
+       are queued in all. The ninth AW stalls the channel, 48 lines are never
+       reached and nothing drains. With random banks most write streams fill
+       some bank before 48.
+     - high
+     - Bank bits placed below the line bits. A full bank queue with a
+       completed write waiting starts a batch of that bank, and 16 cycles
+       without a waiting read start one batch.
+     - ``+test=drain``: writes to one bank, and a random write-only stream,
+       every B received. Not yet run.
+   * - DR2
+     - The B sender reads the AWID from u_wtag, but a slot was freed once its
+       rows had left for the DFI. With BREADY low the slot is reused and its
+       tag overwritten, so B carries the next write's ID and the first write
+       never gets a response.
+     - high
+     - A write slot is freed only after its rows are read out and its B
+       response has been sent.
+     - ``+test=drain``: BREADY held low through a drain with the buffer full,
+       every BID checked. Not yet run.
+   * - DR3
+     - A control reset alone in mid-traffic returned the timing and latency
+       registers to their reset values while the DRAM kept CAS latency 5, so
+       write data landed on the wrong beats and reads were misaligned. The
+       register outputs also changed asynchronously to clk.
+     - high
+     - The core runs on its own clk-domain copies, which only rst_n clears and
+       a load handshake fills. The core sees the control reset only through
+       its blocking flag and a synchronizer.
+     - ``+test=resets``: each reset alone in mid-traffic and in each cycle of
+       a register transfer, then traffic checked against the model. Not yet
+       run.
+   * - DR4
+     - A read that matched a queued write was held while writes drained in
+       batch order, so it could wait behind 47 older writes, about 195 cycles.
+     - high
+     - The queued writes to that line are issued next, oldest first, ahead of
+       any batch.
+     - ``+test=priority``: critical read to a line just written with 47
+       writes queued, wait measured. Not yet run.
+   * - DR5
+     - Each bank queue presented its oldest row hit, so a critical read to
+       another row waited behind a stream of row hits in its bank, up to 252
+       cycles. A held read waited behind row-hit writes the same way.
+     - high
+     - Queues present critical or read-holding entries first, then row hits,
+       then age, and an entry passed over 16 times goes first.
+     - ``+test=priority``: row-hit stream and a critical read to another row
+       of the same bank. Not yet run.
+   * - DR6
+     - During a drain of 4 batches, a normal read to a full bank read queue
+       blocked the in-order AR channel, and a critical read behind it waited
+       for all 4 batches, over 130 cycles.
+     - high
+     - A 4-entry AR parking buffer dispatches around a blocked read, each bank
+       queue keeps its last entry for a critical read, and between batches the
+       oldest read of each bank with a parked read is served.
+     - ``+test=priority``: full bank read queue during a drain, then a
+       critical read to another bank. Not yet run.
+   * - DR7
+     - A batch of 8 lines in closed rows, or with a refresh falling due inside
+       it, took 40 to 63 cycles before a waiting critical read could go,
+       against the 40-cycle bound.
+     - high
+     - Batches take writes in open rows, the next batch's rows are opened while
+       reads are served, and refresh yields to a critical read until 8 are
+       postponed. The specification derives the bound and says what it
+       excludes.
+     - ``+test=workload`` (``FIGURE critical_wait_max``) and
+       ``+test=priority``: a critical read arriving in each cycle of a batch,
+       random rows, refresh due. Not yet run.
+   * - DR8
+     - The per-ID predecessor pointer was compared after the predecessor's
+       slot had been freed and reused by a younger read of the same ID. The
+       two reads then waited on each other and the R channel hung.
+     - high
+     - A waiting flag per slot, cleared by a broadcast of the predecessor's
+       slot number when its last beat goes out. The number is never compared
+       again.
+     - Ordering model with slot reuse (``make model``), and ``+test=order``:
+       one ID, data returned out of order across banks, slots reused. Not yet
+       run.
+   * - DR9
+     - One-cycle events between clk and clk_ctl were lost when launched on the
+       clk edge between two clk_ctl edges, or doubled when a clk_ctl strobe
+       was seen for two clk cycles. Static timing passes these paths.
+     - high
+     - No pulse crosses between the clocks. Counters and error capture stay in
+       clk, and commands use a toggle with an acknowledge.
+     - ``+test=errors``: errors in consecutive cycles counted exactly;
+       ``+test=resets``: one software command issued exactly once. Not yet
+       run.
+   * - DR10
+     - The plan's SRAM hold figures were those of the address pins. A_DIN needs
+       about 1.0 ns at slow and 0.46 ns at fast, on 320 pins.
+     - medium
+     - Early clock tap for the SRAMs, room for delay cells sized for A_DIN, and
+       base hold at SRAM inputs repaired with 20 ps beyond the uncertainty.
+     - Run record of the first full pass: hold at slow and fast on SRAM pins
+       and the hold-buffer share. Not yet run.
+   * - DR11
+     - The plan counted a spare cycle in the 6-cycle return path. With a
+       registered R output stage the first beat comes at cycle 6.
+     - low
+     - Plan corrected. No stage may be added to the return path.
+     - ``+test=workload`` (``FIGURE first_beat_latency_max``, fails above 6).
+       Not yet run.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR1
+     - After an odd number of transfers the request toggle in dmc_csr is 1 and
+       the core's copy of it is 1. A control reset alone clears the toggle
+       asynchronously, and at the next clk edge the core sees a new request
+       before the synchronized reset arrives, so it loads cleared timing or
+       issues a false command. After an even number nothing happens, so a test
+       can pass by chance. A core reset alone causes the reverse mismatch and
+       replays the last request.
+     - high
+     - The raw control reset sets a blocking flag in the clk domain
+       asynchronously, and dmc_csr clears its toggle and payload synchronously
+       a cycle later. After either reset both sides of the handshake are
+       aligned before the crossing opens again.
+     - ``+test=resets``: control reset alone after an odd and an even number
+       of transfers and in each cycle of a transfer, no command issued and
+       nothing loaded; core reset alone, nothing replayed. Not yet run.
+   * - SR2
+     - After a core reset alone the timing unit has forgotten an open row that
+       the DRAM still holds open, the core's timing copies are cleared, and the
+       control side still shows enable = 1. An automatic reload would activate
+       an open bank, and a manual one would run traffic on cleared timing.
+     - high
+     - A core reset also clears enable on the control side and sets
+       core_reset_seen. The AXI4 ports stay closed until software has loaded
+       the timing, rerun the DRAM initialization from PRECHARGE ALL and set
+       enable.
+     - ``+test=resets``: core reset alone in mid-traffic, ports closed until
+       load, initialization and enable, then traffic checked. Not yet run.
+   * - SR3
+     - The 40-cycle bound counted one batch and one turnaround only. Writes
+       issued next for held normal reads could put a critical read at 51
+       cycles, and eight critical reads arriving together left the last one
+       waiting 56 cycles.
+     - high
+     - Critical reads go before writes that hold only normal reads. At most 2
+       critical reads may be accepted and not yet issued, enforced at the AR
+       port. The specification derives the bound with both.
+     - ``+test=priority``: held-read writes and several critical reads behind
+       a batch, longest wait at most 40. Not yet run.
+   * - SR4
+     - clk_ctl enters on its own port, and the constraints took the two clock
+       ports as exactly in phase. A path between the clocks that signs off with
+       zero hold slack fails by 60 ps if the chip delivers clk_ctl 100 ps
+       after clk, and nothing limited that difference.
+     - medium
+     - The integration notes allow at most 50 ps between the two ports, and the
+       constraints add 50 ps to the setup and hold uncertainty between the
+       clocks, in both directions, in the base and the ECO.
+     - Sign-off timing of the paths between clk and clk_ctl, base and ECO.
+       Not yet run.

@@ -1,0 +1,220 @@
+=============================
+sussex-dmc integration notes
+=============================
+
+sussex-dmc is a hard block of the SoC that sits between the system cache
+bridge and the DDR2 PHY hard macro. It abuts both on its west edge and takes
+its control port, clocks, resets and scan on its north edge. These notes list
+what the chip must provide and what it may rely on. Ports and registers are in
+the *sussex-dmc interface* document.
+
+Clocks
+======
+
+The block takes two clocks on their own ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - port
+     - period
+     - source
+   * - clk
+     - 7.299 ns
+     - the core clock, 137 MHz, also the PHY's DFI clock
+   * - clk_ctl
+     - 14.598 ns
+     - clk divided by 2 at chip level, its rising edges aligned with every
+       second rising edge of clk
+
+The paths between the two clocks are timed as synchronous and have no
+synchronizers. The block balances its own trees against each other, but it
+cannot remove a difference that exists at its ports. The rising edges of clk
+and clk_ctl that coincide must therefore arrive at the block's ports within 50
+ps of each other, in either direction, at every corner. The block's constraints
+add these 50 ps to the uncertainty of every path between the two clocks, in
+both directions, for setup and hold, in the base and the ECO. With the
+base uncertainties this gives 0.27 ns for setup and 0.09 ns for hold on those
+paths, and 0.11 ns for hold after the ECO.
+
+In scan shift both clock ports run at 25 MHz (40 ns).
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - port
+     - minimum low
+     - releases
+   * - rst_n
+     - 8 clk cycles
+     - the clk domain, on the second rising clk edge after release
+   * - rst_ctl_n
+     - 4 clk_ctl cycles
+     - the clk_ctl domain, on the second rising clk_ctl edge after release
+
+Both resets are active low and may be asserted asynchronously. Their release
+is synchronized inside the block, so the chip needs no timing between them. At
+power-up both are asserted while the clocks start, and they may be released in
+any order once the clocks run.
+
+Either may also be asserted alone later. A control reset alone leaves the
+memory traffic running. A core reset alone stops the traffic, loses every
+queued request and its response, and leaves the controller disabled until
+software sets it up again as below. The DRAM is not reset, and no refresh is
+issued from the start of a core reset until enable is set again. DDR2 allows
+at most 9 refresh intervals of 7.8 us between two refreshes, and up to 8
+refreshes may already be postponed when the reset comes. To keep the DRAM
+contents, the reset and the set-up below must therefore be done within one
+refresh interval in the worst case, or within about 60 us when no refresh was
+postponed.
+
+During scan, test_mode = 1 makes the synchronized resets follow the ports, so
+the tester controls them directly.
+
+Software set-up
+===============
+
+After power-up, and after every core reset, software brings up the controller
+through the AXI4-Lite port. The values below are for DDR2 at 274 MHz with CAS
+latency 5, burst length 8 and write recovery 5 clocks. The PHY's own latencies
+set rd_lat and wr_lat.
+
+A COMMAND write is refused with SLVERR while a command or load is busy, so
+software polls STATUS.command_busy and STATUS.load_busy before each command.
+Software also times the waits itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 58
+
+   * - step
+     - write
+     - purpose
+   * - 1
+     - TIMING0 to TIMING3, QOS
+     - DRAM timing in core cycles; the reset values suit the DRAM above
+   * - 2
+     - CTRL = 0x4
+     - load the core's copies; wait until STATUS.core_config_valid = 1
+   * - 3
+     - CTRL = 0x2
+     - start the PHY initialization; wait until STATUS.dfi_init_complete = 1
+   * - 4
+     - COMMAND = 0x24
+     - CKE HIGH, both ranks, after at least 200 us of stable clocks; then
+       wait 400 ns
+   * - 5
+     - COMMAND = 0x21
+     - PRECHARGE ALL, both ranks
+   * - 6
+     - COMMAND_ADDR = 0x2_0000, COMMAND = 0x23
+     - EMR2 = 0
+   * - 7
+     - COMMAND_ADDR = 0x3_0000, COMMAND = 0x23
+     - EMR3 = 0
+   * - 8
+     - COMMAND_ADDR = 0x1_0004, COMMAND = 0x23
+     - EMR1: DLL on, 75 ohm termination, additive latency 0
+   * - 9
+     - COMMAND_ADDR = 0x0_0953, COMMAND = 0x23
+     - MR: burst 8, CAS latency 5, write recovery 5, DLL reset
+   * - 10
+     - COMMAND = 0x21
+     - PRECHARGE ALL
+   * - 11
+     - COMMAND = 0x22, twice
+     - REFRESH, both ranks
+   * - 12
+     - COMMAND_ADDR = 0x0_0853, COMMAND = 0x23
+     - MR as in step 9, DLL reset cleared
+   * - 13
+     - COMMAND_ADDR = 0x1_0384, then 0x1_0004, COMMAND = 0x23 each
+     - EMR1: OCD default, then OCD exit
+   * - 14
+     - CTRL = 0x3
+     - enable, at least 200 DRAM clocks (100 core cycles) after step 9
+
+After a core reset alone, the DRAM already holds CKE high and its mode
+registers, but its rows may be open and its refresh is late. Software clears
+STATUS.core_reset_seen, then runs steps 1 and 2, CKE HIGH, PRECHARGE ALL and
+two REFRESH commands to both ranks, and step 14. The full sequence from step 4
+is also allowed.
+
+Pins
+====
+
+Every AXI4 and DFI pin sits on the west long edge, in the order of the abutting
+PHY macro and cache bridge. From the south they are:
+
+#. DFI command and address (address, bank, ras_n, cas_n, we_n, cs_n, cke, odt
+   of both phases),
+#. byte lanes 0 to 4, each with its dfi_wrdata, dfi_wrdata_mask, dfi_rddata,
+   dfi_wrdata_en, dfi_rddata_en and dfi_rddata_valid bits,
+#. the AXI write channels (AW, W, B),
+#. the AXI read channels (AR, R).
+
+The AXI4-Lite port, clk, clk_ctl, rst_n, rst_ctl_n, the scan ports and the DFI
+status signals (init, ctrlupd and phyupd) sit on the north edge. The pin order
+file in the repository is the hand-off copy and gives every pin's edge, order
+and layer.
+
+Power
+=====
+
+The block's supply pins are its TopMetal1 vertical straps, VDD and VSS. The
+chip connects its grid to them from TopMetal2, which the block leaves free.
+Inside, the grid runs on Metal5 and TopMetal1 straps down to the Metal1
+followpins and the SRAMs' Metal4 supply pins.
+
+The block's static IR drop is at most 3% of 1.2 V, 36 mV, on each of VDD and
+VSS, from its TopMetal1 pins at the power of the sustained workload. The chip's
+drop from its supply to those pins adds to this, so the chip's budget for the
+path to the block is its own limit less 36 mV on each rail.
+
+Scan
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - port
+     - use
+   * - scan_in[7:0]
+     - inputs of the 8 chains
+   * - scan_out[7:0]
+     - outputs of the 8 chains, connected when the chains are stitched in
+       layout
+   * - scan_en
+     - 1 during shift; also enables every clock gate
+   * - test_mode
+     - 1 during shift and capture; bypasses the reset synchronizers
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - mode
+     - scan_en
+     - test_mode
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - clk and clk_ctl at speed
+   * - shift
+     - 1
+     - 1
+     - 25 MHz on both ports
+   * - capture
+     - 0
+     - 1
+     - clk and clk_ctl at speed
+
+Each chain holds about 1,100 flops and stays within one clock or crosses with a
+lockup latch. In functional mode scan_en and test_mode must be held at 0.

@@ -1,0 +1,869 @@
+========================
+sussex-dmc interface
+========================
+
+sussex-dmc has three interfaces: an AXI4 slave for line reads and writes from
+the system cache, a 1:2 DFI to the DDR2 PHY, both on clk, and an AXI4-Lite
+slave for its registers on clk_ctl. This document gives every port and register
+and what is seen at them, including the outcome wherever two requests meet on
+one address or resource. The design and its derivations are in the *sussex-dmc
+specification*.
+
+Clocks, resets and scan
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - port
+     - dir
+     - width
+     - function
+   * - clk
+     - in
+     - 1
+     - core clock, 7.299 ns (137 MHz)
+   * - clk_ctl
+     - in
+     - 1
+     - control clock, 14.598 ns, clk divided by 2 outside the block, rising
+       edges aligned with every second rising edge of clk
+   * - rst_n
+     - in
+     - 1
+     - core reset, active low, at least 8 clk cycles
+   * - rst_ctl_n
+     - in
+     - 1
+     - control reset, active low, at least 4 clk_ctl cycles
+   * - scan_in
+     - in
+     - 8
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - scan chain outputs, low in the RTL and connected when the chains are
+       stitched in layout
+   * - scan_en
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - test_mode
+     - in
+     - 1
+     - 1 in shift and capture; the reset synchronizers then pass the reset
+       ports straight through
+
+AXI4 slave
+==========
+
+All AXI4 ports are on clk. Inputs are registered at the port and outputs come
+from registers.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - port
+     - dir
+     - width
+     - function
+   * - s_axi_awid
+     - in
+     - 8
+     - write ID
+   * - s_axi_awaddr
+     - in
+     - 30
+     - byte address, see the address map below
+   * - s_axi_awlen
+     - in
+     - 8
+     - beats minus one; 3 for a line
+   * - s_axi_awsize
+     - in
+     - 3
+     - 4 (16 bytes) for a line
+   * - s_axi_awburst
+     - in
+     - 2
+     - 1 (INCR) for a line
+   * - s_axi_awqos
+     - in
+     - 4
+     - stored with the write, no effect on scheduling
+   * - s_axi_awvalid
+     - in
+     - 1
+     -
+   * - s_axi_awready
+     - out
+     - 1
+     -
+   * - s_axi_wdata
+     - in
+     - 128
+     - beat data, word b in bits [32*b +: 32]
+   * - s_axi_wstrb
+     - in
+     - 16
+     - all ones on every beat of a line write
+   * - s_axi_wlast
+     - in
+     - 1
+     -
+   * - s_axi_wvalid
+     - in
+     - 1
+     -
+   * - s_axi_wready
+     - out
+     - 1
+     -
+   * - s_axi_bid
+     - out
+     - 8
+     - AWID of the write answered
+   * - s_axi_bresp
+     - out
+     - 2
+     - OKAY (0) or SLVERR (2)
+   * - s_axi_bvalid
+     - out
+     - 1
+     -
+   * - s_axi_bready
+     - in
+     - 1
+     -
+   * - s_axi_arid
+     - in
+     - 8
+     - read ID
+   * - s_axi_araddr
+     - in
+     - 30
+     - byte address
+   * - s_axi_arlen
+     - in
+     - 8
+     - beats minus one; 3 for a line
+   * - s_axi_arsize
+     - in
+     - 3
+     - 4 for a line
+   * - s_axi_arburst
+     - in
+     - 2
+     - 1 for a line
+   * - s_axi_arqos
+     - in
+     - 4
+     - the read is critical when arqos >= QOS.threshold
+   * - s_axi_arvalid
+     - in
+     - 1
+     -
+   * - s_axi_arready
+     - out
+     - 1
+     -
+   * - s_axi_rid
+     - out
+     - 8
+     - ARID of the read answered
+   * - s_axi_rdata
+     - out
+     - 128
+     - beat data, corrected
+   * - s_axi_rresp
+     - out
+     - 2
+     - per beat: OKAY (0), or SLVERR (2) for an uncorrectable word in the beat
+       or a request that is not a line
+   * - s_axi_rlast
+     - out
+     - 1
+     - on the last beat of each read
+   * - s_axi_rvalid
+     - out
+     - 1
+     -
+   * - s_axi_rready
+     - in
+     - 1
+     -
+
+Address map
+-----------
+
+============  ===========  ==================
+AXI bits      field        DRAM
+============  ===========  ==================
+[5:0]         byte         0 for a line
+[8:6]         bank         bank
+[14:9]        line in row  column [9:4]
+[28:15]       row          row
+[29]          rank         chip select
+============  ===========  ==================
+
+Line requests and errors
+------------------------
+
+A read or write is a line request when addr[5:0] = 0, len = 3, size = 4 and
+burst = INCR. Only line requests reach the DRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - request
+     - response
+   * - line read
+     - 4 beats, RLAST on the fourth, RRESP per beat
+   * - read that is not a line request
+     - len+1 beats of zero data with RRESP SLVERR, RLAST on the last, in its
+       place among the reads of its ID; no DRAM access
+   * - line write, every strobe of every beat set
+     - one B with OKAY once the fourth beat is in, before the DRAM is written
+   * - line write with any strobe clear
+     - one B with SLVERR; nothing of the line is written
+   * - write that is not a line request
+     - the len+1 W beats are taken and dropped, then one B with SLVERR; no
+       DRAM access
+   * - line read with an uncorrectable word
+     - that beat has RRESP SLVERR and the data as read; the other beats are
+       unaffected
+   * - line read with a corrected word
+     - RRESP OKAY and the corrected data
+
+Ready and flow control
+----------------------
+
+AWREADY, WREADY and ARREADY are low while rst_n is asserted and while the core's
+copy of CTRL.enable is 0, which it also is after a core reset until software has
+enabled the controller again. With enable set:
+
+* AWREADY is low while no write slot is free (64 lines are buffered).
+* ARREADY is low while the parking buffer is full or no read slot is free.
+* ARREADY is low for a critical read while 2 critical reads are accepted and
+  not yet issued to the DRAM. A normal read behind it waits too, because the AR
+  channel is in order.
+* BVALID and RVALID wait for BREADY and RREADY for as long as needed, and no
+  response is dropped or reordered while they are low.
+
+A line's four R beats follow each other when RREADY is high. The first R beat
+of a line whose ID has nothing ahead appears no more than 6 cycles after the
+clock edge at which the PHY's last data cycle for that beat is registered at
+the DFI input.
+
+A critical read to an open row in an idle bank has its first read CAS on the DFI
+no more than 40 cycles after its AR handshake. The *sussex-dmc specification*
+(section Critical read bound) gives the derivation and what the bound excludes.
+
+Ordering at one address or resource
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - requests that meet
+     - outcome
+   * - read after write to one line, the write's B handshake before the read's
+       AR handshake
+     - the read returns that write's data, or a later write's
+   * - read and write to one line, the write's B handshake not before the
+       read's AR handshake
+     - order is free: the read returns the line before or after the write,
+       never a mix of the two within the line
+   * - write after read to one line
+     - order is free, as above
+   * - write after write to one line
+     - written in AW order; the DRAM holds the last accepted line, and a later
+       read (after both B responses) returns it
+   * - two reads of one ID
+     - R data in AR order, one whole read after the other
+   * - error responses among reads of one ID
+     - each error read takes its place in AR order like a line read
+   * - reads of different IDs
+     - order is free
+   * - B responses
+     - in AW acceptance order, for all IDs, errors included
+   * - a read and a write with the same ID
+     - no relation; the channels are independent
+
+DFI
+===
+
+All DFI ports are on clk, with a frequency ratio of 1:2. Phase 0 carries every
+command. Phase 1 carries a deselect (dfi_cs_n_p1 is always 2'b11) and repeats
+phase 0's address, bank, ras_n, cas_n and we_n, so those lines change at most
+once per cycle. dfi_cke and dfi_odt are equal on both phases.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 6 8 56
+
+   * - port
+     - dir
+     - width
+     - function
+   * - dfi_address_p0, dfi_address_p1
+     - out
+     - 14
+     - row for ACT, column for CAS, A10 for PRE, mode value for MRS
+   * - dfi_bank_p0, dfi_bank_p1
+     - out
+     - 3
+     - bank, or mode register for MRS
+   * - dfi_ras_n_p0, dfi_ras_n_p1
+     - out
+     - 1
+     - DDR2 command encoding
+   * - dfi_cas_n_p0, dfi_cas_n_p1
+     - out
+     - 1
+     -
+   * - dfi_we_n_p0, dfi_we_n_p1
+     - out
+     - 1
+     -
+   * - dfi_cs_n_p0, dfi_cs_n_p1
+     - out
+     - 2
+     - bit r selects rank r, active low
+   * - dfi_cke_p0, dfi_cke_p1
+     - out
+     - 2
+     - per rank
+   * - dfi_odt_p0, dfi_odt_p1
+     - out
+     - 2
+     - per rank
+   * - dfi_wrdata
+     - out
+     - 160
+     - byte lane k of DRAM beat b at bits [40*b + 8*k +: 8], lane 4 the check
+       byte
+   * - dfi_wrdata_mask
+     - out
+     - 20
+     - always 0, whole lines only
+   * - dfi_wrdata_en
+     - out
+     - 10
+     - bit 5*p + k for phase p, lane k; all ten equal
+   * - dfi_rddata
+     - in
+     - 160
+     - same layout as dfi_wrdata
+   * - dfi_rddata_en
+     - out
+     - 10
+     - as dfi_wrdata_en
+   * - dfi_rddata_valid
+     - in
+     - 10
+     - a data cycle is taken when all ten bits are high
+   * - dfi_init_start
+     - out
+     - 1
+     - follows CTRL.init_start
+   * - dfi_init_complete
+     - in
+     - 1
+     - read in STATUS
+   * - dfi_ctrlupd_req
+     - out
+     - 1
+     - always 0, the controller never requests an update
+   * - dfi_ctrlupd_ack
+     - in
+     - 1
+     - read in STATUS
+   * - dfi_phyupd_req
+     - in
+     - 1
+     - PHY update request
+   * - dfi_phyupd_type
+     - in
+     - 2
+     - read in STATUS
+   * - dfi_phyupd_ack
+     - out
+     - 1
+     - high from the first cycle with no data in flight after the request
+       until the request falls; no command issues while it is high
+
+Data layout
+-----------
+
+One DFI data cycle holds DRAM beats 0 to 3 in time order. Beat b holds word b of
+the AXI beat (AXI data bits [32*b +: 32]) in lanes 0 to 3, byte k of the word in
+lane k, and the word's check bits in lane 4 bits [6:0], with bit 7 zero. An AXI
+beat, a buffer row and a DFI data cycle are the same 160 bits. A line is 4 data
+cycles: the burst at column bit 3 = 0 carries AXI beats 0 and 1, the burst at
+column bit 3 = 1 beats 2 and 3.
+
+For example, an AXI beat whose data is 0x1234_5678 in every word goes out as
+four DRAM beats of 0x6D_12_34_56_78 (lane 4 down to lane 0).
+
+Commands
+--------
+
+Commands use the DDR2 encoding on cs_n, ras_n, cas_n and we_n of phase 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - command
+     - address and bank
+   * - ACTIVATE
+     - row on address [13:0], bank
+   * - READ, WRITE
+     - column {line, h, 3'b000} on address [9:0], A10 = 0 (no auto
+       precharge), other bits 0, bank
+   * - PRECHARGE
+     - A10 = 0, bank
+   * - PRECHARGE ALL
+     - A10 = 1
+   * - REFRESH
+     - one rank
+   * - MODE REGISTER SET
+     - COMMAND_ADDR address and bank, from software only
+   * - CKE high or low
+     - dfi_cke of the selected ranks, from software only
+
+A line is two CAS commands to the same bank and row, exactly 2 cycles apart.
+dfi_rddata_en is high for 2 cycles starting rd_lat cycles after a read CAS, and
+dfi_wrdata_en with the burst's two rows on dfi_wrdata for 2 cycles starting
+wr_lat cycles after a write CAS. The PHY returns read data cycles in the order of
+the read commands, after a delay that the controller does not need to know.
+
+Every programmed timing rule holds between the commands, counted in core cycles
+(two DRAM clocks each). The fields are in the TIMING registers below. A
+software command waits for the same rules, and a MODE REGISTER SET is followed
+by 2 cycles (tMRD) without a command to that rank.
+
+AXI4-Lite slave and registers
+=============================
+
+Ports
+-----
+
+All on clk_ctl.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - s_axil_awaddr
+     - in
+     - 8
+     - byte offset of the register
+   * - s_axil_awvalid
+     - in
+     - 1
+     -
+   * - s_axil_awready
+     - out
+     - 1
+     -
+   * - s_axil_wdata
+     - in
+     - 32
+     -
+   * - s_axil_wstrb
+     - in
+     - 4
+     - ignored, every write is a whole word
+   * - s_axil_wvalid
+     - in
+     - 1
+     -
+   * - s_axil_wready
+     - out
+     - 1
+     -
+   * - s_axil_bresp
+     - out
+     - 2
+     - OKAY (0) or SLVERR (2) for a refused write
+   * - s_axil_bvalid
+     - out
+     - 1
+     -
+   * - s_axil_bready
+     - in
+     - 1
+     -
+   * - s_axil_araddr
+     - in
+     - 8
+     - byte offset of the register
+   * - s_axil_arvalid
+     - in
+     - 1
+     -
+   * - s_axil_arready
+     - out
+     - 1
+     -
+   * - s_axil_rdata
+     - out
+     - 32
+     -
+   * - s_axil_rresp
+     - out
+     - 2
+     - always OKAY
+   * - s_axil_rvalid
+     - out
+     - 1
+     -
+   * - s_axil_rready
+     - in
+     - 1
+     -
+
+No ready is given while rst_ctl_n is asserted.
+
+Register map
+------------
+
+Registers are 32 bits, little endian, at byte offsets. Timing fields count core
+cycles of 7.299 ns (two DRAM clocks). Unmapped offsets read 0, and a write to
+them answers OKAY and is ignored, as is a write to a read-only register. Fields
+not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 18 73
+
+   * - offset
+     - register
+     - function
+   * - 0x00
+     - CTRL
+     - enable, PHY initialization start, load of the timing copies
+   * - 0x04
+     - STATUS
+     - PHY and core state, read only but for one clear bit
+   * - 0x08
+     - COMMAND
+     - issues one DRAM command
+   * - 0x0C
+     - COMMAND_ADDR
+     - address and bank for MODE REGISTER SET
+   * - 0x10
+     - TIMING0
+     - row timing
+   * - 0x14
+     - TIMING1
+     - recovery and activate windows
+   * - 0x18
+     - TIMING2
+     - bus turnarounds, refresh cycle time
+   * - 0x1C
+     - TIMING3
+     - refresh interval, DFI latencies
+   * - 0x20
+     - QOS
+     - critical read threshold
+   * - 0x24
+     - ECC_CORRECTED
+     - corrected word count
+   * - 0x28
+     - ECC_UNCORRECTED
+     - uncorrectable word count
+   * - 0x2C
+     - ECC_ADDRESS
+     - line address of the last error
+   * - 0x30
+     - ECC_CLEAR
+     - clears the three ECC registers
+
+Fields
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 8 10 57
+
+   * - register
+     - bits
+     - access
+     - reset
+     - function
+   * - CTRL
+     - [0]
+     - rw
+     - 0
+     - enable: AXI4 ports open and requests scheduled
+   * - CTRL
+     - [1]
+     - rw
+     - 0
+     - init_start, drives dfi_init_start
+   * - CTRL
+     - [2]
+     - w1
+     - 0
+     - load: copies TIMING0 to TIMING3 and QOS into the core; reads 0
+   * - STATUS
+     - [0]
+     - ro
+     - 0
+     - dfi_init_complete
+   * - STATUS
+     - [1]
+     - ro
+     - 0
+     - core_config_valid: the core's copies were loaded since the last core
+       reset
+   * - STATUS
+     - [2]
+     - ro
+     - 0
+     - load_busy
+   * - STATUS
+     - [3]
+     - ro
+     - 0
+     - command_busy
+   * - STATUS
+     - [4]
+     - w1c
+     - 0
+     - core_reset_seen: set when the core domain was reset; write 1 to clear
+   * - STATUS
+     - [5]
+     - ro
+     - 0
+     - dfi_phyupd_req
+   * - STATUS
+     - [7:6]
+     - ro
+     - 0
+     - dfi_phyupd_type
+   * - STATUS
+     - [8]
+     - ro
+     - 0
+     - dfi_ctrlupd_ack
+   * - STATUS
+     - [9]
+     - ro
+     - 0
+     - core_enabled: enable as seen by the core
+   * - COMMAND
+     - [2:0]
+     - rw
+     - 0
+     - op: 0 NOP, 1 PRECHARGE ALL, 2 REFRESH, 3 MODE REGISTER SET, 4 CKE HIGH,
+       5 CKE LOW
+   * - COMMAND
+     - [4]
+     - rw
+     - 0
+     - rank
+   * - COMMAND
+     - [5]
+     - rw
+     - 0
+     - both ranks (rank is then ignored)
+   * - COMMAND_ADDR
+     - [13:0]
+     - rw
+     - 0
+     - address for MODE REGISTER SET
+   * - COMMAND_ADDR
+     - [18:16]
+     - rw
+     - 0
+     - bank for MODE REGISTER SET (0 MR, 1 EMR1, 2 EMR2, 3 EMR3)
+   * - TIMING0
+     - [3:0]
+     - rw
+     - 3
+     - t_rcd: ACT to CAS, same bank
+   * - TIMING0
+     - [11:8]
+     - rw
+     - 3
+     - t_rp: PRE to ACT, same bank
+   * - TIMING0
+     - [20:16]
+     - rw
+     - 7
+     - t_ras: ACT to PRE, same bank
+   * - TIMING0
+     - [28:24]
+     - rw
+     - 9
+     - t_rc: ACT to ACT, same bank
+   * - TIMING1
+     - [3:0]
+     - rw
+     - 7
+     - t_wr: write CAS to PRE, same bank
+   * - TIMING1
+     - [11:8]
+     - rw
+     - 3
+     - t_rtp: read CAS to PRE, same bank
+   * - TIMING1
+     - [19:16]
+     - rw
+     - 2
+     - t_rrd: ACT to ACT, same rank
+   * - TIMING1
+     - [27:24]
+     - rw
+     - 6
+     - t_faw: window for four ACT, same rank
+   * - TIMING2
+     - [3:0]
+     - rw
+     - 6
+     - t_wtr: write CAS to read CAS, same rank
+   * - TIMING2
+     - [11:8]
+     - rw
+     - 4
+     - t_rtw: read CAS to write CAS
+   * - TIMING2
+     - [19:16]
+     - rw
+     - 3
+     - t_rank: CAS to CAS across ranks
+   * - TIMING2
+     - [29:24]
+     - rw
+     - 18
+     - t_rfc: REFRESH to any command, same rank
+   * - TIMING3
+     - [11:0]
+     - rw
+     - 1068
+     - t_refi: refresh interval per rank (7.8 us)
+   * - TIMING3
+     - [19:16]
+     - rw
+     - 2
+     - wr_lat: write CAS to dfi_wrdata_en, at least 1
+   * - TIMING3
+     - [27:24]
+     - rw
+     - 3
+     - rd_lat: read CAS to dfi_rddata_en, at least 1
+   * - QOS
+     - [3:0]
+     - rw
+     - 8
+     - threshold: a read with arqos at or above it is critical
+   * - ECC_CORRECTED
+     - [15:0]
+     - ro
+     - 0
+     - corrected words, saturating at 0xFFFF
+   * - ECC_UNCORRECTED
+     - [15:0]
+     - ro
+     - 0
+     - words with an uncorrectable error, saturating at 0xFFFF
+   * - ECC_ADDRESS
+     - [29:6]
+     - ro
+     - 0
+     - AXI line address of the last corrected or uncorrectable error
+   * - ECC_ADDRESS
+     - [0]
+     - ro
+     - 0
+     - valid
+   * - ECC_CLEAR
+     - [0]
+     - w1
+     - 0
+     - write 1 to clear the three ECC registers; reads 0
+
+The core's copies of TIMING0 to TIMING3 and QOS reset to the same values as
+the registers, but core_config_valid stays 0 until the first load.
+
+Register access rules
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - access
+     - outcome
+   * - COMMAND write while CTRL.enable is 0 and no command or load is busy
+     - OKAY; command_busy is set until the core has issued exactly one command,
+       as soon as its timing allows
+   * - COMMAND write while enable is 1, or while a command or load is busy
+     - SLVERR; nothing happens
+   * - CTRL write with load = 1 while enable is 0 and nothing is busy
+     - OKAY; load_busy is set until the core holds the new copies, and
+       core_config_valid is then 1
+   * - CTRL write with load = 1 while enable is 1 or something is busy
+     - SLVERR; nothing of the write takes effect
+   * - CTRL write of enable = 1 while core_config_valid is 0
+     - SLVERR; enable stays 0
+   * - TIMING or QOS write during traffic
+     - OKAY; only the register changes, and the core uses the value after the
+       next load, which needs enable = 0
+   * - ECC_CLEAR during traffic
+     - errors counted in the same clk cycle as the clear may be lost or kept
+       (order is free); later errors count
+   * - enable cleared during traffic
+     - the AXI4 ports close; accepted requests stay queued and are served once
+       enable is set again
+   * - STATUS write with bit 4 set
+     - clears core_reset_seen; other bits are ignored
+   * - dfi_phyupd_req during traffic
+     - commands stop once the data in flight is done, dfi_phyupd_ack rises and
+       traffic resumes when the request falls
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - reset
+     - AXI4 and DFI side
+     - AXI4-Lite side
+   * - rst_n alone
+     - no ready while in reset and after it until enable is set again; DFI
+       outputs idle (deselect), queued requests and their responses are lost
+     - CTRL.enable cleared, STATUS.core_reset_seen set, a pending command or
+       load dropped, core_config_valid 0
+   * - rst_ctl_n alone
+     - traffic goes on with the loaded timing and enable unchanged
+     - registers at reset values, no ready while in reset, a transfer in
+       progress is dropped; no command or load reaches the core
+   * - both
+     - as rst_n alone
+     - as rst_ctl_n alone
+
+After rst_n alone the DRAM is not reset. Software reloads the timing, runs the
+DRAM initialization from PRECHARGE ALL on (see the *sussex-dmc integration
+notes*) and sets enable again.

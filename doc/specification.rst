@@ -1,0 +1,853 @@
+==========================
+sussex-dmc specification
+==========================
+
+Design
+======
+
+sussex-dmc is a DDR2 memory controller for an automotive domain-controller SoC,
+built in IHP SG13G2 at 137 MHz. The system cache reads and writes whole 64-byte
+lines through an AXI4 slave port. The controller posts writes, serves reads
+first and drains the posted writes to the DRAM in batches of 8 lines. Every
+32-bit word is protected by a (39,32) SEC-DED code, and the DRAM is reached
+through a 40-bit DDR2 PHY at 274 MHz over a 1:2 DFI. Software programs the DRAM
+timing, runs the DRAM initialization and reads the error counters through an
+AXI4-Lite port on a half-rate control clock.
+
+The block is one flat level of about 31,000 standard cells and 11 two-port SRAM
+macros. Ports and registers are specified in the *sussex-dmc interface*
+document, and what chip integration must provide is in the *sussex-dmc
+integration notes*.
+
+Memory system
+-------------
+
+Behind the PHY sit two ranks of five x8 DDR2 devices of 1 Gbit (8 banks, 14 row
+bits, 10 column bits). Four devices hold data and one holds the check bits, so
+the DRAM holds 1 GiB behind a 30-bit AXI address.
+
+One core cycle of 7.299 ns is two DRAM clocks and carries four DRAM beats of 40
+bits, which is 160 bits on the DFI. One AXI beat of 128 bits is four 32-bit
+words, and with 7 check bits per word it is exactly those four DRAM beats. So
+an AXI beat, a row of the data buffers and a DFI data cycle are the same 160
+bits, and a line is four of them. A line is written or read as two BL8 bursts,
+and the second burst's CAS follows the first by exactly 2 cycles (tCCD of 4
+DRAM clocks), so a line's four data cycles are contiguous. Peak rate is one line
+every 4 cycles, 2.34 GB/s, on both sides.
+
+Address map
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - AXI address bits
+     - field
+     - DRAM use
+   * - [5:0]
+     - byte in line
+     - always 0 for a line request
+   * - [8:6]
+     - bank
+     - bank address
+   * - [14:9]
+     - line in row
+     - column [9:4]
+   * - [28:15]
+     - row
+     - row address
+   * - [29]
+     - rank
+     - chip select
+
+Burst h (h = 0, 1) of a line uses column {line, h, 3'b000}, and burst 0 carries
+AXI beats 0 and 1. The bank bits lie below the line bits, so eight consecutive
+lines go to eight banks. A sequential stream then keeps one row open in each
+bank, and queue occupancy spreads evenly over the banks.
+
+For example, AXI address 0x0000_9240 is rank 0, row 1, line 9, bank 1, and its
+bursts use columns 0x090 and 0x098.
+
+A request is a line request when its address bits [5:0] are 0, its length is 3
+(4 beats), its size is 4 (16 bytes) and its burst type is INCR. Anything else is
+answered with SLVERR and never reaches the DRAM.
+
+Units and pipelines
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - module
+     - holds and does
+   * - AXI4 slave
+     - dmc_axi_slave
+     - AW and W skid buffers, the AR skid buffer and a 4-entry AR parking
+       buffer, the line check, read and write slot allocation, ECC encode of W
+       beats, B responses in acceptance order, the cap on critical reads
+   * - read queues
+     - dmc_read_queue (8)
+     - RQ_DEPTH entries per bank (rank, row, column, slot, class, age, held
+       flag), the last one kept for a critical read
+   * - write queues
+     - dmc_write_queue (8)
+     - 8 entries per bank (rank, row, column, slot, age)
+   * - timing unit
+     - dmc_timing
+     - per-bank state for 2 ranks of 8 banks (open row, tRCD, tRP, tRAS, tRC,
+       tWR, tRTP), per-rank tRRD and tFAW, refresh, bus turnarounds
+   * - scheduler
+     - dmc_scheduler
+     - picks one command a cycle from the 16 queue heads, refresh or a software
+       command, and updates the timing unit in the same cycle
+   * - DFI command
+     - dmc_dfi_cmd
+     - registered command and address on phase 0, deselect on phase 1, data
+       enables at the programmed latencies
+   * - write data path
+     - dmc_wdata_path
+     - reads a burst's rows from the write buffer and registers them onto
+       dfi_wrdata
+   * - ECC encode and decode
+     - dmc_ecc_encode, dmc_ecc_decode
+     - the code of the section on ECC
+   * - return path
+     - dmc_return
+     - DFI read data register, decode and correction, read buffer, per-ID
+       order, R sender, error counters
+   * - control registers
+     - dmc_csr
+     - AXI4-Lite slave on clk_ctl, the core's copies of the timing registers,
+       software command and load handshakes
+   * - wrappers
+     - dmc_sram_2p, dmc_clock_gate, dmc_reset_sync
+     - the only modules that instantiate kit cells or macros
+
+Write path
+----------
+
+AW and W are registered at the port. An AW that passes the line check takes a
+write slot (64 slots, one line each). Each W beat is encoded, four words of 39
+bits, and written as one row {slot, beat} into u_wbuf_lane0..4, with the AWID,
+beat number and QoS class into u_wtag. Once the fourth beat is in and all its
+strobes were set, the line is complete, its B response is queued and the line
+enters its bank's write queue. The B response therefore does not wait for the
+DRAM. A slot is freed when both bursts have been read out of the buffer for the
+DFI and the B response has been sent, because the B sender reads the AWID from
+the slot's last u_wtag row.
+
+When the scheduler issues a write CAS, the write data path reads the burst's two
+rows from the write buffer so that they are on dfi_wrdata, with dfi_wrdata_en,
+wr_lat cycles after the CAS.
+
+Read path
+---------
+
+AR is registered at the port. An AR that passes the line check takes a read slot
+in the return path and is dispatched to its bank's read queue if that queue has
+room. A normal read may not take a queue's last entry, which is kept for a
+critical read. A read that cannot be dispatched waits in the 4-entry parking
+buffer, which dispatches any parked read whose bank queue has room, critical
+reads first. The AR port stops accepting when the parking buffer is full, when
+no read slot is free, and for a critical read while 2 critical reads are
+accepted and not yet issued.
+
+The scheduler issues a line as two read CAS, and each one is reported to the
+return path in command order. The PHY's read delay is not known to the core, so
+the return path pairs incoming data cycles with issued bursts in order (16
+bursts deep).
+
+Scheduling
+==========
+
+The scheduler issues at most one command per cycle, on phase 0, picked from the
+heads of the 8 read queues and 8 write queues, refresh and the software command
+port. A pick both chooses the command and updates the bank and rank counters in
+the same cycle, so every pick sees the one before it. The heads are registered a
+cycle ahead, and the pick checks each head's row against the bank's current
+open row.
+
+Queue heads
+-----------
+
+Each read queue presents, in this order: an entry passed over 16 times, its
+oldest critical entry, its oldest row hit, its oldest entry. A read held by a
+write (see the section on ordering) is not presented until its writes are
+issued.
+
+Each write queue presents, in this order: a write that holds a read, its oldest
+row hit, its oldest entry. Among writes to one line the oldest always goes
+first, so they keep their order.
+
+Read-first policy
+-----------------
+
+Reads go first, critical before normal, row hits before misses, then by age. A
+read is critical when its ARQOS is at least QOS.threshold. The order between
+classes of work is:
+
+#. a refresh that can no longer be postponed,
+#. critical reads, and writes that hold a critical read,
+#. the write batch in progress,
+#. writes that hold only normal reads, oldest first,
+#. a refresh that is due,
+#. normal reads,
+#. precharge and activate for the next batch's rows.
+
+Among commands of one class the oldest ready command goes. A command that is
+not ready (its bank or bus timing not met) never blocks a ready one of a lower
+class. The ACT and PRE of a row miss use the free command cycles between CAS
+commands, because a line's CAS commands take only every second cycle.
+
+Write batches
+-------------
+
+Writes are drained in batches of 8 lines. A batch starts in each of these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - trigger
+     - batch
+   * - 48 lines queued in the write queues
+     - 8 lines; after each batch the count is checked again, and batches go on
+       until 16 lines remain
+   * - a bank's write queue (8 entries) is full and a completed write waits to
+       enter it
+     - 8 lines of that bank
+   * - no read has waited for 16 cycles while writes are queued
+     - one batch of up to 8 lines
+
+A batch does not start while a critical read waits anywhere between the AR
+register and its queue head. Between two batches every waiting critical read is
+served, and so is the oldest read of each bank that has a read in the parking
+buffer. The second rule keeps the AR port moving during a long drain.
+
+A batch takes its lines from writes whose rows are open, all in one rank, so its
+16 write CAS commands go out every 2 cycles without a gap. The rows for the
+next batch are opened in free command cycles while reads are served.
+
+Refresh
+-------
+
+Each rank is refreshed once every t_refi cycles. A refresh that falls due may be
+postponed while a critical read waits, up to 8 postponed refreshes per rank,
+after which it goes first. Before a REFRESH every bank of the rank is
+precharged, and the rank then takes no command for t_rfc cycles.
+
+PHY update
+----------
+
+When dfi_phyupd_req rises, the scheduler stops issuing commands, waits until no
+read or write data is in flight, then asserts dfi_phyupd_ack and holds it until
+the request falls. No command issues while dfi_phyupd_ack is high.
+
+Software commands
+-----------------
+
+While CTRL.enable is 0, software can issue one DRAM command at a time through
+the COMMAND register. The scheduler issues it as soon as the bank and rank
+timing of the core allows (tRFC after REFRESH, tMRD of 2 cycles after MODE
+REGISTER SET), and issues no command from the queues and no automatic refresh
+while enable is 0.
+
+Ordering
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - read after write, same line
+     - The read returns the data of every write whose B response completed
+       before the read's AR handshake.
+   * - read and write to one line with overlapping handshakes
+     - Order is free. The read returns either the old or the new line, never a
+       mix within the line.
+   * - write after write, same line
+     - Issued to the DRAM in AW order, so the DRAM holds the last accepted
+       line.
+   * - two reads of one ID
+     - R data returns in AR order. An error response takes a slot and keeps
+       its place in that order.
+   * - reads of different IDs
+     - Order is free.
+   * - B responses
+     - In AW acceptance order, after the line's last W beat (posted).
+
+Read after write is resolved when a read is dispatched to its bank queue. The
+read compares its line with that bank's queued writes. On a match it is held,
+and the matching writes are issued next, oldest first, ahead of any batch. The
+held read is presented once they are issued. A write that is complete has
+entered its bank queue before its B response goes out, so the comparison sees
+every write whose B response came earlier.
+
+Per-ID order uses a waiting flag per read slot. When a read is accepted it looks
+for an outstanding read of the same ID over the 64 slots and, if there is one,
+records that slot and sets its own flag. When a slot sends its last R beat, its
+slot number is broadcast and clears the flag of the slot that waits on it. The
+recorded number is never compared again after that, so a freed and reused slot
+cannot be mistaken for the predecessor. A line may go out on R once its first
+row is in the read buffer and its flag is clear.
+
+Critical read bound
+===================
+
+No critical read waits more than 40 cycles from its AR handshake to its first
+CAS, beyond the time its own bank needs (precharge, activate and the bank's own
+timing counters) and beyond a refresh of its rank that could not be postponed
+any more.
+
+The worst case is a batch that started just before the read arrived. Cycles are
+counted from the batch's first write CAS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - cycle
+     - event
+   * - 0
+     - first write CAS of the batch (8 lines in open rows of one rank)
+   * - 30
+     - 16th and last write CAS, 15 steps of 2 cycles after the first
+   * - 36
+     - earliest read CAS in that rank, after t_wtr (6 cycles). A read to the
+       other rank can go at cycle 33, after t_rank (3 cycles).
+   * - 36, 38
+     - the one other critical read that the cap allows ahead
+   * - 40
+     - first CAS of the critical read
+
+At most 2 critical reads may be accepted and not yet issued. A third critical AR
+waits at the AR port with ARREADY low, and its wait is counted from its
+handshake. The AR handshakes of the two reads lie at least one cycle apart, and
+neither can lie before cycle 0 because a batch does not start while a critical
+read is in the AR pipeline or a queue. The read therefore waits at most 40
+cycles. When the two reads go to different ranks, the read of the other rank
+goes first at cycle 33 and the other follows by cycle 38, so the mixed case is
+shorter.
+
+The AR pipeline (port register, parking buffer, bank queue, head register)
+takes fewer cycles than the batch, so it runs while the batch drains and adds
+nothing to the bound.
+
+Writes that hold only normal reads go after critical reads, so they never add
+to the bound. A critical read that itself matches a queued write waits for that
+write as well. The write goes next after the batch, its two CAS take 4 cycles
+and the turnaround 6, so such a read can wait up to 40 cycles plus 4 cycles for
+each matching write.
+
+The testbench measures the bound on critical reads to open rows in idle banks,
+whose own bank timing is then zero. It counts the cycles from the clock edge
+that completes the AR handshake to the clock edge at which the read command is
+on dfi_*_p0, and prints the largest value as ``FIGURE critical_wait_max``. The
+workload run fails above 40.
+
+Sustained rate
+==============
+
+The sustained workload has two reads per write, mostly to open rows. One batch
+of 8 writes goes with 16 reads, which is 24 lines or 96 cycles of data. Each
+batch costs one read-to-write turnaround (t_rtw, 4 cycles) and one
+write-to-read turnaround (t_wtr, 6 cycles), so the bus is busy 96 of every 106
+cycles, about 90.5%. Refresh takes t_rfc plus a precharge, about 21 of every
+1068 cycles per rank, which leaves about 88%. Row misses cost nothing while
+their ACT and PRE fit into the free command cycles. The requirement is 80% of
+one line per 4 cycles, measured by the workload run as ``FIGURE
+sustained_pct``.
+
+Return path
+===========
+
+Read data is registered at the DFI input, and that register is cycle 0. The
+first R beat of a line whose ID has nothing ahead is on the R channel at cycle 6
+at the latest, with RREADY high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - stage
+   * - 0
+     - DFI input register holds the data cycle (all ten dfi_rddata_valid bits
+       high)
+   * - 1
+     - syndromes and overall parity of the four words registered
+   * - 2
+     - corrected 128 bits with their error flags registered
+   * - 3
+     - row {slot, beat} written into u_rbuf_word0..3 and u_rtag
+   * - 4
+     - row read back into the register at the macro output
+   * - 5
+     - R output stage loaded
+   * - 6
+     - beat on s_axi_r* with RVALID high
+
+The SRAM's clock-to-output of up to 5.6 ns leaves room for nothing but a
+register at B_DOUT, and the R outputs come from a register because of the 3.3 ns
+port budget. No stage may be added, because the 6 cycles have no spare. A line
+may start on R before its last row is written, one row behind the writes.
+
+ECC
+===
+
+Each 32-bit word is coded as an extended Hamming (39,32) code. Positions 1 to 38
+of the codeword hold a Hamming code. Check bit j (j = 0 to 5) sits at position
+2^j. Data bit i (i = 0 to 31) sits at the i-th position, in increasing order,
+that is not a power of two, so data bit 0 is at position 3, bit 1 at 5, bit 2 at
+6, bit 3 at 7, bit 4 at 9 and bit 31 at 38. Check bit j is the XOR of the data
+bits whose position has bit j set. Check bit 6 is the XOR of all 32 data bits
+and check bits 0 to 5. The stored check byte is {1'b0, c6, c5, c4, c3, c2, c1,
+c0}.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - check bit
+     - data mask
+     - data bits
+   * - c0
+     - 0x56AA_AD5B
+     - 0 1 3 4 6 8 10 11 13 15 17 19 21 23 25 26 28 30
+   * - c1
+     - 0x9B33_366D
+     - 0 2 3 5 6 9 10 12 13 16 17 20 21 24 25 27 28 31
+   * - c2
+     - 0xE3C3_C78E
+     - 1 2 3 7 8 9 10 14 15 16 17 22 23 24 25 29 30 31
+   * - c3
+     - 0x03FC_07F0
+     - 4 5 6 7 8 9 10 18 19 20 21 22 23 24 25
+   * - c4
+     - 0x03FF_F800
+     - 11 to 25
+   * - c5
+     - 0xFC00_0000
+     - 26 to 31
+   * - c6
+     - all
+     - all data bits and c0 to c5
+
+Decoding recomputes c0 to c5 from the data read and XORs them with the stored
+ones into the syndrome s. The overall parity p is the XOR of all 39 bits read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - p
+     - s
+     - result
+   * - 0
+     - 0
+     - no error
+   * - 1
+     - 0
+     - c6 in error, data unchanged, counted as corrected
+   * - 1
+     - a power of two
+     - that check bit in error, data unchanged, counted as corrected
+   * - 1
+     - a data position (3 to 38)
+     - that data bit flipped back, counted as corrected
+   * - 1
+     - 39 to 63
+     - uncorrectable
+   * - 0
+     - not 0
+     - double error, uncorrectable
+
+Examples of stored check bytes: data 0x0000_0001 gives 0x43, 0x1234_5678 gives
+0x6D and 0xDEAD_BEEF gives 0x63. With bit 5 of 0x1234_5678 flipped, s is 10
+(position of data bit 5) and p is 1.
+
+Errors are counted per 32-bit word. A beat with a corrected word is returned
+with RRESP OKAY and the corrected data. A beat with an uncorrectable word is
+returned with RRESP SLVERR and the data as read. Both kinds are counted in
+saturating 16-bit counters, and the line address of the last error is kept.
+Counters and address live in the clk domain and are read as held values.
+
+Memories
+========
+
+All 11 memories are RM_IHPSG13_2P macros behind dmc_sram_2p, with port A for
+writes and port B for reads. BIST inputs are tied inactive, A_DLY and B_DLY are
+tied to 1 and the bit masks are all ones. Every B_DOUT goes straight into a
+register with no logic between. Each memory has 256 rows, and a row is {slot,
+beat}, so 64 slots of 4 beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 34 15 15
+
+   * - instance
+     - macro
+     - holds
+     - port A
+     - port B
+   * - u_wbuf_lane0..3
+     - 256x32
+     - data byte lane k of the 4 DRAM beats of one AXI beat
+     - AXI slave
+     - write data path
+   * - u_wbuf_lane4
+     - 256x32
+     - 7 check bits and a zero bit for each of the 4 DRAM beats
+     - AXI slave
+     - write data path
+   * - u_wtag
+     - 256x16
+     - AWID, beat, QoS class
+     - AXI slave
+     - B sender
+   * - u_rbuf_word0..3
+     - 256x32
+     - corrected word j of the R beat
+     - return path
+     - R sender
+   * - u_rtag
+     - 256x16
+     - RID, beat, last, response, QoS class
+     - return path
+     - R sender
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 20 20
+
+   * - clock
+     - source
+     - functional and capture
+     - shift
+   * - clk
+     - clk port
+     - 7.299 ns (137 MHz)
+     - 40 ns
+   * - clk_ctl
+     - clk_ctl port, a divide-by-2 of clk made outside the block, rising edges
+       aligned with every second clk rising edge
+     - 14.598 ns
+     - 40 ns
+
+The two clocks are synchronous, so the paths between them are timed and there
+are no synchronizers on them. The constraints define clk_ctl as a clock
+generated from clk on its own port. Single-cycle events never cross between the
+clocks as pulses. The timing registers reach the core through a load handshake,
+software commands through a toggle with an acknowledge, and the counters and the
+error address stay in the clk domain and are read as held values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 15 50
+
+   * - mode
+     - scan_en
+     - test_mode
+     - clocks
+   * - func
+     - 0
+     - 0
+     - functional
+   * - shift
+     - 1
+     - 1
+     - 25 MHz on both clock ports
+   * - capture
+     - 0
+     - 1
+     - functional (at speed)
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 40
+
+   * - reset
+     - domain
+     - scheme
+     - minimum length
+   * - rst_n
+     - clk
+     - active low, asserted asynchronously, released through dmc_reset_sync
+     - 8 clk cycles
+   * - rst_ctl_n
+     - clk_ctl
+     - the same, in its own domain
+     - 4 clk_ctl cycles (8 clk cycles)
+
+dmc_reset_sync has two flops, so a domain leaves reset on the second rising edge
+of its clock after the port is released. While test_mode is 1 the synchronized
+reset follows the port, so scan controls the resets. The two resets may be
+asserted together or apart, in any order, and each may be asserted alone in
+mid-traffic. No port accepts a transfer while the logic behind it is in reset.
+
+Core reset alone
+----------------
+
+rst_n alone clears the whole clk domain: queues, slots, timing state, the
+buffers' bookkeeping and the core's copies of the timing registers. The DRAM is
+not reset, so its rows may still be open. The AXI4 ports give no ready while in
+reset, and after it they stay closed until software has loaded the timing
+copies, run the DRAM initialization again (starting with PRECHARGE ALL) and set
+enable.
+
+The control side sees the core reset through a synchronizer into clk_ctl. It
+clears CTRL.enable, sets STATUS.core_reset_seen and drops a pending command or
+load, whose busy flag clears. Before the core takes a new command or load it
+aligns its side of the handshake to the control side, so nothing is replayed.
+
+Control reset alone
+-------------------
+
+rst_ctl_n alone clears only the clk_ctl side: the registers return to their
+reset values, AXI4-Lite handshakes are dropped and the port gives no ready while
+in reset. The core keeps running on its copies, including its own copy of
+enable, which only rst_n or a later write of enable changes. AXI4 traffic goes
+on.
+
+The clk domain sees the control reset first through a flag that the raw
+rst_ctl_n port sets asynchronously, which blocks the crossing at once. dmc_csr
+clears its request toggle and payload synchronously a cycle later, so no false
+request reaches the core, whatever the number of transfers before. After the
+release the core aligns to the cleared toggle before it takes a request again.
+
+Minimum lengths
+---------------
+
+The minimum lengths cover every clock, pipeline and handshake that a reset must
+clear. Both synchronizers need two edges of their own clock. rst_n must also be
+seen by the control side, whose synchronizer samples it on clk_ctl, which takes
+up to 2 clk_ctl periods, 4 clk cycles, and the 8 clk cycles give twice that.
+rst_ctl_n must stay low long enough for the synchronous clear of the toggle and
+payload on clk_ctl and for the clk-domain blocking flag to be seen, which needs
+two clk_ctl edges, and 4 clk_ctl cycles give twice that.
+
+Floorplan
+=========
+
+The flow is flat with one sign-off level, sussex_dmc.
+
+Outline
+-------
+
+The outline is a 2:1 rectangle, taller than wide, because every AXI4 and DFI
+pin sits on the west long edge. It is sized for 52% utilization of cells and
+macros over the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - item
+     - area
+   * - 9 macros RM_IHPSG13_2P_256x32, 702.83 x 136.97 um
+     - 866,400 um2
+   * - 2 macros RM_IHPSG13_2P_256x16, 419.95 x 136.97 um
+     - 115,040 um2
+   * - about 8,600 scan flops at about 65 um2
+     - 559,000 um2
+   * - about 22,000 other cells at about 10 um2
+     - 220,000 um2
+   * - total
+     - 1.76 mm2
+   * - core at 52%
+     - 3.39 mm2, 1.30 x 2.60 mm
+
+The macros take 981,000 um2, more than half of the placed area, so the
+utilization of the standard-cell area alone is lower. The first synthesis sets
+the real cell area, and the outline is frozen at RTL freeze.
+
+Macro column
+------------
+
+The macros form one column against the east core edge. Their signal pins are
+all on one long edge (375 pins on a 256x32 macro), and they lie flat with that
+edge facing a channel of about 50 um that opens west to the logic. A channel
+gives about 100 horizontal tracks per layer, for about 90 used signals per
+macro. From south to north the column is u_wbuf_lane0 to u_wbuf_lane4, u_wtag,
+u_rtag, then u_rbuf_word0 to u_rbuf_word3. Each write-buffer lane then sits
+beside its DFI byte lane pins and the read buffer beside the AXI read pins. The
+column is 11 x 137 um of macros plus the channels, about 2,060 um of the 2,600
+um core height, and 703 um of its 1,300 um width.
+
+A band about 450 um high across the south holds the queues, timing unit,
+scheduler and DFI command registers, next to the DFI command pins. A strip about
+580 um wide between the west pins and the column holds the AXI slave, ECC, the
+return path and the two vertical data buses (160 bits south for writes, 144 bits
+north for reads). A north band holds dmc_csr, the clock entry, the reset
+synchronizers and the scan ports. Macros and pins are placed by script, found by
+query, and fixed before the power grid.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - edge
+     - groups, from the south on the west edge
+     - pins
+   * - west
+     - DFI command and address, byte lanes 0 to 4 (each lane's wrdata,
+       wrdata_mask, rddata and enables), AXI write channels (AW, W, B), AXI read
+       channels (AR, R)
+     - 836
+   * - north
+     - AXI4-Lite, clocks, resets, scan, DFI status
+     - 128
+
+The west order follows the abutting PHY and cache bridge, and the committed pin
+order file is the hand-off copy. 836 pins on a 2,600 um edge leave about 3 um a
+pin.
+
+Timing budgets
+==============
+
+All figures are at the slow corner (1.08 V, 125 C), with 5% derates on cells and
+nets. Hold is also checked at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - path
+     - budget
+   * - register to register, clk
+     - 7.299 ns less 0.22 ns setup uncertainty, 7.08 ns for clock to output,
+       logic and setup
+   * - AXI4 ports
+     - 3.3 ns outside, so 3.78 ns inside with the uncertainty. Every input is
+       registered first and every output comes from a register.
+   * - DFI ports
+     - 2.9 ns outside, 4.18 ns inside, same rule
+   * - AXI4-Lite ports
+     - 7.3 ns outside of the 14.598 ns period, 7.08 ns inside
+   * - between clk and clk_ctl
+     - the uncertainty plus 0.05 ns for the allowed arrival difference at the
+       clock ports, in both directions (0.27 ns setup, 0.09 ns hold)
+   * - SRAM read
+     - clock to B_DOUT 5.26 to 5.57 ns. With the derate, 7.299 - 0.22 - 5.85
+       leaves about 1.2 ns for the wire and the capture register's setup.
+   * - hold
+     - 0.04 ns uncertainty at slow and fast
+   * - transition
+     - 1.0 ns on core nets
+
+The scheduler loop (queue heads, timing counters, pick, counter update) is the
+hardest path. The heads are registered a cycle ahead so that the pick only
+compares and selects.
+
+The SRAM inputs need a long hold. A_DIN needs up to about 1.0 ns at slow and
+0.46 ns at fast with sharp slews, and the address 0.85 ns and 0.34 ns. The SRAM
+clock pins are therefore taken from an early point of the clock tree, which
+eases that hold and adds margin to the read path. Slews at SRAM inputs are kept
+near 0.2 ns. Hold at SRAM inputs is repaired to 20 ps beyond the 40 ps
+uncertainty, so the B stepping's 60 ps costs few cells there. Hold buffers must
+stay under 6% of the cell area.
+
+Power grid
+==========
+
+The grid uses Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical
+straps. Over the macros only Metal5 is free for signals, and the Metal5 straps
+cross the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). The block's supply
+pins are its TopMetal1 straps, and TopMetal2 is left to the chip.
+
+The static IR budget is 3% of 1.2 V, 36 mV, on each of VDD and VSS, measured
+from the block's TopMetal1 pins at the power of the workload run. The chip's own
+drop to those pins adds to it.
+
+Size and RQ_DEPTH
+=================
+
+RQ_DEPTH, the number of entries in each bank's read queue, moves the size most.
+It is planned at 4 and may be set from 2 to 6 after synthesis, to come nearest
+31,000 cells. The 80% sustained rate is measured at the chosen depth.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 25 35
+
+   * - RQ_DEPTH
+     - cells
+     - flops
+     - note
+   * - 2
+     - not yet synthesized
+     -
+     -
+   * - 3
+     - not yet synthesized
+     -
+     -
+   * - 4
+     - not yet synthesized
+     -
+     - planned
+   * - 5
+     - not yet synthesized
+     -
+     -
+   * - 6
+     - not yet synthesized
+     -
+     -
+
+Scan and clock gating
+=====================
+
+The design has full scan in 8 chains of about equal length, about 1,100 flops
+each. Scan flops are swapped in after the floorplan and stitched by location
+after global placement. No chain mixes clocks without a lockup latch, and no
+chain ends on a synchronizer's first stage. One chain load at 25 MHz takes about
+44 us.
+
+Clock gates (dmc_clock_gate, which wraps sg13g2_slgcp_1) sit on the queue
+entries, the slot state, the buffer address and data registers and the control
+registers. scan_en drives the test enable of every clock gate, so every flop is
+clocked during shift.
+
+B stepping ECO
+==============
+
+The A stepping ships the base limits. The B stepping is qualified for a longer
+mission profile with aging and changes these targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - target
+     - base (A)
+     - ECO (B)
+   * - hold uncertainty
+     - 40 ps
+     - 60 ps
+   * - core max transition
+     - 1.0 ns
+     - 0.75 ns
+   * - hold buffers, share of cell area
+     - at most 6%
+     - at most 8%
+
+The ECO is a script on the routed base database. It adds or resizes at most
+1,500 cells and moves at most 300, leaves the clock tree, macros and pins as
+they are, keeps setup met, and is proved equivalent to the unchanged RTL. The
+base is built for it: repair aims at 0.75 ns on most nets, and rows near the SRAM
+inputs and the west port registers keep room for delay cells.
