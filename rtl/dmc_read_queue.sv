@@ -1,0 +1,207 @@
+// Read queue of one bank.
+// Entries keep their arrival order in an age matrix. The head is registered a cycle ahead of
+// the pick and chosen from the entries that no queued write holds: an entry passed over 16
+// times first, then critical, then row hits, then the oldest. After a pop the head is marked
+// invalid for one cycle, because the entry it names is being removed.
+module dmc_read_queue
+  import dmc_pkg::*;
+#(
+  parameter int RQ_DEPTH = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // New read from the AXI slave, with the writes that hold it
+  input  logic                     push_valid,
+  input  dmc_request_t             push_request,
+  input  logic                     push_critical,
+  input  logic [WQ_DEPTH-1:0]      push_hold,
+
+  // First CAS of the head issued
+  input  logic                     pop_valid,
+
+  // Write of this bank issued
+  input  logic                     write_pop_valid,
+  input  logic [WQ_INDEX_BITS-1:0] write_pop_index,
+
+  // Open rows of this bank in both ranks
+  input  logic [1:0]               bank_open,
+  input  logic [1:0][ROW_BITS-1:0] open_row,
+
+  output dmc_read_head_t           head,
+  output logic [2:0]               count
+);
+
+  logic [RQ_DEPTH-1:0]               valid;
+  dmc_request_t [RQ_DEPTH-1:0]       request;
+  logic [RQ_DEPTH-1:0]               critical;
+  logic [RQ_DEPTH-1:0][WQ_DEPTH-1:0] hold;
+  logic [RQ_DEPTH-1:0][4:0]          passed;
+  logic [RQ_DEPTH-1:0][RQ_DEPTH-1:0] older;
+
+  // Free entry for a push
+  logic [RQ_DEPTH-1:0] push_select;
+
+  always_comb begin
+    push_select = '0;
+    for (int i = RQ_DEPTH - 1; i >= 0; i--) begin
+      if (!valid[i]) begin
+        push_select = '0;
+        push_select[i] = push_valid;
+      end
+    end
+  end
+
+  logic [RQ_DEPTH-1:0] pop_select;
+
+  always_comb begin
+    pop_select = '0;
+    for (int i = 0; i < RQ_DEPTH; i++) begin
+      pop_select[i] = pop_valid && (head.index == RQ_INDEX_BITS'(i));
+    end
+  end
+
+  logic [WQ_DEPTH-1:0] write_pop_select;
+
+  always_comb begin
+    write_pop_select = '0;
+    for (int i = 0; i < WQ_DEPTH; i++) begin
+      write_pop_select[i] = write_pop_valid && (write_pop_index == WQ_INDEX_BITS'(i));
+    end
+  end
+
+  // Entry payload, clock gated on push
+  for (genvar i = 0; i < RQ_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    dmc_request_t request_q;
+    logic critical_q;
+
+    dmc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push_select[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_q <= '0;
+        critical_q <= 1'b0;
+      end else begin
+        request_q <= push_request;
+        critical_q <= push_critical;
+      end
+    end
+
+    assign request[i] = request_q;
+    assign critical[i] = critical_q;
+  end
+
+  // Entry state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      hold <= '0;
+      passed <= '0;
+      older <= '0;
+    end else begin
+      for (int i = 0; i < RQ_DEPTH; i++) begin
+        hold[i] <= hold[i] & ~write_pop_select;
+
+        if (valid[i] && ((older[i] & pop_select) != '0) && (passed[i] != 5'd16)) begin
+          passed[i] <= passed[i] + 5'd1;
+        end
+
+        if (pop_select[i]) begin
+          valid[i] <= 1'b0;
+        end
+
+        if (push_select[i]) begin
+          valid[i] <= 1'b1;
+          hold[i] <= push_hold & ~write_pop_select;
+          passed[i] <= '0;
+          for (int j = 0; j < RQ_DEPTH; j++) begin
+            older[i][j] <= 1'b0;
+            older[j][i] <= valid[j] && !pop_select[j] && (j != i);
+          end
+        end
+      end
+    end
+  end
+
+  // Head selection
+  logic [RQ_DEPTH-1:0] eligible;
+  logic [RQ_DEPTH-1:0] urgent_group;
+  logic [RQ_DEPTH-1:0] critical_group;
+  logic [RQ_DEPTH-1:0] hit_group;
+  logic [RQ_DEPTH-1:0] group;
+  logic [RQ_DEPTH-1:0] choice;
+  logic [RQ_INDEX_BITS-1:0] choice_index;
+  dmc_request_t        choice_request;
+  logic                choice_critical;
+  logic                choice_urgent;
+
+  always_comb begin
+    for (int i = 0; i < RQ_DEPTH; i++) begin
+      eligible[i] = valid[i] && (hold[i] == '0);
+      urgent_group[i] = eligible[i] && (passed[i] == 5'd16);
+      critical_group[i] = eligible[i] && critical[i];
+      hit_group[i] = eligible[i] && bank_open[request[i].rank] && (open_row[request[i].rank] == request[i].row);
+    end
+
+    if (urgent_group != '0) begin
+      group = urgent_group;
+    end else if (critical_group != '0) begin
+      group = critical_group;
+    end else if (hit_group != '0) begin
+      group = hit_group;
+    end else begin
+      group = eligible;
+    end
+
+    // Oldest of the group
+    for (int i = 0; i < RQ_DEPTH; i++) begin
+      choice[i] = group[i];
+      for (int j = 0; j < RQ_DEPTH; j++) begin
+        if (group[j] && older[j][i]) begin
+          choice[i] = 1'b0;
+        end
+      end
+    end
+
+    choice_index = '0;
+    choice_request = '0;
+    choice_critical = 1'b0;
+    choice_urgent = 1'b0;
+    for (int i = 0; i < RQ_DEPTH; i++) begin
+      if (choice[i]) begin
+        choice_index = RQ_INDEX_BITS'(i);
+        choice_request = request[i];
+        choice_critical = critical[i];
+        choice_urgent = (passed[i] == 5'd16);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      head.valid <= (eligible != '0) && !pop_valid;
+      head.index <= choice_index;
+      head.request <= choice_request;
+      head.critical <= choice_critical;
+      head.urgent <= choice_urgent;
+    end
+  end
+
+  // Occupancy
+  always_comb begin
+    count = '0;
+    for (int i = 0; i < RQ_DEPTH; i++) begin
+      count = count + {2'b0, valid[i]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,554 @@
+// Command scheduler: one DRAM command per cycle.
+// Each cycle picks from the 8 read and 8 write queue heads, refresh or a software command,
+// and updates the timing unit in the same cycle. Every head gets a class from the policy
+// (reads first, critical before normal, writes that hold a read ahead of their batch) and
+// the pick re-checks its row against the bank's current open row to find whether it needs an
+// activate, a precharge or a CAS. Writes drain in batches of 8 lines. The second CAS of a
+// line is reserved and goes out exactly 2 cycles after the first.
+module dmc_scheduler
+  import dmc_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      core_enable,
+
+  // Queue heads and occupancy
+  input  dmc_read_head_t [7:0]      read_head,
+  input  logic [7:0][2:0]           read_count,
+  input  dmc_write_head_t [7:0]     write_head,
+  input  logic [7:0][3:0]           write_count,
+  output logic [7:0]                read_pop,
+  output logic [7:0]                write_pop,
+
+  // AXI slave state
+  input  logic [7:0]                parked_banks,
+  input  logic                      critical_pending,
+  input  logic                      read_arriving,
+  input  logic                      write_full_waiting,
+  input  logic [2:0]                write_full_bank,
+
+  // Timing unit
+  input  logic [15:0]               bank_open,
+  input  logic [15:0][ROW_BITS-1:0] open_row,
+  input  logic [15:0]               activate_ready,
+  input  logic [15:0]               precharge_ready,
+  input  logic [15:0]               read_ready,
+  input  logic [15:0]               write_ready,
+  input  logic [1:0]                any_open,
+  input  logic [1:0]                precharge_all_ready,
+  input  logic [1:0]                rank_closed_ready,
+  input  logic [1:0]                refresh_pending,
+  input  logic [1:0]                refresh_forced,
+  output logic                      pick_valid,
+  output dmc_command_op_t           pick_op,
+  output logic [1:0]                pick_ranks,
+  output logic [2:0]                pick_bank,
+  output logic [ROW_BITS-1:0]       pick_row,
+
+  // Software command
+  input  logic                      sw_command_valid,
+  input  dmc_sw_command_t           sw_command,
+  output logic                      sw_command_done,
+
+  // PHY update stop
+  input  logic                      hold,
+  output logic                      line_pending,
+
+  // Registered outputs
+  output logic                      command_valid,
+  output dmc_command_t              command,
+  output logic                      issue_valid,
+  output dmc_read_issue_t           issue,
+  output logic                      write_issue_valid,
+  output dmc_write_issue_t          write_issue,
+  output logic                      critical_issued
+);
+
+  // Head classes, highest first
+  localparam logic [2:0] CLASS_NONE = 3'd0;
+  localparam logic [2:0] CLASS_OPEN = 3'd1;
+  localparam logic [2:0] CLASS_READ_ACTIVATE = 3'd2;
+  localparam logic [2:0] CLASS_READ = 3'd3;
+  localparam logic [2:0] CLASS_BATCH = 3'd4;
+  localparam logic [2:0] CLASS_HOLDS_NORMAL = 3'd5;
+  localparam logic [2:0] CLASS_CRITICAL = 3'd6;
+  localparam logic [2:0] CLASS_HOLDS_CRITICAL = 3'd7;
+
+  // Batch thresholds in lines
+  localparam logic [6:0] DRAIN_START = 7'd48;
+  localparam logic [6:0] DRAIN_STOP = 7'd16;
+  localparam logic [3:0] BATCH_LINES = 4'd8;
+  localparam logic [4:0] IDLE_CYCLES = 5'd16;
+
+  // Policy state
+  logic       batch_active;
+  logic [3:0] batch_lines;
+  logic       batch_bank_only;
+  logic [2:0] batch_bank;
+  logic       draining;
+  logic [4:0] idle_count;
+  logic       idle_request;
+  logic [7:0] serve_one;
+  logic [2:0] rotate;
+  logic       last_rank;
+  logic [6:0] write_total;
+  logic       sw_wait_low;
+
+  // Line in progress: phase 1 to 3 after a first CAS, second CAS in phase 2
+  logic [1:0]                 phase;
+  logic                       second_write;
+  logic                       second_rank;
+  logic [2:0]                 second_bank;
+  logic [ROW_BITS-1:0]        second_row;
+  logic [LINE_BITS-1:0]       second_line;
+  logic [SLOT_BITS-1:0]       second_slot;
+
+  assign line_pending = (phase != 2'd0);
+
+  // Occupancy summaries
+  logic [7:0] read_nonempty;
+  logic       reads_present;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      read_nonempty[b] = (read_count[b] != '0);
+    end
+    reads_present = (read_nonempty != '0) || (parked_banks != '0) || read_arriving;
+  end
+
+  logic batch_wanted;
+  logic batch_blocked;
+  logic batch_start;
+  logic batch_done;
+
+  assign batch_wanted = draining || write_full_waiting || idle_request;
+  assign batch_blocked = critical_pending || ((serve_one & read_nonempty) != '0);
+  assign batch_start = core_enable && !batch_active && batch_wanted && !batch_blocked && (write_total != '0);
+
+  // A due refresh yields to a waiting critical read and to the batch in progress, until 8
+  // are postponed
+  logic [1:0] refresh_request;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      refresh_request[r] = core_enable && (refresh_forced[r] || (refresh_pending[r] && !critical_pending && !batch_active));
+    end
+  end
+
+  // Candidates: 0..7 read heads, 8..15 write heads
+  logic [15:0]          candidate_ready;
+  logic [15:0][2:0]     candidate_class;
+  logic [15:0]          candidate_cas;
+  logic [15:0]          candidate_hit;
+  logic [15:0]          candidate_open;
+  logic [15:0]          candidate_rank;
+  logic [15:0][3:0]     candidate_bank_index;
+  logic [15:0]          candidate_non_cas_ok;
+  logic [15:0]          candidate_cas_ok;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [3:0] read_index;
+      logic [3:0] write_index;
+
+      read_index = {read_head[b].request.rank, 3'(b)};
+      write_index = {write_head[b].request.rank, 3'(b)};
+      candidate_rank[b] = read_head[b].request.rank;
+      candidate_rank[b + 8] = write_head[b].request.rank;
+      candidate_bank_index[b] = read_index;
+      candidate_bank_index[b + 8] = write_index;
+      candidate_open[b] = bank_open[read_index];
+      candidate_open[b + 8] = bank_open[write_index];
+      candidate_hit[b] = bank_open[read_index] && (open_row[read_index] == read_head[b].request.row);
+      candidate_hit[b + 8] = bank_open[write_index] && (open_row[write_index] == write_head[b].request.row);
+
+      // Read head class
+      candidate_class[b] = CLASS_NONE;
+      candidate_cas_ok[b] = 1'b0;
+      candidate_non_cas_ok[b] = 1'b0;
+      if (read_head[b].valid) begin
+        if (!batch_active) begin
+          if (read_head[b].critical) begin
+            candidate_class[b] = CLASS_CRITICAL;
+            candidate_cas_ok[b] = 1'b1;
+            candidate_non_cas_ok[b] = 1'b1;
+          end else if (!batch_wanted || serve_one[b] || read_head[b].urgent) begin
+            candidate_class[b] = CLASS_READ;
+            candidate_cas_ok[b] = 1'b1;
+            candidate_non_cas_ok[b] = 1'b1;
+          end
+        end else if (!candidate_open[b]) begin
+          candidate_class[b] = CLASS_READ_ACTIVATE;
+          candidate_non_cas_ok[b] = 1'b1;
+        end
+      end
+
+      // Write head class
+      candidate_class[b + 8] = CLASS_NONE;
+      candidate_cas_ok[b + 8] = 1'b0;
+      candidate_non_cas_ok[b + 8] = 1'b0;
+      if (write_head[b].valid) begin
+        if (write_head[b].holds_critical) begin
+          candidate_class[b + 8] = CLASS_HOLDS_CRITICAL;
+          candidate_cas_ok[b + 8] = 1'b1;
+          candidate_non_cas_ok[b + 8] = 1'b1;
+        end else if (write_head[b].holds_normal) begin
+          candidate_class[b + 8] = CLASS_HOLDS_NORMAL;
+          candidate_cas_ok[b + 8] = 1'b1;
+          candidate_non_cas_ok[b + 8] = 1'b1;
+        end else if (batch_active && (!batch_bank_only || (batch_bank == 3'(b)))) begin
+          candidate_class[b + 8] = CLASS_BATCH;
+          candidate_cas_ok[b + 8] = 1'b1;
+          candidate_non_cas_ok[b + 8] = 1'b1;
+        end else if (!batch_active && !read_nonempty[b]) begin
+          candidate_class[b + 8] = CLASS_OPEN;
+          candidate_non_cas_ok[b + 8] = 1'b1;
+        end
+      end
+    end
+
+    // Two heads of one bank on one rank with different rows: only the higher class may
+    // open or close the row, so they never take turns closing each other's row.
+    for (int b = 0; b < 8; b++) begin
+      if ((candidate_class[b] != CLASS_NONE) && (candidate_class[b + 8] != CLASS_NONE) && (candidate_rank[b] == candidate_rank[b + 8]) && (read_head[b].request.row != write_head[b].request.row)) begin
+        if (candidate_class[b] > candidate_class[b + 8]) begin
+          candidate_non_cas_ok[b + 8] = 1'b0;
+        end else begin
+          candidate_non_cas_ok[b] = 1'b0;
+        end
+      end
+    end
+
+    for (int c = 0; c < 16; c++) begin
+      logic rank_free;
+      logic locked;
+
+      rank_free = !refresh_request[candidate_rank[c]];
+      locked = (phase != 2'd0) && (second_rank == candidate_rank[c]) && (second_bank == candidate_bank_index[c][2:0]);
+      candidate_cas[c] = candidate_hit[c];
+      if (candidate_hit[c]) begin
+        candidate_ready[c] = candidate_cas_ok[c] && rank_free && (phase == 2'd0) && ((c < 8) ? read_ready[candidate_bank_index[c]] : write_ready[candidate_bank_index[c]]);
+      end else if (candidate_open[c]) begin
+        candidate_ready[c] = candidate_non_cas_ok[c] && !locked && precharge_ready[candidate_bank_index[c]];
+      end else begin
+        candidate_ready[c] = candidate_non_cas_ok[c] && rank_free && activate_ready[candidate_bank_index[c]];
+      end
+      if (candidate_class[c] == CLASS_NONE) begin
+        candidate_ready[c] = 1'b0;
+      end
+    end
+  end
+
+  // Highest key wins: class, then CAS, then the rank of the last CAS, then banks at or after
+  // the rotating pointer
+  logic [15:0][5:0] key;
+  logic [15:0]      winners;
+  logic [15:0]      pick;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      key[c] = {candidate_class[c], candidate_cas[c], (candidate_rank[c] == last_rank), (3'(c % 8) >= rotate)};
+    end
+
+    winners = candidate_ready;
+    for (int k = 5; k >= 0; k--) begin
+      logic [15:0] with_bit;
+      for (int c = 0; c < 16; c++) begin
+        with_bit[c] = winners[c] && key[c][k];
+      end
+      if (with_bit != '0) begin
+        winners = with_bit;
+      end
+    end
+
+    pick = '0;
+    for (int c = 15; c >= 0; c--) begin
+      if (winners[c]) begin
+        pick = '0;
+        pick[c] = 1'b1;
+      end
+    end
+  end
+
+  // Software command readiness
+  logic [1:0] sw_ranks;
+  logic       sw_ready;
+  logic       sw_issue;
+
+  always_comb begin
+    sw_ranks = sw_command.both_ranks ? 2'b11 : (sw_command.rank ? 2'b10 : 2'b01);
+    case (sw_command.op)
+      SW_PRECHARGE_ALL: sw_ready = ((sw_ranks & precharge_all_ready) == sw_ranks);
+      SW_REFRESH: sw_ready = ((sw_ranks & rank_closed_ready) == sw_ranks);
+      SW_MODE_REGISTER: sw_ready = ((sw_ranks & rank_closed_ready) == sw_ranks);
+      default: sw_ready = 1'b1;
+    endcase
+    sw_issue = !core_enable && sw_command_valid && !sw_wait_low && sw_ready && (phase == 2'd0) && !hold;
+  end
+
+  // Refresh commands
+  logic [1:0] refresh_precharge;
+  logic [1:0] refresh_command;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      logic line_here;
+      line_here = (phase != 2'd0) && (second_rank == 1'(r));
+      refresh_precharge[r] = refresh_request[r] && any_open[r] && precharge_all_ready[r] && !line_here;
+      refresh_command[r] = refresh_request[r] && !any_open[r] && rank_closed_ready[r];
+    end
+  end
+
+  // Final choice of the cycle
+  logic                 choose_second;
+  logic                 choose_queue;
+  logic                 choose_read;
+  logic [2:0]           choose_bank;
+  dmc_request_t         chosen_read_request;
+  logic                 chosen_read_critical;
+  dmc_request_t         chosen_write_request;
+  dmc_request_t         chosen_request;
+  logic                 chosen_cas;
+  logic                 chosen_open;
+
+  always_comb begin
+    chosen_read_request = '0;
+    chosen_read_critical = 1'b0;
+    chosen_write_request = '0;
+    choose_bank = '0;
+    choose_read = 1'b0;
+    chosen_cas = 1'b0;
+    chosen_open = 1'b0;
+    for (int c = 0; c < 16; c++) begin
+      if (pick[c]) begin
+        choose_bank = 3'(c % 8);
+        choose_read = (c < 8);
+        chosen_cas = candidate_cas[c];
+        chosen_open = candidate_open[c];
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      if (pick[b]) begin
+        chosen_read_request = read_head[b].request;
+        chosen_read_critical = read_head[b].critical;
+      end
+      if (pick[b + 8]) begin
+        chosen_write_request = write_head[b].request;
+      end
+    end
+    chosen_request = choose_read ? chosen_read_request : chosen_write_request;
+  end
+
+  always_comb begin
+    choose_second = (phase == 2'd2);
+    choose_queue = 1'b0;
+    pick_valid = 1'b0;
+    pick_op = CMD_NONE;
+    pick_ranks = '0;
+    pick_bank = '0;
+    pick_row = '0;
+    read_pop = '0;
+    write_pop = '0;
+
+    if (choose_second) begin
+      pick_valid = 1'b1;
+      pick_op = second_write ? CMD_WRITE : CMD_READ;
+      pick_ranks = second_rank ? 2'b10 : 2'b01;
+      pick_bank = second_bank;
+      pick_row = second_row;
+    end else if (sw_issue) begin
+      pick_ranks = sw_ranks;
+      pick_bank = sw_command.bank;
+      pick_row = sw_command.address;
+      pick_valid = (sw_command.op != SW_NOP);
+      case (sw_command.op)
+        SW_PRECHARGE_ALL: pick_op = CMD_PRECHARGE_ALL;
+        SW_REFRESH: pick_op = CMD_REFRESH;
+        SW_MODE_REGISTER: pick_op = CMD_MODE_REGISTER;
+        SW_CKE_HIGH: pick_op = CMD_CKE_HIGH;
+        SW_CKE_LOW: pick_op = CMD_CKE_LOW;
+        default: pick_op = CMD_NONE;
+      endcase
+    end else if (!hold && (refresh_precharge != '0)) begin
+      pick_valid = 1'b1;
+      pick_op = CMD_PRECHARGE_ALL;
+      pick_ranks = refresh_precharge[0] ? 2'b01 : 2'b10;
+    end else if (!hold && (refresh_command != '0)) begin
+      pick_valid = 1'b1;
+      pick_op = CMD_REFRESH;
+      pick_ranks = refresh_command[0] ? 2'b01 : 2'b10;
+    end else if (!hold && core_enable && (pick != '0)) begin
+      choose_queue = 1'b1;
+      pick_valid = 1'b1;
+      pick_ranks = chosen_request.rank ? 2'b10 : 2'b01;
+      pick_bank = choose_bank;
+      pick_row = chosen_request.row;
+      if (chosen_cas) begin
+        pick_op = choose_read ? CMD_READ : CMD_WRITE;
+        read_pop[choose_bank] = choose_read;
+        write_pop[choose_bank] = !choose_read;
+      end else if (chosen_open) begin
+        pick_op = CMD_PRECHARGE;
+      end else begin
+        pick_op = CMD_ACTIVATE;
+      end
+    end
+  end
+
+  logic first_cas;
+
+  assign first_cas = choose_queue && chosen_cas;
+
+  // Line state and registered outputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      second_write <= 1'b0;
+      second_rank <= 1'b0;
+      second_bank <= '0;
+      second_row <= '0;
+      second_line <= '0;
+      second_slot <= '0;
+      command_valid <= 1'b0;
+      command <= '0;
+      issue_valid <= 1'b0;
+      issue <= '0;
+      write_issue_valid <= 1'b0;
+      write_issue <= '0;
+      critical_issued <= 1'b0;
+      sw_command_done <= 1'b0;
+      sw_wait_low <= 1'b0;
+    end else begin
+      phase <= (phase == 2'd0) ? (first_cas ? 2'd1 : 2'd0) : phase + 2'd1;
+
+      if (first_cas) begin
+        second_write <= !choose_read;
+        second_rank <= chosen_request.rank;
+        second_bank <= choose_bank;
+        second_row <= chosen_request.row;
+        second_line <= chosen_request.line;
+        second_slot <= chosen_request.slot;
+      end
+
+      command_valid <= pick_valid;
+      command.op <= pick_op;
+      command.ranks <= pick_ranks;
+      command.bank <= pick_bank;
+      command.address <= pick_row;
+      if (first_cas) begin
+        command.address <= {4'b0000, chosen_request.line, 1'b0, 3'b000};
+      end
+      if (choose_second) begin
+        command.address <= {4'b0000, second_line, 1'b1, 3'b000};
+      end
+      if (pick_op == CMD_PRECHARGE_ALL) begin
+        command.address <= 14'(1 << 10);
+      end
+      if ((pick_op == CMD_REFRESH) || (pick_op == CMD_PRECHARGE)) begin
+        command.address <= '0;
+      end
+
+      issue_valid <= (first_cas && choose_read) || (choose_second && !second_write);
+      write_issue_valid <= (first_cas && !choose_read) || (choose_second && second_write);
+      if (first_cas) begin
+        issue.slot <= chosen_request.slot;
+        issue.half <= 1'b0;
+        issue.rank <= chosen_request.rank;
+        issue.bank <= choose_bank;
+        issue.row <= chosen_request.row;
+        issue.line <= chosen_request.line;
+        write_issue.slot <= chosen_request.slot;
+        write_issue.half <= 1'b0;
+      end else if (choose_second) begin
+        issue.slot <= second_slot;
+        issue.half <= 1'b1;
+        issue.rank <= second_rank;
+        issue.bank <= second_bank;
+        issue.row <= second_row;
+        issue.line <= second_line;
+        write_issue.slot <= second_slot;
+        write_issue.half <= 1'b1;
+      end
+
+      critical_issued <= first_cas && choose_read && chosen_read_critical;
+      sw_command_done <= sw_issue;
+      if (sw_issue) begin
+        sw_wait_low <= 1'b1;
+      end else if (!sw_command_valid) begin
+        sw_wait_low <= 1'b0;
+      end
+    end
+  end
+
+  // Batch and policy state
+  logic [6:0] write_total_next;
+
+  always_comb begin
+    write_total_next = '0;
+    for (int b = 0; b < 8; b++) begin
+      write_total_next = write_total_next + {3'b0, write_count[b]};
+    end
+  end
+
+  assign batch_done = batch_active && ((batch_lines == BATCH_LINES) || (batch_bank_only ? (write_count[batch_bank] == '0) : (write_total == '0)));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      batch_active <= 1'b0;
+      batch_lines <= '0;
+      batch_bank_only <= 1'b0;
+      batch_bank <= '0;
+      draining <= 1'b0;
+      idle_count <= '0;
+      idle_request <= 1'b0;
+      serve_one <= '0;
+      rotate <= '0;
+      last_rank <= 1'b0;
+      write_total <= '0;
+    end else begin
+      write_total <= write_total_next;
+
+      if (write_total >= DRAIN_START) begin
+        draining <= 1'b1;
+      end else if (write_total <= DRAIN_STOP) begin
+        draining <= 1'b0;
+      end
+
+      // Idle read side starts one batch
+      if (batch_active || reads_present || (write_total == '0)) begin
+        idle_count <= '0;
+      end else if (idle_count != IDLE_CYCLES) begin
+        idle_count <= idle_count + 5'd1;
+      end
+      if (idle_count == IDLE_CYCLES) begin
+        idle_request <= 1'b1;
+      end
+
+      if (first_cas) begin
+        rotate <= choose_bank + 3'd1;
+        last_rank <= chosen_request.rank;
+      end
+
+      for (int b = 0; b < 8; b++) begin
+        if (read_pop[b] || !read_nonempty[b]) begin
+          serve_one[b] <= 1'b0;
+        end
+      end
+
+      if (batch_start) begin
+        batch_active <= 1'b1;
+        batch_lines <= '0;
+        batch_bank_only <= !draining && !idle_request;
+        batch_bank <= write_full_bank;
+        idle_request <= 1'b0;
+        idle_count <= '0;
+      end else if (batch_done) begin
+        batch_active <= 1'b0;
+        serve_one <= parked_banks;
+      end else if (batch_active && first_cas && !choose_read) begin
+        batch_lines <= batch_lines + 4'd1;
+      end
+    end
+  end
+
+endmodule

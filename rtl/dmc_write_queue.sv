@@ -1,0 +1,210 @@
+// Write queue of one bank.
+// A write enters once all its W beats are in the write buffer. A read dispatched to the bank
+// probes the queue, and every queued write to its line is marked as holding it, so those go
+// first. Writes to one line leave oldest first: each entry waits for the older entries of
+// its line, named in its order mask. The head prefers writes that hold a critical read,
+// then writes that hold a read, then an entry passed over 16 times, then row hits, then age.
+module dmc_write_queue
+  import dmc_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // Completed write
+  input  logic                     push_valid,
+  input  dmc_request_t             push_request,
+
+  // Read dispatched to this bank
+  input  logic                     probe_valid,
+  input  logic [20:0]              probe_line,
+  input  logic                     probe_critical,
+  output logic [WQ_DEPTH-1:0]      probe_match,
+
+  // First CAS of the head issued
+  input  logic                     pop_valid,
+
+  input  logic [1:0]               bank_open,
+  input  logic [1:0][ROW_BITS-1:0] open_row,
+
+  output dmc_write_head_t          head,
+  output logic [3:0]               count
+);
+
+  logic [WQ_DEPTH-1:0]               valid;
+  dmc_request_t [WQ_DEPTH-1:0]       request;
+  logic [WQ_DEPTH-1:0]               holds_critical;
+  logic [WQ_DEPTH-1:0]               holds_normal;
+  logic [WQ_DEPTH-1:0][WQ_DEPTH-1:0] order;
+  logic [WQ_DEPTH-1:0][4:0]          passed;
+  logic [WQ_DEPTH-1:0][WQ_DEPTH-1:0] older;
+
+
+  logic [WQ_DEPTH-1:0] push_select;
+  logic [WQ_DEPTH-1:0] pop_select;
+  logic [WQ_DEPTH-1:0] push_order;
+
+  always_comb begin
+    push_select = '0;
+    for (int i = WQ_DEPTH - 1; i >= 0; i--) begin
+      if (!valid[i]) begin
+        push_select = '0;
+        push_select[i] = push_valid;
+      end
+    end
+
+    for (int i = 0; i < WQ_DEPTH; i++) begin
+      pop_select[i] = pop_valid && (head.index == WQ_INDEX_BITS'(i));
+      push_order[i] = valid[i] && !pop_select[i] && ({request[i].rank, request[i].row, request[i].line} == {push_request.rank, push_request.row, push_request.line});
+      probe_match[i] = probe_valid && valid[i] && !pop_select[i] && ({request[i].rank, request[i].row, request[i].line} == probe_line);
+    end
+  end
+
+  // Entry payload, clock gated on push
+  for (genvar i = 0; i < WQ_DEPTH; i++) begin : g_entry
+    logic entry_clk;
+    dmc_request_t request_q;
+
+    dmc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push_select[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_q <= '0;
+      end else begin
+        request_q <= push_request;
+      end
+    end
+
+    assign request[i] = request_q;
+  end
+
+  // Entry state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      holds_critical <= '0;
+      holds_normal <= '0;
+      order <= '0;
+      passed <= '0;
+      older <= '0;
+    end else begin
+      for (int i = 0; i < WQ_DEPTH; i++) begin
+        order[i] <= order[i] & ~pop_select;
+
+        if (probe_match[i]) begin
+          holds_critical[i] <= holds_critical[i] || probe_critical;
+          holds_normal[i] <= holds_normal[i] || !probe_critical;
+        end
+
+        if (valid[i] && ((older[i] & pop_select) != '0) && (passed[i] != 5'd16)) begin
+          passed[i] <= passed[i] + 5'd1;
+        end
+
+        if (pop_select[i]) begin
+          valid[i] <= 1'b0;
+          holds_critical[i] <= 1'b0;
+          holds_normal[i] <= 1'b0;
+        end
+
+        if (push_select[i]) begin
+          valid[i] <= 1'b1;
+          holds_critical[i] <= 1'b0;
+          holds_normal[i] <= 1'b0;
+          order[i] <= push_order;
+          passed[i] <= '0;
+          for (int j = 0; j < WQ_DEPTH; j++) begin
+            older[i][j] <= 1'b0;
+            older[j][i] <= valid[j] && !pop_select[j] && (j != i);
+          end
+        end
+      end
+    end
+  end
+
+  // Head selection
+  logic [WQ_DEPTH-1:0] eligible;
+  logic [WQ_DEPTH-1:0] critical_group;
+  logic [WQ_DEPTH-1:0] normal_group;
+  logic [WQ_DEPTH-1:0] urgent_group;
+  logic [WQ_DEPTH-1:0] hit_group;
+  logic [WQ_DEPTH-1:0] group;
+  logic [WQ_DEPTH-1:0] choice;
+  logic [WQ_INDEX_BITS-1:0] choice_index;
+  dmc_request_t        choice_request;
+  logic                choice_holds_critical;
+  logic                choice_holds_normal;
+  logic                choice_urgent;
+
+  always_comb begin
+    for (int i = 0; i < WQ_DEPTH; i++) begin
+      eligible[i] = valid[i] && (order[i] == '0);
+      critical_group[i] = eligible[i] && holds_critical[i];
+      normal_group[i] = eligible[i] && holds_normal[i];
+      urgent_group[i] = eligible[i] && (passed[i] == 5'd16);
+      hit_group[i] = eligible[i] && bank_open[request[i].rank] && (open_row[request[i].rank] == request[i].row);
+    end
+
+    if (critical_group != '0) begin
+      group = critical_group;
+    end else if (normal_group != '0) begin
+      group = normal_group;
+    end else if (urgent_group != '0) begin
+      group = urgent_group;
+    end else if (hit_group != '0) begin
+      group = hit_group;
+    end else begin
+      group = eligible;
+    end
+
+    for (int i = 0; i < WQ_DEPTH; i++) begin
+      choice[i] = group[i];
+      for (int j = 0; j < WQ_DEPTH; j++) begin
+        if (group[j] && older[j][i]) begin
+          choice[i] = 1'b0;
+        end
+      end
+    end
+
+    choice_index = '0;
+    choice_request = '0;
+    choice_holds_critical = 1'b0;
+    choice_holds_normal = 1'b0;
+    choice_urgent = 1'b0;
+    for (int i = 0; i < WQ_DEPTH; i++) begin
+      if (choice[i]) begin
+        choice_index = WQ_INDEX_BITS'(i);
+        choice_request = request[i];
+        choice_holds_critical = holds_critical[i];
+        choice_holds_normal = holds_normal[i];
+        choice_urgent = (passed[i] == 5'd16);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+    end else begin
+      head.valid <= (eligible != '0) && !pop_valid;
+      head.index <= choice_index;
+      head.request <= choice_request;
+      head.holds_critical <= choice_holds_critical;
+      head.holds_normal <= choice_holds_normal;
+      head.urgent <= choice_urgent;
+    end
+  end
+
+  // Occupancy
+  always_comb begin
+    count = '0;
+    for (int i = 0; i < WQ_DEPTH; i++) begin
+      count = count + {3'b0, valid[i]};
+    end
+  end
+
+endmodule
