@@ -30,9 +30,11 @@ module dmc_wdata_path
   output logic [19:0]          dfi_wrdata_mask
 );
 
-  // Delay line of issued bursts
-  logic [15:0]                  delay_valid;
-  dmc_write_issue_t [15:0]      delay_issue;
+  // Delay line of issued bursts, tap 0 being the scheduler's own register
+  logic [14:0]                  delay_valid;
+  dmc_write_issue_t [14:0]      delay_issue;
+  logic [15:0]                  line_valid;
+  dmc_write_issue_t [15:0]      line_issue;
   logic                         tap_valid;
   dmc_write_issue_t             tap_issue;
 
@@ -41,13 +43,15 @@ module dmc_wdata_path
       delay_valid <= '0;
       delay_issue <= '0;
     end else begin
-      delay_valid <= {delay_valid[14:0], write_issue_valid};
-      delay_issue <= {delay_issue[14:0], write_issue};
+      delay_valid <= line_valid[14:0];
+      delay_issue <= line_issue[14:0];
     end
   end
 
-  assign tap_valid = delay_valid[write_latency - 4'd1];
-  assign tap_issue = delay_issue[write_latency - 4'd1];
+  assign line_valid = {delay_valid, write_issue_valid};
+  assign line_issue = {delay_issue, write_issue};
+  assign tap_valid = line_valid[write_latency - 4'd1];
+  assign tap_issue = line_issue[write_latency - 4'd1];
 
   // Row address register, two rows per burst
   logic                 second_row;
