@@ -234,8 +234,11 @@ burst = INCR. Only line requests reach the DRAM.
    * - line write with any strobe clear
      - one B with SLVERR; nothing of the line is written
    * - write that is not a line request
-     - the len+1 W beats are taken and dropped, then one B with SLVERR; no
-       DRAM access
+     - the W beats up to WLAST are taken and dropped, then one B with SLVERR;
+       no DRAM access
+   * - write whose WLAST is not on beat len+1
+     - the beats up to WLAST are taken, then one B with SLVERR; nothing is
+       written
    * - line read with an uncorrectable word
      - that beat has RRESP SLVERR and the data as read; the other beats are
        unaffected
@@ -247,20 +250,31 @@ Ready and flow control
 
 AWREADY, WREADY and ARREADY are low while rst_n is asserted and while the core's
 copy of CTRL.enable is 0, which it also is after a core reset until software has
-enabled the controller again. With enable set:
+enabled the controller again. Every ready output comes from a register, and
+each channel has a small skid buffer behind its input register. With enable
+set:
 
-* AWREADY is low while no write slot is free (64 lines are buffered).
-* ARREADY is low while the parking buffer is full or no read slot is free.
-* ARREADY is low for a critical read while 2 critical reads are accepted and
-  not yet issued to the DRAM. A normal read behind it waits too, because the AR
-  channel is in order.
+* AWREADY is low while the AW skid buffer is full, which it becomes while no
+  write slot is free (64 lines are buffered).
+* WREADY is low while the W skid buffer is full. W beats may come before
+  their AW, and a few are taken before the port waits for the AW.
+* ARREADY is low while the AR skid buffer is full, which it becomes while the
+  parking buffer is full or no read slot is free.
+* At most 2 critical reads are accepted and not yet issued (their first CAS)
+  at any time. ARREADY cannot look at ARQOS, so it is low for every read in a
+  cycle in which one more handshake could break that cap. With one critical
+  read outstanding the port therefore takes at most one read every second
+  cycle, and with two it takes none until one of them issues.
 * BVALID and RVALID wait for BREADY and RREADY for as long as needed, and no
   response is dropped or reordered while they are low.
 
-A line's four R beats follow each other when RREADY is high. The first R beat
-of a line whose ID has nothing ahead appears no more than 6 cycles after the
-clock edge at which the PHY's last data cycle for that beat is registered at
-the DFI input.
+R beats of different reads are never interleaved. Among reads that are ready
+to return, lines of critical reads go first. A line's four beats follow each
+other when RREADY is high and its rows have arrived from the DRAM. The first R
+beat of a line is on the R channel no more than 6
+cycles after the cycle in which its DFI data cycle is held in the DFI input
+register, when nothing of its ID is ahead, no other line is being sent and
+RREADY is high (see the *sussex-dmc specification*, section Return path).
 
 A critical read to an open row in an idle bank has its first read CAS on the DFI
 no more than 40 cycles after its AR handshake. The *sussex-dmc specification*
@@ -344,11 +358,13 @@ Ports
    * - dfi_cke_p0, dfi_cke_p1
      - out
      - 2
-     - per rank
+     - per rank, low after a core reset, changed only by the CKE HIGH and CKE
+       LOW commands
    * - dfi_odt_p0, dfi_odt_p1
      - out
      - 2
-     - per rank
+     - per rank, high for the rank being written from its write CAS to the
+       last data cycle of the burst
    * - dfi_wrdata
      - out
      - 160
@@ -444,11 +460,15 @@ Commands use the DDR2 encoding on cs_n, ras_n, cas_n and we_n of phase 0.
    * - CKE high or low
      - dfi_cke of the selected ranks, from software only
 
-A line is two CAS commands to the same bank and row, exactly 2 cycles apart.
-dfi_rddata_en is high for 2 cycles starting rd_lat cycles after a read CAS, and
-dfi_wrdata_en with the burst's two rows on dfi_wrdata for 2 cycles starting
-wr_lat cycles after a write CAS. The PHY returns read data cycles in the order of
-the read commands, after a delay that the controller does not need to know.
+A line is two CAS commands to the same bank and row, exactly 2 cycles apart, so
+its four data cycles are contiguous. dfi_rddata_en is high for 2 cycles starting
+rd_lat cycles after a read CAS. dfi_wrdata_en is high for 2 cycles starting
+wr_lat cycles after a write CAS, and dfi_wrdata carries the burst's two rows in
+the same cycles. The PHY returns read data cycles in the order of the read
+commands, after a delay that the controller does not need to know.
+
+For example, with rd_lat = 3 a line whose read CAS commands are on the pins in
+cycles 10 and 12 has dfi_rddata_en high in cycles 13 to 16.
 
 Every programmed timing rule holds between the commands, counted in core cycles
 (two DRAM clocks each). The fields are in the TIMING registers below. A
@@ -540,7 +560,10 @@ All on clk_ctl.
      - 1
      -
 
-No ready is given while rst_ctl_n is asserted.
+No ready is given while rst_ctl_n is asserted. The slave takes one write and
+one read at a time. A write is done once both its AW and W are taken, and its B
+response must be accepted before the next write is done. Address bits [1:0]
+are ignored.
 
 Register map
 ------------
@@ -613,12 +636,13 @@ Fields
      - [0]
      - rw
      - 0
-     - enable: AXI4 ports open and requests scheduled
+     - enable: AXI4 ports open and requests scheduled; cleared by a core
+       reset
    * - CTRL
      - [1]
      - rw
      - 0
-     - init_start, drives dfi_init_start
+     - init_start, drives dfi_init_start; cleared by a core reset
    * - CTRL
      - [2]
      - w1
@@ -675,7 +699,7 @@ Fields
      - rw
      - 0
      - op: 0 NOP, 1 PRECHARGE ALL, 2 REFRESH, 3 MODE REGISTER SET, 4 CKE HIGH,
-       5 CKE LOW
+       5 CKE LOW; reads return the last accepted command
    * - COMMAND
      - [4]
      - rw
@@ -765,12 +789,12 @@ Fields
      - [19:16]
      - rw
      - 2
-     - wr_lat: write CAS to dfi_wrdata_en, at least 1
+     - wr_lat: write CAS to dfi_wrdata_en and dfi_wrdata, 1 or more
    * - TIMING3
      - [27:24]
      - rw
      - 3
-     - rd_lat: read CAS to dfi_rddata_en, at least 1
+     - rd_lat: read CAS to dfi_rddata_en, 1 or more
    * - QOS
      - [3:0]
      - rw
@@ -822,16 +846,24 @@ Register access rules
    * - CTRL write with load = 1 while enable is 0 and nothing is busy
      - OKAY; load_busy is set until the core holds the new copies, and
        core_config_valid is then 1
-   * - CTRL write with load = 1 while enable is 1 or something is busy
+   * - CTRL write with load = 1 while enable is 1, with enable = 1 in the same
+       write, or while something is busy
      - SLVERR; nothing of the write takes effect
-   * - CTRL write of enable = 1 while core_config_valid is 0
-     - SLVERR; enable stays 0
+   * - CTRL write of enable = 1 while core_config_valid is 0 or a load is busy
+     - SLVERR; nothing of the write takes effect
+   * - COMMAND write with op 6 or 7
+     - SLVERR; nothing happens
+   * - TIMING3 write with wr_lat or rd_lat 0
+     - SLVERR; the register keeps its value
    * - TIMING or QOS write during traffic
      - OKAY; only the register changes, and the core uses the value after the
        next load, which needs enable = 0
    * - ECC_CLEAR during traffic
      - errors counted in the same clk cycle as the clear may be lost or kept
        (order is free); later errors count
+   * - ECC_CLEAR while the previous clear is still on its way to the core
+     - the write waits (its B response comes later) until the previous clear
+       is done
    * - enable cleared during traffic
      - the AXI4 ports close; accepted requests stay queued and are served once
        enable is set again

@@ -146,19 +146,25 @@ wr_lat cycles after the CAS.
 Read path
 ---------
 
-AR is registered at the port. An AR that passes the line check takes a read slot
-in the return path and is dispatched to its bank's read queue if that queue has
-room. A normal read may not take a queue's last entry, which is kept for a
-critical read. A read that cannot be dispatched waits in the 4-entry parking
-buffer, which dispatches any parked read whose bank queue has room, critical
-reads first. The AR port stops accepting when the parking buffer is full, when
-no read slot is free, and for a critical read while 2 critical reads are
-accepted and not yet issued.
+AR is registered at the port and queued in a skid buffer. In AR order, each read
+takes a read slot in the return path, where its ID, length and class are
+recorded, and a read that passes the line check then enters the 4-entry parking
+buffer. An error read takes a slot but never parks. The parking buffer
+dispatches one read per cycle to its bank's read queue, critical reads first,
+then the oldest. A normal read may not take a queue's last entry, which is kept
+for a critical read. The AR port stops accepting when the skid buffer fills,
+which happens while the parking buffer is full or no read slot is free.
+
+At most 2 critical reads may be accepted and not yet issued. ARREADY comes from
+a register and cannot look at ARQOS, so it drops for every read in a cycle in
+which one more handshake could break the cap.
 
 The scheduler issues a line as two read CAS, and each one is reported to the
 return path in command order. The PHY's read delay is not known to the core, so
 the return path pairs incoming data cycles with issued bursts in order (16
-bursts deep).
+bursts deep). The R sender streams one line at a time, critical lines first and
+the others in turn by slot, and starts a line as soon as its first row is in the
+read buffer.
 
 Scheduling
 ==========
@@ -178,29 +184,56 @@ oldest critical entry, its oldest row hit, its oldest entry. A read held by a
 write (see the section on ordering) is not presented until its writes are
 issued.
 
-Each write queue presents, in this order: a write that holds a read, its oldest
-row hit, its oldest entry. Among writes to one line the oldest always goes
-first, so they keep their order.
+Each write queue presents, in this order: a write that holds a critical read, a
+write that holds a normal read, an entry passed over 16 times, its oldest row
+hit, its oldest entry. A write waits for every older write to its line, so
+writes to one line keep their order.
 
 Read-first policy
 -----------------
 
 Reads go first, critical before normal, row hits before misses, then by age. A
-read is critical when its ARQOS is at least QOS.threshold. The order between
-classes of work is:
+read is critical when its ARQOS is at least QOS.threshold. Each head gets a
+class, and the pick takes the highest class among the heads whose next command
+(PRE, ACT or CAS) is allowed in that cycle:
 
-#. a refresh that can no longer be postponed,
-#. critical reads, and writes that hold a critical read,
-#. the write batch in progress,
-#. writes that hold only normal reads, oldest first,
-#. a refresh that is due,
-#. normal reads,
-#. precharge and activate for the next batch's rows.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
 
-Among commands of one class the oldest ready command goes. A command that is
-not ready (its bank or bus timing not met) never blocks a ready one of a lower
-class. The ACT and PRE of a row miss use the free command cycles between CAS
-commands, because a line's CAS commands take only every second cycle.
+   * - class
+     - heads
+     - when
+   * - 7
+     - writes that hold a critical read
+     - always
+   * - 6
+     - critical reads
+     - outside a batch
+   * - 5
+     - writes that hold only normal reads
+     - always
+   * - 4
+     - writes of the batch in progress
+     - during a batch
+   * - 3
+     - normal reads
+     - outside a batch, while no batch is wanted, or for a bank named below,
+       or once passed over 16 times
+   * - 2
+     - ACT for a read whose bank is closed
+     - during a batch
+   * - 1
+     - PRE and ACT for the rows of queued writes in banks with no read
+     - outside a batch
+
+Within a class, a CAS goes before a PRE or ACT, then a command to the rank of
+the last CAS, then the banks in turn after the last one served. A head that is
+not ready never blocks a ready one of a lower class. When the read and write
+heads of one bank want different rows, only the higher class may open or close
+the row. The second CAS of a line takes the cycle 2 after the first ahead of
+everything, and no other CAS goes in between. The ACT and PRE of a row miss use
+the free command cycles between CAS commands.
 
 Write batches
 -------------
@@ -214,30 +247,40 @@ Writes are drained in batches of 8 lines. A batch starts in each of these cases:
    * - trigger
      - batch
    * - 48 lines queued in the write queues
-     - 8 lines; after each batch the count is checked again, and batches go on
-       until 16 lines remain
+     - 8 lines from any bank; batches go on, one after the other, until 16
+       lines or fewer remain
    * - a bank's write queue (8 entries) is full and a completed write waits to
        enter it
-     - 8 lines of that bank
-   * - no read has waited for 16 cycles while writes are queued
-     - one batch of up to 8 lines
+     - up to 8 lines of that bank
+   * - no read in the queues, the parking buffer or the AR path for 16 cycles
+       while writes are queued
+     - one batch of up to 8 lines from any bank
 
-A batch does not start while a critical read waits anywhere between the AR
-register and its queue head. Between two batches every waiting critical read is
-served, and so is the oldest read of each bank that has a read in the parking
-buffer. The second rule keeps the AR port moving during a long drain.
+A batch ends after its 8th write line or when no write of its kind is left.
+Every write line issued during the batch counts toward the 8, including writes
+that hold a read. A batch does not start while a critical read is accepted and
+not yet issued. Between two batches every waiting critical read is served, and
+so is the oldest read of each bank that has a read in the parking buffer, before
+the next batch starts. The second rule keeps the AR port moving during a long
+drain.
 
-A batch takes its lines from writes whose rows are open, all in one rank, so its
-16 write CAS commands go out every 2 cycles without a gap. The rows for the
-next batch are opened in free command cycles while reads are served.
+The rows that the next batch needs are opened outside the batch, in command
+cycles that the reads leave free (class 1), so a batch mostly finds its rows
+open. During a batch, row hits go first and the batch stays in the rank of the
+last CAS while it has row hits there, so its 16 write CAS commands go out every
+2 cycles without a gap. The reads' closed banks are opened meanwhile (class 2).
 
 Refresh
 -------
 
-Each rank is refreshed once every t_refi cycles. A refresh that falls due may be
-postponed while a critical read waits, up to 8 postponed refreshes per rank,
-after which it goes first. Before a REFRESH every bank of the rank is
-precharged, and the rank then takes no command for t_rfc cycles.
+Each rank is refreshed once every t_refi cycles, rank 1 half an interval after
+rank 0. A refresh that falls due goes ahead of the reads and writes of its
+rank, but is postponed while a critical read waits or a batch runs. At most 8
+may be owed per rank, and a rank that owes 8 is refreshed
+before anything else but the second CAS of a line. Before a REFRESH every bank
+of the rank is precharged, and the rank then takes no command for t_rfc cycles.
+Every REFRESH, software ones included, pays off one owed refresh. No refresh
+falls due while enable is 0.
 
 PHY update
 ----------
@@ -367,8 +410,8 @@ Return path
 ===========
 
 Read data is registered at the DFI input, and that register is cycle 0. The
-first R beat of a line whose ID has nothing ahead is on the R channel at cycle 6
-at the latest, with RREADY high.
+first R beat of a line is on the R channel at cycle 6 at the latest when nothing
+of its ID is ahead, no other line is being sent and RREADY is high.
 
 .. list-table::
    :header-rows: 1
@@ -384,13 +427,13 @@ at the latest, with RREADY high.
    * - 2
      - corrected 128 bits with their error flags registered
    * - 3
-     - row {slot, beat} written into u_rbuf_word0..3 and u_rtag
+     - row {slot, beat} written into u_rbuf_word0..3 and u_rtag through port A
    * - 4
-     - row read back into the register at the macro output
+     - the same row read through port B, as soon as the sender picks the line
    * - 5
-     - R output stage loaded
+     - B_DOUT captured in the register at the macro
    * - 6
-     - beat on s_axi_r* with RVALID high
+     - beat in the R output register, RVALID high
 
 The SRAM's clock-to-output of up to 5.6 ns leaves room for nothing but a
 register at B_DOUT, and the R outputs come from a register because of the 3.3 ns
