@@ -367,7 +367,7 @@ module dmc_axi_slave
   address_t aw_head_entry;
   logic     allocate;
 
-  assign aw_head_entry = aw_fifo[aw_head];
+  assign aw_head_entry = (aw_head == 2'd2) ? aw_fifo[2] : ((aw_head == 2'd1) ? aw_fifo[1] : aw_fifo[0]);
 
   // Completion FIFO in AW order
   typedef struct packed {
@@ -393,7 +393,7 @@ module dmc_axi_slave
   logic         beat_error;
   logic [159:0] beat_row;
 
-  assign w_head_entry = w_fifo[w_head];
+  assign w_head_entry = (w_head == 2'd2) ? w_fifo[2] : ((w_head == 2'd1) ? w_fifo[1] : w_fifo[0]);
   assign beat_data = w_head_entry[127:0];
   assign beat_strb = w_head_entry[143:128];
   assign beat_last = w_head_entry[144];
@@ -689,7 +689,7 @@ module dmc_axi_slave
   logic     park_free_any;
   logic [PARK_DEPTH-1:0] park_push;
 
-  assign ar_head_entry = ar_fifo[ar_head];
+  assign ar_head_entry = (ar_head == 2'd2) ? ar_fifo[2] : ((ar_head == 2'd1) ? ar_fifo[1] : ar_fifo[0]);
   assign ar_critical = (ar_head_entry.qos >= qos_threshold);
   assign park_free_any = (park_valid != '1);
   assign ar_pop = (ar_count != '0) && slot_available && (ar_head_entry.error || park_free_any);

@@ -4,35 +4,31 @@ module dmc_ecc_encode (
   output logic [7:0]  check
 );
 
-  // Codeword position of each data bit, skipping the powers of two
-  function automatic logic [5:0] data_position(input int index);
-    int count;
-    logic [5:0] result;
-    count = 0;
-    result = '0;
+  // Data bits covered by each Hamming check bit. Data bit i sits at the i-th codeword
+  // position that is not a power of two, starting at position 3.
+  function automatic logic [5:0][31:0] coverage();
+    logic [5:0][31:0] masks;
+    int index;
+    masks = '0;
+    index = 0;
     for (int position = 3; position < 39; position++) begin
       if ((position & (position - 1)) != 0) begin
-        if (count == index) begin
-          result = 6'(position);
+        for (int j = 0; j < 6; j++) begin
+          masks[j][index] = position[j];
         end
-        count++;
+        index++;
       end
     end
-    return result;
+    return masks;
   endfunction
+
+  localparam logic [5:0][31:0] COVERAGE = coverage();
 
   logic [5:0] hamming;
   logic       overall;
 
-  always_comb begin
-    hamming = '0;
-    for (int i = 0; i < 32; i++) begin
-      for (int j = 0; j < 6; j++) begin
-        if (data_position(i)[j]) begin
-          hamming[j] = hamming[j] ^ data[i];
-        end
-      end
-    end
+  for (genvar j = 0; j < 6; j++) begin : g_check
+    assign hamming[j] = ^(data & COVERAGE[j]);
   end
 
   assign overall = (^data) ^ (^hamming);

@@ -520,7 +520,9 @@ module dmc_scheduler
       end else if (idle_count != IDLE_CYCLES) begin
         idle_count <= idle_count + 5'd1;
       end
-      if (idle_count == IDLE_CYCLES) begin
+      if (write_total == '0) begin
+        idle_request <= 1'b0;
+      end else if (idle_count == IDLE_CYCLES) begin
         idle_request <= 1'b1;
       end
 
