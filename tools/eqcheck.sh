@@ -1,0 +1,31 @@
+#!/bin/bash
+# Equivalence of a layout's netlist with the RTL (eqcheck job tools/eqcheck.yaml)
+# Arguments: layout database, run folder, RQ_DEPTH, synthesis stages folder.
+set -euo pipefail
+database=$1
+run=$2
+depth=$3
+stages=$4
+
+# eqcheck refuses paths through links and inputs in its own folder
+mkdir -p "$run"
+run=$(realpath "$run")
+rm -rf "$run/in"
+mkdir -p "$run/in"
+
+# Reference: the RTL as word-level cells, without the scan outputs that only the layout drives
+$SYNTH_EXE ref --top sussex_dmc -G RQ_DEPTH="$depth" \
+  --lib "$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+  $(for macro in $SRAM_MACROS; do echo --lib "$SRAM_DIR/lib/${macro}_slow_1p08V_125C.lib"; done) \
+  --remove-port scan_out --findings "$run/in/ref.findings" \
+  -o "$run/in/ref.v" $RTL_FILES
+
+# Candidate: the layout's netlist without the scan outputs
+LAYOUT_DB=$(realpath "$database") NETLIST="$run/in/net.v" $PNR_RUN tools/eqcheck_netlist.tcl
+
+cp "$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib" "$run/in/cells.lib"
+cp -r "$(realpath "$stages")" "$run/in/stages"
+cp tools/eqcheck.yaml "$run/job.yaml"
+
+cd "$run"
+$EQUIV_EXE --config job.yaml
