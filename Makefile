@@ -1,0 +1,124 @@
+# sussex_dmc: synthesis, layout through placement, and the checks that CI runs.
+# The tools and their options are named in tools/flow.mk.
+
+PROJECT_ROOT := $(CURDIR)
+THREADS ?= 8
+export PLATFORM_DIR
+RQ_DEPTH ?= 4
+SIGNOFF_DIR ?= /opt/signoff
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SDC = constraints/sussex_dmc.sdc
+RTL_FILES = rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+include flow/config.mk
+
+SYNTH_DIR = build/synth/rq$(RQ_DEPTH)
+NETLIST = $(SYNTH_DIR)/sussex_dmc.v
+WORK = build/flow
+KEYS = $(WORK)/keys
+RESULTS = $(WORK)/results/ihp-sg13g2/sussex_dmc/base
+REPORTS = $(WORK)/reports/ihp-sg13g2/sussex_dmc/base
+
+include tools/flow.mk
+-include model/model.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(PROJECT_ROOT)/$(WORK) \
+  PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(THREADS) $(ORFS_TOOL) \
+  SYNTH_NETLIST_FILES=$(PROJECT_ROOT)/$(NETLIST)
+
+.PHONY: all synth floorplan place ci-flow early check-floorplan place-report clean-flow FORCE
+all: place
+
+# Stage keys
+# A stage runs again only when the content of its inputs changes: each key is a hash of
+# them and of the key before it, and its file is rewritten only when the hash moves.
+config_section = awk -v name="$(1)" 'previous == "" && /^\# / { inside = ($$0 == "\# " name) } inside; { previous = $$0 }' flow/config.mk
+define write_key
+	@mkdir -p $(dir $@)
+	@{ $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Stage key $(notdir $@) changed"; fi
+endef
+
+SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_TOOL_FILES)
+FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/pin_order.txt \
+  flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk
+GLOBAL_INPUTS = flow/scan_stitch.tcl
+
+$(KEYS)/synth_rq$(RQ_DEPTH).key: FORCE
+	$(call write_key,echo $(RQ_DEPTH); cat $(SYNTH_INPUTS); $(call config_section,Synthesis))
+
+$(KEYS)/floorplan.key: $(NETLIST) FORCE
+	$(call write_key,cat $(NETLIST) $(SDC) $(FLOORPLAN_INPUTS); \
+	  for name in Design "SRAM views" Corners Floorplan Pins "Scan flops" Macros "Power grid"; do \
+	    $(call config_section,$$name); done)
+
+$(KEYS)/global.key: $(KEYS)/floorplan.key FORCE
+	$(call write_key,cat $< $(GLOBAL_INPUTS); \
+	  for name in Placement "Scan chains"; do $(call config_section,$$name); done)
+
+# Synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(KEYS)/synth_rq$(RQ_DEPTH).key
+	@test -n "$(filter %/sussex_dmc.sv,$(RTL_FILES))" || { echo "no RTL top (sussex_dmc.sv) among $(RTL_FILES)"; exit 1; }
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(RQ_DEPTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@awk '/cells$$/ {print "Synthesis: " $$1 " cells, " $$2 " um2"}' $(SYNTH_DIR)/cells.txt
+
+# Floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
+	rm -f $(RESULTS)/[1-6]_* $(REPORTS)/[1-6]_*
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
+
+# Placement
+$(RESULTS)/3_3_place_gp.odb: $(KEYS)/global.key $(RESULTS)/2_floorplan.odb
+	rm -f $(RESULTS)/3_* $(REPORTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(WORK)/sussex_dmc_placed.def place-report
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(WORK)/sussex_dmc_placed.def: $(RESULTS)/3_place.odb
+	LAYOUT_DB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+place-report: $(RESULTS)/3_place.odb
+	LAYOUT_DB=$< REPORT_DIR=$(WORK)/place_report $(PNR_RUN) flow/report_timing.tcl
+
+# CI: the flow through global placement, its checks and the early sign-off. The
+# equivalence of its last netlist with the RTL is a target of tools/flow.mk.
+ci-flow: $(WORK)/ci_checks.ok
+
+$(WORK)/sussex_dmc_gp.def: $(RESULTS)/3_3_place_gp.odb
+	LAYOUT_DB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+$(WORK)/ci_checks.ok: $(RESULTS)/3_3_place_gp.odb $(WORK)/sussex_dmc_gp.def flow/check_ci.tcl
+	rm -f $@
+	LAYOUT_DB=$< CHECK_DIR=$(WORK)/ci_checks $(PNR_RUN) flow/check_ci.tcl
+	touch $@
+
+early: $(WORK)/sussex_dmc_gp.def
+	signoff run signoff/sussex_dmc.toml --early $<
+
+# CHECK_LAYOUT=3_place holds the legalized placement, and CHECK_CASE sources a file of
+# edits into the layout first (tests/cases).
+CHECK_LAYOUT ?= 3_3_place_gp
+check-floorplan: $(RESULTS)/$(CHECK_LAYOUT).odb
+	status=0; \
+	LAYOUT_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan CHECK_CASE=$(CHECK_CASE) \
+	  $(PNR_RUN) flow/check_floorplan.tcl || status=1; \
+	LAYOUT_DB=$< CHECK_STAGE=placement CHECK_CASE=$(CHECK_CASE) \
+	  $(PNR_RUN) flow/check_floorplan.tcl || status=1; \
+	exit $$status
+
+clean-flow:
+	rm -rf $(WORK)

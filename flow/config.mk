@@ -1,0 +1,98 @@
+# sussex_dmc flow settings, by stage
+
+# Design
+export DESIGN_NAME = sussex_dmc
+export DESIGN_NICKNAME = sussex_dmc
+export PLATFORM = ihp-sg13g2
+export SDC_FILE = $(PROJECT_ROOT)/constraints/sussex_dmc.sdc
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+
+# SRAM views
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+
+# Corners
+# Repair sees the slow corner for setup and the fast one for hold.
+export CORNERS = slow fast
+
+# Synthesis
+# The netlist comes from the project's own synthesis (tools/flow.mk).
+export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dl* \
+  sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export OUTLINE_UTILIZATION = 52
+export OUTLINE_ASPECT = 2
+export OUTLINE_MARGIN = 10
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+
+# Pins
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order.txt
+export PIN_WEST_LAYER = Metal3
+export PIN_WEST_TRACK = 0.42
+export PIN_NORTH_LAYER = Metal4
+export PIN_NORTH_TRACK = 0.48
+export PIN_EDGE_MARGIN = 20
+
+# Scan flops
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export SCAN_FLOP_MAP = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_ENABLE_PIN = SCE
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_COLUMN = u_wbuf_lane0 u_wbuf_lane1 u_wbuf_lane2 u_wbuf_lane3 u_wbuf_lane4 \
+  u_wtag u_rtag u_rbuf_word0 u_rbuf_word1 u_rbuf_word2 u_rbuf_word3
+export MACRO_SOUTH_BAND = 450
+export MACRO_CHANNEL = 50
+export MACRO_HALO = 40
+export MACRO_PLACE_HALO = 0 0
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export PDN_TM1_WIDTH = 2.2
+export PDN_TM1_PITCH = 75.6
+export PDN_TM1_OFFSET = 13.6
+export PDN_SRAM_M5_WIDTH = 2.0
+export PDN_SRAM_M5_PITCH = 20.0
+export PDN_SRAM_M5_OFFSET = 4.0
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Scan chains
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_STRIP = 20
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_DATA_PIN = SCD
+export SCAN_CLOCK_PIN = CLK
+export SCAN_LOCKUP_MASTER = sg13g2_dllrq_1
+export SCAN_LOCKUP_DATA_PIN = D
+export SCAN_LOCKUP_CLOCK_PIN = GATE_N
+export SCAN_LOCKUP_RESET_PIN = RESET_B
+export SCAN_LOCKUP_OUT_PIN = Q
+export SCAN_TIE_HIGH_MASTER = sg13g2_tiehi
+export SCAN_TIE_HIGH_PIN = L_HI
+export SCAN_REMOVABLE_DRIVERS = ^sg13g2_(tielo|tiehi|buf_[0-9]+)$$
+export SCAN_END_AVOID = *u_core_reset* *u_ctl_reset* *sync*
+
+# Clock tree
+export HOLD_SLACK_MARGIN = 0.1
+export CTS_CLUSTER_SIZE = 8

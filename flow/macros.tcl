@@ -1,0 +1,70 @@
+# SRAM column against the east core edge
+# The macros lie flat and unmirrored, so each pin edge faces south onto its own channel,
+# which opens west to the logic. From the south: write buffer lanes, tags, read buffer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+
+proc microns {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Find each macro by its instance name
+set column {}
+foreach name $::env(MACRO_COLUMN) {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match "*$name*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macros: [llength $found] macro instances match $name"
+  }
+  lappend column [lindex $found 0]
+}
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+if {$macro_count != [llength $column]} {
+  error "macros: the design holds $macro_count macros, the column [llength $column]"
+}
+
+# Stack them
+# x is the last whole site that keeps the macro inside the core, and y starts on a row.
+set channel [microns $::env(MACRO_CHANNEL)]
+set y [expr {[$core yMin] + [microns $::env(MACRO_SOUTH_BAND)]}]
+set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+foreach inst $column {
+  set master [$inst getMaster]
+  set x [expr {[$core xMax] - [$master getWidth]}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {$y + $channel}]
+  set y [expr {[$core yMin] + (($y - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set top [expr {$y + [$master getHeight]}]
+  if {$top > [$core yMax]} {
+    error "macros: the column passes the north core edge at [$inst getName]"
+  }
+  set y $top
+}
+
+# Keep-outs
+# A hard halo on the west and north sides of each macro. South of it, under the pins, a
+# strip of the channel stays open for the tie cells and registers at the pins.
+set halo [microns $::env(MACRO_HALO)]
+foreach inst $column {
+  set box [$inst getBBox]
+  set top [expr {min([$box yMax] + $halo, [$core yMax])}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] $top
+  odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $top
+}
+puts "Macros: [llength $column] placed in one column against the east core edge"

@@ -1,0 +1,173 @@
+# Scan chains, stitched by location after global placement
+# The flops are shared out into bands from south to north with equal counts, one chain
+# a band, and each chain runs along the band in strips, turning at each end. Within a
+# chain the flops of one clock come first, and a lockup latch on the clock of the last
+# flop before it hands over to the next clock.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set strip [expr {round($::env(SCAN_STRIP) * $dbu)}]
+set data_pin $::env(SCAN_DATA_PIN)
+set clock_pin $::env(SCAN_CLOCK_PIN)
+set scan_masters [dict values [dict create {*}$::env(SCAN_FLOP_MAP)]]
+
+source [file join [file dirname [info script]] clock_root.tcl]
+
+# Flops by clock and place
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  set root [clock_root [$inst findITerm $clock_pin]]
+  if {$root eq ""} {
+    error "scan: no clock port found for [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  lappend flops [list $inst $root $x $y]
+}
+set total [llength $flops]
+if {$total < $chains} {
+  error "scan: $total scan flops for $chains chains"
+}
+
+# Bands of equal count, south to north
+set flops [lsort -integer -index 3 $flops]
+set bands {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  lappend bands [lrange $flops $first $last]
+}
+
+# Order within a band: clock, then strip, then x turning at each strip
+proc strip_order {flops strip} {
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst root x y
+    set row [expr {$y / $strip}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $root $row $along $flop]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  set keyed [lsort -index 0 $keyed]
+  return [lmap item $keyed {lindex $item 3}]
+}
+
+# A chain does not end on the first stage of a synchronizer, whose output must feed
+# nothing but its second stage.
+proc avoid_end {chain patterns} {
+  set last [expr {[llength $chain] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    set name [[lindex $chain $index 0] getName]
+    set avoided 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set avoided 1
+      }
+    }
+    if {!$avoided} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan: every flop of a chain is a synchronizer stage"
+  }
+  if {$index != $last} {
+    set end [lindex $chain $index]
+    set chain [lreplace $chain $index $index]
+    lappend chain $end
+  }
+  return $chain
+}
+
+# Removal of a net that nothing reads, with the tie cells and buffers that drive it
+proc remove_dead_driver {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set upstream "NULL"
+    if {$driver ne ""} {
+      set master [$driver getMaster]
+      if {![regexp $::env(SCAN_REMOVABLE_DRIVERS) [$master getName]]} {
+        return
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set upstream [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+# Stitch
+set tie_master [$db findMaster $::env(SCAN_TIE_HIGH_MASTER)]
+set latch_master [$db findMaster $::env(SCAN_LOCKUP_MASTER)]
+set latches 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [strip_order [lindex $bands $chain] $strip]
+  set order [avoid_end $order $::env(SCAN_END_AVOID)]
+
+  set in_port [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
+  set out_port [$block findBTerm "$::env(SCAN_OUT_PORT)\[$chain\]"]
+  set previous [$in_port getNet]
+  set previous_root ""
+  set previous_clock ""
+  foreach flop $order {
+    lassign $flop inst root x y
+    if {$previous_root ne "" && $root ne $previous_root} {
+      set name "scan_lockup_${chain}_$latches"
+      set latch [odb::dbInst_create $block $latch_master $name]
+      set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+      set tie_net [odb::dbNet_create $block "${name}_reset_n"]
+      set latch_net [odb::dbNet_create $block "${name}_q"]
+      [$tie findITerm $::env(SCAN_TIE_HIGH_PIN)] connect $tie_net
+      [$latch findITerm $::env(SCAN_LOCKUP_RESET_PIN)] connect $tie_net
+      [$latch findITerm $::env(SCAN_LOCKUP_DATA_PIN)] connect $previous
+      [$latch findITerm $::env(SCAN_LOCKUP_CLOCK_PIN)] connect $previous_clock
+      [$latch findITerm $::env(SCAN_LOCKUP_OUT_PIN)] connect $latch_net
+      foreach cell [list $latch $tie] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+      set previous $latch_net
+      incr latches
+    }
+    [$inst findITerm $data_pin] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
+      [$inst findITerm Q] connect $previous
+    }
+    set previous_root $root
+    set previous_clock [[$inst findITerm $clock_pin] getNet]
+  }
+
+  # The RTL ties the scan output low: drive the port from the chain instead, and take off
+  # the tie cell and any buffers that served only the port.
+  set old [$out_port getNet]
+  $out_port disconnect
+  $out_port connect $previous
+  remove_dead_driver $old
+  puts "Scan: chain $chain holds [llength $order] flops, [[lindex $order end 0] getName] last"
+}
+puts "Scan: $total flops in $chains chains, $latches lockup latches"
+
+# New cells on the supplies
+global_connect
