@@ -142,6 +142,7 @@ module dmc_scheduler
   logic [15:0]          candidate_hit;
   logic [15:0]          candidate_open;
   logic [15:0]          candidate_rank;
+  logic [15:0]          candidate_urgent;
   logic [15:0][3:0]     candidate_bank_index;
   logic [15:0]          candidate_non_cas_ok;
   logic [15:0]          candidate_cas_ok;
@@ -154,6 +155,8 @@ module dmc_scheduler
       read_index = {read_head[b].request.rank, 3'(b)};
       write_index = {write_head[b].request.rank, 3'(b)};
       candidate_rank[b] = read_head[b].request.rank;
+      candidate_urgent[b] = read_head[b].urgent;
+      candidate_urgent[b + 8] = write_head[b].urgent;
       candidate_rank[b + 8] = write_head[b].request.rank;
       candidate_bank_index[b] = read_index;
       candidate_bank_index[b + 8] = write_index;
@@ -172,7 +175,7 @@ module dmc_scheduler
             candidate_class[b] = CLASS_CRITICAL;
             candidate_cas_ok[b] = 1'b1;
             candidate_non_cas_ok[b] = 1'b1;
-          end else if (!batch_wanted || serve_one[b] || read_head[b].urgent) begin
+          end else begin
             candidate_class[b] = CLASS_READ;
             candidate_cas_ok[b] = 1'b1;
             candidate_non_cas_ok[b] = 1'b1;
@@ -239,19 +242,19 @@ module dmc_scheduler
     end
   end
 
-  // Highest key wins: class, then CAS, then the rank of the last CAS, then banks at or after
-  // the rotating pointer
-  logic [15:0][5:0] key;
+  // Highest key wins: class, then CAS, then an entry passed over 16 times, then the rank of
+  // the last CAS, then banks at or after the rotating pointer
+  logic [15:0][6:0] key;
   logic [15:0]      winners;
   logic [15:0]      pick;
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      key[c] = {candidate_class[c], candidate_cas[c], (candidate_rank[c] == last_rank), (3'(c % 8) >= rotate)};
+      key[c] = {candidate_class[c], candidate_cas[c], candidate_urgent[c], (candidate_rank[c] == last_rank), (3'(c % 8) >= rotate)};
     end
 
     winners = candidate_ready;
-    for (int k = 5; k >= 0; k--) begin
+    for (int k = 6; k >= 0; k--) begin
       logic [15:0] with_bit;
       for (int c = 0; c < 16; c++) begin
         with_bit[c] = winners[c] && key[c][k];
