@@ -13,7 +13,8 @@ run=$(realpath "$run")
 rm -rf "$run/in"
 mkdir -p "$run/in"
 
-# Reference: the RTL as word-level cells, without the scan outputs that only the layout drives
+# Reference: the RTL as word-level cells, without the scan outputs that only the layout
+# drives. The RTL leaves some values free (x), which the job takes as don't-care.
 $SYNTH_EXE ref --top sussex_dmc -G RQ_DEPTH="$depth" \
   --lib "$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
   $(for macro in $SRAM_MACROS; do echo --lib "$SRAM_DIR/lib/${macro}_slow_1p08V_125C.lib"; done) \
@@ -24,6 +25,9 @@ $SYNTH_EXE ref --top sussex_dmc -G RQ_DEPTH="$depth" \
 LAYOUT_DB=$(realpath "$database") NETLIST="$run/in/net.v" $PNR_RUN tools/eqcheck_netlist.tcl
 
 cp "$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib" "$run/in/cells.lib"
+for macro in $SRAM_MACROS; do
+  cp "$SRAM_DIR/lib/${macro}_slow_1p08V_125C.lib" "$run/in/$macro.lib"
+done
 cp -r "$(realpath "$stages")" "$run/in/stages"
 cp tools/eqcheck.yaml "$run/job.yaml"
 

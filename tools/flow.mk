@@ -24,3 +24,8 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 EQUIV_RUN = PNR_RUN="$(PNR_RUN)" SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
   PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(SRAM_MACROS)" \
   RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) bash tools/eqcheck.sh
+
+# The last netlist of ci-flow (global placement, scan stitched) against the RTL
+.PHONY: eqcheck
+eqcheck: $(WORK)/ci_checks.ok
+	$(EQUIV_RUN) $(RESULTS)/3_3_place_gp.odb build/eqcheck $(RQ_DEPTH) $(SYNTH_DIR)/stages
