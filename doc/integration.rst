@@ -158,10 +158,11 @@ PHY macro and cache bridge. From the south they are:
 #. the AXI write channels (AW, W, B),
 #. the AXI read channels (AR, R).
 
-The AXI4-Lite port, clk, clk_ctl, rst_n, rst_ctl_n, the scan ports and the DFI
-status signals (init, ctrlupd and phyupd) sit on the north edge. The pin order
-file in the repository is the hand-off copy and gives every pin's edge, order
-and layer.
+The north edge carries, from the west: scan_in, scan_en and test_mode, the
+AXI4-Lite port, rst_ctl_n, clk_ctl, clk and rst_n, the DFI status signals
+(init, ctrlupd and phyupd), then scan_out. The pin order file
+(flow/pin_order.txt) is the hand-off copy and gives every pin bit with its edge
+and position. The west edge holds 836 pins and the north edge 128.
 
 Power
 =====

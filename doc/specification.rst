@@ -218,8 +218,7 @@ class, and the pick takes the highest class among the heads whose next command
      - during a batch
    * - 3
      - normal reads
-     - outside a batch, while no batch is wanted, or for a bank named below,
-       or once passed over 16 times
+     - outside a batch
    * - 2
      - ACT for a read whose bank is closed
      - during a batch
@@ -227,8 +226,9 @@ class, and the pick takes the highest class among the heads whose next command
      - PRE and ACT for the rows of queued writes in banks with no read
      - outside a batch
 
-Within a class, a CAS goes before a PRE or ACT, then a command to the rank of
-the last CAS, then the banks in turn after the last one served. A head that is
+Within a class, a CAS goes before a PRE or ACT, then an entry passed over 16
+times, then a command to the rank of the last CAS, then the banks in turn after
+the last one served. A head that is
 not ready never blocks a ready one of a lower class. When the read and write
 heads of one bank want different rows, only the higher class may open or close
 the row. The second CAS of a line takes the cycle 2 after the first ahead of
@@ -297,6 +297,71 @@ the COMMAND register. The scheduler issues it as soon as the bank and rank
 timing of the core allows (tRFC after REFRESH, tMRD of 2 cycles after MODE
 REGISTER SET), and issues no command from the queues and no automatic refresh
 while enable is 0.
+
+DRAM timing
+-----------
+
+The timing unit counts every rule in core cycles of two DRAM clocks. The reset
+values of the TIMING registers suit the DRAM of this design at 274 MHz (tCK
+3.65 ns) with CAS latency 5, write latency 4 and burst length 8, and each is the
+DRAM figure rounded up to whole DRAM clocks and then to whole core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 18 18
+
+   * - field
+     - DRAM rule
+     - DRAM clocks
+     - core cycles
+   * - t_rcd, t_rp
+     - 15 ns
+     - 5
+     - 3
+   * - t_ras
+     - 45 ns
+     - 13
+     - 7
+   * - t_rc
+     - 60 ns
+     - 17
+     - 9
+   * - t_wr
+     - WL + BL/2 + tWR (15 ns) = 4 + 4 + 5
+     - 13
+     - 7
+   * - t_rtp
+     - BL/2 - 2 + tRTP (7.5 ns) = 4 - 2 + 3
+     - 5
+     - 3
+   * - t_rrd
+     - 7.5 ns
+     - 3
+     - 2
+   * - t_faw
+     - 37.5 ns
+     - 11
+     - 6
+   * - t_wtr
+     - WL + BL/2 + tWTR (7.5 ns) = 4 + 4 + 3
+     - 11
+     - 6
+   * - t_rtw
+     - RL + BL/2 + 2 - WL = 5 + 4 + 2 - 4
+     - 7
+     - 4
+   * - t_rank
+     - BL/2 + 2
+     - 6
+     - 3
+   * - t_rfc
+     - 127.5 ns
+     - 35
+     - 18
+   * - t_refi
+     - 7.8 us
+     -
+     - 1068
 
 Ordering
 ========
@@ -713,7 +778,10 @@ macros over the core.
 
 The macros take 981,000 um2, more than half of the placed area, so the
 utilization of the standard-cell area alone is lower. The first synthesis sets
-the real cell area, and the outline is frozen at RTL freeze.
+the real cell area, and the outline is frozen at RTL freeze. The floorplan
+script computes the outline from the synthesized netlist's area. With the first
+synthesis at depth 4 (1.06 mm2 of cells, see the section on size) the same rule
+gives 2.05 mm2 placed, a core of 3.93 mm2 and about 1.40 x 2.80 mm.
 
 Macro column
 ------------
@@ -755,8 +823,10 @@ Pins
      - AXI4-Lite, clocks, resets, scan, DFI status
      - 128
 
-The west order follows the abutting PHY and cache bridge, and the committed pin
-order file is the hand-off copy. 836 pins on a 2,600 um edge leave about 3 um a
+The west order follows the abutting PHY and cache bridge. Within a byte lane
+the pins run wrdata, wrdata_mask, rddata, then the enable and valid bits of
+that lane. The pin order file (flow/pin_order.txt) is the hand-off copy, and
+the pin script reads it. 836 pins on a 2,600 um edge leave about 3 um a
 pin.
 
 Timing budgets
@@ -825,32 +895,50 @@ It is planned at 4 and may be set from 2 to 6 after synthesis, to come nearest
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 25 25 35
+   :widths: 12 16 16 14 22 20
 
    * - RQ_DEPTH
      - cells
+     - without buffers
      - flops
+     - cell area (um2)
      - note
    * - 2
-     - not yet synthesized
-     -
+     - 53,814
+     - 51,403
+     - 11,874
+     - 1,004,474
      -
    * - 3
      - not yet synthesized
      -
      -
-   * - 4
-     - not yet synthesized
      -
+     -
+   * - 4
+     - 56,718
+     -
+     - 12,642
+     - 1,063,606
      - planned
    * - 5
      - not yet synthesized
      -
      -
+     -
+     -
    * - 6
-     - not yet synthesized
+     - 60,967
+     - 58,015
+     - 13,474
+     - 1,135,123
      -
-     -
+
+The figures come from the first synthesis at the slow corner, with every RTL
+register kept as its own flop. Every depth is far above the planned 31,000 cells
+and 8,600 flops, and about 3,000 cells separate depth 2 from depth 4, so the
+depth is not what makes the difference. The size has to come down in the RTL
+before the depth is chosen and the outline frozen.
 
 Scan and clock gating
 =====================
