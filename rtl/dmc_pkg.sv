@@ -105,7 +105,6 @@ package dmc_pkg;
     logic [RQ_INDEX_BITS-1:0] index;
     dmc_request_t             request;
     logic                     critical;
-    logic                     urgent;
   } dmc_read_head_t;
 
   // Head of a write queue
@@ -115,7 +114,6 @@ package dmc_pkg;
     dmc_request_t             request;
     logic                     holds_critical;
     logic                     holds_normal;
-    logic                     urgent;
   } dmc_write_head_t;
 
   // DRAM command from the scheduler to the DFI command unit

@@ -140,7 +140,6 @@ module dmc_read_queue
   logic [RQ_INDEX_BITS-1:0] choice_index;
   dmc_request_t        choice_request;
   logic                choice_critical;
-  logic                choice_urgent;
 
   always_comb begin
     for (int i = 0; i < RQ_DEPTH; i++) begin
@@ -173,13 +172,11 @@ module dmc_read_queue
     choice_index = '0;
     choice_request = '0;
     choice_critical = 1'b0;
-    choice_urgent = 1'b0;
     for (int i = 0; i < RQ_DEPTH; i++) begin
       if (choice[i]) begin
         choice_index = RQ_INDEX_BITS'(i);
         choice_request = request[i];
         choice_critical = critical[i];
-        choice_urgent = (passed[i] == 5'd16);
       end
     end
   end
@@ -192,7 +189,6 @@ module dmc_read_queue
       head.index <= choice_index;
       head.request <= choice_request;
       head.critical <= choice_critical;
-      head.urgent <= choice_urgent;
     end
   end
 

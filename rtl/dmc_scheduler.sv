@@ -39,11 +39,14 @@ module dmc_scheduler
   input  logic [1:0]                rank_closed_ready,
   input  logic [1:0]                refresh_pending,
   input  logic [1:0]                refresh_forced,
-  output logic                      pick_valid,
-  output dmc_command_op_t           pick_op,
-  output logic [1:0]                pick_ranks,
-  output logic [2:0]                pick_bank,
-  output logic [ROW_BITS-1:0]       pick_row,
+  output logic [15:0]               activate_pick,
+  output logic [15:0]               precharge_pick,
+  output logic [15:0]               read_pick,
+  output logic [15:0]               write_pick,
+  output logic [ROW_BITS-1:0]       activate_row,
+  output logic [1:0]                precharge_all_pick,
+  output logic [1:0]                refresh_pick,
+  output logic [1:0]                mode_register_pick,
 
   // Software command
   input  logic                      sw_command_valid,
@@ -136,13 +139,14 @@ module dmc_scheduler
   end
 
   // Candidates: 0..7 read heads, 8..15 write heads
-  logic [15:0]          candidate_ready;
   logic [15:0][2:0]     candidate_class;
-  logic [15:0]          candidate_cas;
   logic [15:0]          candidate_hit;
+  logic [15:0]          cas_allowed;
+  logic [15:0]          precharge_allowed;
+  logic [15:0]          activate_allowed;
+  logic [15:0][1:0]     secondary;
   logic [15:0]          candidate_open;
   logic [15:0]          candidate_rank;
-  logic [15:0]          candidate_urgent;
   logic [15:0][3:0]     candidate_bank_index;
   logic [15:0]          candidate_non_cas_ok;
   logic [15:0]          candidate_cas_ok;
@@ -155,8 +159,6 @@ module dmc_scheduler
       read_index = {read_head[b].request.rank, 3'(b)};
       write_index = {write_head[b].request.rank, 3'(b)};
       candidate_rank[b] = read_head[b].request.rank;
-      candidate_urgent[b] = read_head[b].urgent;
-      candidate_urgent[b + 8] = write_head[b].urgent;
       candidate_rank[b + 8] = write_head[b].request.rank;
       candidate_bank_index[b] = read_index;
       candidate_bank_index[b + 8] = write_index;
@@ -228,47 +230,85 @@ module dmc_scheduler
 
       rank_free = !refresh_request[candidate_rank[c]];
       locked = (phase != 2'd0) && (second_rank == candidate_rank[c]) && (second_bank == candidate_bank_index[c][2:0]);
-      candidate_cas[c] = candidate_hit[c];
-      if (candidate_hit[c]) begin
-        candidate_ready[c] = candidate_cas_ok[c] && rank_free && (phase == 2'd0) && ((c < 8) ? read_ready[candidate_bank_index[c]] : write_ready[candidate_bank_index[c]]);
-      end else if (candidate_open[c]) begin
-        candidate_ready[c] = candidate_non_cas_ok[c] && !locked && precharge_ready[candidate_bank_index[c]];
-      end else begin
-        candidate_ready[c] = candidate_non_cas_ok[c] && rank_free && activate_ready[candidate_bank_index[c]];
-      end
-      if (candidate_class[c] == CLASS_NONE) begin
-        candidate_ready[c] = 1'b0;
-      end
+      cas_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_cas_ok[c] && rank_free && (phase == 2'd0) && ((c < 8) ? read_ready[candidate_bank_index[c]] : write_ready[candidate_bank_index[c]]);
+      precharge_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_non_cas_ok[c] && !locked && precharge_ready[candidate_bank_index[c]];
+      activate_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_non_cas_ok[c] && rank_free && activate_ready[candidate_bank_index[c]];
+      secondary[c] = {(candidate_rank[c] == last_rank), (3'(c % 8) >= rotate)};
     end
   end
 
-  // Highest key wins: class, then CAS, then an entry passed over 16 times, then the rank of
-  // the last CAS, then banks at or after the rotating pointer
-  logic [15:0][6:0] key;
-  logic [15:0]      winners;
-  logic [15:0]      pick;
+  // The row compare is the only late input of a candidate: every other term comes from
+  // registers, so the pick is two flat priority levels over the 16 candidates.
+  logic [15:0] candidate_ready;
+  logic [15:0] level_hit;
+  logic [15:0] level_miss;
+  logic [15:0] first_winners;
+  logic [3:1]  secondary_present;
+  logic [3:0]  secondary_best;
+  logic [15:0] winners;
+  logic [15:0] pick;
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
-      key[c] = {candidate_class[c], candidate_cas[c], candidate_urgent[c], (candidate_rank[c] == last_rank), (3'(c % 8) >= rotate)};
+      candidate_ready[c] = candidate_hit[c] ? cas_allowed[c] : (candidate_open[c] ? precharge_allowed[c] : activate_allowed[c]);
     end
 
-    winners = candidate_ready;
-    for (int k = 6; k >= 0; k--) begin
-      logic [15:0] with_bit;
-      for (int c = 0; c < 16; c++) begin
-        with_bit[c] = winners[c] && key[c][k];
-      end
-      if (with_bit != '0) begin
-        winners = with_bit;
+    // Primary level: class, then CAS before activate and precharge
+    level_hit = '0;
+    level_miss = '0;
+    for (int c = 0; c < 16; c++) begin
+      if (candidate_ready[c]) begin
+        if (candidate_hit[c]) begin
+          level_hit[candidate_class[c] * 2 + 1] = 1'b1;
+        end else begin
+          level_miss[candidate_class[c] * 2] = 1'b1;
+        end
       end
     end
 
-    pick = '0;
-    for (int c = 15; c >= 0; c--) begin
-      if (winners[c]) begin
-        pick = '0;
-        pick[c] = 1'b1;
+    for (int c = 0; c < 16; c++) begin
+      logic [15:0] levels;
+      logic [15:0] above;
+      levels = level_hit | level_miss;
+      above = '0;
+      for (int l = 0; l < 16; l++) begin
+        if (l > candidate_class[c] * 2 + (candidate_hit[c] ? 1 : 0)) begin
+          above[l] = 1'b1;
+        end
+      end
+      first_winners[c] = candidate_ready[c] && ((levels & above) == '0);
+    end
+
+    // Secondary level: the rank of the last CAS, then banks at or after the pointer
+    secondary_present = '0;
+    for (int c = 0; c < 16; c++) begin
+      for (int k = 1; k < 4; k++) begin
+        if (first_winners[c] && (secondary[c] == 2'(k))) begin
+          secondary_present[k] = 1'b1;
+        end
+      end
+    end
+    secondary_best = '0;
+    if (secondary_present[3]) begin
+      secondary_best[3] = 1'b1;
+    end else if (secondary_present[2]) begin
+      secondary_best[2] = 1'b1;
+    end else if (secondary_present[1]) begin
+      secondary_best[1] = 1'b1;
+    end else begin
+      secondary_best[0] = 1'b1;
+    end
+    for (int c = 0; c < 16; c++) begin
+      winners[c] = first_winners[c] && secondary_best[secondary[c]];
+    end
+
+    // Lowest index among equals
+    for (int c = 0; c < 16; c++) begin
+      pick[c] = winners[c];
+      for (int d = 0; d < c; d++) begin
+        if (winners[d]) begin
+          pick[c] = 1'b0;
+        end
       end
     end
   end
@@ -302,105 +342,175 @@ module dmc_scheduler
     end
   end
 
-  // Final choice of the cycle
-  logic                 choose_second;
-  logic                 choose_queue;
+  // Sources in order: second CAS, software command, refresh, queue heads
+  logic choose_second;
+  logic choose_sw;
+  logic choose_refresh_precharge;
+  logic choose_refresh;
+  logic queue_allowed;
+
+  assign choose_second = (phase == 2'd2);
+  assign choose_sw = !choose_second && sw_issue;
+  assign choose_refresh_precharge = !choose_second && !sw_issue && !hold && (refresh_precharge != '0);
+  assign choose_refresh = !choose_second && !sw_issue && !hold && (refresh_precharge == '0) && (refresh_command != '0);
+  assign queue_allowed = !choose_second && !sw_issue && !hold && (refresh_precharge == '0) && (refresh_command == '0) && core_enable;
+
+  // Queue pick as per-bank commands
+  logic [15:0] pick_queue;
+  logic [15:0] pick_cas;
+  logic [15:0] pick_precharge;
+  logic [15:0] pick_activate;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      pick_queue[c] = queue_allowed && pick[c];
+      pick_cas[c] = pick_queue[c] && candidate_hit[c];
+      pick_precharge[c] = pick_queue[c] && !candidate_hit[c] && candidate_open[c];
+      pick_activate[c] = pick_queue[c] && !candidate_open[c];
+    end
+
+    activate_pick = '0;
+    precharge_pick = '0;
+    read_pick = '0;
+    write_pick = '0;
+    for (int b = 0; b < 8; b++) begin
+      for (int r = 0; r < 2; r++) begin
+        logic read_here;
+        logic write_here;
+        read_here = (candidate_rank[b] == 1'(r));
+        write_here = (candidate_rank[b + 8] == 1'(r));
+        activate_pick[8 * r + b] = (pick_activate[b] && read_here) || (pick_activate[b + 8] && write_here);
+        precharge_pick[8 * r + b] = (pick_precharge[b] && read_here) || (pick_precharge[b + 8] && write_here);
+        read_pick[8 * r + b] = (pick_cas[b] && read_here) || (choose_second && !second_write && (second_rank == 1'(r)) && (second_bank == 3'(b)));
+        write_pick[8 * r + b] = (pick_cas[b + 8] && write_here) || (choose_second && second_write && (second_rank == 1'(r)) && (second_bank == 3'(b)));
+      end
+    end
+
+    precharge_all_pick = '0;
+    refresh_pick = '0;
+    mode_register_pick = '0;
+    if (choose_sw && (sw_command.op == SW_PRECHARGE_ALL)) begin
+      precharge_all_pick = sw_ranks;
+    end
+    if (choose_sw && (sw_command.op == SW_REFRESH)) begin
+      refresh_pick = sw_ranks;
+    end
+    if (choose_sw && (sw_command.op == SW_MODE_REGISTER)) begin
+      mode_register_pick = sw_ranks;
+    end
+    if (choose_refresh_precharge) begin
+      precharge_all_pick = refresh_precharge[0] ? 2'b01 : 2'b10;
+    end
+    if (choose_refresh) begin
+      refresh_pick = refresh_command[0] ? 2'b01 : 2'b10;
+    end
+
+    for (int b = 0; b < 8; b++) begin
+      read_pop[b] = pick_cas[b];
+      write_pop[b] = pick_cas[b + 8];
+    end
+  end
+
+  // Fields of the chosen head
   logic                 choose_read;
   logic [2:0]           choose_bank;
-  dmc_request_t         chosen_read_request;
-  logic                 chosen_read_critical;
-  dmc_request_t         chosen_write_request;
   dmc_request_t         chosen_request;
+  logic                 chosen_read_critical;
   logic                 chosen_cas;
   logic                 chosen_open;
 
   always_comb begin
-    chosen_read_request = '0;
-    chosen_read_critical = 1'b0;
-    chosen_write_request = '0;
-    choose_bank = '0;
     choose_read = 1'b0;
+    choose_bank = '0;
+    chosen_request = '0;
+    chosen_read_critical = 1'b0;
     chosen_cas = 1'b0;
     chosen_open = 1'b0;
-    for (int c = 0; c < 16; c++) begin
-      if (pick[c]) begin
-        choose_bank = 3'(c % 8);
-        choose_read = (c < 8);
-        chosen_cas = candidate_cas[c];
-        chosen_open = candidate_open[c];
-      end
-    end
     for (int b = 0; b < 8; b++) begin
       if (pick[b]) begin
-        chosen_read_request = read_head[b].request;
+        choose_read = 1'b1;
+        choose_bank = 3'(b);
+        chosen_request = read_head[b].request;
         chosen_read_critical = read_head[b].critical;
+        chosen_cas = candidate_hit[b];
+        chosen_open = candidate_open[b];
       end
       if (pick[b + 8]) begin
-        chosen_write_request = write_head[b].request;
+        choose_bank = 3'(b);
+        chosen_request = write_head[b].request;
+        chosen_cas = candidate_hit[b + 8];
+        chosen_open = candidate_open[b + 8];
       end
     end
-    chosen_request = choose_read ? chosen_read_request : chosen_write_request;
   end
 
-  always_comb begin
-    choose_second = (phase == 2'd2);
-    choose_queue = 1'b0;
-    pick_valid = 1'b0;
-    pick_op = CMD_NONE;
-    pick_ranks = '0;
-    pick_bank = '0;
-    pick_row = '0;
-    read_pop = '0;
-    write_pop = '0;
+  assign activate_row = chosen_request.row;
 
+  // Command for the DFI pipeline
+  logic            next_valid;
+  dmc_command_op_t next_op;
+  logic [1:0]      next_ranks;
+  logic [2:0]      next_bank;
+  logic [13:0]     next_address;
+
+  always_comb begin
+    next_valid = 1'b0;
+    next_op = CMD_NONE;
+    next_ranks = '0;
+    next_bank = '0;
+    next_address = '0;
     if (choose_second) begin
-      pick_valid = 1'b1;
-      pick_op = second_write ? CMD_WRITE : CMD_READ;
-      pick_ranks = second_rank ? 2'b10 : 2'b01;
-      pick_bank = second_bank;
-      pick_row = second_row;
-    end else if (sw_issue) begin
-      pick_ranks = sw_ranks;
-      pick_bank = sw_command.bank;
-      pick_row = sw_command.address;
-      pick_valid = (sw_command.op != SW_NOP);
+      next_valid = 1'b1;
+      next_op = second_write ? CMD_WRITE : CMD_READ;
+      next_ranks = second_rank ? 2'b10 : 2'b01;
+      next_bank = second_bank;
+      next_address = {4'b0000, second_line, 1'b1, 3'b000};
+    end else if (choose_sw) begin
+      next_valid = (sw_command.op != SW_NOP);
+      next_ranks = sw_ranks;
+      next_bank = sw_command.bank;
       case (sw_command.op)
-        SW_PRECHARGE_ALL: pick_op = CMD_PRECHARGE_ALL;
-        SW_REFRESH: pick_op = CMD_REFRESH;
-        SW_MODE_REGISTER: pick_op = CMD_MODE_REGISTER;
-        SW_CKE_HIGH: pick_op = CMD_CKE_HIGH;
-        SW_CKE_LOW: pick_op = CMD_CKE_LOW;
-        default: pick_op = CMD_NONE;
+        SW_PRECHARGE_ALL: begin
+          next_op = CMD_PRECHARGE_ALL;
+          next_address = 14'(1 << 10);
+        end
+        SW_REFRESH: next_op = CMD_REFRESH;
+        SW_MODE_REGISTER: begin
+          next_op = CMD_MODE_REGISTER;
+          next_address = sw_command.address;
+        end
+        SW_CKE_HIGH: next_op = CMD_CKE_HIGH;
+        SW_CKE_LOW: next_op = CMD_CKE_LOW;
+        default: next_op = CMD_NONE;
       endcase
-    end else if (!hold && (refresh_precharge != '0)) begin
-      pick_valid = 1'b1;
-      pick_op = CMD_PRECHARGE_ALL;
-      pick_ranks = refresh_precharge[0] ? 2'b01 : 2'b10;
-    end else if (!hold && (refresh_command != '0)) begin
-      pick_valid = 1'b1;
-      pick_op = CMD_REFRESH;
-      pick_ranks = refresh_command[0] ? 2'b01 : 2'b10;
-    end else if (!hold && core_enable && (pick != '0)) begin
-      choose_queue = 1'b1;
-      pick_valid = 1'b1;
-      pick_ranks = chosen_request.rank ? 2'b10 : 2'b01;
-      pick_bank = choose_bank;
-      pick_row = chosen_request.row;
+    end else if (choose_refresh_precharge) begin
+      next_valid = 1'b1;
+      next_op = CMD_PRECHARGE_ALL;
+      next_ranks = precharge_all_pick;
+      next_address = 14'(1 << 10);
+    end else if (choose_refresh) begin
+      next_valid = 1'b1;
+      next_op = CMD_REFRESH;
+      next_ranks = refresh_pick;
+    end else if (pick_queue != '0) begin
+      next_valid = 1'b1;
+      next_ranks = chosen_request.rank ? 2'b10 : 2'b01;
+      next_bank = choose_bank;
       if (chosen_cas) begin
-        pick_op = choose_read ? CMD_READ : CMD_WRITE;
-        read_pop[choose_bank] = choose_read;
-        write_pop[choose_bank] = !choose_read;
+        next_op = choose_read ? CMD_READ : CMD_WRITE;
+        next_address = {4'b0000, chosen_request.line, 1'b0, 3'b000};
       end else if (chosen_open) begin
-        pick_op = CMD_PRECHARGE;
+        next_op = CMD_PRECHARGE;
       end else begin
-        pick_op = CMD_ACTIVATE;
+        next_op = CMD_ACTIVATE;
+        next_address = chosen_request.row;
       end
     end
   end
 
   logic first_cas;
 
-  assign first_cas = choose_queue && chosen_cas;
+  assign first_cas = (pick_queue != '0) && chosen_cas;
 
   // Line state and registered outputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -433,23 +543,11 @@ module dmc_scheduler
         second_slot <= chosen_request.slot;
       end
 
-      command_valid <= pick_valid;
-      command.op <= pick_op;
-      command.ranks <= pick_ranks;
-      command.bank <= pick_bank;
-      command.address <= pick_row;
-      if (first_cas) begin
-        command.address <= {4'b0000, chosen_request.line, 1'b0, 3'b000};
-      end
-      if (choose_second) begin
-        command.address <= {4'b0000, second_line, 1'b1, 3'b000};
-      end
-      if (pick_op == CMD_PRECHARGE_ALL) begin
-        command.address <= 14'(1 << 10);
-      end
-      if ((pick_op == CMD_REFRESH) || (pick_op == CMD_PRECHARGE)) begin
-        command.address <= '0;
-      end
+      command_valid <= next_valid;
+      command.op <= next_op;
+      command.ranks <= next_ranks;
+      command.bank <= next_bank;
+      command.address <= next_address;
 
       issue_valid <= (first_cas && choose_read) || (choose_second && !second_write);
       write_issue_valid <= (first_cas && !choose_read) || (choose_second && second_write);
@@ -474,8 +572,8 @@ module dmc_scheduler
       end
 
       critical_issued <= first_cas && choose_read && chosen_read_critical;
-      sw_command_done <= sw_issue;
-      if (sw_issue) begin
+      sw_command_done <= choose_sw;
+      if (choose_sw) begin
         sw_wait_low <= 1'b1;
       end else if (!sw_command_valid) begin
         sw_wait_low <= 1'b0;

@@ -1,63 +1,56 @@
 // Bank and rank timing of the DRAM, in core cycles.
 // Every counter holds the cycles left until its command is legal again, so a command at
 // cycle t with a minimum spacing of n loads n-1 and the next one may go at cycle t+n.
-// Counters only ever grow to the larger of their remaining and new value. Refresh falls due
-// every t_refi cycles per rank (rank 1 half a period later) and up to 8 may be postponed.
+// Counters only ever grow to the larger of their remaining and new value. The ready flags
+// are registered from the next counter values, so the scheduler's pick reads them straight
+// from flops. Refresh falls due every t_refi cycles per rank (rank 1 half a period later)
+// and up to 8 may be postponed.
 module dmc_timing
   import dmc_pkg::*;
 (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic [3:0]               t_rcd,
-  input  logic [3:0]               t_rp,
-  input  logic [4:0]               t_ras,
-  input  logic [4:0]               t_rc,
-  input  logic [3:0]               t_wr,
-  input  logic [3:0]               t_rtp,
-  input  logic [3:0]               t_rrd,
-  input  logic [3:0]               t_faw,
-  input  logic [3:0]               t_wtr,
-  input  logic [3:0]               t_rtw,
-  input  logic [3:0]               t_rank,
-  input  logic [5:0]               t_rfc,
-  input  logic [11:0]              t_refi,
-  input  logic                     refresh_enable,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic [3:0]                t_rcd,
+  input  logic [3:0]                t_rp,
+  input  logic [4:0]                t_ras,
+  input  logic [4:0]                t_rc,
+  input  logic [3:0]                t_wr,
+  input  logic [3:0]                t_rtp,
+  input  logic [3:0]                t_rrd,
+  input  logic [3:0]                t_faw,
+  input  logic [3:0]                t_wtr,
+  input  logic [3:0]                t_rtw,
+  input  logic [3:0]                t_rank,
+  input  logic [5:0]                t_rfc,
+  input  logic [11:0]               t_refi,
+  input  logic                      refresh_enable,
 
-  // Command picked this cycle
-  input  logic                     command_valid,
-  input  dmc_command_op_t          command_op,
-  input  logic [1:0]               command_ranks,
-  input  logic [2:0]               command_bank,
-  input  logic [ROW_BITS-1:0]      command_row,
+  // Command picked this cycle, one-hot over {rank, bank}
+  input  logic [15:0]               activate,
+  input  logic [15:0]               precharge,
+  input  logic [15:0]               read,
+  input  logic [15:0]               write,
+  input  logic [ROW_BITS-1:0]       activate_row,
+  input  logic [1:0]                precharge_all,
+  input  logic [1:0]                refresh,
+  input  logic [1:0]                mode_register,
 
   // Bank state, index {rank, bank}
-  output logic [15:0]              bank_open,
+  output logic [15:0]               bank_open,
   output logic [15:0][ROW_BITS-1:0] open_row,
-  output logic [15:0]              activate_ready,
-  output logic [15:0]              precharge_ready,
-  output logic [15:0]              read_ready,
-  output logic [15:0]              write_ready,
+  output logic [15:0]               activate_ready,
+  output logic [15:0]               precharge_ready,
+  output logic [15:0]               read_ready,
+  output logic [15:0]               write_ready,
 
   // Rank state
-  output logic [1:0]               any_open,
-  output logic [1:0]               precharge_all_ready,
-  output logic [1:0]               rank_closed_ready,
-  output logic [1:0]               refresh_pending,
-  output logic [1:0]               refresh_forced
+  output logic [1:0]                any_open,
+  output logic [1:0]                precharge_all_ready,
+  output logic [1:0]                rank_closed_ready,
+  output logic [1:0]                refresh_pending,
+  output logic [1:0]                refresh_forced
 );
 
-  logic [15:0][4:0] cas_count;
-  logic [15:0][4:0] precharge_count;
-  logic [15:0][4:0] activate_count;
-  logic [1:0][4:0]  rrd_count;
-  logic [1:0][3:0][4:0] faw_count;
-  logic [1:0][5:0]  rank_wait;
-  logic [1:0][4:0]  read_count;
-  logic [1:0][4:0]  write_count;
-  logic [11:0]      refresh_interval;
-  logic [1:0][3:0]  postponed;
-
-  // Loads of the programmed values less one
   function automatic logic [4:0] less_one(input logic [4:0] value);
     return (value == 5'd0) ? 5'd0 : value - 5'd1;
   endfunction
@@ -70,6 +63,7 @@ module dmc_timing
     return (a > b) ? a : b;
   endfunction
 
+  // Loads of the programmed values less one
   logic [4:0] load_rcd;
   logic [4:0] load_rp;
   logic [4:0] load_ras;
@@ -82,6 +76,7 @@ module dmc_timing
   logic [4:0] load_rtw;
   logic [4:0] load_rank;
   logic [4:0] load_rank_rtw;
+  logic [5:0] load_rfc;
 
   assign load_rcd = less_one({1'b0, t_rcd});
   assign load_rp = less_one({1'b0, t_rp});
@@ -95,174 +90,215 @@ module dmc_timing
   assign load_rtw = less_one({1'b0, t_rtw});
   assign load_rank = less_one({1'b0, t_rank});
   assign load_rank_rtw = larger(load_rank, load_rtw);
+  assign load_rfc = (t_rfc == '0) ? '0 : t_rfc - 6'd1;
 
-  // Command decode
-  logic is_activate;
-  logic is_read;
-  logic is_write;
-  logic is_precharge;
-  logic is_precharge_all;
-  logic is_refresh;
-  logic is_mode_register;
+  // Rank-level events
+  logic [1:0] rank_activate;
+  logic [1:0] rank_read;
+  logic [1:0] rank_write;
 
-  assign is_activate = command_valid && (command_op == CMD_ACTIVATE);
-  assign is_read = command_valid && (command_op == CMD_READ);
-  assign is_write = command_valid && (command_op == CMD_WRITE);
-  assign is_precharge = command_valid && (command_op == CMD_PRECHARGE);
-  assign is_precharge_all = command_valid && (command_op == CMD_PRECHARGE_ALL);
-  assign is_refresh = command_valid && (command_op == CMD_REFRESH);
-  assign is_mode_register = command_valid && (command_op == CMD_MODE_REGISTER);
+  always_comb begin
+    for (int r = 0; r < NUM_RANKS; r++) begin
+      rank_activate[r] = (activate[8 * r +: 8] != '0);
+      rank_read[r] = (read[8 * r +: 8] != '0);
+      rank_write[r] = (write[8 * r +: 8] != '0);
+    end
+  end
 
-  // Per-bank counters and open rows
+  // Per-bank counters, open rows and bank ready flags
+  logic [15:0] activate_bank_ok;
+  logic [15:0] precharge_bank_ok;
+  logic [15:0] cas_bank_ok;
+
   for (genvar rb = 0; rb < 16; rb++) begin : g_bank
     localparam int RANK = rb / 8;
-    localparam int BANK = rb % 8;
-    logic selected;
-    logic rank_selected;
+    logic [4:0] cas_count;
+    logic [4:0] precharge_count;
+    logic [4:0] activate_count;
+    logic [4:0] cas_down;
+    logic [4:0] precharge_down;
+    logic [4:0] activate_down;
+    logic [4:0] cas_next;
+    logic [4:0] precharge_next;
+    logic [4:0] activate_next;
+    logic       open_next;
+    logic       closing;
 
-    assign selected = command_ranks[RANK] && (command_bank == 3'(BANK));
-    assign rank_selected = command_ranks[RANK];
+    assign closing = precharge[rb] || precharge_all[RANK];
+    assign cas_down = count_down(cas_count);
+    assign precharge_down = count_down(precharge_count);
+    assign activate_down = count_down(activate_count);
+
+    always_comb begin
+      cas_next = cas_down;
+      precharge_next = precharge_down;
+      activate_next = activate_down;
+      open_next = bank_open[rb];
+      if (activate[rb]) begin
+        cas_next = load_rcd;
+        precharge_next = load_ras;
+        activate_next = load_rc;
+        open_next = 1'b1;
+      end
+      if (read[rb]) begin
+        precharge_next = larger(precharge_down, load_rtp);
+      end
+      if (write[rb]) begin
+        precharge_next = larger(precharge_down, load_wr);
+      end
+      if (closing) begin
+        activate_next = larger(activate_down, load_rp);
+        open_next = 1'b0;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_open[rb] <= 1'b0;
         open_row[rb] <= '0;
-        cas_count[rb] <= '0;
-        precharge_count[rb] <= '0;
-        activate_count[rb] <= '0;
+        cas_count <= '0;
+        precharge_count <= '0;
+        activate_count <= '0;
+        activate_bank_ok[rb] <= 1'b1;
+        precharge_bank_ok[rb] <= 1'b0;
+        cas_bank_ok[rb] <= 1'b0;
       end else begin
-        cas_count[rb] <= count_down(cas_count[rb]);
-        precharge_count[rb] <= count_down(precharge_count[rb]);
-        activate_count[rb] <= count_down(activate_count[rb]);
-
-        if (is_activate && selected) begin
-          bank_open[rb] <= 1'b1;
-          open_row[rb] <= command_row;
-          cas_count[rb] <= load_rcd;
-          precharge_count[rb] <= load_ras;
-          activate_count[rb] <= load_rc;
-        end
-
-        if (is_read && selected) begin
-          precharge_count[rb] <= larger(count_down(precharge_count[rb]), load_rtp);
-        end
-
-        if (is_write && selected) begin
-          precharge_count[rb] <= larger(count_down(precharge_count[rb]), load_wr);
-        end
-
-        if ((is_precharge && selected) || (is_precharge_all && rank_selected)) begin
-          bank_open[rb] <= 1'b0;
-          activate_count[rb] <= larger(count_down(activate_count[rb]), load_rp);
+        bank_open[rb] <= open_next;
+        cas_count <= cas_next;
+        precharge_count <= precharge_next;
+        activate_count <= activate_next;
+        activate_bank_ok[rb] <= !open_next && (activate_next == '0);
+        precharge_bank_ok[rb] <= open_next && (precharge_next == '0);
+        cas_bank_ok[rb] <= open_next && (cas_next == '0);
+        if (activate[rb]) begin
+          open_row[rb] <= activate_row;
         end
       end
     end
-
-    assign activate_ready[rb] = !bank_open[rb] && (activate_count[rb] == '0) && (rrd_count[RANK] == '0) && (rank_wait[RANK] == '0) && ((faw_count[RANK][0] == '0) || (faw_count[RANK][1] == '0) || (faw_count[RANK][2] == '0) || (faw_count[RANK][3] == '0));
-    assign precharge_ready[rb] = bank_open[rb] && (precharge_count[rb] == '0) && (rank_wait[RANK] == '0);
-    assign read_ready[rb] = bank_open[rb] && (cas_count[rb] == '0) && (read_count[RANK] == '0) && (rank_wait[RANK] == '0);
-    assign write_ready[rb] = bank_open[rb] && (cas_count[rb] == '0) && (write_count[RANK] == '0) && (rank_wait[RANK] == '0);
   end
 
-  // Per-rank counters
-  for (genvar r = 0; r < NUM_RANKS; r++) begin : g_rank
-    logic selected;
-    logic other_selected;
-    logic [3:0] faw_load;
-    logic [7:0] open_banks;
-    logic [7:0] banks_precharge_ok;
-    logic [7:0] banks_closed_ok;
+  // Per-rank counters and rank ready flags
+  logic [1:0] activate_rank_ok;
+  logic [1:0] read_rank_ok;
+  logic [1:0] write_rank_ok;
+  logic [1:0] rank_idle;
 
-    assign selected = command_ranks[r];
-    assign other_selected = command_ranks[1-r];
+  for (genvar r = 0; r < NUM_RANKS; r++) begin : g_rank
+    logic [4:0]      rrd_count;
+    logic [3:0][4:0] faw_count;
+    logic [5:0]      rank_wait;
+    logic [4:0]      read_count;
+    logic [4:0]      write_count;
+    logic [4:0]      rrd_next;
+    logic [3:0][4:0] faw_next;
+    logic [5:0]      wait_next;
+    logic [4:0]      read_next;
+    logic [4:0]      write_next;
+    logic [3:0]      faw_load;
 
     // First free window slot takes the activate
     always_comb begin
       faw_load = '0;
-      if (faw_count[r][0] == '0) begin
+      if (faw_count[0] == '0) begin
         faw_load[0] = 1'b1;
-      end else if (faw_count[r][1] == '0) begin
+      end else if (faw_count[1] == '0) begin
         faw_load[1] = 1'b1;
-      end else if (faw_count[r][2] == '0) begin
+      end else if (faw_count[2] == '0) begin
         faw_load[2] = 1'b1;
       end else begin
         faw_load[3] = 1'b1;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        rrd_count[r] <= '0;
-        faw_count[r] <= '0;
-        rank_wait[r] <= '0;
-        read_count[r] <= '0;
-        write_count[r] <= '0;
-      end else begin
-        rrd_count[r] <= count_down(rrd_count[r]);
-        for (int k = 0; k < 4; k++) begin
-          faw_count[r][k] <= count_down(faw_count[r][k]);
-        end
-        rank_wait[r] <= (rank_wait[r] == '0) ? '0 : rank_wait[r] - 6'd1;
-        read_count[r] <= count_down(read_count[r]);
-        write_count[r] <= count_down(write_count[r]);
+    always_comb begin
+      rrd_next = count_down(rrd_count);
+      for (int k = 0; k < 4; k++) begin
+        faw_next[k] = count_down(faw_count[k]);
+      end
+      wait_next = (rank_wait == '0) ? '0 : rank_wait - 6'd1;
+      read_next = count_down(read_count);
+      write_next = count_down(write_count);
 
-        if (is_activate && selected) begin
-          rrd_count[r] <= load_rrd;
-          for (int k = 0; k < 4; k++) begin
-            if (faw_load[k]) begin
-              faw_count[r][k] <= load_faw;
-            end
+      if (rank_activate[r]) begin
+        rrd_next = load_rrd;
+        for (int k = 0; k < 4; k++) begin
+          if (faw_load[k]) begin
+            faw_next[k] = load_faw;
           end
         end
+      end
 
-        if (is_refresh && selected) begin
-          rank_wait[r] <= (t_rfc == '0) ? '0 : t_rfc - 6'd1;
-        end
+      if (refresh[r]) begin
+        wait_next = load_rfc;
+      end
 
-        // Mode register set to any command, tMRD of 2 cycles
-        if (is_mode_register && selected) begin
-          rank_wait[r] <= 6'd1;
-        end
+      // Mode register set to any command, tMRD of 2 cycles
+      if (mode_register[r]) begin
+        wait_next = 6'd1;
+      end
 
-        if (is_write && selected) begin
-          read_count[r] <= larger(count_down(read_count[r]), load_wtr);
-        end
+      if (rank_write[r]) begin
+        read_next = larger(count_down(read_count), load_wtr);
+      end
 
-        if (is_read && selected) begin
-          write_count[r] <= larger(count_down(write_count[r]), load_rtw);
-        end
+      if (rank_read[r]) begin
+        write_next = larger(count_down(write_count), load_rtw);
+      end
 
-        if (is_write && other_selected) begin
-          read_count[r] <= larger(count_down(read_count[r]), load_rank);
-          write_count[r] <= larger(count_down(write_count[r]), load_rank);
-        end
+      if (rank_write[1 - r]) begin
+        read_next = larger(count_down(read_count), load_rank);
+        write_next = larger(count_down(write_count), load_rank);
+      end
 
-        if (is_read && other_selected) begin
-          read_count[r] <= larger(count_down(read_count[r]), load_rank);
-          write_count[r] <= larger(count_down(write_count[r]), load_rank_rtw);
-        end
+      if (rank_read[1 - r]) begin
+        read_next = larger(count_down(read_count), load_rank);
+        write_next = larger(count_down(write_count), load_rank_rtw);
       end
     end
 
-    for (genvar b = 0; b < 8; b++) begin : g_bank_state
-      assign open_banks[b] = bank_open[r * 8 + b];
-      assign banks_precharge_ok[b] = !bank_open[r * 8 + b] || (precharge_count[r * 8 + b] == '0);
-      assign banks_closed_ok[b] = !bank_open[r * 8 + b] && (activate_count[r * 8 + b] == '0);
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rrd_count <= '0;
+        faw_count <= '0;
+        rank_wait <= '0;
+        read_count <= '0;
+        write_count <= '0;
+        activate_rank_ok[r] <= 1'b1;
+        read_rank_ok[r] <= 1'b1;
+        write_rank_ok[r] <= 1'b1;
+        rank_idle[r] <= 1'b1;
+      end else begin
+        rrd_count <= rrd_next;
+        faw_count <= faw_next;
+        rank_wait <= wait_next;
+        read_count <= read_next;
+        write_count <= write_next;
+        activate_rank_ok[r] <= (rrd_next == '0) && (wait_next == '0) && ((faw_next[0] == '0) || (faw_next[1] == '0) || (faw_next[2] == '0) || (faw_next[3] == '0));
+        read_rank_ok[r] <= (read_next == '0) && (wait_next == '0);
+        write_rank_ok[r] <= (write_next == '0) && (wait_next == '0);
+        rank_idle[r] <= (wait_next == '0);
+      end
     end
 
-    assign any_open[r] = |open_banks;
-    assign precharge_all_ready[r] = (&banks_precharge_ok) && (rank_wait[r] == '0);
-    assign rank_closed_ready[r] = (&banks_closed_ok) && (rank_wait[r] == '0);
-    assign refresh_pending[r] = (postponed[r] != '0);
-    assign refresh_forced[r] = (postponed[r] >= 4'd8);
+    assign any_open[r] = (bank_open[8 * r +: 8] != '0);
+    assign precharge_all_ready[r] = ((~bank_open[8 * r +: 8] | precharge_bank_ok[8 * r +: 8]) == '1) && rank_idle[r];
+    assign rank_closed_ready[r] = (activate_bank_ok[8 * r +: 8] == '1) && rank_idle[r];
+  end
+
+  for (genvar rb = 0; rb < 16; rb++) begin : g_ready
+    assign activate_ready[rb] = activate_bank_ok[rb] && activate_rank_ok[rb / 8];
+    assign precharge_ready[rb] = precharge_bank_ok[rb] && rank_idle[rb / 8];
+    assign read_ready[rb] = cas_bank_ok[rb] && read_rank_ok[rb / 8];
+    assign write_ready[rb] = cas_bank_ok[rb] && write_rank_ok[rb / 8];
   end
 
   // Refresh interval and postponed count
-  logic refresh_due_rank0;
-  logic refresh_due_rank1;
+  logic [11:0]     refresh_interval;
+  logic [1:0][3:0] postponed;
+  logic [1:0]      refresh_due;
 
-  assign refresh_due_rank0 = refresh_enable && (refresh_interval == '0);
-  assign refresh_due_rank1 = refresh_enable && (refresh_interval == {1'b0, t_refi[11:1]});
+  assign refresh_due[0] = refresh_enable && (refresh_interval == '0);
+  assign refresh_due[1] = refresh_enable && (refresh_interval == {1'b0, t_refi[11:1]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,14 +310,19 @@ module dmc_timing
       end
 
       // A due refresh beyond 8 postponed is dropped, which the forced refresh prevents
-      for (int r = 0; r < 2; r++) begin
-        if (is_refresh && command_ranks[r] && !((r == 0) ? refresh_due_rank0 : refresh_due_rank1)) begin
+      for (int r = 0; r < NUM_RANKS; r++) begin
+        if (refresh[r] && !refresh_due[r]) begin
           postponed[r] <= (postponed[r] == '0) ? '0 : postponed[r] - 4'd1;
-        end else if (!(is_refresh && command_ranks[r]) && ((r == 0) ? refresh_due_rank0 : refresh_due_rank1)) begin
+        end else if (!refresh[r] && refresh_due[r]) begin
           postponed[r] <= (postponed[r] >= 4'd8) ? 4'd8 : postponed[r] + 4'd1;
         end
       end
     end
+  end
+
+  for (genvar r = 0; r < NUM_RANKS; r++) begin : g_refresh
+    assign refresh_pending[r] = (postponed[r] != '0);
+    assign refresh_forced[r] = (postponed[r] >= 4'd8);
   end
 
 endmodule

@@ -138,7 +138,6 @@ module dmc_write_queue
   dmc_request_t        choice_request;
   logic                choice_holds_critical;
   logic                choice_holds_normal;
-  logic                choice_urgent;
 
   always_comb begin
     for (int i = 0; i < WQ_DEPTH; i++) begin
@@ -174,14 +173,12 @@ module dmc_write_queue
     choice_request = '0;
     choice_holds_critical = 1'b0;
     choice_holds_normal = 1'b0;
-    choice_urgent = 1'b0;
     for (int i = 0; i < WQ_DEPTH; i++) begin
       if (choice[i]) begin
         choice_index = WQ_INDEX_BITS'(i);
         choice_request = request[i];
         choice_holds_critical = holds_critical[i];
         choice_holds_normal = holds_normal[i];
-        choice_urgent = (passed[i] == 5'd16);
       end
     end
   end
@@ -195,7 +192,6 @@ module dmc_write_queue
       head.request <= choice_request;
       head.holds_critical <= choice_holds_critical;
       head.holds_normal <= choice_holds_normal;
-      head.urgent <= choice_urgent;
     end
   end
 

@@ -283,11 +283,14 @@ module sussex_dmc
   logic [1:0]                rank_closed_ready;
   logic [1:0]                refresh_pending;
   logic [1:0]                refresh_forced;
-  logic                      pick_valid;
-  dmc_command_op_t           pick_op;
-  logic [1:0]                pick_ranks;
-  logic [2:0]                pick_bank;
-  logic [ROW_BITS-1:0]       pick_row;
+  logic [15:0]               activate_pick;
+  logic [15:0]               precharge_pick;
+  logic [15:0]               read_pick;
+  logic [15:0]               write_pick;
+  logic [ROW_BITS-1:0]       activate_row;
+  logic [1:0]                precharge_all_pick;
+  logic [1:0]                refresh_pick;
+  logic [1:0]                mode_register_pick;
 
   dmc_timing u_timing (
     .clk                 (clk),
@@ -306,11 +309,14 @@ module sussex_dmc
     .t_rfc               (core_config.t_rfc),
     .t_refi              (core_config.t_refi),
     .refresh_enable      (core_run),
-    .command_valid       (pick_valid),
-    .command_op          (pick_op),
-    .command_ranks       (pick_ranks),
-    .command_bank        (pick_bank),
-    .command_row         (pick_row),
+    .activate            (activate_pick),
+    .precharge           (precharge_pick),
+    .read                (read_pick),
+    .write               (write_pick),
+    .activate_row        (activate_row),
+    .precharge_all       (precharge_all_pick),
+    .refresh             (refresh_pick),
+    .mode_register       (mode_register_pick),
     .bank_open           (bank_open),
     .open_row            (open_row),
     .activate_ready      (activate_ready),
@@ -406,11 +412,14 @@ module sussex_dmc
     .rank_closed_ready   (rank_closed_ready),
     .refresh_pending     (refresh_pending),
     .refresh_forced      (refresh_forced),
-    .pick_valid          (pick_valid),
-    .pick_op             (pick_op),
-    .pick_ranks          (pick_ranks),
-    .pick_bank           (pick_bank),
-    .pick_row            (pick_row),
+    .activate_pick       (activate_pick),
+    .precharge_pick      (precharge_pick),
+    .read_pick           (read_pick),
+    .write_pick          (write_pick),
+    .activate_row        (activate_row),
+    .precharge_all_pick  (precharge_all_pick),
+    .refresh_pick        (refresh_pick),
+    .mode_register_pick  (mode_register_pick),
     .sw_command_valid    (sw_command_valid),
     .sw_command          (sw_command),
     .sw_command_done     (sw_command_done),
