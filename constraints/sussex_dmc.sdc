@@ -112,6 +112,13 @@ set_input_delay {*}$clk_outside -min 0.0 $test_inputs
 set_output_delay {*}$clk_outside -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[*]}]
 
+# test_mode is static in every mode, and sign-off holds it by case analysis, so no path
+# starts at it. The flow leaves it free only so that both positions of the reset bypass
+# stay timed from their resets.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports test_mode]
+}
+
 # Resets
 set reset_inputs [get_ports {rst_n rst_ctl_n}]
 if {$mode eq "shift"} {

@@ -6,6 +6,7 @@ file mkdir $out
 set summary [open $out/summary.txt w]
 puts $summary [format "setup WNS %.3f ns, TNS %.1f ns (slow corner)" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $summary [format "hold WNS %.3f ns, TNS %.1f ns (fast corner)" [sta::worst_slack -min] [sta::total_negative_slack -min]]
+puts $summary "failing setup endpoints [sta::endpoint_violation_count max], hold endpoints [sta::endpoint_violation_count min]"
 close $summary
 
 report_checks -path_delay max -corner slow -group_path_count 200 -format end -digits 3 > $out/setup_ends.txt

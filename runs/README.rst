@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is a run that decided something. Its record, named after the run, gives the
+cause, the fix and the figures. Timing is at the slow corner (setup) and the fast corner
+(hold), with placement wires and ideal clocks until the clock tree is built. Global-routing
+overflow and DRC are counted from the routing stages on.
+
+====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
+Run                   Stage reached                WNS (ns)                 TNS (ns)  Hold WNS (ns)  Overflow                    DRC  Area (um2)
+====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
+001 synthesis depths  synthesis at depths 2, 4, 6  -1.5 to -2.0 (estimate)  n/a       n/a            n/a                         n/a  1988249 to 2114061
+002 first placement   detailed placement           -2.748                   -5266.5   -0.518         0.0995 (placement density)  n/a  2367356
+====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
