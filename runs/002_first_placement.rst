@@ -32,7 +32,7 @@ Timing
 ::
 
     setup WNS -2.748 ns, TNS -5266.5 ns (slow corner)
-    hold WNS -0.518 ns, TNS -16.6 ns (fast corner)
+    hold WNS -0.518 ns, TNS -16.6 ns
     failing setup endpoints 3371, hold endpoints 108
 
 =================  =======  ======  ============================================================
@@ -49,7 +49,9 @@ through the choice among 16 heads, into the open-row registers of the timing uni
 passed-over counters of every queue. At 72 to 81 levels they need RTL work before any
 repair can close them. The reset paths run through a buffer tree of about 48 levels that
 only the slew and fanout repair has built so far, and timing repair has not run yet. Hold
-misses sit at the SRAM data inputs of the read buffer (up to 0.2 ns) with ideal clocks.
+misses sit at the SRAM data inputs of the read buffer with ideal clocks, where the macro
+asks most hold at the slow corner (the report then printed the hold line under the fast
+corner's name, which run 003 corrects).
 One SRAM output (u_wbuf_lane2 B_DOUT[27]) carries 0.07 pF against its 0.06 pF limit.
 
 Not checked
