@@ -55,13 +55,19 @@ set_max_transition 1.0 [current_design]
 # scan_en and test_mode are static within a mode, so each mode holds them by case
 # analysis. The flow leaves both free and times every path through them.
 if {$mode eq "func"} {
+  # No shift in functional mode
   set_case_analysis 0 [get_ports scan_en]
+  # Resets pass their synchronizers in functional mode
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "capture"} {
+  # Scan flops take their functional data in capture
   set_case_analysis 0 [get_ports scan_en]
+  # The tester drives the resets past the synchronizers in capture
   set_case_analysis 1 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
+  # Scan flops take their scan data in shift, and every clock gate is open
   set_case_analysis 1 [get_ports scan_en]
+  # The tester holds the resets past the synchronizers in shift
   set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -112,10 +118,10 @@ set_input_delay {*}$clk_outside -min 0.0 $test_inputs
 set_output_delay {*}$clk_outside -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[*]}]
 
-# test_mode is static in every mode, and sign-off holds it by case analysis, so no path
-# starts at it. The flow leaves it free only so that both positions of the reset bypass
-# stay timed from their resets.
 if {$mode eq "flow"} {
+  # test_mode is static in every mode, and sign-off holds it by case analysis, so no path
+  # starts at it. The flow leaves it free only so that both positions of the reset
+  # bypass stay timed from their resets.
   set_false_path -from [get_ports test_mode]
 }
 
@@ -126,8 +132,8 @@ if {$mode eq "shift"} {
   set_input_delay {*}$clk_outside -min 0.0 $reset_inputs
 } else {
   # Both resets are asserted asynchronously and released through dmc_reset_sync, so the
-  # ports carry no budget. A bound of one core period keeps their wires short, and hold
-  # does not apply to an asynchronous input.
+  # ports carry no budget. A bound of one core period keeps their wires short.
   set_max_delay -ignore_clock_latency 7.299 -from $reset_inputs
+  # Hold does not apply to an asynchronous input.
   set_false_path -hold -from $reset_inputs
 }
