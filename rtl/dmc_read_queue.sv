@@ -98,18 +98,22 @@ module dmc_read_queue
     assign critical[i] = critical_q;
   end
 
-  // Entry state
+  // Entry state. An entry counts a younger entry's pop a cycle late, off the pick path.
+  logic [RQ_DEPTH-1:0] popped;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      popped <= '0;
       valid <= '0;
       hold <= '0;
       passed <= '0;
       older <= '0;
     end else begin
+      popped <= pop_select;
       for (int i = 0; i < RQ_DEPTH; i++) begin
         hold[i] <= hold[i] & ~write_pop_select;
 
-        if (valid[i] && ((older[i] & pop_select) != '0) && (passed[i] != 5'd16)) begin
+        if (valid[i] && ((older[i] & popped) != '0) && (passed[i] != 5'd16)) begin
           passed[i] <= passed[i] + 5'd1;
         end
 

@@ -83,9 +83,12 @@ module dmc_write_queue
     assign request[i] = request_q;
   end
 
-  // Entry state
+  // Entry state. An entry counts a younger entry's pop a cycle late, off the pick path.
+  logic [WQ_DEPTH-1:0] popped;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      popped <= '0;
       valid <= '0;
       holds_critical <= '0;
       holds_normal <= '0;
@@ -93,6 +96,7 @@ module dmc_write_queue
       passed <= '0;
       older <= '0;
     end else begin
+      popped <= pop_select;
       for (int i = 0; i < WQ_DEPTH; i++) begin
         order[i] <= order[i] & ~pop_select;
 
@@ -101,7 +105,7 @@ module dmc_write_queue
           holds_normal[i] <= holds_normal[i] || !probe_critical;
         end
 
-        if (valid[i] && ((older[i] & pop_select) != '0) && (passed[i] != 5'd16)) begin
+        if (valid[i] && ((older[i] & popped) != '0) && (passed[i] != 5'd16)) begin
           passed[i] <= passed[i] + 5'd1;
         end
 
