@@ -117,6 +117,9 @@ module dmc_csr
   logic            clear_request;
   logic            clear_seen;
   logic            clear_accept;
+  logic            reset_flag_request;
+  logic            reset_flag_seen;
+  logic            core_reset_flag;
   logic            aligning;
   dmc_config_t     config_control;
   dmc_sw_command_t command_control;
@@ -134,6 +137,20 @@ module dmc_csr
       link_ready <= 1'b0;
     end else if (aligning) begin
       link_ready <= 1'b1;
+    end
+  end
+
+  // Sticky flag of a core reset, kept on the core side so that it also records a core
+  // reset that the control side spends in its own reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_reset_flag <= 1'b1;
+      reset_flag_seen <= 1'b0;
+    end else begin
+      if (link_ready && reset_flag_request != reset_flag_seen) begin
+        core_reset_flag <= 1'b0;
+      end
+      reset_flag_seen <= reset_flag_request;
     end
   end
 
@@ -547,6 +564,7 @@ module dmc_csr
       load_request <= 1'b0;
       command_request <= 1'b0;
       clear_request <= 1'b0;
+      reset_flag_request <= 1'b0;
     end else begin
       if (!core_reset_control_n) begin
         ctrl_enable <= 1'b0;
@@ -571,19 +589,10 @@ module dmc_csr
       if (write_clear) begin
         clear_request <= !clear_request;
       end
-    end
-  end
 
-  // Sticky flag of a core reset
-  logic core_reset_seen;
-
-  always_ff @(posedge clk_ctl or negedge rst_ctl_n) begin
-    if (!rst_ctl_n) begin
-      core_reset_seen <= 1'b0;
-    end else if (!core_reset_control_n) begin
-      core_reset_seen <= 1'b1;
-    end else if (write_ok && aw_register == REG_STATUS && w_data[4]) begin
-      core_reset_seen <= 1'b0;
+      if (write_ok && aw_register == REG_STATUS && w_data[4]) begin
+        reset_flag_request <= !reset_flag_request;
+      end
     end
   end
 
@@ -604,7 +613,7 @@ module dmc_csr
         read_value[1] = core_config_valid;
         read_value[2] = load_busy;
         read_value[3] = command_busy;
-        read_value[4] = core_reset_seen;
+        read_value[4] = core_reset_flag;
         read_value[5] = phyupd_req_held;
         read_value[7:6] = phyupd_type_held;
         read_value[8] = ctrlupd_ack_held;
