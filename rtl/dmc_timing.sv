@@ -152,6 +152,27 @@ module dmc_timing
       end
     end
 
+    // Ready flags of the next cycle, built from zero tests that do not wait for the pick
+    logic activate_ok_next;
+    logic precharge_ok_next;
+    logic cas_ok_next;
+
+    always_comb begin
+      if (activate[rb]) begin
+        activate_ok_next = 1'b0;
+        precharge_ok_next = (load_ras == '0);
+        cas_ok_next = (load_rcd == '0);
+      end else if (closing) begin
+        activate_ok_next = (activate_down == '0) && (load_rp == '0);
+        precharge_ok_next = 1'b0;
+        cas_ok_next = 1'b0;
+      end else begin
+        activate_ok_next = !bank_open[rb] && (activate_down == '0);
+        precharge_ok_next = bank_open[rb] && (precharge_down == '0) && !(read[rb] && (load_rtp != '0)) && !(write[rb] && (load_wr != '0));
+        cas_ok_next = bank_open[rb] && (cas_down == '0);
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_open[rb] <= 1'b0;
@@ -167,9 +188,9 @@ module dmc_timing
         cas_count <= cas_next;
         precharge_count <= precharge_next;
         activate_count <= activate_next;
-        activate_bank_ok[rb] <= !open_next && (activate_next == '0);
-        precharge_bank_ok[rb] <= open_next && (precharge_next == '0);
-        cas_bank_ok[rb] <= open_next && (cas_next == '0);
+        activate_bank_ok[rb] <= activate_ok_next;
+        precharge_bank_ok[rb] <= precharge_ok_next;
+        cas_bank_ok[rb] <= cas_ok_next;
         if (activate[rb]) begin
           open_row[rb] <= activate_row;
         end
@@ -256,6 +277,25 @@ module dmc_timing
       end
     end
 
+    // Zero tests of the next values, from the counters and the loads
+    logic [3:0] faw_down_zero;
+    logic       rrd_zero;
+    logic       faw_zero;
+    logic       wait_zero;
+    logic       read_zero;
+    logic       write_zero;
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        faw_down_zero[k] = (count_down(faw_count[k]) == '0);
+      end
+      rrd_zero = rank_activate[r] ? (load_rrd == '0) : (count_down(rrd_count) == '0);
+      faw_zero = rank_activate[r] ? (((faw_down_zero & ~faw_load) != '0) || (load_faw == '0)) : (faw_down_zero != '0);
+      wait_zero = !mode_register[r] && (refresh[r] ? (load_rfc == '0) : (rank_wait <= 6'd1));
+      read_zero = (count_down(read_count) == '0) && !(rank_write[r] && (load_wtr != '0)) && !((rank_write[1 - r] || rank_read[1 - r]) && (load_rank != '0));
+      write_zero = (count_down(write_count) == '0) && !(rank_read[r] && (load_rtw != '0)) && !(rank_write[1 - r] && (load_rank != '0)) && !(rank_read[1 - r] && (load_rank_rtw != '0));
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         rrd_count <= '0;
@@ -273,10 +313,10 @@ module dmc_timing
         rank_wait <= wait_next;
         read_count <= read_next;
         write_count <= write_next;
-        activate_rank_ok[r] <= (rrd_next == '0) && (wait_next == '0) && ((faw_next[0] == '0) || (faw_next[1] == '0) || (faw_next[2] == '0) || (faw_next[3] == '0));
-        read_rank_ok[r] <= (read_next == '0) && (wait_next == '0);
-        write_rank_ok[r] <= (write_next == '0) && (wait_next == '0);
-        rank_idle[r] <= (wait_next == '0);
+        activate_rank_ok[r] <= rrd_zero && wait_zero && faw_zero;
+        read_rank_ok[r] <= read_zero && wait_zero;
+        write_rank_ok[r] <= write_zero && wait_zero;
+        rank_idle[r] <= wait_zero;
       end
     end
 
