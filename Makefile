@@ -1,12 +1,10 @@
-# sussex_dmc: synthesis, layout through placement, and the checks that CI runs.
-# The tools and their options are named in tools/flow.mk.
+# sussex_dmc build through placement, with the CI checks (tools in tools/flow.mk)
 
 PROJECT_ROOT := $(CURDIR)
 THREADS ?= 8
-export PLATFORM_DIR
 RQ_DEPTH ?= 4
 SIGNOFF_DIR ?= /opt/signoff
-PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SDC = constraints/sussex_dmc.sdc
 RTL_FILES = rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -31,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 all: place
 
 # Stage keys
-# A stage runs again only when the content of its inputs changes: each key is a hash of
+# A stage runs again only when the content of its inputs changes. Each key is a hash of
 # them and of the key before it, and its file is rewritten only when the hash moves.
 config_section = awk -v name="$(1)" 'previous == "" && /^\# / { inside = ($$0 == "\# " name) } inside; { previous = $$0 }' flow/config.mk
 define write_key
@@ -122,3 +120,5 @@ check-floorplan: $(RESULTS)/$(CHECK_LAYOUT).odb
 
 clean-flow:
 	rm -rf $(WORK)
+
+FORCE:

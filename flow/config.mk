@@ -1,6 +1,9 @@
 # sussex_dmc flow settings, by stage
 
 # Design
+ifndef PROJECT_ROOT
+  export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+endif
 export DESIGN_NAME = sussex_dmc
 export DESIGN_NICKNAME = sussex_dmc
 export PLATFORM = ihp-sg13g2
