@@ -1,5 +1,4 @@
-# CI checks of the flow through global placement: every endpoint constrained, every
-# constraint matching something, legal macros and connected supplies
+# CI checks of the flow through global placement
 set failures {}
 proc fail {text} {
   lappend ::failures $text

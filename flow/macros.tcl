@@ -1,6 +1,4 @@
 # SRAM column against the east core edge
-# The macros lie flat and unmirrored, so each pin edge faces south onto its own channel,
-# which opens west to the logic. From the south: write buffer lanes, tags, read buffer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -37,7 +35,9 @@ if {$macro_count != [llength $column]} {
 }
 
 # Stack them
-# x is the last whole site that keeps the macro inside the core, and y starts on a row.
+# The macros lie flat and unmirrored, so each pin edge faces south onto its own channel,
+# which opens west to the logic. The column runs from the south in the order of
+# MACRO_COLUMN, each macro on the last whole site inside the core and on a row.
 set channel [microns $::env(MACRO_CHANNEL)]
 set y [expr {[$core yMin] + [microns $::env(MACRO_SOUTH_BAND)]}]
 set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]

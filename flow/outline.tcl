@@ -1,4 +1,6 @@
 # Block outline from the synthesized netlist
+
+# A frozen outline
 # Once the RTL is frozen the outline stands in config.mk (DIE_AREA and CORE_AREA), and
 # this script leaves it alone.
 if {[env_var_exists_and_non_empty DIE_AREA] && [env_var_exists_and_non_empty CORE_AREA]} {

@@ -1,6 +1,4 @@
 # Power grid
-# Metal1 rails along the rows and TopMetal1 vertical straps, which are the block's supply
-# pins, and Metal5 horizontal straps over the SRAMs. TopMetal2 is left to the chip.
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -12,6 +10,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
+# Metal1 rails join the TopMetal1 straps, which are the block's supply pins, directly.
+# Metal5 straps across the core left the rails between them without vias, as both run
+# horizontally, so Metal5 carries supply only over the SRAMs. TopMetal2 is the chip's.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) -pitch $::env(PDN_TM1_PITCH) \

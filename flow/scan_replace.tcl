@@ -1,7 +1,4 @@
 # Scan flops in place of the plain ones
-# Each flop is rebuilt under its own name on the scan twin of its master, with the same
-# nets, and its scan enable on scan_en. The scan inputs stay open until the chains are
-# stitched after global placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set twins [dict create {*}$::env(SCAN_FLOP_MAP)]
@@ -11,6 +8,10 @@ if {$enable_net eq "NULL"} {
   error "scan: port $::env(SCAN_ENABLE_PORT) has no net"
 }
 
+# Swap
+# The cells' scan twins have other pins, so each flop is rebuilt under its own name with
+# the same nets, and its scan enable on scan_en. The scan inputs stay open until the
+# chains are stitched after global placement.
 set swapped 0
 foreach inst [$block getInsts] {
   set plain [[$inst getMaster] getName]

@@ -1,8 +1,4 @@
 # Scan chains, stitched by location after global placement
-# The flops are shared out into bands from south to north with equal counts, one chain
-# a band, and each chain runs along the band in strips, turning at each end. Within a
-# chain the flops of one clock come first, and a lockup latch on the clock of the last
-# flop before it hands over to the next clock.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,6 +29,7 @@ if {$total < $chains} {
 }
 
 # Bands of equal count, south to north
+# One chain a band. Each chain runs along its band in strips, turning at each end.
 set flops [lsort -integer -index 3 $flops]
 set bands {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -41,7 +38,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend bands [lrange $flops $first $last]
 }
 
-# Order within a band: clock, then strip, then x turning at each strip
+# Order within a band by clock, strip and place along the strip
 proc strip_order {flops strip} {
   set keyed {}
   foreach flop $flops {
@@ -117,6 +114,8 @@ proc remove_dead_driver {net} {
 }
 
 # Stitch
+# Within a chain the flops of one clock come first, and a lockup latch on the clock of
+# the last flop before it hands over to the next clock.
 set tie_master [$db findMaster $::env(SCAN_TIE_HIGH_MASTER)]
 set latch_master [$db findMaster $::env(SCAN_LOCKUP_MASTER)]
 set latches 0
