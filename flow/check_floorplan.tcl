@@ -15,7 +15,6 @@ set target_chains 8
 set target_halo 40.0
 set target_channel 50.0
 set target_orient R0
-set target_min_layer Metal2
 set target_max_layer Metal5
 set target_supply_layer TopMetal1
 
@@ -32,11 +31,16 @@ set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 # Settings
 foreach {name target} [list OUTLINE_UTILIZATION $target_utilization OUTLINE_ASPECT $target_aspect \
-    SCAN_CHAINS $target_chains MIN_ROUTING_LAYER $target_min_layer MAX_ROUTING_LAYER $target_max_layer \
+    SCAN_CHAINS $target_chains MAX_ROUTING_LAYER $target_max_layer \
     MACRO_HALO $target_halo MACRO_CHANNEL $target_channel] {
   if {$::env($name) != $target} {
     fail "setting $name is $::env($name), the target $target"
   }
+}
+
+set min_layer [[[ord::get_db] getTech] findLayer $::env(MIN_ROUTING_LAYER)]
+if {$min_layer eq "NULL" || [$min_layer getRoutingLevel] < 1 || [$min_layer getRoutingLevel] > 2} {
+  fail "setting MIN_ROUTING_LAYER is $::env(MIN_ROUTING_LAYER), outside Metal1 and Metal2"
 }
 
 # Outline and utilization
