@@ -40,6 +40,29 @@ module dmc_read_queue
   logic [RQ_DEPTH-1:0][4:0]          passed;
   logic [RQ_DEPTH-1:0][RQ_DEPTH-1:0] older;
 
+  // One age bit per pair i < j: entry i older than entry j
+  localparam int PAIRS = RQ_DEPTH * (RQ_DEPTH - 1) / 2;
+
+  function automatic int pair(input int i, input int j);
+    return i * RQ_DEPTH - i * (i + 1) / 2 + (j - i - 1);
+  endfunction
+
+  logic [PAIRS-1:0] pair_older;
+
+  always_comb begin
+    for (int i = 0; i < RQ_DEPTH; i++) begin
+      for (int j = 0; j < RQ_DEPTH; j++) begin
+        if (i < j) begin
+          older[i][j] = pair_older[pair(i, j)];
+        end else if (i > j) begin
+          older[i][j] = !pair_older[pair(j, i)];
+        end else begin
+          older[i][j] = 1'b0;
+        end
+      end
+    end
+  end
+
   // Free entry for a push
   logic [RQ_DEPTH-1:0] push_select;
 
@@ -107,7 +130,7 @@ module dmc_read_queue
       valid <= '0;
       hold <= '0;
       passed <= '0;
-      older <= '0;
+      pair_older <= '0;
     end else begin
       popped <= pop_select;
       for (int i = 0; i < RQ_DEPTH; i++) begin
@@ -126,8 +149,12 @@ module dmc_read_queue
           hold[i] <= push_hold & ~write_pop_select;
           passed[i] <= '0;
           for (int j = 0; j < RQ_DEPTH; j++) begin
-            older[i][j] <= 1'b0;
-            older[j][i] <= valid[j] && !pop_select[j] && (j != i);
+            if (j < i) begin
+              pair_older[pair(j, i)] <= 1'b1;
+            end
+            if (j > i) begin
+              pair_older[pair(i, j)] <= 1'b0;
+            end
           end
         end
       end

@@ -1,8 +1,9 @@
 // Write queue of one bank.
 // A write enters once all its W beats are in the write buffer. A read dispatched to the bank
 // probes the queue, and every queued write to its line is marked as holding it, so those go
-// first. Writes to one line leave oldest first: each entry waits for the older entries of
-// its line, named in its order mask. The head prefers writes that hold a critical read,
+// first. Writes to one line leave oldest first: each entry waits while an older entry of its
+// line is queued. Age and same-line relations are kept once per pair of entries. The head
+// prefers writes that hold a critical read,
 // then writes that hold a read, then an entry passed over 16 times, then row hits, then age.
 module dmc_write_queue
   import dmc_pkg::*;
@@ -35,9 +36,46 @@ module dmc_write_queue
   dmc_request_t [WQ_DEPTH-1:0]       request;
   logic [WQ_DEPTH-1:0]               holds_critical;
   logic [WQ_DEPTH-1:0]               holds_normal;
-  logic [WQ_DEPTH-1:0][WQ_DEPTH-1:0] order;
   logic [WQ_DEPTH-1:0][4:0]          passed;
   logic [WQ_DEPTH-1:0][WQ_DEPTH-1:0] older;
+  logic [WQ_DEPTH-1:0][WQ_DEPTH-1:0] same;
+  logic [WQ_DEPTH-1:0]               blocked;
+
+  // One bit per pair i < j: entry i older than entry j, and entries i and j of one line
+  localparam int PAIRS = WQ_DEPTH * (WQ_DEPTH - 1) / 2;
+
+  function automatic int pair(input int i, input int j);
+    return i * WQ_DEPTH - i * (i + 1) / 2 + (j - i - 1);
+  endfunction
+
+  logic [PAIRS-1:0] pair_older;
+  logic [PAIRS-1:0] pair_same;
+
+  always_comb begin
+    for (int i = 0; i < WQ_DEPTH; i++) begin
+      for (int j = 0; j < WQ_DEPTH; j++) begin
+        if (i < j) begin
+          older[i][j] = pair_older[pair(i, j)];
+          same[i][j] = pair_same[pair(i, j)];
+        end else if (i > j) begin
+          older[i][j] = !pair_older[pair(j, i)];
+          same[i][j] = pair_same[pair(j, i)];
+        end else begin
+          older[i][j] = 1'b0;
+          same[i][j] = 1'b0;
+        end
+      end
+    end
+
+    for (int i = 0; i < WQ_DEPTH; i++) begin
+      blocked[i] = 1'b0;
+      for (int j = 0; j < WQ_DEPTH; j++) begin
+        if (valid[j] && same[i][j] && older[j][i]) begin
+          blocked[i] = 1'b1;
+        end
+      end
+    end
+  end
 
 
   logic [WQ_DEPTH-1:0] push_select;
@@ -92,13 +130,12 @@ module dmc_write_queue
       valid <= '0;
       holds_critical <= '0;
       holds_normal <= '0;
-      order <= '0;
       passed <= '0;
-      older <= '0;
+      pair_older <= '0;
+      pair_same <= '0;
     end else begin
       popped <= pop_select;
       for (int i = 0; i < WQ_DEPTH; i++) begin
-        order[i] <= order[i] & ~pop_select;
 
         if (probe_match[i]) begin
           holds_critical[i] <= holds_critical[i] || probe_critical;
@@ -119,11 +156,16 @@ module dmc_write_queue
           valid[i] <= 1'b1;
           holds_critical[i] <= 1'b0;
           holds_normal[i] <= 1'b0;
-          order[i] <= push_order;
           passed[i] <= '0;
           for (int j = 0; j < WQ_DEPTH; j++) begin
-            older[i][j] <= 1'b0;
-            older[j][i] <= valid[j] && !pop_select[j] && (j != i);
+            if (j < i) begin
+              pair_older[pair(j, i)] <= 1'b1;
+              pair_same[pair(j, i)] <= push_order[j];
+            end
+            if (j > i) begin
+              pair_older[pair(i, j)] <= 1'b0;
+              pair_same[pair(i, j)] <= push_order[j];
+            end
           end
         end
       end
@@ -145,7 +187,7 @@ module dmc_write_queue
 
   always_comb begin
     for (int i = 0; i < WQ_DEPTH; i++) begin
-      eligible[i] = valid[i] && (order[i] == '0);
+      eligible[i] = valid[i] && !blocked[i];
       critical_group[i] = eligible[i] && holds_critical[i];
       normal_group[i] = eligible[i] && holds_normal[i];
       urgent_group[i] = eligible[i] && (passed[i] == 5'd16);
