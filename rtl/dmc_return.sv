@@ -53,6 +53,7 @@ module dmc_return
   logic [SLOTS-1:0]     slot_waiting;
   logic [SLOTS-1:0]     slot_error;
   logic [SLOTS-1:0]     slot_critical;
+  logic [SLOTS-1:0]     slot_single;
   logic [3:0]           slot_written [SLOTS];
   logic [ID_BITS-1:0]   slot_id [SLOTS];
   logic [7:0]           slot_len [SLOTS];
@@ -65,7 +66,10 @@ module dmc_return
 
   logic                 finish_valid;
   logic [SLOT_BITS-1:0] finish_slot;
-  logic [SLOTS-1:0]     finish_select;
+  logic                 broadcast_valid;
+  logic [SLOT_BITS-1:0] broadcast_slot;
+  logic [SLOTS-1:0]     broadcast_select;
+  logic [SLOTS-1:0]     released;
   logic                 free_valid;
   logic [SLOTS-1:0]     free_select;
 
@@ -84,7 +88,7 @@ module dmc_return
   always_comb begin
     alloc_predecessor = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      id_match[s] = slot_pending[s] && slot_tail[s] && !finish_select[s] && (slot_id[s] == alloc.id);
+      id_match[s] = slot_pending[s] && slot_tail[s] && !broadcast_select[s] && (slot_id[s] == alloc.id);
       if (id_match[s]) begin
         alloc_predecessor = alloc_predecessor | SLOT_BITS'(s);
       end
@@ -93,10 +97,24 @@ module dmc_return
 
   assign alloc_has_predecessor = |id_match;
 
+  // The last beat of a line is broadcast a cycle after it leaves the sender, which keeps
+  // the pick off the flag updates. The slot stays pending until the broadcast is done,
+  // so the sender and an allocation in that cycle skip it, and the waiting slot may
+  // already start in the broadcast cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      broadcast_valid <= 1'b0;
+      broadcast_slot <= '0;
+    end else begin
+      broadcast_valid <= finish_valid;
+      broadcast_slot <= finish_slot;
+    end
+  end
+
   always_comb begin
-    finish_select = '0;
-    if (finish_valid) begin
-      finish_select[finish_slot] = 1'b1;
+    broadcast_select = '0;
+    if (broadcast_valid) begin
+      broadcast_select[broadcast_slot] = 1'b1;
     end
   end
 
@@ -104,6 +122,8 @@ module dmc_return
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic slot_clk;
+
+    assign released[s] = broadcast_valid && slot_wait_on[s] == broadcast_slot;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -117,7 +137,7 @@ module dmc_return
 
         if (alloc_select[s]) begin
           slot_pending[s] <= 1'b1;
-        end else if (finish_select[s]) begin
+        end else if (broadcast_select[s]) begin
           slot_pending[s] <= 1'b0;
         end
 
@@ -130,7 +150,7 @@ module dmc_return
         // The recorded predecessor is compared only while the flag is set
         if (alloc_select[s]) begin
           slot_waiting[s] <= alloc_has_predecessor;
-        end else if (finish_valid && slot_wait_on[s] == finish_slot) begin
+        end else if (released[s]) begin
           slot_waiting[s] <= 1'b0;
         end
 
@@ -154,6 +174,7 @@ module dmc_return
     logic [7:0]           len_held;
     logic                 error_held;
     logic                 critical_held;
+    logic                 single_held;
     logic [SLOT_BITS-1:0] wait_on_held;
 
     always_ff @(posedge slot_clk) begin
@@ -161,6 +182,7 @@ module dmc_return
       len_held <= alloc.len;
       error_held <= alloc.error;
       critical_held <= alloc.critical;
+      single_held <= alloc.len == 8'd0;
       wait_on_held <= alloc_predecessor;
     end
 
@@ -168,6 +190,7 @@ module dmc_return
     assign slot_len[s] = len_held;
     assign slot_error[s] = error_held;
     assign slot_critical[s] = critical_held;
+    assign slot_single[s] = single_held;
     assign slot_wait_on[s] = wait_on_held;
   end
 
@@ -182,13 +205,27 @@ module dmc_return
     end
   end
 
+  // Lowest set bit, as a two-level tree of eight groups to keep the pick shallow
   function automatic logic [SLOT_BITS-1:0] lowest_set(input logic [SLOTS-1:0] bits);
-    lowest_set = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (bits[s]) begin
-        lowest_set = SLOT_BITS'(s);
+    logic [7:0] group_any;
+    logic [2:0] group_low [8];
+    logic [2:0] group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+      group_low[g] = '0;
+      for (int b = 7; b >= 0; b--) begin
+        if (bits[8*g + b]) begin
+          group_low[g] = 3'(b);
+        end
       end
     end
+    group = '0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 3'(g);
+      end
+    end
+    lowest_set = {group, group_low[group]};
   endfunction
 
   // Issued bursts, matched in order to DFI data cycles
@@ -349,7 +386,7 @@ module dmc_return
   logic [SLOTS-1:0]     pick_upper;
   logic                 pick_valid;
   logic [SLOT_BITS-1:0] pick_slot;
-  logic [SLOT_BITS-1:0] pick_pointer;
+  logic [SLOTS-1:0]     pick_mask;
   logic                 current_valid;
   logic [SLOT_BITS-1:0] current_slot;
   logic [7:0]           current_beat;
@@ -367,14 +404,14 @@ module dmc_return
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_ready[s] = slot_pending[s] && !slot_waiting[s] && (slot_error[s] || slot_written[s][0])
-                      && !(current_valid && current_slot == SLOT_BITS'(s));
+      slot_ready[s] = slot_pending[s] && (!slot_waiting[s] || released[s]) && (slot_error[s] || slot_written[s][0])
+                      && !broadcast_select[s] && !(current_valid && current_slot == SLOT_BITS'(s));
     end
   end
 
   // Critical lines first, round robin within the class
   assign pick_candidates = (|(slot_ready & slot_critical)) ? (slot_ready & slot_critical) : slot_ready;
-  assign pick_upper = pick_candidates & ~((SLOTS'(1) << pick_pointer) - SLOTS'(1));
+  assign pick_upper = pick_candidates & pick_mask;
   assign pick_valid = |pick_candidates;
   assign pick_slot = (|pick_upper) ? lowest_set(pick_upper) : lowest_set(pick_candidates);
 
@@ -393,7 +430,7 @@ module dmc_return
       send_beat = '0;
       send_error = slot_error[pick_slot];
       send_id = slot_id[pick_slot];
-      send_last = slot_len[pick_slot] == 8'd0;
+      send_last = slot_single[pick_slot];
       send = credit && pick_valid;
     end
   end
@@ -404,13 +441,15 @@ module dmc_return
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      pick_pointer <= '0;
+      pick_mask <= '1;
     end else begin
       if (send) begin
         current_valid <= !send_last;
       end
       if (send && !current_valid) begin
-        pick_pointer <= pick_slot + 1'b1;
+        for (int s = 0; s < SLOTS; s++) begin
+          pick_mask[s] <= SLOT_BITS'(s) > pick_slot;
+        end
       end
     end
   end
