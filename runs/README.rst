@@ -12,4 +12,6 @@ Run                   Stage reached                WNS (ns)                 TNS 
 001 synthesis depths  synthesis at depths 2, 4, 6  -1.5 to -2.0 (estimate)  n/a       n/a            n/a                         n/a  1988249 to 2114061
 002 first placement   detailed placement           -2.748                   -5266.5   -0.518         0.0995 (placement density)  n/a  2367356
 003 shorter pick      detailed placement           -0.896                   -413.5    -0.489         0.0997 (placement density)  n/a  2344505
+004 check cases       global placement (checks)    n/a                      n/a       n/a            n/a                         n/a  n/a
+005 ready flags       detailed placement           -0.250                   -8.8      -0.446         0.0992 (placement density)  n/a  2301366
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
