@@ -113,7 +113,6 @@ module dmc_axi_slave
     return result;
   endfunction
 
-  // ---------------------------------------------------------------------------------------
   // Input registers
 
   logic     aw_in_valid;
@@ -203,7 +202,6 @@ module dmc_axi_slave
     end
   end
 
-  // ---------------------------------------------------------------------------------------
   // Skid FIFOs. Ready for the next cycle is given only while the FIFO can take both the
   // beat in the input register and one more handshake, so no input is ever lost.
 
@@ -337,7 +335,6 @@ module dmc_axi_slave
     end
   end
 
-  // ---------------------------------------------------------------------------------------
   // Write slots. A slot is busy from AW until its rows have been read out for the DRAM and
   // its B has been sent, because the B sender reads the ID from the slot's last tag row.
 
@@ -680,7 +677,6 @@ module dmc_axi_slave
     end
   end
 
-  // ---------------------------------------------------------------------------------------
   // Read allocation in AR order, then parking
 
   address_t ar_head_entry;
