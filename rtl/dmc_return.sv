@@ -52,7 +52,6 @@ module dmc_return
   logic [SLOTS-1:0]     slot_tail;
   logic [SLOTS-1:0]     slot_waiting;
   logic [SLOTS-1:0]     slot_error;
-  logic [SLOTS-1:0]     slot_critical;
   logic [SLOTS-1:0]     slot_single;
   logic [3:0]           slot_written [SLOTS];
   logic [ID_BITS-1:0]   slot_id [SLOTS];
@@ -173,7 +172,6 @@ module dmc_return
     logic [ID_BITS-1:0]   id_held;
     logic [7:0]           len_held;
     logic                 error_held;
-    logic                 critical_held;
     logic                 single_held;
     logic [SLOT_BITS-1:0] wait_on_held;
 
@@ -181,7 +179,6 @@ module dmc_return
       id_held <= alloc.id;
       len_held <= alloc.len;
       error_held <= alloc.error;
-      critical_held <= alloc.critical;
       single_held <= alloc.len == 8'd0;
       wait_on_held <= alloc_predecessor;
     end
@@ -189,7 +186,6 @@ module dmc_return
     assign slot_id[s] = id_held;
     assign slot_len[s] = len_held;
     assign slot_error[s] = error_held;
-    assign slot_critical[s] = critical_held;
     assign slot_single[s] = single_held;
     assign slot_wait_on[s] = wait_on_held;
   end
@@ -387,6 +383,7 @@ module dmc_return
   logic                 pick_valid;
   logic [SLOT_BITS-1:0] pick_slot;
   logic [SLOTS-1:0]     pick_mask;
+  logic [SLOT_BITS-1:0] start_slot;
   logic                 current_valid;
   logic [SLOT_BITS-1:0] current_slot;
   logic [7:0]           current_beat;
@@ -409,9 +406,15 @@ module dmc_return
     end
   end
 
-  // Critical lines first, round robin within the class
-  assign pick_candidates = (|(slot_ready & slot_critical)) ? (slot_ready & slot_critical) : slot_ready;
+  // Round robin from the slot after the last line started
+  assign pick_candidates = slot_ready;
   assign pick_upper = pick_candidates & pick_mask;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      pick_mask[s] = SLOT_BITS'(s) > start_slot;
+    end
+  end
   assign pick_valid = |pick_candidates;
   assign pick_slot = (|pick_upper) ? lowest_set(pick_upper) : lowest_set(pick_candidates);
 
@@ -441,15 +444,13 @@ module dmc_return
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      pick_mask <= '1;
+      start_slot <= '1;
     end else begin
       if (send) begin
         current_valid <= !send_last;
       end
       if (send && !current_valid) begin
-        for (int s = 0; s < SLOTS; s++) begin
-          pick_mask[s] <= SLOT_BITS'(s) > pick_slot;
-        end
+        start_slot <= pick_slot;
       end
     end
   end
@@ -697,6 +698,10 @@ module dmc_return
   // Checks
   logic unused_tag_spare;
   assign unused_tag_spare = ^macro_tag[15:13];
+
+  // Lines of different IDs may go in any order, so the read class plays no part here
+  logic unused_alloc_class;
+  assign unused_alloc_class = alloc.critical;
 
   assert property (@(posedge clk) !issue_valid || issue_count != 5'(ISSUE_DEPTH) || issue_pop);
   assert property (@(posedge clk) !data_valid || issue_count != '0);
