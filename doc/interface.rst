@@ -258,6 +258,11 @@ set:
   write slot is free (64 lines are buffered).
 * WREADY is low while the W skid buffer is full. W beats may come before
   their AW, and a few are taken before the port waits for the AW.
+* About ten B responses can wait for BREADY (an 8-entry queue and the
+  response stage). While they wait, completed lines back up in a 4-entry
+  queue, and then the W channel stalls until BREADY takes a response. With
+  BREADY held low the port therefore takes about a dozen lines, not 64, and
+  the testbench may check no exact count.
 * ARREADY is low while the AR skid buffer is full, which it becomes while the
   parking buffer is full or no read slot is free.
 * At most 2 critical reads are accepted and not yet issued (their first CAS)
@@ -561,9 +566,9 @@ All on clk_ctl.
      -
 
 No ready is given while rst_ctl_n is asserted. The slave takes one write and
-one read at a time. A write is done once both its AW and W are taken, and its B
-response must be accepted before the next write is done. Address bits [1:0]
-are ignored.
+one read at a time. AW and W may come in either order, a write is done once
+both are taken, and its B response must be accepted before the next write is
+done. Address bits [1:0] are ignored.
 
 Register map
 ------------
@@ -663,17 +668,20 @@ Fields
      - [2]
      - ro
      - 0
-     - load_busy
+     - load_busy: a load is on its way to the core, or the crossing is not
+       linked after a reset
    * - STATUS
      - [3]
      - ro
      - 0
-     - command_busy
+     - command_busy: a command is waiting to be issued, or the crossing is not
+       linked after a reset
    * - STATUS
      - [4]
      - w1c
-     - 0
-     - core_reset_seen: set when the core domain was reset; write 1 to clear
+     - 1
+     - core_reset_seen: set by every core reset, power-on included; write 1 to
+       clear
    * - STATUS
      - [5]
      - ro
@@ -841,7 +849,8 @@ Register access rules
    * - COMMAND write while CTRL.enable is 0 and no command or load is busy
      - OKAY; command_busy is set until the core has issued exactly one command,
        as soon as its timing allows
-   * - COMMAND write while enable is 1, or while a command or load is busy
+   * - COMMAND write while enable is 1 (in CTRL or as seen by the core), or
+       while a command or load is busy
      - SLVERR; nothing happens
    * - CTRL write with load = 1 while enable is 0 and nothing is busy
      - OKAY; load_busy is set until the core holds the new copies, and
@@ -859,11 +868,21 @@ Register access rules
      - OKAY; only the register changes, and the core uses the value after the
        next load, which needs enable = 0
    * - ECC_CLEAR during traffic
-     - errors counted in the same clk cycle as the clear may be lost or kept
-       (order is free); later errors count
-   * - ECC_CLEAR while the previous clear is still on its way to the core
+     - errors in the same clk cycle as the clear are lost; later errors count
+   * - ECC_CLEAR while the previous clear is still on its way to the core, or
+       while the crossing is not linked
      - the write waits (its B response comes later) until the previous clear
-       is done
+       is done and the crossing is linked
+   * - ECC_CLEAR with bit 0 clear
+     - OKAY; nothing happens
+   * - REFRESH or MODE REGISTER SET while a bank of the selected ranks is open
+     - the command waits until every bank of those ranks is closed, which only
+       a PRECHARGE ALL does while enable is 0; software issues PRECHARGE ALL
+       first, or command_busy stays 1
+   * - CTRL, load or COMMAND after a control reset alone, while the core is
+       still enabled
+     - CTRL reads 0 but STATUS.core_enabled reads 1; load and COMMAND answer
+       SLVERR until CTRL has been written with enable = 0
    * - enable cleared during traffic
      - the AXI4 ports close; accepted requests stay queued and are served once
        enable is set again
@@ -885,13 +904,16 @@ Resets at the ports
      - AXI4-Lite side
    * - rst_n alone
      - no ready while in reset and after it until enable is set again; DFI
-       outputs idle (deselect), queued requests and their responses are lost
-     - CTRL.enable cleared, STATUS.core_reset_seen set, a pending command or
-       load dropped, core_config_valid 0
+       outputs idle (deselect, CKE low), queued requests and their responses
+       are lost
+     - CTRL.enable and CTRL.init_start cleared, STATUS.core_reset_seen set, a
+       pending command or load dropped, core_config_valid 0
    * - rst_ctl_n alone
      - traffic goes on with the loaded timing and enable unchanged
      - registers at reset values, no ready while in reset, a transfer in
-       progress is dropped; no command or load reaches the core
+       progress is dropped; a command that the core had already taken is
+       still issued once, a command or load written less than one clk cycle
+       before the reset is dropped, and no other request reaches the core
    * - both
      - as rst_n alone
      - as rst_ctl_n alone

@@ -398,22 +398,54 @@ every write whose B response came earlier.
 
 Per-ID order uses a waiting flag per read slot. When a read is accepted it looks
 for an outstanding read of the same ID over the 64 slots and, if there is one,
-records that slot and sets its own flag. When a slot sends its last R beat, its
-slot number is broadcast and clears the flag of the slot that waits on it. The
-recorded number is never compared again after that, so a freed and reused slot
-cannot be mistaken for the predecessor. A line may go out on R once its first
-row is in the read buffer and its flag is clear.
+records that slot and sets its own flag. Only the youngest outstanding read of
+an ID (marked by a tail flag) can be recorded. When the sender puts a slot's last
+beat into the R pipeline, which keeps order, the slot number is broadcast and
+clears the flag of the slot that waits on it. The slot itself is freed at the R
+handshake of that beat. The recorded number is never compared again after the
+flag clears, so a freed and reused slot cannot be mistaken for the predecessor.
+A slot whose last beat enters the pipeline in the same cycle as a new read of
+its ID is allocated is not recorded, and the new read does not wait. A line may
+go out on R once its first row is in the read buffer and its flag is clear.
 
 Critical read bound
 ===================
 
 No critical read waits more than 40 cycles from its AR handshake to its first
-CAS, beyond the time its own bank needs (precharge, activate and the bank's own
-timing counters) and beyond a refresh of its rank that could not be postponed
-any more.
+CAS on the DFI, beyond the time its own bank needs (precharge, activate and the
+bank's own timing counters) and beyond a refresh of its rank that could not be
+postponed any more. The figures below use the reset values of the TIMING
+registers.
 
-The worst case is a batch that started just before the read arrived. Cycles are
-counted from the batch's first write CAS:
+Four parts of the design lie between the handshake and the pins. A read counts
+as accepted from the AR input register, the cycle after its handshake. It
+reaches its queue head about 6 cycles after the handshake (input register, skid
+buffer and slot, parking buffer, dispatch register, queue, head register). The
+scheduler picks it, and the command is on dfi_*_p0 4 cycles after the pick
+(scheduler register, two pipeline stages, output register).
+
+Waiting for a whole batch does not fit. A batch of 8 lines is 16 write CAS
+commands 2 cycles apart, so its last CAS comes 30 cycles after its first. A read
+CAS in the same rank may follow t_wtr (6 cycles) later, at 36, and the one other
+critical read that the cap allows ahead takes 36 and 38, so the read's first CAS
+could go at 40 after the batch's first write CAS. A batch decided in the cycle of
+the handshake, before the read is seen, puts its first write CAS on the pins up
+to 5 cycles after the handshake, which gives up to 45 cycles.
+
+Three rules therefore bound the wait:
+
+* No batch starts while a critical read is accepted and not yet issued.
+* Outside a batch, critical reads go before everything but writes that hold a
+  critical read, and a waiting critical read stops every lower-class write CAS
+  so that its write-to-read turnaround can end.
+* A batch in progress stops issuing write CAS once a critical read has waited
+  20 cycles during it and one is at a queue head. The batch goes on when no
+  critical read waits, and still takes 8 lines in all.
+
+The worst case is two critical reads A and B with handshakes one cycle apart,
+and a batch decided in the cycle after A's handshake, before A is counted.
+Cycle n below is the cycle that follows the n-th clock edge after A's
+handshake, and commands are given in the cycle of their pick.
 
 .. list-table::
    :header-rows: 1
@@ -422,41 +454,37 @@ counted from the batch's first write CAS:
    * - cycle
      - event
    * - 0
-     - first write CAS of the batch (8 lines in open rows of one rank)
-   * - 30
-     - 16th and last write CAS, 15 steps of 2 cycles after the first
+     - handshake of A, which is counted from cycle 1; a batch decided now
+       still starts
+   * - 1
+     - handshake of B, and the batch's first write CAS
+   * - 20
+     - latest first CAS of a batch line, since A has waited 20 cycles at 21
+   * - 22
+     - its second CAS
+   * - 28
+     - A's first CAS, t_wtr after the last write CAS; A's second CAS at 30
+   * - 32
+     - B's first CAS, 2 cycles after A's second
    * - 36
-     - earliest read CAS in that rank, after t_wtr (6 cycles). A read to the
-       other rank can go at cycle 33, after t_rank (3 cycles).
-   * - 36, 38
-     - the one other critical read that the cap allows ahead
-   * - 40
-     - first CAS of the critical read
+     - B's first CAS on the DFI pins, sampled at the edge that ends the cycle
 
-At most 2 critical reads may be accepted and not yet issued. A third critical AR
-waits at the AR port with ARREADY low, and its wait is counted from its
-handshake. The AR handshakes of the two reads lie at least one cycle apart, and
-neither can lie before cycle 0 because a batch does not start while a critical
-read is in the AR pipeline or a queue. The read therefore waits at most 40
-cycles. When the two reads go to different ranks, the read of the other rank
-goes first at cycle 33 and the other follows by cycle 38, so the mixed case is
-shorter.
+B's command is sampled 36 clock edges after B's handshake, and A's 33 after
+A's, so the bound holds with 4 cycles to spare. A read to the other rank follows a write after t_rank (3 cycles) instead
+of t_wtr, which is shorter. A third critical AR waits at the AR port, and its
+wait starts only with its handshake. Writes that hold only normal reads rank
+below critical reads, so they never add to the bound. A critical read that
+matches queued writes to its own line waits for them too. They go at once, as
+the highest class, and each can add 4 cycles when they do not fit before the
+batch stops.
 
-The AR pipeline (port register, parking buffer, bank queue, head register)
-takes fewer cycles than the batch, so it runs while the batch drains and adds
-nothing to the bound.
-
-Writes that hold only normal reads go after critical reads, so they never add
-to the bound. A critical read that itself matches a queued write waits for that
-write as well. The write goes next after the batch, its two CAS take 4 cycles
-and the turnaround 6, so such a read can wait up to 40 cycles plus 4 cycles for
-each matching write.
-
-The testbench measures the bound on critical reads to open rows in idle banks,
-whose own bank timing is then zero. It counts the cycles from the clock edge
-that completes the AR handshake to the clock edge at which the read command is
-on dfi_*_p0, and prints the largest value as ``FIGURE critical_wait_max``. The
-workload run fails above 40.
+The testbench measures the bound on every critical read whose row is open and
+whose bank has no other request waiting, less the time its bank alone would
+need from the handshake. It counts from the clock edge that completes the AR
+handshake to the clock edge at which the read command is sampled on dfi_*_p0.
+Reads of a rank that was refreshed with 7 or more refreshes owed are left out.
+The workload run prints the largest wait as ``FIGURE critical_wait_max`` and
+fails above 40.
 
 Sustained rate
 ==============
@@ -579,11 +607,15 @@ Examples of stored check bytes: data 0x0000_0001 gives 0x43, 0x1234_5678 gives
 0x6D and 0xDEAD_BEEF gives 0x63. With bit 5 of 0x1234_5678 flipped, s is 10
 (position of data bit 5) and p is 1.
 
-Errors are counted per 32-bit word. A beat with a corrected word is returned
-with RRESP OKAY and the corrected data. A beat with an uncorrectable word is
-returned with RRESP SLVERR and the data as read. Both kinds are counted in
-saturating 16-bit counters, and the line address of the last error is kept.
-Counters and address live in the clk domain and are read as held values.
+Bit 7 of the stored check byte is written as 0 and ignored on reading. Errors
+are counted per 32-bit word, so a data cycle can add up to 4 to a counter. A
+beat whose words are all correct or corrected is returned with RRESP OKAY and
+the corrected data. A beat with an uncorrectable word is returned with RRESP
+SLVERR, its uncorrectable words as read and its other words corrected. Both
+kinds are counted in saturating 16-bit counters, and the line address of the
+last data cycle with an error of either kind is kept. Counters and address live
+in the clk domain and are read as held values. A clear from software wins over
+errors in the same clk cycle, which are lost.
 
 Memories
 ========
@@ -708,42 +740,58 @@ Core reset alone
 ----------------
 
 rst_n alone clears the whole clk domain: queues, slots, timing state, the
-buffers' bookkeeping and the core's copies of the timing registers. The DRAM is
-not reset, so its rows may still be open. The AXI4 ports give no ready while in
-reset, and after it they stay closed until software has loaded the timing
-copies, run the DRAM initialization again (starting with PRECHARGE ALL) and set
-enable.
+buffers' bookkeeping and the core's copies of the timing registers. Queued
+requests and their responses are lost. dfi_cke goes low for both ranks, and the
+timing unit takes every bank as closed afterwards, but the DRAM is not reset
+and its rows may still be open. The AXI4 ports give no ready while in reset,
+and after it they stay closed until software has loaded the timing copies, run
+the DRAM commands again from CKE HIGH and PRECHARGE ALL, and set enable.
 
 The control side sees the core reset through a synchronizer into clk_ctl. It
-clears CTRL.enable, sets STATUS.core_reset_seen and drops a pending command or
-load, whose busy flag clears. Before the core takes a new command or load it
-aligns its side of the handshake to the control side, so nothing is replayed.
+clears CTRL.enable and CTRL.init_start and drops a pending command or load.
+STATUS.core_reset_seen is set, and it is kept in the clk domain, so it also
+records a core reset that a control reset overlapped and reads 1 after power-on.
+The crossing stays unlinked while the core is in reset, and load_busy and
+command_busy read 1 until the core has aligned its side of every handshake to
+the control side, so nothing is replayed.
 
 Control reset alone
 -------------------
 
 rst_ctl_n alone clears only the clk_ctl side: the registers return to their
 reset values, AXI4-Lite handshakes are dropped and the port gives no ready while
-in reset. The core keeps running on its copies, including its own copy of
-enable, which only rst_n or a later write of enable changes. AXI4 traffic goes
-on.
+in reset. The core keeps running on its copies, and keeps its own enable and
+init_start until software writes CTRL again. AXI4 traffic goes on. CTRL then
+reads 0 while STATUS.core_enabled reads 1, so software writes CTRL with enable
+set (or clears it on purpose) before anything else.
 
 The clk domain sees the control reset first through a flag that the raw
-rst_ctl_n port sets asynchronously, which blocks the crossing at once. dmc_csr
-clears its request toggle and payload synchronously a cycle later, so no false
-request reaches the core, whatever the number of transfers before. After the
-release the core aligns to the cleared toggle before it takes a request again.
+rst_ctl_n port sets asynchronously, which unlinks the crossing at once. dmc_csr
+clears its request toggles and payloads synchronously from the second clk_ctl
+edge in reset, so no false request reaches the core, whatever the number of
+transfers before. After the release the core aligns to the cleared toggles
+before it links again. A software command that the core had already taken is
+still issued, once, and command_busy reads 1 until it is. A command or load
+whose register write completed less than one clk cycle before the reset is
+dropped.
 
 Minimum lengths
 ---------------
 
-The minimum lengths cover every clock, pipeline and handshake that a reset must
-clear. Both synchronizers need two edges of their own clock. rst_n must also be
-seen by the control side, whose synchronizer samples it on clk_ctl, which takes
-up to 2 clk_ctl periods, 4 clk cycles, and the 8 clk cycles give twice that.
-rst_ctl_n must stay low long enough for the synchronous clear of the toggle and
-payload on clk_ctl and for the clk-domain blocking flag to be seen, which needs
-two clk_ctl edges, and 4 clk_ctl cycles give twice that.
+Each minimum covers every clock, pipeline and handshake that the reset must
+clear, with a factor of two:
+
+* rst_n resets every clk register asynchronously, and the control side must
+  see it on clk_ctl to clear CTRL and set the busy flags, which needs one
+  clk_ctl cycle (2 clk cycles). The minimum is 8 clk cycles.
+* rst_ctl_n must last until the crossing registers on clk_ctl are cleared,
+  from the second clk_ctl edge in reset, so 2 clk_ctl cycles. The minimum is 4
+  clk_ctl cycles (8 clk cycles).
+
+After the release the core runs from the second clk edge after rst_n rises. The
+crossing links again 2 clk edges after rst_ctl_n rises, or 1 edge after the core
+runs, and the AXI4-Lite port gives ready from the third clk_ctl edge after
+rst_ctl_n rises.
 
 Floorplan
 =========
