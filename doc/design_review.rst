@@ -30,8 +30,8 @@ First review
      - Bank bits placed below the line bits. A full bank queue with a
        completed write waiting starts a batch of that bank, and 16 cycles
        without a waiting read start one batch.
-     - ``+test=drain``: writes to one bank, and a random write-only stream,
-       every B received. Not yet run.
+     - ``+test=writes``: writes to one bank, and a random write-only stream,
+       every B received.
    * - DR2
      - The B sender reads the AWID from u_wtag, but a slot was freed once its
        rows had left for the DFI. With BREADY low the slot is reused and its
@@ -40,8 +40,9 @@ First review
      - high
      - A write slot is freed only after its rows are read out and its B
        response has been sent.
-     - ``+test=drain``: BREADY held low through a drain with the buffer full,
-       every BID checked. Not yet run.
+     - ``+test=writes``: BREADY held low through a drain, every BID checked.
+       The buffer cannot fill with BREADY low, because about ten B responses
+       can wait before W stalls.
    * - DR3
      - A control reset alone in mid-traffic returned the timing and latency
        registers to their reset values while the DRAM kept CAS latency 5, so
@@ -51,17 +52,17 @@ First review
      - The core runs on its own clk-domain copies, which only rst_n clears and
        a load handshake fills. The core sees the control reset only through
        its blocking flag and a synchronizer.
-     - ``+test=resets``: each reset alone in mid-traffic and in each cycle of
-       a register transfer, then traffic checked against the model. Not yet
-       run.
+     - ``+test=resets``: each reset alone in mid-traffic, then traffic
+       checked against the model; ``+test=transfers``: a reset in each cycle
+       of a load or command transfer.
    * - DR4
      - A read that matched a queued write was held while writes drained in
        batch order, so it could wait behind 47 older writes, about 195 cycles.
      - high
      - The queued writes to that line are issued next, oldest first, ahead of
        any batch.
-     - ``+test=priority``: critical read to a line just written with 47
-       writes queued, wait measured. Not yet run.
+     - ``+test=critical``: critical read to a line just written with 47
+       writes queued, wait measured.
    * - DR5
      - Each bank queue presented its oldest row hit, so a critical read to
        another row waited behind a stream of row hits in its bank, up to 252
@@ -69,8 +70,8 @@ First review
      - high
      - Queues present critical or read-holding entries first, then row hits,
        then age, and an entry passed over 16 times goes first.
-     - ``+test=priority``: row-hit stream and a critical read to another row
-       of the same bank. Not yet run.
+     - ``+test=critical``: row-hit stream and a critical read to another row
+       of the same bank.
    * - DR6
      - During a drain of 4 batches, a normal read to a full bank read queue
        blocked the in-order AR channel, and a critical read behind it waited
@@ -79,8 +80,8 @@ First review
      - A 4-entry AR parking buffer dispatches around a blocked read, each bank
        queue keeps its last entry for a critical read, and between batches the
        oldest read of each bank with a parked read is served.
-     - ``+test=priority``: full bank read queue during a drain, then a
-       critical read to another bank. Not yet run.
+     - ``+test=critical``: full bank read queue during a drain, then a
+       critical read to another bank.
    * - DR7
      - A batch of 8 lines in closed rows, or with a refresh falling due inside
        it, took 40 to 63 cycles before a waiting critical read could go,
@@ -91,8 +92,8 @@ First review
        postponed. The specification derives the bound and says what it
        excludes.
      - ``+test=workload`` (``FIGURE critical_wait_max``) and
-       ``+test=priority``: a critical read arriving in each cycle of a batch,
-       random rows, refresh due. Not yet run.
+       ``+test=critical``: a critical read arriving in each cycle of a batch,
+       random rows, refresh due.
    * - DR8
      - The per-ID predecessor pointer was compared after the predecessor's
        slot had been freed and reused by a younger read of the same ID. The
@@ -101,9 +102,9 @@ First review
      - A waiting flag per slot, cleared by a broadcast of the predecessor's
        slot number when its last beat goes out. The number is never compared
        again.
-     - Ordering model with slot reuse (``make model``), and ``+test=order``:
-       one ID, data returned out of order across banks, slots reused. Not yet
-       run.
+     - Ordering model with slot reuse (``make model``), and
+       ``+test=ordering``: one ID, data returned out of order across banks,
+       slots reused.
    * - DR9
      - One-cycle events between clk and clk_ctl were lost when launched on the
        clk edge between two clk_ctl edges, or doubled when a clk_ctl strobe
@@ -111,24 +112,24 @@ First review
      - high
      - No pulse crosses between the clocks. Counters and error capture stay in
        clk, and commands use a toggle with an acknowledge.
-     - ``+test=errors``: errors in consecutive cycles counted exactly;
-       ``+test=resets``: one software command issued exactly once. Not yet
-       run.
+     - ``+test=errors``: errors in consecutive cycles counted exactly, and
+       one software command issued exactly once.
    * - DR10
      - The plan's SRAM hold figures were those of the address pins. A_DIN needs
        about 1.0 ns at slow and 0.46 ns at fast, on 320 pins.
      - medium
      - Early clock tap for the SRAMs, room for delay cells sized for A_DIN, and
        base hold at SRAM inputs repaired with 20 ps beyond the uncertainty.
-     - Run record of the first full pass: hold at slow and fast on SRAM pins
-       and the hold-buffer share. Not yet run.
+     - Run record of the first routed pass: hold at slow and fast on SRAM
+       pins and the hold-buffer share. Not yet run; placement runs so far show
+       the worst hold at the read-buffer A_DIN with ideal clocks.
    * - DR11
      - The plan counted a spare cycle in the 6-cycle return path. With a
        registered R output stage the first beat comes at cycle 6.
      - low
      - Plan corrected. No stage may be added to the return path.
-     - ``+test=workload`` (``FIGURE first_beat_latency_max``, fails above 6).
-       Not yet run.
+     - ``+test=workload`` (``FIGURE first_beat_latency_max``, fails above 6)
+       and ``+test=ordering``.
 
 Second review
 =============
@@ -155,9 +156,10 @@ Second review
        asynchronously, and dmc_csr clears its toggle and payload synchronously
        a cycle later. After either reset both sides of the handshake are
        aligned before the crossing opens again.
-     - ``+test=resets``: control reset alone after an odd and an even number
-       of transfers and in each cycle of a transfer, no command issued and
-       nothing loaded; core reset alone, nothing replayed. Not yet run.
+     - ``+test=resets``: control reset alone after an odd number of
+       transfers; ``+test=transfers``: each reset in each cycle of a load or
+       command transfer, a command issued once or not at all and never
+       replayed, the core's timing old or new and never reset values.
    * - SR2
      - After a core reset alone the timing unit has forgotten an open row that
        the DRAM still holds open, the core's timing copies are cleared, and the
@@ -169,7 +171,7 @@ Second review
        the timing, rerun the DRAM initialization from PRECHARGE ALL and set
        enable.
      - ``+test=resets``: core reset alone in mid-traffic, ports closed until
-       load, initialization and enable, then traffic checked. Not yet run.
+       load, initialization and enable, then traffic checked.
    * - SR3
      - The 40-cycle bound counted one batch and one turnaround only. Writes
        issued next for held normal reads could put a critical read at 51
@@ -179,8 +181,8 @@ Second review
      - Critical reads go before writes that hold only normal reads. At most 2
        critical reads may be accepted and not yet issued, enforced at the AR
        port. The specification derives the bound with both.
-     - ``+test=priority``: held-read writes and several critical reads behind
-       a batch, longest wait at most 40. Not yet run.
+     - ``+test=critical``: held-read writes and several critical reads behind
+       a batch, longest wait at most 40.
    * - SR4
      - clk_ctl enters on its own port, and the constraints took the two clock
        ports as exactly in phase. A path between the clocks that signs off with
@@ -190,5 +192,48 @@ Second review
      - The integration notes allow at most 50 ps between the two ports, and the
        constraints add 50 ps to the setup and hold uncertainty between the
        clocks, in both directions, in the base and the ECO.
-     - Sign-off timing of the paths between clk and clk_ctl, base and ECO.
-       Not yet run.
+     - The constraints carry the 50 ps on both directions; placed timing
+       (run 005) includes them. Sign-off timing of these paths, base and ECO,
+       not yet run.
+
+Status of the covering runs
+===========================
+
+A case counts as covered only once its run passes on the current RTL. The
+testbench runs were last run on the RTL of commit fe9123b, with these results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - run
+     - result
+     - cases and misses
+   * - ``+test=transfers``
+     - pass
+     - DR3, SR1
+   * - ``+test=errors``
+     - pass
+     - DR9
+   * - ``+test=ordering``
+     - pass
+     - DR8, DR11
+   * - ``+test=workload``
+     - fail
+     - critical wait up to 79 cycles (DR7); sustained rate 79%
+   * - ``+test=resets``
+     - fail
+     - core_reset_seen not set by a core reset alone (SR2)
+   * - ``+test=writes``
+     - fail
+     - with BREADY low the write port stops after about ten lines, which the
+       run expected only at 64 (DR2); the interface now states the limit
+   * - ``+test=critical``
+     - fail
+     - critical read held by a write not issued within 2,000 cycles (DR4);
+       critical wait up to 60 cycles with batch lines in closed rows (DR7)
+   * - ``+test=random``
+     - fail on 2 of 3 seeds
+     - critical wait 41 to 70 cycles
+
+The ordering model (``make model``) has not been run for this table.

@@ -60,7 +60,8 @@ Resets
 Both resets are active low and may be asserted asynchronously. Their release
 is synchronized inside the block, so the chip needs no timing between them. At
 power-up both are asserted while the clocks start, and they may be released in
-any order once the clocks run.
+any order once the clocks run. Both clocks must run during a reset. The
+AXI4-Lite port gives ready from the third clk_ctl edge after rst_ctl_n rises.
 
 Either may also be asserted alone later. A control reset alone leaves the
 memory traffic running. A core reset alone stops the traffic, loses every
@@ -139,11 +140,22 @@ Software also times the waits itself.
      - CTRL = 0x3
      - enable, at least 200 DRAM clocks (100 core cycles) after step 9
 
-After a core reset alone, the DRAM already holds CKE high and its mode
-registers, but its rows may be open and its refresh is late. Software clears
-STATUS.core_reset_seen, then runs steps 1 and 2, CKE HIGH, PRECHARGE ALL and
-two REFRESH commands to both ranks, and step 14. The full sequence from step 4
-is also allowed.
+REFRESH and MODE REGISTER SET wait until every bank of the selected ranks is
+closed, so a PRECHARGE ALL must come before them whenever rows may be open.
+Otherwise command_busy stays 1.
+
+After a core reset alone, the DRAM keeps its mode registers, but dfi_cke has
+dropped, its rows may be open and its refresh is late, while the controller
+takes every bank as closed. Software clears STATUS.core_reset_seen, runs steps
+1 and 2, then CKE HIGH, PRECHARGE ALL and two REFRESH commands to both ranks,
+and step 14. The full sequence from step 4 is also allowed.
+
+After a control reset alone, the traffic goes on and the core keeps its timing
+and enable. The registers read their reset values, and CTRL reads 0 while
+STATUS.core_enabled reads 1. Software writes CTRL = 0x3 to match the core again
+before it writes anything else. A CTRL write with enable = 0 would stop the
+traffic. The TIMING and QOS registers need to be written again only before the
+next load.
 
 Pins
 ====
@@ -151,6 +163,7 @@ Pins
 Every AXI4 and DFI pin sits on the west long edge, in the order of the abutting
 PHY macro and cache bridge. From the south they are:
 
+#. DFI status (init, ctrlupd and phyupd),
 #. DFI command and address (address, bank, ras_n, cas_n, we_n, cs_n, cke, odt
    of both phases),
 #. byte lanes 0 to 4, each with its dfi_wrdata, dfi_wrdata_mask, dfi_rddata,
@@ -159,10 +172,9 @@ PHY macro and cache bridge. From the south they are:
 #. the AXI read channels (AR, R).
 
 The north edge carries, from the west: scan_in, scan_en and test_mode, the
-AXI4-Lite port, rst_ctl_n, clk_ctl, clk and rst_n, the DFI status signals
-(init, ctrlupd and phyupd), then scan_out. The pin order file
+AXI4-Lite port, rst_ctl_n, clk_ctl, clk and rst_n, then scan_out. The pin order file
 (flow/pin_order.txt) is the hand-off copy and gives every pin bit with its edge
-and position. The west edge holds 836 pins and the north edge 128.
+and position. The west edge holds 845 pins and the north edge 119.
 
 Power
 =====

@@ -827,9 +827,9 @@ macros over the core.
 The macros take 981,000 um2, more than half of the placed area, so the
 utilization of the standard-cell area alone is lower. The first synthesis sets
 the real cell area, and the outline is frozen at RTL freeze. The floorplan
-script computes the outline from the synthesized netlist's area. With the first
-synthesis at depth 4 (1.06 mm2 of cells, see the section on size) the same rule
-gives 2.05 mm2 placed, a core of 3.93 mm2 and about 1.40 x 2.80 mm.
+script computes the outline from the synthesized netlist's area. With the
+synthesis at depth 4 (1.01 mm2 of cells, see the section on size) and the scan
+flops swapped in, the same rule gave a core of 1,462 x 2,924 um in run 005.
 
 Macro column
 ------------
@@ -863,18 +863,18 @@ Pins
      - groups, from the south on the west edge
      - pins
    * - west
-     - DFI command and address, byte lanes 0 to 4 (each lane's wrdata,
+     - DFI status, DFI command and address, byte lanes 0 to 4 (each lane's wrdata,
        wrdata_mask, rddata and enables), AXI write channels (AW, W, B), AXI read
        channels (AR, R)
-     - 836
+     - 845
    * - north
-     - AXI4-Lite, clocks, resets, scan, DFI status
-     - 128
+     - AXI4-Lite, clocks, resets, scan
+     - 119
 
 The west order follows the abutting PHY and cache bridge. Within a byte lane
 the pins run wrdata, wrdata_mask, rddata, then the enable and valid bits of
 that lane. The pin order file (flow/pin_order.txt) is the hand-off copy, and
-the pin script reads it. 836 pins on a 2,600 um edge leave about 3 um a
+the pin script reads it. 845 pins on a 2,900 um edge leave about 3.4 um a
 pin.
 
 Timing budgets
@@ -943,7 +943,7 @@ It is planned at 4 and may be set from 2 to 6 after synthesis, to come nearest
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 16 14 22 20
+   :widths: 12 14 16 12 18 28
 
    * - RQ_DEPTH
      - cells
@@ -952,10 +952,10 @@ It is planned at 4 and may be set from 2 to 6 after synthesis, to come nearest
      - cell area (um2)
      - note
    * - 2
-     - 53,814
-     - 51,403
-     - 11,874
-     - 1,004,474
+     - 51,461
+     - 49,401
+     - 11,538
+     - 955,889
      -
    * - 3
      - not yet synthesized
@@ -964,11 +964,11 @@ It is planned at 4 and may be set from 2 to 6 after synthesis, to come nearest
      -
      -
    * - 4
-     - 56,718
-     -
-     - 12,642
-     - 1,063,606
-     - planned
+     - 54,195
+     - 52,207
+     - 12,266
+     - 1,012,648
+     - planned, placed in run 005
    * - 5
      - not yet synthesized
      -
@@ -976,17 +976,20 @@ It is planned at 4 and may be set from 2 to 6 after synthesis, to come nearest
      -
      -
    * - 6
-     - 60,967
-     - 58,015
-     - 13,474
-     - 1,135,123
+     - 58,462
+     - 55,928
+     - 13,026
+     - 1,081,872
      -
 
-The figures come from the first synthesis at the slow corner, with every RTL
-register kept as its own flop. Every depth is far above the planned 31,000 cells
-and 8,600 flops, and about 3,000 cells separate depth 2 from depth 4, so the
-depth is not what makes the difference. The size has to come down in the RTL
-before the depth is chosen and the outline frozen.
+The figures come from synthesis at the slow corner of the RTL as placed in run
+005 (*005: placement after the timing unit's precomputed ready flags*), with
+every RTL register kept as its own flop. Every depth is far above the planned
+31,000 cells and 8,600 flops, and under the sign-off ceiling of 62,000 cells.
+Going from depth 2 to depth 6 adds about 7,000 cells, so the depth is not what
+makes the difference to the plan. The 8 write queues alone take about
+19,000 cells and the return path about 13,000, which the plan's estimate did
+not foresee. The depth is chosen, and the outline frozen, at RTL freeze.
 
 Scan and clock gating
 =====================
