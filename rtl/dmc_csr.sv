@@ -339,7 +339,7 @@ module dmc_csr
   assign command_busy = (command_request != command_ack) || !link_ready;
   assign clear_busy = (clear_request != clear_seen) || !link_ready;
 
-  assign enable_refused = w_data[0] && (!core_config_valid || load_busy);
+  assign enable_refused = w_data[0] && (!core_config_valid || load_busy || command_busy);
   assign load_refused = w_data[2] && (w_data[0] || ctrl_enable || enable_core || load_busy || command_busy);
   assign command_refused = ctrl_enable || enable_core || load_busy || command_busy || (w_data[2:0] > 3'd5);
   assign latency_refused = (w_data[19:16] == 4'd0) || (w_data[27:24] == 4'd0);
