@@ -147,8 +147,10 @@ Otherwise command_busy stays 1.
 After a core reset alone, the DRAM keeps its mode registers, but dfi_cke has
 dropped, its rows may be open and its refresh is late, while the controller
 takes every bank as closed. Software clears STATUS.core_reset_seen, runs steps
-1 and 2, then CKE HIGH, PRECHARGE ALL and two REFRESH commands to both ranks,
-and step 14. The full sequence from step 4 is also allowed.
+1 and 2, then CKE HIGH, PRECHARGE ALL and eight REFRESH commands to both ranks,
+and step 14. The eight refreshes pay off any that the controller owed when the
+reset came, which it has forgotten. The full sequence from step 4 is also
+allowed.
 
 After a control reset alone, the traffic goes on and the core keeps its timing
 and enable. The registers read their reset values, and CTRL reads 0 while
@@ -181,8 +183,8 @@ Power
 
 The block's supply pins are its TopMetal1 vertical straps, VDD and VSS. The
 chip connects its grid to them from TopMetal2, which the block leaves free.
-Inside, the grid runs on Metal5 and TopMetal1 straps down to the Metal1
-followpins and the SRAMs' Metal4 supply pins.
+The straps are 2.2 um wide every 75.6 um. Inside, they feed the Metal1
+followpins directly and the SRAMs' Metal4 supply pins through Metal5 straps.
 
 The block's static IR drop is at most 3% of 1.2 V, 36 mV, on each of VDD and
 VSS, from its TopMetal1 pins at the power of the sustained workload. The chip's

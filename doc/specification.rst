@@ -14,8 +14,9 @@ through a 40-bit DDR2 PHY at 274 MHz over a 1:2 DFI. Software programs the DRAM
 timing, runs the DRAM initialization and reads the error counters through an
 AXI4-Lite port on a half-rate control clock.
 
-The block is one flat level of about 31,000 standard cells and 11 two-port SRAM
-macros. Ports and registers are specified in the *sussex-dmc interface*
+The block is one flat level with 11 two-port SRAM macros. The plan expected
+about 31,000 standard cells, and synthesis gives about 54,000 at the planned
+read queue depth (see the section on size). Ports and registers are specified in the *sussex-dmc interface*
 document, and what chip integration must provide is in the *sussex-dmc
 integration notes*.
 
@@ -33,7 +34,7 @@ an AXI beat, a row of the data buffers and a DFI data cycle are the same 160
 bits, and a line is four of them. A line is written or read as two BL8 bursts,
 and the second burst's CAS follows the first by exactly 2 cycles (tCCD of 4
 DRAM clocks), so a line's four data cycles are contiguous. Peak rate is one line
-every 4 cycles, 2.34 GB/s, on both sides.
+every 4 cycles, 2.19 GB/s, on both sides.
 
 Address map
 -----------
@@ -129,15 +130,21 @@ Units and pipelines
 Write path
 ----------
 
-AW and W are registered at the port. An AW that passes the line check takes a
-write slot (64 slots, one line each). Each W beat is encoded, four words of 39
-bits, and written as one row {slot, beat} into u_wbuf_lane0..4, with the AWID,
-beat number and QoS class into u_wtag. Once the fourth beat is in and all its
-strobes were set, the line is complete, its B response is queued and the line
-enters its bank's write queue. The B response therefore does not wait for the
-DRAM. A slot is freed when both bursts have been read out of the buffer for the
-DFI and the B response has been sent, because the B sender reads the AWID from
-the slot's last u_wtag row.
+AW and W are registered at the port and queued in skid buffers. Every AW takes a
+write slot (64 slots, one line each) in AW order. Each W beat is encoded, four
+words of 39 bits, and written as one row {slot, beat} into u_wbuf_lane0..4. The
+burst ends at WLAST, and on that beat the AWID, QoS class and error flag go into
+the slot's last u_wtag row. A line is complete once its fourth beat is in. It
+waits in a 4-entry completion queue until its bank's write queue has room,
+enters the queue, and only then is its B response queued (8 entries, AW order).
+The B response therefore does not wait for the DRAM, but it never overtakes the
+write's entry into its queue. A write that is not a line request, has a strobe
+clear or has WLAST on the wrong beat is answered SLVERR and never enters a
+queue.
+
+A slot is freed when its last row has been read out of the buffer for the DFI
+(at completion for an error write) and its B response has been taken, because
+the B sender reads the AWID from the slot's last u_wtag row.
 
 When the scheduler issues a write CAS, the write data path reads the burst's two
 rows from the write buffer so that they are on dfi_wrdata, with dfi_wrdata_en,
@@ -174,7 +181,16 @@ heads of the 8 read queues and 8 write queues, refresh and the software command
 port. A pick both chooses the command and updates the bank and rank counters in
 the same cycle, so every pick sees the one before it. The heads are registered a
 cycle ahead, and the pick checks each head's row against the bank's current
-open row.
+open row. The timing unit presents registered ready flags for each bank and
+rank, so the pick only selects.
+
+Each cycle the sources are taken in this order: the second CAS of the line in
+progress, the software command (only while enable is 0), the PRECHARGE ALL or
+REFRESH of a rank that needs refresh, then the queue heads. The command reaches
+dfi_*_p0 4 cycles after its pick (scheduler register, two pipeline stages,
+output register). All commands are delayed alike, so the DRAM timing is the
+same at the pins, and the delay lets the write buffer be read in time for a
+write latency of 1.
 
 Queue heads
 -----------
@@ -209,13 +225,15 @@ class, and the pick takes the highest class among the heads whose next command
      - always
    * - 6
      - critical reads
-     - outside a batch
+     - outside a batch, and during a batch once a critical read has waited 20
+       cycles
    * - 5
      - writes that hold only normal reads
      - always
    * - 4
      - writes of the batch in progress
-     - during a batch
+     - during a batch; no CAS while a critical read that has waited 20 cycles
+       is at a queue head
    * - 3
      - normal reads
      - outside a batch
@@ -228,10 +246,13 @@ class, and the pick takes the highest class among the heads whose next command
 
 Within a class, a CAS goes before a PRE or ACT, then an entry passed over 16
 times, then a command to the rank of the last CAS, then the banks in turn after
-the last one served. A head that is
-not ready never blocks a ready one of a lower class. When the read and write
-heads of one bank want different rows, only the higher class may open or close
-the row. The second CAS of a line takes the cycle 2 after the first ahead of
+the last one served. A head that is not ready does not block a ready one of a
+lower class, with one exception for the bus turnaround. While a write that
+holds a read waits, read CAS commands of lower classes stop, and while a
+critical read waits, write CAS commands of lower classes stop. Otherwise a
+stream of lower-class CAS commands could keep the turnaround from ever ending.
+When the read and write heads of one bank want different rows, only the higher
+class may open or close the row. The second CAS of a line takes the cycle 2 after the first ahead of
 everything, and no other CAS goes in between. The ACT and PRE of a row miss use
 the free command cycles between CAS commands.
 
@@ -293,10 +314,31 @@ Software commands
 -----------------
 
 While CTRL.enable is 0, software can issue one DRAM command at a time through
-the COMMAND register. The scheduler issues it as soon as the bank and rank
-timing of the core allows (tRFC after REFRESH, tMRD of 2 cycles after MODE
-REGISTER SET), and issues no command from the queues and no automatic refresh
-while enable is 0.
+the COMMAND register. The scheduler issues no command from the queues and no
+automatic refresh while enable is 0, and issues the software command as soon
+as the core's timing allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - command
+     - waits for
+   * - PRECHARGE ALL
+     - tRAS, tWR and tRTP of every bank of the selected ranks, and the rank's
+       own timers
+   * - REFRESH, MODE REGISTER SET
+     - every bank of the selected ranks closed with tRP and tRC met, and tRFC
+       and tMRD (2 cycles) of earlier commands over
+   * - CKE HIGH, CKE LOW
+     - nothing; they change dfi_cke at once
+   * - NOP
+     - nothing; it completes at once and puts nothing on the bus
+
+The core takes the command at the first clk edge after the request toggle and
+copies it then, so COMMAND_ADDR may be written again while the command waits
+for its timing. The core knows only the banks that it opened itself since its
+last reset, so after a core reset it takes every bank as closed.
 
 DRAM timing
 -----------
@@ -373,8 +415,8 @@ Ordering
    * - requests
      - outcome
    * - read after write, same line
-     - The read returns the data of every write whose B response completed
-       before the read's AR handshake.
+     - The read returns the data of every write whose B handshake completed
+       before the read's AR handshake, or of a later write.
    * - read and write to one line with overlapping handshakes
      - Order is free. The read returns either the old or the new line, never a
        mix within the line.
@@ -391,8 +433,8 @@ Ordering
 
 Read after write is resolved when a read is dispatched to its bank queue. The
 read compares its line with that bank's queued writes. On a match it is held,
-and the matching writes are issued next, oldest first, ahead of any batch. The
-held read is presented once they are issued. A write that is complete has
+and the matching writes are issued next, oldest first, ahead of any batch (class
+7 or 5). The held read is presented once they are issued. A write that is complete has
 entered its bank queue before its B response goes out, so the comparison sees
 every write whose B response came earlier.
 
@@ -495,9 +537,10 @@ batch costs one read-to-write turnaround (t_rtw, 4 cycles) and one
 write-to-read turnaround (t_wtr, 6 cycles), so the bus is busy 96 of every 106
 cycles, about 90.5%. Refresh takes t_rfc plus a precharge, about 21 of every
 1068 cycles per rank, which leaves about 88%. Row misses cost nothing while
-their ACT and PRE fit into the free command cycles. The requirement is 80% of
-one line per 4 cycles, measured by the workload run as ``FIGURE
-sustained_pct``.
+their ACT and PRE fit into the free command cycles. Each critical read that
+stops a batch costs one more pair of turnarounds. The requirement is 80% of one
+line per 4 cycles, measured by the workload run as ``FIGURE sustained_pct``
+over a steady window.
 
 Return path
 ===========
@@ -835,20 +878,23 @@ Macro column
 ------------
 
 The macros form one column against the east core edge. Their signal pins are
-all on one long edge (375 pins on a 256x32 macro), and they lie flat with that
-edge facing a channel of about 50 um that opens west to the logic. A channel
-gives about 100 horizontal tracks per layer, for about 90 used signals per
-macro. From south to north the column is u_wbuf_lane0 to u_wbuf_lane4, u_wtag,
-u_rtag, then u_rbuf_word0 to u_rbuf_word3. Each write-buffer lane then sits
-beside its DFI byte lane pins and the read buffer beside the AXI read pins. The
-column is 11 x 137 um of macros plus the channels, about 2,060 um of the 2,600
-um core height, and 703 um of its 1,300 um width.
+all on one long edge (375 pins on a 256x32 macro). They lie flat and unmirrored,
+so each pin edge faces south onto its own channel of 50 um that opens west to
+the logic. A channel gives about 100 horizontal tracks per routing layer, for
+about 90 signals that a macro uses. From south to north the column is
+u_wbuf_lane0 to u_wbuf_lane4, u_wtag, u_rtag, then u_rbuf_word0 to
+u_rbuf_word3. Each write-buffer lane then sits beside its DFI byte lane pins and
+the read buffer beside the AXI read pins. The column starts above a south band
+of 450 um and takes 11 x (50 + 137) = 2,057 um, so it ends about 2,510 um up a
+core of 2,924 um (run 005). A hard halo of 40 um keeps cells off the west and
+north sides of each macro, while the channel south of it stays open for the
+registers at the macro pins.
 
-A band about 450 um high across the south holds the queues, timing unit,
-scheduler and DFI command registers, next to the DFI command pins. A strip about
-580 um wide between the west pins and the column holds the AXI slave, ECC, the
-return path and the two vertical data buses (160 bits south for writes, 144 bits
-north for reads). A north band holds dmc_csr, the clock entry, the reset
+The south band holds the queues, timing unit, scheduler and DFI command
+registers, next to the DFI command pins. The strip between the west pins and
+the column, about 720 um wide in run 005, holds the AXI slave, ECC, the return
+path and the two vertical data buses (160 bits south for writes, 144 bits north
+for reads). The north band holds dmc_csr, the clock entry, the reset
 synchronizers and the scan ports. Macros and pins are placed by script, found by
 query, and fixed before the power grid.
 
@@ -925,14 +971,19 @@ stay under 6% of the cell area.
 Power grid
 ==========
 
-The grid uses Metal1 followpins, Metal5 horizontal straps and TopMetal1 vertical
-straps. Over the macros only Metal5 is free for signals, and the Metal5 straps
-cross the macros' Metal4 supply pins (VDD!, VDDARRAY!, VSS!). The block's supply
-pins are its TopMetal1 straps, and TopMetal2 is left to the chip.
+The standard cells take their supplies on Metal1 followpins, which join the
+TopMetal1 vertical straps directly (2.2 um wide every 75.6 um). The macros take
+theirs on upright Metal4 pins (VDD!, VDDARRAY!, VSS!), which Metal5 horizontal
+straps cross over the full macro height (2.0 um every 20 um) and join to
+TopMetal1. Metal5 straps across the rest of the core were left out, because
+they run parallel to the Metal1 rails and would have joined nothing between the
+TopMetal1 straps. The block's supply pins are its TopMetal1 straps, and
+TopMetal2 is left to the chip.
 
 The static IR budget is 3% of 1.2 V, 36 mV, on each of VDD and VSS, measured
 from the block's TopMetal1 pins at the power of the workload run. The chip's own
-drop to those pins adds to it.
+drop to those pins adds to it. The drop has not been computed yet, because no
+routed database exists.
 
 Size and RQ_DEPTH
 =================
