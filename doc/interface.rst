@@ -240,8 +240,8 @@ burst = INCR. Only line requests reach the DRAM.
      - the beats up to WLAST are taken, then one B with SLVERR; nothing is
        written
    * - line read with an uncorrectable word
-     - that beat has RRESP SLVERR and the data as read; the other beats are
-       unaffected
+     - that beat has RRESP SLVERR, its uncorrectable words as read and its
+       other words corrected; the other beats are unaffected
    * - line read with a corrected word
      - RRESP OKAY and the corrected data
 
@@ -276,10 +276,12 @@ set:
 R beats of different reads are never interleaved. Among reads that are ready
 to return, lines of critical reads go first. A line's four beats follow each
 other when RREADY is high and its rows have arrived from the DRAM. The first R
-beat of a line is on the R channel no more than 6
-cycles after the cycle in which its DFI data cycle is held in the DFI input
-register, when nothing of its ID is ahead, no other line is being sent and
-RREADY is high (see the *sussex-dmc specification*, section Return path).
+beat of a line is on the R channel no more than 6 cycles after the cycle in
+which its first DFI data cycle is held in the DFI input register, when nothing
+of its ID is ahead, no other line is being sent and RREADY is high (see the
+*sussex-dmc specification*, section Return path). After RREADY has been low,
+beats already in the R pipeline go first, so the next line may take 7 or 8
+cycles.
 
 A critical read to an open row in an idle bank has its first read CAS on the DFI
 no more than 40 cycles after its AR handshake. The *sussex-dmc specification*
@@ -422,8 +424,9 @@ Ports
    * - dfi_phyupd_ack
      - out
      - 1
-     - high from the first cycle with no data in flight after the request
-       until the request falls; no command issues while it is high
+     - rises after dfi_phyupd_req once no command is in the pipeline, no line
+       is half issued, no write data or read burst is outstanding and ODT is
+       low; falls after the request falls; no command issues while it is high
 
 Data layout
 -----------

@@ -306,9 +306,12 @@ falls due while enable is 0.
 PHY update
 ----------
 
-When dfi_phyupd_req rises, the scheduler stops issuing commands, waits until no
-read or write data is in flight, then asserts dfi_phyupd_ack and holds it until
-the request falls. No command issues while dfi_phyupd_ack is high.
+When dfi_phyupd_req rises, the scheduler stops issuing commands and waits until
+no command is in the pipeline to the pins, no line is half issued, no write
+data or read burst is outstanding and ODT is low. It then asserts
+dfi_phyupd_ack and holds it until the request falls. No command issues while
+dfi_phyupd_ack is high. Read bursts are counted as two data cycles each,
+against the cycles with every dfi_rddata_valid bit high.
 
 Software commands
 -----------------
