@@ -335,8 +335,10 @@ module dmc_csr
   logic command_refused;
   logic latency_refused;
 
-  assign load_busy = (load_request != load_seen) || !link_ready;
-  assign command_busy = (command_request != command_ack) || !link_ready;
+  // The crossing counts as busy until the core has realigned after either reset, and
+  // CTRL is held while the core reset is still seen here
+  assign load_busy = (load_request != load_seen) || !link_ready || !core_reset_control_n;
+  assign command_busy = (command_request != command_ack) || !link_ready || !core_reset_control_n;
   assign clear_busy = (clear_request != clear_seen) || !link_ready;
 
   assign enable_refused = w_data[0] && (!core_config_valid || load_busy || command_busy);
@@ -349,7 +351,7 @@ module dmc_csr
 
   always_comb begin
     case (aw_register)
-      REG_CTRL: write_error = enable_refused || load_refused;
+      REG_CTRL: write_error = enable_refused || load_refused || !core_reset_control_n;
       REG_COMMAND: write_error = command_refused;
       REG_TIMING3: write_error = latency_refused;
       default: write_error = 1'b0;
