@@ -122,7 +122,7 @@ module dmc_return
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic slot_clk;
 
-    assign released[s] = broadcast_valid && slot_wait_on[s] == broadcast_slot;
+    assign released[s] = slot_waiting[s] && broadcast_valid && slot_wait_on[s] == broadcast_slot;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
