@@ -486,19 +486,54 @@ module dmc_return
   logic [15:0]          macro_tag;
   logic                 macro_clk;
 
-  for (genvar w = 0; w < 4; w++) begin : g_rbuf
-    dmc_sram_2p #(
-      .WIDTH (32)
-    ) u_rbuf_word (
-      .clk           (clk),
-      .write_enable  (write_valid),
-      .write_address ({write_slot, write_beat}),
-      .write_data    (correct_data[32*w +: 32]),
-      .read_enable   (send),
-      .read_address  ({send_slot, send_beat[1:0]}),
-      .read_data     (buffer_data[32*w +: 32])
-    );
-  end
+  // Read buffer, one macro per 32-bit word
+  dmc_sram_2p #(
+    .WIDTH (32)
+  ) u_rbuf_word0 (
+    .clk           (clk),
+    .write_enable  (write_valid),
+    .write_address ({write_slot, write_beat}),
+    .write_data    (correct_data[31:0]),
+    .read_enable   (send),
+    .read_address  ({send_slot, send_beat[1:0]}),
+    .read_data     (buffer_data[31:0])
+  );
+
+  dmc_sram_2p #(
+    .WIDTH (32)
+  ) u_rbuf_word1 (
+    .clk           (clk),
+    .write_enable  (write_valid),
+    .write_address ({write_slot, write_beat}),
+    .write_data    (correct_data[63:32]),
+    .read_enable   (send),
+    .read_address  ({send_slot, send_beat[1:0]}),
+    .read_data     (buffer_data[63:32])
+  );
+
+  dmc_sram_2p #(
+    .WIDTH (32)
+  ) u_rbuf_word2 (
+    .clk           (clk),
+    .write_enable  (write_valid),
+    .write_address ({write_slot, write_beat}),
+    .write_data    (correct_data[95:64]),
+    .read_enable   (send),
+    .read_address  ({send_slot, send_beat[1:0]}),
+    .read_data     (buffer_data[95:64])
+  );
+
+  dmc_sram_2p #(
+    .WIDTH (32)
+  ) u_rbuf_word3 (
+    .clk           (clk),
+    .write_enable  (write_valid),
+    .write_address ({write_slot, write_beat}),
+    .write_data    (correct_data[127:96]),
+    .read_enable   (send),
+    .read_address  ({send_slot, send_beat[1:0]}),
+    .read_data     (buffer_data[127:96])
+  );
 
   dmc_sram_2p #(
     .WIDTH (16)
