@@ -331,7 +331,7 @@ module dmc_axi_slave
         ar_head <= next_pointer(ar_head);
       end
       ar_count <= ar_count + {1'b0, ar_in_valid} - {1'b0, ar_pop};
-      s_axi_arready <= core_enable && ready_next(ar_count, ar_in_valid, ar_pop, s_axi_arready) && critical_room;
+      s_axi_arready <= core_enable && ready_next(ar_count, ar_in_valid, ar_pop, s_axi_arready) && critical_room && park_room;
     end
   end
 
@@ -745,6 +745,22 @@ module dmc_axi_slave
     assign park_request[i] = request_q;
     assign park_bank[i] = bank_q;
     assign park_critical[i] = critical_q;
+  end
+
+  // ARREADY is given only while every AR in flight, and one more, will find a parking entry.
+  // A read accepted behind parked reads of full banks would otherwise wait in the skid FIFO,
+  // and a critical read behind it with it, while a wait at the port does not count.
+  logic [3:0] park_count_next;
+  logic [3:0] in_flight_next;
+  logic       park_room;
+
+  always_comb begin
+    park_count_next = '0;
+    for (int i = 0; i < PARK_DEPTH; i++) begin
+      park_count_next = park_count_next + {3'b0, park_valid[i] && !park_take[i]} + {3'b0, park_push[i]};
+    end
+    in_flight_next = {2'b0, ar_count} + {3'b0, ar_in_valid} - {3'b0, ar_pop} + {3'b0, s_axi_arready};
+    park_room = (park_count_next + in_flight_next) < 4'(PARK_DEPTH);
   end
 
   // The last queue entry of a bank is kept for a critical read

@@ -105,6 +105,7 @@ package dmc_pkg;
     logic [RQ_INDEX_BITS-1:0] index;
     dmc_request_t             request;
     logic                     critical;
+    logic                     hit;
   } dmc_read_head_t;
 
   // Head of a write queue
@@ -114,6 +115,7 @@ package dmc_pkg;
     dmc_request_t             request;
     logic                     holds_critical;
     logic                     holds_normal;
+    logic                     hit;
   } dmc_write_head_t;
 
   // DRAM command from the scheduler to the DFI command unit

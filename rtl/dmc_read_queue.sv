@@ -170,6 +170,7 @@ module dmc_read_queue
   logic [RQ_DEPTH-1:0] choice;
   logic [RQ_INDEX_BITS-1:0] choice_index;
   dmc_request_t        choice_request;
+  logic                choice_hit;
   logic                choice_critical;
 
   always_comb begin
@@ -202,11 +203,13 @@ module dmc_read_queue
 
     choice_index = '0;
     choice_request = '0;
+    choice_hit = 1'b0;
     choice_critical = 1'b0;
     for (int i = 0; i < RQ_DEPTH; i++) begin
       if (choice[i]) begin
         choice_index = RQ_INDEX_BITS'(i);
         choice_request = request[i];
+        choice_hit = hit_group[i];
         choice_critical = critical[i];
       end
     end
@@ -219,6 +222,7 @@ module dmc_read_queue
       head.valid <= (eligible != '0) && !pop_valid;
       head.index <= choice_index;
       head.request <= choice_request;
+      head.hit <= choice_hit;
       head.critical <= choice_critical;
     end
   end

@@ -129,23 +129,13 @@ module dmc_scheduler
   assign batch_blocked = critical_pending || ((serve_one & read_nonempty) != '0);
   assign batch_start = core_enable && !batch_active && batch_wanted && !batch_blocked && (write_total != '0);
 
-  // Once critical reads have waited LATE_CYCLES during a batch, the batch's write CAS
-  // commands stop until no critical read waits. The command pipeline to the pins and the AR path add some 10
+  // Once critical reads have waited LATE_CYCLES during a batch, those at a queue head take
+  // their own class again and so stop the batch's write CAS. The command pipeline to the pins and the AR path add some 10
   // cycles to its wait, so waiting for the whole batch could pass the 40-cycle bound.
   logic [4:0] critical_wait;
   logic       critical_late;
 
   assign critical_late = (critical_wait == LATE_CYCLES);
-
-  // A critical read at a queue head; one still in the AR path does not stop the batch
-  logic critical_head;
-
-  always_comb begin
-    critical_head = 1'b0;
-    for (int b = 0; b < 8; b++) begin
-      critical_head = critical_head || (read_head[b].valid && read_head[b].critical);
-    end
-  end
 
   // A due refresh yields to a waiting critical read and to the batch in progress, until 8
   // are postponed
@@ -164,9 +154,8 @@ module dmc_scheduler
   logic [15:0]          precharge_allowed;
   logic [15:0]          activate_allowed;
   logic [15:0][1:0]     secondary;
-  logic                 holds_critical_waiting;
-  logic                 holds_normal_waiting;
-  logic                 critical_read_waiting;
+  logic [15:0]          turnaround_free;
+  logic [15:0]          head_hit;
   logic [15:0]          candidate_open;
   logic [15:0]          candidate_rank;
   logic [15:0][3:0]     candidate_bank_index;
@@ -181,6 +170,8 @@ module dmc_scheduler
       read_index = {read_head[b].request.rank, 3'(b)};
       write_index = {write_head[b].request.rank, 3'(b)};
       candidate_rank[b] = read_head[b].request.rank;
+      head_hit[b] = read_head[b].hit;
+      head_hit[b + 8] = write_head[b].hit;
       candidate_rank[b + 8] = write_head[b].request.rank;
       candidate_bank_index[b] = read_index;
       candidate_bank_index[b + 8] = write_index;
@@ -229,7 +220,7 @@ module dmc_scheduler
           candidate_non_cas_ok[b + 8] = 1'b1;
         end else if (batch_active && (!batch_bank_only || (batch_bank == 3'(b)))) begin
           candidate_class[b + 8] = CLASS_BATCH;
-          candidate_cas_ok[b + 8] = !(critical_late && critical_head);
+          candidate_cas_ok[b + 8] = 1'b1;
           candidate_non_cas_ok[b + 8] = 1'b1;
         end else if (!batch_active && !read_nonempty[b]) begin
           candidate_class[b + 8] = CLASS_OPEN;
@@ -250,30 +241,26 @@ module dmc_scheduler
       end
     end
 
-    // A waiting CAS of a higher class stops lower-class CAS commands of the other direction,
-    // so a stream of those cannot keep its bus turnaround from ever ending.
-    holds_critical_waiting = 1'b0;
-    holds_normal_waiting = 1'b0;
-    critical_read_waiting = 1'b0;
-    for (int b = 0; b < 8; b++) begin
-      holds_critical_waiting = holds_critical_waiting || (candidate_class[b + 8] == CLASS_HOLDS_CRITICAL);
-      holds_normal_waiting = holds_normal_waiting || (candidate_class[b + 8] == CLASS_HOLDS_NORMAL);
-      critical_read_waiting = critical_read_waiting || (candidate_class[b] == CLASS_CRITICAL);
+    // A row-hit head of class HOLDS_NORMAL or above stops the CAS commands of lower classes
+    // that go the other direction or to the other rank. Otherwise a stream of those keeps its
+    // bus turnaround or rank switch from ever ending. The queue's own hit flag, a cycle old,
+    // is good enough here.
+    for (int c = 0; c < 16; c++) begin
+      turnaround_free[c] = 1'b1;
+      for (int d = 0; d < 16; d++) begin
+        if (head_hit[d] && (candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c]) && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
+          turnaround_free[c] = 1'b0;
+        end
+      end
     end
 
     for (int c = 0; c < 16; c++) begin
       logic rank_free;
       logic locked;
-      logic turnaround_free;
 
       rank_free = !refresh_request[candidate_rank[c]];
       locked = (phase != 2'd0) && (second_rank == candidate_rank[c]) && (second_bank == candidate_bank_index[c][2:0]);
-      if (c < 8) begin
-        turnaround_free = !(holds_critical_waiting && (candidate_class[c] < CLASS_HOLDS_CRITICAL)) && !(holds_normal_waiting && (candidate_class[c] < CLASS_HOLDS_NORMAL));
-      end else begin
-        turnaround_free = !(critical_read_waiting && (candidate_class[c] < CLASS_CRITICAL));
-      end
-      cas_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_cas_ok[c] && turnaround_free && rank_free && (phase == 2'd0) && ((c < 8) ? read_ready[candidate_bank_index[c]] : write_ready[candidate_bank_index[c]]);
+      cas_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_cas_ok[c] && turnaround_free[c] && rank_free && (phase == 2'd0) && ((c < 8) ? read_ready[candidate_bank_index[c]] : write_ready[candidate_bank_index[c]]);
       precharge_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_non_cas_ok[c] && !locked && precharge_ready[candidate_bank_index[c]];
       activate_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_non_cas_ok[c] && rank_free && activate_ready[candidate_bank_index[c]];
       secondary[c] = {(candidate_rank[c] == last_rank), (3'(c % 8) >= rotate)};

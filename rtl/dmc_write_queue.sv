@@ -182,6 +182,7 @@ module dmc_write_queue
   logic [WQ_DEPTH-1:0] choice;
   logic [WQ_INDEX_BITS-1:0] choice_index;
   dmc_request_t        choice_request;
+  logic                choice_hit;
   logic                choice_holds_critical;
   logic                choice_holds_normal;
 
@@ -217,12 +218,14 @@ module dmc_write_queue
 
     choice_index = '0;
     choice_request = '0;
+    choice_hit = 1'b0;
     choice_holds_critical = 1'b0;
     choice_holds_normal = 1'b0;
     for (int i = 0; i < WQ_DEPTH; i++) begin
       if (choice[i]) begin
         choice_index = WQ_INDEX_BITS'(i);
         choice_request = request[i];
+        choice_hit = hit_group[i];
         choice_holds_critical = holds_critical[i];
         choice_holds_normal = holds_normal[i];
       end
@@ -236,6 +239,7 @@ module dmc_write_queue
       head.valid <= (eligible != '0) && !pop_valid;
       head.index <= choice_index;
       head.request <= choice_request;
+      head.hit <= choice_hit;
       head.holds_critical <= choice_holds_critical;
       head.holds_normal <= choice_holds_normal;
     end
