@@ -258,13 +258,13 @@ set:
   write slot is free (64 lines are buffered).
 * WREADY is low while the W skid buffer is full. W beats may come before
   their AW, and a few are taken before the port waits for the AW.
-* About ten B responses can wait for BREADY (an 8-entry queue and the
-  response stage). While they wait, completed lines back up in a 4-entry
-  queue, and then the W channel stalls until BREADY takes a response. With
-  BREADY held low the port therefore takes about a dozen lines, not 64, and
-  the testbench may check no exact count.
-* ARREADY is low while the AR skid buffer is full, which it becomes while the
-  parking buffer is full or no read slot is free.
+* At least 8 and at most 10 B responses wait for BREADY (an 8-entry queue and
+  a 2-stage sender). While the queue is full, completed lines wait in a
+  4-entry completion queue and are not written to the DRAM, and the W channel
+  stalls once that is full too, until BREADY takes a response. With BREADY
+  held low the port therefore takes about a dozen lines, not 64.
+* ARREADY is low unless every read already accepted, and one more, will find
+  an entry in the 4-entry parking buffer, and while no read slot is free.
 * At most 2 critical reads are accepted and not yet issued (their first CAS)
   at any time. ARREADY cannot look at ARQOS, so it is low for every read in a
   cycle in which one more handshake could break that cap. With one critical
@@ -861,7 +861,11 @@ Register access rules
    * - CTRL write with load = 1 while enable is 1, with enable = 1 in the same
        write, or while something is busy
      - SLVERR; nothing of the write takes effect
-   * - CTRL write of enable = 1 while core_config_valid is 0 or a load is busy
+   * - CTRL write of enable = 1 while core_config_valid is 0 or a load or
+       command is busy
+     - SLVERR; nothing of the write takes effect
+   * - any CTRL write while the end of a core reset has not yet been seen on
+       clk_ctl (up to 2 clk_ctl edges after rst_n rises)
      - SLVERR; nothing of the write takes effect
    * - COMMAND write with op 6 or 7
      - SLVERR; nothing happens

@@ -135,10 +135,12 @@ write slot (64 slots, one line each) in AW order. Each W beat is encoded, four
 words of 39 bits, and written as one row {slot, beat} into u_wbuf_lane0..4. The
 burst ends at WLAST, and on that beat the AWID, QoS class and error flag go into
 the slot's last u_wtag row. A line is complete once its fourth beat is in. It
-waits in a 4-entry completion queue until its bank's write queue has room,
-enters the queue, and only then is its B response queued (8 entries, AW order).
-The B response therefore does not wait for the DRAM, but it never overtakes the
-write's entry into its queue. A write that is not a line request, has a strobe
+waits in a 4-entry completion queue until both its bank's write queue and the
+B queue (8 entries, AW order) have room, and then enters both in the same
+cycle. The B response therefore does not wait for the DRAM, but it never
+overtakes the write's entry into its queue. While the B queue is full, because
+BREADY is low, completed lines stay in the completion queue and are not written
+to the DRAM, and W stalls once that queue is full too. A write that is not a line request, has a strobe
 clear or has WLAST on the wrong beat is answered SLVERR and never enters a
 queue.
 
@@ -159,8 +161,10 @@ recorded, and a read that passes the line check then enters the 4-entry parking
 buffer. An error read takes a slot but never parks. The parking buffer
 dispatches one read per cycle to its bank's read queue, critical reads first,
 then the oldest. A normal read may not take a queue's last entry, which is kept
-for a critical read. The AR port stops accepting when the skid buffer fills,
-which happens while the parking buffer is full or no read slot is free.
+for a critical read. ARREADY is given only while every read already accepted,
+and one more, will find a parking entry, so a read never waits between the port
+and the parking buffer for long. The AR port also stops while no read slot is
+free.
 
 At most 2 critical reads may be accepted and not yet issued. ARREADY comes from
 a register and cannot look at ARQOS, so it drops for every read in a cycle in
@@ -232,8 +236,7 @@ class, and the pick takes the highest class among the heads whose next command
      - always
    * - 4
      - writes of the batch in progress
-     - during a batch; no CAS while a critical read that has waited 20 cycles
-       is at a queue head
+     - during a batch
    * - 3
      - normal reads
      - outside a batch
@@ -247,10 +250,10 @@ class, and the pick takes the highest class among the heads whose next command
 Within a class, a CAS goes before a PRE or ACT, then an entry passed over 16
 times, then a command to the rank of the last CAS, then the banks in turn after
 the last one served. A head that is not ready does not block a ready one of a
-lower class, with one exception for the bus turnaround. While a write that
-holds a read waits, read CAS commands of lower classes stop, and while a
-critical read waits, write CAS commands of lower classes stop. Otherwise a
-stream of lower-class CAS commands could keep the turnaround from ever ending.
+lower class, with one exception for bus turnarounds. A row-hit head of class 5
+or higher stops the CAS commands of lower classes that go the other way (reads
+against writes) or to the other rank. Otherwise a stream of lower-class CAS
+commands could keep its turnaround or rank switch from ever ending.
 When the read and write heads of one bank want different rows, only the higher
 class may open or close the row. The second CAS of a line takes the cycle 2 after the first ahead of
 everything, and no other CAS goes in between. The ACT and PRE of a row miss use
@@ -481,11 +484,12 @@ Three rules therefore bound the wait:
 
 * No batch starts while a critical read is accepted and not yet issued.
 * Outside a batch, critical reads go before everything but writes that hold a
-  critical read, and a waiting critical read stops every lower-class write CAS
-  so that its write-to-read turnaround can end.
-* A batch in progress stops issuing write CAS once a critical read has waited
-  20 cycles during it and one is at a queue head. The batch goes on when no
-  critical read waits, and still takes 8 lines in all.
+  critical read, and a critical read at a queue head with its row open stops
+  every lower-class write CAS so that its write-to-read turnaround can end.
+* Once a critical read has waited 20 cycles during a batch, the critical reads
+  at queue heads take class 6 again, and so stop the batch's write CAS in the
+  same way. The batch goes on when no critical read waits, and still takes 8
+  lines in all.
 
 The worst case is two critical reads A and B with handshakes one cycle apart,
 and a batch decided in the cycle after A's handshake, before A is counted.
@@ -835,9 +839,11 @@ clear, with a factor of two:
   clk_ctl cycles (8 clk cycles).
 
 After the release the core runs from the second clk edge after rst_n rises. The
-crossing links again 2 clk edges after rst_ctl_n rises, or 1 edge after the core
-runs, and the AXI4-Lite port gives ready from the third clk_ctl edge after
-rst_ctl_n rises.
+crossing links again at the third clk edge after the later of rst_n and
+rst_ctl_n rises, or later if a software command is still being issued. The
+AXI4-Lite port gives ready from the third clk_ctl edge after rst_ctl_n rises.
+Until the control side has seen the end of a core reset (up to 2 clk_ctl edges
+after rst_n rises) a CTRL write answers SLVERR and the busy flags read 1.
 
 Floorplan
 =========
