@@ -200,7 +200,7 @@ Status of the covering runs
 ===========================
 
 A case counts as covered only once its run passes on the current RTL. The
-testbench runs were last run on the RTL of commit fe9123b, with these results:
+testbench runs were last run on the RTL of commit e5c0d59, with these results:
 
 .. list-table::
    :header-rows: 1
@@ -209,31 +209,34 @@ testbench runs were last run on the RTL of commit fe9123b, with these results:
    * - run
      - result
      - cases and misses
+   * - ``+test=resets``
+     - pass
+     - DR3, SR1, SR2
    * - ``+test=transfers``
      - pass
      - DR3, SR1
    * - ``+test=errors``
      - pass
      - DR9
+   * - ``+test=critical``
+     - pass
+     - DR4 (held critical read 43 cycles, within 40 + 4 for its write), DR5,
+       DR6, DR7, SR3
    * - ``+test=ordering``
      - pass
      - DR8, DR11
    * - ``+test=workload``
      - fail
-     - critical wait up to 79 cycles (DR7); sustained rate 79%
-   * - ``+test=resets``
-     - fail
-     - core_reset_seen not set by a core reset alone (SR2)
+     - critical wait up to 99 cycles when normal reads go ahead of a critical
+       read after a batch (DR7); sustained rate 77%, under the 80% goal
    * - ``+test=writes``
      - fail
-     - with BREADY low the write port stops after about ten lines, which the
-       run expected only at 64 (DR2); the interface now states the limit
-   * - ``+test=critical``
-     - fail
-     - critical read held by a write not issued within 2,000 cycles (DR4);
-       critical wait up to 60 cycles with batch lines in closed rows (DR7)
+     - DR1, DR2; fails because it still expects 64 lines taken with BREADY
+       low, where the interface now allows about a dozen
    * - ``+test=random``
      - fail on 2 of 3 seeds
-     - critical wait 41 to 70 cycles
+     - critical wait 55 and 66 cycles, one behind a full parking buffer, which
+       the RTL has changed since
 
-The ordering model (``make model``) has not been run for this table.
+The ordering models (``make model``) are reported in the specification,
+section Ordering models.
