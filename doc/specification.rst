@@ -291,8 +291,11 @@ drain.
 The rows that the next batch needs are opened outside the batch, in command
 cycles that the reads leave free (class 1), so a batch mostly finds its rows
 open. During a batch, row hits go first and the batch stays in the rank of the
-last CAS while it has row hits there, so its 16 write CAS commands go out every
-2 cycles without a gap. The reads' closed banks are opened meanwhile (class 2).
+last CAS while it has row hits there, so its write CAS commands mostly go out
+every 2 cycles. A batch line whose row is closed gets its PRE and ACT inside
+the batch, which lengthens it, and the 20-cycle rule of the section on the
+critical read bound covers that case too. The reads' closed banks are opened
+meanwhile (class 2).
 
 Refresh
 -------
@@ -855,7 +858,7 @@ Outline
 
 The outline is a 2:1 rectangle, taller than wide, because every AXI4 and DFI
 pin sits on the west long edge. It is sized for 52% utilization of cells and
-macros over the core.
+macros over the core. The plan's estimate gave this outline:
 
 .. list-table::
    :header-rows: 1
@@ -876,8 +879,8 @@ macros over the core.
    * - core at 52%
      - 3.39 mm2, 1.30 x 2.60 mm
 
-The macros take 981,000 um2, more than half of the placed area, so the
-utilization of the standard-cell area alone is lower. The first synthesis sets
+The macros take 981,000 um2, about half of the placed area, so the utilization
+of the standard-cell area alone is lower. The first synthesis sets
 the real cell area, and the outline is frozen at RTL freeze. The floorplan
 script computes the outline from the synthesized netlist's area. With the
 synthesis at depth 4 (1.01 mm2 of cells, see the section on size) and the scan
