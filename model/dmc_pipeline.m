@@ -21,6 +21,7 @@ const
   NO_LAST_BEAT_BYPASS: false;
   NO_NEIGHBOUR_BYPASS: false;
   NO_WRITE_ISSUE_BYPASS: false;
+  SENT_SLOT_STAYS_TAIL: false;
 
 type
   IdType: 0..IDS-1;
@@ -302,6 +303,7 @@ var d: Registers;
 var ar_choice: 0..IDS*LINES;
 var aw_choice: 0..IDS*LINES;
 var r_fire: boolean;
+var r_load: boolean;
 var b_fire: boolean;
 var s: ReadSlotType;
 var w: WriteSlotType;
@@ -318,6 +320,7 @@ begin
   aw_choice := 0;
   if request > IDS*LINES then aw_choice := request - IDS*LINES; else ar_choice := request; endif;
   r_fire := q.r_out.valid & rready;
+  r_load := (!q.r_out.valid | rready) & read_eligible(r_pick);
   b_fire := q.b_out.valid & bready;
   issuing_write := command > READ_QUEUE_DEPTH;
   if issuing_write then issued_write := q.write_queue[command - 1 - READ_QUEUE_DEPTH]; endif;
@@ -337,7 +340,7 @@ begin
     reads_left := reads_left - 1;
   endif;
 
-  -- R handshake and the broadcast of the freed slot number
+  -- R handshake frees the slot
   if r_fire then
     s := q.r_out.slot;
     id := q.r_out.id;
@@ -354,16 +357,6 @@ begin
     d.read[s].stage := RS_FREE;
     undefine d.r_out;
     d.r_out.valid := false;
-    if !DR8_POINTER_COMPARE then
-      for k: ReadSlotType do
-        if q.read[k].stage != RS_FREE & q.read[k].stage != RS_ALLOCATED & q.read[k].waiting then
-          if q.read[k].predecessor = s then
-            d.read[k].waiting := false;
-            undefine d.read[k].predecessor;
-          endif;
-        endif;
-      endfor;
-    endif;
   endif;
 
   -- B handshake
@@ -472,14 +465,27 @@ begin
     d.read[s].stage := RS_QUEUED;
   endif;
 
-  -- R sender takes one line whose rows are in and whose ID has nothing ahead
-  if (!q.r_out.valid | rready) & read_eligible(r_pick) then
+  -- R sender takes one line whose rows are in and whose ID has nothing ahead. Its slot
+  -- number is broadcast as the last beat enters the R output, which keeps order, and the
+  -- slot stops being the tail of its ID then, although it is freed only at the handshake.
+  if r_load then
     d.r_out.valid := true;
     d.r_out.slot := r_pick;
     d.r_out.id := q.read[r_pick].id;
     d.r_out.data := q.read[r_pick].data;
     d.r_out.ticket := q.read[r_pick].ticket;
     d.read[r_pick].stage := RS_SENDING;
+    if !SENT_SLOT_STAYS_TAIL then d.read[r_pick].tail := false; endif;
+    if !DR8_POINTER_COMPARE then
+      for k: ReadSlotType do
+        if q.read[k].stage != RS_FREE & q.read[k].stage != RS_ALLOCATED & q.read[k].waiting then
+          if q.read[k].predecessor = r_pick then
+            d.read[k].waiting := false;
+            undefine d.read[k].predecessor;
+          endif;
+        endif;
+      endfor;
+    endif;
   endif;
 
   -- read slot table write, a cycle after its lookup
@@ -493,7 +499,7 @@ begin
     d.read[s].waiting := false;
     if q.lookup.has_predecessor then
       p := q.lookup.predecessor;
-      if DR8_POINTER_COMPARE | NO_LAST_BEAT_BYPASS | !r_fire | q.r_out.slot != p then
+      if DR8_POINTER_COMPARE | NO_LAST_BEAT_BYPASS | !r_load | r_pick != p then
         d.read[s].waiting := true;
         d.read[s].predecessor := p;
       endif;
@@ -528,7 +534,7 @@ begin
       for k: ReadSlotType do
         if q.read[k].stage != RS_FREE & q.read[k].stage != RS_ALLOCATED then
           if q.read[k].tail & q.read[k].id = q.ar.id
-             & (NO_LAST_BEAT_BYPASS | !r_fire | q.r_out.slot != k) then
+             & (NO_LAST_BEAT_BYPASS | !r_load | r_pick != k) then
             d.lookup.has_predecessor := true;
             d.lookup.predecessor := k;
           endif;
