@@ -187,6 +187,7 @@ module dmc_axi_slave
   logic [1:0] critical_count;
   logic [1:0] critical_count_next;
   logic       critical_room;
+  logic       park_room;
   logic       critical_accepted;
 
   assign critical_accepted = ar_in_valid && !ar_in.error && (ar_in.qos >= qos_threshold);
@@ -752,7 +753,6 @@ module dmc_axi_slave
   // and a critical read behind it with it, while a wait at the port does not count.
   logic [3:0] park_count_next;
   logic [3:0] in_flight_next;
-  logic       park_room;
 
   always_comb begin
     park_count_next = '0;
