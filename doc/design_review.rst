@@ -42,7 +42,8 @@ First review
        response has been sent.
      - ``+test=writes``: BREADY held low through a drain, every BID checked.
        The buffer cannot fill with BREADY low, because about ten B responses
-       can wait before W stalls.
+       can wait before W stalls. Ordering models (``make model``): freeing a
+       slot before its B, seeded as a fault, is found.
    * - DR3
      - A control reset alone in mid-traffic returned the timing and latency
        registers to their reset values while the DRAM kept CAS latency 5, so
@@ -102,9 +103,9 @@ First review
      - A waiting flag per slot, cleared by a broadcast of the predecessor's
        slot number when its last beat goes out. The number is never compared
        again.
-     - Ordering model with slot reuse (``make model``), and
-       ``+test=ordering``: one ID, data returned out of order across banks,
-       slots reused.
+     - Ordering models (``make model``): no error with the fix, and the old
+       pointer compare, seeded as a fault, ends in a deadlock. ``+test=ordering``:
+       one ID, data returned out of order across banks, slots reused.
    * - DR9
      - One-cycle events between clk and clk_ctl were lost when launched on the
        clk edge between two clk_ctl edges, or doubled when a clk_ctl strobe
@@ -238,5 +239,6 @@ testbench runs were last run on the RTL of commit e5c0d59, with these results:
      - critical wait 55 and 66 cycles, one behind a full parking buffer, which
        the RTL has changed since
 
-The ordering models (``make model``) are reported in the specification,
-section Ordering models.
+The ordering models (``make model``) were run on 2 threads in 5 min 33 s: no
+error in either model, and a counterexample for each of the ten seeded faults
+(*sussex-dmc specification*, section Ordering models).

@@ -300,7 +300,7 @@ Ordering at one address or resource
        AR handshake
      - the read returns that write's data, or a later write's
    * - read and write to one line, the write's B handshake not before the
-       read's AR handshake
+       read's AR handshake (the same cycle counts as not before)
      - order is free: the read returns the line before or after the write,
        never a mix of the two within the line
    * - write after read to one line

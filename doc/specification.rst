@@ -441,16 +441,21 @@ Ordering
      - In AW acceptance order, after the line's last W beat (posted).
 
 Read after write is resolved when a read is dispatched to its bank queue. The
-read compares its line with that bank's queued writes. On a match it is held,
-and the matching writes are issued next, oldest first, ahead of any batch (class
-7 or 5). The held read is presented once they are issued. A write that is complete has
-entered its bank queue before its B response goes out, so the comparison sees
-every write whose B response came earlier.
+read compares its line with that bank's queued writes. On a match it is held on
+those writes, and they are issued next, oldest first, ahead of any batch (class
+7 or 5). The held read is presented once the last of them has issued. Writes
+to the line that arrive after the dispatch do not extend the hold, so a stream
+of writes cannot starve the read. A write that issues in the cycle of the
+dispatch is not matched, since its data is already on its way to the DRAM
+ahead of the read. A complete write enters its bank queue before its B
+response is queued, so the comparison sees every write whose B handshake came
+before the read's AR handshake. A B handshake in the same cycle as the AR
+handshake counts as overlapping.
 
 Per-ID order uses a waiting flag per read slot. When a read is accepted it looks
-for an outstanding read of the same ID over the 64 slots and, if there is one,
-records that slot and sets its own flag. Only the youngest outstanding read of
-an ID (marked by a tail flag) can be recorded. When the sender puts a slot's last
+over the 64 slots for the tail of its ID, the youngest read of that ID whose
+slot number has not yet been broadcast. If there is one, it records that slot
+and sets its own flag, and it becomes the tail itself. When the sender puts a slot's last
 beat into the R pipeline, which keeps order, the slot number is broadcast and
 clears the flag of the slot that waits on it. The slot itself is freed at the R
 handshake of that beat. The recorded number is never compared again after the
@@ -458,6 +463,69 @@ flag clears, so a freed and reused slot cannot be mistaken for the predecessor.
 A slot whose last beat enters the pipeline in the same cycle as a new read of
 its ID is allocated is not recorded, and the new read does not wait. A line may
 go out on R once its first row is in the read buffer and its flag is clear.
+
+Ordering models
+===============
+
+The ordering rules above were model-checked in two Murphi models, run by ``make
+model`` outside CI. The messages model takes one AXI or DRAM message per step,
+and a message that a state does not expect is an error. The pipeline model
+takes one core cycle per step, with the slot tables, the B order queue, the
+completion queue, the bank queues, the parking buffer and the pipeline
+registers of the read path. Both check ownership (a slot has one owner and a
+free slot is in no queue), data (every R line is at least as new as the last
+write whose B handshake came before its AR handshake, and never mixes two
+writes), order (R in AR order per ID, B in AW order) and deadlock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 14 10 10
+
+   * - model
+     - size
+     - states
+     - time
+     - result
+   * - messages
+     - 2 IDs, 2 lines, 2 write and 2 read slots, 3 writes, 3 reads
+     - 7,027,438
+     - 67 s
+     - no error
+   * - pipeline
+     - 2 IDs, 2 lines, 2 write and 2 read slots, 2 writes, 3 reads
+     - 1,293,891
+     - 81 s
+     - no error
+   * - pipeline
+     - 1 ID, 2 lines, 2 write and 2 read slots, 3 writes, 3 reads
+     - 498,504
+     - 24 s
+     - no error
+
+Each check was seen to fail. The models carry ten seeded faults, off by
+default, and ``make model`` requires a counterexample for each. Among them are
+the DR2 and DR8 faults of the design review, a B response queued before its
+write enters its bank queue, a CAS between the two CAS of a line, and held
+writes that wait for a batch.
+
+The models have one bank, 1-entry bank queues and batch thresholds scaled to 2
+lines to start, 0 to stop and 1 line per batch. A line is one W and one R
+transfer. They leave out QoS classes and the cap on critical reads, the
+row-hit, age and passed-over choices (the scheduler may pick any command),
+DRAM timing, refresh and PHY updates, streaming a line from its first row, a
+full parking buffer, resets and the registers. The pipeline model offers at
+most one AR or AW per cycle and takes W only after its AW, and its error
+requests are in the messages model only. With 2 IDs and 3 writes the pipeline
+model ran past five minutes, so it runs in the two smaller forms above.
+
+The models settled these rules, which the sections above state: the B response
+is queued only once the write has entered its bank queue, held writes never
+wait for a batch, a held read is released by the last write to its line
+that was queued at its dispatch, the dispatch compare misses a write that
+issues in the same cycle, the tail of an ID excludes a slot whose number has
+been broadcast, the ID compare misses a slot broadcast in the same cycle, and
+the recorded predecessor is read only while the waiting flag is set. Each
+counterexample is a directed case of the testbench's ordering run.
 
 Critical read bound
 ===================
