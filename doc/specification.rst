@@ -533,8 +533,10 @@ Critical read bound
 No critical read waits more than 40 cycles from its AR handshake to its first
 CAS on the DFI, beyond the time its own bank needs (precharge, activate and the
 bank's own timing counters) and beyond a refresh of its rank that could not be
-postponed any more. The figures below use the reset values of the TIMING
-registers.
+postponed any more. The bound is stated for a read whose bank has no other
+request waiting. In a busy bank, the requests of that bank that go first (an
+entry passed over 16 times, writes to the read's own line) add their own time.
+The figures below use the reset values of the TIMING registers.
 
 Four parts of the design lie between the handshake and the pins. A read counts
 as accepted from the AR input register, the cycle after its handshake. It
