@@ -201,7 +201,7 @@ Status of the covering runs
 ===========================
 
 A case counts as covered only once its run passes on the current RTL. The
-testbench runs were last run on the RTL of commit e5c0d59, with these results:
+testbench runs were last run on the RTL of commit 92373c9, with these results:
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +209,11 @@ testbench runs were last run on the RTL of commit e5c0d59, with these results:
 
    * - run
      - result
-     - cases and misses
+     - cases and figures
+   * - ``+test=workload``
+     - pass
+     - DR7, DR11; sustained rate 81%, longest critical wait 31 cycles, first
+       beat at most 6 cycles after the DFI input register
    * - ``+test=resets``
      - pass
      - DR3, SR1, SR2
@@ -221,23 +225,24 @@ testbench runs were last run on the RTL of commit e5c0d59, with these results:
      - DR9
    * - ``+test=critical``
      - pass
-     - DR4 (held critical read 43 cycles, within 40 + 4 for its write), DR5,
-       DR6, DR7, SR3
+     - DR4, DR5, DR6, DR7, SR3; longest critical wait 33 cycles beyond the
+       bank's own time
    * - ``+test=ordering``
      - pass
-     - DR8, DR11
-   * - ``+test=workload``
-     - fail
-     - critical wait up to 99 cycles when normal reads go ahead of a critical
-       read after a batch (DR7); sustained rate 77%, under the 80% goal
+     - DR8, DR11, and the ordering models' counterexamples as directed cases
    * - ``+test=writes``
      - fail
      - DR1, DR2; fails because it still expects 64 lines taken with BREADY
-       low, where the interface now allows about a dozen
+       low, where the interface allows about a dozen
    * - ``+test=random``
-     - fail on 2 of 3 seeds
-     - critical wait 55 and 66 cycles, one behind a full parking buffer, which
-       the RTL has changed since
+     - pass on 2 of 3 seeds
+     - seed 8 fails: a critical read waits 43 cycles behind a refresh that
+       started as it arrived, with t_rfc programmed to 33 instead of 18
+
+Runs with further seeds, outside the sign-off set, also failed in the critical
+run (more than 8 refreshes owed with t_refi programmed to 60) and in the random
+run (critical reads 42 to 46 cycles behind streams of normal reads with
+programmed timing above the reset values). These stay open.
 
 The ordering models (``make model``) were run on 2 threads in 5 min 33 s: no
 error in either model, and a counterexample for each of the ten seeded faults

@@ -536,7 +536,9 @@ bank's own timing counters) and beyond a refresh of its rank that could not be
 postponed any more. The bound is stated for a read whose bank has no other
 request waiting. In a busy bank, the requests of that bank that go first (an
 entry passed over 16 times, writes to the read's own line) add their own time.
-The figures below use the reset values of the TIMING registers.
+The bound is derived, and holds, for the reset values of the TIMING registers.
+Larger programmed values lengthen the wait by the difference (t_wtr behind a
+batch, t_rp, t_rfc and t_rcd behind a refresh).
 
 Four parts of the design lie between the handshake and the pins. A read counts
 as accepted from the AR input register, the cycle after its handshake. It
@@ -599,6 +601,13 @@ below critical reads, so they never add to the bound. A critical read that
 matches queued writes to its own line waits for them too. They go at once, as
 the highest class, and each can add 4 cycles when they do not fit before the
 batch stops.
+
+A due refresh is postponed while a critical read is counted, but a refresh whose
+PRECHARGE ALL was picked before the read was counted goes on, and the read waits
+for it. With the PRECHARGE ALL picked in the cycle of the handshake, the REFRESH
+follows t_rp (3) later, the rank is free t_rfc (18) after that, the read's ACT
+goes then and its CAS t_rcd (3) later, at cycle 24. On the pins that is 29
+cycles after the handshake, within the bound.
 
 The testbench measures the bound on every critical read whose row is open and
 whose bank has no other request waiting, less the time its bank alone would
