@@ -241,8 +241,8 @@ testbench runs were last run on the RTL of commit 92373c9, with these results:
 
 Runs with further seeds, outside the sign-off set, also failed in the critical
 run (more than 8 refreshes owed with t_refi programmed to 60) and in the random
-run (critical reads 42 to 46 cycles behind streams of normal reads with
-programmed timing above the reset values). These stay open.
+run (critical reads waiting 42 to 46 cycles behind streams of normal reads,
+with random timing values). These stay open.
 
 The ordering models (``make model``) were run on 2 threads in 5 min 33 s: no
 error in either model, and a counterexample for each of the ten seeded faults
