@@ -86,7 +86,7 @@ module dmc_axi_slave
   localparam int SKID_DEPTH = 3;
   localparam int PARK_DEPTH = 4;
   localparam int COMPLETE_DEPTH = 4;
-  localparam int B_DEPTH = 8;
+  localparam int B_DEPTH = SLOTS;
 
   // Decoded line request from an AW or AR
   typedef struct packed {
@@ -188,6 +188,7 @@ module dmc_axi_slave
   logic [1:0] critical_count_next;
   logic       critical_room;
   logic       park_room;
+  logic       slot_room;
   logic       critical_accepted;
 
   assign critical_accepted = ar_in_valid && !ar_in.error && (ar_in.qos >= qos_threshold);
@@ -314,7 +315,7 @@ module dmc_axi_slave
         aw_head <= next_pointer(aw_head);
       end
       aw_count <= aw_count + {1'b0, aw_in_valid} - {1'b0, aw_pop};
-      s_axi_awready <= core_enable && ready_next(aw_count, aw_in_valid, aw_pop, s_axi_awready);
+      s_axi_awready <= core_enable && ready_next(aw_count, aw_in_valid, aw_pop, s_axi_awready) && slot_room;
 
       if (w_in_valid) begin
         w_tail <= next_pointer(w_tail);
@@ -352,6 +353,37 @@ module dmc_axi_slave
         slot_free_any = 1'b1;
         slot_free = SLOT_BITS'(s);
       end
+    end
+  end
+
+  // Slots in use. AWREADY is given only while every AW in flight, and one more, will find a
+  // free slot, so no more than 64 writes wait for their B.
+  logic [SLOT_BITS:0] slots_used;
+  logic [1:0]         slots_freed;
+  logic [SLOT_BITS:0] slots_used_next;
+  logic [SLOT_BITS:0] aw_waiting_next;
+
+  always_comb begin
+    slots_freed = '0;
+    if (readout_done && !response_pending[readout_slot] && !(b_handshake && (response_slot == readout_slot))) begin
+      slots_freed = slots_freed + 2'd1;
+    end
+    if (b_handshake && !data_pending[response_slot]) begin
+      slots_freed = slots_freed + 2'd1;
+    end
+    if (b_handshake && data_pending[response_slot] && readout_done && (readout_slot == response_slot)) begin
+      slots_freed = slots_freed + 2'd1;
+    end
+    slots_used_next = slots_used + {6'b0, allocate} - {5'b0, slots_freed};
+    aw_waiting_next = {5'b0, aw_count} + {6'b0, aw_in_valid} - {6'b0, aw_pop} + {6'b0, s_axi_awready};
+    slot_room = (slots_used_next + aw_waiting_next) < 7'(SLOTS);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slots_used <= '0;
+    end else begin
+      slots_used <= slots_used_next;
     end
   end
 
@@ -500,10 +532,12 @@ module dmc_axi_slave
   assign complete_entry = complete_fifo[complete_head];
 
   // Completed line to its bank write queue, then its B in order
-  logic [SLOT_BITS-1:0] b_fifo [B_DEPTH];
-  logic [2:0] b_head;
-  logic [2:0] b_tail;
-  logic [3:0] b_count;
+  // One B entry per write slot, so BREADY held low never stops lines from entering their
+  // write queues before the whole buffer is in use
+  logic [B_DEPTH-1:0][SLOT_BITS-1:0] b_fifo;
+  logic [SLOT_BITS-1:0] b_head;
+  logic [SLOT_BITS-1:0] b_tail;
+  logic [SLOT_BITS:0]   b_count;
   logic       b_push;
   logic       b_pop;
   logic       bank_room;
@@ -511,7 +545,7 @@ module dmc_axi_slave
 
   assign bank_occupancy = {1'b0, write_count[complete_entry.bank]} + ((write_push_valid && (write_push_bank == complete_entry.bank)) ? 5'd1 : 5'd0);
   assign bank_room = (bank_occupancy < 5'(WQ_DEPTH));
-  assign complete_pop = (complete_count != '0) && (b_count != 4'(B_DEPTH)) && (complete_entry.error || bank_room);
+  assign complete_pop = (complete_count != '0) && (b_count != 7'(B_DEPTH)) && (complete_entry.error || bank_room);
   assign b_push = complete_pop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -532,21 +566,19 @@ module dmc_axi_slave
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < B_DEPTH; i++) begin
-        b_fifo[i] <= '0;
-      end
+      b_fifo <= '0;
       b_head <= '0;
       b_tail <= '0;
       b_count <= '0;
     end else begin
       if (b_push) begin
         b_fifo[b_tail] <= complete_entry.request.slot;
-        b_tail <= b_tail + 3'd1;
+        b_tail <= b_tail + 6'd1;
       end
       if (b_pop) begin
-        b_head <= b_head + 3'd1;
+        b_head <= b_head + 6'd1;
       end
-      b_count <= b_count + {3'b0, b_push} - {3'b0, b_pop};
+      b_count <= b_count + {6'b0, b_push} - {6'b0, b_pop};
     end
   end
 
