@@ -27,9 +27,9 @@ First review
        reached and nothing drains. With random banks most write streams fill
        some bank before 48.
      - high
-     - Bank bits placed below the line bits. A full bank queue with a
-       completed write waiting starts a batch of that bank, and 16 cycles
-       without a waiting read start one batch.
+     - Bank bits placed below the line bits. A full bank queue with a completed
+       write waiting starts a batch of that bank, and 16 cycles without a
+       waiting read start one batch.
      - ``+test=writes``: writes to one bank, and a random write-only stream,
        every B received.
    * - DR2
@@ -51,19 +51,19 @@ First review
        register outputs also changed asynchronously to clk.
      - high
      - The core runs on its own clk-domain copies, which only rst_n clears and
-       a load handshake fills. The core sees the control reset only through
-       its blocking flag and a synchronizer.
-     - ``+test=resets``: each reset alone in mid-traffic, then traffic
-       checked against the model; ``+test=transfers``: a reset in each cycle
-       of a load or command transfer.
+       a load handshake fills. The core sees the control reset only through its
+       blocking flag and a synchronizer.
+     - ``+test=resets``: each reset alone in mid-traffic, then traffic checked
+       against the model; ``+test=transfers``: a reset in each cycle of a load
+       or command transfer.
    * - DR4
      - A read that matched a queued write was held while writes drained in
        batch order, so it could wait behind 47 older writes, about 195 cycles.
      - high
      - The queued writes to that line are issued next, oldest first, ahead of
        any batch.
-     - ``+test=critical``: critical read to a line just written with 47
-       writes queued, wait measured.
+     - ``+test=critical``: critical read to a line just written with 47 writes
+       queued, wait measured.
    * - DR5
      - Each bank queue presented its oldest row hit, so a critical read to
        another row waited behind a stream of row hits in its bank, up to 252
@@ -71,8 +71,8 @@ First review
      - high
      - Queues present critical or read-holding entries first, then row hits,
        then age, and an entry passed over 16 times goes first.
-     - ``+test=critical``: row-hit stream and a critical read to another row
-       of the same bank.
+     - ``+test=critical``: row-hit stream and a critical read to another row of
+       the same bank.
    * - DR6
      - During a drain of 4 batches, a normal read to a full bank read queue
        blocked the in-order AR channel, and a critical read behind it waited
@@ -81,8 +81,8 @@ First review
      - A 4-entry AR parking buffer dispatches around a blocked read, each bank
        queue keeps its last entry for a critical read, and between batches the
        oldest read of each bank with a parked read is served.
-     - ``+test=critical``: full bank read queue during a drain, then a
-       critical read to another bank.
+     - ``+test=critical``: full bank read queue during a drain, then a critical
+       read to another bank.
    * - DR7
      - A batch of 8 lines in closed rows, or with a refresh falling due inside
        it, took 40 to 63 cycles before a waiting critical read could go,
@@ -96,34 +96,35 @@ First review
        ``+test=critical``: a critical read arriving in each cycle of a batch,
        random rows, refresh due.
    * - DR8
-     - The per-ID predecessor pointer was compared after the predecessor's
-       slot had been freed and reused by a younger read of the same ID. The
-       two reads then waited on each other and the R channel hung.
+     - The per-ID predecessor pointer was compared after the predecessor's slot
+       had been freed and reused by a younger read of the same ID. The two
+       reads then waited on each other and the R channel hung.
      - high
      - A waiting flag per slot, cleared by a broadcast of the predecessor's
        slot number when its last beat goes out. The number is never compared
        again.
      - Ordering models (``make model``): no error with the fix, and the old
-       pointer compare, seeded as a fault, ends in a deadlock. ``+test=ordering``:
-       one ID, data returned out of order across banks, slots reused.
+       pointer compare, seeded as a fault, ends in a deadlock.
+       ``+test=ordering``: one ID, data returned out of order across banks,
+       slots reused.
    * - DR9
      - One-cycle events between clk and clk_ctl were lost when launched on the
-       clk edge between two clk_ctl edges, or doubled when a clk_ctl strobe
-       was seen for two clk cycles. Static timing passes these paths.
+       clk edge between two clk_ctl edges, or doubled when a clk_ctl strobe was
+       seen for two clk cycles. Static timing passes these paths.
      - high
      - No pulse crosses between the clocks. Counters and error capture stay in
        clk, and commands use a toggle with an acknowledge.
-     - ``+test=errors``: errors in consecutive cycles counted exactly, and
-       one software command issued exactly once.
+     - ``+test=errors``: errors in consecutive cycles counted exactly, and one
+       software command issued exactly once.
    * - DR10
      - The plan's SRAM hold figures were those of the address pins. A_DIN needs
        about 1.0 ns at slow and 0.46 ns at fast, on 320 pins.
      - medium
      - Early clock tap for the SRAMs, room for delay cells sized for A_DIN, and
        base hold at SRAM inputs repaired with 20 ps beyond the uncertainty.
-     - Run record of the first routed pass: hold at slow and fast on SRAM
-       pins and the hold-buffer share. Not yet run; placement runs so far show
-       the worst hold at the read-buffer A_DIN with ideal clocks.
+     - Run record of the first routed pass: hold at slow and fast on SRAM pins
+       and the hold-buffer share. Not yet run; placement runs so far show the
+       worst hold at the read-buffer A_DIN with ideal clocks.
    * - DR11
      - The plan counted a spare cycle in the 6-cycle return path. With a
        registered R output stage the first beat comes at cycle 6.

@@ -174,9 +174,9 @@ PHY macro and cache bridge. From the south they are:
 #. the AXI read channels (AR, R).
 
 The north edge carries, from the west: scan_in, scan_en and test_mode, the
-AXI4-Lite port, rst_ctl_n, clk_ctl, clk and rst_n, then scan_out. The pin order file
-(flow/pin_order.txt) is the hand-off copy and gives every pin bit with its edge
-and position. The west edge holds 845 pins and the north edge 119.
+AXI4-Lite port, rst_ctl_n, clk_ctl, clk and rst_n, then scan_out. The pin order
+file (flow/pin_order.txt) is the hand-off copy and gives every pin bit with its
+edge and position. The west edge holds 845 pins and the north edge 119.
 
 Power
 =====

@@ -16,9 +16,9 @@ AXI4-Lite port on a half-rate control clock.
 
 The block is one flat level with 11 two-port SRAM macros. The plan expected
 about 31,000 standard cells, and synthesis gives about 54,000 at the planned
-read queue depth (see the section on size). Ports and registers are specified in the *sussex-dmc interface*
-document, and what chip integration must provide is in the *sussex-dmc
-integration notes*.
+read queue depth (see the section on size). Ports and registers are specified in
+the *sussex-dmc interface* document, and what chip integration must provide is
+in the *sussex-dmc integration notes*.
 
 Memory system
 -------------
@@ -140,9 +140,9 @@ B queue (8 entries, AW order) have room, and then enters both in the same
 cycle. The B response therefore does not wait for the DRAM, but it never
 overtakes the write's entry into its queue. While the B queue is full, because
 BREADY is low, completed lines stay in the completion queue and are not written
-to the DRAM, and W stalls once that queue is full too. A write that is not a line request, has a strobe
-clear or has WLAST on the wrong beat is answered SLVERR and never enters a
-queue.
+to the DRAM, and W stalls once that queue is full too. A write that is not a
+line request, has a strobe clear or has WLAST on the wrong beat is answered
+SLVERR and never enters a queue.
 
 A slot is freed when its last row has been read out of the buffer for the DFI
 (at completion for an error write) and its B response has been taken, because
@@ -253,11 +253,11 @@ the last one served. A head that is not ready does not block a ready one of a
 lower class, with one exception for bus turnarounds. A row-hit head of class 5
 or higher stops the CAS commands of lower classes that go the other way (reads
 against writes) or to the other rank. Otherwise a stream of lower-class CAS
-commands could keep its turnaround or rank switch from ever ending.
-When the read and write heads of one bank want different rows, only the higher
-class may open or close the row. The second CAS of a line takes the cycle 2 after the first ahead of
-everything, and no other CAS goes in between. The ACT and PRE of a row miss use
-the free command cycles between CAS commands.
+commands could keep its turnaround or rank switch from ever ending. When the
+read and write heads of one bank want different rows, only the higher class may
+open or close the row. The second CAS of a line takes the cycle 2 after the
+first ahead of everything, and no other CAS goes in between. The ACT and PRE of
+a row miss use the free command cycles between CAS commands.
 
 Write batches
 -------------
@@ -455,14 +455,15 @@ handshake counts as overlapping.
 Per-ID order uses a waiting flag per read slot. When a read is accepted it looks
 over the 64 slots for the tail of its ID, the youngest read of that ID whose
 slot number has not yet been broadcast. If there is one, it records that slot
-and sets its own flag, and it becomes the tail itself. When the sender puts a slot's last
-beat into the R pipeline, which keeps order, the slot number is broadcast and
-clears the flag of the slot that waits on it. The slot itself is freed at the R
-handshake of that beat. The recorded number is never compared again after the
-flag clears, so a freed and reused slot cannot be mistaken for the predecessor.
-A slot whose last beat enters the pipeline in the same cycle as a new read of
-its ID is allocated is not recorded, and the new read does not wait. A line may
-go out on R once its first row is in the read buffer and its flag is clear.
+and sets its own flag, and it becomes the tail itself. When the sender puts a
+slot's last beat into the R pipeline, which keeps order, the slot number is
+broadcast and clears the flag of the slot that waits on it. The slot itself is
+freed at the R handshake of that beat. The recorded number is never compared
+again after the flag clears, so a freed and reused slot cannot be mistaken for
+the predecessor. A slot whose last beat enters the pipeline in the same cycle as
+a new read of its ID is allocated is not recorded, and the new read does not
+wait. A line may go out on R once its first row is in the read buffer and its
+flag is clear.
 
 Ordering models
 ===============
@@ -551,9 +552,9 @@ Waiting for a whole batch does not fit. A batch of 8 lines is 16 write CAS
 commands 2 cycles apart, so its last CAS comes 30 cycles after its first. A read
 CAS in the same rank may follow t_wtr (6 cycles) later, at 36, and the one other
 critical read that the cap allows ahead takes 36 and 38, so the read's first CAS
-could go at 40 after the batch's first write CAS. A batch decided in the cycle of
-the handshake, before the read is seen, puts its first write CAS on the pins up
-to 5 cycles after the handshake, which gives up to 45 cycles.
+could go at 40 after the batch's first write CAS. A batch decided in the cycle
+of the handshake, before the read is seen, puts its first write CAS on the pins
+up to 5 cycles after the handshake, which gives up to 45 cycles.
 
 Three rules therefore bound the wait:
 
@@ -593,14 +594,14 @@ handshake, and commands are given in the cycle of their pick.
    * - 36
      - B's first CAS on the DFI pins, sampled at the edge that ends the cycle
 
-B's command is sampled 36 clock edges after B's handshake, and A's 33 after
-A's, so the bound holds with 4 cycles to spare. A read to the other rank follows a write after t_rank (3 cycles) instead
-of t_wtr, which is shorter. A third critical AR waits at the AR port, and its
-wait starts only with its handshake. Writes that hold only normal reads rank
-below critical reads, so they never add to the bound. A critical read that
-matches queued writes to its own line waits for them too. They go at once, as
-the highest class, and each can add 4 cycles when they do not fit before the
-batch stops.
+B's command is sampled 36 clock edges after B's handshake, and A's 33 after A's,
+so the bound holds with 4 cycles to spare. A read to the other rank follows a
+write after t_rank (3 cycles) instead of t_wtr, which is shorter. A third
+critical AR waits at the AR port, and its wait starts only with its handshake.
+Writes that hold only normal reads rank below critical reads, so they never add
+to the bound. A critical read that matches queued writes to its own line waits
+for them too. They go at once, as the highest class, and each can add 4 cycles
+when they do not fit before the batch stops.
 
 A due refresh is postponed while a critical read is counted, but a refresh whose
 PRECHARGE ALL was picked before the read was counted goes on, and the read waits
@@ -1000,9 +1001,9 @@ Pins
      - groups, from the south on the west edge
      - pins
    * - west
-     - DFI status, DFI command and address, byte lanes 0 to 4 (each lane's wrdata,
-       wrdata_mask, rddata and enables), AXI write channels (AW, W, B), AXI read
-       channels (AR, R)
+     - DFI status, DFI command and address, byte lanes 0 to 4 (each lane's
+       wrdata, wrdata_mask, rddata and enables), AXI write channels (AW, W, B),
+       AXI read channels (AR, R)
      - 845
    * - north
      - AXI4-Lite, clocks, resets, scan
@@ -1173,5 +1174,5 @@ mission profile with aging and changes these targets:
 The ECO is a script on the routed base database. It adds or resizes at most
 1,500 cells and moves at most 300, leaves the clock tree, macros and pins as
 they are, keeps setup met, and is proved equivalent to the unchanged RTL. The
-base is built for it: repair aims at 0.75 ns on most nets, and rows near the SRAM
-inputs and the west port registers keep room for delay cells.
+base is built for it: repair aims at 0.75 ns on most nets, and rows near the
+SRAM inputs and the west port registers keep room for delay cells.
