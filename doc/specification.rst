@@ -247,17 +247,17 @@ class, and the pick takes the highest class among the heads whose next command
      - PRE and ACT for the rows of queued writes in banks with no read
      - outside a batch
 
-Within a class, a CAS goes before a PRE or ACT, then an entry passed over 16
-times, then a command to the rank of the last CAS, then the banks in turn after
-the last one served. A head that is not ready does not block a ready one of a
-lower class, with one exception for bus turnarounds. A row-hit head of class 5
-or higher stops the CAS commands of lower classes that go the other way (reads
-against writes) or to the other rank. Otherwise a stream of lower-class CAS
-commands could keep its turnaround or rank switch from ever ending. When the
-read and write heads of one bank want different rows, only the higher class may
-open or close the row. The second CAS of a line takes the cycle 2 after the
-first ahead of everything, and no other CAS goes in between. The ACT and PRE of
-a row miss use the free command cycles between CAS commands.
+Within a class, a CAS goes before a PRE or ACT, then a command to the rank of
+the last CAS, then the banks in turn after the last one served. A head that is
+not ready does not block a ready one of a lower class, with one exception for
+bus turnarounds. A row-hit head of class 5 or higher stops the CAS commands of
+lower classes that go the other way (reads against writes) or to the other rank.
+Otherwise a stream of lower-class CAS commands could keep its turnaround or rank
+switch from ever ending. When the read and write heads of one bank want
+different rows, only the higher class may open or close the row. The second CAS
+of a line takes the cycle 2 after the first ahead of everything, and no other
+CAS goes in between. The ACT and PRE of a row miss use the free command cycles
+between CAS commands.
 
 Write batches
 -------------
@@ -301,13 +301,13 @@ Refresh
 -------
 
 Each rank is refreshed once every t_refi cycles, rank 1 half an interval after
-rank 0. A refresh that falls due goes ahead of the reads and writes of its
-rank, but is postponed while a critical read waits or a batch runs. At most 8
-may be owed per rank, and a rank that owes 8 is refreshed
-before anything else but the second CAS of a line. Before a REFRESH every bank
-of the rank is precharged, and the rank then takes no command for t_rfc cycles.
-Every REFRESH, software ones included, pays off one owed refresh. No refresh
-falls due while enable is 0.
+rank 0. A refresh that falls due goes ahead of the reads and writes of its rank,
+but is postponed while a critical read is accepted and not yet issued or a batch
+runs. At most 8 may be owed per rank, and a rank that owes 8 is refreshed before
+anything else but the second CAS of a line. Before a REFRESH every bank of the
+rank is precharged, and the rank then takes no command for t_rfc cycles. Every
+REFRESH, software ones included, pays off one owed refresh. No refresh falls due
+while enable is 0.
 
 PHY update
 ----------
@@ -355,7 +355,8 @@ DRAM timing
 The timing unit counts every rule in core cycles of two DRAM clocks. The reset
 values of the TIMING registers suit the DRAM of this design at 274 MHz (tCK
 3.65 ns) with CAS latency 5, write latency 4 and burst length 8, and each is the
-DRAM figure rounded up to whole DRAM clocks and then to whole core cycles.
+DRAM figure rounded up to whole DRAM clocks and then to whole core cycles,
+except t_refi, which is rounded down.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +439,8 @@ Ordering
    * - reads of different IDs
      - Order is free.
    * - B responses
-     - In AW acceptance order, after the line's last W beat (posted).
+     - In AW acceptance order, once the line is complete and has entered its
+       bank write queue, without waiting for the DRAM (posted).
 
 Read after write is resolved when a read is dispatched to its bank queue. The
 read compares its line with that bank's queued writes. On a match it is held on
@@ -537,7 +539,7 @@ bank's own timing counters) and beyond a refresh of its rank that could not be
 postponed any more. The bound is stated for a read whose bank has no other
 request waiting. In a busy bank, the requests of that bank that go first (an
 entry passed over 16 times, writes to the read's own line) add their own time.
-The bound is derived, and holds, for the reset values of the TIMING registers.
+The bound is derived for the reset values of the TIMING registers.
 Larger programmed values lengthen the wait by the difference (t_wtr behind a
 batch, t_rp, t_rfc and t_rcd behind a refresh).
 
@@ -595,7 +597,7 @@ handshake, and commands are given in the cycle of their pick.
      - B's first CAS on the DFI pins, sampled at the edge that ends the cycle
 
 B's command is sampled 36 clock edges after B's handshake, and A's 33 after A's,
-so the bound holds with 4 cycles to spare. A read to the other rank follows a
+which leaves 4 cycles to spare. A read to the other rank follows a
 write after t_rank (3 cycles) instead of t_wtr, which is shorter. A third
 critical AR waits at the AR port, and its wait starts only with its handshake.
 Writes that hold only normal reads rank below critical reads, so they never add
@@ -616,7 +618,8 @@ need from the handshake. It counts from the clock edge that completes the AR
 handshake to the clock edge at which the read command is sampled on dfi_*_p0.
 Reads of a rank that was refreshed with 7 or more refreshes owed are left out.
 The workload run prints the largest wait as ``FIGURE critical_wait_max`` and
-fails above 40.
+fails above 40. Its latest figure is in the *sussex-dmc design review*, section
+Status of the covering runs.
 
 Sustained rate
 ==============
