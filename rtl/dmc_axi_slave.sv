@@ -184,6 +184,8 @@ module dmc_axi_slave
 
   // Critical reads accepted and not yet issued, at most 2. ARREADY is a register and cannot
   // look at ARQOS, so it drops for every AR while one more critical read could pass the cap.
+  // The scheduler sees a critical read from the cycle after its handshake, so a refresh or
+  // batch that has not started yet waits for it.
   logic [1:0] critical_count;
   logic [1:0] critical_count_next;
   logic       critical_room;
@@ -194,7 +196,7 @@ module dmc_axi_slave
   assign critical_accepted = ar_in_valid && !ar_in.error && (ar_in.qos >= qos_threshold);
   assign critical_count_next = critical_count + (critical_accepted ? 2'd1 : 2'd0) - (critical_issued ? 2'd1 : 2'd0);
   assign critical_room = ({1'b0, critical_count_next} + {2'b0, s_axi_arready}) <= 3'd1;
-  assign critical_pending = (critical_count != '0);
+  assign critical_pending = (critical_count != '0) || critical_accepted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
