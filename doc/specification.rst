@@ -783,7 +783,7 @@ beat}, so 64 slots of 4 beats.
      - write data path
    * - u_wtag
      - 256x16
-     - AWID, beat, QoS class
+     - AWID, QoS class, beat, error and last flags
      - AXI slave
      - B sender
    * - u_rbuf_word0..3
@@ -793,7 +793,7 @@ beat}, so 64 slots of 4 beats.
      - R sender
    * - u_rtag
      - 256x16
-     - RID, beat, last, response, QoS class
+     - RID, beat, last flag, response
      - return path
      - R sender
 
@@ -822,8 +822,9 @@ The two clocks are synchronous, so the paths between them are timed and there
 are no synchronizers on them. The constraints define clk_ctl as a clock
 generated from clk on its own port. Single-cycle events never cross between the
 clocks as pulses. The timing registers reach the core through a load handshake,
-software commands through a toggle with an acknowledge, and the counters and the
-error address stay in the clk domain and are read as held values.
+software commands and ECC clears through toggles with acknowledges, and
+CTRL.enable and CTRL.init_start as levels. The counters and the error address
+stay in the clk domain and are read as held values.
 
 .. list-table::
    :header-rows: 1
