@@ -123,7 +123,7 @@ First review
      - Early clock tap for the SRAMs, room for delay cells sized for A_DIN, and
        base hold at SRAM inputs repaired with 20 ps beyond the uncertainty.
      - Run record of the first routed pass: hold at slow and fast on SRAM pins
-       and the hold-buffer share. Not yet run; placement runs so far show the
+       and the hold-buffer share. Not yet run. Placement runs so far show the
        worst hold at the read-buffer A_DIN with ideal clocks.
    * - DR11
      - The plan counted a spare cycle in the 6-cycle return path. With a
@@ -194,7 +194,7 @@ Second review
      - The integration notes allow at most 50 ps between the two ports, and the
        constraints add 50 ps to the setup and hold uncertainty between the
        clocks, in both directions, in the base and the ECO.
-     - The constraints carry the 50 ps on both directions; placed timing
+     - The constraints carry the 50 ps on both directions. Placed timing
        (run 005) includes them. Sign-off timing of these paths, base and ECO,
        not yet run.
 
@@ -213,7 +213,7 @@ testbench runs were last run on the RTL of commit 92373c9, with these results:
      - cases and figures
    * - ``+test=workload``
      - pass
-     - DR7, DR11; sustained rate 81%, longest critical wait 31 cycles, first
+     - DR7, DR11. Sustained rate 81%, longest critical wait 31 cycles, first
        beat at most 6 cycles after the DFI input register
    * - ``+test=resets``
      - pass
@@ -226,14 +226,14 @@ testbench runs were last run on the RTL of commit 92373c9, with these results:
      - DR9
    * - ``+test=critical``
      - pass
-     - DR4, DR5, DR6, DR7, SR3; longest critical wait 33 cycles beyond the
+     - DR4, DR5, DR6, DR7, SR3. Longest critical wait 33 cycles beyond the
        bank's own time
    * - ``+test=ordering``
      - pass
      - DR8, DR11, and the ordering models' counterexamples as directed cases
    * - ``+test=writes``
      - fail
-     - DR1, DR2; fails because it still expects 64 lines taken with BREADY
+     - DR1, DR2. Fails because it still expects 64 lines taken with BREADY
        low, where the interface allows about a dozen
    * - ``+test=random``
      - pass on 2 of 3 seeds

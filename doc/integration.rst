@@ -98,16 +98,16 @@ Software also times the waits itself.
      - purpose
    * - 1
      - TIMING0 to TIMING3, QOS
-     - DRAM timing in core cycles; the reset values suit the DRAM above
+     - DRAM timing in core cycles. The reset values suit the DRAM above
    * - 2
      - CTRL = 0x4
-     - load the core's copies; wait until STATUS.core_config_valid = 1
+     - load the core's copies. Wait until STATUS.core_config_valid = 1
    * - 3
      - CTRL = 0x2
-     - start the PHY initialization; wait until STATUS.dfi_init_complete = 1
+     - start the PHY initialization. Wait until STATUS.dfi_init_complete = 1
    * - 4
      - COMMAND = 0x24
-     - CKE HIGH, both ranks, after at least 200 us of stable clocks; then
+     - CKE HIGH, both ranks, after at least 200 us of stable clocks. Then
        wait 400 ns
    * - 5
      - COMMAND = 0x21
@@ -206,9 +206,9 @@ Scan
      - outputs of the 8 chains, connected when the chains are stitched in
        layout
    * - scan_en
-     - 1 during shift; also enables every clock gate
+     - 1 during shift. Also enables every clock gate
    * - test_mode
-     - 1 during shift and capture; bypasses the reset synchronizers
+     - 1 during shift and capture. Bypasses the reset synchronizers
 
 .. list-table::
    :header-rows: 1

@@ -53,7 +53,7 @@ Clocks, resets and scan
    * - test_mode
      - in
      - 1
-     - 1 in shift and capture; the reset synchronizers then pass the reset
+     - 1 in shift and capture. The reset synchronizers then pass the reset
        ports straight through
 
 AXI4 slave
@@ -228,20 +228,20 @@ burst = INCR. Only line requests reach the DRAM.
      - 4 beats, RLAST on the fourth, RRESP per beat
    * - read that is not a line request
      - len+1 beats of zero data with RRESP SLVERR, RLAST on the last, in its
-       place among the reads of its ID; no DRAM access
+       place among the reads of its ID. No DRAM access
    * - line write, every strobe of every beat set
      - one B with OKAY once the fourth beat is in, before the DRAM is written
    * - line write with any strobe clear
-     - one B with SLVERR; nothing of the line is written
+     - one B with SLVERR. Nothing of the line is written
    * - write that is not a line request
-     - the W beats up to WLAST are taken and dropped, then one B with SLVERR;
-       no DRAM access
+     - the W beats up to WLAST are taken and dropped, then one B with SLVERR.
+       No DRAM access
    * - write whose WLAST is not on beat len+1
-     - the beats up to WLAST are taken, then one B with SLVERR; nothing is
+     - the beats up to WLAST are taken, then one B with SLVERR. Nothing is
        written
    * - line read with an uncorrectable word
      - that beat has RRESP SLVERR, its uncorrectable words as read and its
-       other words corrected; the other beats are unaffected
+       other words corrected. The other beats are unaffected
    * - line read with a corrected word
      - RRESP OKAY and the corrected data
 
@@ -306,7 +306,7 @@ Ordering at one address or resource
    * - write after read to one line
      - order is free, as above
    * - write after write to one line
-     - written in AW order; the DRAM holds the last accepted line, and a later
+     - written in AW order. The DRAM holds the last accepted line, and a later
        read (after both B responses) returns it
    * - two reads of one ID
      - R data in AR order, one whole read after the other
@@ -317,7 +317,7 @@ Ordering at one address or resource
    * - B responses
      - in AW acceptance order, for all IDs, errors included
    * - a read and a write with the same ID
-     - no relation; the channels are independent
+     - no relation. The channels are independent
 
 DFI
 ===
@@ -384,7 +384,7 @@ Ports
    * - dfi_wrdata_en
      - out
      - 10
-     - bit 5*p + k for phase p, lane k; all ten equal
+     - bit 5*p + k for phase p, lane k. All ten equal
    * - dfi_rddata
      - in
      - 160
@@ -426,7 +426,7 @@ Ports
      - 1
      - rises after dfi_phyupd_req once no command is in the pipeline, no line
        is half issued, no write data or read burst is outstanding and ODT is
-       low; falls after the request falls; no command issues while it is high
+       low. Falls after the request falls. No command issues while it is high
 
 Data layout
 -----------
@@ -644,18 +644,18 @@ Fields
      - [0]
      - rw
      - 0
-     - enable: AXI4 ports open and requests scheduled; cleared by a core
+     - enable: AXI4 ports open and requests scheduled. Cleared by a core
        reset
    * - CTRL
      - [1]
      - rw
      - 0
-     - init_start, drives dfi_init_start; cleared by a core reset
+     - init_start, drives dfi_init_start. Cleared by a core reset
    * - CTRL
      - [2]
      - w1
      - 0
-     - load: copies TIMING0 to TIMING3 and QOS into the core; reads 0
+     - load: copies TIMING0 to TIMING3 and QOS into the core. Reads 0
    * - STATUS
      - [0]
      - ro
@@ -683,7 +683,7 @@ Fields
      - [4]
      - w1c
      - 1
-     - core_reset_seen: set by every core reset, power-on included; write 1 to
+     - core_reset_seen: set by every core reset, power-on included. Write 1 to
        clear
    * - STATUS
      - [5]
@@ -710,7 +710,7 @@ Fields
      - rw
      - 0
      - op: 0 NOP, 1 PRECHARGE ALL, 2 REFRESH, 3 MODE REGISTER SET, 4 CKE HIGH,
-       5 CKE LOW; reads return the last accepted command
+       5 CKE LOW. Reads return the last accepted command
    * - COMMAND
      - [4]
      - rw
@@ -835,7 +835,7 @@ Fields
      - [0]
      - w1
      - 0
-     - write 1 to clear the three ECC registers; reads 0
+     - write 1 to clear the three ECC registers. Reads 0
 
 The core's copies of TIMING0 to TIMING3 and QOS reset to the same values as
 the registers, but core_config_valid stays 0 until the first load.
@@ -850,51 +850,51 @@ Register access rules
    * - access
      - outcome
    * - COMMAND write while CTRL.enable is 0 and no command or load is busy
-     - OKAY; command_busy is set until the core has issued exactly one command,
+     - OKAY, and command_busy is set until the core has issued exactly one command,
        as soon as its timing allows
    * - COMMAND write while enable is 1 (in CTRL or as seen by the core), or
        while a command or load is busy
-     - SLVERR; nothing happens
+     - SLVERR. Nothing happens
    * - CTRL write with load = 1 while enable is 0 and nothing is busy
-     - OKAY; load_busy is set until the core holds the new copies, and
+     - OKAY, and load_busy is set until the core holds the new copies, and
        core_config_valid is then 1
    * - CTRL write with load = 1 while enable is 1, with enable = 1 in the same
        write, or while something is busy
-     - SLVERR; nothing of the write takes effect
+     - SLVERR. Nothing of the write takes effect
    * - CTRL write of enable = 1 while core_config_valid is 0 or a load or
        command is busy
-     - SLVERR; nothing of the write takes effect
+     - SLVERR. Nothing of the write takes effect
    * - any CTRL write while the end of a core reset has not yet been seen on
        clk_ctl (up to 2 clk_ctl edges after rst_n rises)
-     - SLVERR; nothing of the write takes effect
+     - SLVERR. Nothing of the write takes effect
    * - COMMAND write with op 6 or 7
-     - SLVERR; nothing happens
+     - SLVERR. Nothing happens
    * - TIMING3 write with wr_lat or rd_lat 0
-     - SLVERR; the register keeps its value
+     - SLVERR. The register keeps its value
    * - TIMING or QOS write during traffic
-     - OKAY; only the register changes, and the core uses the value after the
+     - OKAY. Only the register changes, and the core uses the value after the
        next load, which needs enable = 0
    * - ECC_CLEAR during traffic
-     - errors in the same clk cycle as the clear are lost; later errors count
+     - errors in the same clk cycle as the clear are lost. Later errors count
    * - ECC_CLEAR while the previous clear is still on its way to the core, or
        while the crossing is not linked
      - the write waits (its B response comes later) until the previous clear
        is done and the crossing is linked
    * - ECC_CLEAR with bit 0 clear
-     - OKAY; nothing happens
+     - OKAY. Nothing happens
    * - REFRESH or MODE REGISTER SET while a bank of the selected ranks is open
      - the command waits until every bank of those ranks is closed, which only
-       a PRECHARGE ALL does while enable is 0; software issues PRECHARGE ALL
+       a PRECHARGE ALL does while enable is 0. Software issues PRECHARGE ALL
        first, or command_busy stays 1
    * - CTRL, load or COMMAND after a control reset alone, while the core is
        still enabled
-     - CTRL reads 0 but STATUS.core_enabled reads 1; load and COMMAND answer
+     - CTRL reads 0 but STATUS.core_enabled reads 1. Load and COMMAND answer
        SLVERR until CTRL has been written with enable = 0
    * - enable cleared during traffic
-     - the AXI4 ports close; accepted requests stay queued and are served once
+     - the AXI4 ports close. Accepted requests stay queued and are served once
        enable is set again
    * - STATUS write with bit 4 set
-     - clears core_reset_seen; other bits are ignored
+     - clears core_reset_seen. Other bits are ignored
    * - dfi_phyupd_req during traffic
      - commands stop once the data in flight is done, dfi_phyupd_ack rises and
        traffic resumes when the request falls
@@ -918,7 +918,7 @@ Resets at the ports
    * - rst_ctl_n alone
      - traffic goes on with the loaded timing and enable unchanged
      - registers at reset values, no ready while in reset, a transfer in
-       progress is dropped; a command that the core had already taken is
+       progress is dropped. A command that the core had already taken is
        still issued once, a command or load written less than one clk cycle
        before the reset is dropped, and no other request reaches the core
    * - both

@@ -271,7 +271,7 @@ Writes are drained in batches of 8 lines. A batch starts in each of these cases:
    * - trigger
      - batch
    * - 48 lines queued in the write queues
-     - 8 lines from any bank; batches go on, one after the other, until 16
+     - 8 lines from any bank. Batches go on, one after the other, until 16
        lines or fewer remain
    * - a bank's write queue (8 entries) is full and a completed write waits to
        enter it
@@ -340,9 +340,9 @@ as the core's timing allows:
      - every bank of the selected ranks closed with tRP and tRC met, and tRFC
        and tMRD (2 cycles) of earlier commands over
    * - CKE HIGH, CKE LOW
-     - nothing; they change dfi_cke at once
+     - nothing. They change dfi_cke at once
    * - NOP
-     - nothing; it completes at once and puts nothing on the bus
+     - nothing. It completes at once and puts nothing on the bus
 
 The core takes the command at the first clk edge after the request toggle and
 copies it then, so COMMAND_ADDR may be written again while the command waits
@@ -581,7 +581,7 @@ handshake, and commands are given in the cycle of their pick.
    * - cycle
      - event
    * - 0
-     - handshake of A, which is counted from cycle 1; a batch decided now
+     - handshake of A, which is counted from cycle 1. A batch decided now
        still starts
    * - 1
      - handshake of B, and the batch's first write CAS
