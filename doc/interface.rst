@@ -850,8 +850,8 @@ Register access rules
    * - access
      - outcome
    * - COMMAND write while CTRL.enable is 0 and no command or load is busy
-     - OKAY, and command_busy is set until the core has issued exactly one command,
-       as soon as its timing allows
+     - OKAY, and command_busy is set until the core has issued exactly one
+       command, as soon as its timing allows
    * - COMMAND write while enable is 1 (in CTRL or as seen by the core), or
        while a command or load is busy
      - SLVERR. Nothing happens
@@ -878,8 +878,8 @@ Register access rules
      - errors in the same clk cycle as the clear are lost. Later errors count
    * - ECC_CLEAR while the previous clear is still on its way to the core, or
        while the crossing is not linked
-     - the write waits (its B response comes later) until the previous clear
-       is done and the crossing is linked
+     - the write waits (its B response comes later) until the previous clear is
+       done and the crossing is linked
    * - ECC_CLEAR with bit 0 clear
      - OKAY. Nothing happens
    * - REFRESH or MODE REGISTER SET while a bank of the selected ranks is open
