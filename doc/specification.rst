@@ -14,8 +14,8 @@ through a 40-bit DDR2 PHY at 274 MHz over a 1:2 DFI. Software programs the DRAM
 timing, runs the DRAM initialization and reads the error counters through an
 AXI4-Lite port on a half-rate control clock.
 
-The block is one flat level with 11 two-port SRAM macros. The plan expected
-about 31,000 standard cells, and synthesis gives about 54,000 at the planned
+The block is one flat level with 11 two-port SRAM macros. The first estimate
+was about 31,000 standard cells, and synthesis gives about 54,000 at the planned
 read queue depth (see the section on size). Ports and registers are specified in
 the *sussex-dmc interface* document, and what chip integration must provide is
 in the *sussex-dmc integration notes*.
@@ -631,7 +631,7 @@ write-to-read turnaround (t_wtr, 6 cycles), so the bus is busy 96 of every 106
 cycles, about 90.5%. Refresh takes t_rfc plus a precharge, about 21 of every
 1068 cycles per rank, which leaves about 88%. Row misses cost nothing while
 their ACT and PRE fit into the free command cycles. Each critical read that
-stops a batch costs one more pair of turnarounds. The requirement is 80% of one
+stops a batch costs one more pair of turnarounds. The target is 80% of one
 line per 4 cycles, measured by the workload run as ``FIGURE sustained_pct``
 over a steady window.
 
@@ -942,7 +942,7 @@ Outline
 
 The outline is a 2:1 rectangle, taller than wide, because every AXI4 and DFI
 pin sits on the west long edge. It is sized for 52% utilization of cells and
-macros over the core. The plan's estimate gave this outline:
+macros over the core. The first estimate gave this outline:
 
 .. list-table::
    :header-rows: 1
@@ -1131,11 +1131,12 @@ It is planned at 4 and may be set from 2 to 6 after synthesis, to come nearest
 
 The figures come from synthesis at the slow corner of the RTL as placed in run
 005 (*005: placement after the timing unit's precomputed ready flags*), with
-every RTL register kept as its own flop. Every depth is far above the planned
-31,000 cells and 8,600 flops, and under the sign-off ceiling of 62,000 cells.
+every RTL register kept as its own flop. Every depth is far above the
+estimated 31,000 cells and 8,600 flops, and under the sign-off ceiling of
+62,000 cells.
 Going from depth 2 to depth 6 adds about 7,000 cells, so the depth is not what
-makes the difference to the plan. The 8 write queues alone take about
-19,000 cells and the return path about 13,000, which the plan's estimate did
+makes the difference to the estimate. The 8 write queues alone take about
+19,000 cells and the return path about 13,000, which the first estimate did
 not foresee. The depth is chosen, and the outline frozen, at RTL freeze.
 
 Scan and clock gating
