@@ -51,6 +51,7 @@ module dmc_axi_slave
   // Read slot allocation in the return path
   input  logic                     slot_available,
   input  logic [SLOT_BITS-1:0]     slot_next,
+  input  logic                     read_slot_release,
   output logic                     alloc_valid,
   output dmc_read_alloc_t          alloc,
 
@@ -191,6 +192,7 @@ module dmc_axi_slave
   logic       critical_room;
   logic       park_room;
   logic       slot_room;
+  logic       read_slot_room;
   logic       critical_accepted;
 
   assign critical_accepted = ar_in_valid && !ar_in.error && (ar_in.qos >= qos_threshold);
@@ -335,7 +337,7 @@ module dmc_axi_slave
         ar_head <= next_pointer(ar_head);
       end
       ar_count <= ar_count + {1'b0, ar_in_valid} - {1'b0, ar_pop};
-      s_axi_arready <= core_enable && ready_next(ar_count, ar_in_valid, ar_pop, s_axi_arready) && critical_room && park_room;
+      s_axi_arready <= core_enable && ready_next(ar_count, ar_in_valid, ar_pop, s_axi_arready) && critical_room && park_room && read_slot_room;
     end
   end
 
@@ -795,6 +797,25 @@ module dmc_axi_slave
     end
     in_flight_next = {2'b0, ar_count} + {3'b0, ar_in_valid} - {3'b0, ar_pop} + {3'b0, s_axi_arready};
     park_room = (park_count_next + in_flight_next) < 4'(PARK_DEPTH);
+  end
+
+  // Read slots in use, counted from allocation to the last R beat. ARREADY is given only while
+  // every AR in flight, and one more, will find a read slot, so an accepted read never waits
+  // for one behind a stalled R channel.
+  logic [SLOT_BITS:0] read_slots_used;
+  logic [SLOT_BITS:0] read_slots_used_next;
+
+  always_comb begin
+    read_slots_used_next = read_slots_used + {6'b0, ar_pop} - {6'b0, read_slot_release};
+    read_slot_room = ({1'b0, read_slots_used_next} + {4'b0, in_flight_next}) < 8'(SLOTS);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slots_used <= '0;
+    end else begin
+      read_slots_used <= read_slots_used_next;
+    end
   end
 
   // The last queue entry of a bank is kept for a critical read

@@ -247,6 +247,7 @@ module sussex_dmc
     .s_axi_arready        (s_axi_arready),
     .slot_available       (slot_available),
     .slot_next            (slot_next),
+    .read_slot_release    (s_axi_rvalid && s_axi_rready && s_axi_rlast),
     .alloc_valid          (alloc_valid),
     .alloc                (alloc),
     .dispatch_valid       (dispatch_valid),
