@@ -1,6 +1,7 @@
 #!/bin/sh
 # usage: model/check.sh pass|fail MODEL DEADLOCK_MODE [CONSTANT=VALUE ...]
-# A run marked fail sets a seeded fault and must end in a counterexample.
+# A run marked fail sets a seeded fault and must end in a counterexample, one that
+# matches MODEL_EXPECT when that is set.
 set -u
 
 expect=$1
@@ -64,6 +65,10 @@ fi
 
 if [ $status -ne 0 ] && grep -q "error(s) found" $out/$name.log; then
   reason=$(grep -A2 "error trace for the error" $out/$name.log | sed -n 's/^[[:space:]]*//; 3p')
+  if [ -n "${MODEL_EXPECT:-}" ] && ! echo "$reason" | grep -Eq "$MODEL_EXPECT"; then
+    echo "MODEL FAIL $name: found \"$reason\", expected \"$MODEL_EXPECT\""
+    exit 1
+  fi
   echo "MODEL PASS $name: fault found ($reason) after $states states"
   exit 0
 fi

@@ -21,6 +21,7 @@ const
   FREE_BEFORE_B: false;
   SPLIT_LINE_CAS: false;
   HELD_WRITES_IN_BATCH: false;
+  IGNORE_ID_ORDER: false;
 
 type
   IdType: scalarset(IDS);
@@ -427,7 +428,7 @@ begin
   read_slot[s].waiting := false;
   for k: ReadSlotType do
     if read_slot[k].state != R_FREE & read_slot[k].tail & read_slot[k].id = id then
-      read_slot[s].waiting := true;
+      read_slot[s].waiting := !IGNORE_ID_ORDER;
       read_slot[s].predecessor := k;
       read_slot[k].tail := false;
     endif;

@@ -5,7 +5,7 @@ const
   LINES: 2;
   READ_SLOTS: 2;
   WRITE_SLOTS: 2;
-  READ_QUEUE_DEPTH: 1;
+  READ_QUEUE_DEPTH: 2;
   WRITE_QUEUE_DEPTH: 1;
   READS: 3;
   WRITES: 2;
@@ -22,6 +22,9 @@ const
   NO_NEIGHBOUR_BYPASS: false;
   NO_WRITE_ISSUE_BYPASS: false;
   SENT_SLOT_STAYS_TAIL: false;
+
+  -- false leaves only the checks at the AXI ports
+  TABLE_INVARIANTS: true;
 
 type
   IdType: 0..IDS-1;
@@ -682,6 +685,7 @@ end;
 -- ownership
 
 invariant "a read slot has one owner"
+  !TABLE_INVARIANTS |
   forall s: ReadSlotType do
     (q.read[s].stage = RS_FREE | q.read[s].stage = RS_READY)
       ? read_references(s) = 0
@@ -689,9 +693,11 @@ invariant "a read slot has one owner"
   endforall;
 
 invariant "one read slot per outstanding read"
+  !TABLE_INVARIANTS |
   reads_outstanding() = busy_read_slots() + (q.ar.valid ? 1 : 0);
 
 invariant "a write slot is queued once"
+  !TABLE_INVARIANTS |
   forall w: WriteSlotType do
     (q.write[w].stage = WS_COMPLETE | q.write[w].stage = WS_QUEUED)
       ? write_queue_references(w) = 1
@@ -699,11 +705,13 @@ invariant "a write slot is queued once"
   endforall;
 
 invariant "a free write slot has no B pending"
+  !TABLE_INVARIANTS |
   forall w: WriteSlotType do
     q.write[w].stage = WS_FREE -> b_references(w) = 0
   endforall;
 
 invariant "at most one tail per ID"
+  !TABLE_INVARIANTS |
   forall id: IdType do
     forall a: ReadSlotType do forall b: ReadSlotType do
       (a != b & q.read[a].stage != RS_FREE & q.read[a].stage != RS_ALLOCATED
