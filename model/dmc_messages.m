@@ -119,7 +119,7 @@ var
   expected_read_count: array [IdType] of 0..READS;
   next_ticket: 0..READS;
 
--- helpers
+-- functions
 
 function free_write_slots(): WriteCount;
 var n: WriteCount;
@@ -203,7 +203,7 @@ begin
   undefine read_queue[read_queue_count];
 end;
 
--- AW handshake: the lowest free slot takes the write and joins the B order
+-- AW handshake takes the lowest free slot and joins the B order
 
 ruleset id: IdType; line: LineType; slverr: boolean do
 rule "AW"
@@ -240,7 +240,7 @@ begin
 end;
 endruleset;
 
--- W beats of a line, in AW order; WREADY stays low until the AW is in
+-- W beats of a line in AW order, WREADY low until its AW is in
 
 rule "W"
   exists e: 0..WRITES-1 do e < expected_write_count & !expected_write[e].w_sent endexists
@@ -343,7 +343,7 @@ begin
   batch_done := 0;
 end;
 
--- write CAS pair; a write that holds a read goes outside any batch
+-- write CAS pair, outside a batch only for a write that holds a read
 
 ruleset i: 0..WRITE_QUEUE_DEPTH-1 do
 rule "write first CAS"
@@ -405,7 +405,7 @@ begin
 end;
 endruleset;
 
--- AR handshake: slot, per-ID predecessor, then the parking buffer
+-- AR handshake, per-ID predecessor and parking
 
 ruleset id: IdType; line: LineType; slverr: boolean do
 rule "AR"
@@ -549,7 +549,7 @@ begin
   undefine return_pipe[return_count];
 end;
 
--- R line; the last beat broadcasts the slot number and frees the slot
+-- R line, whose last beat broadcasts the slot number and frees the slot
 
 ruleset s: ReadSlotType do
 rule "R"
@@ -585,7 +585,7 @@ begin
 end;
 endruleset;
 
--- every request answered; the only state with nothing left to do
+-- every request answered, the only state with nothing left to do
 
 rule "all answered"
   writes_left = 0 & reads_left = 0

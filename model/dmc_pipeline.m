@@ -151,7 +151,7 @@ var
   next_ticket: 0..READS;
   finished: boolean;
 
--- queue and table helpers
+-- queue and table functions
 
 function free_read_slot_exists(): boolean;
 begin
@@ -286,7 +286,7 @@ begin
   return n;
 end;
 
--- one clock edge; every choice is an input or an arbiter decision. The master offers at
+-- One clock edge. Every choice is an input or an arbiter decision. The master offers at
 -- most one AR or AW per cycle, which loses no ordering case because W and the scheduler
 -- can still delay a write to any cycle.
 
@@ -640,7 +640,7 @@ begin
 end;
 endruleset;
 
--- every request answered; the toggle keeps this state from counting as a deadlock
+-- Every request answered. The toggle keeps this state from counting as a deadlock.
 
 rule "all answered"
   writes_left = 0 & reads_left = 0 & expected_write_count = 0 & reads_outstanding() = 0
