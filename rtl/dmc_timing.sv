@@ -3,8 +3,8 @@
 // cycle t with a minimum spacing of n loads n-1 and the next one may go at cycle t+n.
 // Counters only ever grow to the larger of their remaining and new value. The ready flags
 // are registered from the next counter values, so the scheduler's pick reads them straight
-// from flops. Refresh falls due every t_refi cycles per rank (rank 1 half a period later)
-// and up to 8 may be postponed.
+// from flops. Refresh falls due every t_refi cycles per rank, counted from the enable (rank 1
+// half a period earlier), and up to 8 may be postponed.
 module dmc_timing
   import dmc_pkg::*;
 (
@@ -337,15 +337,23 @@ module dmc_timing
   logic [1:0][3:0] postponed;
   logic [1:0]      refresh_due;
 
-  assign refresh_due[0] = refresh_enable && (refresh_interval == '0);
-  assign refresh_due[1] = refresh_enable && (refresh_interval == {1'b0, t_refi[11:1]});
+  logic            refresh_running;
 
+  assign refresh_due[0] = refresh_running && (refresh_interval == '0);
+  assign refresh_due[1] = refresh_running && (refresh_interval == {1'b0, t_refi[11:1]});
+
+  // The interval restarts whenever the core is enabled, because t_refi may have been loaded
+  // anew while it was disabled
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      refresh_running <= 1'b0;
       refresh_interval <= '0;
       postponed <= '0;
     end else begin
-      if (refresh_enable) begin
+      refresh_running <= refresh_enable;
+      if (refresh_enable && !refresh_running) begin
+        refresh_interval <= t_refi - 12'd1;
+      end else if (refresh_enable) begin
         refresh_interval <= (refresh_interval == '0) ? t_refi - 12'd1 : refresh_interval - 12'd1;
       end
 
