@@ -122,3 +122,16 @@ clean-flow:
 	rm -rf $(WORK)
 
 FORCE:
+
+# Every landing: sign-off of sources and bench, the flow through global placement with its
+# checks, equivalence, the early sign-off and the floorplan targets
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Layout picture of the placed design, for the README
+PICTURE ?= runs/sussex_dmc_placed.png
+picture: $(WORK)/sussex_dmc_placed.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(ADDITIONAL_LEFS)" \
+	  DEF=$< PICTURE=$(abspath $(PICTURE)) PICTURE_RESOLUTION=3 openroad -exit -no_init flow/picture.tcl
+.PHONY: picture
