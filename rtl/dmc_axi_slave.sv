@@ -123,6 +123,7 @@ module dmc_axi_slave
   logic [15:0]  w_in_strb;
   logic         w_in_last;
   logic     ar_in_valid;
+  logic     ar_offered;
   address_t ar_in;
 
   logic [7:0]  aw_id_q;
@@ -143,6 +144,7 @@ module dmc_axi_slave
       aw_in_valid <= 1'b0;
       w_in_valid <= 1'b0;
       ar_in_valid <= 1'b0;
+      ar_offered <= 1'b0;
       aw_id_q <= '0;
       aw_addr_q <= '0;
       aw_len_q <= '0;
@@ -162,6 +164,7 @@ module dmc_axi_slave
       aw_in_valid <= s_axi_awvalid && s_axi_awready;
       w_in_valid <= s_axi_wvalid && s_axi_wready;
       ar_in_valid <= s_axi_arvalid && s_axi_arready;
+      ar_offered <= s_axi_arvalid;
       aw_id_q <= s_axi_awid;
       aw_addr_q <= s_axi_awaddr;
       aw_len_q <= s_axi_awlen;
@@ -185,8 +188,8 @@ module dmc_axi_slave
 
   // Critical reads accepted and not yet issued, at most 2. ARREADY is a register and cannot
   // look at ARQOS, so it drops for every AR while one more critical read could pass the cap.
-  // The scheduler sees a critical read from the cycle after its handshake, so a refresh or
-  // batch that has not started yet waits for it.
+  // The scheduler sees a critical read from the cycle after it is first offered, so a refresh
+  // or batch that has not started yet waits for it.
   logic [1:0] critical_count;
   logic [1:0] critical_count_next;
   logic       critical_room;
@@ -194,11 +197,13 @@ module dmc_axi_slave
   logic       slot_room;
   logic       read_slot_room;
   logic       critical_accepted;
+  logic       critical_offered;
 
   assign critical_accepted = ar_in_valid && !ar_in.error && (ar_in.qos >= qos_threshold);
+  assign critical_offered = ar_offered && !ar_in.error && (ar_in.qos >= qos_threshold);
   assign critical_count_next = critical_count + (critical_accepted ? 2'd1 : 2'd0) - (critical_issued ? 2'd1 : 2'd0);
   assign critical_room = ({1'b0, critical_count_next} + {2'b0, s_axi_arready}) <= 3'd1;
-  assign critical_pending = (critical_count != '0) || critical_accepted;
+  assign critical_pending = (critical_count != '0) || critical_accepted || critical_offered;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
