@@ -40,9 +40,8 @@ First review
      - high
      - A write slot is freed only after its rows are read out and its B
        response has been sent.
-     - ``+test=writes``: BREADY held low through a drain, every BID checked.
-       The buffer cannot fill with BREADY low, because about ten B responses
-       can wait before W stalls. Ordering models (``make model``): freeing a
+     - ``+test=writes``: BREADY held low through a drain with the buffer
+       full, every BID checked. Ordering models (``make model``): freeing a
        slot before its B, seeded as a fault, is found.
    * - DR3
      - A control reset alone in mid-traffic returned the timing and latency
@@ -233,8 +232,9 @@ testbench runs were last run on the RTL of commit 92373c9, with these results:
      - DR8, DR11, and the ordering models' counterexamples as directed cases
    * - ``+test=writes``
      - fail
-     - DR1, DR2. Fails because it still expects 64 lines taken with BREADY
-       low, where the interface allows about a dozen
+     - DR1, DR2. Failed because the RTL then held only about ten B responses,
+       so the buffer did not fill with BREADY low. The RTL now holds one per
+       slot, and the run has not been repeated on it.
    * - ``+test=random``
      - pass on 2 of 3 seeds
      - seed 8 fails: a critical read waits 43 cycles behind a refresh that

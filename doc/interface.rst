@@ -254,17 +254,16 @@ enabled the controller again. Every ready output comes from a register, and
 each channel has a small skid buffer behind its input register. With enable
 set:
 
-* AWREADY is low while the AW skid buffer is full, which it becomes while no
-  write slot is free (64 lines are buffered).
+* AWREADY is low unless every AW already accepted, and one more, will find a
+  free write slot (64 slots, one line each).
 * WREADY is low while the W skid buffer is full. W beats may come before
   their AW, and a few are taken before the port waits for the AW.
-* At least 8 and at most 10 B responses wait for BREADY (an 8-entry queue and
-  a 2-stage sender). While the queue is full, completed lines wait in a
-  4-entry completion queue and are not written to the DRAM, and the W channel
-  stalls once that is full too, until BREADY takes a response. With BREADY
-  held low the port therefore takes about a dozen lines, not 64.
+* BREADY held low holds back only the B responses. Complete lines still enter
+  their bank queues and are written to the DRAM, and the port takes AWs until
+  all 64 write slots wait for their B.
 * ARREADY is low unless every read already accepted, and one more, will find
-  an entry in the 4-entry parking buffer, and while no read slot is free.
+  both a read slot (64 slots, held until the last R beat) and an entry in the
+  4-entry parking buffer.
 * At most 2 critical reads are accepted and not yet issued (their first CAS)
   at any time. ARREADY cannot look at ARQOS, so it is low for every read in a
   cycle in which one more handshake could break that cap. With one critical

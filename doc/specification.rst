@@ -135,12 +135,13 @@ write slot (64 slots, one line each) in AW order. Each W beat is encoded, four
 words of 39 bits, and written as one row {slot, beat} into u_wbuf_lane0..4. The
 burst ends at WLAST, and on that beat the AWID, QoS class and error flag go into
 the slot's last u_wtag row. A line is complete once its fourth beat is in. It
-waits in a 4-entry completion queue until both its bank's write queue and the
-B queue (8 entries, AW order) have room, and then enters both in the same
-cycle. The B response therefore does not wait for the DRAM, but it never
-overtakes the write's entry into its queue. While the B queue is full, because
-BREADY is low, completed lines stay in the completion queue and are not written
-to the DRAM, and W stalls once that queue is full too. A write that is not a
+waits in a 4-entry completion queue until its bank's write queue has room, and
+then enters it while its B response joins the B queue (one entry per slot, AW
+order). The B response therefore does not wait for the DRAM, but it never
+overtakes the write's entry into its queue. BREADY held low stops nothing but
+the B responses, so complete lines still reach the DRAM and the port takes AWs
+until all 64 slots are in use. AWREADY is given only while every AW already
+accepted, and one more, will find a free slot. A write that is not a
 line request, has a strobe clear or has WLAST on the wrong beat is answered
 SLVERR and never enters a queue.
 
@@ -162,9 +163,8 @@ buffer. An error read takes a slot but never parks. The parking buffer
 dispatches one read per cycle to its bank's read queue, critical reads first,
 then the oldest. A normal read may not take a queue's last entry, which is kept
 for a critical read. ARREADY is given only while every read already accepted,
-and one more, will find a parking entry, so a read never waits between the port
-and the parking buffer for long. The AR port also stops while no read slot is
-free.
+and one more, will find both a read slot and a parking entry, so an accepted
+read never waits for either behind a stalled R channel or full bank queues.
 
 At most 2 critical reads may be accepted and not yet issued. ARREADY comes from
 a register and cannot look at ARQOS, so it drops for every read in a cycle in
@@ -300,10 +300,12 @@ meanwhile (class 2).
 Refresh
 -------
 
-Each rank is refreshed once every t_refi cycles, rank 1 half an interval after
-rank 0. A refresh that falls due goes ahead of the reads and writes of its rank,
-but is postponed while a critical read is accepted and not yet issued or a batch
-runs. At most 8 may be owed per rank, and a rank that owes 8 is refreshed before
+Each rank is refreshed once every t_refi cycles. The interval restarts whenever
+the core is enabled, so a newly loaded t_refi takes effect at once. Rank 1 falls
+due half an interval after the enable and rank 0 a whole interval after it. A
+refresh that falls due goes ahead of the reads and writes of its rank, but is
+postponed while a critical read is accepted and not yet issued or a batch runs.
+At most 8 may be owed per rank, and a rank that owes 8 is refreshed before
 anything else but the second CAS of a line. Before a REFRESH every bank of the
 rank is precharged, and the rank then takes no command for t_rfc cycles. Every
 REFRESH, software ones included, pays off one owed refresh. No refresh falls due
@@ -556,7 +558,7 @@ CAS in the same rank may follow t_wtr (6 cycles) later, at 36, and the one other
 critical read that the cap allows ahead takes 36 and 38, so the read's first CAS
 could go at 40 after the batch's first write CAS. A batch decided in the cycle
 of the handshake, before the read is seen, puts its first write CAS on the pins
-up to 5 cycles after the handshake, which gives up to 45 cycles.
+up to 4 cycles after the handshake, which gives up to 44 cycles.
 
 Three rules therefore bound the wait:
 
@@ -570,8 +572,8 @@ Three rules therefore bound the wait:
   lines in all.
 
 The worst case is two critical reads A and B with handshakes one cycle apart,
-and a batch decided in the cycle after A's handshake, before A is counted.
-Cycle n below is the cycle that follows the n-th clock edge after A's
+and a batch decided in the cycle that ends with A's handshake, just before A is
+counted. Cycle n below is the cycle that follows the n-th clock edge after A's
 handshake, and commands are given in the cycle of their pick.
 
 .. list-table::
@@ -581,36 +583,34 @@ handshake, and commands are given in the cycle of their pick.
    * - cycle
      - event
    * - 0
-     - handshake of A, which is counted from cycle 1. A batch decided now
-       still starts
-   * - 1
-     - handshake of B, and the batch's first write CAS
-   * - 20
-     - latest first CAS of a batch line, since A has waited 20 cycles at 21
-   * - 22
+     - A in the AR input register and counted from now on, and the batch's
+       first write CAS. B's handshake completes at the end of the cycle.
+   * - 19
+     - latest first CAS of a batch line, since A has waited 20 cycles at 20
+   * - 21
      - its second CAS
-   * - 28
-     - A's first CAS, t_wtr after the last write CAS; A's second CAS at 30
-   * - 32
+   * - 27
+     - A's first CAS, t_wtr after the last write CAS. A's second CAS at 29.
+   * - 31
      - B's first CAS, 2 cycles after A's second
-   * - 36
+   * - 35
      - B's first CAS on the DFI pins, sampled at the edge that ends the cycle
 
-B's command is sampled 36 clock edges after B's handshake, and A's 33 after A's,
-which leaves 4 cycles to spare. A read to the other rank follows a
-write after t_rank (3 cycles) instead of t_wtr, which is shorter. A third
-critical AR waits at the AR port, and its wait starts only with its handshake.
-Writes that hold only normal reads rank below critical reads, so they never add
-to the bound. A critical read that matches queued writes to its own line waits
-for them too. They go at once, as the highest class, and each can add 4 cycles
-when they do not fit before the batch stops.
+B's command is sampled 35 clock edges after B's handshake, and A's 32 after A's,
+which leaves 5 cycles to spare. A read to the other rank follows a write after
+t_rank (3 cycles) instead of t_wtr, which is shorter. A third critical AR waits
+at the AR port, and its wait starts only with its handshake. Writes that hold
+only normal reads rank below critical reads, so they never add to the bound. A
+critical read that matches queued writes to its own line waits for them too.
+They go at once, as the highest class, and each can add 4 cycles when they do
+not fit before the batch stops.
 
 A due refresh is postponed while a critical read is counted, but a refresh whose
 PRECHARGE ALL was picked before the read was counted goes on, and the read waits
-for it. With the PRECHARGE ALL picked in the cycle of the handshake, the REFRESH
-follows t_rp (3) later, the rank is free t_rfc (18) after that, the read's ACT
-goes then and its CAS t_rcd (3) later, at cycle 24. On the pins that is 29
-cycles after the handshake, within the bound.
+for it. With the PRECHARGE ALL picked in the cycle that ends with the handshake,
+the REFRESH follows t_rp (3) later, the rank is free t_rfc (18) after that, the
+read's ACT goes then and its CAS t_rcd (3) later, at cycle 23. On the pins that
+is 28 cycles after the handshake, within the bound.
 
 The testbench measures the bound on every critical read whose row is open and
 whose bank has no other request waiting, less the time its bank alone would
