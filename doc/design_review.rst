@@ -245,6 +245,6 @@ run (more than 8 refreshes owed with t_refi programmed to 60) and in the random
 run (critical reads waiting 42 to 46 cycles behind streams of normal reads,
 with random timing values). These stay open.
 
-The ordering models (``make model``) were run on 2 threads in 5 min 33 s: no
-error in either model, and a counterexample for each of the ten seeded faults
+The ordering models (``make model``) were run on 2 threads in 7 min 18 s: no
+error in either model, and a counterexample for each of the eleven seeded faults
 (*sussex-dmc specification*, section Ordering models).

@@ -494,34 +494,43 @@ writes), order (R in AR order per ID, B in AW order) and deadlock.
    * - messages
      - 2 IDs, 2 lines, 2 write and 2 read slots, 3 writes, 3 reads
      - 7,027,438
-     - 67 s
+     - 65 s
      - no error
    * - pipeline
-     - 2 IDs, 2 lines, 2 write and 2 read slots, 2 writes, 3 reads
-     - 1,293,891
-     - 81 s
+     - 2 IDs, 2 lines, 2 write and 2 read slots, read queue of 2, 2 writes,
+       3 reads
+     - 2,182,275
+     - 152 s
      - no error
    * - pipeline
-     - 1 ID, 2 lines, 2 write and 2 read slots, 3 writes, 3 reads
-     - 498,504
-     - 24 s
+     - 1 ID, 2 lines, 2 write and 2 read slots, read queue of 2, 3 writes,
+       3 reads
+     - 678,712
+     - 33 s
      - no error
 
-Each check was seen to fail. The models carry ten seeded faults, off by
-default, and ``make model`` requires a counterexample for each. Among them are
-the DR2 and DR8 faults of the design review, a B response queued before its
-write enters its bank queue, a CAS between the two CAS of a line, and held
-writes that wait for a batch.
+The whole target took 7 min 18 s on 2 threads, and no single run took more
+than 152 s. The models carry eleven seeded faults, off by default, and ``make
+model`` requires a counterexample for each, two of them also with the table
+invariants off so that the error shows at the B or R port. Among them are the
+DR2 and DR8 faults of the design review, a B response queued before its write
+enters its bank queue, a CAS between the two CAS of a line, held writes that
+wait for a batch and an R sender that ignores the ID order. A few checks were
+not seen to fail: a wrong BID (the DR2 fault trips the B sender's own check
+first), an unexpected R or B, and the message checks on W and read data.
 
-The models have one bank, 1-entry bank queues and batch thresholds scaled to 2
-lines to start, 0 to stop and 1 line per batch. A line is one W and one R
-transfer. They leave out QoS classes and the cap on critical reads, the
-row-hit, age and passed-over choices (the scheduler may pick any command),
-DRAM timing, refresh and PHY updates, streaming a line from its first row, a
-full parking buffer, resets and the registers. The pipeline model offers at
-most one AR or AW per cycle and takes W only after its AW, and its error
-requests are in the messages model only. With 2 IDs and 3 writes the pipeline
-model ran past five minutes, so it runs in the two smaller forms above.
+The models have one bank, a 1-entry bank write queue and batch thresholds
+scaled to 2 lines to start, 0 to stop and 1 line per batch. The bank read queue
+has 2 entries in the pipeline model, so that reads can return out of AR order,
+and 1 in the messages model, whose parking buffer also has 1 entry. A line is
+one W and one R transfer. The models leave out QoS classes and the cap on
+critical reads, the row-hit, age and passed-over choices (the scheduler may pick
+any command), DRAM timing, refresh and PHY updates, streaming a line from its
+first row, a full parking buffer, resets and the registers. The pipeline model
+offers at most one AR or AW per cycle and takes W only after its AW, and its
+error requests are in the messages model only. With 2 IDs and 3 writes the
+pipeline model ran past five minutes, so it runs in the two smaller forms
+above.
 
 The models settled these rules, which the sections above state: the B response
 is queued only once the write has entered its bank queue, held writes never
