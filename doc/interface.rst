@@ -443,7 +443,9 @@ four DRAM beats of 0x6D_12_34_56_78 (lane 4 down to lane 0).
 Commands
 --------
 
-Commands use the DDR2 encoding on cs_n, ras_n, cas_n and we_n of phase 0.
+Commands use the DDR2 encoding on cs_n, ras_n, cas_n and we_n of phase 0. A
+software command to both ranks drives both chip selects low in the same cycle.
+A cycle without a command has both chip selects high.
 
 .. list-table::
    :header-rows: 1
