@@ -26,6 +26,6 @@ EQUIV_RUN = PNR_RUN="$(PNR_RUN)" SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
   RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) bash tools/eqcheck.sh
 
 # The last netlist of ci-flow (global placement, scan stitched) against the RTL
-.PHONY: eqcheck
-eqcheck: $(WORK)/ci_checks.ok
-	$(EQUIV_RUN) $(RESULTS)/3_3_place_gp.odb build/eqcheck $(RQ_DEPTH) $(SYNTH_DIR)/stages
+.PHONY: equivalence
+equivalence: $(WORK)/ci_checks.ok
+	$(EQUIV_RUN) $(RESULTS)/3_3_place_gp.odb build/equivalence $(RQ_DEPTH) $(SYNTH_DIR)/stages
