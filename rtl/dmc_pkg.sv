@@ -1,4 +1,4 @@
-// Shared sizes and bundles of sussex_dmc
+// Common sizes and bundles of sussex_dmc
 package dmc_pkg;
 
   // Sizes
