@@ -351,6 +351,8 @@ module dmc_axi_slave
 
   logic [SLOTS-1:0] data_pending;
   logic [SLOTS-1:0] response_pending;
+  logic             b_handshake;
+  logic [SLOT_BITS-1:0] response_slot;
   logic             slot_free_any;
   logic [SLOT_BITS-1:0] slot_free;
 
@@ -362,37 +364,6 @@ module dmc_axi_slave
         slot_free_any = 1'b1;
         slot_free = SLOT_BITS'(s);
       end
-    end
-  end
-
-  // Slots in use. AWREADY is given only while every AW in flight, and one more, will find a
-  // free slot, so no more than 64 writes wait for their B.
-  logic [SLOT_BITS:0] slots_used;
-  logic [1:0]         slots_freed;
-  logic [SLOT_BITS:0] slots_used_next;
-  logic [SLOT_BITS:0] aw_waiting_next;
-
-  always_comb begin
-    slots_freed = '0;
-    if (readout_done && !response_pending[readout_slot] && !(b_handshake && (response_slot == readout_slot))) begin
-      slots_freed = slots_freed + 2'd1;
-    end
-    if (b_handshake && !data_pending[response_slot]) begin
-      slots_freed = slots_freed + 2'd1;
-    end
-    if (b_handshake && data_pending[response_slot] && readout_done && (readout_slot == response_slot)) begin
-      slots_freed = slots_freed + 2'd1;
-    end
-    slots_used_next = slots_used + {6'b0, allocate} - {5'b0, slots_freed};
-    aw_waiting_next = {5'b0, aw_count} + {6'b0, aw_in_valid} - {6'b0, aw_pop} + {6'b0, s_axi_awready};
-    slot_room = (slots_used_next + aw_waiting_next) < 7'(SLOTS);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slots_used <= '0;
-    end else begin
-      slots_used <= slots_used_next;
     end
   end
 
@@ -442,6 +413,37 @@ module dmc_axi_slave
   assign complete_push = beat_take && beat_last;
   assign allocate = (aw_count != '0) && slot_free_any && (!current_valid || complete_push);
   assign aw_pop = allocate;
+
+  // Slots in use. AWREADY is given only while every AW in flight, and one more, will find a
+  // free slot, so no more than 64 writes wait for their B.
+  logic [SLOT_BITS:0] slots_used;
+  logic [1:0]         slots_freed;
+  logic [SLOT_BITS:0] slots_used_next;
+  logic [SLOT_BITS:0] aw_waiting_next;
+
+  always_comb begin
+    slots_freed = '0;
+    if (readout_done && !response_pending[readout_slot] && !(b_handshake && (response_slot == readout_slot))) begin
+      slots_freed = slots_freed + 2'd1;
+    end
+    if (b_handshake && !data_pending[response_slot]) begin
+      slots_freed = slots_freed + 2'd1;
+    end
+    if (b_handshake && data_pending[response_slot] && readout_done && (readout_slot == response_slot)) begin
+      slots_freed = slots_freed + 2'd1;
+    end
+    slots_used_next = slots_used + {6'b0, allocate} - {5'b0, slots_freed};
+    aw_waiting_next = {5'b0, aw_count} + {6'b0, aw_in_valid} - {6'b0, aw_pop} + {6'b0, s_axi_awready};
+    slot_room = (slots_used_next + aw_waiting_next) < 7'(SLOTS);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slots_used <= '0;
+    end else begin
+      slots_used <= slots_used_next;
+    end
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_encode
     dmc_ecc_encode u_encode (
@@ -605,9 +607,7 @@ module dmc_axi_slave
   logic                 capture_clk;
   logic [SLOT_BITS-1:0] capture_slot;
   logic [SLOT_BITS-1:0] data_slot;
-  logic [SLOT_BITS-1:0] response_slot;
   logic [1:0]           responses_in_flight;
-  logic                 b_handshake;
   logic                 capture_load;
   logic                 output_load;
 
