@@ -29,3 +29,9 @@ EQUIV_RUN = PNR_RUN="$(PNR_RUN)" SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
 .PHONY: equivalence
 equivalence: $(WORK)/ci_checks.ok
 	$(EQUIV_RUN) $(RESULTS)/3_3_place_gp.odb build/equivalence $(RQ_DEPTH) $(SYNTH_DIR)/stages
+
+# Simulation
+# Every bench run of design.json in the four-state simulator
+.PHONY: sim
+sim:
+	THREADS=$(THREADS) bash tools/sim.sh build/sim
