@@ -615,11 +615,13 @@ They go at once, as the highest class, and each can add 4 cycles when they do
 not fit before the batch stops.
 
 A due refresh is postponed while a critical read is counted, but a refresh whose
-PRECHARGE ALL was picked before the read was counted goes on, and the read waits
-for it. With the PRECHARGE ALL picked in the cycle that ends with the handshake,
-the REFRESH follows t_rp (3) later, the rank is free t_rfc (18) after that, the
-read's ACT goes then and its CAS t_rcd (3) later, at cycle 23. On the pins that
-is 28 cycles after the handshake, within the bound.
+first command (PRECHARGE ALL, or REFRESH when the rank is already closed) was
+picked before the read was counted goes on, and the read waits for it. Such a
+command can reach the pins up to 4 cycles after the handshake. With the
+PRECHARGE ALL picked in the cycle that ends with the handshake, the REFRESH
+follows t_rp (3) later, the rank is free t_rfc (18) after that, the read's ACT
+goes then and its CAS t_rcd (3) later, at cycle 23. On the pins that is 28
+cycles after the handshake, within the bound.
 
 The testbench measures the bound on every critical read whose row is open and
 whose bank has no other request waiting, less the time its bank alone would
