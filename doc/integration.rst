@@ -87,7 +87,9 @@ set rd_lat and wr_lat.
 
 A COMMAND write is refused with SLVERR while a command or load is busy, so
 software polls STATUS.command_busy and STATUS.load_busy before each command.
-Software also times the waits itself.
+Both flags also read 1 until the crossing between the clocks is linked after a
+reset, and CTRL writes are refused until then, so software first waits for both
+to read 0. Software also times the waits itself.
 
 .. list-table::
    :header-rows: 1
