@@ -383,7 +383,7 @@ Ports
    * - dfi_wrdata_en
      - out
      - 10
-     - bit 5*p + k for phase p, lane k. All ten equal
+     - bit 5*p + k for phase p, lane k, all ten equal
    * - dfi_rddata
      - in
      - 160
@@ -463,7 +463,7 @@ A cycle without a command has both chip selects high.
    * - PRECHARGE ALL
      - A10 = 1
    * - REFRESH
-     - one rank
+     - one rank when automatic, the selected ranks from software
    * - MODE REGISTER SET
      - COMMAND_ADDR address and bank, from software only
    * - CKE high or low
