@@ -2,7 +2,8 @@
 
 PROJECT_ROOT := $(CURDIR)
 THREADS ?= 8
-RQ_DEPTH ?= 4
+# RQ_DEPTH defaults to the top level's own value
+RQ_DEPTH ?= $(shell sed -n 's/^ *parameter int RQ_DEPTH = \([0-9]*\).*/\1/p' rtl/sussex_dmc.sv)
 SIGNOFF_DIR ?= /opt/signoff
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SDC = constraints/sussex_dmc.sdc

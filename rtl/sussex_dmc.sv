@@ -2,7 +2,7 @@
 module sussex_dmc
   import dmc_pkg::*;
 #(
-  parameter int RQ_DEPTH = 4
+  parameter int RQ_DEPTH = 2
 ) (
   input  logic         clk,
   input  logic         clk_ctl,

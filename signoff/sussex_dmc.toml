@@ -2,7 +2,7 @@ include = "signoff/sussex_dmc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/rq4/sussex_dmc.v"
+synth = "build/synth/rq2/sussex_dmc.v"
 def = "build/flow/sussex_dmc_final.def"
 gds = "build/flow/sussex_dmc.gds"
 
