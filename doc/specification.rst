@@ -1095,9 +1095,11 @@ routed database exists.
 Size and RQ_DEPTH
 =================
 
-RQ_DEPTH, the number of entries in each bank's read queue, moves the size most.
-It is planned at 4 and may be set from 2 to 6 after synthesis, to come nearest
-31,000 cells. The 80% sustained rate is measured at the chosen depth.
+RQ_DEPTH, the number of entries in each bank's read queue, was expected to move
+the size most. It was planned at 4 and may be set from 2 to 6 after synthesis,
+to come nearest 31,000 cells. It is now set to 2, the depth nearest that
+figure, where a normal read can use one entry of its bank queue and a critical
+read the second. The 80% sustained rate is measured at the chosen depth.
 
 .. list-table::
    :header-rows: 1
@@ -1114,7 +1116,7 @@ It is planned at 4 and may be set from 2 to 6 after synthesis, to come nearest
      - 49,401
      - 11,538
      - 955,889
-     -
+     - chosen
    * - 3
      - not yet synthesized
      -
@@ -1126,7 +1128,7 @@ It is planned at 4 and may be set from 2 to 6 after synthesis, to come nearest
      - 52,207
      - 12,266
      - 1,012,648
-     - planned, placed in run 005
+     - first planned, placed in run 005
    * - 5
      - not yet synthesized
      -
