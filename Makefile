@@ -136,3 +136,10 @@ picture: $(WORK)/sussex_dmc_placed.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(ADDITIONAL_LEFS)" \
 	  DEF=$< PICTURE=$(abspath $(PICTURE)) PICTURE_RESOLUTION=3 openroad -exit -no_init flow/picture.tcl
 .PHONY: picture
+
+# Any own script on a saved layout, with the flow's settings in its environment
+# (make layout-script SCRIPT=file.tcl LAYOUT=3_place)
+LAYOUT ?= 3_place
+layout-script:
+	LAYOUT_DB=$(RESULTS)/$(LAYOUT).odb SDC_FILE=$(SDC) $(PNR_RUN) $(SCRIPT)
+.PHONY: layout-script
