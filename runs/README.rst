@@ -14,4 +14,5 @@ Run                   Stage reached                WNS (ns)                 TNS 
 003 shorter pick      detailed placement           -0.896                   -413.5    -0.489         0.0997 (placement density)  n/a  2344505
 004 check cases       global placement (checks)    n/a                      n/a       n/a            n/a                         n/a  n/a
 005 ready flags       detailed placement           -0.250                   -8.8      -0.446         0.0992 (placement density)  n/a  2301366
+006 depth two         detailed placement           -0.957                   -593.6    -0.418         n/a                         n/a  2258303
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
