@@ -203,7 +203,9 @@ Status of the covering runs
 A case counts as covered only once its run passes on the current RTL. The
 testbench runs were last run on the RTL of commit 92373c9, at RQ_DEPTH 4, with
 these results. The RTL has changed since, and RQ_DEPTH is now 2, so every run
-has to be repeated before a case counts as covered.
+has to be repeated before a case counts as covered. At depth 2 only the
+workload run has been repeated so far, with a sustained rate of 83%, and 80 to
+81% with three other seeds (run 006).
 
 .. list-table::
    :header-rows: 1

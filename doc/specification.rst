@@ -1099,7 +1099,10 @@ RQ_DEPTH, the number of entries in each bank's read queue, was expected to move
 the size most. It was planned at 4 and may be set from 2 to 6 after synthesis,
 to come nearest 31,000 cells. It is now set to 2, the depth nearest that
 figure, where a normal read can use one entry of its bank queue and a critical
-read the second. The 80% sustained rate is measured at the chosen depth.
+read the second. The 80% sustained rate is measured at the chosen depth. Run
+006 (*006: placement at RQ_DEPTH 2 after the critical read changes*) records
+83% for the workload run at depth 2, and 80 to 81% with three other seeds, so
+the margin to the target is small.
 
 .. list-table::
    :header-rows: 1
