@@ -1047,7 +1047,10 @@ nets. Hold is also checked at the fast corner.
        logic and setup
    * - AXI4 ports
      - 3.3 ns outside, so 3.78 ns inside with the uncertainty. Every input is
-       registered first and every output comes from a register.
+       registered first and every output comes from a register, except that
+       RREADY and BREADY also steer the advance of the R and B output
+       registers in their own cycle, as a valid and ready handshake needs.
+       Those short paths are timed against the same 3.78 ns.
    * - DFI ports
      - 2.9 ns outside, 4.18 ns inside, same rule
    * - AXI4-Lite ports
