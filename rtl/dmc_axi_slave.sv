@@ -123,7 +123,6 @@ module dmc_axi_slave
   logic [15:0]  w_in_strb;
   logic         w_in_last;
   logic     ar_in_valid;
-  logic     ar_offered;
   address_t ar_in;
 
   logic [7:0]  aw_id_q;
@@ -144,7 +143,6 @@ module dmc_axi_slave
       aw_in_valid <= 1'b0;
       w_in_valid <= 1'b0;
       ar_in_valid <= 1'b0;
-      ar_offered <= 1'b0;
       aw_id_q <= '0;
       aw_addr_q <= '0;
       aw_len_q <= '0;
@@ -164,7 +162,6 @@ module dmc_axi_slave
       aw_in_valid <= s_axi_awvalid && s_axi_awready;
       w_in_valid <= s_axi_wvalid && s_axi_wready;
       ar_in_valid <= s_axi_arvalid && s_axi_arready;
-      ar_offered <= s_axi_arvalid;
       aw_id_q <= s_axi_awid;
       aw_addr_q <= s_axi_awaddr;
       aw_len_q <= s_axi_awlen;
@@ -197,19 +194,24 @@ module dmc_axi_slave
   logic       slot_room;
   logic       read_slot_room;
   logic       critical_accepted;
-  logic       critical_offered;
+  logic       critical_at_port;
 
   assign critical_accepted = ar_in_valid && !ar_in.error && (ar_in.qos >= qos_threshold);
-  assign critical_offered = ar_offered && !ar_in.error && (ar_in.qos >= qos_threshold);
   assign critical_count_next = critical_count + (critical_accepted ? 2'd1 : 2'd0) - (critical_issued ? 2'd1 : 2'd0);
   assign critical_room = ({1'b0, critical_count_next} + {2'b0, s_axi_arready}) <= 3'd1;
-  assign critical_pending = (critical_count != '0) || critical_accepted || critical_offered;
+
+  // The scheduler's flag is registered from the port, so the line check of the AR input
+  // register stays off the pick path. It is high while the count or the AR input register
+  // holds a critical read.
+  assign critical_at_port = s_axi_arvalid && !decode(s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst, s_axi_arqos).error && (s_axi_arqos >= qos_threshold);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       critical_count <= '0;
+      critical_pending <= 1'b0;
     end else begin
       critical_count <= critical_count_next;
+      critical_pending <= (critical_count_next != '0) || critical_at_port;
     end
   end
 

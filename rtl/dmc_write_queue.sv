@@ -91,10 +91,12 @@ module dmc_write_queue
       end
     end
 
+    // An entry popped in this cycle may still match. Its pop clears its flags and the read
+    // queue masks it from the hold, which keeps the pick off these compares.
     for (int i = 0; i < WQ_DEPTH; i++) begin
       pop_select[i] = pop_valid && (head.index == WQ_INDEX_BITS'(i));
-      push_order[i] = valid[i] && !pop_select[i] && ({request[i].rank, request[i].row, request[i].line} == {push_request.rank, push_request.row, push_request.line});
-      probe_match[i] = probe_valid && valid[i] && !pop_select[i] && ({request[i].rank, request[i].row, request[i].line} == probe_line);
+      push_order[i] = valid[i] && ({request[i].rank, request[i].row, request[i].line} == {push_request.rank, push_request.row, push_request.line});
+      probe_match[i] = probe_valid && valid[i] && ({request[i].rank, request[i].row, request[i].line} == probe_line);
     end
   end
 
