@@ -399,10 +399,14 @@ module dmc_return
   logic                 send_error;
   logic [ID_BITS-1:0]   send_id;
 
+  logic [SLOTS-1:0]     slot_startable;
+  logic                 buffer_read;
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_ready[s] = slot_pending[s] && (!slot_waiting[s] || released[s]) && (slot_error[s] || slot_written[s][0])
-                      && !broadcast_select[s] && !(current_valid && current_slot == SLOT_BITS'(s));
+      slot_startable[s] = slot_pending[s] && (!slot_waiting[s] || released[s]) && (slot_error[s] || slot_written[s][0])
+                          && !broadcast_select[s];
+      slot_ready[s] = slot_startable[s] && !(current_valid && current_slot == SLOT_BITS'(s));
     end
   end
 
@@ -437,6 +441,11 @@ module dmc_return
       send = credit && pick_valid;
     end
   end
+
+  // The macros read whenever a beat may go, and the registers at the macros take only the
+  // beats sent. This keeps the row-written check of the current line off the long wires to
+  // the macro enables.
+  assign buffer_read = credit && (current_valid || (slot_startable != '0));
 
   assign finish_valid = send && send_last;
   assign finish_slot = send_slot;
@@ -494,7 +503,7 @@ module dmc_return
     .write_enable  (write_valid),
     .write_address ({write_slot, write_beat}),
     .write_data    (correct_data[31:0]),
-    .read_enable   (send),
+    .read_enable   (buffer_read),
     .read_address  ({send_slot, send_beat[1:0]}),
     .read_data     (buffer_data[31:0])
   );
@@ -506,7 +515,7 @@ module dmc_return
     .write_enable  (write_valid),
     .write_address ({write_slot, write_beat}),
     .write_data    (correct_data[63:32]),
-    .read_enable   (send),
+    .read_enable   (buffer_read),
     .read_address  ({send_slot, send_beat[1:0]}),
     .read_data     (buffer_data[63:32])
   );
@@ -518,7 +527,7 @@ module dmc_return
     .write_enable  (write_valid),
     .write_address ({write_slot, write_beat}),
     .write_data    (correct_data[95:64]),
-    .read_enable   (send),
+    .read_enable   (buffer_read),
     .read_address  ({send_slot, send_beat[1:0]}),
     .read_data     (buffer_data[95:64])
   );
@@ -530,7 +539,7 @@ module dmc_return
     .write_enable  (write_valid),
     .write_address ({write_slot, write_beat}),
     .write_data    (correct_data[127:96]),
-    .read_enable   (send),
+    .read_enable   (buffer_read),
     .read_address  ({send_slot, send_beat[1:0]}),
     .read_data     (buffer_data[127:96])
   );
@@ -542,7 +551,7 @@ module dmc_return
     .write_enable  (write_valid),
     .write_address ({write_slot, write_beat}),
     .write_data    (tag_write),
-    .read_enable   (send),
+    .read_enable   (buffer_read),
     .read_address  ({send_slot, send_beat[1:0]}),
     .read_data     (buffer_tag)
   );

@@ -43,7 +43,7 @@ module dmc_scheduler
   output logic [15:0]               precharge_pick,
   output logic [15:0]               read_pick,
   output logic [15:0]               write_pick,
-  output logic [ROW_BITS-1:0]       activate_row,
+  output logic [7:0][ROW_BITS-1:0]  activate_row,
   output logic [1:0]                precharge_all_pick,
   output logic [1:0]                refresh_pick,
   output logic [1:0]                mode_register_pick,
@@ -268,75 +268,36 @@ module dmc_scheduler
   end
 
   // The row compare is the only late input of a candidate: every other term comes from
-  // registers, so the pick is two flat priority levels over the 16 candidates.
-  logic [15:0] candidate_ready;
-  logic [15:0] level_hit;
-  logic [15:0] level_miss;
-  logic [15:0] first_winners;
-  logic [3:1]  secondary_present;
-  logic [3:0]  secondary_best;
-  logic [15:0] winners;
-  logic [15:0] pick;
+  // registers. The pick takes the ready head of the highest class, CAS before activate and
+  // precharge, then by the secondary order and the lowest index. Each pair of heads is ranked
+  // apart from the ready flags, so a single reduction over the 16 heads follows them.
+  logic [15:0]       candidate_ready;
+  logic [15:0][15:0] goes_before;
+  logic [15:0]       pick;
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin
       candidate_ready[c] = candidate_hit[c] ? cas_allowed[c] : (candidate_open[c] ? precharge_allowed[c] : activate_allowed[c]);
     end
 
-    // Primary level: class, then CAS before activate and precharge
-    level_hit = '0;
-    level_miss = '0;
-    for (int c = 0; c < 16; c++) begin
-      if (candidate_ready[c]) begin
-        if (candidate_hit[c]) begin
-          level_hit[candidate_class[c] * 2 + 1] = 1'b1;
-        end else begin
-          level_miss[candidate_class[c] * 2] = 1'b1;
-        end
+    // Head d goes before head c
+    for (int d = 0; d < 16; d++) begin
+      for (int c = 0; c < 16; c++) begin
+        logic class_above;
+        logic class_same;
+        logic secondary_first;
+
+        class_above = (candidate_class[d] > candidate_class[c]);
+        class_same = (candidate_class[d] == candidate_class[c]);
+        secondary_first = (secondary[d] > secondary[c]) || ((secondary[d] == secondary[c]) && (d < c));
+        goes_before[d][c] = class_above || (class_same && ((candidate_hit[d] && !candidate_hit[c]) || ((candidate_hit[d] == candidate_hit[c]) && secondary_first)));
       end
     end
 
     for (int c = 0; c < 16; c++) begin
-      logic [15:0] levels;
-      logic [15:0] above;
-      levels = level_hit | level_miss;
-      above = '0;
-      for (int l = 0; l < 16; l++) begin
-        if (l > candidate_class[c] * 2 + (candidate_hit[c] ? 1 : 0)) begin
-          above[l] = 1'b1;
-        end
-      end
-      first_winners[c] = candidate_ready[c] && ((levels & above) == '0);
-    end
-
-    // Secondary level: the rank of the last CAS, then banks at or after the pointer
-    secondary_present = '0;
-    for (int c = 0; c < 16; c++) begin
-      for (int k = 1; k < 4; k++) begin
-        if (first_winners[c] && (secondary[c] == 2'(k))) begin
-          secondary_present[k] = 1'b1;
-        end
-      end
-    end
-    secondary_best = '0;
-    if (secondary_present[3]) begin
-      secondary_best[3] = 1'b1;
-    end else if (secondary_present[2]) begin
-      secondary_best[2] = 1'b1;
-    end else if (secondary_present[1]) begin
-      secondary_best[1] = 1'b1;
-    end else begin
-      secondary_best[0] = 1'b1;
-    end
-    for (int c = 0; c < 16; c++) begin
-      winners[c] = first_winners[c] && secondary_best[secondary[c]];
-    end
-
-    // Lowest index among equals
-    for (int c = 0; c < 16; c++) begin
-      pick[c] = winners[c];
-      for (int d = 0; d < c; d++) begin
-        if (winners[d]) begin
+      pick[c] = candidate_ready[c];
+      for (int d = 0; d < 16; d++) begin
+        if ((d != c) && candidate_ready[d] && goes_before[d][c]) begin
           pick[c] = 1'b0;
         end
       end
@@ -439,6 +400,11 @@ module dmc_scheduler
       read_pop[b] = pick_cas[b];
       write_pop[b] = pick_cas[b + 8];
     end
+
+    // Row of each bank's activate, chosen by the one pick bit rather than the whole pick
+    for (int b = 0; b < 8; b++) begin
+      activate_row[b] = pick_activate[b + 8] ? write_head[b].request.row : read_head[b].request.row;
+    end
   end
 
   // Fields of the chosen head
@@ -473,8 +439,6 @@ module dmc_scheduler
       end
     end
   end
-
-  assign activate_row = chosen_request.row;
 
   // Command for the DFI pipeline
   logic            next_valid;

@@ -30,7 +30,7 @@ module dmc_timing
   input  logic [15:0]               precharge,
   input  logic [15:0]               read,
   input  logic [15:0]               write,
-  input  logic [ROW_BITS-1:0]       activate_row,
+  input  logic [7:0][ROW_BITS-1:0]  activate_row,
   input  logic [1:0]                precharge_all,
   input  logic [1:0]                refresh,
   input  logic [1:0]                mode_register,
@@ -192,7 +192,7 @@ module dmc_timing
         precharge_bank_ok[rb] <= precharge_ok_next;
         cas_bank_ok[rb] <= cas_ok_next;
         if (activate[rb]) begin
-          open_row[rb] <= activate_row;
+          open_row[rb] <= activate_row[rb % 8];
         end
       end
     end

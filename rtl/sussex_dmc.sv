@@ -288,7 +288,7 @@ module sussex_dmc
   logic [15:0]               precharge_pick;
   logic [15:0]               read_pick;
   logic [15:0]               write_pick;
-  logic [ROW_BITS-1:0]       activate_row;
+  logic [7:0][ROW_BITS-1:0]  activate_row;
   logic [1:0]                precharge_all_pick;
   logic [1:0]                refresh_pick;
   logic [1:0]                mode_register_pick;
