@@ -1200,3 +1200,8 @@ The ECO is a script on the routed base database. It adds or resizes at most
 they are, keeps setup met, and is proved equivalent to the unchanged RTL. The
 base is built for it: repair aims at 0.75 ns on most nets, and rows near the
 SRAM inputs and the west port registers keep room for delay cells.
+
+The ECO's constraints keep the base's structure. Paths between clk and clk_ctl
+carry the 50 ps allowed arrival difference of the two clock ports on top of
+the ECO's uncertainty in both directions, so their hold uncertainty becomes
+110 ps and their setup uncertainty 270 ps.
