@@ -133,9 +133,17 @@ module dmc_scheduler
   // their own class again and so stop the batch's write CAS. The command pipeline to the pins and the AR path add some 10
   // cycles to its wait, so waiting for the whole batch could pass the 40-cycle bound.
   logic [4:0] critical_wait;
+  logic [4:0] critical_wait_next;
   logic       critical_late;
 
-  assign critical_late = (critical_wait == LATE_CYCLES);
+  always_comb begin
+    critical_wait_next = critical_wait;
+    if (!critical_pending || !batch_active) begin
+      critical_wait_next = '0;
+    end else if (!critical_late) begin
+      critical_wait_next = critical_wait + 5'd1;
+    end
+  end
 
   // A due refresh yields to a waiting critical read and to the batch in progress, until 8
   // are postponed
@@ -177,8 +185,11 @@ module dmc_scheduler
       candidate_bank_index[b + 8] = write_index;
       candidate_open[b] = bank_open[read_index];
       candidate_open[b + 8] = bank_open[write_index];
-      candidate_hit[b] = bank_open[read_index] && (open_row[read_index] == read_head[b].request.row);
-      candidate_hit[b + 8] = bank_open[write_index] && (open_row[write_index] == write_head[b].request.row);
+
+      // Both ranks' rows are compared and the head's rank picks the result, so the rank bit
+      // does not fan out into the compares
+      candidate_hit[b] = read_head[b].request.rank ? (bank_open[8 + b] && (open_row[8 + b] == read_head[b].request.row)) : (bank_open[b] && (open_row[b] == read_head[b].request.row));
+      candidate_hit[b + 8] = write_head[b].request.rank ? (bank_open[8 + b] && (open_row[8 + b] == write_head[b].request.row)) : (bank_open[b] && (open_row[b] == write_head[b].request.row));
 
       // Read head class
       candidate_class[b] = CLASS_NONE;
@@ -414,30 +425,27 @@ module dmc_scheduler
   logic                 chosen_read_critical;
   logic                 chosen_cas;
   logic                 chosen_open;
+  dmc_request_t         read_chosen;
+  dmc_request_t         write_chosen;
 
+  // The pick is one-hot, so its fields are gathered by AND-OR rather than by a priority chain
   always_comb begin
-    choose_read = 1'b0;
+    choose_read = (pick[7:0] != '0);
     choose_bank = '0;
-    chosen_request = '0;
     chosen_read_critical = 1'b0;
     chosen_cas = 1'b0;
     chosen_open = 1'b0;
+    read_chosen = '0;
+    write_chosen = '0;
     for (int b = 0; b < 8; b++) begin
-      if (pick[b]) begin
-        choose_read = 1'b1;
-        choose_bank = 3'(b);
-        chosen_request = read_head[b].request;
-        chosen_read_critical = read_head[b].critical;
-        chosen_cas = candidate_hit[b];
-        chosen_open = candidate_open[b];
-      end
-      if (pick[b + 8]) begin
-        choose_bank = 3'(b);
-        chosen_request = write_head[b].request;
-        chosen_cas = candidate_hit[b + 8];
-        chosen_open = candidate_open[b + 8];
-      end
+      read_chosen = read_chosen | (pick[b] ? read_head[b].request : '0);
+      write_chosen = write_chosen | (pick[b + 8] ? write_head[b].request : '0);
+      choose_bank = choose_bank | ((pick[b] || pick[b + 8]) ? 3'(b) : 3'd0);
+      chosen_read_critical = chosen_read_critical || (pick[b] && read_head[b].critical);
+      chosen_cas = chosen_cas || (pick[b] && candidate_hit[b]) || (pick[b + 8] && candidate_hit[b + 8]);
+      chosen_open = chosen_open || (pick[b] && candidate_open[b]) || (pick[b + 8] && candidate_open[b + 8]);
     end
+    chosen_request = read_chosen | write_chosen;
   end
 
   // Command for the DFI pipeline
@@ -545,16 +553,10 @@ module dmc_scheduler
 
       issue_valid <= (first_cas && choose_read) || (choose_second && !second_write);
       write_issue_valid <= (first_cas && !choose_read) || (choose_second && second_write);
-      if (first_cas) begin
-        issue.slot <= chosen_request.slot;
-        issue.half <= 1'b0;
-        issue.rank <= chosen_request.rank;
-        issue.bank <= choose_bank;
-        issue.row <= chosen_request.row;
-        issue.line <= chosen_request.line;
-        write_issue.slot <= chosen_request.slot;
-        write_issue.half <= 1'b0;
-      end else if (choose_second) begin
+      // The issue registers load every cycle, because they are read only with their valid
+      // flags. So the late first CAS flag does not gate them, and each takes its fields from
+      // the heads of its own direction only.
+      if (choose_second) begin
         issue.slot <= second_slot;
         issue.half <= 1'b1;
         issue.rank <= second_rank;
@@ -563,6 +565,15 @@ module dmc_scheduler
         issue.line <= second_line;
         write_issue.slot <= second_slot;
         write_issue.half <= 1'b1;
+      end else begin
+        issue.slot <= read_chosen.slot;
+        issue.half <= 1'b0;
+        issue.rank <= read_chosen.rank;
+        issue.bank <= choose_bank;
+        issue.row <= read_chosen.row;
+        issue.line <= read_chosen.line;
+        write_issue.slot <= write_chosen.slot;
+        write_issue.half <= 1'b0;
       end
 
       critical_issued <= first_cas && choose_read && chosen_read_critical;
@@ -601,14 +612,13 @@ module dmc_scheduler
       last_rank <= 1'b0;
       write_total <= '0;
       critical_wait <= '0;
+      critical_late <= 1'b0;
     end else begin
       write_total <= write_total_next;
 
-      if (!critical_pending || !batch_active) begin
-        critical_wait <= '0;
-      end else if (!critical_late) begin
-        critical_wait <= critical_wait + 5'd1;
-      end
+      // The late flag is a register of its own, so the count compare stays off the pick
+      critical_wait <= critical_wait_next;
+      critical_late <= (critical_wait_next == LATE_CYCLES);
 
       if (write_total >= DRAIN_START) begin
         draining <= 1'b1;
