@@ -66,6 +66,7 @@ module dmc_axi_slave
   // Parking state for the scheduler
   output logic [7:0]               parked_banks,
   output logic                     critical_pending,
+  output logic                     critical_pending_next,
   output logic                     read_arriving,
 
   // Completed writes to the bank write queues
@@ -204,6 +205,7 @@ module dmc_axi_slave
   // register stays off the pick path. It is high while the count or the AR input register
   // holds a critical read.
   assign critical_at_port = s_axi_arvalid && !decode(s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst, s_axi_arqos).error && (s_axi_arqos >= qos_threshold);
+  assign critical_pending_next = (critical_count_next != '0) || critical_at_port;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,7 +213,7 @@ module dmc_axi_slave
       critical_pending <= 1'b0;
     end else begin
       critical_count <= critical_count_next;
-      critical_pending <= (critical_count_next != '0) || critical_at_port;
+      critical_pending <= critical_pending_next;
     end
   end
 
@@ -423,20 +425,32 @@ module dmc_axi_slave
   logic [SLOT_BITS:0] slots_used_next;
   logic [SLOT_BITS:0] aw_waiting_next;
 
+  // The room is worked out both with and without a B handshake, and BREADY only selects,
+  // because it comes late from the port
+  logic [1:0]         freed_without_b;
+  logic [1:0]         freed_with_b;
+  logic [SLOT_BITS:0] slots_claimed;
+
   always_comb begin
-    slots_freed = '0;
-    if (readout_done && !response_pending[readout_slot] && !(b_handshake && (response_slot == readout_slot))) begin
-      slots_freed = slots_freed + 2'd1;
+    freed_without_b = '0;
+    if (readout_done && !response_pending[readout_slot]) begin
+      freed_without_b = freed_without_b + 2'd1;
     end
-    if (b_handshake && !data_pending[response_slot]) begin
-      slots_freed = slots_freed + 2'd1;
+    freed_with_b = '0;
+    if (readout_done && !response_pending[readout_slot] && (response_slot != readout_slot)) begin
+      freed_with_b = freed_with_b + 2'd1;
     end
-    if (b_handshake && data_pending[response_slot] && readout_done && (readout_slot == response_slot)) begin
-      slots_freed = slots_freed + 2'd1;
+    if (!data_pending[response_slot]) begin
+      freed_with_b = freed_with_b + 2'd1;
     end
+    if (data_pending[response_slot] && readout_done && (readout_slot == response_slot)) begin
+      freed_with_b = freed_with_b + 2'd1;
+    end
+    slots_freed = b_handshake ? freed_with_b : freed_without_b;
     slots_used_next = slots_used + {6'b0, allocate} - {5'b0, slots_freed};
     aw_waiting_next = {5'b0, aw_count} + {6'b0, aw_in_valid} - {6'b0, aw_pop} + {6'b0, s_axi_awready};
-    slot_room = (slots_used_next + aw_waiting_next) < 7'(SLOTS);
+    slots_claimed = slots_used + {6'b0, allocate} + aw_waiting_next;
+    slot_room = b_handshake ? ((slots_claimed - {5'b0, freed_with_b}) < 7'(SLOTS)) : ((slots_claimed - {5'b0, freed_without_b}) < 7'(SLOTS));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -794,13 +808,15 @@ module dmc_axi_slave
   // ARREADY is given only while every AR in flight, and one more, will find a parking entry.
   // A read accepted behind parked reads of full banks would otherwise wait in the skid FIFO,
   // and a critical read behind it with it, while a wait at the port does not count.
+  // An entry leaves whenever one is eligible, so the count takes the eligible flags and not
+  // the choice among them, which is a long way from the queue counts to ARREADY.
   logic [3:0] park_count_next;
   logic [3:0] in_flight_next;
 
   always_comb begin
-    park_count_next = '0;
+    park_count_next = (park_eligible != '0) ? 4'hf : 4'h0;
     for (int i = 0; i < PARK_DEPTH; i++) begin
-      park_count_next = park_count_next + {3'b0, park_valid[i] && !park_take[i]} + {3'b0, park_push[i]};
+      park_count_next = park_count_next + {3'b0, park_valid[i]} + {3'b0, park_push[i]};
     end
     in_flight_next = {2'b0, ar_count} + {3'b0, ar_in_valid} - {3'b0, ar_pop} + {3'b0, s_axi_arready};
     park_room = (park_count_next + in_flight_next) < 4'(PARK_DEPTH);

@@ -23,6 +23,7 @@ module dmc_scheduler
   // AXI slave state
   input  logic [7:0]                parked_banks,
   input  logic                      critical_pending,
+  input  logic                      critical_pending_next,
   input  logic                      read_arriving,
   input  logic                      write_full_waiting,
   input  logic [2:0]                write_full_bank,
@@ -37,8 +38,8 @@ module dmc_scheduler
   input  logic [1:0]                any_open,
   input  logic [1:0]                precharge_all_ready,
   input  logic [1:0]                rank_closed_ready,
-  input  logic [1:0]                refresh_pending,
-  input  logic [1:0]                refresh_forced,
+  input  logic [1:0]                refresh_pending_next,
+  input  logic [1:0]                refresh_forced_next,
   output logic [15:0]               activate_pick,
   output logic [15:0]               precharge_pick,
   output logic [15:0]               read_pick,
@@ -146,12 +147,17 @@ module dmc_scheduler
   end
 
   // A due refresh yields to a waiting critical read and to the batch in progress, until 8
-  // are postponed
+  // are postponed. The decision is registered from the next values of its terms, so the
+  // flags from the AXI slave and the timing unit reach the pick from a register close by.
+  logic [1:0] refresh_wanted;
+  logic [1:0] refresh_wanted_next;
   logic [1:0] refresh_request;
+  logic       batch_active_next;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      refresh_request[r] = core_enable && (refresh_forced[r] || (refresh_pending[r] && !critical_pending && !batch_active));
+      refresh_wanted_next[r] = refresh_forced_next[r] || (refresh_pending_next[r] && !critical_pending_next && !batch_active_next);
+      refresh_request[r] = core_enable && refresh_wanted[r];
     end
   end
 
@@ -597,6 +603,7 @@ module dmc_scheduler
   end
 
   assign batch_done = batch_active && ((batch_lines == BATCH_LINES) || (batch_bank_only ? (write_count[batch_bank] == '0) : (write_total == '0)));
+  assign batch_active_next = batch_start || (batch_active && !batch_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -613,8 +620,10 @@ module dmc_scheduler
       write_total <= '0;
       critical_wait <= '0;
       critical_late <= 1'b0;
+      refresh_wanted <= '0;
     end else begin
       write_total <= write_total_next;
+      refresh_wanted <= refresh_wanted_next;
 
       // The late flag is a register of its own, so the count compare stays off the pick
       critical_wait <= critical_wait_next;

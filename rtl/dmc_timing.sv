@@ -47,8 +47,8 @@ module dmc_timing
   output logic [1:0]                any_open,
   output logic [1:0]                precharge_all_ready,
   output logic [1:0]                rank_closed_ready,
-  output logic [1:0]                refresh_pending,
-  output logic [1:0]                refresh_forced
+  output logic [1:0]                refresh_pending_next,
+  output logic [1:0]                refresh_forced_next
 );
 
   function automatic logic [4:0] less_one(input logic [4:0] value);
@@ -335,6 +335,7 @@ module dmc_timing
   // Refresh interval and postponed count
   logic [11:0]     refresh_interval;
   logic [1:0][3:0] postponed;
+  logic [1:0][3:0] postponed_next;
   logic [1:0]      refresh_due;
 
   logic            refresh_running;
@@ -357,20 +358,25 @@ module dmc_timing
         refresh_interval <= (refresh_interval == '0) ? t_refi - 12'd1 : refresh_interval - 12'd1;
       end
 
-      // A due refresh beyond 8 postponed is dropped, which the forced refresh prevents
-      for (int r = 0; r < NUM_RANKS; r++) begin
-        if (refresh[r] && !refresh_due[r]) begin
-          postponed[r] <= (postponed[r] == '0) ? '0 : postponed[r] - 4'd1;
-        end else if (!refresh[r] && refresh_due[r]) begin
-          postponed[r] <= (postponed[r] >= 4'd8) ? 4'd8 : postponed[r] + 4'd1;
-        end
+      postponed <= postponed_next;
+    end
+  end
+
+  // A due refresh beyond 8 postponed is dropped, which the forced refresh prevents
+  always_comb begin
+    for (int r = 0; r < NUM_RANKS; r++) begin
+      postponed_next[r] = postponed[r];
+      if (refresh[r] && !refresh_due[r]) begin
+        postponed_next[r] = (postponed[r] == '0) ? '0 : postponed[r] - 4'd1;
+      end else if (!refresh[r] && refresh_due[r]) begin
+        postponed_next[r] = (postponed[r] >= 4'd8) ? 4'd8 : postponed[r] + 4'd1;
       end
     end
   end
 
   for (genvar r = 0; r < NUM_RANKS; r++) begin : g_refresh
-    assign refresh_pending[r] = (postponed[r] != '0);
-    assign refresh_forced[r] = (postponed[r] >= 4'd8);
+    assign refresh_pending_next[r] = (postponed_next[r] != '0);
+    assign refresh_forced_next[r] = (postponed_next[r] >= 4'd8);
   end
 
 endmodule

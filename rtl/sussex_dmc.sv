@@ -198,6 +198,7 @@ module sussex_dmc
   logic            critical_issued;
   logic [7:0]      parked_banks;
   logic            critical_pending;
+  logic            critical_pending_next;
   logic            read_arriving;
   logic            write_push_valid;
   logic [2:0]      write_push_bank;
@@ -258,6 +259,7 @@ module sussex_dmc
     .critical_issued      (critical_issued),
     .parked_banks         (parked_banks),
     .critical_pending     (critical_pending),
+    .critical_pending_next (critical_pending_next),
     .read_arriving        (read_arriving),
     .write_push_valid     (write_push_valid),
     .write_push_bank      (write_push_bank),
@@ -282,8 +284,8 @@ module sussex_dmc
   logic [1:0]                any_open;
   logic [1:0]                precharge_all_ready;
   logic [1:0]                rank_closed_ready;
-  logic [1:0]                refresh_pending;
-  logic [1:0]                refresh_forced;
+  logic [1:0]                refresh_pending_next;
+  logic [1:0]                refresh_forced_next;
   logic [15:0]               activate_pick;
   logic [15:0]               precharge_pick;
   logic [15:0]               read_pick;
@@ -327,8 +329,8 @@ module sussex_dmc
     .any_open            (any_open),
     .precharge_all_ready (precharge_all_ready),
     .rank_closed_ready   (rank_closed_ready),
-    .refresh_pending     (refresh_pending),
-    .refresh_forced      (refresh_forced)
+    .refresh_pending_next (refresh_pending_next),
+    .refresh_forced_next (refresh_forced_next)
   );
 
   // Bank queues
@@ -399,6 +401,7 @@ module sussex_dmc
     .write_pop           (write_pop),
     .parked_banks        (parked_banks),
     .critical_pending    (critical_pending),
+    .critical_pending_next (critical_pending_next),
     .read_arriving       (read_arriving),
     .write_full_waiting  (write_full_waiting),
     .write_full_bank     (write_full_bank),
@@ -411,8 +414,8 @@ module sussex_dmc
     .any_open            (any_open),
     .precharge_all_ready (precharge_all_ready),
     .rank_closed_ready   (rank_closed_ready),
-    .refresh_pending     (refresh_pending),
-    .refresh_forced      (refresh_forced),
+    .refresh_pending_next (refresh_pending_next),
+    .refresh_forced_next (refresh_forced_next),
     .activate_pick       (activate_pick),
     .precharge_pick      (precharge_pick),
     .read_pick           (read_pick),
