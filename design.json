@@ -48,7 +48,8 @@
       "+test=ordering +seed=6",
       "+test=random +seed=7",
       "+test=random +seed=8",
-      "+test=random +seed=9"
+      "+test=random +seed=9",
+      "+test=queues +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
