@@ -16,4 +16,5 @@ Run                   Stage reached                WNS (ns)                 TNS 
 005 ready flags       detailed placement           -0.250                   -8.8      -0.446         0.0992 (placement density)  n/a  2301366
 006 depth two         detailed placement           -0.957                   -593.6    -0.418         n/a                         n/a  2258303
 007 own checks        broken inputs only           n/a                      n/a       n/a            n/a                         n/a  n/a
+008 pick timing       detailed placement           +0.048                   0.0       -0.459         n/a                         n/a  2253206
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
