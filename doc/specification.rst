@@ -1118,42 +1118,43 @@ the margin to the target is small.
      - cell area (um2)
      - note
    * - 2
-     - 51,461
-     - 49,401
-     - 11,538
-     - 955,889
-     - chosen
+     - 53,581
+     - 51,072
+     - 11,796
+     - 987,018
+     - chosen, placed in run 008
    * - 3
-     - not yet synthesized
-     -
-     -
-     -
+     - 54,665
+     - 52,129
+     - 12,156
+     - 1,013,906
      -
    * - 4
-     - 54,195
-     - 52,207
-     - 12,266
-     - 1,012,648
-     - first planned, placed in run 005
+     - 57,026
+     - 54,462
+     - 12,524
+     - 1,050,917
+     - first planned
    * - 5
-     - not yet synthesized
-     -
-     -
-     -
+     - 58,002
+     - 55,510
+     - 12,900
+     - 1,083,128
      -
    * - 6
-     - 58,462
-     - 55,928
-     - 13,026
-     - 1,081,872
+     - 59,817
+     - 56,990
+     - 13,284
+     - 1,106,984
      -
 
-The figures come from synthesis at the slow corner of the RTL as placed in run
-005 (*005: placement after the timing unit's precomputed ready flags*), with
-every RTL register kept as its own flop. Every depth is far above the
+The figures count standard cells alone, from synthesis at the slow corner of RTL
+commit 874a096 with every depth passed as a parameter and every RTL register
+kept as its own flop. The 11 SRAMs add 981,441 um2. Earlier RTL gave 51,461
+cells at depth 2, 54,195 at 4 and 58,462 at 6 (run 005). Every depth is far above the
 estimated 31,000 cells and 8,600 flops, and under the sign-off ceiling of
 62,000 cells.
-Going from depth 2 to depth 6 adds about 7,000 cells, so the depth is not what
+Going from depth 2 to depth 6 adds about 6,200 cells, so the depth is not what
 makes the difference to the estimate. The 8 write queues alone take about
 19,000 cells and the return path about 13,000, which the first estimate did
 not foresee. The depth is chosen, and the outline frozen, at RTL freeze.
