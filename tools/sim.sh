@@ -26,7 +26,7 @@ while read -r plusargs; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
     poppy sim -f "$out/files.f" --top tb_sussex_dmc $plusargs +period_ns=$period \
         --build-threads "$threads" --threads 2 --cache "$out/cache" > "$out/$name.log" 2>&1
-    if [ "$(grep -v '^\s*$' "$out/$name.log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$out/$name.log"; then
+    if [ "$(grep -v -e '^\s*$' -e '^poppy: ' "$out/$name.log" | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$out/$name.log"; then
         passed=$((passed + 1))
         echo "pass $name"
     else
