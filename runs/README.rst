@@ -17,4 +17,5 @@ Run                   Stage reached                WNS (ns)                 TNS 
 006 depth two         detailed placement           -0.957                   -593.6    -0.418         n/a                         n/a  2258303
 007 own checks        broken inputs only           n/a                      n/a       n/a            n/a                         n/a  n/a
 008 pick timing       detailed placement           +0.048                   0.0       -0.459         n/a                         n/a  2253206
+009 mutants           bench only                   n/a                      n/a       n/a            n/a                         n/a  n/a
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
