@@ -200,12 +200,9 @@ Second review
 Status of the covering runs
 ===========================
 
-A case counts as covered only once its run passes on the current RTL. The
-testbench runs were last run on the RTL of commit 92373c9, at RQ_DEPTH 4, with
-these results. The RTL has changed since, and RQ_DEPTH is now 2, so every run
-has to be repeated before a case counts as covered. At depth 2 only the
-workload run has been repeated so far, with a sustained rate of 83%, and 80 to
-81% with three other seeds (run 006).
+A case counts as covered only once its run passes on the current RTL. Every
+run below passed in the CI run of commit e935e38 (RTL commit 874a096, RQ_DEPTH
+2), in Verilator through the sign-off command and in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +213,7 @@ workload run has been repeated so far, with a sustained rate of 83%, and 80 to
      - cases and figures
    * - ``+test=workload``
      - pass
-     - DR7, DR11. Sustained rate 81%, longest critical wait 31 cycles, first
+     - DR7, DR11. Sustained rate 82%, longest critical wait 16 cycles, first
        beat at most 6 cycles after the DFI input register
    * - ``+test=resets``
      - pass
@@ -227,6 +224,10 @@ workload run has been repeated so far, with a sustained rate of 83%, and 80 to
    * - ``+test=errors``
      - pass
      - DR9
+   * - ``+test=writes``
+     - pass
+     - DR1, DR2. All 64 write slots take their W beats with BREADY low, and
+       every BID is checked
    * - ``+test=critical``
      - pass
      - DR4, DR5, DR6, DR7, SR3. Longest critical wait 33 cycles beyond the
@@ -234,21 +235,19 @@ workload run has been repeated so far, with a sustained rate of 83%, and 80 to
    * - ``+test=ordering``
      - pass
      - DR8, DR11, and the ordering models' counterexamples as directed cases
-   * - ``+test=writes``
-     - fail
-     - DR1, DR2. Failed because the RTL then held only about ten B responses,
-       so the buffer did not fill with BREADY low. The RTL now holds one per
-       slot, and the run has not been repeated on it.
+   * - ``+test=queues``
+     - pass
+     - DR5, DR6 with the queues filled behind a held command bus
    * - ``+test=random``
-     - pass on 2 of 3 seeds
-     - seed 8 fails: a critical read waits 43 cycles behind a refresh that
-       started as it arrived, with t_rfc programmed to 33 instead of 18
+     - pass on seeds 7, 8 and 9
+     - every case at random timing values
 
-Runs with further seeds, outside the sign-off set, also failed in the critical
-run (more than 8 refreshes owed with t_refi programmed to 60) and in the random
-run (critical reads waiting 42 to 46 cycles behind streams of normal reads,
-with random timing values). These stay open.
+Runs with further seeds, outside the sign-off set, pass for the critical run
+(seeds 12 and 16) and the random run (seeds 11 to 14). The workload run fails
+with seeds 21 and 23 on the bench's own minimum of 10 measured critical reads,
+and stays listed.
 
-The ordering models (``make model``) were run on 2 threads in 7 min 18 s: no
-error in either model, and a counterexample for each of the eleven seeded faults
+DR10 and the sign-off timing of SR4 wait for the first routed pass. The
+ordering models (``make model``) were run on 2 threads in 7 min 18 s: no error
+in either model, and a counterexample for each of the eleven seeded faults
 (*sussex-dmc specification*, section Ordering models).
