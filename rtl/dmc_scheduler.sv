@@ -161,13 +161,24 @@ module dmc_scheduler
     end
   end
 
+  // Passed-over count of each head, 16 meaning passed over, and the classes of the last cycle
+  logic [15:0][4:0] passed;
+  logic [15:0]      passed_over;
+  logic [15:0][2:0] class_before;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      passed_over[c] = passed[c][4];
+    end
+  end
+
   // Candidates: 0..7 read heads, 8..15 write heads
   logic [15:0][2:0]     candidate_class;
   logic [15:0]          candidate_hit;
   logic [15:0]          cas_allowed;
   logic [15:0]          precharge_allowed;
   logic [15:0]          activate_allowed;
-  logic [15:0][1:0]     secondary;
+  logic [15:0][2:0]     secondary;
   logic [15:0]          turnaround_free;
   logic [15:0]          head_hit;
   logic [15:0]          candidate_open;
@@ -260,12 +271,16 @@ module dmc_scheduler
 
     // A row-hit head of class HOLDS_NORMAL or above stops the CAS commands of lower classes
     // that go the other direction or to the other rank. Otherwise a stream of those keeps its
-    // bus turnaround or rank switch from ever ending. The queue's own hit flag, a cycle old,
-    // is good enough here.
+    // bus turnaround or rank switch from ever ending. A row-hit head passed over 16 times does
+    // the same to the heads of its own and lower classes that were not. The queue's own hit
+    // flag and, for the second rule, the classes are a cycle old, which is good enough here
+    // and keeps the class compare off the pick.
     for (int c = 0; c < 16; c++) begin
       turnaround_free[c] = 1'b1;
       for (int d = 0; d < 16; d++) begin
-        if (head_hit[d] && (candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c]) && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
+        logic stops;
+        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c]));
+        if (head_hit[d] && stops && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
           turnaround_free[c] = 1'b0;
         end
       end
@@ -280,14 +295,15 @@ module dmc_scheduler
       cas_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_cas_ok[c] && turnaround_free[c] && rank_free && (phase == 2'd0) && ((c < 8) ? read_ready[candidate_bank_index[c]] : write_ready[candidate_bank_index[c]]);
       precharge_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_non_cas_ok[c] && !locked && precharge_ready[candidate_bank_index[c]];
       activate_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_non_cas_ok[c] && rank_free && activate_ready[candidate_bank_index[c]];
-      secondary[c] = {(candidate_rank[c] == last_rank), (3'(c % 8) >= rotate)};
+      secondary[c] = {passed_over[c], (candidate_rank[c] == last_rank), (3'(c % 8) >= rotate)};
     end
   end
 
   // The row compare is the only late input of a candidate: every other term comes from
   // registers. The pick takes the ready head of the highest class, CAS before activate and
-  // precharge, then by the secondary order and the lowest index. Each pair of heads is ranked
-  // apart from the ready flags, so a single reduction over the 16 heads follows them.
+  // precharge, then by the secondary order (passed over 16 times, rank of the last CAS,
+  // round robin) and the lowest index. Each pair of heads is ranked apart from the ready
+  // flags, so a single reduction over the 16 heads follows them.
   logic [15:0]       candidate_ready;
   logic [15:0][15:0] goes_before;
   logic [15:0]       pick;
@@ -421,6 +437,42 @@ module dmc_scheduler
     // Row of each bank's activate, chosen by the one pick bit rather than the whole pick
     for (int b = 0; b < 8; b++) begin
       activate_row[b] = pick_activate[b + 8] ? write_head[b].request.row : read_head[b].request.row;
+    end
+  end
+
+  // Passed-over counts
+  // A head counts the first CAS commands of other heads of its own or a lower class while it
+  // waits, and starts again at its own. The count works a cycle late from the registered
+  // pick and classes, so the pick drives one more register and nothing else.
+  logic [15:0] cas_before;
+  logic [15:0] passed_event;
+
+  always_comb begin
+    for (int c = 0; c < 16; c++) begin
+      passed_event[c] = 1'b0;
+      for (int d = 0; d < 16; d++) begin
+        if ((d != c) && cas_before[d] && (class_before[d] <= class_before[c]) && (class_before[c] != CLASS_NONE)) begin
+          passed_event[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed <= '0;
+      cas_before <= '0;
+      class_before <= '0;
+    end else begin
+      cas_before <= pick_cas;
+      class_before <= candidate_class;
+      for (int c = 0; c < 16; c++) begin
+        if (cas_before[c]) begin
+          passed[c] <= '0;
+        end else if (passed_event[c] && !passed_over[c]) begin
+          passed[c] <= passed[c] + 5'd1;
+        end
+      end
     end
   end
 
