@@ -259,6 +259,19 @@ of a line takes the cycle 2 after the first ahead of everything, and no other
 CAS goes in between. The ACT and PRE of a row miss use the free command cycles
 between CAS commands.
 
+The rank preference alone would let a stream of row hits to one rank hold off a
+normal read to the other rank for hundreds of cycles, so every queue head also
+counts the first CAS commands of other heads of its own or a lower class that
+are picked while it waits. Once it has been passed over 16 times it goes first
+within its class (a CAS still before a PRE or ACT), and while its row is open it
+stops the CAS commands of the heads of its own and lower classes that go the
+other way or to the other rank. A normal read at the head of its queue with its
+row open therefore waits for at most 16 lines of its own class, the line in
+progress and one rank switch or turnaround, beyond the commands of higher
+classes and its own bank timing. Against a stream of row hits to the other rank
+a probe measured 75 to 88 cycles from the AR handshake to the read command, where
+it had been 584 to 700 before the rule (RTL commit eb4f02b).
+
 Write batches
 -------------
 
