@@ -1131,43 +1131,44 @@ the margin to the target is small.
      - cell area (um2)
      - note
    * - 2
-     - 53,581
-     - 51,072
-     - 11,796
-     - 987,018
-     - chosen, placed in run 008
+     - 56,763
+     - 54,233
+     - 11,940
+     - 1,020,933
+     - chosen, placed in run 010
    * - 3
-     - 54,665
-     - 52,129
-     - 12,156
-     - 1,013,906
+     - 58,698
+     - 55,713
+     - 12,300
+     - 1,052,456
      -
    * - 4
-     - 57,026
-     - 54,462
-     - 12,524
-     - 1,050,917
+     - 59,887
+     - 56,979
+     - 12,668
+     - 1,080,485
      - first planned
    * - 5
-     - 58,002
-     - 55,510
-     - 12,900
-     - 1,083,128
+     - 60,927
+     - 58,174
+     - 13,044
+     - 1,106,211
      -
    * - 6
-     - 59,817
-     - 56,990
-     - 13,284
-     - 1,106,984
+     - 63,271
+     - 60,325
+     - 13,428
+     - 1,142,101
      -
 
 The figures count standard cells alone, from synthesis at the slow corner of RTL
-commit 874a096 with every depth passed as a parameter and every RTL register
-kept as its own flop. The 11 SRAMs add 981,441 um2. Earlier RTL gave 51,461
-cells at depth 2, 54,195 at 4 and 58,462 at 6 (run 005). Every depth is far above the
+commit eb4f02b with every depth passed as a parameter and every RTL register
+kept as its own flop. The 11 SRAMs add 981,441 um2. The passed-over counters
+between queue heads added about 3,200 cells at every depth; before them the
+counts were 53,581 at depth 2 and 59,817 at depth 6 (RTL commit 874a096). Every depth is far above the
 estimated 31,000 cells and 8,600 flops, and under the sign-off ceiling of
-62,000 cells.
-Going from depth 2 to depth 6 adds about 6,200 cells, so the depth is not what
+62,000 cells up to depth 5. Depth 6 now lies above that ceiling.
+Going from depth 2 to depth 6 adds about 6,500 cells, so the depth is not what
 makes the difference to the estimate. The 8 write queues alone take about
 19,000 cells and the return path about 13,000, which the first estimate did
 not foresee. The depth is chosen, and the outline frozen, at RTL freeze.
