@@ -18,4 +18,5 @@ Run                   Stage reached                WNS (ns)                 TNS 
 007 own checks        broken inputs only           n/a                      n/a       n/a            n/a                         n/a  n/a
 008 pick timing       detailed placement           +0.048                   0.0       -0.459         n/a                         n/a  2253206
 009 mutants           bench only                   n/a                      n/a       n/a            n/a                         n/a  n/a
+010 passed over       detailed placement           +0.083                   0.0       -0.456         n/a                         n/a  2294375
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
