@@ -266,11 +266,14 @@ are picked while it waits. Once it has been passed over 16 times it goes first
 within its class (a CAS still before a PRE or ACT), and while its row is open it
 stops the CAS commands of the heads of its own and lower classes that go the
 other way or to the other rank. A normal read at the head of its queue with its
-row open therefore waits for at most 16 lines of its own class, the line in
-progress and one rank switch or turnaround, beyond the commands of higher
-classes and its own bank timing. Against a stream of row hits to the other rank
-a probe measured 75 to 88 cycles from the AR handshake to the read command, where
-it had been 584 to 700 before the rule (RTL commit eb4f02b).
+row open therefore waits for at most 16 lines of its own class that pass it
+over and the line in progress, 17 lines of 4 cycles, and one rank switch or
+turnaround, beyond the commands of higher classes, a refresh of its rank and its
+own bank timing. With the 6 cycles from the AR handshake to the queue head and
+the 4 cycles from the pick to the pins, that is 81 cycles at the reset value of
+t_rank (3). The ``+test=queues`` run checks this bound against a stream of row
+hits to the other rank in every bank, and its longest wait was 79 cycles. Before
+the rule, a probe of the same case outside the bench measured 584 to 700 cycles.
 
 Write batches
 -------------

@@ -32,6 +32,9 @@ Utilization at floorplan       52.6%     52.4%
     failing setup endpoints 0, hold endpoints 143
 
 Every sign-off bench run passed on the new RTL, and the mutants check gave 26 of 30 and
-17 of 20. The probe itself is not part of the bench yet, so the bound is listed as
-unchecked in ``signoff/pending``. Hold was not repaired at this stage; clock tree, routing
+17 of 20. The bench then took the case in (bench commit 4329953): ``+test=queues`` puts a
+normal row hit to rank 1 against a stream of rank-0 row hits once per bank, and checks it
+against the bound that the specification derives, 81 cycles at the reset t_rank plus the
+read's own bank timing. Its longest wait was 79 cycles, with seeds 1 to 40. The same run
+failed, as it should, with the limit set to 20 in a throwaway copy. Hold was not repaired at this stage; clock tree, routing
 and extraction were not run.
