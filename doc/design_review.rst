@@ -201,7 +201,7 @@ Status of the covering runs
 ===========================
 
 A case counts as covered only once its run passes on the current RTL. Every
-run below passed in the CI run of commit e935e38 (RTL commit 874a096, RQ_DEPTH
+run below passed in the CI run of commit 4532ca4 (RTL commit eb4f02b, RQ_DEPTH
 2), in Verilator through the sign-off command and in the four-state simulator.
 
 .. list-table::
@@ -213,7 +213,7 @@ run below passed in the CI run of commit e935e38 (RTL commit 874a096, RQ_DEPTH
      - cases and figures
    * - ``+test=workload``
      - pass
-     - DR7, DR11. Sustained rate 82%, longest critical wait 16 cycles, first
+     - DR7, DR11. Sustained rate 83%, longest critical wait 16 cycles, first
        beat at most 6 cycles after the DFI input register
    * - ``+test=resets``
      - pass
@@ -237,15 +237,16 @@ run below passed in the CI run of commit e935e38 (RTL commit 874a096, RQ_DEPTH
      - DR8, DR11, and the ordering models' counterexamples as directed cases
    * - ``+test=queues``
      - pass
-     - DR5, DR6 with the queues filled behind a held command bus
+     - DR5, DR6 with the queues filled behind a held command bus, and the
+       normal read bound against the other rank's row hits (longest 79 of 81
+       cycles)
    * - ``+test=random``
      - pass on seeds 7, 8 and 9
      - every case at random timing values
 
-Runs with further seeds, outside the sign-off set, pass for the critical run
-(seeds 12 and 16) and the random run (seeds 11 to 14). The workload run fails
-with seeds 21 and 23 on the bench's own minimum of 10 measured critical reads,
-and stays listed.
+Runs with further seeds, outside the sign-off set, pass: the queues run with
+seeds 1 to 40, every other run with seeds 21 to 23, the critical run with seeds
+12 and 16 and the random run with seeds 11 to 14.
 
 DR10 and the sign-off timing of SR4 wait for the first routed pass. The
 ordering models (``make model``) were run on 2 threads in 7 min 18 s: no error
