@@ -43,6 +43,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_TOOL_FILES)
 FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/pin_order.txt \
   flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk
 GLOBAL_INPUTS = flow/scan_stitch.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
 
 $(KEYS)/synth_rq$(RQ_DEPTH).key: FORCE
 	$(call write_key,echo $(RQ_DEPTH); cat $(SYNTH_INPUTS); $(call config_section,Synthesis))
@@ -55,6 +56,13 @@ $(KEYS)/floorplan.key: $(NETLIST) FORCE
 $(KEYS)/global.key: $(KEYS)/floorplan.key FORCE
 	$(call write_key,cat $< $(GLOBAL_INPUTS); \
 	  for name in Placement "Scan chains"; do $(call config_section,$$name); done)
+
+$(KEYS)/cts.key: $(KEYS)/global.key FORCE
+	$(call write_key,cat $< $(CTS_INPUTS); \
+	  for name in "Clock tree" "Timing repair"; do $(call config_section,$$name); done)
+
+$(KEYS)/route.key: $(KEYS)/cts.key FORCE
+	$(call write_key,cat $< flow/fastroute.tcl; $(call config_section,Routing))
 
 # Synthesis
 synth: $(NETLIST)
@@ -93,6 +101,42 @@ $(WORK)/sussex_dmc_placed.def: $(RESULTS)/3_place.odb
 place-report: $(RESULTS)/3_place.odb
 	LAYOUT_DB=$< REPORT_DIR=$(WORK)/place_report $(PNR_RUN) flow/report_timing.tcl
 
+# Clock tree and repair
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key $(RESULTS)/3_place.odb
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/4_* $(REPORTS)/5_* $(REPORTS)/6_*
+	$(ORFS) do-4_1_cts do-4_cts
+
+# Routing, fill and the final views
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(KEYS)/route.key $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/5_* $(REPORTS)/6_*
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+$(WORK)/sussex_dmc_final.def: $(RESULTS)/6_final.odb
+	LAYOUT_DB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+$(WORK)/sussex_dmc.gds: $(RESULTS)/6_final.gds
+	cp $< $@
+
+layout: $(WORK)/sussex_dmc_final.def $(WORK)/sussex_dmc.gds
+.PHONY: cts route final gds layout
+
 # CI: the flow through global placement, its checks and the early sign-off. The
 # equivalence of its last netlist with the RTL is a target of tools/flow.mk.
 ci-flow: $(WORK)/ci_checks.ok
@@ -111,6 +155,7 @@ early: $(WORK)/sussex_dmc_gp.def
 # CHECK_LAYOUT=3_place holds the legalized placement, and CHECK_CASE sources a file of
 # edits into the layout first (tests/cases).
 CHECK_LAYOUT ?= 3_3_place_gp
+CHECK_PARASITICS = $(if $(filter 5_% 6_%,$(CHECK_LAYOUT)),PARASITICS=extract)
 check-floorplan: $(RESULTS)/$(CHECK_LAYOUT).odb
 	status=0; \
 	LAYOUT_DB=$(RESULTS)/2_floorplan.odb CHECK_STAGE=floorplan CHECK_CASE=$(CHECK_CASE) \
@@ -118,6 +163,15 @@ check-floorplan: $(RESULTS)/$(CHECK_LAYOUT).odb
 	LAYOUT_DB=$< CHECK_STAGE=placement CHECK_CASE=$(CHECK_CASE) \
 	  $(PNR_RUN) flow/check_floorplan.tcl || status=1; \
 	exit $$status
+
+# Own checks of the clock trees and the hold repair (CHECK_CASE as for check-floorplan)
+check-clocks: $(RESULTS)/$(CHECK_LAYOUT).odb
+	LAYOUT_DB=$< SDC_FILE=$(SDC) CHECK_CASE=$(CHECK_CASE) CLOCK_TREE_BUILT=1 $(CHECK_PARASITICS) \
+	  $(PNR_RUN) flow/check_clocks.tcl
+
+check-hold-buffers: $(RESULTS)/$(CHECK_LAYOUT).odb
+	LAYOUT_DB=$< CHECK_CASE=$(CHECK_CASE) $(PNR_RUN) flow/check_hold_buffers.tcl
+.PHONY: check-clocks check-hold-buffers
 
 clean-flow:
 	rm -rf $(WORK)

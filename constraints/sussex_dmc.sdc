@@ -123,6 +123,10 @@ if {$mode eq "flow"} {
   # starts at it. The flow leaves it free only so that both positions of the reset
   # bypass stay timed from their resets.
   set_false_path -from [get_ports test_mode]
+
+  # Hold repair at the SRAM inputs keeps 20 ps over the uncertainty as the plan asks, and
+  # 30 ps more for the gap between the flow's parasitics and extraction.
+  set_clock_uncertainty -hold 0.09 [get_pins -hierarchical {*u_macro/A_CLK *u_macro/B_CLK}]
 }
 
 # Resets

@@ -14,6 +14,7 @@ set target_aspect 2.0
 set target_chains 8
 set target_halo 40.0
 set target_channel 50.0
+set target_corridor 25.0
 set target_orient R0
 set target_max_layer Metal5
 set target_supply_layer TopMetal1
@@ -32,7 +33,7 @@ set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 # Settings
 foreach {name target} [list OUTLINE_UTILIZATION $target_utilization OUTLINE_ASPECT $target_aspect \
     SCAN_CHAINS $target_chains MAX_ROUTING_LAYER $target_max_layer \
-    MACRO_HALO $target_halo MACRO_CHANNEL $target_channel] {
+    MACRO_HALO $target_halo MACRO_CHANNEL $target_channel MACRO_EAST_CORRIDOR $target_corridor] {
   if {$::env($name) != $target} {
     fail "setting $name is $::env($name), the target $target"
   }
@@ -91,13 +92,20 @@ foreach inst $column {
   if {[$inst getOrient] ne $target_orient} {
     fail "macro $name is oriented [$inst getOrient], the target $target_orient (pins south)"
   }
-  if {[microns [expr {[$core xMax] - [$box xMax]}]] > $site_width} {
-    fail "macro $name stands off the east core edge"
+  set corridor [microns [expr {[$core xMax] - [$box xMax]}]]
+  if {$corridor < $target_corridor || $corridor > $target_corridor + $site_width} {
+    fail [format "macro %s leaves %.2f um to the east core edge, the corridor %.0f" $name $corridor $target_corridor]
   }
   if {$below ne ""} {
     set gap [microns [expr {[$box yMin] - [[$below getBBox] yMax]}]]
-    if {$gap < $target_channel || $gap > $target_channel + $row_height} {
-      fail [format "macro %s has a channel of %.2f um below it, the target %.0f" $name $gap $target_channel]
+    if {$gap < $target_channel} {
+      fail [format "macro %s has a channel of %.2f um below it, under the least %.0f" $name $gap $target_channel]
+    }
+    if {[info exists first_gap] && abs($gap - $first_gap) > $row_height} {
+      fail [format "macro %s has a channel of %.2f um below it, the others %.2f" $name $gap $first_gap]
+    }
+    if {![info exists first_gap]} {
+      set first_gap $gap
     }
   }
   set below $inst

@@ -61,6 +61,8 @@ export MACRO_COLUMN = u_wbuf_lane0 u_wbuf_lane1 u_wbuf_lane2 u_wbuf_lane3 u_wbuf
   u_wtag u_rtag u_rbuf_word0 u_rbuf_word1 u_rbuf_word2 u_rbuf_word3
 export MACRO_SOUTH_BAND = 450
 export MACRO_CHANNEL = 50
+export MACRO_NORTH_BAND = 100
+export MACRO_EAST_CORRIDOR = 25
 export MACRO_HALO = 40
 export MACRO_PLACE_HALO = 0 0
 
@@ -97,5 +99,47 @@ export SCAN_REMOVABLE_DRIVERS = ^sg13g2_(tielo|tiehi|buf_[0-9]+)$$
 export SCAN_END_AVOID = *u_core_reset* *u_ctl_reset* *sync*
 
 # Clock tree
-export HOLD_SLACK_MARGIN = 0.1
-export CTS_CLUSTER_SIZE = 8
+# The tree's own flags replace the flow's cluster settings, so the fanout limit of 8 is
+# repeated here. The SRAM clock pins get their own branch (cts_pre.tcl, cts_post.tcl).
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SRAM_CLOCK_PORT = clk
+export SRAM_CLOCK_PINS = A_CLK B_CLK
+export SRAM_CLOCK_NET = sram_clock_pins
+export SRAM_CLOCK_BUFFER = sg13g2_buf_16
+export SRAM_CLOCK_BUFFER_IN = A
+export SRAM_CLOCK_BUFFER_OUT = X
+export SRAM_CLOCK_FANOUT = 8
+export SRAM_CLOCK_REPEAT = 900
+export CLOCK_BALANCE_CLOCK = clk_ctl
+export CLOCK_BALANCE_PORT = clk_ctl
+export CLOCK_BALANCE_REFERENCE = clk
+export CLOCK_BALANCE_BUFFER = sg13g2_buf_2
+export CLOCK_BALANCE_TOLERANCE = 0.05
+export CLOCK_BALANCE_MAX = 24
+
+# Timing repair
+# Repair runs after the tree with the constraints read again, which the flow's own step
+# would skip, and passes the SDC under its own name because SDC_FILE is unset by then.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/sussex_dmc.sdc
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.03
+
+# Routing
+# Fill without decap cells, which break the Metal1 spacing rule
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# Own checks
+# Targets of the specification that the sign-off command does not measure
+export CHECK_CLOCKS = clk clk_ctl
+export CHECK_CLOCK_GATES = sg13g2_*lgcp*
+export CHECK_SRAM_CLOCK_PINS = *u_macro/A_CLK *u_macro/B_CLK
+export CHECK_CLOCK_SKEW = 0.25
+export CHECK_CLOCK_INSERTION = 2.5
+export CHECK_SRAM_LEAD = slow {0.3 0.8} fast {0.0 0.8}
+export CHECK_CLOCK_BALANCE = 0.1
+export CHECK_FILL_CELLS = sg13g2_fill_*
+export CHECK_HOLD_BUFFER_NAMES = hold*
+export CHECK_HOLD_BUFFER_SHARE = 6.0

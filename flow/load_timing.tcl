@@ -1,4 +1,5 @@
-# Timing set-up of a saved layout: both corners, the committed constraints, placement wires
+# Timing set-up of a saved layout: both corners and the committed constraints, with
+# placement wires, or extracted ones for a routed layout (PARASITICS=extract)
 define_corners slow fast
 read_liberty -corner slow $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
@@ -9,6 +10,17 @@ foreach library $::env(ADDITIONAL_FAST_LIBS) {
   read_liberty -corner fast $library
 }
 read_db $::env(LAYOUT_DB)
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  puts "Check: applying the case $::env(CHECK_CASE)"
+  source $::env(CHECK_CASE)
+}
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}

@@ -37,13 +37,25 @@ if {$macro_count != [llength $column]} {
 # Stack them
 # The macros lie flat and unmirrored, so each pin edge faces south onto its own channel,
 # which opens west to the logic. The column runs from the south in the order of
-# MACRO_COLUMN, each macro on the last whole site inside the core and on a row.
-set channel [microns $::env(MACRO_CHANNEL)]
+# MACRO_COLUMN, each macro on the last whole site inside the core and on a row. The height
+# between the south and north bands is shared out evenly among the channels, which must
+# come to MACRO_CHANNEL at least. A taller free band at the north end would draw the read
+# logic there, away from its pins on the west edge, and its wires up past the column.
+set stack 0
+foreach inst $column {
+  incr stack [[$inst getMaster] getHeight]
+}
+set free [expr {[$core dy] - [microns $::env(MACRO_SOUTH_BAND)] - [microns $::env(MACRO_NORTH_BAND)] - $stack}]
+set channel [expr {($free / [llength $column]) / $row_height * $row_height}]
+if {$channel < [microns $::env(MACRO_CHANNEL)]} {
+  error "macros: channels of [expr {$channel / double($dbu)}] um, under MACRO_CHANNEL"
+}
+puts "Macros: channels of [expr {$channel / double($dbu)}] um"
 set y [expr {[$core yMin] + [microns $::env(MACRO_SOUTH_BAND)]}]
 set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
 foreach inst $column {
   set master [$inst getMaster]
-  set x [expr {[$core xMax] - [$master getWidth]}]
+  set x [expr {[$core xMax] - [microns $::env(MACRO_EAST_CORRIDOR)] - [$master getWidth]}]
   set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
   set y [expr {$y + $channel}]
   set y [expr {[$core yMin] + (($y - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
@@ -67,4 +79,12 @@ foreach inst $column {
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [$box yMin] [$box xMin] $top
   odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] $top
 }
-puts "Macros: [llength $column] placed in one column against the east core edge"
+
+# Corridor east of the column
+# Over a macro no layer runs north and south, so wires between channels cross the column at
+# its ends. A corridor along the east core edge, free of cells, carries the ones that cross
+# at the east end.
+set corridor_west [[[lindex $column 0] getBBox] xMax]
+odb::dbBlockage_create $block $corridor_west [$core yMin] [$core xMax] [$core yMax]
+
+puts "Macros: [llength $column] placed in one column beside the east corridor"

@@ -1,0 +1,172 @@
+# SRAM clock branch, constraints after the tree, and timing repair
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+set buffer_out $::env(SRAM_CLOCK_BUFFER_OUT)
+set pins_net [$block findNet $::env(SRAM_CLOCK_NET)]
+
+proc place_cell {inst x y} {
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+# Early tap
+# The branch starts at the output of the register tree's root buffer, the single load of
+# the clock port's net.
+set port_net [[$block findBTerm $::env(SRAM_CLOCK_PORT)] getNet]
+set port_loads [$port_net getITerms]
+if {[llength $port_loads] != 1} {
+  error "cts_post: the net of port $::env(SRAM_CLOCK_PORT) has [llength $port_loads] loads, not a single root buffer"
+}
+set root [[lindex $port_loads 0] getInst]
+set source [$root findITerm $buffer_out]
+set source_net [$source getNet]
+
+proc new_buffer {name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm $::env(SRAM_CLOCK_BUFFER_OUT)] connect $net
+  place_cell $inst $x $y
+  return $inst
+}
+
+proc drive {inst loads} {
+  set net [[$inst findITerm $::env(SRAM_CLOCK_BUFFER_OUT)] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc input_of {inst} {
+  $inst findITerm $::env(SRAM_CLOCK_BUFFER_IN)
+}
+
+# Leaves
+# One buffer under each macro's two clock pins, in the open strip of the channel below it.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set group [lmap pin $::env(SRAM_CLOCK_PINS) {$inst findITerm $pin}]
+  lassign [centre $group] x y
+  set leaf [new_buffer sram_clock_leaf_[llength $leaves] $x [expr {[[$inst getBBox] yMin] - 5 * $dbu}]]
+  drive $leaf $group
+  lappend leaves [list [[$inst getBBox] yMin] [input_of $leaf]]
+}
+if {[llength [$pins_net getITerms]] != 0} {
+  error "cts_post: SRAM clock pins left on [$pins_net getName]"
+}
+odb::dbNet_destroy $pins_net
+set leaves [lmap pair [lsort -integer -index 0 $leaves] {lindex $pair 1}]
+
+# Middle level
+# The leaves, south to north, in equal groups of at most SRAM_CLOCK_FANOUT.
+set fanout $::env(SRAM_CLOCK_FANOUT)
+set count [expr {int(ceil([llength $leaves] / double($fanout)))}]
+set size [expr {int(ceil([llength $leaves] / double($count)))}]
+set middles {}
+for {set first 0} {$first < [llength $leaves]} {incr first $size} {
+  set group [lrange $leaves $first [expr {$first + $size - 1}]]
+  set middle [new_buffer sram_clock_middle_[llength $middles] {*}[centre $group]]
+  drive $middle $group
+  lappend middles [input_of $middle]
+}
+
+# Trunk
+# One buffer at the centre of the middle level, with repeaters on the way from the root
+# buffer every SRAM_CLOCK_REPEAT microns.
+lassign [centre $middles] trunk_x trunk_y
+set trunk [new_buffer sram_clock_trunk $trunk_x $trunk_y]
+drive $trunk $middles
+lassign [centre [list $source]] source_x source_y
+set length [expr {(abs($source_x - $trunk_x) + abs($source_y - $trunk_y)) / $dbu}]
+set repeaters [expr {int(ceil($length / $::env(SRAM_CLOCK_REPEAT))) - 1}]
+set previous [input_of $trunk]
+for {set step $repeaters} {$step >= 1} {incr step -1} {
+  set share [expr {double($step) / ($repeaters + 1)}]
+  set repeater [new_buffer sram_clock_repeat_$step [expr {$trunk_x + $share * ($source_x - $trunk_x)}] \
+    [expr {$trunk_y + $share * ($source_y - $trunk_y)}]]
+  drive $repeater [list $previous]
+  set previous [input_of $repeater]
+}
+$previous connect $source_net
+puts "cts_post: SRAM clock branch of [llength $leaves] leaves, [llength $middles] middle buffers, a trunk and $repeaters repeaters, [format %.0f $length] um from the root buffer"
+
+# Constraints after the tree
+# SDC_FILE is unset in this step, so the flow passes the constraints under a name of its own.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clk_ctl against clk
+# The clk_ctl tree is far smaller than that of clk, and paths between them are timed as
+# synchronous, so buffers go between the clk_ctl port and its tree until the mean register
+# arrivals at the slow corner lie within CLOCK_BALANCE_TOLERANCE.
+set target [mean_clock_arrival $::env(CLOCK_BALANCE_REFERENCE) slow]
+set port_net [[$block findBTerm $::env(CLOCK_BALANCE_PORT)] getNet]
+lassign [centre [$port_net getITerms]] balance_x balance_y
+set master [$db findMaster $::env(CLOCK_BALANCE_BUFFER)]
+set added 0
+while 1 {
+  set gap [expr {$target - [mean_clock_arrival $::env(CLOCK_BALANCE_CLOCK) slow]}]
+  if {$gap < $::env(CLOCK_BALANCE_TOLERANCE) || $added >= $::env(CLOCK_BALANCE_MAX)} {
+    break
+  }
+  set inst [odb::dbInst_create $block $master clock_balance_$added]
+  set net [odb::dbNet_create $block clock_balance_$added]
+  $net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$inst findITerm $::env(SRAM_CLOCK_BUFFER_OUT)] connect $net
+  [$inst findITerm $::env(SRAM_CLOCK_BUFFER_IN)] connect $port_net
+  place_cell $inst $balance_x $balance_y
+  incr added
+  estimate_parasitics -placement
+}
+puts [format "cts_post: %d buffers ahead of the %s tree, which now arrives %.3f ns before %s" \
+  $added $::env(CLOCK_BALANCE_CLOCK) $gap $::env(CLOCK_BALANCE_REFERENCE)]
+if {$gap >= $::env(CLOCK_BALANCE_TOLERANCE)} {
+  error "cts_post: $::env(CLOCK_BALANCE_CLOCK) still $gap ns early after $added buffers"
+}
+
+# Legal sites for the new cells
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_* [$inst getName]] || [string match clock_balance_* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+foreach net [$block getNets] {
+  if {[string match sram_clock_* [$net getName]] || [string match clock_balance_* [$net getName]]} {
+    set_dont_touch [$net getName]
+  }
+}
+
+# Constraints again
+# The port budgets follow the mean register arrivals, which the new cells moved.
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair at both corners
+repair_timing_helper
+detailed_placement
+check_placement -verbose
