@@ -35,3 +35,42 @@ equivalence: $(WORK)/ci_checks.ok
 .PHONY: sim
 sim:
 	THREADS=$(THREADS) bash tools/sim.sh build/sim
+
+# Own simulations
+# Scan shift through every chain of a saved layout (LAYOUT, 6_final unless given), and
+# the four-state reset check of the RTL or, with NETLIST_LAYOUT, of a layout's netlist.
+# The *-cases targets pass only when every bad input of tests/cases fails its check with
+# the text its "Fails with:" line gives.
+CHECK_DIR = build/poppy_checks
+CHECK_THREADS = 4
+CHECK_PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS)
+SCAN_LAYOUT = $(if $(filter command line,$(origin LAYOUT)),$(LAYOUT),6_final)
+SCAN_RUN = PNR_RUN="$(CHECK_PNR_RUN)" SIM_EXE=$(SIM_EXE) THREADS=$(CHECK_THREADS) bash tools/scan_shift.sh
+RESET_X_RUN = PNR_RUN="$(CHECK_PNR_RUN)" SIM_EXE=$(SIM_EXE) THREADS=$(CHECK_THREADS) bash tools/reset_x.sh
+check_case = expect=$$(sed -n 's/^\#* *Fails with: //p' $(1)); \
+  if [ -z "$$expect" ]; then echo "$(1): no Fails with: line"; status=1; \
+  elif $(2) > $(3) 2>&1; then echo "$(1): the check passed on a bad input"; status=1; \
+  elif grep -qF -- "$$expect" $(3); then echo "$(1): fails as it must ($$expect)"; \
+  else echo "$(1): fails, but not with '$$expect' (see $(3))"; status=1; fi
+.PHONY: scan-shift scan-shift-cases reset-x reset-x-case
+
+scan-shift:
+	$(SCAN_RUN) $(RESULTS)/$(SCAN_LAYOUT).odb $(CHECK_DIR)/scan_$(SCAN_LAYOUT)
+
+scan-shift-cases:
+	@mkdir -p $(CHECK_DIR); status=0; \
+	for case in tests/cases/scan_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  $(call check_case,$$case,LAYOUT_EDIT=$$case $(SCAN_RUN) $(RESULTS)/$(SCAN_LAYOUT).odb $(CHECK_DIR)/$$name,$(CHECK_DIR)/$$name.log); \
+	done; exit $$status
+
+reset-x:
+	RESET_X_LAYOUT=$(if $(NETLIST_LAYOUT),$(RESULTS)/$(NETLIST_LAYOUT).odb) $(RESET_X_RUN) \
+	  $(CHECK_DIR)/reset_x_$(if $(NETLIST_LAYOUT),$(NETLIST_LAYOUT),rtl)
+
+reset-x-case:
+	@mkdir -p $(CHECK_DIR); status=0; \
+	for case in tests/cases/reset_x_*.patch; do \
+	  name=$$(basename $$case .patch); \
+	  $(call check_case,$$case,RESET_X_CASE=$$case $(RESET_X_RUN) $(CHECK_DIR)/$$name,$(CHECK_DIR)/$$name.log); \
+	done; exit $$status
