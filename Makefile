@@ -191,6 +191,12 @@ picture: $(WORK)/sussex_dmc_placed.def flow/picture.tcl
 	  DEF=$< PICTURE=$(abspath $(PICTURE)) PICTURE_RESOLUTION=3 openroad -exit -no_init flow/picture.tcl
 .PHONY: picture
 
+# Layout picture of the routed design
+picture-final: $(WORK)/sussex_dmc_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(ADDITIONAL_LEFS)" \
+	  DEF=$< PICTURE=$(abspath runs/sussex_dmc_routed.png) PICTURE_RESOLUTION=3 openroad -exit -no_init flow/picture.tcl
+.PHONY: picture-final
+
 # Any own script on a saved layout, with the flow's settings in its environment
 # (make layout-script SCRIPT=file.tcl LAYOUT=3_place)
 LAYOUT ?= 3_place

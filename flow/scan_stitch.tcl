@@ -54,12 +54,27 @@ proc strip_order {flops strip} {
 }
 
 # A chain does not end on the first stage of a synchronizer, whose output must feed
-# nothing but its second stage.
+# nothing but its second stage, nor on a flop without a reset, which would leave the scan
+# output unknown after reset in functional mode.
+proc has_reset {inst} {
+  set iterm [$inst findITerm $::env(SCAN_END_RESET_PIN)]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match $::env(SCAN_TIE_CELLS) [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc avoid_end {chain patterns} {
   set last [expr {[llength $chain] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    set name [[lindex $chain $index 0] getName]
-    set avoided 0
+    set inst [lindex $chain $index 0]
+    set name [$inst getName]
+    set avoided [expr {![has_reset $inst]}]
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set avoided 1
@@ -70,7 +85,7 @@ proc avoid_end {chain patterns} {
     }
   }
   if {$index < 0} {
-    error "scan: every flop of a chain is a synchronizer stage"
+    error "scan: no flop of a chain has a reset and is no synchronizer stage"
   }
   if {$index != $last} {
     set end [lindex $chain $index]
