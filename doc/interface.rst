@@ -844,7 +844,7 @@ the registers, but core_config_valid stays 0 until the first load.
 The timing fields are supported from these lowest values up, which are also
 the lowest that the testbench programs: t_rcd, t_rp, t_rtp, t_rrd, wr_lat and
 rd_lat 1; t_ras, t_wr, t_rtw and t_rank 2; t_wtr 3; t_faw four times t_rrd;
-t_rc at least t_ras plus t_rp; t_rfc 10; t_refi 300. Smaller values, 0 among
+t_rc at least t_ras plus t_rp; t_rfc 10; t_refi 60. Smaller values, 0 among
 them, are not supported and are not tested.
 
 Register access rules
