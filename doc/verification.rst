@@ -40,3 +40,114 @@ due, where a count without the limit would give 10.
 No code is excluded from coverage and no pragma switches it off. The check
 leaves out 5 points that lie in constant functions or in code that parameters
 switch off.
+
+Mutants
+=======
+
+The sign-off mutants check draws 30 mutants from all modules and 20 more from
+the control logic. Each one inverts or sticks a single bit of an operator,
+condition, constant or register, and it is caught when a bench run fails or
+hangs. The bars are 26 of 30 and 14 of 20. The draw depends only on the RTL,
+so both runs below judge the same mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - testbench
+     - all modules
+     - control logic
+   * - 864977b
+     - 26 of 30
+     - 17 of 20
+   * - 454317b
+     - 27 of 30
+     - 17 of 20
+
+We found the exact instance behind each survivor in the mutated netlist of the
+sign-off run (the draw names a line, and a loop can make many instances of it),
+and then applied the change by hand to a copy of the RTL to see what it does at
+the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - outcome
+   * - 20
+     - entry 1 of the bank 4 read queue is presented while a queued write
+       holds it
+     - caught by ``+test=queues``, the held read in the second entry of its
+       queue
+   * - 17
+     - in the pick, one write head never goes before one read head of the
+       same class
+     - survivor, no effect at the ports
+   * - 27
+     - bit 1 of the write's AWQOS is stored as 0 in the write tag memory
+     - survivor, no effect at the ports
+   * - 28
+     - the read head of bank 2 ignores the lock of a line in progress on its
+       bank
+     - survivor, moves one legal PRE a cycle earlier
+   * - 97
+     - entry 4 of the bank 6 write queue does not wait for an older write to
+       its line
+     - survivor, no effect at the ports
+   * - 101
+     - entry 5 of the bank 5 write queue does not see an older write to its
+       line in entry 7
+     - survivor, no effect at the ports
+   * - 107
+     - the timing unit is not told of the first write CAS of a line on bank 7
+       of rank 0
+     - survivor, no effect at the ports
+
+Mutant 20 was missed because a normal read only ever takes the first entry of
+a bank queue, since the last entry is kept for a critical read. The queues run
+already held a read in the first entry behind a write to its line and checked
+that it does not go in the cycle after the write's ACT. In that cycle the
+write's row-hit flag is still a cycle old and does not yet stop the read's CAS,
+while t_rcd = 1 makes the read ready and the long t_rtw after a read of the
+next bank keeps the write waiting. The case now runs a second time in each
+bank, with a normal read of the same row queued first and the held read
+critical, so that the held read sits in entry 1 and would be presented first.
+With the mutant the read returns the line's old data and the scoreboard
+reports it.
+
+The other six are left as known survivors, for these reasons.
+
+* Mutant 17 sits in the order between one write head and one read head of
+  the same class. Reads take classes 6, 3 and 2 and writes 7, 5, 4 and 1. The
+  two heads can only share class 0, and a head of class 0 is never ready, which
+  leaves the term without effect on any pick.
+* Mutant 27 changes a QoS bit of the write tag row. The B sender reads only
+  the ID and error bits of that row, and nothing else reads the write tag
+  memory. The bit reaches no port.
+* Mutant 28 lets the read head of bank 2 send a PRE to its bank in the three
+  cycles after the first CAS of a line there. In the first cycle that head is
+  never valid after a read line, because the pop marks the head invalid for a
+  cycle, and after a write line the PRE waits for t_wr, which is at least 2.
+  The second cycle belongs to the line's second CAS. Only the third cycle
+  remains, after a read line with t_rtp = 1 and a critical read of another
+  row queued behind the line's read. A probe of that case outside the bench
+  showed the PRE 1 cycle after the second CAS on the pins instead of 2. That
+  PRE meets every timing rule, and the specification does not fix its cycle,
+  so a check for it would test the RTL rather than the specification.
+* Mutants 97 and 101 remove the wait of one write for an older write to its
+  line, and the head choice already keeps that order. Every read that probes
+  the queue while the younger write is queued also finds the older one, so the
+  older write holds every read that the younger one holds. It counts every pop
+  that the younger one counts as a pass, from an earlier start, and it is a
+  row hit whenever the younger one is. Each group of the head choice that
+  contains the younger write therefore contains the older one, and the choice
+  takes the oldest of its group.
+* Mutant 107 drops the timing loads of the first write CAS of a line, but the
+  second CAS follows exactly 2 cycles later to the same bank and rank and
+  loads the same values. The counters only grow to the larger of their
+  remaining and new value, and they agree again from the second CAS on. In
+  the two cycles between, no CAS other than the second may go, the bank's own
+  PRE is locked and a refresh of the rank waits for the line. No pick reads the
+  flags that differ.
