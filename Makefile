@@ -40,7 +40,7 @@ define write_key
 endef
 
 SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_TOOL_FILES)
-FLOORPLAN_INPUTS = flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/pin_order.txt \
+FLOORPLAN_INPUTS = flow/parasitics.tcl flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/pin_order.txt \
   flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk
 GLOBAL_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
@@ -177,6 +177,11 @@ clean-flow:
 	rm -rf $(WORK)
 
 FORCE:
+
+# Sign-off: the level rebuilt to GDS, the sign-off command and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 # Every landing: sign-off of sources and bench, the flow through global placement with its
 # checks, equivalence, the early sign-off and the floorplan targets

@@ -50,6 +50,10 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_max_transition 1.0 [current_design]
+if {$mode eq "flow"} {
+  # Repair in the flow aims at the B stepping's 0.75 ns, so its ECO finds few slow nets
+  set_max_transition 0.75 [current_design]
+}
 
 # Test controls
 # scan_en and test_mode are static within a mode, so each mode holds them by case

@@ -20,8 +20,11 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m
 export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Corners
-# Repair sees the slow corner for setup and the fast one for hold.
+# Repair sees the slow corner for setup and the fast one for hold, with wire capacitance
+# scaled as sign-off extracts them.
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+export CORNER_WIRE_SCALE = slow 1.12 fast 0.88
 
 # Synthesis
 # The netlist comes from the project's own synthesis (tools/flow.mk).
@@ -30,6 +33,10 @@ export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* 
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+# The outline is frozen with the RTL. It is the one that the outline script computed for
+# 52% of cells and macros over the core, which it keeps computing when DIE_AREA is unset.
+export DIE_AREA = 0 0 1463 2926
+export CORE_AREA = 10.08 11.34 1452.96 2914.38
 export OUTLINE_UTILIZATION = 52
 export OUTLINE_ASPECT = 2
 export OUTLINE_MARGIN = 10
@@ -93,6 +100,9 @@ export SCAN_LOCKUP_DATA_PIN = D
 export SCAN_LOCKUP_CLOCK_PIN = GATE_N
 export SCAN_LOCKUP_RESET_PIN = RESET_B
 export SCAN_LOCKUP_OUT_PIN = Q
+export SCAN_OUT_BUFFER = sg13g2_buf_2
+export SCAN_OUT_BUFFER_IN = A
+export SCAN_OUT_BUFFER_OUT = X
 export SCAN_TIE_HIGH_MASTER = sg13g2_tiehi
 export SCAN_TIE_HIGH_PIN = L_HI
 export SCAN_REMOVABLE_DRIVERS = ^sg13g2_(tielo|tiehi|buf_[0-9]+)$$
@@ -126,7 +136,7 @@ export CLOCK_BALANCE_MAX = 24
 # would skip, and passes the SDC under its own name because SDC_FILE is unset by then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/sussex_dmc.sdc
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.03
 
 # Routing

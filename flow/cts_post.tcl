@@ -36,7 +36,7 @@ set source_net [$source getNet]
 proc new_buffer {name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm $::env(SRAM_CLOCK_BUFFER_OUT)] connect $net
   place_cell $inst $x $y
@@ -129,7 +129,7 @@ while 1 {
     break
   }
   set inst [odb::dbInst_create $block $master clock_balance_$added]
-  set net [odb::dbNet_create $block clock_balance_$added]
+  set net [odb::dbNet_create $block clock_balance_net_$added]
   $net setSigType CLOCK
   foreach iterm [$port_net getITerms] {
     $iterm disconnect

@@ -18,9 +18,9 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
 }
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extract"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }

@@ -133,6 +133,7 @@ proc remove_dead_driver {net} {
 # the last flop before it hands over to the next clock.
 set tie_master [$db findMaster $::env(SCAN_TIE_HIGH_MASTER)]
 set latch_master [$db findMaster $::env(SCAN_LOCKUP_MASTER)]
+set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set order [strip_order [lindex $bands $chain] $strip]
@@ -173,11 +174,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous_clock [[$inst findITerm $clock_pin] getNet]
   }
 
-  # The RTL ties the scan output low: drive the port from the chain instead, and take off
-  # the tie cell and any buffers that served only the port.
+  # The RTL ties the scan output low: drive the port from the chain instead, through a
+  # buffer of its own, and take off the tie cell and any buffers that served only the port.
+  # The last flop's output also feeds its own logic, which must not see the port's load.
   set old [$out_port getNet]
   $out_port disconnect
-  $out_port connect $previous
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_net"]
+  [$buffer findITerm $::env(SCAN_OUT_BUFFER_IN)] connect $previous
+  [$buffer findITerm $::env(SCAN_OUT_BUFFER_OUT)] connect $port_net
+  $out_port connect $port_net
+  lassign [[lindex $order end 0] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   remove_dead_driver $old
   puts "Scan: chain $chain holds [llength $order] flops, [[lindex $order end 0] getName] last"
 }

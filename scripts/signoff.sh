@@ -1,0 +1,45 @@
+#!/bin/bash
+# Sign-off of the level: the layout to GDS, the sign-off command, and the project's own checks
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+mkdir -p build/signoff_steps
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    echo "=== $name: $*"
+    if "$@" > "build/signoff_steps/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed"
+        tail -3 "build/signoff_steps/$name.log"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "--- $name FAILED"
+        tail -30 "build/signoff_steps/$name.log"
+    fi
+}
+
+# Layout
+# Every stage reruns only where the content of its inputs changed, so a clean checkout
+# builds all of them.
+step layout make layout THREADS="$THREADS"
+
+# Sign-off command
+step signoff signoff run signoff/sussex_dmc.toml -j "$THREADS" --out build/signoff/sussex_dmc
+
+# Own checks
+step floorplan make check-floorplan CHECK_LAYOUT=3_place THREADS="$THREADS"
+step clocks make check-clocks CHECK_LAYOUT=6_final THREADS="$THREADS"
+step hold-buffers make check-hold-buffers CHECK_LAYOUT=6_final THREADS="$THREADS"
+step scan-shift make scan-shift LAYOUT=6_final
+step reset-x-rtl make reset-x
+step reset-x-netlist make reset-x NETLIST_LAYOUT=6_final
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
