@@ -165,8 +165,10 @@ check-floorplan: $(RESULTS)/$(CHECK_LAYOUT).odb
 	exit $$status
 
 # Own checks of the clock trees and the hold repair (CHECK_CASE as for check-floorplan)
+# SPEF_DIR names the parasitics folder of a sign-off run on the same layout.
 check-clocks: $(RESULTS)/$(CHECK_LAYOUT).odb
 	LAYOUT_DB=$< SDC_FILE=$(SDC) CHECK_CASE=$(CHECK_CASE) CLOCK_TREE_BUILT=1 $(CHECK_PARASITICS) \
+	  SPEF_DIR=$(SPEF_DIR) SPEF_CORNERS="slow slow_1p08V_125C fast fast_1p32V_m40C" \
 	  $(PNR_RUN) flow/check_clocks.tcl
 
 check-hold-buffers: $(RESULTS)/$(CHECK_LAYOUT).odb

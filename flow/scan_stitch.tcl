@@ -175,8 +175,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # The RTL ties the scan output low: drive the port from the chain instead, through a
-  # buffer of its own, and take off the tie cell and any buffers that served only the port.
-  # The last flop's output also feeds its own logic, which must not see the port's load.
+  # buffer of its own at the port, and take off the tie cell and any buffers that served
+  # only the port. The last flop's output also feeds its own logic, which must not see the
+  # port's load.
   set old [$out_port getNet]
   $out_port disconnect
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
@@ -184,8 +185,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$buffer findITerm $::env(SCAN_OUT_BUFFER_IN)] connect $previous
   [$buffer findITerm $::env(SCAN_OUT_BUFFER_OUT)] connect $port_net
   $out_port connect $port_net
-  lassign [[lindex $order end 0] getLocation] x y
-  $buffer setLocation $x $y
+  set pin_box [[lindex [$out_port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {min([$pin_box yMin], [[$block getCoreArea] yMax] - [[$buffer getMaster] getHeight])}]
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
   remove_dead_driver $old

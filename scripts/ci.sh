@@ -3,7 +3,7 @@
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
-SIGNOFF_CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,mutants}"
+SIGNOFF_CHECKS="${SIGNOFF_CHECKS:-lock,design,bench,mutants,coverage}"
 mkdir -p build/ci
 passed=0
 failed=0

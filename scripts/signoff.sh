@@ -34,7 +34,7 @@ step signoff signoff run signoff/sussex_dmc.toml -j "$THREADS" --out build/signo
 
 # Own checks
 step floorplan make check-floorplan CHECK_LAYOUT=3_place THREADS="$THREADS"
-step clocks make check-clocks CHECK_LAYOUT=6_final THREADS="$THREADS"
+step clocks make check-clocks CHECK_LAYOUT=6_final SPEF_DIR=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
 step hold-buffers make check-hold-buffers CHECK_LAYOUT=6_final THREADS="$THREADS"
 step scan-shift make scan-shift LAYOUT=6_final
 step reset-x-rtl make reset-x

@@ -40,6 +40,21 @@ names = ["dfi_ctrlupd_req", "dfi_cs_n_p1", "dfi_wrdata_mask"]
 reason = "the controller never requests a DFI update, phase 1 carries only deselects, and whole lines are written without a mask"
 
 [[allow]]
+what = "unread_input"
+names = ["dfi_rddata[39]", "dfi_rddata[79]", "dfi_rddata[119]", "dfi_rddata[159]"]
+reason = "bit 7 of byte lane 4 in each DRAM beat is the zero bit beside the 7 check bits, which the decoder does not read"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wstrb[*]"]
+reason = "every AXI4-Lite access is a whole 32-bit register, so the byte address bits and the write strobes are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "no writable register field has these bits; the fields that hold bits 14 and 15 are read-only counters"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock to the other"
