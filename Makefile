@@ -6,6 +6,8 @@ THREADS ?= 8
 RQ_DEPTH ?= $(shell sed -n 's/^ *parameter int RQ_DEPTH = \([0-9]*\).*/\1/p' rtl/sussex_dmc.sv)
 SIGNOFF_DIR ?= /opt/signoff
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+# The own checks' estimates read the cut resistances from the technology LEF
+export TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SDC = constraints/sussex_dmc.sdc
 RTL_FILES = rtl/dmc_pkg.sv $(filter-out rtl/dmc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
@@ -175,10 +177,38 @@ check-hold-buffers: $(RESULTS)/$(CHECK_LAYOUT).odb
 	LAYOUT_DB=$< CHECK_CASE=$(CHECK_CASE) $(PNR_RUN) flow/check_hold_buffers.tcl
 .PHONY: check-clocks check-hold-buffers
 
+# Hold at the SRAM inputs and the paths between the clocks, a report on sign-off's
+# extraction (SPEF_DIR) in one mode (MODE, func by default)
+report-paths: $(RESULTS)/6_final.odb
+	LAYOUT_DB=$< SDC_FILE=$(SDC) SIGNOFF_MODE=$(or $(MODE),func) CLOCK_TREE_BUILT=1 \
+	  SPEF_DIR=$(SPEF_DIR) SPEF_CORNERS="slow slow_1p08V_125C fast fast_1p32V_m40C" \
+	  SRAM_PINS="*u_macro/*" $(PNR_RUN) flow/report_paths.tcl
+.PHONY: report-paths
+
 clean-flow:
 	rm -rf $(WORK)
 
 FORCE:
+
+# Hand-off views of the routed level: GDS, LEF, Liberty and SPEF at each corner, netlist,
+# constraints and pin order. The Liberty views are timed on the SPEF of the sign-off run on
+# the same layout (SPEF_SIGNOFF), which are handed over as they are.
+HANDOFF = build/handoff
+SPEF_SIGNOFF ?= build/signoff/sussex_dmc/parasitics
+handoff: $(RESULTS)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for corner in slow fast typ; do \
+	  LAYOUT_DB=$(RESULTS)/6_final.odb SDC_FILE=$(SDC) SPEF_DIR=$(SPEF_SIGNOFF) VIEW_CORNER=$$corner \
+	    VIEW_DIR=$(HANDOFF) VIEW_REMOVE_CELLS="$(FILL_CELLS)" $(PNR_RUN) flow/write_views.tcl || exit 1; \
+	done
+	cp $(SPEF_SIGNOFF)/slow_1p08V_125C.spef $(HANDOFF)/sussex_dmc_slow.spef
+	cp $(SPEF_SIGNOFF)/fast_1p32V_m40C.spef $(HANDOFF)/sussex_dmc_fast.spef
+	cp $(SPEF_SIGNOFF)/typ_1p20V_25C.spef $(HANDOFF)/sussex_dmc_typ.spef
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/sussex_dmc.gds
+	cp $(SDC) flow/pin_order.txt $(HANDOFF)/
+	ls -l $(HANDOFF)
+.PHONY: handoff
 
 # Sign-off: the level rebuilt to GDS, the sign-off command and the project's own checks
 .PHONY: signoff

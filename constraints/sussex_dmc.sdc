@@ -47,7 +47,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Drive, load and slew
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The block's timing views are written without the driving cell, which a view would count
+# into every arc of the port.
+if {![info exists ::SDC_TIMING_VIEW]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 set_max_transition 1.0 [current_design]
 if {$mode eq "flow"} {

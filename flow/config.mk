@@ -129,6 +129,7 @@ export CLOCK_BALANCE_PORT = clk_ctl
 export CLOCK_BALANCE_REFERENCE = clk
 export CLOCK_BALANCE_BUFFER = sg13g2_buf_2
 export CLOCK_BALANCE_TOLERANCE = 0.05
+export CLOCK_BALANCE_LEAD = 0.2
 export CLOCK_BALANCE_MAX = 24
 
 # Timing repair

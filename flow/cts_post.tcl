@@ -117,7 +117,9 @@ estimate_parasitics -placement
 # clk_ctl against clk
 # The clk_ctl tree is far smaller than that of clk, and paths between them are timed as
 # synchronous, so buffers go between the clk_ctl port and its tree until the mean register
-# arrivals at the slow corner lie within CLOCK_BALANCE_TOLERANCE.
+# arrivals at the slow corner lie within CLOCK_BALANCE_TOLERANCE. The estimates here read
+# the clk_ctl side faster against clk than the routed and extracted layout does, so it is
+# left CLOCK_BALANCE_LEAD early by them.
 set target [mean_clock_arrival $::env(CLOCK_BALANCE_REFERENCE) slow]
 set port_net [[$block findBTerm $::env(CLOCK_BALANCE_PORT)] getNet]
 lassign [centre [$port_net getITerms]] balance_x balance_y
@@ -125,7 +127,7 @@ set master [$db findMaster $::env(CLOCK_BALANCE_BUFFER)]
 set added 0
 while 1 {
   set gap [expr {$target - [mean_clock_arrival $::env(CLOCK_BALANCE_CLOCK) slow]}]
-  if {$gap < $::env(CLOCK_BALANCE_TOLERANCE) || $added >= $::env(CLOCK_BALANCE_MAX)} {
+  if {$gap - $::env(CLOCK_BALANCE_LEAD) < $::env(CLOCK_BALANCE_TOLERANCE) || $added >= $::env(CLOCK_BALANCE_MAX)} {
     break
   }
   set inst [odb::dbInst_create $block $master clock_balance_$added]
@@ -143,7 +145,7 @@ while 1 {
 }
 puts [format "cts_post: %d buffers ahead of the %s tree, which now arrives %.3f ns before %s" \
   $added $::env(CLOCK_BALANCE_CLOCK) $gap $::env(CLOCK_BALANCE_REFERENCE)]
-if {$gap >= $::env(CLOCK_BALANCE_TOLERANCE)} {
+if {$gap - $::env(CLOCK_BALANCE_LEAD) >= $::env(CLOCK_BALANCE_TOLERANCE)} {
   error "cts_post: $::env(CLOCK_BALANCE_CLOCK) still $gap ns early after $added buffers"
 }
 

@@ -40,6 +40,10 @@ step scan-shift make scan-shift LAYOUT=6_final
 step reset-x-rtl make reset-x
 step reset-x-netlist make reset-x NETLIST_LAYOUT=6_final
 
+# Reports and hand-off views on the sign-off run's extraction
+step report-paths make report-paths SPEF_DIR=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
+step handoff make handoff SPEF_SIGNOFF=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
