@@ -121,9 +121,10 @@ First review
      - medium
      - Early clock tap for the SRAMs, room for delay cells sized for A_DIN, and
        base hold at SRAM inputs repaired with 20 ps beyond the uncertainty.
-     - Run record of the first routed pass: hold at slow and fast on SRAM pins
-       and the hold-buffer share. Not yet run. Placement runs so far show the
-       worst hold at the read-buffer A_DIN with ideal clocks.
+     - Run 013, on sign-off's extraction of the routed layout: hold at the
+       SRAM inputs +0.413 ns at slow and +0.121 ns at fast (func mode, worst at
+       a read-buffer A_DIN), hold-buffer share 0.99% of the cell area against
+       6%. Passed.
    * - DR11
      - The plan counted a spare cycle in the 6-cycle return path. With a
        registered R output stage the first beat comes at cycle 6.
@@ -193,9 +194,11 @@ Second review
      - The integration notes allow at most 50 ps between the two ports, and the
        constraints add 50 ps to the setup and hold uncertainty between the
        clocks, in both directions, in the base and the ECO.
-     - The constraints carry the 50 ps on both directions. Placed timing
-       (run 005) includes them. Sign-off timing of these paths, base and ECO,
-       not yet run.
+     - The constraints carry the 50 ps on both directions. Run 013, on
+       sign-off's extraction of the routed base layout: worst setup +2.470 ns
+       and hold +0.147 ns between the clocks (clk to clk_ctl, func mode), and
+       the mean register arrivals of the two trees 0.050 ns apart. Passed for
+       the base; the ECO not yet run.
 
 Status of the covering runs
 ===========================
@@ -248,7 +251,8 @@ Runs with further seeds, outside the sign-off set, pass: the queues run with
 seeds 1 to 40, every other run with seeds 21 to 23, the critical run with seeds
 12 and 16 and the random run with seeds 11 to 14.
 
-DR10 and the sign-off timing of SR4 wait for the first routed pass. The
+DR10 and SR4 (base) are covered by the routed layout of run 013, which passed the
+full sign-off run. The
 ordering models (``make model``) were run on 2 threads in 7 min 18 s: no error
 in either model, and a counterexample for each of the eleven seeded faults
 (*sussex-dmc specification*, section Ordering models).

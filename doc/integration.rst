@@ -40,6 +40,15 @@ paths, and 0.11 ns for hold after the ECO.
 
 In scan shift both clock ports run at 25 MHz (40 ns).
 
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip sees the block's tree latency in every port timing. In the routed
+layout of run 013, on sign-off's extraction, the clk registers see 1.87 to
+2.11 ns (mean 1.98 ns) at the slow corner and 0.83 to 0.91 ns (mean 0.87 ns)
+at the fast corner, and the clk_ctl registers' means lie 0.05 ns and 0.03 ns
+before those. The SRAMs are clocked 0.64 ns ahead of the registers at the slow
+corner and 0.19 ns at the fast one, which stays inside the block. The
+hand-off's Liberty views (``make handoff``) carry these latencies.
+
 Resets
 ======
 
@@ -233,5 +242,8 @@ Scan
      - 1
      - clk and clk_ctl at speed
 
-Each chain holds about 1,100 flops and stays within one clock or crosses with a
-lockup latch. In functional mode scan_en and test_mode must be held at 0.
+Each chain holds 1,492 or 1,493 flops (11,940 in all) and stays within one
+clock or crosses with a lockup latch. A chain load takes 1,493 shift cycles,
+about 60 us at 25 MHz. Every chain ends on a flop with a reset, through a
+buffer of its own, so scan_out is known after reset in functional mode too. In
+functional mode scan_en and test_mode must be held at 0.

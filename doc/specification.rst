@@ -15,8 +15,8 @@ timing, runs the DRAM initialization and reads the error counters through an
 AXI4-Lite port on a half-rate control clock.
 
 The block is one flat level with 11 two-port SRAM macros. The first estimate
-was about 31,000 standard cells, and synthesis gives about 54,000 at the planned
-read queue depth (see the section on size). Ports and registers are specified in
+was about 31,000 standard cells, and synthesis gives 56,763 at the chosen read
+queue depth of 2 (see the section on size). The RTL is frozen (see RTL freeze). Ports and registers are specified in
 the *sussex-dmc interface* document, and what chip integration must provide is
 in the *sussex-dmc integration notes*.
 
@@ -256,7 +256,9 @@ Otherwise a stream of lower-class CAS commands could keep its turnaround or rank
 switch from ever ending. When the read and write heads of one bank want
 different rows, only the higher class may open or close the row. The second CAS
 of a line takes the cycle 2 after the first ahead of everything, and no other
-CAS goes in between. The ACT and PRE of a row miss use the free command cycles
+CAS goes in between. From the cycle after the first CAS to the cycle after the
+second, the line's bank takes no PRE either, even where its read-to-precharge
+time would allow one. The ACT and PRE of a row miss use the free command cycles
 between CAS commands.
 
 The rank preference alone would let a stream of row hits to one rank hold off a
@@ -991,31 +993,54 @@ macros over the core. The first estimate gave this outline:
      - 3.39 mm2, 1.30 x 2.60 mm
 
 The macros take 981,000 um2, about half of the placed area, so the utilization
-of the standard-cell area alone is lower. The first synthesis sets
-the real cell area, and the outline is frozen at RTL freeze. The floorplan
-script computes the outline from the synthesized netlist's area. With the
-synthesis at depth 4 (1.01 mm2 of cells, see the section on size) and the scan
-flops swapped in, the same rule gave a core of 1,462 x 2,924 um in run 005.
+of the standard-cell area alone is lower. The floorplan script computed the
+outline from the synthesized netlist's area, with the scan flops counted at
+their own size, until the RTL froze. The outline is now frozen with the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - die
+     - 1,463 x 2,926 um, 4,280,738 um2
+   * - core
+     - (10.08, 11.34) to (1,452.96, 2,914.38) um, 1,442.88 x 2,903.04 um
+   * - cells and macros at the floorplan
+     - 2,176,024 um2, 52% of the core (52.4% once the tie cells are in)
+
+The cells came to 1.8 times the first estimate (see the section on size), so
+the die is about 13% wider and taller than the estimate's.
 
 Macro column
 ------------
 
-The macros form one column against the east core edge. Their signal pins are
+The macros form one column beside the east core edge. Their signal pins are
 all on one long edge (375 pins on a 256x32 macro). They lie flat and unmirrored,
-so each pin edge faces south onto its own channel of 50 um that opens west to
-the logic. A channel gives about 100 horizontal tracks per routing layer, for
-about 90 signals that a macro uses. From south to north the column is
-u_wbuf_lane0 to u_wbuf_lane4, u_wtag, u_rtag, then u_rbuf_word0 to
-u_rbuf_word3. Each write-buffer lane then sits beside its DFI byte lane pins and
-the read buffer beside the AXI read pins. The column starts above a south band
-of 450 um and takes 11 x (50 + 137) = 2,057 um, so it ends about 2,510 um up a
-core of 2,924 um (run 005). A hard halo of 40 um keeps cells off the west and
-north sides of each macro, while the channel south of it stays open for the
-registers at the macro pins.
+so each pin edge faces south onto its own channel that opens west to the
+logic. From south to north the column is u_wbuf_lane0 to u_wbuf_lane4, u_wtag,
+u_rtag, then u_rbuf_word0 to u_rbuf_word3. Each write-buffer lane then sits
+beside its DFI byte lane pins and the read buffer beside the AXI read pins.
+
+The column starts above a south band of 450 um and ends below a north band of
+100 um, and the height between them is shared out evenly among the 11
+channels, which must be 50 um at least. On the frozen outline each channel is
+75.6 um. A channel of 75 um gives about 180 horizontal tracks on each of
+Metal3 and Metal5 for the roughly 90 signals that a macro uses. A hard halo of
+40 um keeps cells off the west and north sides of each macro, while the strip
+of the channel south of it stays open for the tie cells and registers at the
+macro pins.
+
+No layer runs north and south over a macro, so a wire between two channels
+must pass the column at one of its ends. A corridor of 25 um between the column
+and the east core edge is kept free of cells for the wires that pass at the
+east end. Without it, and with a taller free band at the north end, global
+routing overflowed by 739 to 1,341 tracks at the east edge (run 011).
 
 The south band holds the queues, timing unit, scheduler and DFI command
 registers, next to the DFI command pins. The strip between the west pins and
-the column, about 720 um wide in run 005, holds the AXI slave, ECC, the return
+the column, about 675 um wide up to the macros' halo, holds the AXI slave, ECC, the return
 path and the two vertical data buses (160 bits south for writes, 144 bits north
 for reads). The north band holds dmc_csr, the clock entry, the reset
 synchronizers and the scan ports. Macros and pins are placed by script, found by
@@ -1089,10 +1114,68 @@ compares and selects.
 The SRAM inputs need a long hold. A_DIN needs up to about 1.0 ns at slow and
 0.46 ns at fast with sharp slews, and the address 0.85 ns and 0.34 ns. The SRAM
 clock pins are therefore taken from an early point of the clock tree, which
-eases that hold and adds margin to the read path. Slews at SRAM inputs are kept
-near 0.2 ns. Hold at SRAM inputs is repaired to 20 ps beyond the 40 ps
-uncertainty, so the B stepping's 60 ps costs few cells there. Hold buffers must
-stay under 6% of the cell area.
+eases that hold and adds margin to the read path (see Clock trees). Slews at
+SRAM inputs are kept near 0.2 ns. Hold at SRAM inputs is repaired to 20 ps
+beyond the 40 ps uncertainty, so the B stepping's 60 ps costs few cells there.
+The flow keeps another 30 ps there for the gap between its own parasitics and
+the sign-off extraction, so it repairs to a hold uncertainty of 90 ps at the
+SRAM clock pins. Elsewhere it repairs to 30 ps beyond the uncertainty. Hold
+buffers must stay under 6% of the cell area.
+
+Clock trees
+===========
+
+The clk tree is built by the flow's tree builder with at most 8 sinks on a
+buffer, as the Liberty fanout limit asks, and a bound of 150 ps on the skew
+that it may spend on timing. clk_ctl gets its own tree, which is far smaller,
+so buffers are put between the clk_ctl port and its tree until the mean
+register arrivals of the two clocks meet at the slow corner. The flow judges
+that on its placement estimates, which read the clk_ctl side 0.16 to 0.19 ns
+earlier against clk than sign-off's extraction of the routed layout does
+(run 013), so it stops with clk_ctl still 0.2 ns early on the estimates. The
+paths between
+the domains are timed as synchronous, and a gap between the trees would turn
+into hold buffers on them.
+
+The SRAM clock pins are taken off the register tree before it is built. A
+branch of their own starts at the output of the tree's root buffer and runs
+through a repeater and a trunk buffer to two middle buffers and one leaf buffer
+under each macro's two clock pins. The SRAMs are then clocked ahead of the
+registers around them. This gives back part of the 1.0 ns hold that A_DIN needs
+at the slow corner, and adds the same time to the read path.
+
+The project's own check (``make check-clocks``) measures each register's clock
+arrival, midway between its early and late edge, on extracted parasitics. It
+holds these targets at the slow and the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - target
+     - limit
+     - reason
+   * - skew of each clock's registers
+     - 0.25 ns
+     - keeps every port register within 300 ps of the mean, as the port
+       budgets need, with room to spare
+   * - insertion delay, latest register
+     - 2.5 ns
+     - the 5% derates on the unshared part of the tree cost at most about
+       0.25 ns a path
+   * - SRAM clock lead on the mean clk register arrival
+     - 0.3 to 0.8 ns at slow, 0 to 0.8 ns at fast
+     - at least a third of the A_DIN hold at slow, never late at fast, and no
+       more than the address and data paths into the macros can give up
+   * - clk_ctl mean arrival against clk
+     - 0.1 ns
+     - twice the 50 ps that the constraints already allow between the ports
+
+On sign-off's extraction of run 013 the check measured, at the slow corner, a
+skew of 0.237 ns (clk) and 0.104 ns (clk_ctl), a latest clk register at
+2.109 ns, an SRAM lead of 0.637 ns and clk_ctl 0.050 ns before clk; at the fast
+corner an SRAM lead of 0.189 ns and clk_ctl 0.025 ns before clk. Every target
+holds.
 
 Power grid
 ==========
@@ -1108,8 +1191,9 @@ TopMetal2 is left to the chip.
 
 The static IR budget is 3% of 1.2 V, 36 mV, on each of VDD and VSS, measured
 from the block's TopMetal1 pins at the power of the workload run. The chip's own
-drop to those pins adds to it. The drop has not been computed yet, because no
-routed database exists.
+drop to those pins adds to it. The sign-off run of run 013 measured 0.90 mV
+(0.08%) on VDD and 1.08 mV (0.09%) on VSS at 75.9 mW, fed at the TopMetal1 pin
+shapes as the chip feeds them.
 
 Size and RQ_DEPTH
 =================
@@ -1174,21 +1258,34 @@ estimated 31,000 cells and 8,600 flops, and under the sign-off ceiling of
 Going from depth 2 to depth 6 adds about 6,500 cells, so the depth is not what
 makes the difference to the estimate. The 8 write queues alone take about
 19,000 cells and the return path about 13,000, which the first estimate did
-not foresee. The depth is chosen, and the outline frozen, at RTL freeze.
+not foresee. The depth stays at 2 with the RTL freeze, and the outline was
+frozen with it.
 
 Scan and clock gating
 =====================
 
-The design has full scan in 8 chains of about equal length, about 1,100 flops
-each. Scan flops are swapped in after the floorplan and stitched by location
-after global placement. No chain mixes clocks without a lockup latch, and no
-chain ends on a synchronizer's first stage. One chain load at 25 MHz takes about
-44 us.
+The design has full scan in 8 chains of about equal length, 1,492 or 1,493
+flops each and 11,940 in all (run 011). Scan flops are swapped in after the
+floorplan and stitched by location after global placement. No chain mixes
+clocks without a lockup latch (7 in run 011), and no chain ends on a
+synchronizer's first stage or on a flop without a reset, so every scan output
+is known after reset in functional mode. One chain load at 25 MHz takes about
+60 us.
 
 Clock gates (dmc_clock_gate, which wraps sg13g2_slgcp_1) sit on the queue
 entries, the slot state, the buffer address and data registers and the control
 registers. scan_en drives the test enable of every clock gate, so every flop is
 clocked during shift.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit eb4f02b, with RQ_DEPTH 2, and the freeze was
+declared once the first routed layout had been through the full sign-off run
+(run 012). The outline froze with it. From then on an RTL change needs a reason
+from a sign-off report, a review row or a failing test, and its commit message
+names that reason. A change of the B stepping goes into eco/ as a patch, so the
+frozen RTL still rebuilds the base.
 
 B stepping ECO
 ==============

@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something. Its record, named after the run, gives the
 cause, the fix and the figures. Timing is at the slow corner (setup) and the fast corner
-(hold), with placement wires and ideal clocks until the clock tree is built. Global-routing
+(hold), with placement wires and ideal clocks until the clock tree is built, and from
+run 012 on as sign-off measures them on its own extraction. Global-routing
 overflow and DRC are counted from the routing stages on.
 
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
@@ -19,4 +20,11 @@ Run                   Stage reached                WNS (ns)                 TNS 
 008 pick timing       detailed placement           +0.048                   0.0       -0.459         n/a                         n/a  2253206
 009 mutants           bench only                   n/a                      n/a       n/a            n/a                         n/a  n/a
 010 passed over       detailed placement           +0.083                   0.0       -0.456         n/a                         n/a  2294375
+011 macro channels    detailed routing             not recorded             n/a       not recorded   215 (adjusted capacity)     0    n/a
+012 first signoff     sign-off, full3 passed       +0.625                   0.0       +0.054         139 (adjusted capacity)     0    1389968
+013 clock balance     sign-off, full5 passed       +0.640                   0.0       +0.067         69 (adjusted capacity)      0    1389698
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
+
+From run 011 on, the area is the cell area of the routed layout; before it, the design
+area of the placed core as the placement report gives it. Run 012's overflow is that of
+its layout rebuilt from the same commit in run 013's session.
