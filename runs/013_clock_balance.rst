@@ -127,3 +127,18 @@ the placed core, chains of 1,492 and 1,493 flops); hold buffers 1,361 cells, 13,
 Routing: global routing ended with an overflow of 69 tracks, counted against the
 capacity left after the layer adjustments, in the scheduler logic in the south-west;
 detailed routing ended with 0 violations and no antenna violation.
+
+A probe outside the flow: the kit's antenna deck, in a stricter form in which a diode
+no longer excuses a gate's ratio, was run once by hand on the GDS of full5 (KLayout in
+batch mode, 14 minutes, 48.9 million polygons). It reported no violation in any
+category. It is not part of ``make signoff``, and was not run on a broken input.
+
+``make signoff`` was then run in a fresh clone of commit f4421d5, with an empty build
+folder and 8 threads: the layout came out with the same DEF as full5, and every step
+passed (``SIGNOFF PASS``, 29 passed; the lock is not applicable outside the project's
+workspace), with the same figures:
+
+::
+
+    failed steps: none
+    10 passed, 0 failed
