@@ -44,7 +44,7 @@ endef
 SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_TOOL_FILES)
 FLOORPLAN_INPUTS = flow/parasitics.tcl flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/pin_order.txt \
   flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk
-GLOBAL_INPUTS = flow/scan_stitch.tcl
+GLOBAL_INPUTS = flow/scan_stitch.tcl flow/place_padding.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
 
 $(KEYS)/synth_rq$(RQ_DEPTH).key: FORCE
@@ -114,7 +114,7 @@ $(RESULTS)/4_cts.odb: $(KEYS)/cts.key $(RESULTS)/3_place.odb
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_1_grt.odb: $(KEYS)/route.key $(RESULTS)/4_cts.odb
-	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/5_* $(REPORTS)/6_*
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/5_* $(REPORTS)/6_* $(REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb

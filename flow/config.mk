@@ -86,6 +86,12 @@ export PDN_SRAM_M5_OFFSET = 4.0
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Cells swell where global routes would use over 90% of the tracks, which leaves room for
+# the clock tree and for the repairs after placement.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
+export PLACE_PAD_UNITS = u_scheduler.* u_timing.*
+export PLACE_PAD_SITES = 2
 
 # Scan chains
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
