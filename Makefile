@@ -177,6 +177,18 @@ check-hold-buffers: $(RESULTS)/$(CHECK_LAYOUT).odb
 	LAYOUT_DB=$< CHECK_CASE=$(CHECK_CASE) $(PNR_RUN) flow/check_hold_buffers.tcl
 .PHONY: check-clocks check-hold-buffers
 
+# Supply sources for sign-off's drop analysis, at each crossing of the chip's TopMetal2
+# straps with the block's TopMetal1 straps of the same net
+CHIP_TM2_WIDTH = 10
+CHIP_TM2_PITCH = 100
+CHIP_TM2_OFFSET = 25
+POWER_SOURCES = signoff/sussex_dmc.sources.toml
+power-sources: $(RESULTS)/6_final.odb
+	LAYOUT_DB=$< SOURCES_FILE=$(POWER_SOURCES) CHIP_TM2_WIDTH=$(CHIP_TM2_WIDTH) \
+	  CHIP_TM2_PITCH=$(CHIP_TM2_PITCH) CHIP_TM2_OFFSET=$(CHIP_TM2_OFFSET) $(PNR_RUN) flow/power_sources.tcl
+
+.PHONY: power-sources
+
 # Hold at the SRAM inputs and the paths between the clocks, a report on sign-off's
 # extraction (SPEF_DIR) in one mode (MODE, func by default)
 report-paths: $(RESULTS)/6_final.odb

@@ -1,4 +1,5 @@
-include = "signoff/sussex_dmc.limits.toml"
+# The chip feeds the grid at the crossings of its TopMetal2 straps (make power-sources)
+include = ["signoff/sussex_dmc.limits.toml", "signoff/sussex_dmc.sources.toml"]
 design = "design.json"
 
 [files]
