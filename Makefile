@@ -187,7 +187,21 @@ power-sources: $(RESULTS)/6_final.odb
 	LAYOUT_DB=$< SOURCES_FILE=$(POWER_SOURCES) CHIP_TM2_WIDTH=$(CHIP_TM2_WIDTH) \
 	  CHIP_TM2_PITCH=$(CHIP_TM2_PITCH) CHIP_TM2_OFFSET=$(CHIP_TM2_OFFSET) $(PNR_RUN) flow/power_sources.tcl
 
-.PHONY: power-sources
+# Current density of the grid in a sign-off run's drop analysis (IR_DIR), and the bad
+# reports of tests/cases, each of which must fail with the text its "Fails with:" line gives
+IR_DIR ?= build/signoff/sussex_dmc/ir
+CURRENT_DENSITY = python3 scripts/check_current_density.py $(TECH_LEF)
+check-current-density:
+	$(CURRENT_DENSITY) $(IR_DIR)/VDD.current.csv $(IR_DIR)/VSS.current.csv
+
+current-density-cases:
+	@mkdir -p build/current_density_cases; status=0; \
+	for case in tests/cases/current_density_*.csv; do \
+	  name=$$(basename $$case .csv); \
+	  grep -v '^#' $$case > build/current_density_cases/$$name.csv; \
+	  $(call check_case,$$case,$(CURRENT_DENSITY) build/current_density_cases/$$name.csv,build/current_density_cases/$$name.log); \
+	done; exit $$status
+.PHONY: power-sources check-current-density current-density-cases
 
 # Hold at the SRAM inputs and the paths between the clocks, a report on sign-off's
 # extraction (SPEF_DIR) in one mode (MODE, func by default)
