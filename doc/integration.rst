@@ -192,15 +192,56 @@ edge and position. The west edge holds 845 pins and the north edge 119.
 Power
 =====
 
-The block's supply pins are its TopMetal1 vertical straps, VDD and VSS. The
-chip connects its grid to them from TopMetal2, which the block leaves free.
-The straps are 2.2 um wide every 75.6 um. Inside, they feed the Metal1
+The block's supply pins are its TopMetal1 vertical straps, VDD and VSS, 2.2 um
+wide. Across the core they alternate 37.8 um apart, so that each net has a strap
+every 75.6 um over the full height. Beside the east edge of each SRAM stands a
+shorter strap of each net, 152 um long. Inside, the straps feed the Metal1
 followpins directly and the SRAMs' Metal4 supply pins through Metal5 straps.
+TopMetal2 is left free for the chip.
 
-The block's static IR drop is at most 3% of 1.2 V, 36 mV, on each of VDD and
-VSS, from its TopMetal1 pins at the power of the sustained workload. The chip's
-drop from its supply to those pins adds to this, so the chip's budget for the
-path to the block is its own limit less 36 mV on each rail.
+The chip joins the block from TopMetal2 straps that run east to west across it,
+with TopVia2 cuts at every crossing of a chip strap with a block strap of the same
+net. The block assumes the following chip grid over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - TopMetal2 grid
+     - assumed
+   * - strap width
+     - 10 um
+   * - pitch, one VDD and one VSS strap in each
+     - 100 um
+   * - VSS strap centre above the VDD strap centre
+     - 50 um
+   * - vias
+     - TopVia2 over the whole crossing, on the same net only
+
+The pitch follows from what the block needs. A block strap must be crossed over
+the full width of a chip strap of its net wherever the chip's grid falls, and the
+shortest straps are 152 um long, so the pitch plus the strap width must not
+exceed 152 um. At 100 um every block strap gets at least one crossing, and the
+long ones get one every 100 um. The block draws 63 mA on each rail at 75.9 mW, so
+each of the 29 chip straps of a rail over it carries about 2.2 mA into the block,
+0.22 mA per um of width against the technology LEF's 16 mA/um, and each crossing
+about 0.11 mA. A 10 um strap has 2.1 ohm across the block's 1463 um, so its own
+drop over the block stays near 2.3 mV even when it is fed from one side only. The
+two straps of a pitch take 20% of TopMetal2 over the block.
+
+The block's static IR drop is at most 3% of 1.2 V, 36 mV, on each of VDD and VSS,
+at the power of the sustained workload, from the crossings of such a grid. This
+is the block's share of the chip's limit. The drops of the levels add, so the
+drop in the chip's TopMetal2 grid, its rings, the package and the supply come on
+top of it, and the chip's budget for the path to the crossings is its own limit
+less 36 mV on each rail.
+
+In run 017, sign-off fed the routed layout at the 565 VDD and 568 VSS crossings
+of the grid above, with the VDD strap centres 25 um above the block's south edge,
+and measured 0.92 mV (0.08%) on VDD and 1.09 mV (0.09%) on VSS. With the chip grid
+moved north by half a pitch (VDD strap centres 75 um above the south edge, 568
+and 546 crossings) they were 0.91 mV and 1.09 mV, so the drop hardly depends on
+where the chip's grid falls.
 
 Scan
 ====

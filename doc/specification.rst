@@ -1190,11 +1190,21 @@ they run parallel to the Metal1 rails and would have joined nothing between the
 TopMetal1 straps. The block's supply pins are its TopMetal1 straps, and
 TopMetal2 is left to the chip.
 
-The static IR budget is 3% of 1.2 V, 36 mV, on each of VDD and VSS, measured
-from the block's TopMetal1 pins at the power of the workload run. The chip's own
-drop to those pins adds to it. The sign-off run of run 013 measured 0.90 mV
-(0.08%) on VDD and 1.08 mV (0.09%) on VSS at 75.9 mW, fed at the TopMetal1 pin
-shapes as the chip feeds them.
+The static IR budget is 3% of 1.2 V, 36 mV, on each of VDD and VSS, at the power
+of the workload run. In a hierarchy the IR-drop limit is shared out between the
+levels, since their drops add, and this is the block's share: it is measured from
+the crossings of the chip's TopMetal2 straps with the block's TopMetal1 straps,
+and the chip's own grid and package drop come on top of it. The chip grid that
+the block assumes is derived in the *sussex-dmc integration notes*, section Power. Fed at those crossings, the
+sign-off run of run 017 measured 0.92 mV (0.08%) on VDD and 1.09 mV (0.09%) on
+VSS at 75.9 mW, so the grid was left as it is. Fed over the whole TopMetal1 pin
+shapes, run 013 had measured 0.90 mV and 1.08 mV.
+
+The grid's worst current densities in the same analysis stay below a third of the
+technology LEF's limits: 0.050 mA per cut on Via1 to Via4 (limit 0.4 mA), 0.050
+mA on TopVia1 (limit 1.4 mA) and 0.32 mA/um on Metal1 (limit 1 mA/um). These
+bounds take every via of the analysis as one cut and every wire at its layer's
+minimum width.
 
 Size and RQ_DEPTH
 =================
