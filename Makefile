@@ -177,6 +177,23 @@ check-hold-buffers: $(RESULTS)/$(CHECK_LAYOUT).odb
 	LAYOUT_DB=$< CHECK_CASE=$(CHECK_CASE) $(PNR_RUN) flow/check_hold_buffers.tcl
 .PHONY: check-clocks check-hold-buffers
 
+# Own check of the scan_en and reset trees on the routed layout, on sign-off's extraction
+# (SPEF_DIR). The bad inputs of tests/cases add cells that have no wires, so they are
+# checked on placement estimates.
+TREES_LAYOUT = $(if $(filter command line,$(origin CHECK_LAYOUT)),$(CHECK_LAYOUT),6_final)
+CHECK_TREES = LAYOUT_DB=$(RESULTS)/$(TREES_LAYOUT).odb SDC_FILE=$(SDC) SIGNOFF_MODE=func \
+  CLOCK_TREE_BUILT=1 SPEF_CORNERS="slow slow_1p08V_125C" $(PNR_RUN) flow/check_trees.tcl
+check-trees: $(RESULTS)/$(TREES_LAYOUT).odb
+	SPEF_DIR=$(SPEF_DIR) CHECK_CASE=$(CHECK_CASE) $(CHECK_TREES)
+
+check-trees-cases: $(RESULTS)/$(TREES_LAYOUT).odb
+	@mkdir -p $(WORK)/tree_cases; status=0; \
+	for case in tests/cases/trees_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  $(call check_case,$$case,PARASITICS=placement CHECK_CASE=$$case $(CHECK_TREES),$(WORK)/tree_cases/$$name.log); \
+	done; exit $$status
+.PHONY: check-trees check-trees-cases
+
 # Hold at the SRAM inputs and the paths between the clocks, a report on sign-off's
 # extraction (SPEF_DIR) in one mode (MODE, func by default)
 report-paths: $(RESULTS)/6_final.odb

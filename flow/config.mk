@@ -175,3 +175,11 @@ export CHECK_CLOCK_BALANCE = 0.1
 export CHECK_FILL_CELLS = sg13g2_fill_*
 export CHECK_HOLD_BUFFER_NAMES = hold*
 export CHECK_HOLD_BUFFER_SHARE = 6.0
+
+# Signal tree checks
+# Settle time of scan_en from its port and release time of each reset from its
+# synchronizer's clock edge, in ns at the slow corner
+export CHECK_TREE_SETTLE = scan_en 3.5 u_core_reset 6.0 u_ctl_reset 13.3
+export CHECK_TREE_TRANSITION = 0.75
+export CHECK_TREE_DEPTH = 12
+export CHECK_TREE_FANOUT = 8
