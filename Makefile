@@ -44,7 +44,7 @@ endef
 SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_TOOL_FILES)
 FLOORPLAN_INPUTS = flow/parasitics.tcl flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/pin_order.txt \
   flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk
-GLOBAL_INPUTS = flow/scan_stitch.tcl flow/signal_trees.tcl flow/signal_trees_route.tcl flow/tree_nets.tcl
+GLOBAL_INPUTS = flow/scan_stitch.tcl
 CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl
 
 $(KEYS)/synth_rq$(RQ_DEPTH).key: FORCE
@@ -57,14 +57,17 @@ $(KEYS)/floorplan.key: $(NETLIST) FORCE
 
 $(KEYS)/global.key: $(KEYS)/floorplan.key FORCE
 	$(call write_key,cat $< $(GLOBAL_INPUTS); \
-	  for name in Placement "Scan chains" "Signal trees"; do $(call config_section,$$name); done)
+	  for name in Placement "Scan chains"; do $(call config_section,$$name); done)
 
 $(KEYS)/cts.key: $(KEYS)/global.key FORCE
 	$(call write_key,cat $< $(CTS_INPUTS); \
 	  for name in "Clock tree" "Timing repair"; do $(call config_section,$$name); done)
 
+ROUTE_INPUTS = flow/fastroute.tcl flow/signal_trees.tcl flow/tree_nets.tcl
+
 $(KEYS)/route.key: $(KEYS)/cts.key FORCE
-	$(call write_key,cat $< flow/fastroute.tcl; $(call config_section,Routing))
+	$(call write_key,cat $< $(ROUTE_INPUTS); \
+	  for name in "Signal trees" Routing; do $(call config_section,$$name); done)
 
 # Synthesis
 synth: $(NETLIST)

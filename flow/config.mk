@@ -110,25 +110,6 @@ export SCAN_END_AVOID = *u_core_reset* *u_ctl_reset* *sync*
 export SCAN_END_RESET_PIN = RESET_B
 export SCAN_TIE_CELLS = sg13g2_tie*
 
-# Signal trees
-# scan_en and the synchronized resets are rebuilt as buffer trees once the chains are
-# stitched (signal_trees.tcl), and again before global routing, after the clock tree has
-# moved the clock gates. Each net has SIGNAL_TREE_FANOUT loads at most, wires longer than
-# SIGNAL_TREE_REPEAT microns get repeaters, and repair leaves the trees alone.
-export SIGNAL_TREES_TCL = $(FLOW_DIR)/signal_trees.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/signal_trees_route.tcl
-export SIGNAL_TREE_PORTS = scan_en
-export SIGNAL_TREE_SYNCHRONIZERS = u_core_reset u_ctl_reset
-export SIGNAL_TREE_PASS_CELLS = ^sg13g2_(buf|inv)_[0-9]+$$
-export SIGNAL_TREE_INVERTERS = ^sg13g2_inv_
-export SIGNAL_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export SIGNAL_TREE_START_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16
-export SIGNAL_TREE_BUFFER_IN = A
-export SIGNAL_TREE_BUFFER_OUT = X
-export SIGNAL_TREE_FANOUT = 8
-export SIGNAL_TREE_REPEAT = 800
-export SIGNAL_TREE_SLEW = 0.3
-
 # Clock tree
 # The tree's own flags replace the flow's cluster settings, so the fanout limit of 8 is
 # repeated here. The SRAM clock pins get their own branch (cts_pre.tcl, cts_post.tcl).
@@ -158,6 +139,25 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/sussex_dmc.sdc
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.03
+
+# Signal trees
+# scan_en and the synchronized resets are rebuilt as buffer trees before global routing.
+# Each net has SIGNAL_TREE_FANOUT loads at most, wires longer than SIGNAL_TREE_REPEAT
+# microns get repeaters, and repair leaves the trees alone. The clock gates' scan enables
+# (SIGNAL_TREE_EARLY_CELLS) get a shorter branch of their own.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/signal_trees.tcl
+export SIGNAL_TREE_PORTS = scan_en
+export SIGNAL_TREE_SYNCHRONIZERS = u_core_reset u_ctl_reset
+export SIGNAL_TREE_PASS_CELLS = ^sg13g2_(buf|inv)_[0-9]+$$
+export SIGNAL_TREE_INVERTERS = ^sg13g2_inv_
+export SIGNAL_TREE_EARLY_CELLS = sg13g2_slgcp_*
+export SIGNAL_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export SIGNAL_TREE_START_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16
+export SIGNAL_TREE_BUFFER_IN = A
+export SIGNAL_TREE_BUFFER_OUT = X
+export SIGNAL_TREE_FANOUT = 8
+export SIGNAL_TREE_REPEAT = 800
+export SIGNAL_TREE_SLEW = 0.3
 
 # Routing
 # Fill without decap cells, which break the Metal1 spacing rule

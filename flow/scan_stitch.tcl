@@ -194,8 +194,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 puts "Scan: $total flops in $chains chains, $latches lockup latches"
 
-# Buffer trees of scan_en and the resets, now that their loads are placed
-source $::env(SIGNAL_TREES_TCL)
-
 # New cells on the supplies
 global_connect

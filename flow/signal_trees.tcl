@@ -1,4 +1,7 @@
-# Buffer trees of scan_en and the synchronized resets
+# Buffer trees of scan_en and the synchronized resets, built before global routing
+# The clock tree moves every clock gate towards the registers that it clocks, by up to a
+# millimetre, so the trees wait for the final places of all their loads. Built at global
+# placement as well, they changed the clock tree, which came out a level deeper.
 source [file join [file dirname [info script]] tree_nets.tcl]
 set block [ord::get_db_block]
 
@@ -191,8 +194,27 @@ proc tree_drive {driver x y nodes label} {
   }
 }
 
+# Levels of buffers over the nodes until at most the fanout are left, each buffer at the
+# centre of its group. Returns the nodes left and the count of buffers on each level.
+proc tree_levels {nodes prefix first label} {
+  set counts {}
+  for {set level $first} {[llength $nodes] > $::env(SIGNAL_TREE_FANOUT)} {incr level} {
+    set upper {}
+    set index 0
+    foreach group [tree_groups $nodes] {
+      lassign [tree_centre $group] x y
+      set buffer [tree_buffer ${prefix}_${level}_[incr index] $x $y $level]
+      lassign [tree_pin_xy [tree_input $buffer]] x y
+      tree_drive $buffer $x $y $group $label
+      lappend upper [list [tree_input $buffer] $x $y]
+    }
+    lappend counts [llength $upper]
+    set nodes $upper
+  }
+  list $nodes $counts
+}
+
 # Rebuild
-set fanout $::env(SIGNAL_TREE_FANOUT)
 set ::tree_cells {}
 set ::tree_repeaters [dict create]
 set tree_nets {}
@@ -224,22 +246,26 @@ foreach name [concat $::env(SIGNAL_TREE_PORTS) $::env(SIGNAL_TREE_SYNCHRONIZERS)
     odb::dbNet_destroy $net
   }
 
-  # Levels from the loads up, each buffer at the centre of its group
-  set nodes [lmap iterm $sinks {list $iterm {*}[tree_pin_xy $iterm]}]
-  dict set ::tree_repeaters $name 0
-  set counts {}
-  for {set level 1} {[llength $nodes] > $fanout} {incr level} {
-    set upper {}
-    set index 0
-    foreach group [tree_groups $nodes] {
-      lassign [tree_centre $group] x y
-      set buffer [tree_buffer ${name}_tree_${level}_[incr index] $x $y $level]
-      lassign [tree_pin_xy [tree_input $buffer]] x y
-      tree_drive $buffer $x $y $group $name
-      lappend upper [list [tree_input $buffer] $x $y]
+  # Levels from the loads up
+  # The clock gates take their clock up to about a nanosecond before the registers, so
+  # their scan enables get a branch of their own, two levels shorter, joined at the root.
+  set early {}
+  set late {}
+  foreach iterm $sinks {
+    if {[string match $::env(SIGNAL_TREE_EARLY_CELLS) [[[$iterm getInst] getMaster] getName]]} {
+      lappend early [list $iterm {*}[tree_pin_xy $iterm]]
+    } else {
+      lappend late [list $iterm {*}[tree_pin_xy $iterm]]
     }
-    lappend counts [llength $upper]
-    set nodes $upper
+  }
+  dict set ::tree_repeaters $name 0
+  lassign [tree_levels $late ${name}_tree 1 $name] nodes counts
+  set early_counts {}
+  if {[llength $early]} {
+    lassign [tree_levels $early ${name}_tree_early 1 $name] early_nodes early_counts
+    set nodes [concat $nodes $early_nodes]
+    lassign [tree_levels $nodes ${name}_tree [expr {[llength $counts] + 1}] $name] nodes more
+    lappend counts {*}$more
   }
 
   # Root
@@ -260,8 +286,10 @@ foreach name [concat $::env(SIGNAL_TREE_PORTS) $::env(SIGNAL_TREE_SYNCHRONIZERS)
   lassign [tree_pin_xy [tree_input $root]] x y
   tree_drive $root $x $y $nodes $name
   lappend tree_nets $source
-  puts [format "signal_trees: %s, %d loads, %d old cells removed, %d levels of %s buffers, a root and %d repeaters" \
-    $name [llength $sinks] [llength [dict get $walk cells]] [llength $counts] [join $counts /] [dict get $::tree_repeaters $name]]
+  puts [format "signal_trees: %s, %d loads, %d old cells removed, levels of %s buffers%s, a root and %d repeaters" \
+    $name [llength $sinks] [llength [dict get $walk cells]] [join $counts /] \
+    [expr {[llength $early_counts] ? " and [join $early_counts /] for [llength $early] early loads" : ""}] \
+    [dict get $::tree_repeaters $name]]
 }
 
 # Sizes
@@ -359,3 +387,7 @@ foreach net $tree_nets {
 
 # New cells on the supplies
 global_connect
+
+# Legal sites for the new cells
+detailed_placement
+check_placement -verbose
