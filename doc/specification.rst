@@ -962,6 +962,50 @@ AXI4-Lite port gives ready from the third clk_ctl edge after rst_ctl_n rises.
 Until the control side has seen the end of a core reset (up to 2 clk_ctl edges
 after rst_n rises) a CTRL write answers SLVERR and the busy flags read 1.
 
+Reset release
+-------------
+
+The synchronized core reset leaves u_core_reset through the test_mode bypass
+and reaches the RESET_B pins of 8,562 clk registers, and one gate that reads it
+as data, through a buffer tree built as the scan_en tree is (see Scan and clock
+gating). Every register's recovery
+check times its release, so the release must reach each RESET_B pin within one
+period of the synchronizer's clock edge, less what that check takes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - item
+     - core (clk), ns
+     - control (clk_ctl), ns
+   * - period
+     - 7.299
+     - 14.598
+   * - setup uncertainty
+     - -0.22
+     - -0.22
+   * - recovery time of sg13g2_sdfrbpq at a 0.75 ns transition
+     - -0.49
+     - -0.49
+   * - skew of the registers (Clock trees)
+     - -0.25
+     - -0.25
+   * - 5% derates on the unshared clock paths
+     - -0.25
+     - -0.25
+   * - release time from the synchronizer's clock edge, rounded down
+     - 6.0
+     - 13.3
+
+The release time counts the synchronizer flop's clock to output, the bypass
+gate and the tree. The control reset leaves u_ctl_reset the same way and
+reaches 45 clk_ctl registers. Removal, the early side of the same release, is
+timed by sign-off at the fast corner, where a short tree leaves the least
+margin. On sign-off's extraction of run 016 the core reset is released at every
+register 2.287 ns after the synchronizer's clock edge, through 8 cells, and the
+control reset 1.127 ns after its own.
+
 Floorplan
 =========
 
@@ -1278,6 +1322,66 @@ Clock gates (dmc_clock_gate, which wraps sg13g2_slgcp_1) sit on the queue
 entries, the slot state, the buffer address and data registers and the control
 registers. scan_en drives the test enable of every clock gate, so every flop is
 clocked during shift.
+
+scan_en reaches the SCE pins of the 11,940 scan flops and the 197 clock gates
+through a buffer tree, and each synchronized reset reaches its registers
+through another (see Resets). The flow builds the trees just before global
+routing, once every load has its final place, because the clock tree moves each
+clock gate towards the registers that it clocks, by up to a millimetre. Each
+net of a tree drives at most 8 loads, which are grouped by place and never
+across a macro. Wires longer than 800 um get repeaters, and the buffers are
+sized for a transition of 0.3 ns on the flow's estimates. Repair leaves the
+trees alone. The clock gates' scan enables have a branch of their own, joined
+at the root and two levels shorter than that of the flops.
+
+A tree may be 12 cells deep at most. Five levels of fanout serve up to 32,768
+loads, and the farthest flops lie about 4.2 mm from the scan_en port in the
+north-west corner, which takes five repeaters. Two more are allowed on a way
+where nets with several far loads still miss the transition aim and get a
+repeater halfway to those loads. The transition on a tree stays within the B
+stepping's 0.75 ns.
+
+Sign-off holds scan_en by case analysis in every mode and so never times it.
+The tester changes scan_en at most 25% of a clk period after a clk edge, as it
+drives every scan port, and may give the first capture pulse at the next clk
+edge. scan_en must settle at every SCE pin in the rest of that period, less
+what the clock gates need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - clk period
+     - 7.299
+   * - tester's share, 25%
+     - -1.825
+   * - setup uncertainty
+     - -0.22
+   * - SCE setup of sg13g2_slgcp_1 at a 0.75 ns transition
+     - -0.40
+   * - clock gates' lead on the mean register clock arrival
+     - -1.3
+   * - settle time from the scan_en port, rounded down
+     - 3.5
+
+The clock gates sit high in the clock tree and take their clock before the
+registers, 1.04 ns at most on sign-off's extraction of run 016, so 1.3 ns is
+allowed. The scan flops need more setup at SCE (0.54 ns) but no lead, so the
+clock gates set the figure. The tester must therefore leave at least three
+quarters of a clk period, 5.47 ns, between a change of scan_en at the port and
+the first capture edge, and the tree may take 3.5 ns of it. Rising into shift,
+scan_en has a whole 40 ns shift period.
+
+The project's own check (``make check-trees``) measures the scan_en tree and
+both reset trees on sign-off's extraction at the slow corner, with the
+constraints of the func mode and scan_en free of its case analysis. It fails
+when the latest arrival at a load exceeds the budget, the transition 0.75 ns,
+the depth 12 cells or the fanout 8, and when the setup or recovery slack at a
+load is negative. The slack holds the clock gates' lead to what the table
+allows. On run 016 scan_en settles in 2.402 ns through 11 cells, with a
+transition of 0.283 ns and at least 2.281 ns of setup slack at every SCE pin.
 
 RTL freeze
 ==========
