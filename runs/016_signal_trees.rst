@@ -141,6 +141,9 @@ PASS``). ``make check-trees-cases`` gave
 load)``: with 48 buffers ahead of one flop's scan enable, scan_en settles in 5.711 ns,
 58 cells deep, and misses that flop's setup by 1.047 ns.
 
+Global routing ended 120 tracks over the adjusted capacity (69 in run 013), and detailed
+routing with 0 violations.
+
 Not run: DRC, LVS, gate-level simulation, mutants and the rest of the full sign-off. The
 equivalence of ``make ci`` is taken at global placement, before the trees exist, so it
 no longer sees them; sign-off's equivalence above does. The place-and-route tool notes
