@@ -63,8 +63,11 @@ $(KEYS)/cts.key: $(KEYS)/global.key FORCE
 	$(call write_key,cat $< $(CTS_INPUTS); \
 	  for name in "Clock tree" "Timing repair"; do $(call config_section,$$name); done)
 
+ROUTE_INPUTS = flow/fastroute.tcl flow/signal_trees.tcl flow/tree_nets.tcl
+
 $(KEYS)/route.key: $(KEYS)/cts.key FORCE
-	$(call write_key,cat $< flow/fastroute.tcl; $(call config_section,Routing))
+	$(call write_key,cat $< $(ROUTE_INPUTS); \
+	  for name in "Signal trees" Routing; do $(call config_section,$$name); done)
 
 # Synthesis
 synth: $(NETLIST)
@@ -202,6 +205,23 @@ current-density-cases:
 	  $(call check_case,$$case,$(CURRENT_DENSITY) build/current_density_cases/$$name.csv,build/current_density_cases/$$name.log); \
 	done; exit $$status
 .PHONY: power-sources check-current-density current-density-cases
+
+# Own check of the scan_en and reset trees on the routed layout, on sign-off's extraction
+# (SPEF_DIR). The bad inputs of tests/cases add cells that have no wires, so they are
+# checked on placement estimates.
+TREES_LAYOUT = $(if $(filter command line,$(origin CHECK_LAYOUT)),$(CHECK_LAYOUT),6_final)
+CHECK_TREES = LAYOUT_DB=$(RESULTS)/$(TREES_LAYOUT).odb SDC_FILE=$(SDC) SIGNOFF_MODE=func \
+  CLOCK_TREE_BUILT=1 SPEF_CORNERS="slow slow_1p08V_125C" $(PNR_RUN) flow/check_trees.tcl
+check-trees: $(RESULTS)/$(TREES_LAYOUT).odb
+	SPEF_DIR=$(SPEF_DIR) CHECK_CASE=$(CHECK_CASE) $(CHECK_TREES)
+
+check-trees-cases: $(RESULTS)/$(TREES_LAYOUT).odb
+	@mkdir -p $(WORK)/tree_cases; status=0; \
+	for case in tests/cases/trees_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  $(call check_case,$$case,PARASITICS=placement CHECK_CASE=$$case $(CHECK_TREES),$(WORK)/tree_cases/$$name.log); \
+	done; exit $$status
+.PHONY: check-trees check-trees-cases
 
 # Hold at the SRAM inputs and the paths between the clocks, a report on sign-off's
 # extraction (SPEF_DIR) in one mode (MODE, func by default)

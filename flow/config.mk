@@ -146,6 +146,25 @@ export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/sussex_dmc.sdc
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.03
 
+# Signal trees
+# scan_en and the synchronized resets are rebuilt as buffer trees before global routing.
+# Each net has SIGNAL_TREE_FANOUT loads at most, wires longer than SIGNAL_TREE_REPEAT
+# microns get repeaters, and repair leaves the trees alone. The clock gates' scan enables
+# (SIGNAL_TREE_EARLY_CELLS) get a shorter branch of their own.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/signal_trees.tcl
+export SIGNAL_TREE_PORTS = scan_en
+export SIGNAL_TREE_SYNCHRONIZERS = u_core_reset u_ctl_reset
+export SIGNAL_TREE_PASS_CELLS = ^sg13g2_(buf|inv)_[0-9]+$$
+export SIGNAL_TREE_INVERTERS = ^sg13g2_inv_
+export SIGNAL_TREE_EARLY_CELLS = sg13g2_slgcp_*
+export SIGNAL_TREE_BUFFERS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export SIGNAL_TREE_START_SIZES = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_16
+export SIGNAL_TREE_BUFFER_IN = A
+export SIGNAL_TREE_BUFFER_OUT = X
+export SIGNAL_TREE_FANOUT = 8
+export SIGNAL_TREE_REPEAT = 800
+export SIGNAL_TREE_SLEW = 0.3
+
 # Routing
 # Fill without decap cells, which break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
@@ -162,3 +181,11 @@ export CHECK_CLOCK_BALANCE = 0.1
 export CHECK_FILL_CELLS = sg13g2_fill_*
 export CHECK_HOLD_BUFFER_NAMES = hold*
 export CHECK_HOLD_BUFFER_SHARE = 6.0
+
+# Signal tree checks
+# Settle time of scan_en from its port and release time of each reset from its
+# synchronizer's clock edge, in ns at the slow corner
+export CHECK_TREE_SETTLE = scan_en 3.5 u_core_reset 6.0 u_ctl_reset 13.3
+export CHECK_TREE_TRANSITION = 0.75
+export CHECK_TREE_DEPTH = 12
+export CHECK_TREE_FANOUT = 8
