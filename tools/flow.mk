@@ -19,6 +19,10 @@ SYNTH_TOOL_FILES = tools/synth.tcl tools/flow.mk
 ORFS_TOOL = OPENROAD_EXE=$(PNR_EXE)
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 
+# Estimates that foretell extraction, which OpenROAD's estimates cannot; the clock
+# balance and its trace source this hook.
+export ESTIMATE_RULES_HOOK = $(PROJECT_ROOT)/tools/estimate_rules.tcl
+
 # Equivalence
 # tools/eqcheck.sh takes the netlist, the run folder and RQ_DEPTH.
 EQUIV_RUN = PNR_RUN="$(PNR_RUN)" SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
