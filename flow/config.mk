@@ -25,6 +25,8 @@ export ADDITIONAL_TYP_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(ma
 export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export CORNER_WIRE_SCALE = slow 1.12 fast 0.88
+# The rules file with which sign-off extracts, for estimates that foretell its extraction
+export EXTRACTION_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # Synthesis
 # The netlist comes from the project's own synthesis (tools/flow.mk).
@@ -129,7 +131,6 @@ export CLOCK_BALANCE_PORT = clk_ctl
 export CLOCK_BALANCE_REFERENCE = clk
 export CLOCK_BALANCE_BUFFER = sg13g2_buf_2
 export CLOCK_BALANCE_TOLERANCE = 0.05
-export CLOCK_BALANCE_LEAD = 0.2
 export CLOCK_BALANCE_MAX = 24
 
 # Timing repair

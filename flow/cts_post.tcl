@@ -117,9 +117,12 @@ estimate_parasitics -placement
 # clk_ctl against clk
 # The clk_ctl tree is far smaller than that of clk, and paths between them are timed as
 # synchronous, so buffers go between the clk_ctl port and its tree until the mean register
-# arrivals at the slow corner lie within CLOCK_BALANCE_TOLERANCE. The estimates here read
-# the clk_ctl side faster against clk than the routed and extracted layout does, so it is
-# left CLOCK_BALANCE_LEAD early by them.
+# arrivals at the slow corner lie within CLOCK_BALANCE_TOLERANCE. This is judged on the
+# estimates from the extraction rules, as in cts_pre.tcl, because the layer values read clk,
+# which crosses more long trunks, far later against clk_ctl than extraction does. The
+# layer values come back after it for repair.
+source $::env(ESTIMATE_RULES_HOOK)
+estimate_parasitics -placement
 set target [mean_clock_arrival $::env(CLOCK_BALANCE_REFERENCE) slow]
 set port_net [[$block findBTerm $::env(CLOCK_BALANCE_PORT)] getNet]
 lassign [centre [$port_net getITerms]] balance_x balance_y
@@ -127,7 +130,7 @@ set master [$db findMaster $::env(CLOCK_BALANCE_BUFFER)]
 set added 0
 while 1 {
   set gap [expr {$target - [mean_clock_arrival $::env(CLOCK_BALANCE_CLOCK) slow]}]
-  if {$gap - $::env(CLOCK_BALANCE_LEAD) < $::env(CLOCK_BALANCE_TOLERANCE) || $added >= $::env(CLOCK_BALANCE_MAX)} {
+  if {$gap < $::env(CLOCK_BALANCE_TOLERANCE) || $added >= $::env(CLOCK_BALANCE_MAX)} {
     break
   }
   set inst [odb::dbInst_create $block $master clock_balance_$added]
@@ -143,11 +146,13 @@ while 1 {
   incr added
   estimate_parasitics -placement
 }
-puts [format "cts_post: %d buffers ahead of the %s tree, which now arrives %.3f ns before %s" \
-  $added $::env(CLOCK_BALANCE_CLOCK) $gap $::env(CLOCK_BALANCE_REFERENCE)]
-if {$gap - $::env(CLOCK_BALANCE_LEAD) >= $::env(CLOCK_BALANCE_TOLERANCE)} {
-  error "cts_post: $::env(CLOCK_BALANCE_CLOCK) still $gap ns early after $added buffers"
+puts [format "cts_post: %d buffers ahead of the %s tree, which now arrives %.3f ns before %s at the slow corner (%.3f ns at the fast one)" \
+  $added $::env(CLOCK_BALANCE_CLOCK) $gap $::env(CLOCK_BALANCE_REFERENCE) \
+  [expr {[mean_clock_arrival $::env(CLOCK_BALANCE_REFERENCE) fast] - [mean_clock_arrival $::env(CLOCK_BALANCE_CLOCK) fast]}]]
+if {abs($gap) >= $::env(CLOCK_BALANCE_TOLERANCE)} {
+  error "cts_post: $::env(CLOCK_BALANCE_CLOCK) and $::env(CLOCK_BALANCE_REFERENCE) still $gap ns apart after $added buffers"
 }
+source $::env(LAYER_PARASITICS_FILE)
 
 # Legal sites for the new cells
 detailed_placement
