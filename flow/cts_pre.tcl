@@ -24,9 +24,10 @@ foreach inst [$block getInsts] {
 puts "cts_pre: $moved SRAM clock pins moved to $::env(SRAM_CLOCK_NET)"
 
 # Estimates for the tree
-# The layer values price the long clock trunks 30 to 60 ps a stage slower than extraction,
-# which misleads the tree builder's skew and the clk_ctl balance, so both work on estimates
-# from the extraction rules. cts_post.tcl gives the layer values back for repair.
+# The layer values price the long clock trunks up to 80 ps a stage slower than
+# extraction, which misleads the tree builder's skew and the clk_ctl balance, so both work
+# on estimates from the extraction rules. cts_post.tcl gives the layer values back for
+# repair.
 if {![info exists ::env(ESTIMATE_RULES_HOOK)] || ![file exists $::env(ESTIMATE_RULES_HOOK)]} {
   error "cts_pre: no estimate hook (ESTIMATE_RULES_HOOK)"
 }
