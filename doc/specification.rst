@@ -1130,13 +1130,18 @@ The clk tree is built by the flow's tree builder with at most 8 sinks on a
 buffer, as the Liberty fanout limit asks, and a bound of 150 ps on the skew
 that it may spend on timing. clk_ctl gets its own tree, which is far smaller,
 so buffers are put between the clk_ctl port and its tree until the mean
-register arrivals of the two clocks meet at the slow corner. The flow judges
-that on its placement estimates, which read the clk_ctl side 0.16 to 0.19 ns
-earlier against clk than sign-off's extraction of the routed layout does
-(run 013), so it stops with clk_ctl still 0.2 ns early on the estimates. The
-paths between
-the domains are timed as synchronous, and a gap between the trees would turn
-into hold buffers on them.
+register arrivals of the two clocks lie within 0.05 ns of each other at the
+slow corner. The paths between the domains are timed as synchronous, and a gap
+between the trees would turn into hold buffers on them.
+
+Both trees and the balance are judged on wire estimates made from the
+extraction rules with which sign-off extracts, so the balance needs no lead.
+The layer values with which the rest of the flow estimates put up to 80 ps too
+much on each long trunk of the trees, and clk crosses more of those trunks than
+clk_ctl, so they read clk about 0.16 ns later against clk_ctl than extraction
+does (run 015). The estimates from the rules are nominal at both corners. The
+12% that sign-off adds to the wire capacitance at the slow corner, and takes
+off at the fast one, moves the balance by less than 0.03 ns.
 
 The SRAM clock pins are taken off the register tree before it is built. A
 branch of their own starts at the output of the tree's root buffer and runs
@@ -1172,10 +1177,10 @@ holds these targets at the slow and the fast corner.
      - 0.1 ns
      - twice the 50 ps that the constraints already allow between the ports
 
-On sign-off's extraction of run 013 the check measured, at the slow corner, a
-skew of 0.237 ns (clk) and 0.104 ns (clk_ctl), a latest clk register at
-2.109 ns, an SRAM lead of 0.637 ns and clk_ctl 0.050 ns before clk; at the fast
-corner an SRAM lead of 0.189 ns and clk_ctl 0.025 ns before clk. Every target
+On sign-off's extraction of run 015 the check measured, at the slow corner, a
+skew of 0.184 ns (clk) and 0.026 ns (clk_ctl), a latest clk register at
+1.835 ns, an SRAM lead of 0.378 ns and clk_ctl 0.036 ns before clk; at the fast
+corner an SRAM lead of 0.091 ns and clk_ctl 0.028 ns before clk. Every target
 holds.
 
 Power grid
