@@ -40,25 +40,26 @@ its wire capacitance and the delay from its driver's input to the next input, in
 order layer values on placement, on global routes, extraction rules, sign-off's
 extraction:
 
-=====  =====================  =======  ===========================  ==================  ======================  ===============
-Stage  Net                    Driver   Routed (um)                  R (ohm)             C (fF)                  Delay (ps)
-=====  =====================  =======  ===========================  ==================  ======================  ===============
-clk 1  clknet_0_clk           buf_16   1064, M4 725, M5 334         1346/1063/711/745   159/171/116/128         238/219/177/182
-clk 2  clknet_1_0_0_clk       buf_16   828, M4 761, M5 66           1063/751/512/501    135/151/87/97           272/245/181/189
-clk 3  clknet_2_0_0_clk       buf_16   1102, M4 1026, M5 73         1446/1096/690/818   181/200/121/129         251/240/175/184
-clk 4  clknet_3_0__f_clk      buf_16   931, M4 835, M5 94           1251/995/612/688    151/168/99/107          238/229/175/185
-clk 5  clknet_leaf_0_clk      buf_16   1050, M4 370, M5 659         1602/2248/1056/1204 138/171/128/137         211/209/180/190
-ctl 1  clock_balance_net_7    buf_2    1.4, M2                      165/147/104/41      0.2/2.7/0.3/0.1         98/105/97/97
-ctl 5  clock_balance_net_3    buf_2    4.2, M2                      169/115/106/42      0.7/2.6/0.5/0.5         96/102/95/95
-ctl 8  clock_balance_net_0    buf_2    7.1, M2 4, M3 3              172/115/107/83      1.1/2.6/0.8/1.0         131/140/130/130
-ctl 9  clknet_0_clk_ctl       buf_16   668, M4 534, M5 132          877/639/443/432     105/113/75/70           184/176/153/151
-ctl 10 clknet_1_0_0_clk_ctl   buf_16   683, M4 502, M5 179          872/697/444/594     103/111/77/88           206/190/153/160
-ctl 11 clknet_2_0__f_clk_ctl  buf_16   202, M4 186                  463/430/245/330     33/39/23/27             157/154/128/138
-ctl 12 clknet_leaf_1_clk_ctl  buf_16   888, M4 714, M5 147          1349/1436/781/852   139/158/107/120         152/156/140/146
-=====  =====================  =======  ===========================  ==================  ======================  ===============
+======  =====================  =======  ===========================  ===================  ======================  ===============
+Stage   Net                    Driver   Routed (um)                  R (ohm)              C (fF)                  Delay (ps)
+======  =====================  =======  ===========================  ===================  ======================  ===============
+clk 1   clknet_0_clk           buf_16   1064, M4 725, M5 334         1346/1063/711/745    159/171/116/128         238/219/177/182
+clk 2   clknet_1_0_0_clk       buf_16   828, M4 761, M5 66           1063/751/512/501     135/151/87/97           272/245/181/189
+clk 3   clknet_2_0_0_clk       buf_16   1102, M4 1026, M5 73         1446/1096/690/818    181/200/121/129         251/240/175/184
+clk 4   clknet_3_0__f_clk      buf_16   931, M4 835, M5 94           1251/995/612/688     151/168/99/107          238/229/175/185
+clk 5   clknet_leaf_0_clk      buf_16   1050, M4 370, M5 659         1602/2248/1056/1204  138/171/128/137         211/209/180/190
+ctl 1   clock_balance_net_7    buf_2    1.4, M2                      165/147/104/41       0.2/2.7/0.3/0.1         98/105/97/97
+ctl 5   clock_balance_net_3    buf_2    4.2, M2                      169/115/106/42       0.7/2.6/0.5/0.5         96/102/95/95
+ctl 8   clock_balance_net_0    buf_2    7.1, M2 4, M3 3              172/115/107/83       1.1/2.6/0.8/1.0         131/140/130/130
+ctl 9   clknet_0_clk_ctl       buf_16   668, M4 534, M5 132          877/639/443/432      105/113/75/70           184/176/153/151
+ctl 10  clknet_1_0_0_clk_ctl   buf_16   683, M4 502, M5 179          872/697/444/594      103/111/77/88           206/190/153/160
+ctl 11  clknet_2_0__f_clk_ctl  buf_16   202, M4 186                  463/430/245/330      33/39/23/27             157/154/128/138
+ctl 12  clknet_leaf_1_clk_ctl  buf_16   888, M4 714, M5 147          1349/1436/781/852    139/158/107/120         152/156/140/146
+======  =====================  =======  ===========================  ===================  ======================  ===============
 
-The other stages of both paths (leaf nets under 400 um, clock gates and the other five
-balance buffers) differ by less than 10 ps between the estimates and the extraction. The
+The other stages of both paths (the ports' nets, the clock gates, the trees behind
+them and the other five balance buffers) differ by 12 ps at most between the layer values
+and the extraction. The
 whole clk path reads 2.290 ns on the layer values against 1.976 ns extracted, and the
 clk_ctl path 2.064 ns against 1.927 ns.
 
