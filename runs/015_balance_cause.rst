@@ -58,10 +58,9 @@ ctl 12  clknet_leaf_1_clk_ctl  buf_16   888, M4 714, M5 147          1349/1436/7
 ======  =====================  =======  ===========================  ===================  ======================  ===============
 
 The other stages of both paths (the ports' nets, the clock gates, the trees behind
-them and the other five balance buffers) differ by 12 ps at most between the layer values
-and the extraction. The
-whole clk path reads 2.290 ns on the layer values against 1.976 ns extracted, and the
-clk_ctl path 2.064 ns against 1.927 ns.
+them and the other five balance buffers) differ by 12 ps at most between the layer
+values and the extraction. The whole clk path reads 2.290 ns on the layer values against
+1.976 ns extracted, and the clk_ctl path 2.064 ns against 1.927 ns.
 
 Cause
 -----
@@ -84,8 +83,9 @@ and the gap within 0.025 ns. What remains is the corner scale. Sign-off extracts
 and scales the wire capacitance by 1.12 at slow and 0.88 at fast. The tool's forecast
 has a single rules model for every corner, so it is nominal at both. At slow it leaves
 the clk registers 0.050 ns and the clk_ctl registers 0.025 ns early on average, so it
-reads the gap 0.024 ns small at slow and 0.020 ns large at fast on this layout. Values given with ``set_layer_rc -fitted`` after the rules are ignored, and a
-second rules model is not taken per corner either (both tried in trace sessions).
+reads the gap 0.024 ns small at slow and 0.020 ns large at fast on this layout. Values
+given with ``set_layer_rc -fitted`` after the rules are ignored, and a second rules model
+is not taken per corner either (both tried in trace sessions).
 
 Fix
 ---
@@ -100,9 +100,9 @@ capacitance. CLOCK_BALANCE_LEAD is removed.
 
 A first build (015a) used the rules for the balance alone and left the tree on the layer
 values. It also passed, with 8 balance buffers and the means 0.053 ns apart at slow, but
-the clk skew came out at 0.248 ns against the limit of 0.25 ns. With the tree on the same
-estimates the builder no longer spends buffers on trunk delay that extraction does not
-show, the latest clk register arrives 0.29 ns sooner and the clk skew falls to 0.184 ns.
+the clk skew came out at 0.248 ns against the limit of 0.25 ns. With the tree built on the
+same estimates, the latest clk register arrives 0.29 ns sooner and the clk skew falls to
+0.184 ns.
 The SRAM branch is unchanged, so its lead on the shorter clk tree falls from 0.67 ns
 (015a) to 0.38 ns at slow, still inside 0.3 to 0.8 ns.
 
