@@ -31,6 +31,7 @@ step flow make ci-flow THREADS="$THREADS"
 step equivalence make equivalence THREADS="$THREADS"
 step early make early THREADS="$THREADS"
 step floorplan make check-floorplan THREADS="$THREADS"
+step current-density-cases make current-density-cases
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -30,12 +30,17 @@ step() {
 step layout make layout THREADS="$THREADS"
 
 # Sign-off command
+# Its supply sources are committed, so they must be those of the layout just built.
+step power-sources bash -c "make power-sources POWER_SOURCES=build/power_sources.toml THREADS=$THREADS && cmp build/power_sources.toml signoff/sussex_dmc.sources.toml"
 step signoff signoff run signoff/sussex_dmc.toml -j "$THREADS" --out build/signoff/sussex_dmc
 
 # Own checks
 step floorplan make check-floorplan CHECK_LAYOUT=3_place THREADS="$THREADS"
 step clocks make check-clocks CHECK_LAYOUT=6_final SPEF_DIR=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
 step hold-buffers make check-hold-buffers CHECK_LAYOUT=6_final THREADS="$THREADS"
+step trees make check-trees SPEF_DIR=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
+step trees-cases make check-trees-cases THREADS="$THREADS"
+step current-density make check-current-density IR_DIR=build/signoff/sussex_dmc/ir
 step scan-shift make scan-shift LAYOUT=6_final
 step reset-x-rtl make reset-x
 step reset-x-netlist make reset-x NETLIST_LAYOUT=6_final
