@@ -240,3 +240,6 @@ LAYOUT ?= 3_place
 layout-script:
 	LAYOUT_DB=$(RESULTS)/$(LAYOUT).odb SDC_FILE=$(SDC) $(PNR_RUN) $(SCRIPT)
 .PHONY: layout-script
+
+# B-stepping ECO on the routed base (make eco)
+include flow/eco.mk

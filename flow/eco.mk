@@ -1,0 +1,111 @@
+# B-stepping ECO on the routed base and its own checks
+
+# ECO settings
+# Where the base fails, repair keeps 5% of each slew limit and 20 ps of hold slack in hand,
+# for the nets that it changes, which are timed on estimates until they are routed and
+# extracted again. Hold repair runs where the worst hold slack is under that margin.
+export ECO_SLEW_MARGIN = 5
+export ECO_HOLD_MARGIN = 0.02
+ECO_HOLD_BUFFER_SHARE = 8.0
+ECO_SDC = constraints/sussex_dmc_eco.sdc
+ECO_VARIANT = eco
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sussex_dmc/$(ECO_VARIANT)
+ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/sussex_dmc/$(ECO_VARIANT)
+ECO_LOGS = $(WORK)/logs/ihp-sg13g2/sussex_dmc/$(ECO_VARIANT)
+ECO_CORNERS = slow slow_1p08V_125C fast fast_1p32V_m40C
+ECO_INPUTS = flow/eco.tcl flow/load_timing.tcl flow/parasitics.tcl flow/fastroute.tcl $(ECO_SDC) $(SDC)
+
+# Sign-off's extraction of the base layout
+# The ECO times the base on the SPEF that a sign-off run of signoff/sussex_dmc.toml wrote
+# for it (make eco-extraction). It must be of this very layout, which the run's own copy
+# of the DEF shows.
+ECO_BASE_SIGNOFF ?= build/signoff/sussex_dmc
+ECO_SPEF_DIR ?= $(ECO_BASE_SIGNOFF)/parasitics
+ECO_SPEF_FILES = $(foreach name,$(filter-out slow fast,$(ECO_CORNERS)),$(ECO_SPEF_DIR)/$(name).spef)
+ECO_SPEF_LAYOUT = $(ECO_SPEF_DIR)/../layout/final.def
+
+.PHONY: eco eco-inputs eco-extraction eco-cases
+eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+
+eco-inputs: $(WORK)/sussex_dmc_final.def
+	@for spef in $(ECO_SPEF_FILES); do \
+	  test -f $$spef || { echo "eco: no sign-off extraction $$spef (make eco-extraction writes it)"; exit 1; }; \
+	done
+	@cmp -s $(ECO_SPEF_LAYOUT) $< || { echo "eco: the extraction in $(ECO_SPEF_DIR) is not of the base layout $<"; exit 1; }
+	@echo "eco: extraction in $(ECO_SPEF_DIR) is of the base layout $<"
+
+eco-extraction: $(WORK)/sussex_dmc_final.def
+	signoff run signoff/sussex_dmc.toml --only parasitics -j $(THREADS) --out $(ECO_BASE_SIGNOFF)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_INPUTS) $(wildcard $(ECO_SPEF_FILES)) | eco-inputs
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	LAYOUT_DB=$(RESULTS)/6_final.odb SDC_FILE=$(ECO_SDC) CLOCK_TREE_BUILT=1 \
+	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) SPEF_CORNERS="$(ECO_CORNERS)" ECO_REPORTS=$(ECO_REPORTS) \
+	  ECO_DB=$(ECO_RESULTS)/6_1_fill.odb.new ECO_SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc \
+	  $(PNR_RUN) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -30 $(ECO_LOGS)/eco.log; exit 1; }
+	@grep '^ECO:' $(ECO_LOGS)/eco.log
+	mv $@.new $@
+
+# Final views of the ECO, as the base flow writes its own
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
+
+# Bad inputs of the ECO's own checks (tests/cases): an extraction of another layout must
+# stop the ECO, and too many hold buffers must fail the ECO's share
+eco-cases: $(WORK)/sussex_dmc_final.def
+	@status=0; \
+	for case in tests/cases/eco_*.tcl; do \
+	  name=$$(basename $$case .tcl); mkdir -p build/eco_cases; \
+	  $(call check_case,$$case,$(MAKE) --no-print-directory eco-check-hold-buffers CHECK_CASE=$$case,build/eco_cases/$$name.log); \
+	done; \
+	for case in tests/cases/eco_*.def; do \
+	  name=$$(basename $$case .def); \
+	  rm -rf build/eco_cases/$$name; \
+	  mkdir -p build/eco_cases/$$name/layout build/eco_cases/$$name/parasitics; \
+	  cp $$case build/eco_cases/$$name/layout/final.def; \
+	  for spef in $(ECO_SPEF_FILES); do ln -s $(abspath $$spef) build/eco_cases/$$name/parasitics/; done; \
+	  $(call check_case,$$case,$(MAKE) --no-print-directory eco-inputs ECO_SPEF_DIR=build/eco_cases/$$name/parasitics,build/eco_cases/$$name.log); \
+	done; exit $$status
+
+# Own checks on the ECO layout (ECO_LAYOUT), or with ECO_LAYOUT=$(RESULTS)/6_final.odb on
+# the base against the ECO's limits. ECO_CHECK_SPEF names sign-off's extraction of the same
+# layout, by default that of the ECO's sign-off run.
+ECO_LAYOUT ?= $(ECO_RESULTS)/6_final.odb
+ECO_SIGNOFF ?= build/signoff_eco
+ECO_CHECK_SPEF ?= $(ECO_SIGNOFF)/parasitics
+ECO_SIGNOFF_ONLY ?=
+.PHONY: eco-signoff eco-check-hold-buffers eco-check-clocks eco-report-paths eco-scan-shift eco-reset-x eco-equivalence
+
+eco-signoff: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/sussex_dmc_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF) $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY))
+
+eco-check-hold-buffers:
+	LAYOUT_DB=$(ECO_LAYOUT) CHECK_CASE=$(CHECK_CASE) CHECK_HOLD_BUFFER_SHARE=$(ECO_HOLD_BUFFER_SHARE) \
+	  $(PNR_RUN) flow/check_hold_buffers.tcl
+
+eco-check-clocks:
+	@test -d $(ECO_CHECK_SPEF) || { echo "eco: no sign-off extraction in $(ECO_CHECK_SPEF)"; exit 1; }
+	LAYOUT_DB=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) CHECK_CASE=$(CHECK_CASE) CLOCK_TREE_BUILT=1 \
+	  SPEF_DIR=$(ECO_CHECK_SPEF) SPEF_CORNERS="$(ECO_CORNERS)" $(PNR_RUN) flow/check_clocks.tcl
+
+eco-report-paths:
+	@test -d $(ECO_CHECK_SPEF) || { echo "eco: no sign-off extraction in $(ECO_CHECK_SPEF)"; exit 1; }
+	LAYOUT_DB=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) SIGNOFF_MODE=$(or $(MODE),func) CLOCK_TREE_BUILT=1 \
+	  SPEF_DIR=$(ECO_CHECK_SPEF) SPEF_CORNERS="$(ECO_CORNERS)" \
+	  SRAM_PINS="*u_macro/*" $(PNR_RUN) flow/report_paths.tcl
+
+eco-scan-shift:
+	$(SCAN_RUN) $(ECO_LAYOUT) $(CHECK_DIR)/scan_$(ECO_VARIANT)
+
+eco-reset-x:
+	RESET_X_LAYOUT=$(ECO_LAYOUT) $(RESET_X_RUN) $(CHECK_DIR)/reset_x_$(ECO_VARIANT)
+
+eco-equivalence:
+	$(EQUIV_RUN) $(ECO_LAYOUT) build/equivalence_$(ECO_VARIANT) $(RQ_DEPTH) $(SYNTH_DIR)/stages
