@@ -1318,7 +1318,79 @@ they are, keeps setup met, and is proved equivalent to the unchanged RTL. The
 base is built for it: repair aims at 0.75 ns on most nets, and rows near the
 SRAM inputs and the west port registers keep room for delay cells.
 
-The ECO's constraints keep the base's structure. Paths between clk and clk_ctl
-carry the 50 ps allowed arrival difference of the two clock ports on top of
-the ECO's uncertainty in both directions, so their hold uncertainty becomes
-110 ps and their setup uncertainty 270 ps.
+Constraints
+-----------
+
+The ECO's constraints (``constraints/sussex_dmc_eco.sdc``) read the base
+constraints unchanged in every mode and then tighten them. Everything else,
+setup uncertainty and budgets included, is the base's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - constraint
+     - base
+     - ECO
+     - reason
+   * - hold uncertainty, each clock
+     - 40 ps
+     - 60 ps
+     - aging over the longer mission profile
+   * - hold uncertainty between clk and clk_ctl
+     - 90 ps
+     - 110 ps
+     - the 50 ps allowed between the clock ports stays on top of the 60 ps
+   * - hold uncertainty at the SRAM clock pins, flow only
+     - 90 ps
+     - 110 ps
+     - 20 ps over the uncertainty and 30 ps for the gap between estimated and
+       extracted wires, as in the base
+   * - max transition
+     - 1.0 ns
+     - 0.75 ns
+     - the B stepping's limit, which the base flow already repairs to
+
+Procedure
+---------
+
+``make eco`` runs on the base's ``6_final.odb`` and on sign-off's extraction
+of that same layout (``ECO_BASE_SIGNOFF``, by default the sign-off run that
+``make signoff`` writes, or ``make eco-extraction``). It stops when the SPEF
+files are missing or when the run's copy of the layout is not the base's DEF.
+The script times the base at both corners on that extraction, with the ECO's
+constraints in the flow's mode, in which scan_en is free so that shift paths
+are timed too. The cells and nets of the clock trees and the registers are
+kept as they are.
+
+Transition repair runs only where a slew, capacitance or fanout limit fails,
+and then keeps 5% of each limit in hand. Hold repair runs only where the worst
+hold slack is under 20 ps, and then repairs to 20 ps. Both margins are for the
+nets that repair changes, which are timed on their global routes until they
+are routed and extracted again. New and resized cells are legalized with every
+other cell locked. Each net whose pins changed, or whose cells changed or
+moved, loses its wires and is routed again, with antenna repair until clean;
+every other wire stays. The rows are filled again, and the database, DEF and
+GDS are written under ``build/flow/results/ihp-sg13g2/sussex_dmc/eco``.
+
+No RTL or test change is needed for the B stepping. A change that turns out to
+be needed goes into eco/ as a patch that make applies to a copy.
+
+Sign-off and checks
+-------------------
+
+``signoff/sussex_dmc_eco.toml`` includes the same locked limits, times every
+mode with the ECO's constraints and holds both clocks to a 60 ps hold
+uncertainty. Its frozen table starts from the base's DEF and keeps ports,
+logic (sizes and buffers may differ), clock tree, pins, pin order and outline.
+The macros are fixed in the base, and the script stops if a fixed cell moves.
+Its goals bound cells added and resized to 1,500 and cells moved to 300.
+
+The project's own checks run on the ECO database as on the base: hold buffers
+against the 8% share (``make eco-check-hold-buffers``), the clock targets of
+Clock trees (``make eco-check-clocks``), the scan shift through every chain
+(``make eco-scan-shift``), the four-state reset check (``make eco-reset-x``)
+and equivalence with the RTL (``make eco-equivalence``).
+
+On the base of run 013, which meets every B-stepping limit (run 019), the first
+ECO changed nothing, and its layout equals the base's (run 020).
