@@ -13,7 +13,7 @@ ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sussex_dmc/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/sussex_dmc/$(ECO_VARIANT)
 ECO_LOGS = $(WORK)/logs/ihp-sg13g2/sussex_dmc/$(ECO_VARIANT)
 ECO_CORNERS = slow slow_1p08V_125C fast fast_1p32V_m40C
-ECO_INPUTS = flow/eco.tcl flow/load_timing.tcl flow/parasitics.tcl flow/fastroute.tcl $(ECO_SDC) $(SDC)
+ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/load_timing.tcl flow/parasitics.tcl flow/fastroute.tcl $(ECO_SDC) $(SDC)
 
 # Sign-off's extraction of the base layout
 # The ECO times the base on the SPEF that a sign-off run of signoff/sussex_dmc.toml wrote
@@ -70,7 +70,7 @@ eco-cases: $(WORK)/sussex_dmc_final.def
 	  rm -rf build/eco_cases/$$name; \
 	  mkdir -p build/eco_cases/$$name/layout build/eco_cases/$$name/parasitics; \
 	  cp $$case build/eco_cases/$$name/layout/final.def; \
-	  for spef in $(ECO_SPEF_FILES); do ln -s $(abspath $$spef) build/eco_cases/$$name/parasitics/; done; \
+	  for spef in $(abspath $(ECO_SPEF_FILES)); do ln -s $$spef build/eco_cases/$$name/parasitics/; done; \
 	  $(call check_case,$$case,$(MAKE) --no-print-directory eco-inputs ECO_SPEF_DIR=build/eco_cases/$$name/parasitics,build/eco_cases/$$name.log); \
 	done; exit $$status
 
