@@ -1,5 +1,5 @@
 #!/bin/bash
-# Sign-off of the level: the layout to GDS, the sign-off command, and the project's own checks
+# Sign-off of the level and its ECO: the layouts to GDS, the sign-off command, and the project's own checks
 cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
@@ -48,6 +48,18 @@ step reset-x-netlist make reset-x NETLIST_LAYOUT=6_final
 # Reports and hand-off views on the sign-off run's extraction
 step report-paths make report-paths SPEF_DIR=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
 step handoff make handoff SPEF_SIGNOFF=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
+
+# B-stepping ECO on the routed base, its sign-off and its own checks
+ECO_SIGNOFF=build/signoff/sussex_dmc_eco
+step eco make eco THREADS="$THREADS"
+step eco-signoff make eco-signoff ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
+step eco-hold-buffers make eco-check-hold-buffers THREADS="$THREADS"
+step eco-clocks make eco-check-clocks ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
+step eco-report-paths make eco-report-paths ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
+step eco-scan-shift make eco-scan-shift
+step eco-reset-x make eco-reset-x
+step eco-equivalence make eco-equivalence THREADS="$THREADS"
+step eco-cases make eco-cases THREADS="$THREADS"
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
