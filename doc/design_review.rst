@@ -200,6 +200,76 @@ Second review
        the mean register arrivals of the two trees 0.050 ns apart. Passed for
        the base; the ECO not yet run.
 
+Base closure review
+===================
+
+The routed base of run 013 met every limit, and was then read as a hand-off
+would be read. Each row is a place where a figure was not yet earned by a
+planned cause, or where the chip would have met a surprise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR1
+     - The locked limits gained the outline (4,281,000 um2 at most), the first
+       R beat (6 cycles) and the critical read wait (40 cycles) as goals, and
+       took the measured 57,000 cells as the planned size. A copy of the older
+       limits fails the lock check.
+     - medium
+     - The limits are copied unchanged into ``signoff/``, and the
+       specification and README give the new size figures.
+     - ``signoff run --only lock,design,bench`` (lock, design and bench pass,
+       critical wait 16, first beat 6); run 018 for the outline.
+   * - CR2
+     - Detailed routing started with 69 tracks of global-route overflow and
+       103 congested edges after the routing stage's repairs, all at the pick
+       logic, whose gates have 1.5 times the pins per area of the rest. With
+       another placement draw the same cluster overflowed by 300.
+     - medium
+     - Padding for the fan-in of the scheduler and timing-unit registers,
+       swelling in placement to 90% of the tracks, and a Metal2 and Metal3
+       derating sized by pin access and the grid's via stacks.
+     - Run 014 (three draws: 0, 0 and 0 tracks at the first global route),
+       run 018 (0 overflow at every global route of the release flow).
+   * - CR3
+     - Sign-off fed the grid over the whole TopMetal1 pin shapes, which hides
+       the drop along the straps between the chip's feed points.
+     - medium
+     - The sources are the crossings with an assumed chip TopMetal2 grid (10 um
+       straps, a VDD and a VSS every 100 um), written from the layout, and an
+       own check reads the current density against the LEF's limits.
+     - Run 017, run 018 (``ir`` and ``make check-current-density``).
+   * - CR4
+     - scan_en reached its 12,137 pins through a repair-built tree up to 21
+       cells deep, which no sign-off mode times, and the core reset reached its
+       farthest flop through 22 cells.
+     - medium
+     - Both resets and scan_en are built as buffer trees (fanout 8) before
+       global routing. The specification gives scan_en 3.5 ns to settle and
+       the resets 6.0 and 13.3 ns to release, and an own check measures them.
+     - Run 016, run 018 (``make check-trees`` and its bad input).
+   * - CR5
+     - The clk_ctl branch was balanced 0.2 ns early on the flow's estimates,
+       a lead that was found by trial, not derived.
+     - low
+     - The trees and the balance are judged on estimates from sign-off's own
+       extraction rules, which the trace showed to be the cause (long clock
+       trunks read up to 80 ps a stage slow on the layer values). No lead.
+     - Run 015, run 018 (``make check-clocks``).
+   * - CR6
+     - The README named a milestone, and its figures came from a layout that
+       the closure changes replace.
+     - low
+     - The README gives the closed and open items with the commit of the
+       figures, and runs/ records the clean rebuild.
+     - Run 018 (``make signoff`` from a clean checkout).
+
 Status of the covering runs
 ===========================
 

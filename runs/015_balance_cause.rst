@@ -114,9 +114,9 @@ Build and measurements
 ----------------------
 
 The layout was rebuilt from the committed sources with ``make layout THREADS=4``. The
-change to ``tools/flow.mk`` reran synthesis with 4 threads, which gave 56,774 cells
-against 56,763 in run 013. We have not checked whether the thread count explains the
-difference. The clock-tree stage reported:
+change to ``tools/flow.mk`` reran synthesis with 4 threads. Its report counts 56,774
+cells, the 11 SRAMs included, which sign-off counts as 56,763 standard cells as in run
+013, and the netlist is the same as run 013's. The clock-tree stage reported:
 
 ::
 

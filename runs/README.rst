@@ -23,6 +23,13 @@ Run                   Stage reached                WNS (ns)                 TNS 
 011 macro channels    detailed routing             not recorded             n/a       not recorded   215 (adjusted capacity)     0    n/a
 012 first signoff     sign-off, full3 passed       +0.625                   0.0       +0.054         139 (adjusted capacity)     0    1389968
 013 clock balance     sign-off, full5 passed       +0.640                   0.0       +0.067         69 (adjusted capacity)      0    1389698
+014 route overflow    detailed routing             +0.356 (flow estimate)   0.0       +0.027         0 (adjusted capacity)       0    n/a
+015 balance cause     sign-off, three groups       +0.688                   0.0       +0.063         not recorded                0    n/a
+016 signal trees      sign-off, four groups        +0.695                   0.0       +0.065         120 (adjusted capacity)     0    n/a
+017 IR feed           sign-off, ir only            n/a                      n/a       n/a            n/a                         n/a  n/a
+018 base closure      make signoff, clean clone    +0.662                   0.0       +0.062         0 (adjusted capacity)       0    1393985
+019 ECO before        base of 013, B limits        +0.640                   0.0       +0.047         n/a                         n/a  n/a
+020 ECO first         ECO on the base of 013       +0.640                   0.0       +0.047         n/a                         n/a  n/a
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
 
 From run 011 on, the area is the cell area of the routed layout; before it, the design

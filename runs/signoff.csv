@@ -2,16 +2,16 @@ name,figure,value
 sussex_dmc,bench_critical_wait_max,16
 sussex_dmc,bench_first_beat_latency_max,6
 sussex_dmc,bench_sustained_pct,83
-sussex_dmc,cell_area_um2,1.3897e+06
+sussex_dmc,cell_area_um2,1.39399e+06
 sussex_dmc,core_area_um2,4.18874e+06
 sussex_dmc,die_area_um2,4.28074e+06
 sussex_dmc,excepted_endpoints,17290
 sussex_dmc,exceptions,8
-sussex_dmc,hold_slack_ns,0.067357
+sussex_dmc,hold_slack_ns,0.062231
 sussex_dmc,max_delays_ns,7.299
 sussex_dmc,period_ns,7.299
-sussex_dmc,power_mw,75.9409
-sussex_dmc,setup_slack_ns,0.639674
+sussex_dmc,power_mw,76.2539
+sussex_dmc,setup_slack_ns,0.661934
 sussex_dmc,synth_cells,56763
 sussex_dmc,timed_endpoints,100945
-sussex_dmc,wire_length_um,5.76109e+06
+sussex_dmc,wire_length_um,5.98816e+06
