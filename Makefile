@@ -237,24 +237,63 @@ clean-flow:
 FORCE:
 
 # Hand-off views of the routed level: GDS, LEF, Liberty and SPEF at each corner, netlist,
-# constraints and pin order. The Liberty views are timed on the SPEF of the sign-off run on
-# the same layout (SPEF_SIGNOFF), which are handed over as they are.
+# resolved constraints of each mode and pin order. The views are timed on the SPEF of the
+# sign-off run on the same layout, which are handed over as they are, and that run's copy
+# of the layout must match the layout's DEF. Each resolved SDC is then read back in a
+# plain STA session, which must find the clocks and port budgets of its mode.
+# $(call handoff_views,results,DEF,constraints,SPEF folder,output folder)
 HANDOFF = build/handoff
+HANDOFF_CORNERS = slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C
+HANDOFF_MODES = func shift capture
 SPEF_SIGNOFF ?= build/signoff/sussex_dmc/parasitics
-handoff: $(RESULTS)/6_final.gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	for corner in slow fast typ; do \
-	  LAYOUT_DB=$(RESULTS)/6_final.odb SDC_FILE=$(SDC) SPEF_DIR=$(SPEF_SIGNOFF) VIEW_CORNER=$$corner \
-	    VIEW_DIR=$(HANDOFF) VIEW_REMOVE_CELLS="$(FILL_CELLS)" $(PNR_RUN) flow/write_views.tcl || exit 1; \
+define handoff_views
+	@for file in $(1)/6_final.odb $(1)/6_final.gds $(2) \
+	  $(foreach name,$(filter-out slow typ fast,$(HANDOFF_CORNERS)),$(4)/$(name).spef); do \
+	  test -f $$file || { echo "handoff: no $$file"; exit 1; }; done
+	@grep -v "^#" $(2) | cmp -s - $(4)/../layout/final.def || \
+	  { echo "handoff: the extraction in $(4) is not of the layout $(2)"; exit 1; }
+	rm -rf $(5)
+	mkdir -p $(5)
+	set -- $(HANDOFF_CORNERS); while [ $$# -gt 0 ]; do \
+	  LAYOUT_DB=$(1)/6_final.odb SDC_FILE=$(3) SPEF_DIR=$(4) VIEW_CORNER=$$1 VIEW_DIR=$(5) \
+	    VIEW_REMOVE_CELLS="$(FILL_CELLS)" $(PNR_RUN) flow/write_views.tcl > $(5)/views_$$1.log 2>&1 || \
+	    { tail -20 $(5)/views_$$1.log; exit 1; }; \
+	  cp $(4)/$$2.spef $(5)/sussex_dmc_$$1.spef; shift 2; done
+	for mode in $(HANDOFF_MODES); do \
+	  LAYOUT_DB=$(1)/6_final.odb SDC_FILE=$(3) SPEF_DIR=$(4) SIGNOFF_MODE=$$mode \
+	    RESOLVED_SDC=$(5)/sussex_dmc_$$mode.sdc $(PNR_RUN) flow/resolve_sdc.tcl > $(5)/resolve_$$mode.log 2>&1 || \
+	    { tail -20 $(5)/resolve_$$mode.log; exit 1; }; \
+	  grep '^Resolve:' $(5)/resolve_$$mode.log; \
 	done
-	cp $(SPEF_SIGNOFF)/slow_1p08V_125C.spef $(HANDOFF)/sussex_dmc_slow.spef
-	cp $(SPEF_SIGNOFF)/fast_1p32V_m40C.spef $(HANDOFF)/sussex_dmc_fast.spef
-	cp $(SPEF_SIGNOFF)/typ_1p20V_25C.spef $(HANDOFF)/sussex_dmc_typ.spef
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/sussex_dmc.gds
-	cp $(SDC) flow/pin_order.txt $(HANDOFF)/
-	ls -l $(HANDOFF)
-.PHONY: handoff
+	cp $(1)/6_final.gds $(5)/sussex_dmc.gds
+	cp flow/pin_order.txt $(5)/
+	status=0; for mode in $(HANDOFF_MODES); do \
+	  ( $(call read_back,$(5),$$mode,$(5)/sussex_dmc_$$mode.sdc,$(5)/read_back_$$mode.log) ) || status=1; \
+	done; exit $$status
+	ls -l $(5)
+endef
+
+# Read-back in a fresh session on the kit's slow Liberty, the handed-over netlist and slow SPEF
+# $(call read_back,hand-off folder,mode,SDC,log)
+READ_BACK_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+read_back = CHECK_LIBS="$(READ_BACK_LIBS)" CHECK_NETLIST=$(1)/sussex_dmc.v CHECK_SPEF=$(1)/sussex_dmc_slow.spef \
+  CHECK_MODE=$(2) CHECK_SDC=$(3) CHECK_LOG=$(4) sta -no_init -no_splash -exit flow/check_handoff_sdc.tcl > $(4) 2>&1; \
+  result=$$?; grep '^Read-back:' $(4); exit $$result
+
+handoff: $(RESULTS)/6_final.gds $(WORK)/sussex_dmc_final.def
+	$(call handoff_views,$(RESULTS),$(WORK)/sussex_dmc_final.def,$(SDC),$(SPEF_SIGNOFF),$(HANDOFF)/base)
+
+# Read-back of the base's func SDC with the bad inputs of tests/cases, each a sed script
+# that must make the check fail with the text of its "Fails with:" line
+handoff-cases:
+	@test -f $(HANDOFF)/base/sussex_dmc_func.sdc || { echo "handoff-cases: no $(HANDOFF)/base/sussex_dmc_func.sdc (make handoff)"; exit 1; }
+	@mkdir -p build/handoff_cases; status=0; \
+	for case in tests/cases/handoff_sdc_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  sed -f $$case $(HANDOFF)/base/sussex_dmc_func.sdc > build/handoff_cases/$$name.sdc; \
+	  $(call check_case,$$case,( $(call read_back,$(HANDOFF)/base,func,build/handoff_cases/$$name.sdc,build/handoff_cases/$$name.check.log) ),build/handoff_cases/$$name.log); \
+	done; exit $$status
+.PHONY: handoff handoff-cases
 
 # Sign-off: the level rebuilt to GDS, the sign-off command and the project's own checks
 .PHONY: signoff

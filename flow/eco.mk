@@ -109,3 +109,10 @@ eco-reset-x:
 
 eco-equivalence:
 	$(EQUIV_RUN) $(ECO_LAYOUT) build/equivalence_$(ECO_VARIANT) $(RQ_DEPTH) $(SYNTH_DIR)/stages
+
+# Hand-off views of the ECO layout, as make handoff writes those of the base, on the SPEF of
+# the ECO's own sign-off run (ECO_SIGNOFF)
+ECO_HANDOFF_SPEF ?= $(ECO_CHECK_SPEF)
+.PHONY: handoff-eco
+handoff-eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+	$(call handoff_views,$(ECO_RESULTS),$(ECO_RESULTS)/6_final.def,$(ECO_SDC),$(ECO_HANDOFF_SPEF),$(HANDOFF)/eco)

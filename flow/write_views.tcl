@@ -10,14 +10,17 @@ foreach macro $::env(SRAM_MACROS) {
   read_liberty $view
 }
 read_db $::env(LAYOUT_DB)
+
+# Sign-off's extraction of this layout at this corner
+# Read ahead of the constraints, so that the port budgets pick their reference registers
+# on the extracted tree, as the resolved constraints do.
+read_spef [file join $::env(SPEF_DIR) $corner_name.spef]
+
 set ::clock_tree_built 1
 set ::SDC_TIMING_VIEW 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-
-# Sign-off's extraction of this layout at this corner
-read_spef [file join $::env(SPEF_DIR) $corner_name.spef]
 
 write_timing_model -library_name sussex_dmc_$corner $out/sussex_dmc_$corner.lib
 if {$corner eq "typ"} {
