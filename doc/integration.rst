@@ -41,13 +41,14 @@ paths, and 0.11 ns for hold after the ECO.
 In scan shift both clock ports run at 25 MHz (40 ns).
 
 The port budgets count from the mean clock arrival at the block's registers,
-so the chip sees the block's tree latency in every port timing. In the routed
-layout of run 013, on sign-off's extraction, the clk registers see 1.87 to
-2.11 ns (mean 1.98 ns) at the slow corner and 0.83 to 0.91 ns (mean 0.87 ns)
-at the fast corner, and the clk_ctl registers' means lie 0.05 ns and 0.03 ns
-before those. The SRAMs are clocked 0.64 ns ahead of the registers at the slow
-corner and 0.19 ns at the fast one, which stays inside the block. The
-hand-off's Liberty views (``make handoff``) carry these latencies.
+so the chip sees the block's tree latency in every port timing. On the routed
+layout of run 018, on sign-off's extraction, the mean register arrival of clk is
+1.913 ns at the slow corner and 0.871 ns at the fast corner, and that of clk_ctl
+is 1.912 ns and 0.836 ns, as ``make handoff`` prints them. In the layout of run
+013 the clk registers spread from 1.87 to 2.11 ns at the slow corner and from
+0.83 to 0.91 ns at the fast one. The SRAMs are clocked ahead of the registers,
+which stays inside the block. The hand-off's Liberty views and resolved
+constraints carry these latencies.
 
 Resets
 ======
@@ -236,9 +237,10 @@ drop in the chip's TopMetal2 grid, its rings, the package and the supply come on
 top of it, and the chip's budget for the path to the crossings is its own limit
 less 36 mV on each rail.
 
-In run 017, sign-off fed the routed layout at the 565 VDD and 568 VSS crossings
-of the grid above, with the VDD strap centres 25 um above the block's south edge,
-and measured 0.92 mV (0.08%) on VDD and 1.09 mV (0.09%) on VSS. With the chip grid
+In run 018, sign-off fed the routed layout at the crossings of the grid above,
+with the VDD strap centres 25 um above the block's south edge, and measured
+1.05 mV (0.087%) on VDD and 1.03 mV (0.086%) on VSS. In run 017, on the layout
+before the closure, the same grid gave 0.92 mV and 1.09 mV. With the chip grid
 moved north by half a pitch (VDD strap centres 75 um above the south edge, 568
 and 546 crossings) they were 0.91 mV and 1.09 mV, so the drop hardly depends on
 where the chip's grid falls.
@@ -288,3 +290,140 @@ clock or crosses with a lockup latch. A chain load takes 1,493 shift cycles,
 about 60 us at 25 MHz. Every chain ends on a flop with a reset, through a
 buffer of its own, so scan_out is known after reset in functional mode too. In
 functional mode scan_en and test_mode must be held at 0.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the base (A stepping) into
+``build/handoff/base``, and ``make handoff-eco`` those of the B-stepping ECO into
+``build/handoff/eco``, with the same file names. Both are timed on the SPEF of a
+sign-off run on the same layout, and the targets stop when that run's copy of the
+layout differs from the layout handed over. The corners are slow (1.08 V, 125 C),
+typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 40
+
+   * - file
+     - stepping
+     - corner or mode
+     - use
+   * - ``sussex_dmc.gds``
+     - A, B
+     - none
+     - layout with the SRAMs, for the chip's GDS merge
+   * - ``sussex_dmc.lef``
+     - A, B
+     - none
+     - abstract with pins, blockages and the TopMetal1 supply straps, for the chip's
+       floorplan and routing
+   * - ``sussex_dmc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - A, B
+     - each corner, func
+     - timing model of the block, each corner written in a session of its own on
+       that corner's extraction, for chip timing with the block as one cell
+   * - ``sussex_dmc.v``
+     - A, B
+     - none
+     - netlist without fill cells, for flat chip timing and the chip's LVS
+   * - ``sussex_dmc_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - A, B
+     - each corner
+     - sign-off's extraction of the layout, with the netlist for flat timing
+   * - ``sussex_dmc_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - A, B
+     - each mode
+     - the block's constraints, resolved, for flat timing in any STA session
+   * - ``pin_order.txt``
+     - A, B
+     - none
+     - every pin bit with its edge and position, for the abutting PHY and bridge
+
+The project's constraints read a helper of the sign-off command to tie each
+port budget to the mean register arrival, and the chip has no copy of it. The
+handed-over SDC is therefore written by the place-and-route tool after the
+constraints were read on the routed layout with its extraction and the clock
+trees built. The clocks are propagated, and every budget names the register
+clock pin whose arrival lies nearest the mean at both corners as its
+``-reference_pin``. A chip session that reads the netlist and SPEF then times each
+port from that register, exactly as sign-off does. The driving cell is written
+without its library, so the file reads at every corner.
+
+Each resolved SDC is read back in a fresh OpenSTA session on the kit's slow
+Liberty, the handed-over netlist and the slow SPEF. The check fails on a command
+that is not SDC, on a ``source`` line or a name of the helper, on any warning or
+error while the file is read, on a clock with another period, and on a port of
+the AXI4, DFI or AXI4-Lite groups whose delays differ from the budget of its mode
+or lack a reference register. It also takes the external delay from the timer's
+own worst path through each group. The one warning allowed is OpenSTA's 1062 on
+clk_ctl, which has no path from clk inside the block because it is divided
+outside. ``make handoff-cases`` shows the check failing on a budget changed by
+0.1 ns and on a helper line left in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 20 30
+
+   * - stepping
+     - mode
+     - clocks (ns)
+     - budgets, -max (ns)
+     - worst setup slack, slow (ns)
+   * - A
+     - func
+     - 7.299, 14.598
+     - 3.3, 2.9, 7.3
+     - +0.662
+   * - A
+     - capture
+     - 7.299, 14.598
+     - 3.3, 2.9, 7.3
+     - +0.662
+   * - A
+     - shift
+     - 40, 40
+     - 10, 10, 10
+     - +17.953
+   * - B
+     - func
+     - 7.299, 14.598
+     - 3.3, 2.9, 7.3
+     - +0.662
+   * - B
+     - capture
+     - 7.299, 14.598
+     - 3.3, 2.9, 7.3
+     - +0.662
+   * - B
+     - shift
+     - 40, 40
+     - 10, 10, 10
+     - +17.952
+
+The budgets are given for the AXI4, DFI and AXI4-Lite ports in that order, every
+``-min`` delay is 0, and the figures come from the read-back of ``make handoff``
+on the layout of run 018 and of ``make handoff-eco`` on the ECO that ``make eco``
+builds on it. The A-stepping figures equal those of run 018.
+
+Checks left to the chip
+=======================
+
+The block is signed off alone, so the chip must check the following itself.
+
+- The rising edges of clk and clk_ctl that coincide arrive at the block's ports
+  within 50 ps of each other at every corner, and clk_ctl is clk divided by 2 in
+  phase with it.
+- Every path outside the block to and from the AXI4, DFI and AXI4-Lite ports fits
+  its share of the period (3.3 ns, 2.9 ns and 7.3 ns outside, counted from the
+  block's mean register arrival), and holds with the block's 0 ns minimum delays.
+- The chip's TopMetal2 grid over the block is the one assumed under Power, with
+  TopVia2 at every crossing of the same net, and the drop from the supply to the
+  crossings stays within the chip's limit less the block's 36 mV.
+- The antenna rule on the nets that join the block's pins, whose wires outside the
+  block its own check cannot see, and the density rules, which the block's DRC
+  leaves out.
+- LVS and DRC of the merged chip, and crosstalk on the nets at the boundary, which
+  no check of the block measures.
+- The resets are held low while the clocks start, and scan_en and test_mode are
+  held at 0 in functional mode.
