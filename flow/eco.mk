@@ -37,7 +37,12 @@ eco-inputs: $(WORK)/sussex_dmc_final.def
 eco-extraction: $(WORK)/sussex_dmc_final.def
 	signoff run signoff/sussex_dmc.toml --only parasitics -j $(THREADS) --out $(ECO_BASE_SIGNOFF)
 
-$(ECO_RESULTS)/6_1_fill.odb: $(RESULTS)/6_final.odb $(ECO_INPUTS) $(wildcard $(ECO_SPEF_FILES)) | eco-inputs
+# The ECO reruns when the content of its inputs changes: its scripts and settings, the
+# base layout and the extraction it reads.
+$(KEYS)/eco.key: $(WORK)/sussex_dmc_final.def FORCE
+	$(call write_key,cat $(ECO_INPUTS) $<; cat $(ECO_SPEF_FILES) 2>/dev/null | sha256sum)
+
+$(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco.key $(RESULTS)/6_final.odb | eco-inputs
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	LAYOUT_DB=$(RESULTS)/6_final.odb SDC_FILE=$(ECO_SDC) CLOCK_TREE_BUILT=1 \
@@ -78,7 +83,7 @@ eco-cases: $(WORK)/sussex_dmc_final.def
 # the base against the ECO's limits. ECO_CHECK_SPEF names sign-off's extraction of the same
 # layout, by default that of the ECO's sign-off run.
 ECO_LAYOUT ?= $(ECO_RESULTS)/6_final.odb
-ECO_SIGNOFF ?= build/signoff_eco
+ECO_SIGNOFF ?= build/signoff/sussex_dmc_eco
 ECO_CHECK_SPEF ?= $(ECO_SIGNOFF)/parasitics
 ECO_SIGNOFF_ONLY ?=
 .PHONY: eco-signoff eco-check-hold-buffers eco-check-clocks eco-report-paths eco-scan-shift eco-reset-x eco-equivalence

@@ -48,6 +48,7 @@ step reset-x-netlist make reset-x NETLIST_LAYOUT=6_final
 # Reports and hand-off views on the sign-off run's extraction
 step report-paths make report-paths SPEF_DIR=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
 step handoff make handoff SPEF_SIGNOFF=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
+step handoff-cases make handoff-cases THREADS="$THREADS"
 
 # B-stepping ECO on the routed base, its sign-off and its own checks
 ECO_SIGNOFF=build/signoff/sussex_dmc_eco
@@ -60,6 +61,7 @@ step eco-scan-shift make eco-scan-shift
 step eco-reset-x make eco-reset-x
 step eco-equivalence make eco-equivalence THREADS="$THREADS"
 step eco-cases make eco-cases THREADS="$THREADS"
+step eco-handoff make handoff-eco ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
