@@ -26,6 +26,20 @@ The wire is 4% longer because the padded pick logic is spread over more room (ru
 other check passed in the clean run, DRC (main and extra rules, 1,800 s), LVS,
 antennas, gate-level simulation and mutants included.
 
+``make signoff`` then ran again from a clean clone of commit aefb082, which holds the
+renewed record, with an empty build folder and 8 threads. It rebuilt the same DEF, byte
+for byte, and the sign-off command passed:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sussex_dmc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every own check of the base passed again (floorplan, clocks, hold buffers, trees and
+their bad input, current density, scan shift, reset in four states on the RTL and the
+netlist, path report, hand-off views). Its figures are those below, which both clean runs
+gave alike. The same run went on to the B-stepping ECO, which run 021 records.
+
 Timing
 ------
 

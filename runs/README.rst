@@ -27,7 +27,7 @@ Run                   Stage reached                WNS (ns)                 TNS 
 015 balance cause     sign-off, three groups       +0.688                   0.0       +0.063         not recorded                0    n/a
 016 signal trees      sign-off, four groups        +0.695                   0.0       +0.065         120 (adjusted capacity)     0    n/a
 017 IR feed           sign-off, ir only            n/a                      n/a       n/a            n/a                         n/a  n/a
-018 base closure      make signoff, clean clone    +0.662                   0.0       +0.062         0 (adjusted capacity)       0    1393985
+018 base closure      make signoff, SIGNOFF PASS   +0.662                   0.0       +0.062         0 (adjusted capacity)       0    1393985
 019 ECO before        base of 013, B limits        +0.640                   0.0       +0.047         n/a                         n/a  n/a
 020 ECO first         ECO on the base of 013       +0.640                   0.0       +0.047         n/a                         n/a  n/a
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
