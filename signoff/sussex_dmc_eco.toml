@@ -1,4 +1,6 @@
-include = "signoff/sussex_dmc.limits.toml"
+# The chip feeds the grid at the crossings of its TopMetal2 straps (make power-sources);
+# the ECO keeps the base grid, so the base's sources hold for it.
+include = ["signoff/sussex_dmc.limits.toml", "signoff/sussex_dmc.sources.toml"]
 design = "design.json"
 name = "sussex_dmc-eco"
 
