@@ -197,8 +197,9 @@ Second review
      - The constraints carry the 50 ps on both directions. Run 013, on
        sign-off's extraction of the routed base layout: worst setup +2.470 ns
        and hold +0.147 ns between the clocks (clk to clk_ctl, func mode), and
-       the mean register arrivals of the two trees 0.050 ns apart. Passed for
-       the base; the ECO not yet run.
+       the mean register arrivals of the two trees 0.050 ns apart. Run 018:
+       +2.559 ns and +0.153 ns, 0.002 ns apart. Run 021 (ECO, 110 ps):
+       hold +0.132 ns between the clocks at the fast corner.
 
 Base closure review
 ===================
@@ -269,6 +270,57 @@ planned cause, or where the chip would have met a surprise.
      - The README gives the closed and open items with the commit of the
        figures, and runs/ records the clean rebuild.
      - Run 018 (``make signoff`` from a clean checkout).
+
+ECO and hand-off review
+=======================
+
+Risks that the B-stepping ECO and the hand-off views brought up, each with the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - ER1
+     - The ECO times the base with the flow's constraints, 50 ps harder at the SRAM
+       clock pins, and its estimates read hold about 15 ps lower than sign-off. On the
+       base of run 018 it repaired 322 endpoints that sign-off already passed at 60 ps.
+     - low
+     - Kept, because the extra margin costs 0.17% of cell area and the ECO's own
+       figures are the ones it can act on. The closure note gives both readings.
+     - Runs 020 and 021.
+   * - ER2
+     - The place-and-route tool's repair adds and resizes cells even where no limit
+       fails (158 hold buffers, a buffer ahead of a reset pin, 11 resizes and 322
+       rerouted nets on the base of run
+       013, none asked for).
+     - medium
+     - The ECO runs each repair only where its limit fails on the measured base.
+     - Run 020 (no change on a base that meets every limit).
+   * - ER3
+     - The constraints read the sign-off command's SDC helper, which the chip does not
+       have, so the project's SDC cannot be handed over as it is.
+     - medium
+     - ``make handoff`` writes a resolved SDC per mode and stepping, and reads it back
+       in a plain STA session that checks clocks and port budgets.
+     - ``make handoff``, ``make handoff-eco``, ``make handoff-cases``.
+   * - ER4
+     - Sign-off's frozen check has no kind for macro placement, so a moved macro in
+       the ECO would not be caught there.
+     - low
+     - The macros are fixed in the database and the ECO script stops if one moves.
+     - Run 021 (macros check passes, no macro moved).
+   * - ER5
+     - The ECO's configuration first took its supply over the whole TopMetal1 pin
+       shapes, unlike the base's.
+     - low
+     - It includes the base's TopMetal2 sources.
+     - Run 021 (``--only ir`` on the ECO layout).
 
 Status of the covering runs
 ===========================
