@@ -65,7 +65,7 @@ Results
    * - sign-off verdict
      - ``SIGNOFF PASS`` (29 checks)
      - slack and electrical pass (partial run)
-     - every check passes but the record, which had no ECO row yet (29 checks, run 021); the record was then written, and a whole run with it is still to be made
+     - ``SIGNOFF PASS`` (31 checks, run 021, whole run on the ECO layout at commit 949f390)
 
 What the ECO did
 ================
@@ -104,8 +104,7 @@ unchanged RTL by the equivalence tool and by sign-off's own equivalence and rtl 
 What was not run
 ================
 
-A whole ECO sign-off run with the recorded figures and the TopMetal2 feed in its
-configuration has not been made; the clean run that built the ECO failed only the
-record, and the drop with the TopMetal2 feed comes from a separate ``--only ir`` run
-on the same layout. The release runs (``--release``) of both configurations have not
-been made either.
+The ECO's whole sign-off run was made in the working tree on the ECO layout of the
+clean run (the same DEF), not inside one clean ``make signoff``, whose own ECO sign-off
+failed only the record before the ECO's figures were recorded. The release runs
+(``--release``) of both configurations have not been made.

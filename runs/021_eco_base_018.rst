@@ -62,8 +62,18 @@ them, frozen and goals included) and committed. That clean run also drew its IR 
 over the whole TopMetal1 pin shapes, because the ECO's configuration did not yet
 include the base's supply sources. It now does, and ``signoff run
 signoff/sussex_dmc_eco.toml --only ir`` on the same ECO layout gave the drop in the table.
-A whole ECO sign-off run with both changes in has not been made, so the ECO is not yet
-signed off by one clean run.
+With both changes committed (949f390), a whole ``make eco-signoff`` on the same ECO
+layout in the working tree, whose DEF equals the clean run's, passed:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 279 s
+    PASS  ir           2 of 2 items passed, 786 s
+    PASS  drc          3 of 3 items passed, 2017 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sussex_dmc-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+One clean ``make signoff`` with both configurations passing has not yet been made.
 
 ===========================================  ==================  ==================
 Figure (B limits)                            base (run 018)      ECO

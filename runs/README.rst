@@ -30,7 +30,7 @@ Run                   Stage reached                WNS (ns)                 TNS 
 018 base closure      make signoff, SIGNOFF PASS   +0.662                   0.0       +0.062         0 (adjusted capacity)       0    1393985
 019 ECO before        base of 013, B limits        +0.640                   0.0       +0.047         n/a                         n/a  n/a
 020 ECO first         ECO on the base of 013       +0.640                   0.0       +0.047         n/a                         n/a  n/a
-021 ECO on base 018   make signoff, ECO sign-off   +0.662                   0.0       +0.075         n/a                         0    1396293
+021 ECO on base 018   ECO sign-off, SIGNOFF PASS   +0.662                   0.0       +0.075         n/a                         0    1396293
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
 
 From run 011 on, the area is the cell area of the routed layout; before it, the design
