@@ -295,6 +295,56 @@ handoff-cases:
 	done; exit $$status
 .PHONY: handoff handoff-cases
 
+# Read-back of the other views of a hand-off folder. Each Liberty view is timed as one
+# instance in a plain STA session and compared with flat timing of the handed-over netlist
+# and SPEF at its corner, each session with one corner loaded. The LEF is compared with
+# the layout's outline and pins, and the GDS must be the file that sign-off read.
+# $(call check_views,hand-off folder,layout database,sign-off GDS,work folder)
+VIEW_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
+VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+view_session = CHECK_SIDE=$(1) VIEW_CORNER=$(2) CHECK_LIBS="$$libs" CHECK_NETLIST=$(3)/sussex_dmc.v \
+  CHECK_SPEF=$(3)/sussex_dmc_$(2).spef CHECK_VIEW=$(4) CHECK_FIGURES=$(5)/flat_$(2).txt \
+  sta -no_init -no_splash -exit flow/check_views.tcl
+define check_views
+	@test -f $(1)/sussex_dmc.v || { echo "check-views: no $(1)/sussex_dmc.v (make handoff)"; exit 1; }
+	rm -rf $(4)
+	mkdir -p $(4)
+	status=0; for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(VIEW_LIBS_slow)" ;; typ) libs="$(VIEW_LIBS_typ)" ;; fast) libs="$(VIEW_LIBS_fast)" ;; esac; \
+	  $(call view_session,flat,$$corner,$(1),,$(4)) > $(4)/flat_$$corner.log 2>&1 || \
+	    { tail -5 $(4)/flat_$$corner.log; status=1; continue; }; \
+	  $(call view_session,view,$$corner,$(1),$(1)/sussex_dmc_$$corner.lib,$(4)) > $(4)/view_$$corner.log 2>&1 || status=1; \
+	  grep '^Views:' $(4)/view_$$corner.log || tail -5 $(4)/view_$$corner.log; \
+	done; \
+	LAYOUT_DB=$(2) CHECK_LEF=$(1)/sussex_dmc.lef $(PNR_RUN) flow/check_lef.tcl > $(4)/lef.log 2>&1 || status=1; \
+	grep '^Views:' $(4)/lef.log || tail -5 $(4)/lef.log; \
+	if cmp -s $(1)/sussex_dmc.gds $(3); then echo "Views: GDS is the file that sign-off read ($(3))"; \
+	else echo "Views: FAIL $(1)/sussex_dmc.gds is not $(3)"; status=1; fi; \
+	exit $$status
+endef
+check-views:
+	$(call check_views,$(HANDOFF)/base,$(RESULTS)/6_final.odb,$(WORK)/sussex_dmc.gds,build/views/base)
+
+# Bad views from tests/cases, each a sed script run in the base's hand-off folder on one
+# view (named by the case: views_fast_*, views_lef_*), which must fail with its "Fails
+# with:" text.
+# The flat figures of the base's own read-back are reused.
+views-cases:
+	@test -f build/views/base/flat_fast.txt || { echo "views-cases: no flat figures (make check-views)"; exit 1; }
+	@mkdir -p build/views_cases; status=0; \
+	for case in tests/cases/views_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  case $$name in \
+	    views_fast_*) ( cd $(HANDOFF)/base && sed -f $(CURDIR)/$$case sussex_dmc_fast.lib ) > build/views_cases/$$name.lib; \
+	      $(call check_case,$$case,$(call view_session,view,fast,$(HANDOFF)/base,build/views_cases/$$name.lib,build/views/base),build/views_cases/$$name.log) ;; \
+	    views_lef_*) ( cd $(HANDOFF)/base && sed -f $(CURDIR)/$$case sussex_dmc.lef ) > build/views_cases/$$name.lef; \
+	      $(call check_case,$$case,LAYOUT_DB=$(RESULTS)/6_final.odb CHECK_LEF=build/views_cases/$$name.lef $(PNR_RUN) flow/check_lef.tcl,build/views_cases/$$name.log) ;; \
+	    *) echo "$$case: no view of that name"; status=1 ;; \
+	  esac; \
+	done; exit $$status
+.PHONY: check-views views-cases
+
 # Sign-off: the level rebuilt to GDS, the sign-off command and the project's own checks
 .PHONY: signoff
 signoff:

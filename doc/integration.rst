@@ -406,6 +406,52 @@ The budgets are given for the AXI4, DFI and AXI4-Lite ports in that order, every
 on the layout of run 018 and of ``make handoff-eco`` on the ECO that ``make eco``
 builds on it. The A-stepping figures equal those of run 018.
 
+``make check-views`` and ``make check-views-eco`` read the other views back. Each
+Liberty view is linked as the one cell of a top with the block's ports, in a plain
+OpenSTA session with only that corner loaded, and timed with the ports at the clock
+edge, the functional mode and the 10 fF output load. The same constraints are then
+applied to the handed-over netlist with the kit's Liberty and the SPEF of that corner,
+and the two must agree. The worst setup and hold slack of every AXI4, DFI and
+AXI4-Lite output must match flat timing within 10 ps, and the worst slack from each
+input group may be lower than flat timing but never higher. The LEF must have the
+layout's outline and a pin for every port, covering each of the port's shapes on its
+layer, and the GDS must be the file that the stepping's sign-off run read. ``make
+views-cases`` shows the check failing on a fast view that carries the slow arcs, which
+is what a session with several corners loaded writes, and on a LEF with one pin left
+out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 24 24 24
+
+   * - stepping
+     - corner
+     - outputs, worst difference from flat (ns)
+     - inputs, view below flat, setup (ns)
+     - inputs, view below flat, hold (ns)
+   * - A
+     - slow
+     - 0.0075
+     - 0.210
+     - 0.105
+   * - A
+     - typical
+     - 0.0044
+     - 0.135
+     - 0.070
+   * - A
+     - fast
+     - 0.0037
+     - 0.092
+     - 0.049
+
+The figures come from ``make check-views`` on the views of run 022. Note that the
+Liberty views carry no OCV derate, since the timing model is written without derates
+(their output arcs equal flat timing without derates), so the chip applies its own
+derate to the block's cell. Their input arcs read pessimistic by the amounts above.
+Where the chip needs the exact input margins, it times the block flat from the netlist,
+the SPEF and the resolved SDC.
+
 Checks left to the chip
 =======================
 

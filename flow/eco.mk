@@ -121,3 +121,8 @@ ECO_HANDOFF_SPEF ?= $(ECO_CHECK_SPEF)
 .PHONY: handoff-eco
 handoff-eco: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 	$(call handoff_views,$(ECO_RESULTS),$(ECO_RESULTS)/6_final.def,$(ECO_SDC),$(ECO_HANDOFF_SPEF),$(HANDOFF)/eco)
+
+# Read-back of the ECO's Liberty, LEF and GDS views, as make check-views does for the base
+.PHONY: check-views-eco
+check-views-eco:
+	$(call check_views,$(HANDOFF)/eco,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.gds,build/views/eco)

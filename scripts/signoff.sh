@@ -49,6 +49,8 @@ step reset-x-netlist make reset-x NETLIST_LAYOUT=6_final
 step report-paths make report-paths SPEF_DIR=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
 step handoff make handoff SPEF_SIGNOFF=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
 step handoff-cases make handoff-cases THREADS="$THREADS"
+step views make check-views THREADS="$THREADS"
+step views-cases make views-cases THREADS="$THREADS"
 
 # B-stepping ECO on the routed base, its sign-off and its own checks
 ECO_SIGNOFF=build/signoff/sussex_dmc_eco
@@ -62,6 +64,7 @@ step eco-reset-x make eco-reset-x
 step eco-equivalence make eco-equivalence THREADS="$THREADS"
 step eco-cases make eco-cases THREADS="$THREADS"
 step eco-handoff make handoff-eco ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
+step eco-views make check-views-eco THREADS="$THREADS"
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
