@@ -321,6 +321,30 @@ check that covers it.
      - low
      - It includes the base's TopMetal2 sources.
      - Run 021 (``--only ir`` on the ECO layout).
+   * - ER6
+     - A block's timing views written with several corners loaded give the fast view
+       the slow corner's clock-to-output, so the chip would read hold at the block's
+       outputs about 1.7 ns better than it is (the bad view of ``make views-cases``).
+     - high
+     - Each corner's view is written in a session of its own, and ``make
+       check-views`` times every view as one cell against flat timing of the
+       handed-over netlist and SPEF at its corner.
+     - Run 022 (both steppings, outputs within 7.5 ps), ``make views-cases``.
+   * - ER7
+     - The Liberty views carry no OCV derate, and their input arcs read up to 0.21 ns
+       (setup) and 0.11 ns (hold) below flat timing at the slow corner.
+     - low
+     - The integration notes tell the chip to derate the block's cell and to time
+       the block flat where it needs exact input margins. The read-back fails if a
+       view is ever optimistic.
+     - Run 022 (``make check-views``).
+   * - ER8
+     - The abstract LEF was written but never compared with the layout, so a lost pin
+       or a wrong outline would reach the chip's floorplan unseen.
+     - medium
+     - ``make check-views`` compares the LEF's outline and every pin's shapes with the
+       routed layout.
+     - Run 022, ``make views-cases`` (a LEF with one pin left out fails).
 
 Status of the covering runs
 ===========================
