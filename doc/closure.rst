@@ -9,11 +9,12 @@ database, for a longer mission profile with aging, with 60 ps of hold uncertaint
 area in hold buffers. Its clock tree, macros, pins and outline are those of the base.
 
 Every figure below is from sign-off's own extraction at the slow corner (1.08 V,
-125 C) for setup and transition and at the fast and slow corners for hold. The base
-figures come from run 018 (``make signoff`` from a clean clone of commit aefb082), the
-base at the B stepping's limits from run 021's first measurement on the same layout,
-and the ECO's from run 021 (the same ``make signoff`` run, which builds the ECO on the
-base that it has just signed off).
+125 C) for setup and transition and at the fast and slow corners for hold. All come
+from run 022, the clean ``make signoff`` of release 1.0 (commit 379bda9), which builds
+the base, signs it off, and then builds the ECO on that base and signs the ECO off. The
+base at the B stepping's limits was measured on the same base layout with the ECO's
+configuration (``--only slack,electrical``). Runs 018 and 021 gave the same figures on
+the same layouts.
 
 Results
 =======
@@ -23,9 +24,9 @@ Results
    :widths: 34 22 22 22
 
    * - figure
-     - base, A limits (run 018)
-     - base, B limits (run 021)
-     - ECO, B limits (run 021)
+     - base, A limits
+     - base, B limits
+     - ECO, B limits
    * - setup WNS / TNS, slow, func
      - +0.662 / 0 ns
      - +0.662 / 0 ns
@@ -65,7 +66,7 @@ Results
    * - sign-off verdict
      - ``SIGNOFF PASS`` (29 checks)
      - slack and electrical pass (partial run)
-     - ``SIGNOFF PASS`` (31 checks, run 021, whole run on the ECO layout at commit 949f390)
+     - ``SIGNOFF PASS`` (30 checks)
 
 What the ECO did
 ================
@@ -104,7 +105,5 @@ unchanged RTL by the equivalence tool and by sign-off's own equivalence and rtl 
 What was not run
 ================
 
-The ECO's whole sign-off run was made in the working tree on the ECO layout of the
-clean run (the same DEF), not inside one clean ``make signoff``, whose own ECO sign-off
-failed only the record before the ECO's figures were recorded. The release runs
-(``--release``) of both configurations have not been made.
+The scan_en and reset trees were measured on the base only (``make check-trees``), not
+on the ECO layout. Crosstalk is not measured by any check of either stepping.

@@ -445,7 +445,8 @@ out.
      - 0.092
      - 0.049
 
-The figures come from ``make check-views`` on the views of run 022. Note that the
+The figures come from ``make check-views`` on the views of run 022, and ``make
+check-views-eco`` gives the same for the B stepping within 0.1 ps. Note that the
 Liberty views carry no OCV derate, since the timing model is written without derates
 (their output arcs equal flat timing without derates), so the chip applies its own
 derate to the block's cell. Their input arcs read pessimistic by the amounts above.
@@ -471,5 +472,7 @@ The block is signed off alone, so the chip must check the following itself.
   leaves out.
 - LVS and DRC of the merged chip, and crosstalk on the nets at the boundary, which
   no check of the block measures.
+- Timing with the block's Liberty view applies the chip's own OCV derate to the
+  block's cell, since the view carries none.
 - The resets are held low while the clocks start, and scan_en and test_mode are
   held at 0 in functional mode.

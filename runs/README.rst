@@ -31,8 +31,10 @@ Run                   Stage reached                WNS (ns)                 TNS 
 019 ECO before        base of 013, B limits        +0.640                   0.0       +0.047         n/a                         n/a  n/a
 020 ECO first         ECO on the base of 013       +0.640                   0.0       +0.047         n/a                         n/a  n/a
 021 ECO on base 018   ECO sign-off, SIGNOFF PASS   +0.662                   0.0       +0.075         n/a                         0    1396293
+022 release 1.0       make signoff, both PASS      +0.662                   0.0       +0.062/+0.075  0 (adjusted capacity)       0    1393985/1396293
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
 
 From run 011 on, the area is the cell area of the routed layout; before it, the design
 area of the placed core as the placement report gives it. Run 012's overflow is that of
-its layout rebuilt from the same commit in run 013's session.
+its layout rebuilt from the same commit in run 013's session. Run 022 gives the base and
+the ECO (hold and area) on either side of the slash.
