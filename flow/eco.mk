@@ -86,7 +86,7 @@ ECO_LAYOUT ?= $(ECO_RESULTS)/6_final.odb
 ECO_SIGNOFF ?= build/signoff/sussex_dmc_eco
 ECO_CHECK_SPEF ?= $(ECO_SIGNOFF)/parasitics
 ECO_SIGNOFF_ONLY ?=
-.PHONY: eco-signoff eco-check-hold-buffers eco-check-clocks eco-report-paths eco-scan-shift eco-reset-x eco-equivalence
+.PHONY: eco-signoff eco-check-hold-buffers eco-check-clocks eco-check-trees eco-report-paths eco-scan-shift eco-reset-x eco-equivalence
 
 eco-signoff: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 	signoff run signoff/sussex_dmc_eco.toml -j $(THREADS) --out $(ECO_SIGNOFF) $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY))
@@ -99,6 +99,13 @@ eco-check-clocks:
 	@test -d $(ECO_CHECK_SPEF) || { echo "eco: no sign-off extraction in $(ECO_CHECK_SPEF)"; exit 1; }
 	LAYOUT_DB=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) CHECK_CASE=$(CHECK_CASE) CLOCK_TREE_BUILT=1 \
 	  SPEF_DIR=$(ECO_CHECK_SPEF) SPEF_CORNERS="$(ECO_CORNERS)" $(PNR_RUN) flow/check_clocks.tcl
+
+# The scan_en and reset trees against the same budgets as the base, since ECO repairs may
+# add or resize cells on them
+eco-check-trees:
+	@test -d $(ECO_CHECK_SPEF) || { echo "eco: no sign-off extraction in $(ECO_CHECK_SPEF)"; exit 1; }
+	LAYOUT_DB=$(ECO_LAYOUT) SDC_FILE=$(ECO_SDC) SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 \
+	  SPEF_DIR=$(ECO_CHECK_SPEF) SPEF_CORNERS="slow slow_1p08V_125C" $(PNR_RUN) flow/check_trees.tcl
 
 eco-report-paths:
 	@test -d $(ECO_CHECK_SPEF) || { echo "eco: no sign-off extraction in $(ECO_CHECK_SPEF)"; exit 1; }

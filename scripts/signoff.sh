@@ -58,6 +58,7 @@ step eco make eco THREADS="$THREADS"
 step eco-signoff make eco-signoff ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
 step eco-hold-buffers make eco-check-hold-buffers THREADS="$THREADS"
 step eco-clocks make eco-check-clocks ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
+step eco-trees make eco-check-trees ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
 step eco-report-paths make eco-report-paths ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
 step eco-scan-shift make eco-scan-shift
 step eco-reset-x make eco-reset-x
