@@ -105,5 +105,7 @@ unchanged RTL by the equivalence tool and by sign-off's own equivalence and rtl 
 What was not run
 ================
 
-The scan_en and reset trees were measured on the base only (``make check-trees``), not
-on the ECO layout. Crosstalk is not measured by any check of either stepping.
+The scan_en and reset trees of the ECO layout were measured after the release runs, by
+``make eco-check-trees`` on the ECO of run 022 (scan_en 2.277 ns, core reset 2.564 ns,
+the same cells as the base), and not inside a clean ``make signoff``. Crosstalk is not
+measured by any check of either stepping.

@@ -121,5 +121,14 @@ also ran the extra rules and passed them. ``signoff/pending`` is empty.
 Not run
 -------
 
-The scan_en and reset trees were not measured on the ECO layout. No check measures
-crosstalk. The chip has not read any of the views.
+The release commit's ``make signoff`` did not measure the scan_en and reset trees of the
+ECO layout. ``make eco-check-trees``, added after the release runs, measured them on
+this run's ECO with its sign-off extraction::
+
+    tree            sinks  cells  depth  fanout  latest ns  budget ns   slew ns  slack ns
+    scan_en         12137   1774     11       8      2.277      3.500     0.321     2.440
+    u_core_reset     8563   1247      9       8      2.564      6.000     0.291     4.026
+    u_ctl_reset        45      8      3       8      1.250     13.300     0.250    12.831
+    Tree check: passed
+
+No check measures crosstalk. The chip has not read any of the views.
