@@ -345,6 +345,26 @@ views-cases:
 	done; exit $$status
 .PHONY: check-views views-cases
 
+# Bench logs of a sign-off run (BENCH_DIR) against those of release 1.0, which the RTL
+# changes of release 1.1 must keep line for line, cycle counts included
+BENCH_DIR ?= build/signoff/sussex_dmc/bench
+BENCH_LOGS = python3 scripts/bench_logs.py compare --name 'run.{}.log' --skip '- '
+bench-logs:
+	$(BENCH_LOGS) $(BENCH_DIR) runs/bench_1.0/verilator
+
+# Each bad case is a sed script on a copy of the reference logs, which then stand in for
+# the run's logs and must fail with the text of the case's "Fails with:" line
+bench-logs-cases:
+	@mkdir -p build/bench_logs_cases; status=0; \
+	for case in tests/cases/bench_logs_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  rm -rf build/bench_logs_cases/$$name; mkdir -p build/bench_logs_cases/$$name; \
+	  for log in runs/bench_1.0/verilator/*.log; do \
+	    sed -f $$case $$log > build/bench_logs_cases/$$name/run.$$(basename $$log); done; \
+	  $(call check_case,$$case,$(BENCH_LOGS) build/bench_logs_cases/$$name runs/bench_1.0/verilator,build/bench_logs_cases/$$name.log); \
+	done; exit $$status
+.PHONY: bench-logs bench-logs-cases
+
 # Sign-off: the level rebuilt to GDS, the sign-off command and the project's own checks
 .PHONY: signoff
 signoff:
