@@ -40,6 +40,12 @@ equivalence: $(WORK)/ci_checks.ok
 sim:
 	THREADS=$(THREADS) bash tools/sim.sh build/sim
 
+# The simulator's logs of make sim against release 1.0's, without its own messages and
+# compile warnings
+sim-logs:
+	python3 scripts/bench_logs.py compare --skip 'poppy: ' --skip 'tb/' build/sim runs/bench_1.0/simulator
+.PHONY: sim-logs
+
 # Own simulations
 # Scan shift through every chain of a saved layout (LAYOUT, 6_final unless given), and
 # the four-state reset check of the RTL or, with NETLIST_LAYOUT, of a layout's netlist.
