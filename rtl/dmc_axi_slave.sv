@@ -473,8 +473,6 @@ module dmc_axi_slave
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      current <= '0;
-      current_slot <= '0;
       current_beat <= '0;
       current_error <= 1'b0;
     end else begin
@@ -487,11 +485,29 @@ module dmc_axi_slave
       end
       if (allocate) begin
         current_valid <= 1'b1;
-        current <= aw_head_entry;
-        current_slot <= slot_free;
         current_beat <= '0;
         current_error <= aw_head_entry.error;
       end
+    end
+  end
+
+  // Current line, clock gated on allocation
+  logic current_clk;
+
+  dmc_clock_gate u_current_gate (
+    .clk       (clk),
+    .enable    (allocate),
+    .scan_en   (scan_en),
+    .gated_clk (current_clk)
+  );
+
+  always_ff @(posedge current_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current <= '0;
+      current_slot <= '0;
+    end else begin
+      current <= aw_head_entry;
+      current_slot <= slot_free;
     end
   end
 
@@ -532,21 +548,41 @@ module dmc_axi_slave
     end
   end
 
-  // Completion FIFO
+  // Completion FIFO, each entry clock gated on its push
+  for (genvar i = 0; i < COMPLETE_DEPTH; i++) begin : g_complete
+    logic        entry_clk;
+    completion_t entry;
+
+    dmc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (complete_push && (complete_tail == 2'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= '0;
+      end else begin
+        entry.error <= beat_error;
+        entry.bank <= current.bank;
+        entry.request.rank <= current.rank;
+        entry.request.row <= current.row;
+        entry.request.line <= current.line;
+        entry.request.slot <= current_slot;
+      end
+    end
+
+    assign complete_fifo[i] = entry;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      complete_fifo <= '0;
       complete_head <= '0;
       complete_tail <= '0;
       complete_count <= '0;
     end else begin
       if (complete_push) begin
-        complete_fifo[complete_tail].error <= beat_error;
-        complete_fifo[complete_tail].bank <= current.bank;
-        complete_fifo[complete_tail].request.rank <= current.rank;
-        complete_fifo[complete_tail].request.row <= current.row;
-        complete_fifo[complete_tail].request.line <= current.line;
-        complete_fifo[complete_tail].request.slot <= current_slot;
         complete_tail <= complete_tail + 2'd1;
       end
       if (complete_pop) begin
@@ -591,15 +627,40 @@ module dmc_axi_slave
     end
   end
 
+  // B FIFO entries, clock gated in eight groups of eight on the push
+  for (genvar g = 0; g < B_DEPTH / 8; g++) begin : g_b_group
+    logic                     group_clk;
+    logic [7:0][SLOT_BITS-1:0] entries;
+
+    dmc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (b_push && (b_tail[SLOT_BITS-1:3] == 3'(g))),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entries <= '0;
+      end else begin
+        for (int e = 0; e < 8; e++) begin
+          if (b_tail[2:0] == 3'(e)) begin
+            entries[e] <= complete_entry.request.slot;
+          end
+        end
+      end
+    end
+
+    assign b_fifo[8 * g +: 8] = entries;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_fifo <= '0;
       b_head <= '0;
       b_tail <= '0;
       b_count <= '0;
     end else begin
       if (b_push) begin
-        b_fifo[b_tail] <= complete_entry.request.slot;
         b_tail <= b_tail + 6'd1;
       end
       if (b_pop) begin
