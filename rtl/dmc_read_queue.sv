@@ -128,11 +128,48 @@ module dmc_read_queue
     if (!rst_n) begin
       popped <= '0;
       valid <= '0;
+    end else begin
+      popped <= pop_select;
+      for (int i = 0; i < RQ_DEPTH; i++) begin
+        if (pop_select[i]) begin
+          valid[i] <= 1'b0;
+        end
+        if (push_select[i]) begin
+          valid[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Holds, pass counts and pair order, clock gated
+  // These change only on a push, a pop a cycle late, or a write pop that clears a hold
+  // bit that is set, so the enable comes from registers and the registered push, and
+  // never from this cycle's pick.
+  logic state_clk;
+  logic state_enable;
+
+  always_comb begin
+    state_enable = push_valid || (popped != '0);
+    for (int i = 0; i < RQ_DEPTH; i++) begin
+      if (hold[i] != '0) begin
+        state_enable = 1'b1;
+      end
+    end
+  end
+
+  dmc_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold <= '0;
       passed <= '0;
       pair_older <= '0;
     end else begin
-      popped <= pop_select;
       for (int i = 0; i < RQ_DEPTH; i++) begin
         hold[i] <= hold[i] & ~write_pop_select;
 
@@ -140,12 +177,7 @@ module dmc_read_queue
           passed[i] <= passed[i] + 5'd1;
         end
 
-        if (pop_select[i]) begin
-          valid[i] <= 1'b0;
-        end
-
         if (push_select[i]) begin
-          valid[i] <= 1'b1;
           hold[i] <= push_hold & ~write_pop_select;
           passed[i] <= '0;
           for (int j = 0; j < RQ_DEPTH; j++) begin

@@ -130,13 +130,43 @@ module dmc_write_queue
     if (!rst_n) begin
       popped <= '0;
       valid <= '0;
+    end else begin
+      popped <= pop_select;
+      for (int i = 0; i < WQ_DEPTH; i++) begin
+        if (pop_select[i]) begin
+          valid[i] <= 1'b0;
+        end
+        if (push_select[i]) begin
+          valid[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Holds, pass counts and pair order, clock gated
+  // These change only on a push, a probe, a pop a cycle late, or a pop that clears a hold,
+  // and a pop clears only an entry whose hold is set. The enable is therefore built from
+  // registers and the registered probe and push, and never from this cycle's pick.
+  logic state_clk;
+  logic state_enable;
+
+  assign state_enable = push_valid || probe_valid || (popped != '0) || (holds_critical != '0) || (holds_normal != '0);
+
+  dmc_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (state_enable),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
       holds_critical <= '0;
       holds_normal <= '0;
       passed <= '0;
       pair_older <= '0;
       pair_same <= '0;
     end else begin
-      popped <= pop_select;
       for (int i = 0; i < WQ_DEPTH; i++) begin
 
         if (probe_match[i]) begin
@@ -149,13 +179,11 @@ module dmc_write_queue
         end
 
         if (pop_select[i]) begin
-          valid[i] <= 1'b0;
           holds_critical[i] <= 1'b0;
           holds_normal[i] <= 1'b0;
         end
 
         if (push_select[i]) begin
-          valid[i] <= 1'b1;
           holds_critical[i] <= 1'b0;
           holds_normal[i] <= 1'b0;
           passed[i] <= '0;
