@@ -206,6 +206,42 @@ current-density-cases:
 	done; exit $$status
 .PHONY: power-sources check-current-density current-density-cases
 
+# Sign-off's power table of a run (POWER_DIR) broken down by class, unit and register
+# group, each flop's class from its clock traced upstream in the layout that sign-off
+# measured (BREAKDOWN_DEF). The bad inputs of tests/cases are power tables (.tsv), run
+# without activity or layout since the table is read first, activity files (.tcl), run
+# with a one-row table, and tiny layouts (.def), run with a table of their own components.
+POWER_DIR ?= build/signoff/sussex_dmc
+BREAKDOWN_DEF ?= $(POWER_DIR)/layout/final.def
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py
+BREAKDOWN_CASES = build/power_breakdown_cases
+power-breakdown:
+	@mkdir -p build/power_breakdown
+	@$(POWER_BREAKDOWN) --instances $(POWER_DIR)/power/instances.tsv --activity $(POWER_DIR)/activity/activity.tcl \
+	  --def $(BREAKDOWN_DEF) --out build/power_breakdown/instances.tsv > build/power_breakdown/breakdown.txt; \
+	  status=$$?; cat build/power_breakdown/breakdown.txt; exit $$status
+
+power-breakdown-cases:
+	@mkdir -p $(BREAKDOWN_CASES); status=0; \
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_csr.core_config[0]$$_DFF_PP1_\tsg13g2_sdfrbpq_1\t0\t0\t0\t0\n' \
+	  > $(BREAKDOWN_CASES)/table.tsv; \
+	echo 'set "::so::activity(clk)" {2.73973e+08 0.5}' > $(BREAKDOWN_CASES)/activity.tcl; \
+	for case in tests/cases/power_breakdown_*; do \
+	  name=$$(basename $$case); \
+	  grep -v '^#' $$case > $(BREAKDOWN_CASES)/$$name; \
+	  case $$name in \
+	    *.tsv) inputs="--instances $(BREAKDOWN_CASES)/$$name --activity /dev/null --def /dev/null" ;; \
+	    *.tcl) inputs="--instances $(BREAKDOWN_CASES)/table.tsv --activity $(BREAKDOWN_CASES)/$$name --def /dev/null" ;; \
+	    *.def) awk 'BEGIN { OFS = "\t"; print "instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w" } \
+	          /^END COMPONENTS/ { inside = 0 } inside && $$1 == "-" { gsub(/\\/, "", $$2); print $$2, $$3, 0, 0, 0, 0 } \
+	          /^COMPONENTS/ { inside = 1 }' $(BREAKDOWN_CASES)/$$name > $(BREAKDOWN_CASES)/$$name.tsv; \
+	      inputs="--instances $(BREAKDOWN_CASES)/$$name.tsv --activity $(BREAKDOWN_CASES)/activity.tcl --def $(BREAKDOWN_CASES)/$$name" ;; \
+	    *) echo "$$case: no input of that kind"; status=1; continue ;; \
+	  esac; \
+	  $(call check_case,$$case,$(POWER_BREAKDOWN) $$inputs,$(BREAKDOWN_CASES)/$$name.log); \
+	done; exit $$status
+.PHONY: power-breakdown power-breakdown-cases
+
 # Own check of the scan_en and reset trees on the routed layout, on sign-off's extraction
 # (SPEF_DIR). The bad inputs of tests/cases add cells that have no wires, so they are
 # checked on placement estimates.
