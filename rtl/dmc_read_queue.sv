@@ -28,6 +28,7 @@ module dmc_read_queue
   // Open rows of this bank in both ranks
   input  logic [1:0]               bank_open,
   input  logic [1:0][ROW_BITS-1:0] open_row,
+  input  logic                     bank_event,
 
   output dmc_read_head_t           head,
   output logic [2:0]               count
@@ -247,17 +248,54 @@ module dmc_read_queue
     end
   end
 
+  // Head register, clock gated on the events of the cycle before
+  // The head follows the entries and the bank's open rows alone. Those change only after a
+  // cycle with a state event (the enable of the state gate above) or a pop, seen here as
+  // popped, or after a row command to the bank, so the registered events cover every new
+  // head. The valid flag also drops on this cycle's pop and stays on the free clock.
+  logic                     head_clk;
+  logic                     state_event;
+  logic                     bank_event_seen;
+  logic                     head_valid;
+  logic [RQ_INDEX_BITS-1:0] head_index;
+  dmc_request_t             head_request;
+  logic                     head_critical;
+  logic                     head_hit;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head <= '0;
+      state_event <= 1'b0;
+      bank_event_seen <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
-      head.valid <= (eligible != '0) && !pop_valid;
-      head.index <= choice_index;
-      head.request <= choice_request;
-      head.hit <= choice_hit;
-      head.critical <= choice_critical;
+      state_event <= state_enable;
+      bank_event_seen <= bank_event;
+      head_valid <= (eligible != '0) && !pop_valid;
     end
   end
+
+  dmc_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (state_event || bank_event_seen || (popped != '0)),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_index <= '0;
+      head_request <= '0;
+      head_hit <= '0;
+      head_critical <= '0;
+    end else begin
+      head_index <= choice_index;
+      head_request <= choice_request;
+      head_hit <= choice_hit;
+      head_critical <= choice_critical;
+    end
+  end
+
+  assign head = {head_valid, head_index, head_request, head_critical, head_hit};
 
   // Occupancy
   always_comb begin

@@ -341,6 +341,10 @@ module sussex_dmc
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     logic [WQ_DEPTH-1:0] probe_match;
+    logic                bank_event;
+
+    // A row of this bank opens or closes, in either rank
+    assign bank_event = activate_pick[b] || activate_pick[8 + b] || precharge_pick[b] || precharge_pick[8 + b] || (precharge_all_pick != '0);
 
     dmc_write_queue u_write_queue (
       .clk          (clk),
@@ -355,6 +359,7 @@ module sussex_dmc
       .pop_valid    (write_pop[b]),
       .bank_open    ({bank_open[8 + b], bank_open[b]}),
       .open_row     ({open_row[8 + b], open_row[b]}),
+      .bank_event   (bank_event),
       .head         (write_head[b]),
       .count        (write_count[b])
     );
@@ -374,6 +379,7 @@ module sussex_dmc
       .write_pop_index (write_head[b].index),
       .bank_open       ({bank_open[8 + b], bank_open[b]}),
       .open_row        ({open_row[8 + b], open_row[b]}),
+      .bank_event      (bank_event),
       .head            (read_head[b]),
       .count           (read_count[b])
     );
