@@ -2,6 +2,11 @@
 include = ["signoff/sussex_dmc.limits.toml", "signoff/sussex_dmc.sources.toml"]
 design = "design.json"
 
+# Release 1.1: the workload's power at the typical corner, on sign-off's extraction
+[[goal]]
+figure = "power_mw"
+max = 60
+
 [files]
 synth = "build/synth/rq2/sussex_dmc.v"
 def = "build/flow/sussex_dmc_final.def"

@@ -25,6 +25,11 @@ reason = "the B stepping may only size and buffer cells; its clock trees, pins a
 name = ["clk", "clk_ctl"]
 uncertainty_ns = [0.06, 0.22]
 
+# Release 1.1: the workload's power at the typical corner, on sign-off's extraction
+[[goal]]
+figure = "power_mw"
+max = 60
+
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized"
