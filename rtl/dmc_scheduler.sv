@@ -48,6 +48,9 @@ module dmc_scheduler
   output logic [1:0]                precharge_all_pick,
   output logic [1:0]                refresh_pick,
   output logic [1:0]                mode_register_pick,
+  output logic [15:0]               activate_possible,
+  output logic [15:0]               precharge_possible,
+  output logic [1:0]                rank_command_possible,
 
   // Software command
   input  logic                      sw_command_valid,
@@ -158,6 +161,29 @@ module dmc_scheduler
     for (int r = 0; r < 2; r++) begin
       refresh_wanted_next[r] = refresh_forced_next[r] || (refresh_pending_next[r] && !critical_pending_next && !batch_active_next);
       refresh_request[r] = core_enable && refresh_wanted[r];
+    end
+  end
+
+  // Commands the pick may give, for the timing unit's clock gates
+  // These flags enable clock gates, so they must come from registers, never from the pick, and
+  // must cover every command that the pick can give. Only a head that misses can precharge. The
+  // queue's own hit flag is a cycle old, but a head that hit then still hits while its bank
+  // stays open, because only a closed bank takes an activate.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int r = 0; r < 2; r++) begin
+        logic read_head_here;
+        logic write_head_here;
+        read_head_here = read_head[b].valid && (read_head[b].request.rank == 1'(r));
+        write_head_here = write_head[b].valid && (write_head[b].request.rank == 1'(r));
+        activate_possible[8 * r + b] = (read_head_here || write_head_here) && activate_ready[8 * r + b];
+        precharge_possible[8 * r + b] = ((read_head_here && !read_head[b].hit) || (write_head_here && !write_head[b].hit)) && precharge_ready[8 * r + b];
+      end
+    end
+
+    // Refresh, precharge all and software commands
+    for (int r = 0; r < 2; r++) begin
+      rank_command_possible[r] = !core_enable || refresh_wanted[r];
     end
   end
 

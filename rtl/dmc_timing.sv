@@ -10,6 +10,7 @@ module dmc_timing
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic [3:0]                t_rcd,
   input  logic [3:0]                t_rp,
   input  logic [4:0]                t_ras,
@@ -34,6 +35,11 @@ module dmc_timing
   input  logic [1:0]                precharge_all,
   input  logic [1:0]                refresh,
   input  logic [1:0]                mode_register,
+
+  // Commands the pick may give this cycle, from registers
+  input  logic [15:0]               activate_possible,
+  input  logic [15:0]               precharge_possible,
+  input  logic [1:0]                rank_command_possible,
 
   // Bank state, index {rank, bank}
   output logic [15:0]               bank_open,
@@ -173,27 +179,72 @@ module dmc_timing
       end
     end
 
+    // Open row, clock gated while an activate may be picked
+    logic                row_clk;
+    logic [ROW_BITS-1:0] row_q;
+
+    dmc_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    (activate_possible[rb]),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row_q <= '0;
+      end else begin
+        if (activate[rb]) begin
+          row_q <= activate_row[rb % 8];
+        end
+      end
+    end
+
+    assign open_row[rb] = row_q;
+
+    // Activate and CAS counters, open flag and their ready flags
+    // Only an activate or a precharge loads them, and a read or write never does. With both
+    // counters at zero the ready flags already hold the values that the open flag gives.
+    logic bank_clk;
+    logic open_q;
+    logic activate_ok_q;
+    logic cas_ok_q;
+
+    dmc_clock_gate u_bank_gate (
+      .clk       (clk),
+      .enable    (activate_possible[rb] || precharge_possible[rb] || rank_command_possible[RANK] || (cas_count != '0) || (activate_count != '0)),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        open_q <= 1'b0;
+        cas_count <= '0;
+        activate_count <= '0;
+        activate_ok_q <= 1'b1;
+        cas_ok_q <= 1'b0;
+      end else begin
+        open_q <= open_next;
+        cas_count <= cas_next;
+        activate_count <= activate_next;
+        activate_ok_q <= activate_ok_next;
+        cas_ok_q <= cas_ok_next;
+      end
+    end
+
+    assign bank_open[rb] = open_q;
+    assign activate_bank_ok[rb] = activate_ok_q;
+    assign cas_bank_ok[rb] = cas_ok_q;
+
+    // Precharge counter, loaded by every CAS
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        bank_open[rb] <= 1'b0;
-        open_row[rb] <= '0;
-        cas_count <= '0;
         precharge_count <= '0;
-        activate_count <= '0;
-        activate_bank_ok[rb] <= 1'b1;
         precharge_bank_ok[rb] <= 1'b0;
-        cas_bank_ok[rb] <= 1'b0;
       end else begin
-        bank_open[rb] <= open_next;
-        cas_count <= cas_next;
         precharge_count <= precharge_next;
-        activate_count <= activate_next;
-        activate_bank_ok[rb] <= activate_ok_next;
         precharge_bank_ok[rb] <= precharge_ok_next;
-        cas_bank_ok[rb] <= cas_ok_next;
-        if (activate[rb]) begin
-          open_row[rb] <= activate_row[rb % 8];
-        end
       end
     end
   end
@@ -203,6 +254,8 @@ module dmc_timing
   logic [1:0] read_rank_ok;
   logic [1:0] write_rank_ok;
   logic [1:0] rank_idle;
+  logic [1:0] rank_waiting;
+  logic       refresh_clk;
 
   for (genvar r = 0; r < NUM_RANKS; r++) begin : g_rank
     logic [4:0]      rrd_count;
@@ -298,24 +351,49 @@ module dmc_timing
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        rrd_count <= '0;
-        faw_count <= '0;
-        rank_wait <= '0;
         read_count <= '0;
         write_count <= '0;
         activate_rank_ok[r] <= 1'b1;
         read_rank_ok[r] <= 1'b1;
         write_rank_ok[r] <= 1'b1;
-        rank_idle[r] <= 1'b1;
       end else begin
-        rrd_count <= rrd_next;
-        faw_count <= faw_next;
-        rank_wait <= wait_next;
         read_count <= read_next;
         write_count <= write_next;
         activate_rank_ok[r] <= rrd_zero && wait_zero && faw_zero;
         read_rank_ok[r] <= read_zero && wait_zero;
         write_rank_ok[r] <= write_zero && wait_zero;
+      end
+    end
+
+    // Activate spacing, clock gated while an activate may be picked or a count runs
+    logic activate_window_clk;
+
+    dmc_clock_gate u_activate_window_gate (
+      .clk       (clk),
+      .enable    ((activate_possible[8 * r +: 8] != '0) || (rrd_count != '0) || (faw_count != '0)),
+      .scan_en   (scan_en),
+      .gated_clk (activate_window_clk)
+    );
+
+    always_ff @(posedge activate_window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rrd_count <= '0;
+        faw_count <= '0;
+      end else begin
+        rrd_count <= rrd_next;
+        faw_count <= faw_next;
+      end
+    end
+
+    // Refresh and mode register wait, on the refresh clock below
+    assign rank_waiting[r] = (rank_wait != '0);
+
+    always_ff @(posedge refresh_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rank_wait <= '0;
+        rank_idle[r] <= 1'b1;
+      end else begin
+        rank_wait <= wait_next;
         rank_idle[r] <= wait_zero;
       end
     end
@@ -349,7 +427,6 @@ module dmc_timing
     if (!rst_n) begin
       refresh_running <= 1'b0;
       refresh_interval <= '0;
-      postponed <= '0;
     end else begin
       refresh_running <= refresh_enable;
       if (refresh_enable && !refresh_running) begin
@@ -357,7 +434,21 @@ module dmc_timing
       end else if (refresh_enable) begin
         refresh_interval <= (refresh_interval == '0) ? t_refi - 12'd1 : refresh_interval - 12'd1;
       end
+    end
+  end
 
+  // Postponed counts and rank waits, clock gated on refresh and rank commands
+  dmc_clock_gate u_refresh_gate (
+    .clk       (clk),
+    .enable    ((rank_command_possible != '0) || (refresh_due != '0) || (rank_waiting != '0)),
+    .scan_en   (scan_en),
+    .gated_clk (refresh_clk)
+  );
+
+  always_ff @(posedge refresh_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      postponed <= '0;
+    end else begin
       postponed <= postponed_next;
     end
   end

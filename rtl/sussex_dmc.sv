@@ -294,10 +294,14 @@ module sussex_dmc
   logic [1:0]                precharge_all_pick;
   logic [1:0]                refresh_pick;
   logic [1:0]                mode_register_pick;
+  logic [15:0]               activate_possible;
+  logic [15:0]               precharge_possible;
+  logic [1:0]                rank_command_possible;
 
   dmc_timing u_timing (
     .clk                 (clk),
     .rst_n               (rst_core_n),
+    .scan_en             (scan_en),
     .t_rcd               (core_config.t_rcd),
     .t_rp                (core_config.t_rp),
     .t_ras               (core_config.t_ras),
@@ -320,6 +324,9 @@ module sussex_dmc
     .precharge_all       (precharge_all_pick),
     .refresh             (refresh_pick),
     .mode_register       (mode_register_pick),
+    .activate_possible   (activate_possible),
+    .precharge_possible  (precharge_possible),
+    .rank_command_possible (rank_command_possible),
     .bank_open           (bank_open),
     .open_row            (open_row),
     .activate_ready      (activate_ready),
@@ -424,6 +431,9 @@ module sussex_dmc
     .precharge_all_pick  (precharge_all_pick),
     .refresh_pick        (refresh_pick),
     .mode_register_pick  (mode_register_pick),
+    .activate_possible   (activate_possible),
+    .precharge_possible  (precharge_possible),
+    .rank_command_possible (rank_command_possible),
     .sw_command_valid    (sw_command_valid),
     .sw_command          (sw_command),
     .sw_command_done     (sw_command_done),
