@@ -10,6 +10,7 @@ module dmc_scheduler
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      core_enable,
 
   // Queue heads and occupancy
@@ -486,20 +487,42 @@ module dmc_scheduler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      passed <= '0;
       cas_before <= '0;
       class_before <= '0;
     end else begin
       cas_before <= pick_cas;
       class_before <= candidate_class;
-      for (int c = 0; c < 16; c++) begin
-        if (cas_before[c]) begin
-          passed[c] <= '0;
-        end else if (passed_event[c] && !passed_over[c]) begin
-          passed[c] <= passed[c] + 5'd1;
+    end
+  end
+
+  // Counts of the read heads and of the write heads, clock gated after a first CAS
+  // A count changes only in the cycle after a first CAS, and only for a head that had a class.
+  for (genvar h = 0; h < 2; h++) begin : g_passed
+    logic            passed_clk;
+    logic [7:0][4:0] count;
+
+    dmc_clock_gate u_passed_gate (
+      .clk       (clk),
+      .enable    ((cas_before != '0) && (class_before[8 * h +: 8] != '0)),
+      .scan_en   (scan_en),
+      .gated_clk (passed_clk)
+    );
+
+    always_ff @(posedge passed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        for (int c = 0; c < 8; c++) begin
+          if (cas_before[8 * h + c]) begin
+            count[c] <= '0;
+          end else if (passed_event[8 * h + c] && !passed_over[8 * h + c]) begin
+            count[c] <= count[c] + 5'd1;
+          end
         end
       end
     end
+
+    assign passed[8 * h +: 8] = count;
   end
 
   // Fields of the chosen head

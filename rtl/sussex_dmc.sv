@@ -399,6 +399,7 @@ module sussex_dmc
   dmc_scheduler u_scheduler (
     .clk                 (clk),
     .rst_n               (rst_core_n),
+    .scan_en             (scan_en),
     .core_enable         (core_run),
     .read_head           (read_head),
     .read_count          (read_count),
