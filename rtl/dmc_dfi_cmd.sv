@@ -8,6 +8,7 @@ module dmc_dfi_cmd
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic [3:0]          read_latency,
   input  logic [3:0]          write_latency,
 
@@ -106,7 +107,6 @@ module dmc_dfi_cmd
       dfi_we_n_p0 <= 1'b1;
       dfi_cs_n_p0 <= 2'b11;
       read_history <= '0;
-      dfi_rddata_en <= '0;
       odt <= '0;
       odt_count <= '0;
       cke <= '0;
@@ -117,7 +117,6 @@ module dmc_dfi_cmd
       dfi_cs_n_p0 <= bus_command ? ~stage3.ranks : 2'b11;
 
       read_history <= {read_history[14:0], read_cas};
-      dfi_rddata_en <= {10{read_enable_next}};
 
       // ODT of the written rank from its CAS to the end of the write data
       for (int r = 0; r < 2; r++) begin
@@ -136,6 +135,24 @@ module dmc_dfi_cmd
       if (stage3_valid && (stage3.op == CMD_CKE_LOW)) begin
         cke <= cke & ~stage3.ranks;
       end
+    end
+  end
+
+  // Read data enables, clock gated on a change
+  logic read_enable_clk;
+
+  dmc_clock_gate u_read_enable_gate (
+    .clk       (clk),
+    .enable    (read_enable_next != dfi_rddata_en[0]),
+    .scan_en   (scan_en),
+    .gated_clk (read_enable_clk)
+  );
+
+  always_ff @(posedge read_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dfi_rddata_en <= '0;
+    end else begin
+      dfi_rddata_en <= {10{read_enable_next}};
     end
   end
 

@@ -455,6 +455,7 @@ module sussex_dmc
   dmc_dfi_cmd u_dfi_cmd (
     .clk              (clk),
     .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
     .read_latency     (core_config.rd_lat),
     .write_latency    (core_config.wr_lat),
     .command_valid    (command_valid),
