@@ -10,6 +10,7 @@ module dmc_scheduler
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      core_enable,
 
   // Queue heads and occupancy
@@ -48,6 +49,9 @@ module dmc_scheduler
   output logic [1:0]                precharge_all_pick,
   output logic [1:0]                refresh_pick,
   output logic [1:0]                mode_register_pick,
+  output logic [15:0]               activate_possible,
+  output logic [15:0]               precharge_possible,
+  output logic [1:0]                rank_command_possible,
 
   // Software command
   input  logic                      sw_command_valid,
@@ -158,6 +162,29 @@ module dmc_scheduler
     for (int r = 0; r < 2; r++) begin
       refresh_wanted_next[r] = refresh_forced_next[r] || (refresh_pending_next[r] && !critical_pending_next && !batch_active_next);
       refresh_request[r] = core_enable && refresh_wanted[r];
+    end
+  end
+
+  // Commands the pick may give, for the timing unit's clock gates
+  // These flags enable clock gates, so they must come from registers, never from the pick, and
+  // must cover every command that the pick can give. Only a head that misses can precharge. The
+  // queue's own hit flag is a cycle old, but a head that hit then still hits while its bank
+  // stays open, because only a closed bank takes an activate.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int r = 0; r < 2; r++) begin
+        logic read_head_here;
+        logic write_head_here;
+        read_head_here = read_head[b].valid && (read_head[b].request.rank == 1'(r));
+        write_head_here = write_head[b].valid && (write_head[b].request.rank == 1'(r));
+        activate_possible[8 * r + b] = (read_head_here || write_head_here) && activate_ready[8 * r + b];
+        precharge_possible[8 * r + b] = ((read_head_here && !read_head[b].hit) || (write_head_here && !write_head[b].hit)) && precharge_ready[8 * r + b];
+      end
+    end
+
+    // Refresh, precharge all and software commands
+    for (int r = 0; r < 2; r++) begin
+      rank_command_possible[r] = !core_enable || refresh_wanted[r];
     end
   end
 
@@ -460,20 +487,42 @@ module dmc_scheduler
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      passed <= '0;
       cas_before <= '0;
       class_before <= '0;
     end else begin
       cas_before <= pick_cas;
       class_before <= candidate_class;
-      for (int c = 0; c < 16; c++) begin
-        if (cas_before[c]) begin
-          passed[c] <= '0;
-        end else if (passed_event[c] && !passed_over[c]) begin
-          passed[c] <= passed[c] + 5'd1;
+    end
+  end
+
+  // Counts of the read heads and of the write heads, clock gated after a first CAS
+  // A count changes only in the cycle after a first CAS, and only for a head that had a class.
+  for (genvar h = 0; h < 2; h++) begin : g_passed
+    logic            passed_clk;
+    logic [7:0][4:0] count;
+
+    dmc_clock_gate u_passed_gate (
+      .clk       (clk),
+      .enable    ((cas_before != '0) && (class_before[8 * h +: 8] != '0)),
+      .scan_en   (scan_en),
+      .gated_clk (passed_clk)
+    );
+
+    always_ff @(posedge passed_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else begin
+        for (int c = 0; c < 8; c++) begin
+          if (cas_before[8 * h + c]) begin
+            count[c] <= '0;
+          end else if (passed_event[8 * h + c] && !passed_over[8 * h + c]) begin
+            count[c] <= count[c] + 5'd1;
+          end
         end
       end
     end
+
+    assign passed[8 * h +: 8] = count;
   end
 
   // Fields of the chosen head
