@@ -71,6 +71,7 @@ module dmc_return
   logic [SLOTS-1:0]     released;
   logic                 free_valid;
   logic [SLOTS-1:0]     free_select;
+  logic [SLOTS-1:0]     free_candidate;
 
   logic                 write_valid;
   logic [SLOT_BITS-1:0] write_slot;
@@ -121,45 +122,73 @@ module dmc_return
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic slot_clk;
+    logic flag_clk;
+    logic flag_enable;
 
     assign released[s] = slot_waiting[s] && broadcast_valid && slot_wait_on[s] == broadcast_slot;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Slot flag gate
+    // For the tail and free events the enable takes a wider condition than the load, which
+    // keeps the ID compare and RREADY off it.
+    assign flag_enable = alloc_select[s] || broadcast_select[s] || released[s] || free_candidate[s]
+                         || (write_valid && write_slot == SLOT_BITS'(s))
+                         || (alloc_valid && slot_pending[s] && slot_tail[s]);
+
+    dmc_clock_gate u_flag_gate (
+      .clk       (clk),
+      .enable    (flag_enable),
+      .scan_en   (scan_en),
+      .gated_clk (flag_clk)
+    );
+
+    logic       busy_held;
+    logic       pending_held;
+    logic       tail_held;
+    logic       waiting_held;
+    logic [3:0] written_held;
+
+    always_ff @(posedge flag_clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_busy[s] <= 1'b0;
-        slot_pending[s] <= 1'b0;
-        slot_tail[s] <= 1'b0;
-        slot_waiting[s] <= 1'b0;
-        slot_written[s] <= '0;
+        busy_held <= 1'b0;
+        pending_held <= 1'b0;
+        tail_held <= 1'b0;
+        waiting_held <= 1'b0;
+        written_held <= '0;
       end else begin
-        slot_busy[s] <= slot_busy_next[s];
+        busy_held <= slot_busy_next[s];
 
         if (alloc_select[s]) begin
-          slot_pending[s] <= 1'b1;
+          pending_held <= 1'b1;
         end else if (broadcast_select[s]) begin
-          slot_pending[s] <= 1'b0;
+          pending_held <= 1'b0;
         end
 
         if (alloc_select[s]) begin
-          slot_tail[s] <= 1'b1;
+          tail_held <= 1'b1;
         end else if (alloc_valid && id_match[s]) begin
-          slot_tail[s] <= 1'b0;
+          tail_held <= 1'b0;
         end
 
         // The recorded predecessor is compared only while the flag is set
         if (alloc_select[s]) begin
-          slot_waiting[s] <= alloc_has_predecessor;
+          waiting_held <= alloc_has_predecessor;
         end else if (released[s]) begin
-          slot_waiting[s] <= 1'b0;
+          waiting_held <= 1'b0;
         end
 
         if (alloc_select[s]) begin
-          slot_written[s] <= '0;
+          written_held <= '0;
         end else if (write_valid && write_slot == SLOT_BITS'(s)) begin
-          slot_written[s][write_beat] <= 1'b1;
+          written_held[write_beat] <= 1'b1;
         end
       end
     end
+
+    assign slot_busy[s] = busy_held;
+    assign slot_pending[s] = pending_held;
+    assign slot_tail[s] = tail_held;
+    assign slot_waiting[s] = waiting_held;
+    assign slot_written[s] = written_held;
 
     // Request fields, loaded at allocation
     dmc_clock_gate u_slot_gate (
@@ -702,6 +731,14 @@ module dmc_return
     free_select = '0;
     if (free_valid) begin
       free_select[output_beat.slot] = 1'b1;
+    end
+  end
+
+  // Slot whose last beat waits in the R output register
+  always_comb begin
+    free_candidate = '0;
+    if (output_valid && output_beat.last) begin
+      free_candidate[output_beat.slot] = 1'b1;
     end
   end
 
