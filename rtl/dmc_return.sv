@@ -755,7 +755,22 @@ module dmc_return
   assign corrected_sum = {1'b0, ecc_corrected} + {14'd0, corrected_words};
   assign uncorrected_sum = {1'b0, ecc_uncorrected} + {14'd0, uncorrected_words};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Counter gate
+  // A data cycle without an error adds zero and keeps the address, so only a clear or an
+  // error opens the gate.
+  logic ecc_enable;
+  logic ecc_clk;
+
+  assign ecc_enable = ecc_clear || (correct_valid && |{correct_corrected, correct_uncorrected});
+
+  dmc_clock_gate u_ecc_gate (
+    .clk       (clk),
+    .enable    (ecc_enable),
+    .scan_en   (scan_en),
+    .gated_clk (ecc_clk)
+  );
+
+  always_ff @(posedge ecc_clk or negedge rst_n) begin
     if (!rst_n) begin
       ecc_corrected <= '0;
       ecc_uncorrected <= '0;
