@@ -37,15 +37,44 @@ module dmc_wdata_path
   dmc_write_issue_t [15:0]      line_issue;
   logic                         tap_valid;
   dmc_write_issue_t             tap_issue;
+  logic [3:0]                   delay_clk;
+
+  // Taps of each delay gate, by bits 3 and 0 of the tap number
+  // Back-to-back bursts are two cycles apart and pass the even or the odd taps together.
+  localparam logic [14:0] DELAY_GROUP [4] = '{15'h0055, 15'h00AA, 15'h5500, 15'h2A00};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_valid <= '0;
-      delay_issue <= '0;
     end else begin
       delay_valid <= line_valid[14:0];
-      delay_issue <= line_issue[14:0];
     end
+  end
+
+  // Delay tap gates
+  // Each tap loads only in the cycles in which a burst enters it, because its issue is read
+  // only while its valid bit is set.
+  for (genvar g = 0; g < 4; g++) begin : g_delay_gate
+    dmc_clock_gate u_delay_gate (
+      .clk       (clk),
+      .enable    (|(line_valid[14:0] & DELAY_GROUP[g])),
+      .scan_en   (scan_en),
+      .gated_clk (delay_clk[g])
+    );
+  end
+
+  for (genvar t = 0; t < 15; t++) begin : g_delay
+    dmc_write_issue_t issue_held;
+
+    always_ff @(posedge delay_clk[2 * (t / 8) + t % 2] or negedge rst_n) begin
+      if (!rst_n) begin
+        issue_held <= '0;
+      end else begin
+        issue_held <= line_issue[t];
+      end
+    end
+
+    assign delay_issue[t] = issue_held;
   end
 
   assign line_valid = {delay_valid, write_issue_valid};
