@@ -119,15 +119,31 @@ module dmc_wdata_path
       read_enable_d2 <= 1'b0;
       readout_done <= 1'b0;
       readout_slot <= '0;
-      dfi_wrdata_en <= '0;
     end else begin
       second_row <= tap_valid;
       read_enable <= tap_valid || second_row;
       read_enable_d1 <= read_enable;
       read_enable_d2 <= read_enable_d1;
-      dfi_wrdata_en <= {10{read_enable_d2}};
       readout_done <= read_enable && (read_address[1:0] == 2'b11);
       readout_slot <= read_address[7:2];
+    end
+  end
+
+  // Data enable gate, open only on a change
+  logic enable_clk;
+
+  dmc_clock_gate u_enable_gate (
+    .clk       (clk),
+    .enable    (read_enable_d2 != dfi_wrdata_en[0]),
+    .scan_en   (scan_en),
+    .gated_clk (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dfi_wrdata_en <= '0;
+    end else begin
+      dfi_wrdata_en <= {10{read_enable_d2}};
     end
   end
 
