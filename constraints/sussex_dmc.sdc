@@ -146,6 +146,26 @@ if {$mode eq "shift"} {
   # Both resets are asserted asynchronously and released through dmc_reset_sync, so the
   # ports carry no budget. A bound of one core period keeps their wires short.
   set_max_delay -ignore_clock_latency 7.299 -from $reset_inputs
-  # Hold does not apply to an asynchronous input.
-  set_false_path -hold -from $reset_inputs
+  if {$mode eq "flow"} {
+    # In shift the tester drives the synchronizers' own flops straight from the reset
+    # ports, and removal is checked there against the shift mode's port budget, with little
+    # margin where clk_ctl comes late. The flow times that removal from the same budget, so
+    # that hold repair pads these eight short paths.
+    set_input_delay {*}$clk_outside -min 0.0 $reset_inputs
+    set synchronizer_pins [get_pins -hierarchical {*stage_first*/RESET_B *stage_second*/RESET_B}]
+    set other_reset_pins {}
+    foreach pin [get_pins -hierarchical */RESET_B] {
+      if {[lsearch -exact $synchronizer_pins $pin] < 0} {
+        lappend other_reset_pins $pin
+      }
+    }
+    # The budget is there for removal alone. Recovery at the synchronizers is the
+    # asynchronous release that they exist to resynchronize.
+    set_false_path -setup -from $reset_inputs -to $synchronizer_pins
+    # Hold does not apply to an asynchronous input at the other reset pins.
+    set_false_path -hold -from $reset_inputs -to $other_reset_pins
+  } else {
+    # Hold does not apply to an asynchronous input.
+    set_false_path -hold -from $reset_inputs
+  }
 }
