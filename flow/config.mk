@@ -120,8 +120,11 @@ export SCAN_TIE_CELLS = sg13g2_tie*
 
 # Clock tree
 # The tree's own flags replace the flow's cluster settings, so the fanout limit of 8 is
-# repeated here. The SRAM clock pins get their own branch (cts_pre.tcl, cts_post.tcl).
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# repeated here. Cells are picked by load from buf_2 up, and the leaves aim at a 130 ps
+# slew at the registers in place of the library's 94 ps, which lets lightly loaded leaves
+# take buf_2 and keeps clock pins well inside sign-off's 150 ps at the typical corner. The
+# SRAM clock pins get their own branch (cts_pre.tcl, cts_post.tcl).
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.13 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SRAM_CLOCK_PORT = clk
@@ -146,6 +149,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/sussex_dmc.sdc
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.03
+# Power recovery after repair gives every path's slack beyond the setup margin to smaller
+# cells (cts_post.tcl).
+export RECOVER_POWER_PERCENT = 100
 
 # Signal trees
 # scan_en and the synchronized resets are rebuilt as buffer trees before global routing.
