@@ -346,6 +346,105 @@ check that covers it.
        routed layout.
      - Run 022, ``make views-cases`` (a LEF with one pin left out fails).
 
+Release 1.1 power review
+========================
+
+The plan for the power-recovery release was read against the requirements, the
+specification, the RTL and the flow settings, hunting faults in operation, at limits
+and mode changes, and against the budgets. PR1 to PR5 are that reading. PR6 to PR9 came
+up while the release was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR1
+     - The plan asked for fewer, better-loaded clock leaf buffers, but the leaves drive 8
+       sinks, which is the kit's fanout limit on clocks too, so any larger cluster fails
+       the electrical check. The insertion can drop only about 0.25 ns before the SRAM
+       lead falls below its 0.3 ns floor.
+     - high
+     - Leaves stay at 8. Clock power is recovered by gates above whole leaf clusters,
+       cell choice by load and slew, and balance delay that the windows do not need.
+     - Runs 024 and 025: clock buffers, clock-network power, insertion and the lead
+       windows before and after.
+   * - PR2
+     - The timing unit's open rows and bank counters load on the same-cycle pick. A gate
+       on them puts the pick loop (+0.662 ns at slow) on an enable that must arrive a
+       gate lead (up to 1.3 ns plus the gate's delay) before a D input, so the gating
+       check fails at slow.
+     - high
+     - Groups loaded by the pick are gated by a registered enable that covers every
+       load cycle, with the exact select kept on D, or stay ungated with the reason
+       (*sussex-dmc specification*, section Clock gating).
+     - Sign-off's gating checks at every corner in run 025.
+   * - PR3
+     - The plan's first breakdown split flops by power per flop and called more than
+       half ungated. Tracing clock nets gives 6,987 flops behind gates and 4,953 clocked
+       from the tree, so a review row or RTL commit would have cited a wrong figure.
+     - high
+     - The table is restated from the traced clock nets and output activity, by the
+       project's own breakdown script, which traces the clock net.
+     - ``make power-breakdown`` and its bad inputs, run 023.
+   * - PR4
+     - With the testbench locked, a mutant that survives the RTL change can only be
+       caught by an extra bench, which does not count at a release, so ``--release``
+       would fail.
+     - medium
+     - Mutant and coverage bars are held on the locked bench alone. An equivalent
+       survivor is argued, and any other is reported as a weakness of the locked bench
+       with the test it needs.
+     - Mutants and coverage in CI on each RTL commit.
+   * - PR5
+     - The plan allowed a listed power miss and still asked for SIGNOFF PASS and a
+       release run, which a listed miss cannot give.
+     - medium
+     - A power miss after three attempts ends with SIGNOFF OPEN on that row alone, no
+       release run, and a README that says 1.1 is not signed off on power.
+     - README and run 025.
+   * - PR6
+     - The specification asks for clock gating on queue, buffer and register flops, yet
+       release 1.0 clocked 4,953 flops straight from the tree, among them the B FIFO,
+       the queues' pass counts, pair order, holds and heads, and the return path's slot
+       flags, whose bits change on under 2% of cycles. They drew 27.9 mW of 76.3.
+     - high
+     - Every group of 8 flops or more whose enable is on in under 30% of cycles is
+       gated through dmc_clock_gate, and the function is kept exactly. The eleven bench
+       logs, cycle counts included, equal release 1.0's in both simulators.
+     - Run 023 (before), ``make bench-logs``, ``make sim-logs``, run 025 (after).
+   * - PR7
+     - In shift the tester drives the reset synchronizers' flops straight from rst_n
+       and rst_ctl_n, and sign-off checks removal there. The flow's own mode drops hold
+       on every reset path, so nothing pads these eight paths, and the new clock trees
+       of run 024 missed removal at the fast corner by up to 31 ps where clk_ctl came
+       late.
+     - high
+     - The flow times removal at the synchronizers' flops from the shift mode's port
+       budget and repairs it, and drops hold on the other reset pins alone.
+     - Run 024 (the miss and the fix), run 025.
+   * - PR8
+     - A clock gate whose enable comes from an AXI4 valid input puts the gate's latch,
+       clocked about 1 ns before the registers, on a port path held to the registers'
+       mean arrival. The AXI4 input registers (w_in_data and the AW and AR fields) load
+       on every cycle for that reason.
+     - low
+     - Left ungated with that reason (0.9 mW at typical in run 023).
+     - *sussex-dmc specification*, section Clock gating.
+   * - PR9
+     - Gates on the queue heads take their enable from registered events of the cycle
+       before, and the timing unit's gates rely on the head's hit flag and on the pick
+       never commanding a bank without a valid head. A later change to either would
+       break the cover without any check noticing at once.
+     - medium
+     - The covers are written beside each gate, and the bench logs must equal release
+       1.0's for any RTL change of this release.
+     - ``make bench-logs``, ``make sim-logs``, mutants and coverage in CI.
+
 Status of the covering runs
 ===========================
 

@@ -1178,6 +1178,40 @@ register arrivals of the two clocks lie within 0.05 ns of each other at the
 slow corner. The paths between the domains are timed as synchronous, and a gap
 between the trees would turn into hold buffers on them.
 
+The tree builder picks each cell by its load from buf_2, buf_4, buf_8 and buf_16, and
+aims the leaves at a slew of 130 ps at the registers at the slow corner, where the
+library's own aim is 94 ps. Lightly loaded leaves then take buf_2, and the clock pins
+stay well inside sign-off's 150 ps at the typical corner. A leaf still drives at most
+8 sinks, the fanout limit, so the count of leaves is set by the sinks and the gates.
+Every clock gate drives a subtree of its own, whose leaf buffers stop with the gate.
+The skew bound stays at 150 ps, since the balance is what keeps every port register
+within 300 ps of the mean arrival that the port budgets count from.
+
+.. list-table:: clk and clk_ctl trees, release 1.0 (run 022) and run 024
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0
+     - run 024
+   * - clock-tree cells
+     - 1,560 buf_4, 503 buf_8, 108 buf_16, 7 buf_2 (balance)
+     - 1,036 buf_2, 689 buf_4, 606 buf_8, 106 buf_16
+   * - leaf buffers of clk
+     - 1,692
+     - 1,898
+   * - clk tree wire
+     - 379 mm
+     - 445 mm
+   * - clock-tree power, typical corner
+     - 15.7 mW
+     - 9.5 mW
+
+The new tree has more leaves and wire, because 350 gates each get a subtree, but
+those behind quiet gates hardly switch. Of the 6.2 mW saved, about 1.2 mW comes from
+picking cells by load (runs A and B of run 024, on the same RTL) and the rest from the
+leaves that now stop behind a gate.
+
 Both trees and the balance are judged on wire estimates made from the
 extraction rules with which sign-off extracts, so the balance needs no lead.
 The layer values with which the rest of the flow estimates put up to 80 ps too
@@ -1334,12 +1368,13 @@ is known after reset in functional mode. One chain load at 25 MHz takes about
 60 us.
 
 Clock gates (dmc_clock_gate, which wraps sg13g2_slgcp_1) sit on the queue
-entries, the slot state, the buffer address and data registers and the control
-registers. scan_en drives the test enable of every clock gate, so every flop is
-clocked during shift.
+entries and state, the slot state, the buffer address and data registers, the
+timing unit's bank state and the control registers (see Clock gating). scan_en
+drives the test enable of every clock gate, so every flop is clocked during
+shift.
 
-scan_en reaches the SCE pins of the 11,940 scan flops and the 197 clock gates
-through a buffer tree, and each synchronized reset reaches its registers
+scan_en reaches the SCE pins of the 11,972 scan flops and the 350 clock gates
+(11,940 and 197 in release 1.0) through a buffer tree, and each synchronized reset reaches its registers
 through another (see Resets). The flow builds the trees just before global
 routing, once every load has its final place, because the clock tree moves each
 clock gate towards the registers that it clocks, by up to a millimetre. Each
@@ -1398,6 +1433,172 @@ load is negative. The slack holds the clock gates' lead to what the table
 allows. On run 016 scan_en settles in 2.402 ns through 11 cells, with a
 transition of 0.283 ns and at least 2.281 ns of setup slack at every SCE pin.
 
+Clock gating
+============
+
+Release 1.0 clocked 4,953 of its 11,940 flops straight from the tree, and they drew
+27.9 mW of the workload's 76.3 mW at the typical corner, although most of them hold
+queue and slot state that changes on under 2% of cycles (run 023). Release 1.1 gates
+them where the load condition allows, and the function does not change. Every bench
+run logs exactly what it logged in release 1.0, cycle counts included, in both
+simulators (``make bench-logs``, ``make sim-logs``).
+
+A group of registers goes behind a gate when it has at least 8 flops and its enable is
+on in under 30% of the workload's cycles. An ungated flop costs about 5.6 uW and a
+gated one about 1.2 uW, while a gate costs 2 to 4 uW whatever its enable, and a gate
+over at least 8 flops also stops the leaf buffer under it. The enable must be true in
+every cycle in which any register of the group would change, and the register's own
+D logic stays as it was, so the gate only removes edges in which nothing would load.
+Two groups that loaded every cycle only to be read under a valid flag (the write data
+path's issue taps) now load when a burst enters them, and no output or other register
+can see the difference.
+
+A gate's clock leads its registers, by up to 1.3 ns (see Scan and clock gating), so
+its enable must come from registers or short logic. No enable uses the scheduler's
+pick of the same cycle. Groups that the pick loads (the queue heads, the open rows and
+the bank counters) are gated by a registered enable that covers every cycle in which
+the pick could load them, with the exact load select kept on D. For example, an
+activate to bank b of rank r can be picked only while a read or write head of that
+bank and rank is valid and the bank may take an activate, and both are registers. A
+queue head is a function of its entries and the bank's open rows alone, which change
+only after a push, probe, pop or row command in the cycle before, so a register of
+those events covers every new head. The head's valid flag also drops on this cycle's
+pop and stays on the free clock.
+
+.. list-table:: Groups gated in release 1.1 (duty from the workload of run 024)
+   :header-rows: 1
+   :widths: 32 10 10 36 12
+
+   * - group
+     - gates
+     - flops
+     - enable
+     - duty
+   * - AXI4 slave B FIFO
+     - 8
+     - 384
+     - a push into the gate's 8 entries
+     - 0.8%
+   * - AXI4 slave completion FIFO
+     - 4
+     - 124
+     - a push into the entry
+     - 1.7%
+   * - AXI4 slave current line
+     - 1
+     - 51
+     - a line allocation
+     - 6.7%
+   * - write queue holds, pass counts, pair order
+     - 8
+     - 896
+     - a registered push or probe, a pop of the cycle before, a set hold
+     - 3.6%
+   * - write queue head, all but valid
+     - 8
+     - 264
+     - a registered state event or row command, a pop of the cycle before
+     - 6.1%
+   * - read queue hold, pass counts, pair order
+     - 8
+     - 216
+     - a registered push, a pop of the cycle before, a set hold
+     - 3.6%
+   * - read queue head, all but valid
+     - 8
+     - 256
+     - as the write queue head
+     - 7.0%
+   * - return path slot flags
+     - 64
+     - 512
+     - an event of the slot (allocation, broadcast, release, row write, a
+       last beat in the R output register)
+     - 3.7%
+   * - return path ECC counters and error address
+     - 1
+     - 57
+     - a counter clear or an error
+     - 0%
+   * - write data path issue taps
+     - 4
+     - 105
+     - a burst entering the gate's taps
+     - 19.5%
+   * - write data path dfi_wrdata_en
+     - 1
+     - 10
+     - a change of the enable
+     - 4.5%
+   * - timing unit open rows
+     - 16
+     - 224
+     - a valid head of the bank and rank, and the bank ready to activate
+     - 1.2%
+   * - timing unit CAS and activate counts, bank state
+     - 16
+     - 208
+     - an activate, precharge or rank command possible, or a count not zero
+     - 10.7%
+   * - timing unit activate spacing (tRRD, tFAW)
+     - 2
+     - 50
+     - an activate possible in the rank, or a count not zero
+     - 20.6%
+   * - timing unit rank wait and refresh state
+     - 1
+     - 22
+     - a rank command possible, refresh due, or a wait not zero
+     - 5.2%
+   * - scheduler passed-over counts
+     - 2
+     - 80
+     - a first CAS of the cycle before, and a head of that half with a class
+     - 17.1%
+   * - DFI command dfi_rddata_en
+     - 1
+     - 10
+     - a change of the enable
+     - 2.4%
+
+These registers stay on the free clock:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - group
+     - flops
+     - reason
+   * - return path DFI input register (codewords)
+     - 156
+     - loaded under dfi_rddata_valid from the pins on 54% of cycles, and a port input
+       must go straight into a register
+   * - AXI4 input registers (W data, AW and AR fields)
+     - 255
+     - the enable would be a valid input, which puts a gate latch, clocked ahead of the
+       registers, on a port path that the port budget times from their mean arrival
+   * - queue valid and popped flags, head valid
+     - 176
+     - loaded by this cycle's pop, and the registered cover (a valid head) is on 58 to
+       77% of cycles
+   * - timing unit precharge counts and flags
+     - 96
+     - every CAS loads them, and the best cover is on 30 to 45% of cycles
+   * - scheduler command, issue, class and second-CAS state, DFI command stages
+     - 278
+     - they change on 30 to 90% of cycles, or their best cover is on 37 to 57%
+   * - write data path delay valid bits
+     - 15
+     - they shift on every cycle
+   * - groups under 8 flops
+     - 
+     - a gate would cost more than it saves
+
+Gating coverage rises from 6,987 of 11,940 flops behind 197 gates (58.5%) in release 1.0
+to 10,456 of 11,972 behind 350 gates (87.3%) in run 024. The 32 new flops are the queue
+heads' registered events.
+
 RTL freeze
 ==========
 
@@ -1407,6 +1608,12 @@ declared once the first routed layout had been through the full sign-off run
 from a sign-off report, a review row or a failing test, and its commit message
 names that reason. A change of the B stepping goes into eco/ as a patch, so the
 frozen RTL still rebuilds the base.
+
+Release 1.1 lifted the freeze for the clock gating alone (see Clock gating), and
+every commit of that change names the power report line that called for it. The RTL is
+frozen again at commit 3fe7929, before the closing runs of release 1.1. Its eleven
+bench logs equal release 1.0's in both simulators, so the function is that of eb4f02b.
+Release 1.0 stays buildable from its own commit, 379bda9.
 
 B stepping ECO
 ==============
