@@ -151,3 +151,27 @@ The other six are left as known survivors, for these reasons.
   the two cycles between, no CAS other than the second may go, the bank's own
   PRE is locked and a refresh of the rank waits for the line. No pick reads the
   flags that differ.
+
+Release 1.1
+-----------
+
+The clock gating of release 1.1 changed the RTL, and the draw changed with it. On the
+locked testbench alone, the frozen RTL of release 1.1 (commit 3fe7929) catches 28 of 30
+mutants over all modules and 16 of 20 in control logic, against bars of 26 and 14, and
+covers 100% of lines and 99.7% of branches. Four survivors are the release 1.0
+survivors under new numbers: 20 (17 above), 98 (97), 103 (101) and 109 (107). The two
+new ones are a lost reset on the gated part of a queue head.
+
+* Mutants 4 and 96 take the reset off the head fields of one write queue and one read
+  queue (index, request, hit and the hold or critical flags), which since release 1.1
+  sit behind the head gate. After reset the head's valid flag is 0 and its gate stays
+  shut until the first push into the queue. That push enables the gate in the cycle
+  after it, in which the head fields load from the new entry, and the valid flag rises
+  at the same edge. The fields are read only while the valid flag is set, by the pick,
+  by the read queue's write-pop select and by the timing unit's gates, so their value
+  after reset reaches no port. The gate-level runs of sign-off, from random starts,
+  exercise the same case.
+
+The two release 1.1 branch points that the bench does not reach are the implicit else
+arms of the ECC counters, whose block is clocked only on a clear or an error since
+release 1.1, so with scan_en low those arms cannot be reached.

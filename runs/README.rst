@@ -32,6 +32,8 @@ Run                   Stage reached                WNS (ns)                 TNS 
 020 ECO first         ECO on the base of 013       +0.640                   0.0       +0.047         n/a                         n/a  n/a
 021 ECO on base 018   ECO sign-off, SIGNOFF PASS   +0.662                   0.0       +0.075         n/a                         0    1396293
 022 release 1.0       make signoff, both PASS      +0.662                   0.0       +0.062/+0.075  0 (adjusted capacity)       0    1393985/1396293
+023 power breakdown   release 1.0 power, by class  n/a                      n/a       n/a            n/a                         n/a  n/a
+024 gating trials     sign-off, up to 7 groups     +0.294                   0.0       +0.033         not recorded                0    1408735
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
 
 From run 011 on, the area is the cell area of the routed layout; before it, the design
