@@ -120,11 +120,11 @@ export SCAN_TIE_CELLS = sg13g2_tie*
 
 # Clock tree
 # The tree's own flags replace the flow's cluster settings, so the fanout limit of 8 is
-# repeated here. Cells are picked by load from buf_2 up, and the leaves aim at a 130 ps
-# slew at the registers in place of the library's 94 ps, which lets lightly loaded leaves
-# take buf_2 and keeps clock pins well inside sign-off's 150 ps at the typical corner. The
-# SRAM clock pins get their own branch (cts_pre.tcl, cts_post.tcl).
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.13 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# repeated here. Cells are picked by load from buf_2 up, so lightly loaded leaves take
+# buf_2. The leaves keep the library's slew aim, since a looser aim of 130 ps saved
+# another 1.1 mW but took the clk skew to 0.24 to 0.26 ns against the 0.25 ns target
+# (run 024). The SRAM clock pins get their own branch (cts_pre.tcl, cts_post.tcl).
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SRAM_CLOCK_PORT = clk
