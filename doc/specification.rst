@@ -1178,39 +1178,43 @@ register arrivals of the two clocks lie within 0.05 ns of each other at the
 slow corner. The paths between the domains are timed as synchronous, and a gap
 between the trees would turn into hold buffers on them.
 
-The tree builder picks each cell by its load from buf_2, buf_4, buf_8 and buf_16, and
-aims the leaves at a slew of 130 ps at the registers at the slow corner, where the
-library's own aim is 94 ps. Lightly loaded leaves then take buf_2, and the clock pins
-stay well inside sign-off's 150 ps at the typical corner. A leaf still drives at most
-8 sinks, the fanout limit, so the count of leaves is set by the sinks and the gates.
-Every clock gate drives a subtree of its own, whose leaf buffers stop with the gate.
-The skew bound stays at 150 ps, since the balance is what keeps every port register
-within 300 ps of the mean arrival that the port budgets count from.
+The tree builder picks each cell by its load from buf_2, buf_4, buf_8 and buf_16, so
+lightly loaded leaves take buf_2, and the leaves keep the library's slew aim of 94 ps at
+the registers. A looser aim of 130 ps let far more leaves take buf_2 and saved another
+1.1 mW, but it took the clk skew to 0.24 to 0.26 ns, against the 0.25 ns target below,
+and was dropped (run 024). A leaf still drives at most 8 sinks, the fanout limit, so the
+count of leaves is set by the sinks and the gates. Every clock gate drives a subtree of
+its own, whose leaf buffers stop with the gate. The skew bound stays at 150 ps, since
+the balance is what keeps every port register within 300 ps of the mean arrival that the
+port budgets count from.
 
-.. list-table:: clk and clk_ctl trees, release 1.0 (run 022) and run 024
+The clk_ctl balance is judged on the mean of the slow and fast corners. With the small
+leaf cells the estimates read clk about 0.09 ns early at the slow corner against
+extraction, while the fast corner agrees, and a balance on the slow corner alone left
+clk_ctl 0.093 ns ahead of clk at both corners, against the 0.1 ns target.
+
+.. list-table:: clk and clk_ctl trees, release 1.0 (run 022) and release 1.1 (run 025)
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - release 1.0
-     - run 024
+     - release 1.1
    * - clock-tree cells
      - 1,560 buf_4, 503 buf_8, 108 buf_16, 7 buf_2 (balance)
-     - 1,036 buf_2, 689 buf_4, 606 buf_8, 106 buf_16
+     - 367 buf_2, 980 buf_4, 926 buf_8, 151 buf_16
    * - leaf buffers of clk
      - 1,692
-     - 1,898
+     - 1,827
    * - clk tree wire
      - 379 mm
-     - 445 mm
+     - 443 mm
    * - clock-tree power, typical corner
      - 15.7 mW
-     - 9.5 mW
+     - 10.6 mW
 
 The new tree has more leaves and wire, because 350 gates each get a subtree, but
-those behind quiet gates hardly switch. Of the 6.2 mW saved, about 1.2 mW comes from
-picking cells by load (runs A and B of run 024, on the same RTL) and the rest from the
-leaves that now stop behind a gate.
+those behind quiet gates hardly switch, and 5.1 mW of the tree's power is gone.
 
 Both trees and the balance are judged on wire estimates made from the
 extraction rules with which sign-off extracts, so the balance needs no lead.
