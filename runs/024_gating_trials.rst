@@ -122,6 +122,65 @@ read queue head to the scheduler's command register, which crosses more cells si
 timing unit's gates added loads to the head and ready flags. It is met with margin, and
 sign-off judges the clean rebuild (run 025).
 
+Clock targets
+-------------
+
+The project's own clock check on E, on sign-off's extraction, passed but with little to
+spare::
+
+    clk      slow       11780     1.887     1.985     2.123     0.237
+    clk_ctl against clk at the slow corner: means 0.093 ns apart
+    clk_ctl against clk at the fast corner: means 0.093 ns apart
+
+The targets are 0.25 ns of skew and 0.1 ns between the clocks, and release 1.0 had
+0.196 and 0.002 ns. A clean ``make signoff`` of commit ff7f12b, which rebuilt E byte for
+byte, passed every sign-off check that it reached (all but DRC, goals and the record)
+and was stopped there, so that the clock network could be mended first. Three more
+layouts, on E's RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 12 12 12 12
+
+   * - layout
+     - change from E
+     - power (mW)
+     - clk skew, slow (ns)
+     - clk_ctl ahead, slow (ns)
+     - clk_ctl ahead, fast (ns)
+   * - F
+     - no power recovery
+     - not measured
+     - 0.231
+     - 0.098
+     - 0.100
+   * - G
+     - the clk_ctl balance judged on the mean of the slow and fast corners
+     - not measured
+     - 0.256 (fails)
+     - 0.004
+     - 0.057
+   * - H
+     - as G, and the leaves keep the library's slew aim of 94 ps
+     - 54.81
+     - 0.201
+     - 0.050
+     - 0.060
+
+F shows that the power recovery does not move the clocks. The balance works on
+estimates from the extraction rules, which read the slow corner nominal. With the
+small leaf cells of the 130 ps aim, clk came out 0.09 ns later at the slow corner on
+extraction than on those estimates, while the fast corner agreed, so the balance on
+the slow corner alone left clk_ctl 0.093 ns ahead at both. Averaging the corners
+centres it (G). The same slew aim also made the clk skew 0.237 to 0.256 ns, depending
+on small changes of placement, so H goes back to the library's aim and keeps buf_2 in
+the list. It costs 1.1 mW against E, of the 5.2 mW left below the target, and leaves
+49 ps of skew and 40 ps of balance to spare. H is the release layout, which run 025
+rebuilds from a clean checkout.
+
+ECO
+---
+
 The ECO on E, with sign-off's extraction of E, started from a hold WNS of -0.037 ns at
 the B stepping's 60 ps and added 315 hold buffers and resized 35 cells, none moved, for
 a hold WNS of +0.062 ns on its own estimate.
