@@ -120,11 +120,12 @@ export SCAN_TIE_CELLS = sg13g2_tie*
 
 # Clock tree
 # The tree's own flags replace the flow's cluster settings, so the fanout limit of 8 is
-# repeated here. Cells are picked by load from buf_2 up, so lightly loaded leaves take
-# buf_2. The leaves keep the library's slew aim, since a looser aim of 130 ps saved
-# another 1.1 mW but took the clk skew to 0.24 to 0.26 ns against the 0.25 ns target
-# (run 024). The SRAM clock pins get their own branch (cts_pre.tcl, cts_post.tcl).
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# repeated here. The tree builder sizes each cell by its load from buf_4 up. buf_2 leaves
+# saved 1.2 mW with a 130 ps slew aim, but the flow's estimates misjudge them at the slow
+# corner, and clk skew, the clk_ctl balance and the pick loop's setup came out 0.03 to
+# 0.3 ns worse on extraction than the flow saw (run 024). The SRAM clock pins get their
+# own branch (cts_pre.tcl, cts_post.tcl).
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SRAM_CLOCK_PORT = clk
@@ -149,9 +150,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/sussex_dmc.sdc
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.03
-# Power recovery after repair gives every path's slack beyond the setup margin to smaller
-# cells (cts_post.tcl).
+# Power recovery after repair gives every path's slack beyond its own margin to smaller
+# cells (cts_post.tcl). The margin is wider than repair's, because the flow's estimates
+# read the pick loop up to 0.3 ns better than extraction, and a recovery down to 0.1 ns
+# left it 0.067 ns short at sign-off (run 024).
 export RECOVER_POWER_PERCENT = 100
+export RECOVER_POWER_SETUP_MARGIN = 0.4
 
 # Signal trees
 # scan_en and the synchronized resets are rebuilt as buffer trees before global routing.

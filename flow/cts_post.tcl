@@ -118,9 +118,9 @@ estimate_parasitics -placement
 # The clk_ctl tree is far smaller than that of clk, and paths between them are timed as
 # synchronous, so buffers go between the clk_ctl port and its tree until the mean register
 # arrivals, averaged over the slow and fast corners, lie within CLOCK_BALANCE_TOLERANCE.
-# The estimates read the slow corner up to 0.09 ns early against extraction where the
-# leaves are small cells, while the fast corner agrees, and the average keeps both corners
-# inside the 0.1 ns target (run 024). This is judged on the
+# The estimates read both corners with nominal wires, and the average keeps both inside
+# the 0.1 ns target where one corner reads worse on extraction (0.09 ns at the slow corner
+# with buf_2 leaves in run 024). This is judged on the
 # estimates from the extraction rules, as in cts_pre.tcl, because the layer values read clk,
 # which crosses more long trunks, far later against clk_ctl than extraction does. The
 # layer values come back after it for repair.
@@ -188,8 +188,8 @@ repair_timing_helper
 
 # Power recovery
 # Repair sizes cells for the slow corner's worst paths and leaves many larger than their
-# slack needs. They are sized down again while setup keeps the flow's margin, and hold is
-# repaired once more because smaller cells change the early paths too.
+# slack needs. They are sized down again while setup keeps a margin of its own, and hold
+# is repaired once more because smaller cells change the early paths too.
 
 # The power figures are the flow's own estimate at the slow corner and its default
 # activity, for comparison between the two points only.
@@ -209,7 +209,7 @@ foreach inst [$block getInsts] {
 }
 set area_before [sta::format_area [rsz::design_area] 0]
 set power_before [total_power_mw]
-repair_timing -recover_power $::env(RECOVER_POWER_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -recover_power $::env(RECOVER_POWER_PERCENT) -setup_margin $::env(RECOVER_POWER_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 set resized 0
 foreach inst [$block getInsts] {
