@@ -1178,20 +1178,20 @@ register arrivals of the two clocks lie within 0.05 ns of each other at the
 slow corner. The paths between the domains are timed as synchronous, and a gap
 between the trees would turn into hold buffers on them.
 
-The tree builder picks each cell by its load from buf_2, buf_4, buf_8 and buf_16, so
-lightly loaded leaves take buf_2, and the leaves keep the library's slew aim of 94 ps at
-the registers. A looser aim of 130 ps let far more leaves take buf_2 and saved another
-1.1 mW, but it took the clk skew to 0.24 to 0.26 ns, against the 0.25 ns target below,
-and was dropped (run 024). A leaf still drives at most 8 sinks, the fanout limit, so the
-count of leaves is set by the sinks and the gates. Every clock gate drives a subtree of
-its own, whose leaf buffers stop with the gate. The skew bound stays at 150 ps, since
-the balance is what keeps every port register within 300 ps of the mean arrival that the
-port budgets count from.
+The tree builder sizes each cell by its load from buf_4, buf_8 and buf_16, and the
+leaves keep the library's slew aim of 94 ps at the registers. buf_2 leaves were tried
+(run 024). With a slew aim of 130 ps they saved 1.2 mW, but the flow's estimates, which
+are nominal at both corners, read them about 0.09 ns early at the slow corner. The clk
+skew then came out 0.24 to 0.26 ns against the 0.25 ns target below, clk_ctl 0.093 ns
+ahead of clk, and the pick loop up to 0.3 ns slower on extraction than the flow saw.
+With the library's aim, buf_2 saved nothing. A leaf drives at most 8 sinks, the fanout
+limit, so the count of leaves is set by the sinks and the gates. Every clock gate drives
+a subtree of its own, whose leaf buffers stop with the gate. The skew bound stays at
+150 ps, since the balance is what keeps every port register within 300 ps of the mean
+arrival that the port budgets count from.
 
-The clk_ctl balance is judged on the mean of the slow and fast corners. With the small
-leaf cells the estimates read clk about 0.09 ns early at the slow corner against
-extraction, while the fast corner agrees, and a balance on the slow corner alone left
-clk_ctl 0.093 ns ahead of clk at both corners, against the 0.1 ns target.
+The clk_ctl balance is judged on the mean of the slow and fast corners, so that one
+corner that reads worse on extraction cannot take the other out of the 0.1 ns target.
 
 .. list-table:: clk and clk_ctl trees, release 1.0 (run 022) and release 1.1 (run 025)
    :header-rows: 1
@@ -1202,19 +1202,22 @@ clk_ctl 0.093 ns ahead of clk at both corners, against the 0.1 ns target.
      - release 1.1
    * - clock-tree cells
      - 1,560 buf_4, 503 buf_8, 108 buf_16, 7 buf_2 (balance)
-     - 367 buf_2, 980 buf_4, 926 buf_8, 151 buf_16
+     - 1,445 buf_4, 823 buf_8, 136 buf_16, 10 buf_2 (balance)
    * - leaf buffers of clk
      - 1,692
-     - 1,827
+     - 1,854
    * - clk tree wire
      - 379 mm
      - 443 mm
    * - clock-tree power, typical corner
      - 15.7 mW
-     - 10.6 mW
+     - 10.2 mW
 
-The new tree has more leaves and wire, because 350 gates each get a subtree, but
-those behind quiet gates hardly switch, and 5.1 mW of the tree's power is gone.
+The new tree has more leaves and wire, because 350 gates each get a subtree, but those
+behind quiet gates hardly switch, and 5.6 mW of the tree's power is gone. No balance
+delay was taken out. The insertion (1.99 ns at the latest register, of 2.5) and the SRAM
+lead (0.52 ns at slow, in 0.3 to 0.8) have room, but the skew of 0.19 ns, of 0.25, leaves
+little for a looser skew bound, which was not tried.
 
 Both trees and the balance are judged on wire estimates made from the
 extraction rules with which sign-off extracts, so the balance needs no lead.

@@ -175,8 +175,72 @@ the slow corner alone left clk_ctl 0.093 ns ahead at both. Averaging the corners
 centres it (G). The same slew aim also made the clk skew 0.237 to 0.256 ns, depending
 on small changes of placement, so H goes back to the library's aim and keeps buf_2 in
 the list. It costs 1.1 mW against E, of the 5.2 mW left below the target, and leaves
-49 ps of skew and 40 ps of balance to spare. H is the release layout, which run 025
-rebuilds from a clean checkout.
+49 ps of skew and 40 ps of balance to spare.
+
+Setup
+-----
+
+Sign-off's extraction of H then failed setup at the slow corner in func and capture,
+where the flow's own final report read +0.22 ns::
+
+    fail setup/func/slow_1p08V_125C: -0.066581 ns (at least 0), u_scheduler.class_before[35]$_DFF_PP0_/Q to u_scheduler.command[4]$_DFF_PP0_/D; 2 of 24814 endpoints miss, by 0.07901 ns in all
+
+The path is the pick loop, from a head's registered class to the command register,
+through about 40 cells, and its launch clock, through a buf_2 of the tree, came 0.2 ns
+after its capture clock. Four more layouts sorted out the causes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 12 12 12 12
+
+   * - layout
+     - change from H
+     - power (mW)
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - clk skew (ns)
+   * - I
+     - no power recovery
+     - not measured
+     - +0.233
+     - +0.048
+     - not measured
+   * - J
+     - power recovery keeps 0.4 ns of setup in place of 0.1 ns
+     - 54.46
+     - +0.226
+     - +0.053
+     - 0.212
+   * - K
+     - no buf_2 in the tree, recovery to 0.1 ns
+     - 54.46
+     - +0.169
+     - +0.082
+     - not measured
+   * - L
+     - no buf_2 in the tree, recovery to 0.4 ns
+     - 54.48
+     - +0.127
+     - +0.080
+     - 0.190
+
+The power recovery, which the flow let go down to the repair's 0.1 ns margin, had
+sized down the cells of the pick loop on estimates that read it up to 0.3 ns better
+than extraction. With 0.4 ns of margin kept (J, L) it resizes 2,300 to 3,100 cells,
+takes about 5,000 um2 off the cell area and leaves the pick loop alone. Without buf_2,
+at the library's slew aim (K, L), the tree costs no more power than H's, since buf_2
+saved nothing at that aim, and the estimates agree with extraction again. L is the
+release layout. Its own clock check on sign-off's extraction::
+
+    clk      slow       11780     1.795     1.876     1.985     0.190
+    clk_ctl against clk at the slow corner: means 0.032 ns apart
+    clk_ctl against clk at the fast corner: means 0.042 ns apart
+
+Its setup slack of +0.127 ns is the smallest margin of the release, against +0.662 ns
+in release 1.0. The worst paths all start at the scheduler's registered head classes,
+which since release 1.1 also feed the enable of the passed-over counts' gates, so the
+added load is a likely cause, but it was not traced further. Run 025 rebuilds L from a
+clean checkout.
 
 ECO
 ---
