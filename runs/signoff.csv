@@ -2,33 +2,33 @@ name,figure,value
 sussex_dmc,bench_critical_wait_max,16
 sussex_dmc,bench_first_beat_latency_max,6
 sussex_dmc,bench_sustained_pct,83
-sussex_dmc,cell_area_um2,1.40873e+06
+sussex_dmc,cell_area_um2,1.41319e+06
 sussex_dmc,core_area_um2,4.18874e+06
 sussex_dmc,die_area_um2,4.28074e+06
 sussex_dmc,excepted_endpoints,17354
 sussex_dmc,exceptions,8
-sussex_dmc,hold_slack_ns,0.033345
+sussex_dmc,hold_slack_ns,0.07999
 sussex_dmc,max_delays_ns,7.299
 sussex_dmc,period_ns,7.299
-sussex_dmc,power_mw,53.7259
-sussex_dmc,setup_slack_ns,0.294403
+sussex_dmc,power_mw,54.4795
+sussex_dmc,setup_slack_ns,0.12656
 sussex_dmc,synth_cells,57464
 sussex_dmc,timed_endpoints,101683
-sussex_dmc,wire_length_um,6.41611e+06
+sussex_dmc,wire_length_um,6.42582e+06
 sussex_dmc-eco,bench_critical_wait_max,16
 sussex_dmc-eco,bench_first_beat_latency_max,6
 sussex_dmc-eco,bench_sustained_pct,83
-sussex_dmc-eco,cell_area_um2,1.41098e+06
-sussex_dmc-eco,cells_changed,350
+sussex_dmc-eco,cell_area_um2,1.41453e+06
+sussex_dmc-eco,cells_changed,229
 sussex_dmc-eco,core_area_um2,4.18874e+06
 sussex_dmc-eco,die_area_um2,4.28074e+06
 sussex_dmc-eco,excepted_endpoints,17354
 sussex_dmc-eco,exceptions,8
-sussex_dmc-eco,hold_slack_ns,0.068101
+sussex_dmc-eco,hold_slack_ns,0.084448
 sussex_dmc-eco,max_delays_ns,7.299
 sussex_dmc-eco,period_ns,7.299
-sussex_dmc-eco,power_mw,53.8038
-sussex_dmc-eco,setup_slack_ns,0.29418
+sussex_dmc-eco,power_mw,54.517
+sussex_dmc-eco,setup_slack_ns,0.128543
 sussex_dmc-eco,synth_cells,57464
 sussex_dmc-eco,timed_endpoints,101683
-sussex_dmc-eco,wire_length_um,6.41801e+06
+sussex_dmc-eco,wire_length_um,6.4273e+06
