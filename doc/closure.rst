@@ -2,22 +2,221 @@
 sussex-dmc closure note
 =======================
 
-sussex-dmc ships in two steppings from one RTL (commit eb4f02b). The A stepping is the
-routed base, signed off at the base limits. The B stepping is an ECO on that routed
-database, for a longer mission profile with aging, with 60 ps of hold uncertainty
-(110 ps between clk and clk_ctl), a 0.75 ns core transition limit and up to 8% of cell
-area in hold buffers. Its clock tree, macros, pins and outline are those of the base.
+sussex-dmc ships in two steppings from one RTL. The A stepping is the routed base,
+signed off at the base limits. The B stepping is an ECO on that routed database, for a
+longer mission profile with aging, with 60 ps of hold uncertainty (110 ps between clk
+and clk_ctl), a 0.75 ns core transition limit and up to 8% of cell area in hold
+buffers. Its clock tree, macros, pins and outline are those of the base.
 
-Every figure below is from sign-off's own extraction at the slow corner (1.08 V,
-125 C) for setup and transition and at the fast and slow corners for hold. All come
-from run 022, the clean ``make signoff`` of release 1.0 (commit 379bda9), which builds
-the base, signs it off, and then builds the ECO on that base and signs the ECO off. The
-base at the B stepping's limits was measured on the same base layout with the ECO's
-configuration (``--only slack,electrical``). Runs 018 and 021 gave the same figures on
-the same layouts.
+Release 1.1 (commit 947f5dd, RTL frozen at 3fe7929) recovers power on the same
+function. Release 1.0 (commit 379bda9, RTL eb4f02b) follows below it. Every figure is
+from sign-off's own extraction at the slow corner (1.08 V, 125 C) for setup and
+transition and at the fast and slow corners for hold, and power is at the typical
+corner on the workload run.
+
+Release 1.1
+===========
+
+All figures of this section come from run 025, the clean ``make signoff`` of commit
+947f5dd, which builds the base, signs it off, and then builds the ECO on that base and
+signs the ECO off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - base, A limits
+     - ECO, B limits
+     - release 1.0, base and ECO
+   * - power, typical corner (limit 60 mW)
+     - 54.48 mW
+     - 54.52 mW
+     - 76.25, 76.31 mW
+   * - setup WNS / TNS, slow, func and capture
+     - +0.127 / 0 ns
+     - +0.129 / 0 ns
+     - +0.662 / 0 ns
+   * - setup WNS, slow, shift
+     - +18.010 ns
+     - +18.010 ns
+     - +17.953, +17.952 ns
+   * - hold WNS, fast, every mode
+     - +0.080 ns
+     - +0.084 ns
+     - +0.062, +0.075 ns
+   * - hold WNS, slow, every mode
+     - +0.300 ns
+     - +0.298 ns
+     - +0.237, +0.257 ns
+   * - worst transition, slow
+     - 0.318 ns of its 0.595 ns limit (SRAM B_ADDR)
+     - 0.691 ns, 0 nets over 0.75 ns
+     - 0.343, 0.590 ns
+   * - IR drop, VDD and VSS (limit 3%)
+     - 0.094%, 0.079% (1.12, 0.95 mV)
+     - 0.096%, 0.079% (1.15, 0.95 mV)
+     - 0.087%, 0.086%
+   * - hold-buffer share (limit 6% A, 8% B)
+     - 1.41% (2,017 cells)
+     - 1.51% (2,206 cells)
+     - 1.24%, 1.41%
+   * - cells added, resized, moved (limits 1,500 added plus resized, 300 moved)
+     - not applicable
+     - 189 added, 40 resized, 0 moved (229 of 1,500 changed); 438 nets rerouted
+     - 322, 53, 0
+   * - sign-off verdict
+     - ``SIGNOFF PASS`` (29 checks)
+     - ``SIGNOFF PASS`` (30 checks)
+     - ``SIGNOFF PASS`` for both
+
+Power
+-----
+
+Sign-off measures power on the workload run of the bench over its whole length, at
+7.299 ns and the typical corner, on its own extraction. Release 1.1 gates every group
+of at least 8 flops whose enable is on in under 30% of the workload's cycles
+(*sussex-dmc specification*, section Clock gating), and the clock tree, sized by load,
+carries far fewer always-running leaves. The classes come from ``make
+power-breakdown``, which traces each flop's clock in the layout.
+
+.. list-table:: Power by class, mW at the typical corner
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - class
+     - A, 1.0
+     - A, 1.1
+     - B, 1.0
+     - B, 1.1
+   * - flops clocked from the tree
+     - 27.86
+     - 9.53
+     - 27.86
+     - 9.53
+   * - flops behind a gate
+     - 8.74
+     - 10.02
+     - 8.74
+     - 10.02
+   * - clock-tree buffers
+     - 15.72
+     - 10.15
+     - 15.72
+     - 10.16
+   * - clock gates
+     - 0.44
+     - 0.82
+     - 0.44
+     - 0.82
+   * - SRAMs
+     - 14.89
+     - 14.88
+     - 14.89
+     - 14.88
+   * - other buffers and inverters
+     - 6.69
+     - 7.13
+     - 6.74
+     - 7.17
+   * - logic and latches
+     - 1.93
+     - 1.95
+     - 1.93
+     - 1.95
+   * - total
+     - 76.25
+     - 54.48
+     - 76.31
+     - 54.52
+
+.. list-table:: Power by unit, mW at the typical corner (A stepping; the ECO moves no unit by more than 0.04 mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - unit
+     - release 1.0
+     - release 1.1
+     - of which ungated flops, 1.1
+   * - return path (u_return)
+     - 22.55
+     - 19.57
+     - 2.17
+   * - clock tree
+     - 15.72
+     - 10.15
+     - 
+   * - top level (signal trees, repair and hold buffers, logic)
+     - 8.62
+     - 9.08
+     - 
+   * - write queues
+     - 7.51
+     - 1.86
+     - 0.82
+   * - AXI4 slave
+     - 6.89
+     - 4.46
+     - 2.55
+   * - write data path
+     - 5.29
+     - 4.64
+     - 0.18
+   * - timing unit
+     - 3.49
+     - 1.18
+     - 0.84
+   * - read queues
+     - 3.02
+     - 0.77
+     - 0.32
+   * - scheduler
+     - 1.81
+     - 1.47
+     - 1.37
+   * - DFI command unit
+     - 0.93
+     - 0.87
+     - 0.87
+   * - control registers (u_csr)
+     - 0.43
+     - 0.42
+     - 0.40
+
+Gating coverage rose from 6,987 of 11,940 flops (58.5%, 197 gates) to 10,456 of 11,972
+(87.3%, 350 gates). The SRAMs did not change: their enables were already per access,
+and the read buffer, written and read on about 54% of cycles, takes 10 mW of the 14.9.
+The power-recovery stage after repair resized 2,263 cells and took 4,900 um2 off the
+cell area, but buffers and inverters off the clock still draw 0.44 mW more than in
+release 1.0 (7.13 mW against 6.69). The layout has 251 more hold buffers (2,017 against
+1,766), and more repair buffers on the gates' enables.
+
+The ECO of release 1.1
+----------------------
+
+The ECO times the base on sign-off's extraction of run 025 against the B stepping's
+limits, with the flow's constraints, which add 50 ps at the SRAM clock pins. It found no
+slew or capacitance violation and a hold WNS of +0.017 ns on its own estimate, under its
+20 ps margin. It added 189 hold buffers and resized 40 cells, none moved (229 of 1,500
+changed, 0 of 300 moved), and rerouted 438 nets. On sign-off's extraction the ECO has
++0.084 ns of hold at the fast corner in every mode, +0.143 ns at the SRAM inputs and
++0.153 ns between clk and clk_ctl at 110 ps. Its worst core transition is 0.691 ns of
+the 0.75 ns limit, and no net is over it. Setup is the base's (+0.129 ns), since no cell
+on a setup path was touched, the drop is 0.096% on VDD and 0.079% on VSS, and hold
+buffers take 1.51% of the cell area. Sign-off's frozen check found no change in ports,
+logic, clock tree, pins, pin order or outline, and the equivalence tool proved the ECO
+netlist equal to the RTL with scan_en held low. The power is the base's within 0.04 mW.
+
+Release 1.0
+===========
+
+All figures of this section come from run 022, the clean ``make signoff`` of release 1.0
+(commit 379bda9). The base at the B stepping's limits was measured on the same base
+layout with the ECO's configuration (``--only slack,electrical``). Runs 018 and 021 gave
+the same figures on the same layouts.
 
 Results
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -69,10 +268,10 @@ Results
      - ``SIGNOFF PASS`` (30 checks)
 
 What the ECO did
-================
+----------------
 
 Hold
-----
+~~~~
 
 On sign-off's timing the base already meets 60 ps of hold, by 42 ps at the fast
 corner, on an AXI4 write-data input register. The ECO times the base on sign-off's own
@@ -84,7 +283,7 @@ the fast corner rose to +0.075 ns, and at the SRAM inputs from +0.045 ns to +0.1
 The hold-buffer share went from 1.24% to 1.41%, against 8%.
 
 Transition
-----------
+~~~~~~~~~~
 
 Nothing to do. The base flow repairs transition to about 0.75 ns already, and the
 worst core pin at the slow corner sees 0.590 ns, so no net breaks the B stepping's
@@ -92,7 +291,7 @@ limit and the ECO's transition repair, which runs only where a limit fails, made
 change.
 
 Setup, IR drop and the frozen parts
------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Setup is the base's (+0.662 ns, the scheduler's pick loop), since the setup
 uncertainty is the same in both steppings and no cell on a setup-critical path was
@@ -103,7 +302,7 @@ and the ECO script stops if a macro would move. The ECO's netlist is proved equa
 unchanged RTL by the equivalence tool and by sign-off's own equivalence and rtl checks.
 
 What was not run
-================
+----------------
 
 The scan_en and reset trees of the ECO layout were measured after the release runs, by
 ``make eco-check-trees`` on the ECO of run 022 (scan_en 2.277 ns, core reset 2.564 ns,

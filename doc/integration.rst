@@ -42,11 +42,11 @@ In scan shift both clock ports run at 25 MHz (40 ns).
 
 The port budgets count from the mean clock arrival at the block's registers,
 so the chip sees the block's tree latency in every port timing. On the routed
-layout of run 018, on sign-off's extraction, the mean register arrival of clk is
-1.913 ns at the slow corner and 0.871 ns at the fast corner, and that of clk_ctl
-is 1.912 ns and 0.836 ns, as ``make handoff`` prints them. In the layout of run
-013 the clk registers spread from 1.87 to 2.11 ns at the slow corner and from
-0.83 to 0.91 ns at the fast one. The SRAMs are clocked ahead of the registers,
+layout of release 1.1 (run 025), on sign-off's extraction, the mean register arrival
+of clk is 1.875 ns at the slow corner and 0.847 ns at the fast corner, and that of
+clk_ctl is 1.844 ns and 0.805 ns, as ``make handoff`` prints them (1.913, 0.871, 1.912
+and 0.836 ns in release 1.0). The clk registers spread from 1.80 to 1.99 ns at the
+slow corner and from 0.79 to 0.90 ns at the fast one. The SRAMs are clocked ahead of the registers,
 which stays inside the block. The hand-off's Liberty views and resolved
 constraints carry these latencies.
 
@@ -223,11 +223,12 @@ The pitch follows from what the block needs. A block strap must be crossed over
 the full width of a chip strap of its net wherever the chip's grid falls, and the
 shortest straps are 152 um long, so the pitch plus the strap width must not
 exceed 152 um. At 100 um every block strap gets at least one crossing, and the
-long ones get one every 100 um. The block draws 63 mA on each rail at 75.9 mW, so
-each of the 29 chip straps of a rail over it carries about 2.2 mA into the block,
-0.22 mA per um of width against the technology LEF's 16 mA/um, and each crossing
-about 0.11 mA. A 10 um strap has 2.1 ohm across the block's 1463 um, so its own
-drop over the block stays near 2.3 mV even when it is fed from one side only. The
+long ones get one every 100 um. Release 1.1 draws 45 mA on each rail at 54.5 mW
+(63 mA at 75.9 mW in release 1.0), so each of the 29 chip straps of a rail over it
+carries about 1.6 mA into the block, 0.16 mA per um of width against the technology
+LEF's 16 mA/um, and each crossing about 0.08 mA. A 10 um strap has 2.1 ohm across the
+block's 1463 um, so its own drop over the block stays near 1.7 mV even when it is fed
+from one side only. The
 two straps of a pitch take 20% of TopMetal2 over the block.
 
 The block's static IR drop is at most 3% of 1.2 V, 36 mV, on each of VDD and VSS,
@@ -237,7 +238,9 @@ drop in the chip's TopMetal2 grid, its rings, the package and the supply come on
 top of it, and the chip's budget for the path to the crossings is its own limit
 less 36 mV on each rail.
 
-In run 018, sign-off fed the routed layout at the crossings of the grid above,
+In run 025 (release 1.1), sign-off fed the routed layout at the same crossings and
+measured 1.12 mV (0.094%) on VDD and 0.95 mV (0.079%) on VSS. In run 018, sign-off fed
+the routed layout of release 1.0 at the crossings of the grid above,
 with the VDD strap centres 25 um above the block's south edge, and measured
 1.05 mV (0.087%) on VDD and 1.03 mV (0.086%) on VSS. In run 017, on the layout
 before the closure, the same grid gave 0.92 mV and 1.09 mV. With the chip grid
@@ -374,37 +377,37 @@ outside. ``make handoff-cases`` shows the check failing on a budget changed by
      - func
      - 7.299, 14.598
      - 3.3, 2.9, 7.3
-     - +0.662
+     - +0.127
    * - A
      - capture
      - 7.299, 14.598
      - 3.3, 2.9, 7.3
-     - +0.662
+     - +0.127
    * - A
      - shift
      - 40, 40
      - 10, 10, 10
-     - +17.953
+     - +18.010
    * - B
      - func
      - 7.299, 14.598
      - 3.3, 2.9, 7.3
-     - +0.662
+     - +0.129
    * - B
      - capture
      - 7.299, 14.598
      - 3.3, 2.9, 7.3
-     - +0.662
+     - +0.129
    * - B
      - shift
      - 40, 40
      - 10, 10, 10
-     - +17.952
+     - +18.010
 
 The budgets are given for the AXI4, DFI and AXI4-Lite ports in that order, every
 ``-min`` delay is 0, and the figures come from the read-back of ``make handoff``
-on the layout of run 018 and of ``make handoff-eco`` on the ECO that ``make eco``
-builds on it. The A-stepping figures equal those of run 018.
+on the layout of release 1.1 (run 025) and of ``make handoff-eco`` on the ECO that
+``make eco`` builds on it.
 
 ``make check-views`` and ``make check-views-eco`` read the other views back. Each
 Liberty view is linked as the one cell of a top with the block's ports, in a plain
@@ -431,22 +434,22 @@ out.
      - inputs, view below flat, hold (ns)
    * - A
      - slow
-     - 0.0075
-     - 0.210
+     - 0.0066
+     - 0.227
      - 0.105
    * - A
      - typical
-     - 0.0044
-     - 0.135
-     - 0.070
+     - 0.0039
+     - 0.142
+     - 0.067
    * - A
      - fast
-     - 0.0037
-     - 0.092
-     - 0.049
+     - 0.0031
+     - 0.094
+     - 0.047
 
-The figures come from ``make check-views`` on the views of run 022, and ``make
-check-views-eco`` gives the same for the B stepping within 0.1 ps. Note that the
+The figures come from ``make check-views`` on the views of release 1.1 (run 025), and
+``make check-views-eco`` gives the same for the B stepping within 1 ps at the outputs. Note that the
 Liberty views carry no OCV derate, since the timing model is written without derates
 (their output arcs equal flat timing without derates), so the chip applies its own
 derate to the block's cell. Their input arcs read pessimistic by the amounts above.

@@ -34,6 +34,7 @@ Run                   Stage reached                WNS (ns)                 TNS 
 022 release 1.0       make signoff, both PASS      +0.662                   0.0       +0.062/+0.075  0 (adjusted capacity)       0    1393985/1396293
 023 power breakdown   release 1.0 power, by class  n/a                      n/a       n/a            n/a                         n/a  n/a
 024 gating trials     sign-off, up to 7 groups     +0.294                   0.0       +0.033         not recorded                0    1408735
+025 release 1.1       make signoff, both PASS      +0.127                   0.0       +0.080/+0.084  1 (one Metal3 gcell edge)   0    1413189/1414532
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
 
 From run 011 on, the area is the cell area of the routed layout; before it, the design
