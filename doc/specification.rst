@@ -1214,10 +1214,15 @@ corner that reads worse on extraction cannot take the other out of the 0.1 ns ta
      - 10.2 mW
 
 The new tree has more leaves and wire, because 350 gates each get a subtree, but those
-behind quiet gates hardly switch, and 5.6 mW of the tree's power is gone. No balance
-delay was taken out. The insertion (1.99 ns at the latest register, of 2.5) and the SRAM
-lead (0.52 ns at slow, in 0.3 to 0.8) have room, but the skew of 0.19 ns, of 0.25, leaves
-little for a looser skew bound, which was not tried.
+behind quiet gates hardly switch, and 5.6 mW of the tree's power is gone.
+
+The tree holds almost no balance delay to take out. A cell that drives only one other
+tree cell is a repeater or a delay, and ``make power-breakdown`` counts 50 of them in
+release 1.1 (0.26 mW, of which 0.02 mW are the 10 buf_2 of the clk_ctl balance) against
+46 in release 1.0 (0.49 mW). Every other tree cell drives 2 to 8 loads. The insertion
+(1.99 ns at the latest register, of 2.5) and the SRAM lead (0.52 ns at slow, in 0.3 to
+0.8) have room, but the skew of 0.19 ns, of 0.25, leaves little for a looser skew bound,
+and at most 0.26 mW could be gained, so no layout was run for it.
 
 Both trees and the balance are judged on wire estimates made from the
 extraction rules with which sign-off extracts, so the balance needs no lead.

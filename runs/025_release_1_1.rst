@@ -112,6 +112,27 @@ Power
 The breakdown by class and unit is in the closure note (*sussex-dmc closure note*,
 section Power), from ``make power-breakdown`` on both sign-off folders of this run.
 
+The clock-tree cells by the loads on their output, from ``make power-breakdown`` on the
+base's sign-off folder of this run and of run 022, show how little balance delay the tree
+holds. A cell that drives one other tree cell only is a repeater or a delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - tree cells
+     - release 1.0 (run 022)
+     - release 1.1 (run 025)
+   * - driving one other tree cell
+     - 46 cells, 0.49 mW
+     - 50 cells, 0.26 mW
+   * - of them, the clk_ctl balance (buf_2)
+     - 7 cells, 0.01 mW
+     - 10 cells, 0.02 mW
+   * - driving 2 to 8 loads, or one sink
+     - 2,132 cells, 15.23 mW
+     - 2,364 cells, 9.89 mW
+
 Not run or left open
 --------------------
 

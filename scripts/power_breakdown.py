@@ -183,7 +183,7 @@ class Tracer:
         self.cells, self.ports, self.nets, self.pin_net = cells, ports, nets, pin_net
         self.directions, self.clock_ports = directions, clock_ports
         self.root = {}      # net: ("gate", instance) or ("port", name)
-        self.tree = set()   # buffers and inverters on a clock path
+        self.tree = {}      # buffers and inverters on a clock path: their output pin
 
     def driver(self, net):
         drivers = []
@@ -233,7 +233,7 @@ class Tracer:
             if not BUFFER.match(cell):
                 raise CheckError(f"ends at {source} ({cell} pin {out}) on net {net}, "
                                  "not a buffer, inverter, clock gate or port")
-            self.tree.add(source)
+            self.tree[source] = out
             net = self.pin_net.get((source, BUFFER_INPUT))
             if net is None:
                 raise CheckError(f"ends at {source} ({cell}), whose input is on no net")
@@ -353,6 +353,19 @@ def breakdown(args):
     for name in tracer.tree:
         tree_cells[rows[name][0]] += 1
     print("clock-tree cells: " + ", ".join(f"{count} {cell}" for cell, count in sorted(tree_cells.items())))
+
+    # Tree cells by the loads on their output net. A cell that drives one other tree
+    # cell only is a repeater or a balance delay, the most that a shorter tree could drop.
+    by_load = defaultdict(list)
+    for name in tracer.tree:
+        output = (name, tracer.tree[name])
+        loads = [load for load in nets[pin_net[output]] if load != output]
+        chain = len(loads) == 1 and loads[0][0] in tracer.tree
+        by_load[("1, a tree cell" if chain else str(len(loads)), rows[name][0])].append(name)
+    print_table("Clock-tree cells by loads on their output (mW)", ["loads", "cell", "cells", "mW"],
+                sorted([[loads, cell, len(names), mw(names)] for (loads, cell), names in by_load.items()],
+                       key=lambda row: (len(row[0]), row[0], row[1])),
+                ["", "", "d", ".3f"])
     if abs(table[-1][5] - total * 1e3) > 1e-6 * abs(total * 1e3) + 1e-9 or table[-1][1] != len(rows):
         raise CheckError(f"classes add up to {table[-1][5]:.6f} mW in {table[-1][1]} cells, "
                          f"the table to {total * 1e3:.6f} mW in {len(rows)}")
