@@ -140,7 +140,52 @@ $(WORK)/sussex_dmc.gds: $(RESULTS)/6_final.gds
 	cp $< $@
 
 layout: $(WORK)/sussex_dmc_final.def $(WORK)/sussex_dmc.gds
+	$(MAKE) --no-print-directory routed-report
 .PHONY: cts route final gds layout
+
+# Routed timing at each corner, on the flow's own extraction with sign-off's rules and
+# capacitance scaling (max at the slow corner, min at the fast one), in func and capture
+ROUTED = $(WORK)/routed
+# The place-and-route tool's own extraction read setup up to 75 ps worse than sign-off's
+# on release 1.1's layout, where sign-off's extraction timed in the same sessions agreed
+# within 10 ps (run 026). The extraction therefore runs in OpenROAD, as sign-off's does,
+# on the layout's DEF.
+EXTRACTION_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+$(ROUTED)/slow.spef: $(WORK)/sussex_dmc_final.def flow/extract_corners.tcl
+	mkdir -p $(ROUTED)
+	LAYOUT_DEF=$< EXTRACTION_LEFS="$(EXTRACTION_LEFS)" EXTRACTION_DIR=$(ROUTED) openroad -exit -no_init -no_splash -threads $(THREADS) \
+	  flow/extract_corners.tcl > $(ROUTED)/extract.log 2>&1 || { tail -20 $(ROUTED)/extract.log; exit 1; }
+
+ROUTED_TIMING = LAYOUT_DB=$(RESULTS)/6_final.odb SDC_FILE=$(SDC) $(PNR_RUN) flow/report_routed.tcl
+routed-report: $(ROUTED)/slow.spef flow/report_routed.tcl
+	for mode in func capture; do for corner in slow fast; do \
+	  SIGNOFF_MODE=$$mode ROUTED_CORNER=$$corner ROUTED_SPEF=$(ROUTED)/$$corner.spef ROUTED_REPORT=$(ROUTED)/$${mode}_$$corner.txt \
+	    $(ROUTED_TIMING) > $(ROUTED)/report_$${mode}_$$corner.log 2>&1 || { tail -20 $(ROUTED)/report_$${mode}_$$corner.log; exit 1; }; \
+	  grep '^Routed:' $(ROUTED)/report_$${mode}_$$corner.log; done; done
+
+# The flow's routed slack against a sign-off run of the same layout (SIGNOFF_TIMING, its
+# timing folder) on sign-off's worst setup endpoints at the slow corner and worst hold
+# endpoints at the fast one, which must agree within CORRELATION_LIMIT. CORRELATION_SPEF
+# names another extraction folder for the flow's side (sign-off's own, to part the
+# extraction from the timing).
+SIGNOFF_TIMING ?= build/signoff/sussex_dmc/timing
+CORRELATION_COUNT = 100
+CORRELATION_LIMIT = 0.03
+CORRELATION_DIR ?= $(ROUTED)/correlation
+correlation_spef = $(if $(CORRELATION_SPEF),$(CORRELATION_SPEF)/$(2).spef,$(ROUTED)/$(1).spef)
+correlation: $(ROUTED)/slow.spef flow/report_routed.tcl
+	@test -f $(SIGNOFF_TIMING)/../layout/final.def || { echo "correlation: no sign-off layout beside $(SIGNOFF_TIMING)"; exit 1; }
+	@grep -v "^#" $(WORK)/sussex_dmc_final.def | cmp -s - $(SIGNOFF_TIMING)/../layout/final.def || \
+	  { echo "correlation: the sign-off run in $(SIGNOFF_TIMING) is not of the layout $(WORK)/sussex_dmc_final.def"; exit 1; }
+	rm -rf $(CORRELATION_DIR); mkdir -p $(CORRELATION_DIR)
+	@status=0; for pair in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do corner=$${pair%%:*}; name=$${pair#*:}; \
+	  SIGNOFF_MODE=func ROUTED_CORNER=$$corner ROUTED_SPEF=$(call correlation_spef,$$corner,$$name) \
+	    ROUTED_REPORT=$(CORRELATION_DIR)/$$corner.txt SIGNOFF_TIMING=$(SIGNOFF_TIMING) SIGNOFF_CORNER=$$name \
+	    CORRELATION_COUNT=$(CORRELATION_COUNT) CORRELATION_LIMIT=$(CORRELATION_LIMIT) \
+	    CORRELATION_TABLE=$(CORRELATION_DIR)/gaps.tsv $(ROUTED_TIMING) > $(CORRELATION_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(Routed|Correlation|Error)' $(CORRELATION_DIR)/$$corner.log || tail -20 $(CORRELATION_DIR)/$$corner.log; \
+	done; exit $$status
+.PHONY: routed-report correlation
 
 # CI: the flow through global placement, its checks and the early sign-off. The
 # equivalence of its last netlist with the RTL is a target of tools/flow.mk.
