@@ -242,6 +242,41 @@ power-breakdown-cases:
 	done; exit $$status
 .PHONY: power-breakdown power-breakdown-cases
 
+# Coupling share (coupling over total capacitance) of the clock, core reset and scan_en
+# trees and of the worst setup paths, from the extraction, layout netlist and func setup
+# report of a sign-off run (COUPLING_DIR) at the slow corner. The bad inputs of tests/cases
+# each stand in for one input of the small design in tests/coupling_share, or name the
+# input that is left out (.missing). The small design itself must pass.
+COUPLING_DIR ?= build/signoff/sussex_dmc
+COUPLING_OUT ?= build/coupling
+COUPLING_SHARE = python3 scripts/coupling_share.py
+COUPLING_CASES = build/coupling_share_cases
+COUPLING_SMALL = --spef tests/coupling_share/small.spef --netlist tests/coupling_share/small.v \
+  --report tests/coupling_share/small.rpt
+coupling-share:
+	@mkdir -p $(COUPLING_OUT)
+	@$(COUPLING_SHARE) --signoff $(COUPLING_DIR) > $(COUPLING_OUT)/coupling_share.txt; \
+	  status=$$?; cat $(COUPLING_OUT)/coupling_share.txt; exit $$status
+
+coupling-share-cases:
+	@mkdir -p $(COUPLING_CASES); status=0; \
+	if $(COUPLING_SHARE) $(COUPLING_SMALL) > $(COUPLING_CASES)/small.log 2>&1; then \
+	  echo "tests/coupling_share: the small design passes"; \
+	else echo "tests/coupling_share: the small design fails (see $(COUPLING_CASES)/small.log)"; status=1; fi; \
+	for case in tests/cases/coupling_share_*; do \
+	  name=$$(basename $$case); \
+	  grep -v '^#' $$case > $(COUPLING_CASES)/$$name; \
+	  case $$name in \
+	    *.spef) inputs="$(COUPLING_SMALL) --spef $(COUPLING_CASES)/$$name" ;; \
+	    *.v) inputs="$(COUPLING_SMALL) --netlist $(COUPLING_CASES)/$$name" ;; \
+	    *.rpt) inputs="$(COUPLING_SMALL) --report $(COUPLING_CASES)/$$name" ;; \
+	    *.missing) inputs="$(COUPLING_SMALL) --$$(cat $(COUPLING_CASES)/$$name) $(COUPLING_CASES)/absent/$$name" ;; \
+	    *) echo "$$case: no input of that kind"; status=1; continue ;; \
+	  esac; \
+	  $(call check_case,$$case,$(COUPLING_SHARE) $$inputs,$(COUPLING_CASES)/$$name.log); \
+	done; exit $$status
+.PHONY: coupling-share coupling-share-cases
+
 # Own check of the scan_en and reset trees on the routed layout, on sign-off's extraction
 # (SPEF_DIR). The bad inputs of tests/cases add cells that have no wires, so they are
 # checked on placement estimates.
