@@ -456,6 +456,71 @@ derate to the block's cell. Their input arcs read pessimistic by the amounts abo
 Where the chip needs the exact input margins, it times the block flat from the netlist,
 the SPEF and the resolved SDC.
 
+Crosstalk
+=========
+
+No crosstalk analysis runs on the block. Neither sign-off nor the flow computes the
+delay change or the glitch that a switching neighbour causes on a net. We keep coupling
+down by design instead, and the clock trunks are to be routed at double spacing, since a
+delay change on a trunk moves every register behind it.
+
+``make coupling-share`` measures the coupling share of a net, its coupling capacitance
+over its total capacitance, on the extraction of a sign-off run at the slow corner
+(``COUPLING_DIR``, the base's sign-off folder by default). It traces the clk and clk_ctl
+trees in the layout netlist from the ports through the tree buffers and clock gates to
+the register and SRAM clock pins, and splits the trunk nets, which drive other tree
+cells, from the leaf nets. The core reset is traced from the synchronizer in
+u_core_reset through the test_mode bypass and its buffer tree, and scan_en from its port
+through its tree. The last group holds the data nets of the five setup checks of least
+slack in sign-off's func report at the slow corner. Each group is listed with its ten nets
+of the highest share. The extractions of the three corners differ only in their
+capacitance unit, so the share is the same at every corner, as we checked on run 025.
+Note that the extraction grounds every coupling below 0.1 fF, so the share counts only
+the larger ones. ``make coupling-share-cases`` shows the script failing on nine bad
+inputs.
+
+Release 1.1 (run 025) gives the figures before the double spacing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - group
+     - nets
+     - coupling, fF
+     - total, fF
+     - share
+   * - clock trunks
+     - 946
+     - 1,632
+     - 37,109
+     - 4.4%
+   * - clock leaves
+     - 1,820
+     - 1,318
+     - 37,395
+     - 3.5%
+   * - core reset tree
+     - 1,254
+     - 4,269
+     - 26,834
+     - 15.9%
+   * - scan_en tree
+     - 1,797
+     - 11,398
+     - 42,861
+     - 26.6%
+   * - five worst setup paths (slack 0.127 to 0.192 ns)
+     - 99
+     - 621
+     - 1,943
+     - 32.0%
+
+The clock trees couple little as a whole. The ten trunk nets of the highest share (49%
+to 61%) are all clock gate outputs of 0.8 to 8 fF, each feeding the first buffer behind
+its gate. The reset and scan_en trees and the worst setup paths are routed as ordinary
+signals and couple several times as much.
+
 Checks left to the chip
 =======================
 
