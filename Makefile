@@ -45,7 +45,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_TOOL_FILES)
 FLOORPLAN_INPUTS = flow/parasitics.tcl flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/pin_order.txt \
   flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk
 GLOBAL_INPUTS = flow/scan_stitch.tcl flow/place_padding.tcl
-CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl tools/estimate_rules.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_spacing.tcl tools/estimate_rules.tcl
 
 $(KEYS)/synth_rq$(RQ_DEPTH).key: FORCE
 	$(call write_key,echo $(RQ_DEPTH); cat $(SYNTH_INPUTS); $(call config_section,Synthesis))

@@ -148,14 +148,11 @@ export CLOCK_BALANCE_MAX = 24
 # would skip, and passes the SDC under its own name because SDC_FILE is unset by then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/sussex_dmc.sdc
-export SETUP_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.5
 export HOLD_SLACK_MARGIN = 0.03
-# Power recovery after repair gives every path's slack beyond its own margin to smaller
-# cells (cts_post.tcl). The margin is wider than repair's, because the flow's estimates
-# read the pick loop up to 0.3 ns better than extraction, and a recovery down to 0.1 ns
-# left it 0.067 ns short at sign-off (run 024).
-export RECOVER_POWER_PERCENT = 100
-export RECOVER_POWER_SETUP_MARGIN = 0.4
+# The trunks above the clock leaves route with double spacing (clock_spacing.tcl).
+export CLOCK_TRUNK_RULE = clock_trunk
+export CLOCK_TRUNK_SPACING = Metal2:Metal5 *2
 
 # Signal trees
 # scan_en and the synchronized resets are rebuilt as buffer trees before global routing.

@@ -186,38 +186,7 @@ estimate_parasitics -placement
 # Repair at both corners
 repair_timing_helper
 
-# Power recovery
-# Repair sizes cells for the slow corner's worst paths and leaves many larger than their
-# slack needs. They are sized down again while setup keeps a margin of its own, and hold
-# is repaired once more because smaller cells change the early paths too.
-
-# The power figures are the flow's own estimate at the slow corner and its default
-# activity, for comparison between the two points only.
-proc total_power_mw {} {
-  sta::redirect_string_begin
-  report_power -corner slow -digits 5
-  set text [sta::redirect_string_end]
-  if {![regexp {\nTotal\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total]} {
-    error "cts_post: no total in report_power"
-  }
-  return [format %.2f [expr {$total * 1000.0}]]
-}
-
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set area_before [sta::format_area [rsz::design_area] 0]
-set power_before [total_power_mw]
-repair_timing -recover_power $::env(RECOVER_POWER_PERCENT) -setup_margin $::env(RECOVER_POWER_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set resized 0
-foreach inst [$block getInsts] {
-  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
-    incr resized
-  }
-}
-puts "cts_post: power recovery resized $resized cells, cell area $area_before to [sta::format_area [rsz::design_area] 0] um2, estimated power $power_before to [total_power_mw] mW"
-
 detailed_placement
 check_placement -verbose
+
+source [file join [file dirname [info script]] clock_spacing.tcl]
