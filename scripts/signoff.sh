@@ -46,6 +46,7 @@ step reset-x-rtl make reset-x
 step reset-x-netlist make reset-x NETLIST_LAYOUT=6_final
 
 # Reports and hand-off views on the sign-off run's extraction
+step correlation make correlation SIGNOFF_TIMING=build/signoff/sussex_dmc/timing THREADS="$THREADS"
 step report-paths make report-paths SPEF_DIR=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
 step handoff make handoff SPEF_SIGNOFF=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
 step handoff-cases make handoff-cases THREADS="$THREADS"

@@ -2,10 +2,15 @@
 include = ["signoff/sussex_dmc.limits.toml", "signoff/sussex_dmc.sources.toml"]
 design = "design.json"
 
-# Release 1.1: the workload's power at the typical corner, on sign-off's extraction
+# Release 1.1: the workload's power at the typical corner, on sign-off's extraction. Release 1.2:
+# setup at the slow corner with 0.4 ns in hand, in func and capture
 [[goal]]
 figure = "power_mw"
 max = 60
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.4
 
 [files]
 synth = "build/synth/rq2/sussex_dmc.v"

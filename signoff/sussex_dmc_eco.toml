@@ -25,10 +25,15 @@ reason = "the B stepping may only size and buffer cells; its clock trees, pins a
 name = ["clk", "clk_ctl"]
 uncertainty_ns = [0.06, 0.22]
 
-# Release 1.1: the workload's power at the typical corner, on sign-off's extraction
+# Release 1.1: the workload's power at the typical corner, on sign-off's extraction. Release 1.2:
+# setup at the slow corner with 0.4 ns in hand, in func and capture
 [[goal]]
 figure = "power_mw"
 max = 60
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.4
 
 [[goal]]
 figure = "cells_changed"
