@@ -22,6 +22,11 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The model writer scales the setup and hold arcs of the inputs and the clock pins'
+# period and pulse width checks by the SDC's derates, but not the clock-to-output arcs.
+# The views carry no derate, since the chip applies its own, so the derates are taken
+# off before the model is written.
+unset_timing_derate
 write_timing_model -library_name sussex_dmc_$corner $out/sussex_dmc_$corner.lib
 if {$corner eq "typ"} {
   write_abstract_lef $out/sussex_dmc.lef
