@@ -333,8 +333,10 @@ handoff-cases:
 
 # Read-back of the other views of a hand-off folder. Each Liberty view is timed as one
 # instance in a plain STA session and compared with flat timing of the handed-over netlist
-# and SPEF at its corner, each session with one corner loaded. The LEF is compared with
-# the layout's outline and pins, and the GDS must be the file that sign-off read.
+# and SPEF at its corner, each session with one corner loaded. Every output and every
+# input group must match within 10 ps, and each group's setup and hold difference is
+# printed with its cause. The LEF is compared with the layout's outline and pins, and the
+# GDS must be the file that sign-off read.
 # $(call check_views,hand-off folder,layout database,sign-off GDS,work folder)
 VIEW_LIBS_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)

@@ -67,8 +67,7 @@ if {$side eq "flat"} {
 
 # Constraints of the comparison
 # The same on both sides: ports at the clock edge, functional mode and the hand-off load.
-# The views carry no OCV derate (write_timing_model leaves derates out), so neither side
-# applies one.
+# The views are written without the constraints' derates, so neither side applies one.
 create_clock -name clk -period 7.299 [get_ports clk]
 create_generated_clock -name clk_ctl -source [get_ports clk] -divide_by 2 [get_ports clk_ctl]
 set_propagated_clock [all_clocks]
@@ -79,21 +78,34 @@ set groups {
   AXI4 {clk s_axi_*}
   DFI {clk dfi_*}
   AXI4-Lite {clk_ctl s_axil_*}
+  scan {clk {scan_* test_mode}}
+  resets {clk {rst_n rst_ctl_n}}
 }
 dict for {group match} $groups {
-  lassign $match clock pattern
+  lassign $match clock patterns
   foreach kind {input output} {
-    set objects [lmap object [get_ports -quiet -filter "direction == $kind" $pattern] {get_full_name $object}]
+    set objects [lmap object [get_ports -quiet -filter "direction == $kind" $patterns] {get_full_name $object}]
     dict set members $group $kind $objects
-    set_${kind}_delay 0 -clock $clock [get_ports $objects]
+    if {[llength $objects]} {
+      set_${kind}_delay 0 -clock $clock [get_ports $objects]
+    }
+  }
+  if {![llength [dict get $members $group input]]} {
+    error "Views: no input port of the $group group"
   }
 }
 
+# Reset assertion is asynchronous, so the functional constraints time no removal from the
+# reset ports, and the views hold no hold arcs for them.
+set_false_path -hold -from [get_ports {rst_n rst_ctl_n}]
+
 # Figures
 # Output ports one by one (worst setup and hold slack to each), input groups as a whole
-# (worst setup and hold slack from the group).
+# (worst setup and hold slack from the group). The paths are sorted across path groups,
+# because flat timing puts recovery at the reset synchronizers into a group of its own
+# and the view puts the same arcs into the clock's group.
 proc worst {side objects delay} {
-  set paths [find_timing_paths $side [get_ports $objects] -path_delay $delay]
+  set paths [find_timing_paths $side [get_ports $objects] -path_delay $delay -sort_by_slack]
   if {![llength $paths]} {
     return ""
   }
@@ -121,9 +133,11 @@ if {$side eq "flat"} {
   exit
 }
 
-# Output arcs must match flat timing. The input arcs of the written models read worse
-# than flat timing (setup and hold, by up to a fifth of a nanosecond at the slow corner),
-# so they may be pessimistic but never optimistic.
+# Every arc must match flat timing within the tolerance, inputs and outputs alike. What
+# remains at the inputs is the clock tree's delay as the writing session calculates it,
+# which differs from this session's by under a picosecond. A view whose input arcs read
+# about 5% of the path and clock latency below flat timing still holds the constraints'
+# derates.
 set tolerance 0.010
 set channel [open $figures_file r]
 set flat {}
@@ -139,48 +153,54 @@ if {[dict size $flat] != [dict size $figures]} {
 }
 set worst_difference 0.0
 set worst_key ""
-set pessimism {setup {0.0 ""} hold {0.0 ""}}
 set wrong 0
+set group_lines {}
 dict for {key values} $flat {
   if {![dict exists $figures $key]} {
     fail "$key: not in the view"
     continue
   }
+  set parts {}
+  set group_bad 0
   foreach delay {setup hold} expected $values read [dict get $figures $key] {
     if {$expected eq "" || $read eq ""} {
       if {$expected ne $read} {
         fail "$key: $delay is '$read' in the view and '$expected' in flat timing"
+        set group_bad 1
       }
+      lappend parts "$delay not timed"
       continue
     }
-    if {[string match "inputs *" $key]} {
-      set below [expr {$expected - $read}]
-      if {$below > [lindex [dict get $pessimism $delay] 0]} {
-        dict set pessimism $delay [list $below $key]
-      }
-      set bad [expr {$read - $expected > $tolerance}]
+    set difference [expr {$read - $expected}]
+    if {$difference > $tolerance} {
+      set bad "above flat timing (optimistic)"
+    } elseif {$difference < -$tolerance} {
+      set bad "below flat timing (pessimistic)"
     } else {
-      set difference [expr {abs($read - $expected)}]
-      if {$difference > $worst_difference} {
-        set worst_difference $difference
-        set worst_key "$key $delay"
+      set bad ""
+    }
+    if {[string match "inputs *" $key]} {
+      lappend parts [format "%s slack %.4f ns in the view and %.4f ns flat (%+.4f)" $delay $read $expected $difference]
+    } elseif {abs($difference) > $worst_difference} {
+      set worst_difference [expr {abs($difference)}]
+      set worst_key "$key $delay"
+    }
+    if {$bad ne ""} {
+      set group_bad 1
+      if {[incr wrong] <= 10} {
+        fail [format "%s: %s slack %.4f ns in the view, %.4f ns in flat timing, %s" $key $delay $read $expected $bad]
       }
-      set bad [expr {$difference > $tolerance}]
     }
-    if {$bad && [incr wrong] <= 10} {
-      fail [format "%s: %s slack %.4f ns in the view, %.4f ns in flat timing" $key $delay $read $expected]
-    }
+  }
+  if {[string match "inputs *" $key]} {
+    set cause [expr {$group_bad ? "out of bounds, no known cause" : "within $tolerance ns, the writing session's delay calculation"}]
+    lappend group_lines "Views: $corner corner, $key, [join $parts {, }], $cause"
   }
 }
 puts [format "Views: %s corner, %d figures, %d out of bounds, outputs within %.4f ns of flat timing (worst %s)" \
   $corner [dict size $flat] $wrong $worst_difference $worst_key]
-dict for {delay worst} $pessimism {
-  puts [format "Views: %s corner, inputs, %s slack at most %.4f ns below flat timing (%s)" \
-    $corner $delay {*}$worst]
-}
-foreach key [lsort [lsearch -all -inline -glob [dict keys $figures] "inputs *"]] {
-  lassign [dict get $figures $key] setup hold
-  puts "Views: $corner corner, $key, worst setup slack $setup ns, worst hold slack $hold ns"
+foreach line [lsort $group_lines] {
+  puts $line
 }
 if {$failures > 0} {
   error "Views: $failures faults in [file tail $::env(CHECK_VIEW)]"
