@@ -334,10 +334,12 @@ check that covers it.
      - The Liberty views carry no OCV derate, and their input arcs read up to 0.21 ns
        (setup) and 0.11 ns (hold) below flat timing at the slow corner.
      - low
-     - The integration notes tell the chip to derate the block's cell and to time
-       the block flat where it needs exact input margins. The read-back fails if a
-       view is ever optimistic.
-     - Run 022 (``make check-views``).
+     - The shortfall was the constraints' derates, which the model writer counted into
+       the input arcs. The views are now written without them, and the read-back fails
+       on any input group more than 10 ps from flat timing either way.
+     - Run 022 (``make check-views``), views written again on the layout of run 025
+       (every input group within 1 ps, *sussex-dmc integration notes*, section
+       Hand-off views).
    * - ER8
      - The abstract LEF was written but never compared with the layout, so a lost pin
        or a wrong outline would reach the chip's floorplan unseen.

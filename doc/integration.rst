@@ -414,47 +414,155 @@ Liberty view is linked as the one cell of a top with the block's ports, in a pla
 OpenSTA session with only that corner loaded, and timed with the ports at the clock
 edge, the functional mode and the 10 fF output load. The same constraints are then
 applied to the handed-over netlist with the kit's Liberty and the SPEF of that corner,
-and the two must agree. The worst setup and hold slack of every AXI4, DFI and
-AXI4-Lite output must match flat timing within 10 ps, and the worst slack from each
-input group may be lower than flat timing but never higher. The LEF must have the
-layout's outline and a pin for every port, covering each of the port's shapes on its
-layer, and the GDS must be the file that the stepping's sign-off run read. ``make
-views-cases`` shows the check failing on a fast view that carries the slow arcs, which
-is what a session with several corners loaded writes, and on a LEF with one pin left
-out.
+and the two must agree. Neither side applies a derate. The worst setup and hold slack
+to every AXI4, DFI, AXI4-Lite and scan output, and from each input group, must match
+flat timing within 10 ps. The input groups are the AXI4, DFI and AXI4-Lite inputs, the
+scan and test inputs (scan_in, with scan_en and test_mode held at 0) and the two resets,
+whose release is timed as recovery at their synchronizers and whose assertion is not
+timed. The worst slack of a group is taken across all path groups, because flat timing
+puts recovery into a group of its own. The read-back prints each input group's setup and
+hold difference at each corner with its cause. The LEF must have the layout's outline
+and a pin for every port, covering each of the port's shapes on its layer, and the GDS
+must be the file that the stepping's sign-off run read. ``make views-cases`` shows the
+check failing on a fast view that carries the slow arcs, which is what a session with
+several corners loaded writes, on AXI4 hold arcs that read better than flat timing, on
+scan setup arcs that read worse, and on a LEF with one pin left out.
+
+The views handed over with release 1.1 (run 025) have input arcs that read 0.047 to
+0.227 ns below flat timing, while their outputs match within 7 ps. We traced this to the
+constraints' derates. The timing model is written in a session that has read the block's
+SDC, and the model writer counts its 5% early and late derates into the setup and hold
+arcs of the inputs, though not into the clock-to-output arcs. A setup arc therefore
+carries the data path late by 5% and the capture clock early by 5%, and a hold arc the
+reverse. Each group's shortfall was 5% of the data arrival plus the clock latency at the
+register of its worst path. For the AXI4 setup at the slow corner, 5% of 2.706 ns and
+1.830 ns is 0.227 ns. Run 025's slow view holds the setup margin of s_axi_awvalid as
+-0.934 ns, where flat timing gives -1.046 ns without derates and -0.934 ns with them.
+The other suspects were ruled out on the same layout. Both sides time the ports at zero
+slew with propagated clocks, a path that starts at a port shares no clock path with its
+register, so there is no reconvergence pessimism to remove, and the input wire is in
+both. With a 0.2 ns transition on every input and clock port of both sides, the groups
+still agreed within 2 ps at the slow corner.
+
+The flow now takes the derates off before the model is written, so the chip's own
+derate is the only one applied to the block's cell. The table gives the difference of
+the view from flat timing (ns, negative where the view is pessimistic) for the views of
+run 025 and for views written again with the changed script from the same layout and
+extraction. The scan and reset groups of run 025's views are timed here by the new
+read-back.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 24 24 24
+   :widths: 18 14 17 17 17 17
 
-   * - stepping
+   * - inputs
      - corner
-     - outputs, worst difference from flat (ns)
-     - inputs, view below flat, setup (ns)
-     - inputs, view below flat, hold (ns)
-   * - A
+     - setup, run 025
+     - setup, rewritten
+     - hold, run 025
+     - hold, rewritten
+   * - AXI4
      - slow
-     - 0.0066
-     - 0.227
-     - 0.105
-   * - A
+     - -0.227
+     - +0.0001
+     - -0.102
+     - -0.0002
+   * - AXI4
      - typical
-     - 0.0039
-     - 0.142
-     - 0.067
-   * - A
+     - -0.142
+     - +0.0005
+     - -0.066
+     - -0.0001
+   * - AXI4
      - fast
-     - 0.0031
-     - 0.094
-     - 0.047
+     - -0.094
+     - +0.0004
+     - -0.046
+     - -0.0001
+   * - DFI
+     - slow
+     - -0.159
+     - +0.0004
+     - -0.098
+     - -0.0007
+   * - DFI
+     - typical
+     - -0.099
+     - +0.0003
+     - -0.065
+     - -0.0007
+   * - DFI
+     - fast
+     - -0.065
+     - +0.0002
+     - -0.045
+     - -0.0005
+   * - AXI4-Lite
+     - slow
+     - -0.153
+     - +0.0001
+     - -0.105
+     - -0.0002
+   * - AXI4-Lite
+     - typical
+     - -0.096
+     - +0.0002
+     - -0.067
+     - -0.0002
+   * - AXI4-Lite
+     - fast
+     - -0.065
+     - 0.0000
+     - -0.047
+     - -0.0002
+   * - scan and test
+     - slow
+     - -0.168
+     - -0.0001
+     - -0.100
+     - -0.0003
+   * - scan and test
+     - typical
+     - -0.105
+     - +0.0002
+     - -0.066
+     - -0.0006
+   * - scan and test
+     - fast
+     - -0.071
+     - +0.0003
+     - -0.046
+     - -0.0002
+   * - resets
+     - slow
+     - -0.203
+     - -0.0002
+     - not timed
+     - not timed
+   * - resets
+     - typical
+     - -0.127
+     - -0.0001
+     - not timed
+     - not timed
+   * - resets
+     - fast
+     - -0.086
+     - 0.0000
+     - not timed
+     - not timed
 
-The figures come from ``make check-views`` on the views of release 1.1 (run 025), and
-``make check-views-eco`` gives the same for the B stepping within 1 ps at the outputs. Note that the
-Liberty views carry no OCV derate, since the timing model is written without derates
-(their output arcs equal flat timing without derates), so the chip applies its own
-derate to the block's cell. Their input arcs read pessimistic by the amounts above.
-Where the chip needs the exact input margins, it times the block flat from the netlist,
-the SPEF and the resolved SDC.
+What remains is under 1 ps in every group. It comes from the clock tree's delay as the
+writing session calculates it on the place-and-route database, against OpenSTA on the
+netlist and SPEF. At dfi_rddata_valid[5], the worst DFI hold at the slow corner, the
+writing session has the register's clock at 1.8039 ns and flat timing at 1.8033 ns. The
+outputs are unchanged (within 6.6, 3.9 and 3.1 ps at the slow, typical and fast
+corners). The B stepping's views, written again from the ECO layout of run 025 and its
+sign-off extraction, pass the same read-back with every input group within 0.7 ps.
+
+The clock pins' minimum period now counts no derate either (6.738 ns at the slow corner,
+against 7.172 ns in run 025's view). The block's own register paths are covered by its
+sign-off at 7.299 ns with the derates, where setup holds by 0.127 ns.
 
 Checks left to the chip
 =======================
