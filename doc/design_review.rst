@@ -447,6 +447,82 @@ up while the release was built.
        1.0's for any RTL change of this release.
      - ``make bench-logs``, ``make sim-logs``, mutants and coverage in CI.
 
+Release 1.2 correlation review
+==============================
+
+The plan for release 1.2 was read against the requirements, the plan, the runs, the
+specification, the integration notes and the flow settings, hunting where it would fail
+or mislead. CR1 to CR5 are that reading. CR6 to CR8 came up while the work was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR1
+     - Power recovery sizes down every path with more slack than its margin. A margin
+       of about 0.13 ns (the measured gap plus 30 ps) brings the worst paths back to
+       about +0.13 ns, under the +0.4 ns target.
+     - high
+     - Recovery is dropped. Its gain was near 0.08 mW, and in release 1.1 it had taken
+       two repeaters of the worst path from buf_2 to buf_1.
+     - Run 026: setup +0.788 ns at 54.8 mW.
+   * - CR2
+     - The routing fix and the clock spacing came after the setup work. The spacing
+       takes tracks and moves trunk delay, so a later change spends the margin and the
+       clk_ctl balance measured before it.
+     - high
+     - Spacing and the routing check first, on seeds 1 to 3, then correlation and
+       setup on that layout.
+     - Run 026: overflow per seed, setup, clock windows after the spacing.
+   * - CR3
+     - The correlation aimed at the placement and tree estimates, which already scale
+       by 1.12 and 0.88. The gap lay in the flow's routed report.
+     - medium
+     - The routed layout is extracted per corner with sign-off's rules and timed one
+       corner a session; the estimates and the balance stay.
+     - ``make correlation`` in ``make signoff``; run 026.
+   * - CR4
+     - Derated views cannot be written, and the input arcs' pessimism had no known
+       cause, so a bound on it had no method.
+     - medium
+     - Views stay without derate. The cause was the constraints' derates, which the
+       view writer counted into the input checks; they are taken off for the view.
+     - The views' read-back at each corner (*sussex-dmc integration notes*, section
+       Hand-off views).
+   * - CR5
+     - CI's proof had moved to a netlist beyond global placement, outside CI's flow and
+       its 20-minute aim.
+     - medium
+     - CI keeps its proof after global placement. The routed base is proved in
+       ``make signoff``.
+     - CI's ``make equivalence``; the routed-base step of ``make signoff``.
+   * - CR6
+     - The flow timed both corners in one session. The port budgets' mean clock
+       arrival then mixes the corners, and on one SPEF the AXI4 input registers read
+       33 ps worse hold and ``u_return.slot_next`` 83 ps better setup than sign-off.
+     - medium
+     - The routed report times each corner in a session of its own.
+     - Run 026, the correlation table.
+   * - CR7
+     - The place-and-route tool's own extraction read setup up to 75 ps worse than
+       sign-off's extraction of the same layout.
+     - medium
+     - The flow's routed extraction runs in OpenROAD with sign-off's rules.
+     - Run 026, the correlation table.
+   * - CR8
+     - The records of release 1.1 gave 1 track of global-routing overflow, which was
+       the last printed round of a route that ended clean. The router's fill estimate
+       still puts the pick logic at 108 to 111%.
+     - low
+     - The records now give the end of each route. The tight area is left, since
+       detailed routing ends clean on every seed.
+     - Run 026, the table of seeds.
+
 Status of the covering runs
 ===========================
 
