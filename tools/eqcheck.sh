@@ -1,6 +1,8 @@
 #!/bin/bash
 # Equivalence of a layout's netlist with the RTL (eqcheck job tools/eqcheck.yaml)
-# Arguments: layout database, run folder, RQ_DEPTH, synthesis stages folder.
+# Arguments: layout database, run folder, RQ_DEPTH, synthesis stages folder. EQUIV_POINTS
+# names registers to make outputs of both designs, EQUIV_STRICT=1 judges the report
+# (eqcheck_judge.py) beside the exit code, and LAYOUT_EDIT names layout edits (tests/cases).
 set -euo pipefail
 database=$1
 run=$2
@@ -22,14 +24,29 @@ $SYNTH_EXE ref --top sussex_dmc -G RQ_DEPTH="$depth" \
   -o "$run/in/ref.v" $RTL_FILES
 
 # Candidate: the layout's netlist without the scan outputs
-LAYOUT_DB=$(realpath "$database") NETLIST="$run/in/net.v" $PNR_RUN tools/eqcheck_netlist.tcl
+LAYOUT_DB=$(realpath "$database") NETLIST="$run/in/net.v" LAYOUT_EDIT="${LAYOUT_EDIT:-}" \
+  $PNR_RUN tools/eqcheck_netlist.tcl
+
+# Listed registers as outputs
+points=""
+if [ -n "${EQUIV_POINTS:-}" ]; then
+  points="$run/points.txt"
+  python3 tools/eqcheck_points.py "$EQUIV_POINTS" "$run/in/ref.v" "$run/in/net.v" "$points"
+fi
 
 cp "$PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib" "$run/in/cells.lib"
 for macro in $SRAM_MACROS; do
   cp "$SRAM_DIR/lib/${macro}_slow_1p08V_125C.lib" "$run/in/$macro.lib"
 done
 cp -r "$(realpath "$stages")" "$run/in/stages"
-cp tools/eqcheck.yaml "$run/job.yaml"
+sed "s/^threads: .*/threads: $THREADS/" tools/eqcheck.yaml > "$run/job.yaml"
+rm -f "$run/report.json"
 
 cd "$run"
-$EQUIV_EXE --config job.yaml
+if [ "${EQUIV_STRICT:-0}" != 1 ]; then
+  exec $EQUIV_EXE --config job.yaml
+fi
+status=0
+$EQUIV_EXE --config job.yaml || status=$?
+cd - > /dev/null
+python3 tools/eqcheck_judge.py "$run/report.json" "$run/in/ref.v" "$status" $points

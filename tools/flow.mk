@@ -34,6 +34,23 @@ EQUIV_RUN = PNR_RUN="$(PNR_RUN)" SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) \
 equivalence: $(WORK)/ci_checks.ok
 	$(EQUIV_RUN) $(RESULTS)/3_3_place_gp.odb build/equivalence $(RQ_DEPTH) $(SYNTH_DIR)/stages
 
+# The routed base against the RTL. The registers that sign-off's own RTL check leaves to
+# random cycles are made outputs of both designs, so that each is a compare point of its
+# own, and the report must show every point compared and proved.
+EQUIV_POINTS = signoff/random_points.txt
+BASE_EQUIV_RUN = EQUIV_STRICT=1 EQUIV_POINTS=$(EQUIV_POINTS) $(EQUIV_RUN)
+.PHONY: base-equivalence base-equivalence-cases
+base-equivalence:
+	$(BASE_EQUIV_RUN) $(RESULTS)/6_final.odb build/equivalence_base $(RQ_DEPTH) $(SYNTH_DIR)/stages
+
+# Bad layouts of tests/cases, each edited in memory before its netlist is written
+base-equivalence-cases:
+	@mkdir -p build/equivalence_cases; status=0; \
+	for case in tests/cases/equivalence_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  $(call check_case,$$case,LAYOUT_EDIT=$$case $(BASE_EQUIV_RUN) $(RESULTS)/6_final.odb build/equivalence_cases/$$name $(RQ_DEPTH) $(SYNTH_DIR)/stages,build/equivalence_cases/$$name.log); \
+	done; exit $$status
+
 # Simulation
 # Every bench run of design.json in the four-state simulator
 .PHONY: sim
