@@ -120,7 +120,7 @@ eco-reset-x:
 	RESET_X_LAYOUT=$(ECO_LAYOUT) $(RESET_X_RUN) $(CHECK_DIR)/reset_x_$(ECO_VARIANT)
 
 eco-equivalence:
-	$(EQUIV_RUN) $(ECO_LAYOUT) build/equivalence_$(ECO_VARIANT) $(RQ_DEPTH) $(SYNTH_DIR)/stages
+	EQUIV_STRICT=1 $(EQUIV_RUN) $(ECO_LAYOUT) build/equivalence_$(ECO_VARIANT) $(RQ_DEPTH) $(SYNTH_DIR)/stages
 
 # Hand-off views of the ECO layout, as make handoff writes those of the base, on the SPEF of
 # the ECO's own sign-off run (ECO_SIGNOFF)

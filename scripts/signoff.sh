@@ -44,6 +44,8 @@ step current-density make check-current-density IR_DIR=build/signoff/sussex_dmc/
 step scan-shift make scan-shift LAYOUT=6_final
 step reset-x-rtl make reset-x
 step reset-x-netlist make reset-x NETLIST_LAYOUT=6_final
+step base-equivalence make base-equivalence THREADS="$THREADS"
+step base-equivalence-cases make base-equivalence-cases THREADS="$THREADS"
 
 # Reports and hand-off views on the sign-off run's extraction
 step report-paths make report-paths SPEF_DIR=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
