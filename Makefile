@@ -267,6 +267,20 @@ report-paths: $(RESULTS)/6_final.odb
 	  SRAM_PINS="*u_macro/*" $(PNR_RUN) flow/report_paths.tcl
 .PHONY: report-paths
 
+# Proof of the R output queue's pointer range in dmc_return (formal/), and its bad RTL of
+# tests/cases, a patch applied to a copy of the RTL
+PROVE_QUEUE = bash formal/prove_queue.sh
+prove-queue:
+	$(PROVE_QUEUE) build/formal/return_queue
+
+prove-queue-cases:
+	@mkdir -p build/formal; status=0; \
+	for case in tests/cases/queue_*.patch; do \
+	  name=$$(basename $$case .patch); \
+	  $(call check_case,$$case,QUEUE_CASE=$$case $(PROVE_QUEUE) build/formal/$$name,build/formal/$$name.log); \
+	done; exit $$status
+.PHONY: prove-queue prove-queue-cases
+
 clean-flow:
 	rm -rf $(WORK)
 

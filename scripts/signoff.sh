@@ -46,6 +46,8 @@ step reset-x-rtl make reset-x
 step reset-x-netlist make reset-x NETLIST_LAYOUT=6_final
 step base-equivalence make base-equivalence THREADS="$THREADS"
 step base-equivalence-cases make base-equivalence-cases THREADS="$THREADS"
+step prove-queue make prove-queue
+step prove-queue-cases make prove-queue-cases
 
 # Reports and hand-off views on the sign-off run's extraction
 step report-paths make report-paths SPEF_DIR=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
