@@ -175,3 +175,64 @@ new ones are a lost reset on the gated part of a queue head.
 The two release 1.1 branch points that the bench does not reach are the implicit else
 arms of the ECC counters, whose block is clocked only on a clear or an error since
 release 1.1, so with scan_en low those arms cannot be reached.
+
+Proofs
+======
+
+Two proofs run as steps of ``scripts/signoff.sh`` among the base's own checks. Each has a
+bad case in tests/cases that must fail, so a step that passes on anything is caught.
+
+Routed netlist against the RTL
+------------------------------
+
+Sign-off's own rtl check pairs the routed base's registers with the RTL by name and proves
+39,494 compare points, but on run 025 it left 10 of them to 20,000 random cycles. These are
+the next states of the ECC decoder's parity bits of words 0 to 3 and its syndrome bit 2 of
+words 0 and 3 (u_return.u_ecc_decode), and of bits 2 to 5 of u_scheduler.write_total.
+
+``make base-equivalence`` proves the netlist of 6_final against the RTL with the
+equivalence tool, with scan_en held low as in CI's own proof after global placement. The
+tool leaves registers free and compares the outputs and the SRAM pins over every reachable
+state, so we make each of the 10 registers an output of both designs (listed in
+signoff/random_points.txt) to have it proved as a compare point of its own. The step fails
+unless the tool's report shows every compare point compared and proved, none open,
+one-sided or skipped, every output among them, and no budget spent. It then names each of
+the 10 registers as proved. The ECO's equivalence step is judged on the same report
+fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run 025, routed base
+     - result
+   * - compare points
+     - 4642 of 4642 proved (460 outputs, 3132 SRAM pins, 1050 register inputs)
+   * - the 10 registers of sign-off's random cycles
+     - all 10 proved
+   * - run time on 4 threads
+     - 24 s in the tool, 27 s with the netlist written
+   * - bad case (``make base-equivalence-cases``)
+     - fails on u_return.u_ecc_decode.g_word[0].syndrome[2] in 67 s
+
+The bad case turns the xnor2 in front of syndrome bit 2 of word 0 into a nor2 before the
+netlist is written, and the tool shows the register differing from the RTL within four
+cycles.
+
+R output queue
+--------------
+
+The R output queue of dmc_return holds three entries and is read as
+``queue_entry[queue_read_pointer]`` with a 2-bit pointer, so synthesis warns that the read
+can pass the last entry. Both pointers wrap from 2 to 0, which keeps the read in range,
+and ``make prove-queue`` proves it. A checker bound into dmc_return (formal/) asserts
+that the write and read pointers stay at or below 2 and the count at or below 3 in every
+cycle after a reset in the first cycle, with every input of dmc_return free. Its clock
+gates and SRAMs are cut, so their outputs are free as well. The proof is unbounded (PDR),
+and the step fails unless the run ends in PASS with all three assertions proved. The
+RTL's own assertions in dmc_return assume its surroundings and are left out of this
+proof. The count has two bits, so its bound follows from its width.
+
+On the frozen RTL of release 1.1 the three assertions are proved in 5 s. The bad case
+(``make prove-queue-cases``) lets the read pointer wrap at 3 instead of 2, and the read
+pointer assertion fails at step 15 in about a minute.
