@@ -569,8 +569,8 @@ Crosstalk
 
 No crosstalk analysis runs on the block. Neither sign-off nor the flow computes the
 delay change or the glitch that a switching neighbour causes on a net. We keep coupling
-down by design instead, and the clock trunks are to be routed at double spacing, since a
-delay change on a trunk moves every register behind it.
+down by design instead, and the clock trunks route at double spacing, since a delay
+change on a trunk moves every register behind it.
 
 ``make coupling-share`` measures the coupling share of a net, its coupling capacitance
 over its total capacitance, on the extraction of a sign-off run at the slow corner
@@ -587,46 +587,43 @@ Note that the extraction grounds every coupling below 0.1 fF, so the share count
 the larger ones. ``make coupling-share-cases`` shows the script failing on nine bad
 inputs.
 
-Release 1.1 (run 025) gives the figures before the double spacing:
+Release 1.1 (run 025) gives the figures before the double spacing, and release 1.2
+(run 026, the layout of release 1.2) those after it. The rule covers the 865 nets whose
+loads are all tree buffers. The script's trunk group also holds the nets into clock
+gates, which keep the default rule, so it counts 946 nets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 34 12 27 27
 
    * - group
      - nets
-     - coupling, fF
-     - total, fF
-     - share
+     - share, release 1.1
+     - share, release 1.2
    * - clock trunks
      - 946
-     - 1,632
-     - 37,109
-     - 4.4%
+     - 4.4% (1,632 of 37,109 fF)
+     - 0.6% (218 of 35,436 fF)
    * - clock leaves
      - 1,820
-     - 1,318
-     - 37,395
      - 3.5%
+     - 3.7%
    * - core reset tree
      - 1,254
-     - 4,269
-     - 26,834
      - 15.9%
+     - 15.1%
    * - scan_en tree
      - 1,797
-     - 11,398
-     - 42,861
      - 26.6%
-   * - five worst setup paths (slack 0.127 to 0.192 ns)
-     - 99
-     - 621
-     - 1,943
-     - 32.0%
+     - 24.6%
+   * - five worst setup paths
+     - 99 and 85
+     - 32.0% (slack 0.127 to 0.192 ns)
+     - 29.7% (slack 0.788 to 0.833 ns)
 
-The clock trees couple little as a whole. The ten trunk nets of the highest share (49%
-to 61%) are all clock gate outputs of 0.8 to 8 fF, each feeding the first buffer behind
-its gate. The reset and scan_en trees and the worst setup paths are routed as ordinary
+The clock trees couple little as a whole. In release 1.1 the ten trunk nets of the
+highest share (49% to 61%) were clock gate outputs of 0.8 to 8 fF, each feeding the first
+buffer behind its gate; in release 1.2 the highest are nets under 1 fF. The reset and scan_en trees and the worst setup paths are routed as ordinary
 signals and couple several times as much.
 
 Checks left to the chip

@@ -1193,6 +1193,13 @@ arrival that the port budgets count from.
 The clk_ctl balance is judged on the mean of the slow and fast corners, so that one
 corner that reads worse on extraction cannot take the other out of the 0.1 ns target.
 
+Every clock net whose loads are all tree buffers, from the ports down to the leaf
+buffers, routes with twice the layers' spacing, so that neighbouring signals couple
+little into the trunks. A net that reaches a register, a clock gate or an SRAM clock pin
+keeps the default rule, since those nets are many and short. On release 1.2's layout the
+rule covers 865 nets, and the trunks' coupling share of sign-off's extraction is 0.6%,
+against 4.4% without it (run 026).
+
 .. list-table:: clk and clk_ctl trees, release 1.0 (run 022) and release 1.1 (run 025)
    :header-rows: 1
    :widths: 40 30 30

@@ -118,7 +118,7 @@ worst path                                class_before[25]    batch_active to
                                           to second_line[0]   bank_event_seen
 hold WNS, fast                            +0.080 ns           +0.060 ns
 power, typical                            54.48 mW            54.83 mW
-cell area                                 1,413,189 um2       see run 027
+cell area                                 1,413,189 um2       1,459,960 um2
 clk skew, latest register                 0.190, 1.985 ns     0.174, 1.988 ns
 SRAM lead slow, fast                      0.524, 0.146 ns     0.529, 0.143 ns
 clk_ctl from clk slow, fast               0.032, 0.042 ns     0.050, 0.056 ns

@@ -34,10 +34,13 @@ Run                   Stage reached                WNS (ns)                 TNS 
 022 release 1.0       make signoff, both PASS      +0.662                   0.0       +0.062/+0.075  0 (adjusted capacity)       0    1393985/1396293
 023 power breakdown   release 1.0 power, by class  n/a                      n/a       n/a            n/a                         n/a  n/a
 024 gating trials     sign-off, up to 7 groups     +0.294                   0.0       +0.033         not recorded                0    1408735
-025 release 1.1       make signoff, both PASS      +0.127                   0.0       +0.080/+0.084  1 (one Metal3 gcell edge)   0    1413189/1414532
+025 release 1.1       make signoff, both PASS      +0.127                   0.0       +0.080/+0.084  0 (13 rounds)               0    1413189/1414532
+026 correlation       sign-off, slack and power    +0.788                   0.0       +0.060/+0.080  0 on seeds 1 to 3           0    1459960/1463000
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
 
 From run 011 on, the area is the cell area of the routed layout; before it, the design
 area of the placed core as the placement report gives it. Run 012's overflow is that of
 its layout rebuilt from the same commit in run 013's session. Run 022 gives the base and
-the ECO (hold and area) on either side of the slash.
+the ECO (hold and area) on either side of the slash. Run 025's global route ended clean
+after 13 rounds of congestion repair; its earlier record of 1 track was the last round
+that the router printed (run 026).
