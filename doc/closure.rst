@@ -8,11 +8,130 @@ longer mission profile with aging, with 60 ps of hold uncertainty (110 ps betwee
 and clk_ctl), a 0.75 ns core transition limit and up to 8% of cell area in hold
 buffers. Its clock tree, macros, pins and outline are those of the base.
 
-Release 1.1 (commit 947f5dd, RTL frozen at 3fe7929) recovers power on the same
-function. Release 1.0 (commit 379bda9, RTL eb4f02b) follows below it. Every figure is
+Release 1.2 (commit 4a4e7a4, RTL still frozen at 3fe7929) closes the timing margin and
+the correlation of the flow with sign-off on the same function. Release 1.1 (commit
+947f5dd) and release 1.0 (commit 379bda9, RTL eb4f02b) follow below it. Every figure is
 from sign-off's own extraction at the slow corner (1.08 V, 125 C) for setup and
 transition and at the fast and slow corners for hold, and power is at the typical
 corner on the workload run.
+
+Release 1.2
+===========
+
+All figures of this section come from run 027, the clean ``make signoff`` of commit
+4a4e7a4, unless a run is named. The layout is run 026's seed 1, rebuilt byte for byte.
+Release 1.1's base and ECO are in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - base, A limits
+     - ECO, B limits
+   * - setup WNS / TNS, slow, func and capture (goal +0.4 ns)
+     - +0.788 / 0 ns (+0.127)
+     - +0.788 / 0 ns (+0.129)
+   * - setup WNS, typical and fast, func and capture
+     - +1.935, +2.543 ns (+1.701, +2.424)
+     - +1.935, +2.543 ns (+1.701, +2.424)
+   * - setup WNS, slow, shift
+     - +17.943 ns (+18.010)
+     - +17.943 ns (+18.010)
+   * - hold WNS, fast, typical and slow, every mode
+     - +0.060, +0.125, +0.240 ns (+0.080, +0.162, +0.300)
+     - +0.080, +0.161, +0.292 ns (+0.084, +0.167, +0.298)
+   * - power, typical corner (goal 60 mW)
+     - 54.83 mW (54.48)
+     - 54.91 mW (54.52)
+   * - worst transition, slow
+     - 0.786 ns of 1.0 ns
+     - 0.646 ns, 0 nets over 0.75 ns
+   * - IR drop, worse rail (limit 3%)
+     - 0.092% (1.10 mV)
+     - 0.095% (1.14 mV)
+   * - hold-buffer share (limit 6% A, 8% B)
+     - 1.42% (2,010 cells)
+     - 1.63% (2,421 cells)
+   * - cells added, resized, moved (limits 1,500 and 300)
+     - not applicable
+     - 411 added, 102 resized, 2 moved (229 and 0 in release 1.1)
+   * - global-routing overflow at the end of each route
+     - 0, on seeds 1 to 3 (run 026)
+     - incremental route of 865 nets, 0 violations
+   * - sign-off verdict
+     - ``SIGNOFF PASS`` (29 checks), goals 6 of 6
+     - ``SIGNOFF PASS`` (30 checks), goals 8 of 8
+
+The ECO starts from sign-off's extraction of the base with 3 slew and no hold violation
+at its own 20 ps margin, and ends with hold at +0.080 ns on its own timing.
+
+Correlation
+-----------
+
+The flow's routed report is now extracted with sign-off's rules and scaling and timed one
+corner a session. Against sign-off on the same layout, on sign-off's 100 worst endpoints
+of each kind (``make correlation``, run 026 for release 1.1's layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layout
+     - setup at slow, largest gap
+     - hold at fast, largest gap
+   * - release 1.1, the flow's former method (both corners in one session)
+     - 0.083 ns
+     - 0.033 ns
+   * - release 1.1, the committed stage
+     - 0.008 ns
+     - 0.010 ns
+   * - release 1.2 (run 027)
+     - 0.003 ns
+     - 0.010 ns
+
+Clock trees and coupling
+------------------------
+
+The clock trunks route with double spacing. The windows hold at both corners, and the
+trunks' coupling share falls from 4.4% to 0.6% (run 026, ``make coupling-share``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - clk skew, latest register, slow (limits 0.25, 2.5 ns)
+     - 0.190, 1.985 ns
+     - 0.174, 1.988 ns
+   * - SRAM clock lead, slow and fast
+     - 0.524, 0.146 ns
+     - 0.529, 0.143 ns
+   * - clk_ctl against clk, slow and fast (limit 0.1 ns)
+     - 0.032, 0.042 ns
+     - 0.050, 0.056 ns
+   * - coupling share: clock trunks, leaves
+     - 4.4%, 3.5%
+     - 0.6%, 3.7%
+   * - coupling share: core reset tree, scan_en tree
+     - 15.9%, 26.6%
+     - 15.1%, 24.6%
+   * - coupling share: nets of the five worst setup paths
+     - 32.0%
+     - 29.7%
+
+No crosstalk delay or glitch analysis runs. The share is a measurement of sign-off's
+extraction, not a check.
+
+Proofs
+------
+
+The equivalence tool proves every compare point of the routed base against the RTL in
+``make signoff``, among them the 10 points that sign-off's own check leaves to random
+cycles, and the ECO's netlist likewise. The R output queue's pointers are proved in
+range from reset (*sussex-dmc verification notes*, section Proofs).
 
 Release 1.1
 ===========
