@@ -13,8 +13,17 @@ byte, the DEF equal to that of run 026, and then its ECO::
     34 passed, 0 failed
 
 The lock check is not applicable in this clean clone, which has no reference copy of
-the lock beside it. The ``--release`` runs of both configurations, where that copy
-is, had not ended when this record was written.
+the lock beside it. ``signoff run signoff/sussex_dmc.toml --release`` and the same for the ECO
+configuration, on that build, from a checkout of the same design files where the lock
+is compared, both passed with nothing open (DRC on the kit's main rules only)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sussex_dmc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS sussex_dmc-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its routing check notes that nets with a non-default rule were held to the LEF's
+spacing, not to that rule's, so sign-off does not check the trunks' double spacing.
 
 CI (``.ci/run`` in a fresh clone with an empty HOME, 3 threads) passed 7 of 7 steps on
 commit 4a4e7a4 in about 20 minutes.
