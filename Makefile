@@ -44,8 +44,8 @@ endef
 SYNTH_INPUTS = $(RTL_FILES) $(SDC) $(SYNTH_TOOL_FILES)
 FLOORPLAN_INPUTS = flow/parasitics.tcl flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/pin_order.txt \
   flow/scan_replace.tcl flow/macros.tcl flow/pdn.tcl tools/flow.mk
-GLOBAL_INPUTS = flow/scan_stitch.tcl flow/place_padding.tcl
-CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_spacing.tcl tools/estimate_rules.tcl
+GLOBAL_INPUTS = flow/scan_stitch.tcl flow/place_padding.tcl flow/place_post.tcl flow/spares.tcl flow/spares_fix.tcl
+CTS_INPUTS = flow/cts_pre.tcl flow/cts_post.tcl flow/clock_spacing.tcl flow/spare_flops.tcl tools/estimate_rules.tcl
 
 $(KEYS)/synth_rq$(RQ_DEPTH).key: FORCE
 	$(call write_key,echo $(RQ_DEPTH); cat $(SYNTH_INPUTS); $(call config_section,Synthesis))
@@ -57,17 +57,29 @@ $(KEYS)/floorplan.key: $(NETLIST) FORCE
 
 $(KEYS)/global.key: $(KEYS)/floorplan.key FORCE
 	$(call write_key,cat $< $(GLOBAL_INPUTS); \
-	  for name in Placement "Scan chains"; do $(call config_section,$$name); done)
+	  for name in Placement "Spare cells" "Scan chains"; do $(call config_section,$$name); done)
 
 $(KEYS)/cts.key: $(KEYS)/global.key FORCE
 	$(call write_key,cat $< $(CTS_INPUTS); \
 	  for name in "Clock tree" "Timing repair"; do $(call config_section,$$name); done)
 
-ROUTE_INPUTS = flow/fastroute.tcl flow/signal_trees.tcl flow/tree_nets.tcl
+ROUTE_INPUTS = flow/fastroute.tcl flow/signal_trees.tcl flow/tree_nets.tcl flow/spare_flops.tcl
 
 $(KEYS)/route.key: $(KEYS)/cts.key FORCE
 	$(call write_key,cat $< $(ROUTE_INPUTS); \
 	  for name in "Signal trees" Routing; do $(call config_section,$$name); done)
+
+# Spare cells after each stage
+# Up to the legalizer the spares stand where the spare script put them (spares_plan.tsv),
+# from then on where it fixed them (spares.tsv). A missing, moved or resized spare stops
+# the flow.
+SPARE_CHECKS = $(WORK)/spare_checks
+check_spares = @mkdir -p $(SPARE_CHECKS); LAYOUT_DB=$(1) SPARE_LIST=$(2) SPARE_STAGE=$(3) CHECK_CASE=$(4) \
+  $(PNR_RUN) flow/check_spares.tcl > $(SPARE_CHECKS)/$(notdir $(basename $(1)))$(5).log 2>&1 || \
+  { grep '^Spares:' $(SPARE_CHECKS)/$(notdir $(basename $(1)))$(5).log || tail -5 $(SPARE_CHECKS)/$(notdir $(basename $(1)))$(5).log; exit 1; }; \
+  grep '^Spares:' $(SPARE_CHECKS)/$(notdir $(basename $(1)))$(5).log
+spares_planned = $(call check_spares,$(RESULTS)/$(1).odb,$(RESULTS)/spares_plan.tsv,plan)
+spares_fixed = $(call check_spares,$(RESULTS)/$(1).odb,$(RESULTS)/spares.tsv,fixed)
 
 # Synthesis
 synth: $(NETLIST)
@@ -94,11 +106,14 @@ $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key
 $(RESULTS)/3_3_place_gp.odb: $(KEYS)/global.key $(RESULTS)/2_floorplan.odb
 	rm -f $(RESULTS)/3_* $(REPORTS)/3_*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call spares_planned,3_3_place_gp)
 
 place: $(WORK)/sussex_dmc_placed.def place-report
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call spares_planned,3_4_place_resized)
+	$(call spares_fixed,3_place)
 
 $(WORK)/sussex_dmc_placed.def: $(RESULTS)/3_place.odb
 	LAYOUT_DB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl
@@ -112,6 +127,7 @@ cts: $(RESULTS)/4_cts.odb
 $(RESULTS)/4_cts.odb: $(KEYS)/cts.key $(RESULTS)/3_place.odb
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/4_* $(REPORTS)/5_* $(REPORTS)/6_*
 	$(ORFS) do-4_1_cts do-4_cts
+	$(call spares_fixed,4_cts)
 
 # Routing, fill and the final views
 route: $(RESULTS)/5_route.odb
@@ -119,14 +135,17 @@ route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_1_grt.odb: $(KEYS)/route.key $(RESULTS)/4_cts.odb
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(REPORTS)/5_* $(REPORTS)/6_* $(REPORTS)/congestion*.rpt
 	$(ORFS) do-5_1_grt
+	$(call spares_fixed,5_1_grt)
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call spares_fixed,5_route)
 
 final: $(RESULTS)/6_final.odb
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
+	$(call spares_fixed,6_final)
 
 gds: $(RESULTS)/6_final.gds
 
@@ -224,6 +243,24 @@ check-clocks: $(RESULTS)/$(CHECK_LAYOUT).odb
 check-hold-buffers: $(RESULTS)/$(CHECK_LAYOUT).odb
 	LAYOUT_DB=$< CHECK_CASE=$(CHECK_CASE) $(PNR_RUN) flow/check_hold_buffers.tcl
 .PHONY: check-clocks check-hold-buffers
+
+# Spares of every saved stage, and the bad edits of tests/cases on the final layout
+SPARE_STAGES = 3_3_place_gp:plan 3_4_place_resized:plan 3_place:fixed 4_cts:fixed 5_1_grt:fixed 5_route:fixed 6_final:fixed
+check-spares:
+	@mkdir -p $(SPARE_CHECKS); for pair in $(SPARE_STAGES); do stage=$${pair%%:*}; kind=$${pair#*:}; \
+	  list=$$([ $$kind = plan ] && echo spares_plan.tsv || echo spares.tsv); \
+	  LAYOUT_DB=$(RESULTS)/$$stage.odb SPARE_LIST=$(RESULTS)/$$list SPARE_STAGE=$$kind \
+	    $(PNR_RUN) flow/check_spares.tcl > $(SPARE_CHECKS)/$$stage.log 2>&1; result=$$?; \
+	  grep '^Spares:' $(SPARE_CHECKS)/$$stage.log || tail -3 $(SPARE_CHECKS)/$$stage.log; \
+	  [ $$result -eq 0 ] || exit 1; done
+
+spares-cases:
+	@mkdir -p $(SPARE_CHECKS); status=0; \
+	for case in tests/cases/spares_*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  $(call check_case,$$case,env LAYOUT_DB=$(RESULTS)/6_final.odb SPARE_LIST=$(RESULTS)/spares.tsv SPARE_STAGE=fixed CHECK_CASE=$$case $(PNR_RUN) flow/check_spares.tcl,$(SPARE_CHECKS)/$$name.log); \
+	done; exit $$status
+.PHONY: check-spares spares-cases
 
 # Supply sources for sign-off's drop analysis, at each crossing of the chip's TopMetal2
 # straps with the block's TopMetal1 straps of the same net

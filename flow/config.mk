@@ -95,8 +95,37 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_padding.tcl
 export PLACE_PAD_UNITS = u_scheduler.* u_timing.*
 export PLACE_PAD_SITES = 2
 
+# Spare cells
+# Groups of spare cells for metal-only changes, about SPARE_SHARE percent of the cells, on
+# a grid of SPARE_TILE micron tiles that gives more groups to tiles with more logic. They
+# are placed after global placement, ahead of the scan chains, and fixed after
+# legalization. The mix follows the netlist's use of functions (specification, Spare
+# cells). Gates and ties are dont_touch; the flops stay free for the clock tree builder
+# and the reset tree, and are kept from repair while it runs (cts_post.tcl).
+export SPARE_NAMES = spare_*
+export SPARE_SHARE = 1
+export SPARE_TILE = 200
+export SPARE_MIX = flop sg13g2_sdfrbpq_1 2 a22oi sg13g2_a22oi_1 1 o21ai sg13g2_o21ai_1 1 \
+  nand2 sg13g2_nand2_1 1 nor2 sg13g2_nor2_1 1 a21oi sg13g2_a21oi_1 1 mux2 sg13g2_mux2_1 1 \
+  xor2 sg13g2_xor2_1 1 inv sg13g2_inv_1 2 buf4 sg13g2_buf_4 1 delay sg13g2_dlygate4sd3_1 2 \
+  diode sg13g2_antennanp 2
+export SPARE_SKIP_MASTERS = ^sg13g2_(fill|decap|antenna|tie)
+export SPARE_TIE_LOW = sg13g2_tielo
+export SPARE_TIE_LOW_PIN = L_LO
+export SPARE_TIE_LOW_COUNT = 3
+export SPARE_TIE_HIGH = sg13g2_tiehi
+export SPARE_TIE_HIGH_PIN = L_HI
+export SPARE_TIE_FANOUT = 8
+export SPARE_ROW_WIDTH = 30
+export SPARE_WEST_CLEARANCE = 30
+export SPARE_PIN_FRONT = 50
+export SPARE_CLOCK = clk
+export SPARE_CTL_CLOCK = clk_ctl
+export SPARE_CTL_GROUPS = 2
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares_fix.tcl
+
 # Scan chains
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export SCAN_CHAINS = 8
 export SCAN_STRIP = 20
 export SCAN_IN_PORT = scan_in

@@ -184,9 +184,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair at both corners
+source [file join [file dirname [info script]] spare_flops.tcl]
+spare_flops_dont_touch 1
 repair_timing_helper
 
 detailed_placement
 check_placement -verbose
+spare_flops_dont_touch 0
 
 source [file join [file dirname [info script]] clock_spacing.tcl]

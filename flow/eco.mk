@@ -56,6 +56,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco.key $(RESULTS)/6_final.odb | eco-inputs
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
+	$(call check_spares,$@,$(RESULTS)/spares.tsv,fixed,,_$(ECO_VARIANT))
 
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb
 

@@ -384,6 +384,8 @@ foreach inst $::tree_cells {
 foreach net $tree_nets {
   $net setDoNotTouch 1
 }
+source [file join [file dirname [info script]] spare_flops.tcl]
+spare_flops_dont_touch 1
 
 # New cells on the supplies
 global_connect
