@@ -1739,3 +1739,84 @@ and equivalence with the RTL (``make eco-equivalence``).
 
 On the base of run 013, which meets every B-stepping limit (run 019), the first
 ECO changed nothing, and its layout equals the base's (run 020).
+
+
+Spare cells
+===========
+
+From release 1.3 the base carries spare cells, so that a functional change
+found after the masks are made costs only metal and via masks. Spares stand in
+groups, each of 16 cells and 4 tie cells. The mix follows the netlist's own use
+of functions, counted on the placed netlist of release 1.3 with drive strength
+left out (``flow/spares.tcl`` prints the count):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - function
+     - cells
+     - in each group
+   * - inverter
+     - 13,575
+     - 2 (sg13g2_inv_1)
+   * - scan flop with reset
+     - 11,972
+     - 2 (sg13g2_sdfrbpq_1)
+   * - buffer
+     - 9,338
+     - 1 (sg13g2_buf_4)
+   * - AOI22
+     - 8,704
+     - 1
+   * - OAI21
+     - 3,651
+     - 1
+   * - NAND2
+     - 3,394
+     - 1
+   * - XNOR2, XOR2
+     - 3,125 and 1,216
+     - 1 XOR2
+   * - NOR2
+     - 2,666
+     - 1
+   * - AOI21
+     - 1,893
+     - 1
+   * - 2:1 mux
+     - 4
+     - 1
+   * - delay cell, antenna diode
+     - 0
+     - 2 each (sg13g2_dlygate4sd3_1, sg13g2_antennanp)
+
+Wider gates (NAND3, NAND4, AOI221 and the like) are left out, because a change
+can build them from two-input gates. The mux stays in although synthesis uses
+few, since a changed register most often needs a select. The delay cells mend
+hold on new short paths, and the diodes mend antennas without a new cell.
+Every input is tied by the group's own tie cells (three tie-low cells with at
+most 8 loads each, and a tie-high cell on the delay cells), and every output is
+open.
+
+There are 44 groups, 880 cells or 1.06% of the base's 83,357 (run 028). They
+lie on a grid of 200 um tiles over the standard-cell area. Each group goes to
+the tile with the most cells per group already given, so the grid is denser
+where the logic is (the scheduler, timing unit, return path and control
+registers). Groups keep 30 um clear of the west pin field, and clear of each
+macro with its 40 um halo and of the 50 um channel in front of its pin edge.
+The two groups nearest the centre of the clk_ctl registers hold clk_ctl flops,
+the others clk flops. The farthest register from a group is
+u_return.macro_data[127], 1,048 um away in the channel of u_rbuf_word3, and the
+mean distance is 183 um.
+
+The spares are placed after global placement, before the scan chains are
+stitched and the clock tree is built, and fixed where the legalizer puts them.
+Spare flops are sinks of their domain's clock tree and reset tree and stand in
+the scan chains, which stay balanced (1,507 or 1,508 flops each), so that using
+one changes no tree and keeps it scanned. Spare gates and ties are dont_touch.
+The tree builder and the reset tree must reconnect the flops, which a dont_touch
+cell refuses, so the flops are dont_touch only while repair runs after the tree
+and from the signal trees on. ``flow/check_spares.tcl`` compares the spares of
+every saved stage, and of the B stepping, with their list and fails on any
+one missing, moved or resized.
