@@ -1,8 +1,8 @@
 # Double spacing on the clock trunks
-# Every clock net above the leaves, from the ports through the tree's buffers to the
-# clock gates, routes with twice the layers' own spacing, to keep the neighbours' coupling
-# off the trunks. A leaf net, one that reaches a register or a macro's clock pin, keeps the
-# default rule, because the leaves are many and short and their tracks are needed.
+# Every clock net whose loads are all tree buffers, from the ports down to the leaf
+# buffers, routes with twice the layers' own spacing, to keep the neighbours' coupling off
+# the trunks. A net that reaches a register, a clock gate or a macro's clock pin keeps the
+# default rule, because those nets are many and short and their tracks are needed.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
