@@ -16,9 +16,10 @@ set_clock_uncertainty -hold 0.11 -from [get_clocks clk] -to [get_clocks clk_ctl]
 set_clock_uncertainty -hold 0.11 -from [get_clocks clk_ctl] -to [get_clocks clk]
 
 if {$mode eq "flow"} {
-  # Repair at the SRAM inputs keeps the base's 20 ps over the uncertainty and 30 ps for
-  # the gap between estimated and extracted wires, which new and rerouted nets still have.
-  set_clock_uncertainty -hold 0.11 [get_pins -hierarchical {*u_macro/A_CLK *u_macro/B_CLK}]
+  # The base's flow margin at the SRAM clock pins is for its estimated wires. The ECO times
+  # the unchanged nets on sign-off's extraction and keeps its own hold margin on the rest,
+  # so the SRAM clock pins take the clocks' 60 ps.
+  set_clock_uncertainty -hold 0.06 [get_pins -hierarchical {*u_macro/A_CLK *u_macro/B_CLK}]
 }
 
 # Transition

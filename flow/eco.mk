@@ -13,7 +13,8 @@ ECO_RESULTS = $(WORK)/results/ihp-sg13g2/sussex_dmc/$(ECO_VARIANT)
 ECO_REPORTS = $(WORK)/reports/ihp-sg13g2/sussex_dmc/$(ECO_VARIANT)
 ECO_LOGS = $(WORK)/logs/ihp-sg13g2/sussex_dmc/$(ECO_VARIANT)
 ECO_CORNERS = slow slow_1p08V_125C fast fast_1p32V_m40C
-ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/load_timing.tcl flow/parasitics.tcl flow/fastroute.tcl $(ECO_SDC) $(SDC)
+ECO_INPUTS = flow/eco.mk flow/eco.tcl flow/eco_corner.tcl flow/eco_check.tcl flow/parasitics.tcl flow/fastroute.tcl \
+  scripts/spef_without_nets.py $(ECO_SDC) $(SDC)
 
 # Sign-off's extraction of the base layout
 # The ECO times the base on the SPEF that a sign-off run of signoff/sussex_dmc.toml wrote
@@ -42,14 +43,29 @@ eco-extraction: $(WORK)/sussex_dmc_final.def
 $(KEYS)/eco.key: $(WORK)/sussex_dmc_final.def FORCE
 	$(call write_key,cat $(ECO_INPUTS) $<; cat $(ECO_SPEF_FILES) 2>/dev/null | sha256sum)
 
+# Each corner is timed in a session of its own, as sign-off times it: transition repair at
+# the slow corner, hold repair at the fast one, then setup and transition checked at the
+# slow corner again. Each session reads sign-off's extraction without the nets that the
+# rounds before it changed.
+ECO_RUN = SDC_FILE=$(ECO_SDC) ECO_REPORTS=$(ECO_REPORTS) $(PNR_RUN)
+ECO_SPEF_WITHOUT = python3 scripts/spef_without_nets.py
 $(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco.key $(RESULTS)/6_final.odb | eco-inputs
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	LAYOUT_DB=$(RESULTS)/6_final.odb SDC_FILE=$(ECO_SDC) CLOCK_TREE_BUILT=1 \
-	  ECO_SPEF_DIR=$(ECO_SPEF_DIR) SPEF_CORNERS="$(ECO_CORNERS)" ECO_REPORTS=$(ECO_REPORTS) \
-	  ECO_DB=$(ECO_RESULTS)/6_1_fill.odb.new ECO_SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc \
-	  $(PNR_RUN) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 || { tail -30 $(ECO_LOGS)/eco.log; exit 1; }
-	@grep '^ECO:' $(ECO_LOGS)/eco.log
+	ECO_CORNER=slow LAYOUT_DB=$(RESULTS)/6_final.odb ECO_SPEF=$(ECO_SPEF_DIR)/slow_1p08V_125C.spef \
+	  ECO_DB=$(ECO_RESULTS)/eco_slow.odb ECO_NETS=$(ECO_RESULTS)/eco_slow.nets \
+	  $(ECO_RUN) flow/eco.tcl > $(ECO_LOGS)/eco_slow.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_slow.log; exit 1; }
+	$(ECO_SPEF_WITHOUT) $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef $(ECO_RESULTS)/eco_slow.nets $(ECO_RESULTS)/fast.spef
+	ECO_CORNER=fast LAYOUT_DB=$(ECO_RESULTS)/eco_slow.odb ECO_SPEF=$(ECO_RESULTS)/fast.spef \
+	  ECO_DB=$(ECO_RESULTS)/6_1_fill.odb.new ECO_NETS=$(ECO_RESULTS)/eco_fast.nets \
+	  $(ECO_RUN) flow/eco.tcl > $(ECO_LOGS)/eco_fast.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_fast.log; exit 1; }
+	sort -u $(ECO_RESULTS)/eco_slow.nets $(ECO_RESULTS)/eco_fast.nets > $(ECO_RESULTS)/eco.nets
+	$(ECO_SPEF_WITHOUT) $(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_RESULTS)/eco.nets $(ECO_RESULTS)/slow.spef
+	ECO_CORNER=slow LAYOUT_DB=$(ECO_RESULTS)/6_1_fill.odb.new ECO_SPEF=$(ECO_RESULTS)/slow.spef \
+	  ECO_SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc \
+	  $(ECO_RUN) flow/eco_check.tcl > $(ECO_LOGS)/eco_check.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_check.log; exit 1; }
+	@grep -h '^ECO:' $(ECO_LOGS)/eco_slow.log $(ECO_LOGS)/eco_fast.log $(ECO_LOGS)/eco_check.log
+	rm -f $(ECO_RESULTS)/fast.spef $(ECO_RESULTS)/slow.spef
 	mv $@.new $@
 
 # Final views of the ECO, as the base flow writes its own

@@ -1,13 +1,12 @@
-# B-stepping ECO on the routed base, timed on sign-off's extraction of it
+# One round of the B-stepping ECO on the routed base at one corner (ECO_CORNER): transition
+# repair at the slow corner, hold repair at the fast one
 
-# Libraries, layout and the ECO's constraints
-source [file join [file dirname [info script]] load_timing.tcl]
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_corner.tcl]
 set block [ord::get_db_block]
 
 proc figures {when} {
-  puts [format "ECO: %s: setup WNS %.3f ns, hold WNS %.3f ns, %d hold endpoints, %d slew and %d capacitance violations" \
-    $when [sta::worst_slack -max] [sta::worst_slack -min] [sta::endpoint_violation_count min] \
+  puts [format "ECO: %s corner, %s: setup WNS %.3f ns, hold WNS %.3f ns, %d hold endpoints, %d slew and %d capacitance violations" \
+    $::corner $when [sta::worst_slack -max] [sta::worst_slack -min] [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
@@ -38,11 +37,6 @@ foreach register [all_registers -cells] {
 }
 puts "ECO: $frozen clock-tree cells and registers kept as they are"
 
-# Fill out, global routes in
-remove_fillers
-source [file join [file dirname [info script]] fastroute.tcl]
-global_route -start_incremental
-
 # Start state
 set start [dict create]
 foreach inst [$block getInsts] {
@@ -52,33 +46,19 @@ set start_pins [dict create]
 foreach net [$block getNets] {
   dict set start_pins [$net getName] [net_pins $net]
 }
-
-# Parasitics
-# Nets that the repair changes are estimated on their global routes, and every other
-# net keeps sign-off's extraction, which is read after the estimate for that reason.
-if {![info exists ::env(ECO_SPEF_DIR)] || $::env(ECO_SPEF_DIR) eq ""} {
-  error "eco: ECO_SPEF_DIR names no folder of sign-off's extraction"
-}
-estimate_parasitics -global_routing
-foreach {corner name} $::env(SPEF_CORNERS) {
-  set spef [file join $::env(ECO_SPEF_DIR) $name.spef]
-  if {![file exists $spef]} {
-    error "eco: no extraction $spef"
-  }
-  read_spef -corner $corner $spef
-}
 figures start
 
 # Repair
 # Each repair runs only where the ECO's limits fail. Run on a base that meets them, both
 # still add cells (buffers ahead of reset pins, padding at ends that meet hold), which
 # no limit asks for and which would only widen the ECO.
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
-if {$electrical > 0} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-}
-if {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
+if {$corner eq "slow"} {
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  if {$electrical > 0} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  }
+} elseif {[sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN)} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
 figures repaired
@@ -148,6 +128,7 @@ foreach name $moved {
   dict set touched_cells $name 1
 }
 set touched 0
+set extracted {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -168,14 +149,22 @@ foreach net [$block getNets] {
       odb::dbWire_destroy [$net getWire]
     }
     incr touched
+    if {[dict exists $start_pins $name]} {
+      lappend extracted $name
+    }
   }
 }
 puts "ECO: $touched nets to route again"
 
+# The later rounds estimate these nets, since sign-off's extraction no longer fits them
+set nets_file [open $::env(ECO_NETS) w]
+puts $nets_file [join $extracted \n]
+close $nets_file
+
 # Routing
 global_route -end_incremental
 if {$touched > 0} {
-  set route_report $::env(ECO_REPORTS)/eco_route_drc.rpt
+  set route_report $::env(ECO_REPORTS)/eco_route_drc_$corner.rpt
   set route_args [list -output_drc $route_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1]
   detailed_route {*}$route_args
@@ -183,7 +172,7 @@ if {$touched > 0} {
   # Antennas
   # Long rerouted nets can break the antenna rules again, so repair and route until clean.
   set rounds 0
-  while {[check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas.log] > 0} {
+  while {[check_antennas -report_file $::env(ECO_REPORTS)/eco_antennas_$corner.log] > 0} {
     if {[incr rounds] > 3} {
       error "eco: antenna violations left after 3 rounds of repair"
     }
@@ -204,4 +193,3 @@ global_connect
 check_placement
 
 write_db $::env(ECO_DB)
-write_sdc $::env(ECO_SDC_OUT)
