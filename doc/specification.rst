@@ -1688,9 +1688,9 @@ setup uncertainty and budgets included, is the base's.
      - the 50 ps allowed between the clock ports stays on top of the 60 ps
    * - hold uncertainty at the SRAM clock pins, flow only
      - 90 ps
-     - 110 ps
-     - 20 ps over the uncertainty and 30 ps for the gap between estimated and
-       extracted wires, as in the base
+     - 60 ps
+     - the base's margin is for its estimated wires, and the ECO times the
+       unchanged nets on sign-off's extraction
    * - max transition
      - 1.0 ns
      - 0.75 ns
@@ -1703,10 +1703,21 @@ Procedure
 of that same layout (``ECO_BASE_SIGNOFF``, by default the sign-off run that
 ``make signoff`` writes, or ``make eco-extraction``). It stops when the SPEF
 files are missing or when the run's copy of the layout is not the base's DEF.
-The script times the base at both corners on that extraction, with the ECO's
+The cells and nets of the clock trees and the registers are kept as they are.
+
+The ECO times one corner a session, as sign-off does, with the ECO's
 constraints in the flow's mode, in which scan_en is free so that shift paths
-are timed too. The cells and nets of the clock trees and the registers are
-kept as they are.
+are timed too. Each session reads the extraction before the constraints,
+because the port budgets take their reference registers from the clock arrivals
+at the moment the constraints are read. With both corners loaded and the
+constraints read first, as in release 1.2, the ECO read hold at the fast corner
+34 ps under sign-off at the worst input, and with a former 50 ps more at the
+SRAM clock pins it changed 513 cells where one resize was needed (run 028). A
+first session at the slow corner repairs transition, a second at the fast
+corner repairs hold, and a third at the slow corner checks that setup and
+transition still pass. Each session reads sign-off's extraction without the
+nets that the sessions before it changed, which are estimated on their global
+routes.
 
 Transition repair runs only where a slew, capacitance or fanout limit fails,
 and then keeps 5% of each limit in hand. Hold repair runs only where the worst

@@ -37,6 +37,7 @@ Run                   Stage reached                WNS (ns)                 TNS 
 025 release 1.1       make signoff, both PASS      +0.127                   0.0       +0.080/+0.084  0 (13 rounds)               0    1413189/1414532
 026 correlation       sign-off, slack and power    +0.788                   0.0       +0.060/+0.080  0 on seeds 1 to 3           0    1459960/1463000
 027 release 1.2       make signoff, --release      +0.788                   0.0       +0.060/+0.080  0 (21 rounds)               0    1459964/1462978
+028 ECO per corner    ECO sign-off, three groups   +0.788                   0.0       +0.040         n/a                         n/a  n/a
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
 
 From run 011 on, the area is the cell area of the routed layout; before it, the design
