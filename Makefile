@@ -347,6 +347,32 @@ report-paths: $(RESULTS)/6_final.odb
 	  SRAM_PINS="*u_macro/*" $(PNR_RUN) flow/report_paths.tcl
 .PHONY: report-paths
 
+# Sign-off's list of the registers that its RTL check left to random cycles, from its run
+# on the base layout (RANDOM_POINTS_RUN), must equal the committed copy, of which the routed
+# base's equivalence makes compare points. The bad lists of tests/cases stand in for the
+# run's own and must each fail with the text of their "Fails with:" line.
+RANDOM_POINTS_RUN ?= build/signoff/sussex_dmc
+RANDOM_POINTS = python3 scripts/check_random_points.py signoff/random_points.txt
+random-points:
+	@test -f $(RANDOM_POINTS_RUN)/layout/final.def || { echo "random points: FAIL, no sign-off layout in $(RANDOM_POINTS_RUN)"; exit 1; }
+	@cmp -s $(WORK)/sussex_dmc_final.def $(RANDOM_POINTS_RUN)/layout/final.def || \
+	  { echo "random points: FAIL, the sign-off run in $(RANDOM_POINTS_RUN) is not of the layout $(WORK)/sussex_dmc_final.def"; exit 1; }
+	@$(RANDOM_POINTS) $(RANDOM_POINTS_RUN)/rtl/points.txt
+
+random-points-cases:
+	@mkdir -p build/random_points_cases; status=0; \
+	for case in tests/cases/random_points_*.txt; do \
+	  name=$$(basename $$case .txt); \
+	  grep -v '^#' $$case > build/random_points_cases/$$name.txt; \
+	  $(call check_case,$$case,$(RANDOM_POINTS) build/random_points_cases/$$name.txt,build/random_points_cases/$$name.log); \
+	done; exit $$status
+.PHONY: random-points random-points-cases
+
+# The routed base's equivalence (tools/flow.mk) makes compare points of the committed list,
+# so it runs only once that list is sign-off's. The prerequisite stands here because
+# tools/flow.mk is an input of every stage key.
+base-equivalence: random-points
+
 # Proof of the R output queue's pointer range in dmc_return (formal/), and its bad RTL of
 # tests/cases, a patch applied to a copy of the RTL
 PROVE_QUEUE = bash formal/prove_queue.sh
