@@ -79,9 +79,15 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
 
 # Bad inputs of the ECO's own checks (tests/cases): an extraction of another layout must
-# stop the ECO, and too many hold buffers must fail the ECO's share
+# stop the ECO, too many hold buffers must fail the ECO's share, and a list of changed nets
+# that the extraction lacks must stop the copy of the extraction without them
 eco-cases: $(WORK)/sussex_dmc_final.def
 	@status=0; \
+	for case in tests/cases/eco_spef_*.txt; do \
+	  name=$$(basename $$case .txt); mkdir -p build/eco_cases; \
+	  grep -v '^#' $$case > build/eco_cases/$$name.txt; \
+	  $(call check_case,$$case,$(ECO_SPEF_WITHOUT) tests/coupling_share/small.spef build/eco_cases/$$name.txt build/eco_cases/$$name.spef,build/eco_cases/$$name.log); \
+	done; \
 	for case in tests/cases/eco_*.tcl; do \
 	  name=$$(basename $$case .tcl); mkdir -p build/eco_cases; \
 	  $(call check_case,$$case,$(MAKE) --no-print-directory eco-check-hold-buffers CHECK_CASE=$$case,build/eco_cases/$$name.log); \
