@@ -1810,7 +1810,7 @@ Every input is tied by the group's own tie cells (three tie-low cells with at
 most 8 loads each, and a tie-high cell on the delay cells), and every output is
 open.
 
-There are 44 groups, 880 cells or 1.06% of the base's 83,357 (run 028). They
+There are 44 groups, 880 cells or 1.06% of the base's 83,357 (run 029). They
 lie on a grid of 200 um tiles over the standard-cell area. Each group goes to
 the tile with the most cells per group already given, so the grid is denser
 where the logic is (the scheduler, timing unit, return path and control
