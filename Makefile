@@ -530,3 +530,6 @@ layout-script:
 
 # B-stepping ECO on the routed base (make eco)
 include flow/eco.mk
+
+# Metal revisions A1 and B1 (make revision, make revision-synth)
+include flow/revision.mk
