@@ -507,6 +507,13 @@ def run(arguments, report):
     spares = read_spares(arguments.spares)
     locations = read_locations(arguments.def_file)
 
+    # Registers by name
+    def flops(netlist):
+        return {name for name in netlist.insts if netlist.cell(cells, name)["kind"] == "flop"}
+    lost = sorted(flops(base) - flops(patched))
+    if lost:
+        raise EditError(f"{len(lost)} registers of the base are missing from the patched netlist, such as {lost[0]}")
+
     # Simulation of the three netlists
     variables = {}
     base_sim = Simulation(base, cells, variables)
@@ -548,6 +555,9 @@ def run(arguments, report):
     free = {spare["name"]: spare for spare in spares}
     for spare in spares:
         pins = layout.insts.get(spare["name"])
+        if spare["master"] in cells and cells[spare["master"]]["kind"] == "physical":
+            del free[spare["name"]]
+            continue
         if pins is None:
             raise EditError(f"spare {spare['name']} is not in the layout netlist")
         if pins[0] != spare["master"]:
