@@ -77,20 +77,25 @@ revision-edits-b1: $(REVISION_NETLIST) $(REVISION_B1_NETLIST)
 	$(call metal_edits,b1,$(REVISION_B1_NETLIST),$(REVISION_B1_DEF))
 
 # Bad inputs of tests/cases, each a sed script on one input of A1's edits (named by the
-# case: metal_edits_spares_*, metal_edits_patched_*, metal_edits_layout_*), which must fail
-# with its "Fails with:" text
+# case: metal_edits_spares_*, metal_edits_patched_*, metal_edits_layout_*) or on A1's edit
+# list, which is then only checked (metal_edits_list_*). Each must fail with its "Fails
+# with:" text.
 REVISION_CASES = build/revision_edits_cases
 revision-edits-cases: $(REVISION_NETLIST) $(REVISION_A1_NETLIST)
+	@test -f $(REVISION_EDITS_DIR)/a1/edits.tsv || { echo "revision-edits-cases: no A1 edit list (make revision-edits-a1)"; exit 1; }
 	@mkdir -p $(REVISION_CASES); status=0; \
 	for case in tests/cases/metal_edits_*.sed; do \
 	  name=$$(basename $$case .sed); \
 	  spares=$(SPARES); patched=$(REVISION_NETLIST); layout=$(REVISION_A1_NETLIST); \
+	  output="--edits $(REVISION_CASES)/$$name.tsv"; \
 	  case $$name in \
+	    metal_edits_list_*) output="--check $(REVISION_CASES)/$$name.tsv"; \
+	      sed -f $$case $(REVISION_EDITS_DIR)/a1/edits.tsv > $(REVISION_CASES)/$$name.tsv ;; \
 	    metal_edits_spares_*) spares=$(REVISION_CASES)/$$name.tsv; sed -f $$case $(SPARES) > $$spares ;; \
 	    metal_edits_patched_*) patched=$(REVISION_CASES)/$$name.v; sed -f $$case $(REVISION_NETLIST) > $$patched ;; \
 	    metal_edits_layout_*) layout=$(REVISION_CASES)/$$name.v; sed -f $$case $(REVISION_A1_NETLIST) > $$layout ;; \
 	    *) echo "$$case: no input of that name"; status=1; continue ;; \
 	  esac; \
 	  $(call check_case,$$case,$(METAL_EDITS) --patched $$patched --layout $$layout --def $(REVISION_A1_DEF) --spares $$spares \
-	    --edits $(REVISION_CASES)/$$name.tsv --report $(REVISION_CASES)/$$name.txt,$(REVISION_CASES)/$$name.log); \
+	    $$output --report $(REVISION_CASES)/$$name.txt,$(REVISION_CASES)/$$name.log); \
 	done; exit $$status

@@ -458,11 +458,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the same layout, for locations")
     parser.add_argument("--spares", required=True, help="spare list (spares.tsv)")
     parser.add_argument("--liberty", required=True, nargs="+")
-    parser.add_argument("--edits", required=True)
+    parser.add_argument("--edits", help="edit list to write")
+    parser.add_argument("--check", help="edit list to check instead")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="rev_")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
+    if not arguments.edits and not arguments.check:
+        parser.error("either --edits or --check is needed")
     report = []
     status = 0
     try:
@@ -545,6 +548,21 @@ def run(arguments, report):
     for point in new_registers:
         report.append(f"  new {point[4:]}")
 
+    # An edit list of its own is only checked
+    if arguments.check:
+        edits = read_edits(arguments.check)
+        new_flops = {}
+        for point in new_registers:
+            net = register_net(arguments.prefix, point[4:])
+            flop = [edit[1] for edit in edits if edit[0] == "connect" and edit[2] == "Q" and edit[3] == net]
+            if len(flop) != 1:
+                raise EditError(f"{arguments.check}: no spare flop takes net {net} of {point[4:]}")
+            new_flops[point[4:]] = flop[0]
+        check_edits(layout, cells, edits, variables, patched_points, new_flops)
+        report.append(f"Edits: the {len(edits)} edits of {arguments.check} make the layout match the patched netlist "
+                      f"at all {len(patched_points)} compare points on {PATTERNS} random patterns (seed {arguments.seed})")
+        return
+
     # Nets of the layout by signature
     layout_by_value = {}
     for net, value in layout_sim.value.items():
@@ -576,7 +594,7 @@ def run(arguments, report):
         flop = flops[0]
         del free[flop["name"]]
         variables[f"reg:{flop['name']}"] = variables[f"reg:{name}"]
-        q_net = arguments.prefix + clean(name).split("$")[0].replace(".", "_").replace("[", "_").replace("]", "")
+        q_net = register_net(arguments.prefix, name)
         signals[variables[f"reg:{name}"]] = q_net
         new_flops.append((name, flop, q_net))
     layout_sim = Simulation(layout, cells, variables)
@@ -627,44 +645,79 @@ def run(arguments, report):
     def wrong_bits(points):
         return sum(bin(points[p] ^ targets[p]).count("1") for p in targets)
 
+    library = spare_library(cells)
+    patched_by_value = {}
+    for net, value in patched_sim.value.items():
+        if net in patched.driver:
+            patched_by_value.setdefault(value, net)
+
+    def gates_needed(value, seen, depth=0):
+        if value in layout_by_value or value in signals or value in seen or value in (0, MASK):
+            return 0
+        net = patched_by_value.get(value)
+        if net is None or depth > CONE_DEPTH:
+            return 100
+        seen.add(value)
+        name, pin = patched.driver[net]
+        pins = patched.insts[name][1]
+        if patched.cell(cells, name)["kind"] != "logic":
+            return 100
+        return 1 + sum(gates_needed(patched_sim.value[pins[p]], seen, depth + 1)
+                       for p in patched.cell(cells, name)["inputs"])
+
+    cone_nets = sorted({layout_by_value[v] for v in candidates if v in layout_by_value})
+
     rewires = []
     current = wrong_bits(layout_points)
     while current:
         best = None
+        rewired = {pin for pin, value, recipe in rewires}
+        applied = [(pin, value) for pin, value, recipe in rewires]
         for pin in candidate_pins:
-            old = layout_sim.value[layout.insts[pin[0]][1][pin[1]]] if (pin not in dict(rewires)) else None
             reached = reach[pin]
-            if len(reached) > 200:
+            if len(reached) > 200 or pin in rewired:
                 continue
+            old = layout_sim.value[layout.insts[pin[0]][1][pin[1]]]
+            wanted = {p: targets.get(p, layout_points.get(p)) for p in reached}
+            before = sum(bin(layout_points[p] ^ targets[p]).count("1") for p in reached if p in targets)
+            if before == 0:
+                continue
+
+            # Signals of the patched netlist
             for value, source in candidates.items():
-                if old is not None and value == old:
+                if value == old:
                     continue
-                points = trial(layout, cells, layout_sim, pin, value, reached, rewires)
-                broken = [p for p in points if p not in targets and points[p] != layout_points[p]]
-                if broken:
+                points = trial(layout, cells, layout_sim, pin, value, reached, applied)
+                if any(points[p] != wanted[p] for p in points if p not in targets):
                     continue
-                before = sum(bin(layout_points[p] ^ targets[p]).count("1") for p in points if p in targets)
-                after = sum(bin(points[p] ^ targets[p]).count("1") for p in points if p in targets)
-                gain = before - after
+                gain = before - sum(bin(points[p] ^ targets[p]).count("1") for p in points if p in targets)
                 if gain <= 0:
                     continue
-                cost = 0 if value in layout_by_value or value in signals else 1
-                score = (gain, -cost, -len(reached))
+                score = (gain, -gates_needed(value, set()), -len(reached))
                 if best is None or score > best[0]:
-                    best = (score, pin, value, source)
+                    best = (score, pin, value, None, f"{source} of the patched netlist")
+
+            # One spare gate on the pin's own net, a new register and a net of the cone
+            found = compose(layout, cells, layout_sim, pin, old, reached, applied, wanted, signals, library,
+                            [(net, layout_sim_values[net]) for net in cone_nets])
+            if found is not None:
+                cost, value, recipe = found
+                score = (before, -cost, -len(reached))
+                if best is None or score > best[0]:
+                    best = (score, pin, value, recipe, f"a new {recipe[0]} on its own net ({cost} gates)")
         if best is None:
             left = sorted(p[4:] for p in targets if layout_points[p] != targets[p])
             raise EditError(f"no rewiring fixes {len(left)} changed registers, such as {left[0]}")
-        score, pin, value, source = best
-        rewires.append((pin, value))
-        layout_points = apply_rewires(layout, cells, layout_sim, rewires, variables)
+        score, pin, value, recipe, source = best
+        rewires.append((pin, value, recipe))
+        layout_points = apply_rewires(layout, cells, layout_sim, [(p, v) for p, v, r in rewires], variables)
         current = wrong_bits(layout_points)
-        report.append(f"  rewire {pin[0]}/{pin[1]} to {source} of the patched netlist ({score[0]} wrong patterns fixed)")
+        report.append(f"  rewire {pin[0]}/{pin[1]} to {source} ({score[0]} wrong patterns fixed)")
 
     # Signals to build
     # Nets behind a rewired pin change their function, so none of them may feed a new signal.
     changed_nets = set()
-    for pin, value in rewires:
+    for pin, value, recipe in rewires:
         for name in ordered_fanout(layout, cells, layout_sim, pin[0]):
             pins = layout.insts[name][1]
             changed_nets.update(pins.get(output) for output in layout.cell(cells, name)["outputs"])
@@ -672,9 +725,29 @@ def run(arguments, report):
     for net, value in layout_sim_values.items():
         if (net in layout.driver or net in layout.inputs) and net not in changed_nets:
             layout_by_value.setdefault(value, net)
-    builder = Builder(patched, cells, patched_sim, layout_by_value, signals, spare_library(cells), arguments.prefix)
-    for pin, value in rewires:
-        builder.signal(value)
+    layout_sim_values_after = dict(layout_sim.value)
+    builder = Builder(patched, cells, patched_sim, layout_by_value, signals, library, arguments.prefix)
+    for pin, value, recipe in rewires:
+        if recipe is None:
+            builder.signal(value)
+            continue
+        kind, sources = recipe
+        old_net = layout.insts[pin[0]][1][pin[1]]
+        inputs = {}
+        for input_pin, source in zip(library[kind][0], sources):
+            if source[0] == "old":
+                inputs[input_pin] = old_net
+            elif source[0] == "not_old":
+                inverse = ~layout_sim_values_after[old_net] & MASK
+                inputs[input_pin] = builder.net_of(inverse) if builder.known(inverse) else \
+                    builder.add_gate("inv", {"A": old_net}, inverse)
+            elif source[0] == "net":
+                inputs[input_pin] = source[1]
+            elif source[0] == "signal":
+                inputs[input_pin] = signals[source[1]]
+            else:
+                inputs[input_pin] = "1'b1" if source[1] else "1'b0"
+        builder.add_gate(kind, inputs, value)
     for kind, flop, q_net, enable, data, name in plans:
         enable_net = builder.signal(enable)
         data_net = builder.signal(data)
@@ -683,7 +756,7 @@ def run(arguments, report):
 
     # Loads of every new net
     loads = defaultdict(list)
-    for pin, value in rewires:
+    for pin, value, recipe in rewires:
         loads[builder.net_of(value)].append(("cell", pin))
     for index, gate in enumerate(builder.gates):
         for pin, net in gate["inputs"].items():
@@ -777,7 +850,7 @@ def run(arguments, report):
             edits.append(("connect", flop["name"], "Q", gate["q_net"]))
         else:
             edits.append(("connect", name, output_pin, gate["output"]))
-    for pin, value in rewires:
+    for pin, value, recipe in rewires:
         edits.append(("disconnect", pin[0], pin[1]))
         edits.append(("connect", pin[0], pin[1], builder.net_of(value)))
 
@@ -799,20 +872,7 @@ def run(arguments, report):
         report.append(f"  layout net {net} gains {fanout[net]} loads and drives {len(layout.loads[net]) + fanout[net]}")
 
     # Check of the edited layout
-    edited = apply_edits(layout, cells, edits)
-    check_variables = dict(variables)
-    edited_sim = Simulation(edited, cells, check_variables)
-    edited_points = edited_sim.points()
-    wrong = []
-    for point, value in patched_points.items():
-        key = point
-        if point in new_registers:
-            flop = next(f for n, f, q in new_flops if n == point[4:])
-            key = f"reg:{flop['name']}"
-        if key not in edited_points or edited_points[key] != value:
-            wrong.append(point)
-    if wrong:
-        raise EditError(f"the edited layout differs from the patched netlist at {len(wrong)} points, such as {wrong[0]}")
+    check_edits(layout, cells, edits, variables, patched_points, {n: f["name"] for n, f, q in new_flops})
     for net in {n for n in tie_loads if n in {t for g in group_ties.values() for l in g.values() for t in l}}:
         if tie_loads[net] > GATE_FANOUT:
             raise EditError(f"tie net {net} drives {tie_loads[net]} loads")
@@ -863,6 +923,106 @@ def forward_points(netlist, cells, sim, pin):
             points.update(f"many:{i}" for i in range(1000))
             break
     return points
+
+
+def register_net(prefix, name):
+    return prefix + name.split("$")[0].replace(".", "_").replace("[", "_").replace("]", "")
+
+
+def check_edits(layout, cells, edits, variables, patched_points, new_flops):
+    """The edited layout against the patched netlist, on the same random patterns."""
+    edited = apply_edits(layout, cells, edits)
+    check_variables = dict(variables)
+    for name, flop in new_flops.items():
+        check_variables[f"reg:{flop}"] = variables[f"reg:{name}"]
+    edited_points = Simulation(edited, cells, check_variables).points()
+    wrong = []
+    for point, value in patched_points.items():
+        key = f"reg:{new_flops[point[4:]]}" if point[4:] in new_flops else point
+        if key not in edited_points or edited_points[key] != value:
+            wrong.append(point)
+    if wrong:
+        raise EditError(f"the edited layout differs from the patched netlist at {len(wrong)} points, such as {wrong[0]}")
+
+
+def read_edits(path):
+    edits = []
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "net_create" and len(fields) == 2 or fields[0] == "disconnect" and len(fields) == 3 \
+                or fields[0] == "connect" and len(fields) == 4:
+            edits.append(tuple(fields))
+        else:
+            raise EditError(f"{path}:{number}: unparsed edit: {line.strip()}")
+    if not edits:
+        raise EditError(f"{path}: no edits")
+    return edits
+
+
+def compose(netlist, cells, sim, pin, old, reached, rewires, wanted, signals, library, cone_nets):
+    """Cheapest single spare gate that fixes every point a pin reaches, or None.
+
+    The pin's value is first forced to 0 and to 1, which gives the patterns where it must
+    be one or the other. The gate's inputs come from the pin's own net (or its inverse),
+    the new registers and at most one net of the cone, which is solved for.
+    """
+    forced = []
+    for level in (0, MASK):
+        points = trial(netlist, cells, sim, pin, level, reached, rewires)
+        good = MASK
+        for point, value in wanted.items():
+            if point in points:
+                good &= ~(points[point] ^ value) & MASK
+        forced.append(good)
+    ok0, ok1 = forced
+    if ok0 | ok1 != MASK:
+        return None
+    care = ok0 ^ ok1
+    need = ok1 & care
+    ahead = set()
+    for name in ordered_fanout(netlist, cells, sim, pin[0]):
+        ahead.update(netlist.insts[name][1].get(output) for output in netlist.cell(cells, name)["outputs"])
+    nets = [(net, value) for net, value in cone_nets if net not in ahead]
+    pool = [(("old",), old, 0), (("not_old",), ~old & MASK, 1), (("const", 0), 0, 0), (("const", 1), MASK, 0)]
+    pool += [(("signal", value), value, 0) for value in signals]
+    best = None
+    for kind, (inputs, output, code) in library.items():
+        if kind == "inv":
+            continue
+        for slot in range(-1, len(inputs)):
+            others = [i for i in range(len(inputs)) if i != slot]
+            for choice in itertools.product(pool, repeat=len(others)):
+                if not any(c[0][0] in ("old", "not_old") for c in choice):
+                    continue
+                cost = 1 + max(c[2] for c in choice)
+                if best is not None and cost >= best[0]:
+                    continue
+                values = {inputs[i]: c[1] for i, c in zip(others, choice)}
+                if slot < 0:
+                    result = eval(code, {}, values) & MASK
+                    if (result ^ need) & care == 0:
+                        sources = [c[0] for c in choice]
+                        best = (cost, result, (kind, sources))
+                    continue
+                values[inputs[slot]] = 0
+                low = eval(code, {}, values) & MASK
+                values[inputs[slot]] = MASK
+                high = eval(code, {}, values) & MASK
+                fits_low = ~(low ^ need) & care
+                fits_high = ~(high ^ need) & care
+                if (fits_low | fits_high) & care != care:
+                    continue
+                mask = (fits_low ^ fits_high) & care
+                required = fits_high & mask
+                for net, value in nets:
+                    if (value ^ required) & mask == 0:
+                        values[inputs[slot]] = value
+                        result = eval(code, {}, values) & MASK
+                        sources = [c[0] for c in choice]
+                        sources.insert(slot, ("net", net))
+                        best = (cost, result, (kind, sources))
+                        break
+    return best
 
 
 def clocked_flops(netlist, cells, net):
