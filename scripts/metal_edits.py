@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Metal-only edits that turn a routed layout into the patched RTL, built from spare cells.
 
-Registers whose next state differs between the base and the patched synthesis are found by
-random simulation. We rewire pins of the layout's own logic to new signals taken from the
-patched netlist, greedily by the share of wrong patterns each rewiring fixes, build those
-signals from free spare cells near their loads, and check the edited layout against the
-patched netlist by the same simulation before the edit list is written.
+Registers whose D differs between the base and the patched synthesis are found by random
+simulation, with clock-gate enables, macro pins and ports compared too. We rewire pins of
+the layout's own logic, greedily by the wrong patterns each rewiring fixes, to signals of
+the patched netlist or to one new gate on the pin's own net, build them from free spare
+cells near their loads, and check the edited layout against the patched netlist by the
+same simulation before the edit list is written.
 """
 
 import argparse
@@ -188,6 +189,7 @@ class Simulation:
         self.variables = variables
         self.value = {}
         self.registers = {}
+        self.gated = set()
         self.order = []
         self.build()
 
@@ -289,6 +291,11 @@ class Simulation:
                 break
         return enable
 
+    def enable_of(self, name):
+        """Registers are compared on their D, but for those that the layout builds on an
+        ungated spare flop, which are compared on the state that the clock gate lets in."""
+        return self.clock_enable(name) if name in self.gated else MASK
+
     def clock_root(self, name):
         net = self.netlist.insts[name][1].get("CLK")
         seen = set()
@@ -309,12 +316,14 @@ class Simulation:
         """Every compare point: each register's next state, macro inputs and outputs."""
         points = {}
         for name, pins in self.registers.items():
-            enable = self.clock_enable(name)
+            enable = self.enable_of(name)
             data = self.value[pins["D"]]
             held = self.variable(f"reg:{name}")
             points[f"reg:{name}"] = (enable & data) | (~enable & held & MASK)
         for name, (master, pins) in self.netlist.insts.items():
             cell = self.netlist.cell(self.cells, name)
+            if cell["kind"] == "clock_gate":
+                points[f"gate:{name}"] = self.value[pins["GATE"]] | self.value.get(pins.get("SCE"), 0)
             if cell["kind"] == "macro":
                 for pin, net in pins.items():
                     if pin.split("[")[0] not in cell["outputs"] and net:
@@ -522,6 +531,7 @@ def run(arguments, report):
     base_sim = Simulation(base, cells, variables)
     patched_sim = Simulation(patched, cells, variables)
     layout_sim = Simulation(layout, cells, variables)
+    patched_sim.gated = flops(patched) - flops(base)
     base_points = base_sim.points()
     patched_points = patched_sim.points()
     layout_points = layout_sim.points()
@@ -754,7 +764,20 @@ def run(arguments, report):
         builder.gates.append({"kind": "mux2", "inputs": {"A0": q_net, "A1": data_net, "S": enable_net}, "output": None,
                               "flop": flop, "q_net": q_net})
 
-    # Loads of every new net
+    # Gates whose nets no rewiring came to use
+    wanted_nets = {builder.net_of(value) for pin, value, recipe in rewires}
+    wanted_nets.update(gate["q_net"] for gate in builder.gates if gate.get("flop"))
+    while True:
+        used_nets = set(wanted_nets)
+        for gate in builder.gates:
+            used_nets.update(gate["inputs"].values())
+        kept = [gate for gate in builder.gates if gate.get("flop") or gate["output"] in used_nets]
+        if len(kept) == len(builder.gates):
+            break
+        builder.gates = kept
+    builder.created = {gate["output"] for gate in builder.gates if gate["output"]}
+    builder.created_order = [net for net in builder.created_order if net in builder.created]
+
     loads = defaultdict(list)
     for pin, value, recipe in rewires:
         loads[builder.net_of(value)].append(("cell", pin))
@@ -909,7 +932,8 @@ def forward_points(netlist, cells, sim, pin):
             points.add(f"macro:{name}")
             continue
         if cell["kind"] == "clock_gate":
-            points.update(f"reg:{flop}" for flop in clocked_flops(netlist, cells, pins.get("GCLK")))
+            points.add(f"gate:{name}")
+            points.update(f"reg:{flop}" for flop in clocked_flops(netlist, cells, pins.get("GCLK")) if flop in sim.gated)
             continue
         if cell["kind"] != "logic":
             continue
@@ -1063,9 +1087,12 @@ def trial(netlist, cells, sim, pin, value, reached, rewires):
     points = {}
     for point in reached:
         kind, name = point.split(":", 1)
+        if kind == "gate":
+            pins = netlist.insts[name][1]
+            points[point] = sim.value[pins["GATE"]] | sim.value.get(pins.get("SCE"), 0)
         if kind == "reg" and name in sim.registers:
             pins = sim.registers[name]
-            enable = sim.clock_enable(name)
+            enable = sim.enable_of(name)
             data = override.get((name, "D"), sim.value[pins["D"]])
             points[point] = (enable & data) | (~enable & sim.variable(point) & MASK)
     for net, old in saved.items():
@@ -1105,7 +1132,7 @@ def apply_rewires(netlist, cells, sim, rewires, variables):
     points = sim.points()
     for (name, pin), value in rewires:
         if pin == "D" and name in sim.registers:
-            enable = sim.clock_enable(name)
+            enable = sim.enable_of(name)
             points[f"reg:{name}"] = (enable & value) | (~enable & sim.variable(f"reg:{name}") & MASK)
     return points
 
