@@ -479,7 +479,7 @@ def main():
     status = 0
     try:
         run(arguments, report)
-    except EditError as error:
+    except (EditError, OSError) as error:
         report.append(f"Edits: FAIL {error}")
         status = 1
     with open(arguments.report, "w") as handle:
@@ -561,13 +561,11 @@ def run(arguments, report):
     # An edit list of its own is only checked
     if arguments.check:
         edits = read_edits(arguments.check)
-        new_flops = {}
-        for point in new_registers:
-            net = register_net(arguments.prefix, point[4:])
-            flop = [edit[1] for edit in edits if edit[0] == "connect" and edit[2] == "Q" and edit[3] == net]
-            if len(flop) != 1:
-                raise EditError(f"{arguments.check}: no spare flop takes net {net} of {point[4:]}")
-            new_flops[point[4:]] = flop[0]
+        # New registers pair with the spare flops whose D the edits connect, in name order.
+        flops = sorted({edit[1] for edit in edits if edit[0] == "connect" and edit[2] == "D" and edit[1] in spare_names})
+        if len(flops) != len(new_registers):
+            raise EditError(f"{arguments.check}: {len(flops)} spare flops take a D for {len(new_registers)} new registers")
+        new_flops = {point[4:]: flop for point, flop in zip(new_registers, flops)}
         check_edits(layout, cells, edits, variables, patched_points, new_flops)
         report.append(f"Edits: the {len(edits)} edits of {arguments.check} make the layout match the patched netlist "
                       f"at all {len(patched_points)} compare points on {PATTERNS} random patterns (seed {arguments.seed})")
@@ -590,6 +588,12 @@ def run(arguments, report):
             raise EditError(f"spare {spare['name']} is not in the layout netlist")
         if pins[0] != spare["master"]:
             raise EditError(f"spare {spare['name']} is a {pins[0]} in the layout, not a {spare['master']}")
+        # A spare flop stays on the scan chain, so it is free while its D is on a tie.
+        if spare["kind"] == "flop":
+            data = pins[1].get("D")
+            if data not in layout.driver or layout.cell(cells, layout.driver[data][0])["inputs"]:
+                del free[spare["name"]]
+            continue
         output = [net for pin, net in pins[1].items() if pin in layout.cell(cells, spare["name"])["outputs"] and net]
         if any(layout.loads.get(net) for net in output):
             del free[spare["name"]]
@@ -601,10 +605,12 @@ def run(arguments, report):
         flops = [s for s in free.values() if s["kind"] == "flop" and s["clock"] == root]
         if not flops:
             raise EditError(f"no free spare flop on clock {root} for {name}")
-        flop = flops[0]
+        near = [locations[p[4:]] for p in changed if p[4:] in locations] or [(0.0, 0.0)]
+        centre = (sum(x for x, y in near) / len(near), sum(y for x, y in near) / len(near))
+        flop = min(flops, key=lambda s: abs(s["x"] - centre[0]) + abs(s["y"] - centre[1]))
         del free[flop["name"]]
         variables[f"reg:{flop['name']}"] = variables[f"reg:{name}"]
-        q_net = register_net(arguments.prefix, name)
+        q_net = layout.insts[flop["name"]][1].get("Q") or register_net(arguments.prefix, name)
         signals[variables[f"reg:{name}"]] = q_net
         new_flops.append((name, flop, q_net))
     layout_sim = Simulation(layout, cells, variables)
@@ -867,10 +873,9 @@ def run(arguments, report):
             edits.append(("disconnect", flop["name"], "D"))
             tie_loads[flop_pins["D"]] -= 1
             edits.append(("connect", flop["name"], "D", mux_net))
-            if flop_pins.get("Q"):
-                edits.append(("disconnect", flop["name"], "Q"))
-            edits.insert(0, ("net_create", gate["q_net"]))
-            edits.append(("connect", flop["name"], "Q", gate["q_net"]))
+            if not flop_pins.get("Q"):
+                edits.insert(0, ("net_create", gate["q_net"]))
+                edits.append(("connect", flop["name"], "Q", gate["q_net"]))
         else:
             edits.append(("connect", name, output_pin, gate["output"]))
     for pin, value, recipe in rewires:
