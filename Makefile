@@ -497,6 +497,25 @@ bench-logs-cases:
 	done; exit $$status
 .PHONY: bench-logs bench-logs-cases
 
+# Bench logs of the metal revisions (eco/design.json) in a sign-off run of that design
+# (REVISION_BENCH_DIR) against release 1.3's, and the bad cases of those logs, as above
+REVISION_DESIGN = eco/design.json
+REVISION_BENCH_DIR ?= build/signoff/revision/bench
+REVISION_BENCH_LOGS = $(BENCH_LOGS) --design $(REVISION_DESIGN)
+revision-bench-logs:
+	$(REVISION_BENCH_LOGS) $(REVISION_BENCH_DIR) runs/bench_1.3/verilator
+
+revision-bench-logs-cases:
+	@mkdir -p build/bench_logs_cases; status=0; \
+	for case in tests/cases/revision_bench_logs_*.sed; do \
+	  name=$$(basename $$case .sed); \
+	  rm -rf build/bench_logs_cases/$$name; mkdir -p build/bench_logs_cases/$$name; \
+	  for log in runs/bench_1.3/verilator/*.log; do \
+	    sed -f $$case $$log > build/bench_logs_cases/$$name/run.$$(basename $$log); done; \
+	  $(call check_case,$$case,$(REVISION_BENCH_LOGS) build/bench_logs_cases/$$name runs/bench_1.3/verilator,build/bench_logs_cases/$$name.log); \
+	done; exit $$status
+.PHONY: revision-bench-logs revision-bench-logs-cases
+
 # Sign-off: the level rebuilt to GDS, the sign-off command and the project's own checks
 .PHONY: signoff
 signoff:
