@@ -63,6 +63,16 @@ sim-logs:
 	python3 scripts/bench_logs.py compare --skip 'poppy: ' --skip 'tb/' build/sim runs/bench_1.0/simulator
 .PHONY: sim-logs
 
+# Every bench run of the metal revisions' patched copy, and its logs against release 1.3's
+REVISION_SIM = build/revision_sim
+.PHONY: revision-sim revision-sim-logs
+revision-sim: revision
+	DESIGN=$(REVISION_DESIGN) THREADS=$(THREADS) bash tools/sim.sh $(REVISION_SIM)
+
+revision-sim-logs:
+	python3 scripts/bench_logs.py compare --design $(REVISION_DESIGN) --skip 'poppy: ' --skip '$(REVISION)/' \
+	  $(REVISION_SIM) runs/bench_1.3/simulator
+
 # Own simulations
 # Scan shift through every chain of a saved layout (LAYOUT, 6_final unless given), and
 # the four-state reset check of the RTL or, with NETLIST_LAYOUT, of a layout's netlist.

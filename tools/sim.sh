@@ -1,25 +1,26 @@
 #!/bin/bash
-# Every bench run of design.json in the four-state simulator; fails unless each ends in BENCH PASS
+# Every bench run of design.json (or DESIGN) in the four-state simulator; fails unless each ends in BENCH PASS
 set -u
 out="$1"
 threads="${THREADS:-4}"
+design="${DESIGN:-design.json}"
 mkdir -p "$out"
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 {
-    python3 -c "import json; d = json.load(open('design.json')); print('\n'.join(d['files'] + d['bench']['files']))"
+    python3 -c "import json; d = json.load(open('$design')); print('\n'.join(d['files'] + d['bench']['files']))"
     echo "$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v"
     echo "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
     echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
     echo "-v $cells/sg13g2_stdcell.v"
     echo "-v $cells/sg13g2_udp.v"
     echo "+define+FUNCTIONAL"
-    echo "-Itb"
+    python3 -c "import json; print('\n'.join('-I' + folder for folder in json.load(open('$design'))['bench']['inc']))"
     echo "--timescale 1ns/1ps"
 } > "$out/files.f"
 
-period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+period=$(python3 -c "import json; print(json.load(open('$design'))['clocks'][0]['period_ns'])")
 passed=0
 failed=0
 while read -r plusargs; do
@@ -33,7 +34,7 @@ while read -r plusargs; do
         failed=$((failed + 1))
         echo "FAIL $name: $(grep -m1 -i 'error' "$out/$name.log")"
     fi
-done < <(python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))")
+done < <(python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))")
 
 echo "simulation: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
