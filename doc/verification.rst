@@ -176,6 +176,109 @@ The two release 1.1 branch points that the bench does not reach are the implicit
 arms of the ECC counters, whose block is clocked only on a clear or an error since
 release 1.1, so with scan_en low those arms cannot be reached.
 
+Error address of A1 and B1
+==========================
+
+The metal revisions A1 and B1 change ECC_ADDRESS as the *sussex-dmc interface*
+describes in section ECC error address in A1 and B1. Their testbench is the patch
+``eco/tb.patch``, which ``make revision`` applies to a copy of tb/ beside the patched
+RTL, and ``eco/design.json`` adds one run, ``+test=ecc_address +seed=11``, to the
+eleven of release 1.0.
+
+The reference model now keeps ECC_ADDRESS itself. The DDR2 model reports every data
+cycle that it sends with an error, with the clk cycle in which the DFI input register
+takes it, and the model decodes its four words as the specification's code does. A
+cycle with a corrected or an uncorrectable word writes its line address and sets
+valid until a cycle with an uncorrectable word, whose line and bit 1 are then held.
+An ECC_CLEAR or a core reset clears them. Every ECC check of the bench compares
+ECC_ADDRESS with the model under the mask 0x3FFF_FFC3, so bit 1 is read as well.
+Before the patch the bench took the line of the last error from the DDR2 model and
+masked bit 1 out.
+
+The new run covers each row of the interface's table in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - outcome in the interface's table
+     - step of ``+test=ecc_address``
+   * - corrected error, nothing held
+     - one line with a corrected word, then one with two corrected words
+   * - corrected and uncorrectable words in one data cycle
+     - one beat with a corrected and an uncorrectable word, both counters checked
+   * - any error while an address is held
+     - an uncorrectable line, a corrected line and the two-word line again
+   * - ECC_CLEAR while an address is held
+     - the clear, then a corrected line and an uncorrectable one are taken
+   * - control reset alone, in mid-traffic
+     - rst_ctl_n with error reads on their way, then the first ECC_ADDRESS read
+       (held value with bit 1) and the counters after the traffic
+   * - core reset alone, in mid-traffic
+     - rst_n with error reads on their way, then the first ECC_ADDRESS read (0)
+       and the counters, and errors taken again after bring-up
+   * - error in the same clk cycle as the clear reaches the core
+     - the clear sweep below
+
+The clear reaches the core a fixed number of cycles after its AXI4-Lite handshake,
+and that number is not part of the specification. The sweep therefore tries every
+latency from -16 to +47 cycles, and one latency must explain all three registers in
+every trial. Each of its 40 trials reads six lines of one row, whose data cycles all
+hold errors, and starts the clear one cycle later than the trial before. The lines are
+built so that the cycle after each of their two uncorrectable words belongs to another
+line, and one uncorrectable word falls on an odd and one on an even cycle, because the
+handshake and the stream both keep to a grid of two clk cycles. With seed 11 one latency
+fits (1 cycle after the handshake), the clear meets an error cycle in 22 trials in
+Verilator and 23 in the four-state simulator, and meets an uncorrectable one in 2.
+The sweep fails when no trial puts an uncorrectable cycle under the clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - runs of ``eco/design.json``
+     - base RTL, patched bench
+     - patched RTL, patched bench
+   * - ``+test=ecc_address``
+     - fails: 11 ECC_ADDRESS mismatches, bit 1 and the held line
+     - passes, in Verilator and in four states
+   * - ``+test=errors``
+     - fails: 3 ECC_ADDRESS mismatches, the held line
+     - passes, in Verilator and in four states
+   * - the other ten runs
+     - pass
+     - pass, logs equal to release 1.0's
+
+The base RTL was run in our own Verilator build only. The patched RTL was run by
+sign-off's bench check and by ``make revision-sim``.
+
+Sign-off's bench, coverage and mutant checks on ``eco/design.json`` pass. Lines are
+covered 1814 of 1814 (100%) and branches 660 of 662 (99.7%). The two branches left are
+the implicit else arms of the ECC register block, which is clocked only on a clear or
+an error, as in release 1.1. The draw catches 28 of 30 mutants over all modules and 16
+of 20 in control logic, and its six survivors are those of release 1.1 (4, 20, 96, 98,
+103 and 109). Mutant 17 of the draw, the lost reset of ``ecc_address`` in the patched
+ECC register block, is caught by the new run.
+
+Four mutants of the new hold logic are kept in tests/cases as patches on the revision's
+copy, and ``make revision-bench-cases`` runs the new run on each in four states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - caught by
+   * - bit 1 not cleared by ECC_CLEAR
+     - ECC_ADDRESS read after the clear (also by ``+test=errors``)
+   * - no hold, every error writes the address
+     - the uncorrectable error while held (also by ``+test=errors``)
+   * - an uncorrectable error in the clear's cycle is taken
+     - the clear sweep only
+   * - bit 1 without reset
+     - the first check in four states, which reads X, and the first read after
+       rst_n alone in Verilator
+
 Proofs
 ======
 
