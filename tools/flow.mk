@@ -75,18 +75,18 @@ revision-sim-logs:
 
 # Bad RTL of the revision (tests/cases/revision_bench_*.patch), each applied to a copy of
 # the patched RTL, must fail the ecc_address run with its "Fails with:" text
-REVISION_CASES = build/revision_cases
-REVISION_CASE_RUN = +test=ecc_address +seed=11
+REVISION_BENCH_CASES = build/revision_bench_cases
+REVISION_BENCH_CASE_RUN = +test=ecc_address +seed=11
 .PHONY: revision-bench-cases
 revision-bench-cases: revision
-	@mkdir -p $(REVISION_CASES); status=0; \
+	@mkdir -p $(REVISION_BENCH_CASES); status=0; \
 	for case in tests/cases/revision_bench_*.patch; do \
-	  name=$$(basename $$case .patch); copy=$(REVISION_CASES)/$$name; \
+	  name=$$(basename $$case .patch); copy=$(REVISION_BENCH_CASES)/$$name; \
 	  rm -rf $$copy; mkdir -p $$copy; cp -r $(REVISION)/rtl $(REVISION)/tb $$copy/; \
 	  if ! patch -p1 -d $$copy --batch --fuzz=0 --no-backup-if-mismatch < $$case > $$copy/patch.log 2>&1; then \
 	    echo "$$case: does not apply to $(REVISION)"; status=1; continue; fi; \
 	  sed 's|$(REVISION)/|'$$copy'/|g' $(REVISION_DESIGN) | \
-	    python3 -c "import json, sys; d = json.load(sys.stdin); d['bench']['plusargs'] = ['$(REVISION_CASE_RUN)']; print(json.dumps(d))" \
+	    python3 -c "import json, sys; d = json.load(sys.stdin); d['bench']['plusargs'] = ['$(REVISION_BENCH_CASE_RUN)']; print(json.dumps(d))" \
 	    > $$copy/design.json; \
 	  $(call check_case,$$case,DESIGN=$$copy/design.json THREADS=$(THREADS) bash tools/sim.sh $$copy/sim,$$copy/check.log); \
 	done; exit $$status
