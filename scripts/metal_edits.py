@@ -882,6 +882,55 @@ def run(arguments, report):
         edits.append(("disconnect", pin[0], pin[1]))
         edits.append(("connect", pin[0], pin[1], builder.net_of(value)))
 
+    # Spare buffers on new nets over the fanout limit
+    # The loads past the first GATE_FANOUT - 1 move to a new net behind the nearest free
+    # spare buf_4, which takes the last load of the first net.
+    load_positions = defaultdict(list)
+    for position, edit in enumerate(edits):
+        if edit[0] == "connect" and edit[2] not in layout.cell(cells, edit[1])["outputs"]:
+            load_positions[edit[3]].append(position)
+    spare_places = {spare["name"]: (spare["x"], spare["y"]) for spare in spares}
+    buffered = []
+    for net in list(builder.created_order):
+        positions = load_positions.get(net, [])
+        if len(positions) <= GATE_FANOUT:
+            continue
+        moved = positions[GATE_FANOUT - 1:]
+        if len(moved) > BUFFER_FANOUT:
+            raise EditError(f"new net {net} has {len(positions)} loads, more than one spare buffer serves")
+        points = []
+        for position in moved:
+            name = edits[position][1]
+            place = spare_places.get(name) or locations.get(name)
+            if place is None:
+                raise EditError(f"no location of {name} in the DEF")
+            points.append(place)
+        target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        choices = [s for s in free.values() if s["kind"] == "buf4" and s["master"] == SPARE_KINDS["buf4"]]
+        if not choices:
+            raise EditError(f"no free spare {SPARE_KINDS['buf4']} for net {net}")
+        spare = min(choices, key=lambda s: abs(s["x"] - target[0]) + abs(s["y"] - target[1]))
+        del free[spare["name"]]
+        branch = builder.new_net()
+        for position in moved:
+            kind, name, pin, _ = edits[position]
+            edits[position] = (kind, name, pin, branch)
+        pins = layout.insts[spare["name"]][1]
+        buffer_edits = []
+        if pins.get("A"):
+            buffer_edits.append(("disconnect", spare["name"], "A"))
+            tie_loads[pins["A"]] -= 1
+        buffer_edits.append(("connect", spare["name"], "A", net))
+        buffer_edits.append(("connect", spare["name"], "X", branch))
+        buffered.append((branch, buffer_edits))
+        used.append(({"kind": "buf4", "output": branch, "inputs": {"A": net}}, spare,
+                     abs(spare["x"] - target[0]) + abs(spare["y"] - target[1])))
+        builder.created.add(branch)
+        report.append(f"  new net {net} had {len(positions)} loads: {len(moved)} moved behind {spare['name']}")
+    for branch, buffer_edits in buffered:
+        edits.insert(0, ("net_create", branch))
+        edits.extend(buffer_edits)
+
     # Fanout of the new nets
     fanout = defaultdict(int)
     for edit in edits:
