@@ -530,3 +530,6 @@ layout-script:
 
 # B-stepping ECO on the routed base (make eco)
 include flow/eco.mk
+
+# Metal-only revisions A1 and B1 on the routed layouts (make revision-a1, make revision-b1)
+include flow/metal.mk

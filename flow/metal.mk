@@ -1,0 +1,179 @@
+# Metal-only revisions A1 and B1 on the routed A and B layouts
+
+# Base layouts
+# METAL_BASE names the build folder that holds A and B, by default this one. Their DEF and
+# GDS must match the sums in eco/base.sha256 (make metal-sums writes them).
+METAL_BASE ?= build
+METAL_SUMS = eco/base.sha256
+METAL_A_ODB = $(METAL_BASE)/flow/results/ihp-sg13g2/sussex_dmc/base/6_final.odb
+METAL_A_DEF = $(METAL_BASE)/flow/sussex_dmc_final.def
+METAL_A_GDS = $(METAL_BASE)/flow/sussex_dmc.gds
+METAL_B_ODB = $(METAL_BASE)/flow/results/ihp-sg13g2/sussex_dmc/eco/6_final.odb
+METAL_B_DEF = $(METAL_BASE)/flow/results/ihp-sg13g2/sussex_dmc/eco/6_final.def
+METAL_B_GDS = $(METAL_BASE)/flow/results/ihp-sg13g2/sussex_dmc/eco/6_final.gds
+LAYOUT_SUMS = python3 scripts/layout_sums.py
+
+# Edit lists
+# One line an edit, tab-separated: net_create NAME, disconnect INST PIN, connect INST PIN NET.
+# The lists come from the patched RTL's synthesis and its mapping onto the spare cells.
+REVISION_EDITS_A1 ?= build/revision/a1_edits.tsv
+REVISION_EDITS_B1 ?= build/revision/b1_edits.tsv
+
+# Limits of the new paths, as the steppings' own
+METAL_SETUP_MARGIN = 0.4
+METAL_ECC_REGISTERS = u_return.ecc_address*
+METAL_LEFS = $(EXTRACTION_LEFS)
+METAL_INPUTS = flow/metal.mk flow/metal_edits.tcl flow/metal_database.tcl flow/metal_mend.tcl flow/metal_scratch.tcl flow/metal_route.tcl flow/metal_timing.tcl \
+  flow/extract_corners.tcl flow/fastroute.tcl flow/parasitics.tcl scripts/metal_splice.py scripts/spef_drop_nets.py
+# Spare cells of the base, and the delay cells among them that mend hold misses
+METAL_SPARES ?= $(METAL_BASE)/flow/results/ihp-sg13g2/sussex_dmc/base/spares.tsv
+METAL_TIME = /usr/bin/time -f "%C: %e s, %M KB"
+
+.PHONY: metal-sums metal-check-sums metal-cases
+metal-sums:
+	$(LAYOUT_SUMS) write $(METAL_SUMS) a_def=$(METAL_A_DEF) a_gds=$(METAL_A_GDS) b_def=$(METAL_B_DEF) b_gds=$(METAL_B_GDS)
+
+metal-check-sums:
+	$(LAYOUT_SUMS) check $(METAL_SUMS) a_def=$(METAL_A_DEF) a_gds=$(METAL_A_GDS) b_def=$(METAL_B_DEF) b_gds=$(METAL_B_GDS)
+
+# $(call metal_revision,name,stepping,base odb,base DEF,base GDS,edit list,constraints,transition limit)
+# Each step writes into build/flow/metal/NAME, and the revision's layout goes to the flow
+# variant NAME, whose final views and GDS merge run as for the base.
+define metal_revision
+$(1)_DIR = $$(WORK)/metal/$(1)
+$(1)_RESULTS = $$(WORK)/results/ihp-sg13g2/sussex_dmc/$(1)
+$(1)_TIMING = LAYOUT_DB=$$($(1)_DIR)/patched.odb SDC_FILE=$(7) METAL_TOUCHED=$$($(1)_DIR)/touched.txt \
+  METAL_SETUP_MARGIN=$$(METAL_SETUP_MARGIN) METAL_TRANSITION_LIMIT=$(8) METAL_ECC_REGISTERS="$$(METAL_ECC_REGISTERS)"
+
+.PHONY: revision-$(1) revision-$(1)-timing
+revision-$(1): $$($(1)_RESULTS)/6_final.gds revision-$(1)-timing
+
+# Base sums
+$$($(1)_DIR)/base.ok: $(4) $(5) $$(METAL_SUMS)
+	mkdir -p $$($(1)_DIR)
+	$$(LAYOUT_SUMS) check $$(METAL_SUMS) $(2)_def=$(4) $(2)_gds=$(5)
+	touch $$@
+
+# Base extraction, for the nets that the edits leave alone
+$$($(1)_DIR)/base/slow.spef: $$($(1)_DIR)/base.ok flow/extract_corners.tcl
+	mkdir -p $$($(1)_DIR)/base
+	$$(METAL_TIME) env LAYOUT_DEF=$(4) EXTRACTION_LEFS="$$(EXTRACTION_LEFS)" EXTRACTION_DIR=$$($(1)_DIR)/base \
+	  openroad -exit -no_init -no_splash -threads $$(THREADS) flow/extract_corners.tcl > $$($(1)_DIR)/base/extract.log 2>&1 || \
+	  { tail -20 $$($(1)_DIR)/base/extract.log; exit 1; }
+	tail -1 $$($(1)_DIR)/base/extract.log
+
+# Edits
+# Hold mends from an earlier estimate (hold_mends.tsv) are applied after the list.
+$$($(1)_DIR)/patched.def: $$($(1)_DIR)/base.ok $(6) $$(wildcard $$($(1)_DIR)/hold_mends.tsv) $$(METAL_INPUTS)
+	$$(METAL_TIME) env LAYOUT_DB=$(3) METAL_EDITS="$(6) $$(wildcard $$($(1)_DIR)/hold_mends.tsv)" METAL_TOUCHED=$$($(1)_DIR)/touched.txt \
+	  METAL_REMOVED=$$($(1)_DIR)/removed.txt METAL_DB=$$($(1)_DIR)/patched.odb METAL_DEF=$$@.new \
+	  $$(PNR_RUN) flow/metal_edits.tcl > $$($(1)_DIR)/edits.log 2>&1 || { tail -20 $$($(1)_DIR)/edits.log; exit 1; }
+	grep -h '^Metal:' $$($(1)_DIR)/edits.log; tail -1 $$($(1)_DIR)/edits.log
+	mv $$@.new $$@
+
+# Estimated timing of the touched nets before routing
+$$($(1)_DIR)/estimate.ok: $$($(1)_DIR)/patched.def $$($(1)_DIR)/base/slow.spef
+	rm -f $$@
+	cat $$($(1)_DIR)/touched.txt $$($(1)_DIR)/removed.txt > $$($(1)_DIR)/changed.txt
+	status=0; for corner in slow fast; do \
+	  python3 scripts/spef_drop_nets.py $$($(1)_DIR)/base/$$$$corner.spef $$($(1)_DIR)/changed.txt $$($(1)_DIR)/estimate_$$$$corner.spef || exit 1; \
+	  $$(METAL_TIME) env $$($(1)_TIMING) METAL_CORNER=$$$$corner METAL_ESTIMATE=1 METAL_SPEF=$$($(1)_DIR)/estimate_$$$$corner.spef \
+	    METAL_REPORT=$$($(1)_DIR)/estimate_$$$$corner.txt METAL_HOLD_MISSES=$$($(1)_DIR)/hold_misses.txt \
+	    $$(PNR_RUN) flow/metal_timing.tcl > $$($(1)_DIR)/estimate_$$$$corner.log 2>&1 || status=1; \
+	  grep -h '^Metal:' $$($(1)_DIR)/estimate_$$$$corner.log || tail -20 $$($(1)_DIR)/estimate_$$$$corner.log; \
+	  tail -1 $$($(1)_DIR)/estimate_$$$$corner.log; \
+	done; \
+	if [ -s $$($(1)_DIR)/hold_misses.txt ]; then \
+	  if [ -f $$($(1)_DIR)/hold_mends.tsv ]; then echo "$(1): hold misses remain after the mends in $$($(1)_DIR)/hold_mends.tsv"; exit 1; fi; \
+	  env LAYOUT_DB=$$($(1)_DIR)/patched.odb METAL_SPARES=$$(METAL_SPARES) METAL_HOLD_MISSES=$$($(1)_DIR)/hold_misses.txt \
+	    METAL_MENDS=$$($(1)_DIR)/hold_mends.tsv.new $$(PNR_RUN) flow/metal_mend.tcl > $$($(1)_DIR)/mend.log 2>&1 || \
+	    { tail -20 $$($(1)_DIR)/mend.log; exit 1; }; \
+	  grep -h '^Mend:' $$($(1)_DIR)/mend.log; mv $$($(1)_DIR)/hold_mends.tsv.new $$($(1)_DIR)/hold_mends.tsv; \
+	  echo "$(1): hold mends written to $$($(1)_DIR)/hold_mends.tsv, which the next make revision-$(1) applies"; fi; \
+	exit $$$$status
+	touch $$@
+
+# Scratch layout and routing of the touched nets
+$$($(1)_DIR)/scratch_routed.def: $$($(1)_DIR)/estimate.ok
+	$$(METAL_TIME) env METAL_LEFS="$$(METAL_LEFS)" METAL_DEF=$$($(1)_DIR)/patched.def METAL_TOUCHED=$$($(1)_DIR)/touched.txt \
+	  SCRATCH_DEF=$$($(1)_DIR)/scratch.def $$(PNR_RUN) flow/metal_scratch.tcl > $$($(1)_DIR)/scratch.log 2>&1 || \
+	  { tail -20 $$($(1)_DIR)/scratch.log; exit 1; }
+	grep -h '^Scratch:' $$($(1)_DIR)/scratch.log; tail -1 $$($(1)_DIR)/scratch.log
+	$$(METAL_TIME) env METAL_LEFS="$$(METAL_LEFS)" SCRATCH_DEF=$$($(1)_DIR)/scratch.def ROUTE_DRC=$$($(1)_DIR)/route_drc.rpt \
+	  ROUTE_ANTENNAS=$$($(1)_DIR)/antennas.log ROUTED_DEF=$$@.new $$(PNR_RUN) flow/metal_route.tcl > $$($(1)_DIR)/route.log 2>&1 || \
+	  { grep -h '^Route:' $$($(1)_DIR)/route.log; tail -20 $$($(1)_DIR)/route.log; exit 1; }
+	grep -h '^Route:' $$($(1)_DIR)/route.log; tail -1 $$($(1)_DIR)/route.log
+	mv $$@.new $$@
+
+# Splice and the revision's database
+$$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_DIR)/scratch_routed.def
+	$$(METAL_TIME) python3 scripts/metal_splice.py --start $(4) --patched $$($(1)_DIR)/patched.def \
+	  --routed $$($(1)_DIR)/scratch_routed.def --touched $$($(1)_DIR)/touched.txt --out $$($(1)_DIR)/spliced.def
+	rm -rf $$($(1)_RESULTS) $$(WORK)/reports/ihp-sg13g2/sussex_dmc/$(1) $$(WORK)/logs/ihp-sg13g2/sussex_dmc/$(1)
+	mkdir -p $$($(1)_RESULTS) $$(WORK)/reports/ihp-sg13g2/sussex_dmc/$(1) $$(WORK)/logs/ihp-sg13g2/sussex_dmc/$(1)
+	cp $(basename $(3)).sdc $$($(1)_RESULTS)/6_1_fill.sdc
+	$$(METAL_TIME) env METAL_LEFS="$$(METAL_LEFS)" METAL_DEF=$$($(1)_DIR)/spliced.def METAL_DB=$$@.new \
+	  $$(PNR_RUN) flow/metal_database.tcl > $$($(1)_DIR)/database.log 2>&1 || { tail -20 $$($(1)_DIR)/database.log; exit 1; }
+	tail -1 $$($(1)_DIR)/database.log
+	mv $$@.new $$@
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_1_fill.odb
+	cp $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_RESULTS)/6_final.sdc
+	$$(METAL_TIME) $$(ORFS) FLOW_VARIANT=$(1) do-6_report
+
+$$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/6_final.odb
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$(METAL_TIME) $$(ORFS) FLOW_VARIANT=$(1) do-gds
+
+# Routed timing of the new paths, on the flow's extraction with sign-off's rules
+revision-$(1)-timing: $$($(1)_RESULTS)/6_final.def
+	mkdir -p $$($(1)_DIR)/routed
+	$$(METAL_TIME) env LAYOUT_DEF=$$< EXTRACTION_LEFS="$$(EXTRACTION_LEFS)" EXTRACTION_DIR=$$($(1)_DIR)/routed \
+	  openroad -exit -no_init -no_splash -threads $$(THREADS) flow/extract_corners.tcl > $$($(1)_DIR)/routed/extract.log 2>&1 || \
+	  { tail -20 $$($(1)_DIR)/routed/extract.log; exit 1; }
+	status=0; for corner in slow fast; do \
+	  $$(METAL_TIME) env $$($(1)_TIMING) LAYOUT_DB=$$($(1)_RESULTS)/6_final.odb METAL_CORNER=$$$$corner \
+	    METAL_SPEF=$$($(1)_DIR)/routed/$$$$corner.spef METAL_REPORT=$$($(1)_DIR)/routed/paths_$$$$corner.txt \
+	    METAL_HOLD_MISSES=$$($(1)_DIR)/routed/hold_misses.txt \
+	    $$(PNR_RUN) flow/metal_timing.tcl > $$($(1)_DIR)/routed/paths_$$$$corner.log 2>&1 || status=1; \
+	  grep -h '^Metal:' $$($(1)_DIR)/routed/paths_$$$$corner.log || tail -20 $$($(1)_DIR)/routed/paths_$$$$corner.log; \
+	  SIGNOFF_MODE=func ROUTED_CORNER=$$$$corner ROUTED_SPEF=$$($(1)_DIR)/routed/$$$$corner.spef \
+	    ROUTED_REPORT=$$($(1)_DIR)/routed/func_$$$$corner.txt LAYOUT_DB=$$($(1)_RESULTS)/6_final.odb SDC_FILE=$(7) \
+	    $$(PNR_RUN) flow/report_routed.tcl > $$($(1)_DIR)/routed/func_$$$$corner.log 2>&1 || { tail -20 $$($(1)_DIR)/routed/func_$$$$corner.log; exit 1; }; \
+	  grep -h '^Routed:' $$($(1)_DIR)/routed/func_$$$$corner.log; \
+	done; exit $$$$status
+endef
+
+$(eval $(call metal_revision,a1,a,$(METAL_A_ODB),$(METAL_A_DEF),$(METAL_A_GDS),$(REVISION_EDITS_A1),constraints/sussex_dmc.sdc,1.0))
+$(eval $(call metal_revision,b1,b,$(METAL_B_ODB),$(METAL_B_DEF),$(METAL_B_GDS),$(REVISION_EDITS_B1),constraints/sussex_dmc_eco.sdc,0.75))
+
+# Bad inputs of the revision's own checks (tests/cases), each of which must fail with the
+# text of its "Fails with:" line. A sum case is a sed script on a copy of A's DEF, with which
+# A1's first step must stop. A splice case edits A1's patched DEF, an edit case is an edit
+# list for A, and a timing case sets variables of A1's estimate at the slow corner, so
+# those need a run of make revision-a1 first.
+METAL_CASES = build/metal_cases
+metal-cases:
+	@mkdir -p $(METAL_CASES); status=0; \
+	for case in tests/cases/metal_*; do \
+	  name=$$(basename $$case); \
+	  case $$name in \
+	    metal_sums_*.sed) sed -f $$case $(METAL_A_DEF) > $(METAL_CASES)/$$name.def; \
+	      rm -f $(a1_DIR)/base.ok; \
+	      $(call check_case,$$case,$(MAKE) --no-print-directory $(a1_DIR)/base.ok METAL_A_DEF=$(METAL_CASES)/$$name.def,$(METAL_CASES)/$$name.log); \
+	      rm -f $(a1_DIR)/base.ok ;; \
+	    metal_splice_*.sed) sed -f $$case $(a1_DIR)/patched.def > $(METAL_CASES)/$$name.def; \
+	      $(call check_case,$$case,python3 scripts/metal_splice.py --start $(METAL_A_DEF) --patched $(METAL_CASES)/$$name.def \
+	        --routed $(a1_DIR)/scratch_routed.def --touched $(a1_DIR)/touched.txt --out $(METAL_CASES)/$$name.out.def,$(METAL_CASES)/$$name.log) ;; \
+	    metal_edits_*.tsv) \
+	      $(call check_case,$$case,env LAYOUT_DB=$(METAL_A_ODB) METAL_EDITS=$$case METAL_TOUCHED=$(METAL_CASES)/$$name.touched \
+	        METAL_REMOVED=$(METAL_CASES)/$$name.removed METAL_DB=$(METAL_CASES)/$$name.odb METAL_DEF=$(METAL_CASES)/$$name.def \
+	        $(PNR_RUN) flow/metal_edits.tcl,$(METAL_CASES)/$$name.log) ;; \
+	    metal_timing_*.env) \
+	      $(call check_case,$$case,env $(a1_TIMING) METAL_CORNER=slow METAL_ESTIMATE=1 METAL_SPEF=$(a1_DIR)/estimate_slow.spef \
+	        METAL_REPORT=$(METAL_CASES)/$$name.txt METAL_HOLD_MISSES=$(METAL_CASES)/$$name.misses $$(grep -v '^#' $$case) \
+	        $(PNR_RUN) flow/metal_timing.tcl,$(METAL_CASES)/$$name.log) ;; \
+	    *) echo "$$case: no input of that kind"; status=1 ;; \
+	  esac; \
+	done; exit $$status
