@@ -37,6 +37,7 @@ Run                   Stage reached                WNS (ns)                 TNS 
 025 release 1.1       make signoff, both PASS      +0.127                   0.0       +0.080/+0.084  0 (13 rounds)               0    1413189/1414532
 026 correlation       sign-off, slack and power    +0.788                   0.0       +0.060/+0.080  0 on seeds 1 to 3           0    1459960/1463000
 027 release 1.2       make signoff, --release      +0.788                   0.0       +0.060/+0.080  0 (21 rounds)               0    1459964/1462978
+028 metal trial       routing of 5 nets, A and B   +0.786/+0.787 (flow)     n/a       +0.051/+0.068  n/a                         0    1459964/1462978
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
 
 From run 011 on, the area is the cell area of the routed layout; before it, the design
@@ -45,3 +46,5 @@ its layout rebuilt from the same commit in run 013's session. Run 022 gives the 
 the ECO (hold and area) on either side of the slash. Run 025's global route ended clean
 after 13 rounds of congestion repair; its earlier record of 1 track was the last round
 that the router printed (run 026).
+Run 028's timing is the flow's routed report of the trial revisions A1 and B1, on either
+side of the slash, and its area that of the release 1.2 layouts, whose cells they keep.
