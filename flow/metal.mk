@@ -63,9 +63,11 @@ $$($(1)_DIR)/base/slow.spef: $$($(1)_DIR)/base.ok flow/extract_corners.tcl
 	tail -1 $$($(1)_DIR)/base/extract.log
 
 # Edits
-# Hold mends from an earlier estimate (hold_mends.tsv) are applied after the list.
+# Hold mends from an earlier estimate (hold_mends.tsv) are applied after the list, and
+# dropped once the list is newer than they are.
 $$($(1)_DIR)/patched.def: $$($(1)_DIR)/base.ok $(6) $$(wildcard $$($(1)_DIR)/hold_mends.tsv) $$(METAL_INPUTS)
-	$$(METAL_TIME) env LAYOUT_DB=$(3) METAL_EDITS="$(6) $$(wildcard $$($(1)_DIR)/hold_mends.tsv)" METAL_TOUCHED=$$($(1)_DIR)/touched.txt \
+	mends=$$($(1)_DIR)/hold_mends.tsv; if [ -f $$$$mends ] && [ $(6) -nt $$$$mends ]; then rm $$$$mends; fi; \
+	$$(METAL_TIME) env LAYOUT_DB=$(3) METAL_EDITS="$(6) $$$$(ls $$$$mends 2>/dev/null)" METAL_TOUCHED=$$($(1)_DIR)/touched.txt \
 	  METAL_REMOVED=$$($(1)_DIR)/removed.txt METAL_DB=$$($(1)_DIR)/patched.odb METAL_DEF=$$@.new \
 	  $$(PNR_RUN) flow/metal_edits.tcl > $$($(1)_DIR)/edits.log 2>&1 || { tail -20 $$($(1)_DIR)/edits.log; exit 1; }
 	grep -h '^Metal:' $$($(1)_DIR)/edits.log; tail -1 $$($(1)_DIR)/edits.log
