@@ -20,13 +20,17 @@ REVISION_EDITS_A1 ?= build/revision/a1_edits.tsv
 REVISION_EDITS_B1 ?= build/revision/b1_edits.tsv
 
 # Limits of the new paths, as the steppings' own
+# Hold before routing keeps 20 ps in hand, since a trial's estimate read 5 ps more hold than
+# its routed extraction (run 028). The routed layout is held to 0.
 METAL_SETUP_MARGIN = 0.4
+METAL_HOLD_MARGIN = 0.02
 METAL_ECC_REGISTERS = u_return.ecc_address*
 METAL_LEFS = $(EXTRACTION_LEFS)
 METAL_INPUTS = flow/metal.mk flow/metal_edits.tcl flow/metal_database.tcl flow/metal_mend.tcl flow/metal_scratch.tcl flow/metal_route.tcl flow/metal_timing.tcl \
   flow/extract_corners.tcl flow/fastroute.tcl flow/parasitics.tcl scripts/metal_splice.py scripts/spef_drop_nets.py
 # Spare cells of the base, and the delay cells among them that mend hold misses
 METAL_SPARES ?= $(METAL_BASE)/flow/results/ihp-sg13g2/sussex_dmc/base/spares.tsv
+METAL_SPARE_DELAYS ?= spare_*_delay_*
 METAL_TIME = /usr/bin/time -f "%C: %e s, %M KB"
 
 .PHONY: metal-sums metal-check-sums metal-cases
@@ -79,7 +83,7 @@ $$($(1)_DIR)/estimate.ok: $$($(1)_DIR)/patched.def $$($(1)_DIR)/base/slow.spef
 	cat $$($(1)_DIR)/touched.txt $$($(1)_DIR)/removed.txt > $$($(1)_DIR)/changed.txt
 	status=0; for corner in slow fast; do \
 	  python3 scripts/spef_drop_nets.py $$($(1)_DIR)/base/$$$$corner.spef $$($(1)_DIR)/changed.txt $$($(1)_DIR)/estimate_$$$$corner.spef || exit 1; \
-	  $$(METAL_TIME) env $$($(1)_TIMING) METAL_CORNER=$$$$corner METAL_ESTIMATE=1 METAL_SPEF=$$($(1)_DIR)/estimate_$$$$corner.spef \
+	  $$(METAL_TIME) env $$($(1)_TIMING) METAL_CORNER=$$$$corner METAL_ESTIMATE=1 METAL_HOLD_MARGIN=$$(METAL_HOLD_MARGIN) METAL_SPEF=$$($(1)_DIR)/estimate_$$$$corner.spef \
 	    METAL_REPORT=$$($(1)_DIR)/estimate_$$$$corner.txt METAL_HOLD_MISSES=$$($(1)_DIR)/hold_misses.txt \
 	    $$(PNR_RUN) flow/metal_timing.tcl > $$($(1)_DIR)/estimate_$$$$corner.log 2>&1 || status=1; \
 	  grep -h '^Metal:' $$($(1)_DIR)/estimate_$$$$corner.log || tail -20 $$($(1)_DIR)/estimate_$$$$corner.log; \
@@ -87,7 +91,7 @@ $$($(1)_DIR)/estimate.ok: $$($(1)_DIR)/patched.def $$($(1)_DIR)/base/slow.spef
 	done; \
 	if [ -s $$($(1)_DIR)/hold_misses.txt ]; then \
 	  if [ -f $$($(1)_DIR)/hold_mends.tsv ]; then echo "$(1): hold misses remain after the mends in $$($(1)_DIR)/hold_mends.tsv"; exit 1; fi; \
-	  env LAYOUT_DB=$$($(1)_DIR)/patched.odb METAL_SPARES=$$(METAL_SPARES) METAL_HOLD_MISSES=$$($(1)_DIR)/hold_misses.txt \
+	  env LAYOUT_DB=$$($(1)_DIR)/patched.odb METAL_SPARES=$$(METAL_SPARES) METAL_SPARE_DELAYS="$$(METAL_SPARE_DELAYS)" METAL_HOLD_MISSES=$$($(1)_DIR)/hold_misses.txt \
 	    METAL_MENDS=$$($(1)_DIR)/hold_mends.tsv.new $$(PNR_RUN) flow/metal_mend.tcl > $$($(1)_DIR)/mend.log 2>&1 || \
 	    { tail -20 $$($(1)_DIR)/mend.log; exit 1; }; \
 	  grep -h '^Mend:' $$($(1)_DIR)/mend.log; mv $$($(1)_DIR)/hold_mends.tsv.new $$($(1)_DIR)/hold_mends.tsv; \
@@ -135,7 +139,7 @@ revision-$(1)-timing: $$($(1)_RESULTS)/6_final.def
 	  openroad -exit -no_init -no_splash -threads $$(THREADS) flow/extract_corners.tcl > $$($(1)_DIR)/routed/extract.log 2>&1 || \
 	  { tail -20 $$($(1)_DIR)/routed/extract.log; exit 1; }
 	status=0; for corner in slow fast; do \
-	  $$(METAL_TIME) env $$($(1)_TIMING) LAYOUT_DB=$$($(1)_RESULTS)/6_final.odb METAL_CORNER=$$$$corner \
+	  $$(METAL_TIME) env $$($(1)_TIMING) LAYOUT_DB=$$($(1)_RESULTS)/6_final.odb METAL_CORNER=$$$$corner METAL_HOLD_MARGIN=0 \
 	    METAL_SPEF=$$($(1)_DIR)/routed/$$$$corner.spef METAL_REPORT=$$($(1)_DIR)/routed/paths_$$$$corner.txt \
 	    METAL_HOLD_MISSES=$$($(1)_DIR)/routed/hold_misses.txt \
 	    $$(PNR_RUN) flow/metal_timing.tcl > $$($(1)_DIR)/routed/paths_$$$$corner.log 2>&1 || status=1; \
@@ -173,7 +177,7 @@ metal-cases:
 	        METAL_REMOVED=$(METAL_CASES)/$$name.removed METAL_DB=$(METAL_CASES)/$$name.odb METAL_DEF=$(METAL_CASES)/$$name.def \
 	        $(PNR_RUN) flow/metal_edits.tcl,$(METAL_CASES)/$$name.log) ;; \
 	    metal_timing_*.env) \
-	      $(call check_case,$$case,env $(a1_TIMING) METAL_CORNER=slow METAL_ESTIMATE=1 METAL_SPEF=$(a1_DIR)/estimate_slow.spef \
+	      $(call check_case,$$case,env $(a1_TIMING) METAL_CORNER=slow METAL_ESTIMATE=1 METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_SPEF=$(a1_DIR)/estimate_slow.spef \
 	        METAL_REPORT=$(METAL_CASES)/$$name.txt METAL_HOLD_MISSES=$(METAL_CASES)/$$name.misses $$(grep -v '^#' $$case) \
 	        $(PNR_RUN) flow/metal_timing.tcl,$(METAL_CASES)/$$name.log) ;; \
 	    *) echo "$$case: no input of that kind"; status=1 ;; \

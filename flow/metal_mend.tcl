@@ -14,7 +14,7 @@ if {[split $header \t] ne {name master group x_um y_um clock}} {
 set free {}
 while {[gets $input line] >= 0} {
   lassign [split $line \t] name master group x y
-  if {![regexp {^spare_[0-9]+_delay_[0-9]+$} $name]} {
+  if {![string match $::env(METAL_SPARE_DELAYS) $name]} {
     continue
   }
   set inst [$block findInst $name]
@@ -54,8 +54,13 @@ foreach pin $misses {
     error "metal_mend: no instance $inst_name"
   }
   set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "metal_mend: endpoint $pin is no connected pin"
+  }
   set net [$iterm getNet]
-  lassign [$inst getLocation] ex ey
+  set box [$iterm getBBox]
+  set ex [expr {([$box xMin] + [$box xMax]) / 2}]
+  set ey [expr {([$box yMin] + [$box yMax]) / 2}]
   set best -1
   set distance 0
   for {set index 0} {$index < [llength $free]} {incr index} {

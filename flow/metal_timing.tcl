@@ -66,6 +66,7 @@ set kind [expr {$estimate ? "estimated" : "routed"}]
 set misses 0
 set setup_margin $::env(METAL_SETUP_MARGIN)
 set transition_limit $::env(METAL_TRANSITION_LIMIT)
+set hold_margin $::env(METAL_HOLD_MARGIN)
 
 # Paths through each touched net
 # Setup and transition count at the slow corner, hold at the fast one.
@@ -95,8 +96,8 @@ foreach name $touched {
   } else {
     set path [worst_path min -through $sta_net]
     say "Metal: $kind, $corner, hold through $name: [path_text $path]"
-    if {$path ne "" && [get_property $path slack] < 0} {
-      say "Metal: MISS hold through $name"
+    if {$path ne "" && [get_property $path slack] < $hold_margin} {
+      say "Metal: MISS hold through $name below $hold_margin ns"
       lappend hold_misses [get_full_name [get_property $path endpoint]]
       incr misses
     }
@@ -111,8 +112,8 @@ if {$corner eq "fast"} {
   say "Metal: $kind, $corner, hold from clk to clk_ctl: [path_text $path]"
   set path [worst_path min -from [get_cells -quiet $::env(METAL_ECC_REGISTERS)] -to [get_clocks clk_ctl]]
   say "Metal: $kind, $corner, hold from the ECC registers to clk_ctl: [path_text $path]"
-  if {$path ne "" && [get_property $path slack] < 0} {
-    say "Metal: MISS hold from the ECC registers"
+  if {$path ne "" && [get_property $path slack] < $hold_margin} {
+    say "Metal: MISS hold from the ECC registers below $hold_margin ns"
     lappend hold_misses [get_full_name [get_property $path endpoint]]
     incr misses
   }
