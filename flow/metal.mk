@@ -52,8 +52,12 @@ $(1)_TIMING = LAYOUT_DB=$$($(1)_DIR)/patched.odb SDC_FILE=$(7) METAL_TOUCHED=$$(
 .PHONY: revision-$(1) revision-$(1)-timing
 revision-$(1): $$($(1)_RESULTS)/6_final.gds revision-$(1)-timing
 
+# The revision reruns when its base or its edit list changes, by name or content.
+$$(KEYS)/metal_$(1).key: FORCE
+	$$(call write_key,echo $(3) $(4) $(5) $(6); cat $(6))
+
 # Base sums
-$$($(1)_DIR)/base.ok: $(4) $(5) $$(METAL_SUMS)
+$$($(1)_DIR)/base.ok: $$(KEYS)/metal_$(1).key $(4) $(5) $$(METAL_SUMS)
 	mkdir -p $$($(1)_DIR)
 	$$(LAYOUT_SUMS) check $$(METAL_SUMS) $(2)_def=$(4) $(2)_gds=$(5)
 	touch $$@
@@ -68,9 +72,9 @@ $$($(1)_DIR)/base/slow.spef: $$($(1)_DIR)/base.ok flow/extract_corners.tcl
 
 # Edits
 # Hold mends from an earlier estimate (hold_mends.tsv) are applied after the list, and
-# dropped once the list is newer than they are.
+# dropped once the base or the list has changed since.
 $$($(1)_DIR)/patched.def: $$($(1)_DIR)/base.ok $(6) $$(wildcard $$($(1)_DIR)/hold_mends.tsv) $$(METAL_INPUTS)
-	mends=$$($(1)_DIR)/hold_mends.tsv; if [ -f $$$$mends ] && [ $(6) -nt $$$$mends ]; then rm $$$$mends; fi; \
+	mends=$$($(1)_DIR)/hold_mends.tsv; if [ -f $$$$mends ] && [ $$(KEYS)/metal_$(1).key -nt $$$$mends ]; then rm $$$$mends; fi; \
 	$$(METAL_TIME) env LAYOUT_DB=$(3) METAL_EDITS="$(6) $$$$(ls $$$$mends 2>/dev/null)" METAL_TOUCHED=$$($(1)_DIR)/touched.txt \
 	  METAL_REMOVED=$$($(1)_DIR)/removed.txt METAL_DB=$$($(1)_DIR)/patched.odb METAL_DEF=$$@.new \
 	  $$(PNR_RUN) flow/metal_edits.tcl > $$($(1)_DIR)/edits.log 2>&1 || { tail -20 $$($(1)_DIR)/edits.log; exit 1; }
@@ -158,7 +162,8 @@ $(eval $(call metal_revision,b1,b,$(METAL_B_ODB),$(METAL_B_DEF),$(METAL_B_GDS),$
 # text of its "Fails with:" line. A sum case is a sed script on a copy of A's DEF, with which
 # A1's first step must stop. A splice case edits A1's patched DEF, an edit case is an edit
 # list for A, and a timing case sets variables of A1's estimate at the slow corner, so
-# those need a run of make revision-a1 first.
+# those need a run of make revision-a1 with REVISION_EDITS_A1=tests/metal/trial_edits.tsv
+# first.
 METAL_CASES = build/metal_cases
 metal-cases:
 	@mkdir -p $(METAL_CASES); status=0; \
