@@ -85,6 +85,31 @@ The whole layout's figures for A1 equal the flow's routed report of release 1.2'
 and +0.051 ns), and the hold from the ECC registers equals sign-off's between the clocks in
 release 1.2 (+0.192 and +0.172 ns).
 
+Hold mend
+---------
+
+The trial base has no spares, so the hold mend was tried on a second trial list
+(``tests/metal/trial_hold_edits.tsv``). It takes the hold buffer ``hold38297`` out of the path
+into the SRAM pin ``u_wbuf_lane3 A_DIN[20]``, ties its input low and leaves its output open,
+and a spare list of that one cell stands in for the base's (``METAL_SPARES``,
+``METAL_SPARE_DELAYS``).
+
+::
+
+    make revision-a1 METAL_BASE=... REVISION_EDITS_A1=tests/metal/trial_hold_edits.tsv \
+      METAL_SPARES=tests/metal/trial_hold_spares.tsv METAL_SPARE_DELAYS=hold38297 THREADS=2
+
+    Metal: estimated, fast, hold through net36749: +0.001 ns, u_axi_slave.buffer_write_data[108]$_DFF_PP0_/Q (clk) to u_wdata_path.u_wbuf_lane3.g_256x32.u_macro/A_DIN[20] (clk)
+    Metal: MISS hold through net36749 below 0.02 ns
+    Mend: u_wdata_path.u_wbuf_lane3.g_256x32.u_macro/A_DIN[20] behind hold38297, 12.9 um away
+    a1: hold mends written to build/flow/metal/a1/hold_mends.tsv, which the next make revision-a1 applies
+
+The first version held the estimate to 0 ns of hold, so this path passed before routing and
+missed after it (-0.004 ns). The estimate now keeps 20 ps in hand, as the ECO's hold repair
+does. The second run applied the six mend edits, so the buffer went back in series through
+a new net ``metal_hold_1``. Only that net was routed (0 violations, 82,249 nets kept
+byte-equal), and it read +0.241 ns of hold on the estimate and +0.236 ns routed.
+
 Run times
 ---------
 
@@ -122,15 +147,19 @@ What failed on the way
   to the exact shape. Five patches of 5 by 5 nm grow by 5 nm, which the check passed.
 - B's start DEF carries a comment line of its writer, which the patched DEF lacks. The splice
   now compares the header without comment lines.
+- Going back from the hold trial to the first list rebuilt nothing, since the older list
+  file was not newer than the patched DEF. A stage key of the base's and the list's names
+  and of the list's content now starts the revision again, as the base flow's keys do.
 - OpenROAD's router on the same scratch DEF refuses ``-bottom_routing_layer`` (DRT-0509).
   Without the layer options it kept to Metal2 and Metal3 and still had 2 violations after
-  27 passes, so the place-and-route tool routes instead.
+  59 passes and 30 minutes, each pass slower than the last, when it was stopped. The
+  place-and-route tool routes instead.
 
 Not checked
 -----------
 
-- Hold mending by a spare delay cell never ran, since the trial base has no spares and no
-  path missed hold. Only its failure with no free delay cell was seen, by hand.
+- Hold mending ran only on the second trial, with a freed hold buffer in place of a spare,
+  and not on the ECC paths, which kept +0.192 ns (A1) and +0.172 ns (B1).
 - Antenna violations stop the routing step. Mending by a spare diode or a layer change is
   not written, and no antenna violation came up.
 - The committed sign-off configurations were only validated. Their design description and
