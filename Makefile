@@ -615,3 +615,6 @@ include flow/eco.mk
 
 # Metal revisions A1 and B1 (make revision, make revision-synth)
 include flow/revision.mk
+
+# Metal-only revisions A1 and B1 on the routed layouts (make revision-a1, make revision-b1)
+include flow/metal.mk
