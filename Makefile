@@ -152,8 +152,21 @@ gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-$(WORK)/sussex_dmc_final.def: $(RESULTS)/6_final.odb
+# Routes from the driver
+# The extraction can leave a net in two parts where its route begins at a T-junction on a
+# load pin, although every shape is there and sign-off's LVS passes, and the router writes
+# the same route again. The DEF that sign-off reads therefore has each net that the
+# extraction of the router's DEF splits written again from its driver outward, with the
+# same segments, vias and patches, and the shapes of every net are compared.
+ROUTE_ROOTS = EXTRACTION_LEFS="$(EXTRACTION_LEFS)" THREADS=$(THREADS) bash scripts/route_roots.sh
+ROUTE_ROOTS_INPUTS = scripts/route_roots.sh scripts/route_roots.py flow/extract_corners.tcl
+ROOTS_DIR = $(WORK)/roots
+
+$(WORK)/sussex_dmc_routed.def: $(RESULTS)/6_final.odb
 	LAYOUT_DB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+$(WORK)/sussex_dmc_final.def: $(WORK)/sussex_dmc_routed.def $(ROUTE_ROOTS_INPUTS)
+	$(ROUTE_ROOTS) $< $@ $(ROOTS_DIR)/base
 
 $(WORK)/sussex_dmc.gds: $(RESULTS)/6_final.gds
 	cp $< $@
@@ -170,10 +183,11 @@ ROUTED = $(WORK)/routed
 # within 10 ps (run 026). The extraction therefore runs in OpenROAD, as sign-off's does,
 # on the layout's DEF.
 EXTRACTION_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
-$(ROUTED)/slow.spef: $(WORK)/sussex_dmc_final.def flow/extract_corners.tcl
+$(ROUTED)/slow.spef: $(WORK)/sussex_dmc_final.def flow/extract_corners.tcl scripts/route_roots.py
 	mkdir -p $(ROUTED)
 	LAYOUT_DEF=$< EXTRACTION_LEFS="$(EXTRACTION_LEFS)" EXTRACTION_DIR=$(ROUTED) openroad -exit -no_init -no_splash -threads $(THREADS) \
 	  flow/extract_corners.tcl > $(ROUTED)/extract.log 2>&1 || { tail -20 $(ROUTED)/extract.log; exit 1; }
+	python3 scripts/route_roots.py split $@ --none || { rm -f $@; exit 1; }
 
 ROUTED_TIMING = LAYOUT_DB=$(RESULTS)/6_final.odb SDC_FILE=$(SDC) $(PNR_RUN) flow/report_routed.tcl
 routed-report: $(ROUTED)/slow.spef flow/report_routed.tcl
@@ -409,6 +423,36 @@ random-points-cases:
 # so it runs only once that list is sign-off's. The prerequisite stands here because
 # tools/flow.mk is an input of every stage key.
 base-equivalence: random-points
+
+# Bad inputs of the route rewrite (tests/cases): extractions for the search for nets in
+# parts, layouts for the rewrite, and rewritten layouts that the shapes check compares with
+# the small design of tests/roots. That design, net10782 of the spare-cell base with its
+# driver and loads, must come out of the extraction in two parts and whole once rewritten.
+ROOTS = python3 scripts/route_roots.py
+ROOTS_CASES = build/roots_cases
+ROOTS_LEFS = $(TECH_LEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+roots-cases:
+	@rm -rf $(ROOTS_CASES); mkdir -p $(ROOTS_CASES); status=0; \
+	if EXTRACTION_LEFS="$(ROOTS_LEFS)" THREADS=1 bash scripts/route_roots.sh tests/roots/small.def $(ROOTS_CASES)/small.def \
+	    $(ROOTS_CASES)/small > $(ROOTS_CASES)/small.log 2>&1 && grep -q '^Split: net10782' $(ROOTS_CASES)/small.log && \
+	  LAYOUT_DEF=$(ROOTS_CASES)/small.def EXTRACTION_LEFS="$(ROOTS_LEFS)" EXTRACTION_DIR=$(ROOTS_CASES)/small_whole \
+	    openroad -exit -no_init -no_splash -threads 1 flow/extract_corners.tcl >> $(ROOTS_CASES)/small.log 2>&1 && \
+	  $(ROOTS) split $(ROOTS_CASES)/small_whole/slow.spef --none >> $(ROOTS_CASES)/small.log 2>&1; then \
+	  echo "tests/roots: net10782 comes out in parts, and whole once rewritten"; \
+	else echo "tests/roots: the small design fails (see $(ROOTS_CASES)/small.log)"; status=1; fi; \
+	for case in tests/cases/roots_*; do \
+	  name=$$(basename $$case); \
+	  grep -v '^#' $$case > $(ROOTS_CASES)/$$name; \
+	  case $$name in \
+	    roots_spef_*.spef) command="$(ROOTS) split $(ROOTS_CASES)/$$name --none" ;; \
+	    roots_spef_*.missing) command="$(ROOTS) split $(ROOTS_CASES)/absent/$$name --none" ;; \
+	    roots_def_*.def) command="$(ROOTS) rewrite $(ROOTS_CASES)/$$name --lef $(ROOTS_LEFS) --all --out $(ROOTS_CASES)/$$name.out" ;; \
+	    roots_shapes_*.def) command="$(ROOTS) shapes tests/roots/small.def $(ROOTS_CASES)/$$name --lef $(ROOTS_LEFS)" ;; \
+	    *) echo "$$case: no input of that kind"; status=1; continue ;; \
+	  esac; \
+	  $(call check_case,$$case,$$command,$(ROOTS_CASES)/$$name.log); \
+	done; exit $$status
+.PHONY: roots-cases
 
 # Proof of the R output queue's pointer range in dmc_return (formal/), and its bad RTL of
 # tests/cases, a patch applied to a copy of the RTL

@@ -74,7 +74,12 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report
 	$(call check_spares,$@,$(RESULTS)/spares.tsv,fixed,,_$(ECO_VARIANT))
 
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_final.odb
+# The DEF that sign-off reads, with routes from the driver as the base's
+$(ECO_RESULTS)/6_routed.def: $(ECO_RESULTS)/6_final.odb
+	LAYOUT_DB=$< DEF=$@ $(PNR_RUN) flow/write_def.tcl
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_routed.def $(ROUTE_ROOTS_INPUTS)
+	$(ROUTE_ROOTS) $< $@ $(ROOTS_DIR)/$(ECO_VARIANT)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-gds
