@@ -45,6 +45,7 @@ step scan-shift make scan-shift LAYOUT=6_final
 step reset-x-rtl make reset-x
 step reset-x-netlist make reset-x NETLIST_LAYOUT=6_final
 step random-points-cases make random-points-cases
+step roots-cases make roots-cases
 step base-equivalence make base-equivalence THREADS="$THREADS"
 step base-equivalence-cases make base-equivalence-cases THREADS="$THREADS"
 step prove-queue make prove-queue
