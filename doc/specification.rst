@@ -1757,7 +1757,7 @@ Spare cells
 
 From release 1.3 the base carries spare cells, so that a functional change
 found after the masks are made costs only metal and via masks. Spares stand in
-groups, each of 16 cells and 4 tie cells. The mix follows the netlist's own use
+groups, each of 17 cells and 5 tie cells. The mix follows the netlist's own use
 of functions, counted on the placed netlist of release 1.3 with drive strength
 left out (``flow/spares.tcl`` prints the count):
 
@@ -1797,20 +1797,24 @@ left out (``flow/spares.tcl`` prints the count):
      - 1
    * - 2:1 mux
      - 4
-     - 1
+     - 2
    * - delay cell, antenna diode
      - 0
      - 2 each (sg13g2_dlygate4sd3_1, sg13g2_antennanp)
 
 Wider gates (NAND3, NAND4, AOI221 and the like) are left out, because a change
 can build them from two-input gates. The mux stays in although synthesis uses
-few, since a changed register most often needs a select. The delay cells mend
+few, since a changed register most often needs a select, and a change most often
+touches several registers of one unit. With one mux a group, the first change
+(see ECC error address in the *sussex-dmc interface*) had to take its fourth mux
+from a group 450 um from its driver, whose net then read 1.14 ns of transition
+before routing (run 030), so each group holds two. The delay cells mend
 hold on new short paths, and the diodes mend antennas without a new cell.
-Every input is tied by the group's own tie cells (three tie-low cells with at
+Every input is tied by the group's own tie cells (four tie-low cells with at
 most 8 loads each, and a tie-high cell on the delay cells), and every output is
 open.
 
-There are 44 groups, 880 cells or 1.06% of the base's 83,357 (run 030). They
+There are 41 groups, 902 cells or 1.09% of the base's 82,478 (run 030). They
 lie on a grid of 200 um tiles over the standard-cell area. Each group goes to
 the tile with the most cells per group already given, so the grid is denser
 where the logic is (the scheduler, timing unit, return path and control
@@ -1818,8 +1822,8 @@ registers). Groups keep 30 um clear of the west pin field, and clear of each
 macro with its 40 um halo and of the 50 um channel in front of its pin edge.
 The two groups nearest the centre of the clk_ctl registers hold clk_ctl flops,
 the others clk flops. The farthest register from a group is
-u_return.macro_data[127], 1,048 um away in the channel of u_rbuf_word3, and the
-mean distance is 183 um.
+u_return.macro_data[127], 1,046 um away in the channel of u_rbuf_word3, and the
+mean distance is 195 um.
 
 The spares are placed after global placement, before the scan chains are
 stitched and the clock tree is built, and fixed where the legalizer puts them.

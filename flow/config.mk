@@ -106,13 +106,13 @@ export SPARE_NAMES = spare_*
 export SPARE_SHARE = 1
 export SPARE_TILE = 200
 export SPARE_MIX = flop sg13g2_sdfrbpq_1 2 a22oi sg13g2_a22oi_1 1 o21ai sg13g2_o21ai_1 1 \
-  nand2 sg13g2_nand2_1 1 nor2 sg13g2_nor2_1 1 a21oi sg13g2_a21oi_1 1 mux2 sg13g2_mux2_1 1 \
+  nand2 sg13g2_nand2_1 1 nor2 sg13g2_nor2_1 1 a21oi sg13g2_a21oi_1 1 mux2 sg13g2_mux2_1 2 \
   xor2 sg13g2_xor2_1 1 inv sg13g2_inv_1 2 buf4 sg13g2_buf_4 1 delay sg13g2_dlygate4sd3_1 2 \
   diode sg13g2_antennanp 2
 export SPARE_SKIP_MASTERS = ^sg13g2_(fill|decap|antenna|tie)
 export SPARE_TIE_LOW = sg13g2_tielo
 export SPARE_TIE_LOW_PIN = L_LO
-export SPARE_TIE_LOW_COUNT = 3
+export SPARE_TIE_LOW_COUNT = 4
 export SPARE_TIE_HIGH = sg13g2_tiehi
 export SPARE_TIE_HIGH_PIN = L_HI
 export SPARE_TIE_FANOUT = 8
@@ -123,6 +123,9 @@ export SPARE_CLOCK = clk
 export SPARE_CTL_CLOCK = clk_ctl
 export SPARE_CTL_GROUPS = 2
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares_fix.tcl
+# Metal2 stays clear over the spare cells, so that a metal-only change can
+# reach their pins with every base wire held (spare_access.tcl, before global routing).
+export SPARE_KEEP_LAYER = Metal2
 
 # Scan chains
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
@@ -188,7 +191,7 @@ export CLOCK_TRUNK_SPACING = Metal2:Metal5 *2
 # Each net has SIGNAL_TREE_FANOUT loads at most, wires longer than SIGNAL_TREE_REPEAT
 # microns get repeaters, and repair leaves the trees alone. The clock gates' scan enables
 # (SIGNAL_TREE_EARLY_CELLS) get a shorter branch of their own.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/signal_trees.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
 export SIGNAL_TREE_PORTS = scan_en
 export SIGNAL_TREE_SYNCHRONIZERS = u_core_reset u_ctl_reset
 export SIGNAL_TREE_PASS_CELLS = ^sg13g2_(buf|inv)_[0-9]+$$
