@@ -19,6 +19,16 @@ if {![dict size $touched]} {
   error "metal_scratch: no touched nets in $::env(METAL_TOUCHED)"
 }
 
+# Spare cells open
+# The base kept its routing off the spare cells with obstructions, which the touched nets
+# must cross to reach the spare pins.
+set opened 0
+foreach obstruction [$block getObstructions] {
+  odb::dbObstruction_destroy $obstruction
+  incr opened
+}
+puts "Scratch: $opened obstructions over spare cells taken off"
+
 # Held nets
 # The router moves the neighbours and clock trunks of the nets it routes, FIXED wires and
 # dont_touch included, so every other net becomes special, with its shapes as special wiring.

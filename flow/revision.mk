@@ -65,7 +65,8 @@ $(REVISION_EDITS_DIR)/b1/layout.v: $(ECO_RESULTS)/6_final.odb
 
 # $(call metal_edits,stepping,layout netlist,DEF)
 metal_edits = mkdir -p $(REVISION_EDITS_DIR)/$(1) && $(METAL_EDITS) --patched $(REVISION_NETLIST) --layout $(2) --def $(3) \
-  --spares $(SPARES) --edits $(REVISION_EDITS_DIR)/$(1)/edits.tsv --report $(REVISION_EDITS_DIR)/$(1)/report.txt
+  --spares $(SPARES) --edits $(REVISION_EDITS_DIR)/$(1)/edits.tsv --report $(REVISION_EDITS_DIR)/$(1)/report.txt \
+  --exclude $(REVISION_EDITS_DIR)/$(1)/shut_in.txt
 
 .PHONY: revision-edits revision-edits-a1 revision-edits-b1 revision-edits-cases
 revision-edits: revision-edits-a1 revision-edits-b1

@@ -11,6 +11,7 @@ same simulation before the edit list is written.
 
 import argparse
 import itertools
+import os
 import random
 import re
 import sys
@@ -21,6 +22,7 @@ MASK = (1 << PATTERNS) - 1
 CONSTANT_INPUTS = {"scan_en": 0}
 GATE_FANOUT = 8
 BUFFER_FANOUT = 16
+REPEAT_DISTANCE = 150
 SEARCH_DEPTH = 5
 CONE_DEPTH = 12
 
@@ -472,6 +474,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="rev_")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--exclude", help="spares not to use, one name a line (read when the file exists)")
     arguments = parser.parse_args()
     if not arguments.edits and not arguments.check:
         parser.error("either --edits or --check is needed")
@@ -597,6 +600,15 @@ def run(arguments, report):
         output = [net for pin, net in pins[1].items() if pin in layout.cell(cells, spare["name"])["outputs"] and net]
         if any(layout.loads.get(net) for net in output):
             del free[spare["name"]]
+    # Spares whose pins the held wires shut in, from an earlier route of this change
+    if arguments.exclude and os.path.exists(arguments.exclude):
+        for line in open(arguments.exclude):
+            name = line.strip()
+            if name and not name.startswith("#"):
+                if name not in {spare["name"] for spare in spares}:
+                    raise EditError(f"{arguments.exclude}: {name} is not a spare")
+                if free.pop(name, None) is not None:
+                    report.append(f"  {name} left out, its pins are shut in by held wires")
     signals = {}
     new_flops = []
     for point in new_registers:
@@ -812,6 +824,12 @@ def run(arguments, report):
                     points.append(placed[item])
             if not points:
                 raise EditError(f"new net {gate['output']} has no loads")
+            # The drivers of the gate's inputs count as much as its loads, so that neither
+            # side gets the long wire alone.
+            load_count = len(points)
+            for pin, net in gate["inputs"].items():
+                if net in layout.driver and layout.driver[net][0] in locations:
+                    points.extend([locations[layout.driver[net][0]]] * load_count)
             target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
         choices = [s for s in free.values() if s["kind"] == gate["kind"] and s["master"] == SPARE_KINDS[gate["kind"]]]
         if not choices:
@@ -882,6 +900,53 @@ def run(arguments, report):
         edits.append(("disconnect", pin[0], pin[1]))
         edits.append(("connect", pin[0], pin[1], builder.net_of(value)))
 
+    spare_places = {spare["name"]: (spare["x"], spare["y"]) for spare in spares}
+    buffered = []
+
+    # Spare buffers near the drivers of existing nets that gain far loads
+    # A layout net that now reaches a spare gate more than REPEAT_DISTANCE microns from
+    # its driver takes the far loads through the free spare buffer nearest the driver.
+    far = defaultdict(list)
+    for position, edit in enumerate(edits):
+        if edit[0] != "connect" or edit[3] in builder.created or edit[3] not in layout.driver:
+            continue
+        if edit[2] in layout.cell(cells, edit[1])["outputs"] or edit[1] not in spare_places:
+            continue
+        driver = layout.driver[edit[3]][0]
+        if driver not in locations:
+            continue
+        start = locations[driver]
+        load = spare_places[edit[1]]
+        if abs(load[0] - start[0]) + abs(load[1] - start[1]) > REPEAT_DISTANCE:
+            far[edit[3]].append(position)
+    for net, positions in far.items():
+        start = locations[layout.driver[net][0]]
+        choices = [s for s in free.values() if s["kind"] == "buf4" and s["master"] == SPARE_KINDS["buf4"]]
+        if not choices:
+            raise EditError(f"no free spare {SPARE_KINDS['buf4']} for the far loads of {net}")
+        spare = min(choices, key=lambda s: abs(s["x"] - start[0]) + abs(s["y"] - start[1]))
+        nearest_load = min(abs(spare_places[edits[p][1]][0] - start[0]) + abs(spare_places[edits[p][1]][1] - start[1])
+                           for p in positions)
+        if abs(spare["x"] - start[0]) + abs(spare["y"] - start[1]) > nearest_load / 2:
+            report.append(f"  layout net {net} reaches {len(positions)} far spare inputs, and no free spare buffer is near its driver")
+            continue
+        del free[spare["name"]]
+        branch = builder.new_net()
+        for position in positions:
+            kind, name, pin, _ = edits[position]
+            edits[position] = (kind, name, pin, branch)
+        pins = layout.insts[spare["name"]][1]
+        buffer_edits = []
+        if pins.get("A"):
+            buffer_edits.append(("disconnect", spare["name"], "A"))
+            tie_loads[pins["A"]] -= 1
+        buffer_edits.append(("connect", spare["name"], "A", net))
+        buffer_edits.append(("connect", spare["name"], "X", branch))
+        buffered.append((branch, buffer_edits))
+        used.append(({"kind": "buf4", "output": branch, "inputs": {"A": net}}, spare,
+                     abs(spare["x"] - start[0]) + abs(spare["y"] - start[1])))
+        builder.created.add(branch)
+        report.append(f"  layout net {net} reaches {len(positions)} far spare inputs through {spare['name']}")
     # Spare buffers on new nets over the fanout limit
     # The loads past the first GATE_FANOUT - 1 move to a new net behind the nearest free
     # spare buf_4, which takes the last load of the first net.
@@ -889,8 +954,6 @@ def run(arguments, report):
     for position, edit in enumerate(edits):
         if edit[0] == "connect" and edit[2] not in layout.cell(cells, edit[1])["outputs"]:
             load_positions[edit[3]].append(position)
-    spare_places = {spare["name"]: (spare["x"], spare["y"]) for spare in spares}
-    buffered = []
     for net in list(builder.created_order):
         positions = load_positions.get(net, [])
         if len(positions) <= GATE_FANOUT:
