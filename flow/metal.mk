@@ -111,7 +111,11 @@ $$($(1)_DIR)/scratch_routed.def: $$($(1)_DIR)/estimate.ok
 	grep -h '^Scratch:' $$($(1)_DIR)/scratch.log; tail -1 $$($(1)_DIR)/scratch.log
 	$$(METAL_TIME) env METAL_LEFS="$$(METAL_LEFS)" SCRATCH_DEF=$$($(1)_DIR)/scratch.def ROUTE_DRC=$$($(1)_DIR)/route_drc.rpt \
 	  ROUTE_ANTENNAS=$$($(1)_DIR)/antennas.log ROUTED_DEF=$$@.new $$(PNR_RUN) flow/metal_route.tcl > $$($(1)_DIR)/route.log 2>&1 || \
-	  { grep -h '^Route:' $$($(1)_DIR)/route.log; tail -20 $$($(1)_DIR)/route.log; exit 1; }
+	  { grep -h '^Route:' $$($(1)_DIR)/route.log; tail -20 $$($(1)_DIR)/route.log; \
+	    grep -o 'No access point for spare_[^/ ]*' $$($(1)_DIR)/route.log | sed 's/.* //' | sort -u >> $$(REVISION_EDITS_DIR)/$(1)/shut_in.txt; \
+	    test -s $$(REVISION_EDITS_DIR)/$(1)/shut_in.txt && \
+	      echo "$(1): spares shut in by held wires written to $$(REVISION_EDITS_DIR)/$(1)/shut_in.txt, which the next make revision-edits leaves out"; \
+	    exit 1; }
 	grep -h '^Route:' $$($(1)_DIR)/route.log; tail -1 $$($(1)_DIR)/route.log
 	mv $$@.new $$@
 
@@ -130,8 +134,14 @@ $$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_DIR)/scratch_routed.def
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/6_1_fill.odb
 	cp $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_RESULTS)/6_final.sdc
 	$$(METAL_TIME) $$(ORFS) FLOW_VARIANT=$(1) do-6_report
+	$$(call check_spares,$$@,$$(RESULTS)/spares.tsv,fixed,,_$(1))
 
-$$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/6_final.odb
+# The DEF that sign-off reads, with routes from the driver as the base's
+$$($(1)_RESULTS)/6_routed.def: $$($(1)_RESULTS)/6_final.odb
+	LAYOUT_DB=$$< DEF=$$@ $$(PNR_RUN) flow/write_def.tcl
+
+$$($(1)_RESULTS)/6_final.def: $$($(1)_RESULTS)/6_routed.def $$(ROUTE_ROOTS_INPUTS)
+	$$(ROUTE_ROOTS) $$< $$@ $$(ROOTS_DIR)/$(1)
 
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
 	$$(METAL_TIME) $$(ORFS) FLOW_VARIANT=$(1) do-gds
@@ -188,3 +198,55 @@ metal-cases:
 	    *) echo "$$case: no input of that kind"; status=1 ;; \
 	  esac; \
 	done; exit $$status
+
+# Own checks of a revision, on its sign-off run (signoff/sussex_dmc_STEPPING.toml, whose
+# output goes to build/signoff/sussex_dmc_STEPPING)
+# $(call revision_checks,stepping,base results,constraints)
+define revision_checks
+.PHONY: revision-$(1)-signoff revision-$(1)-checks revision-$(1)-layers revision-$(1)-clocks revision-$(1)-trees
+.PHONY: revision-$(1)-report-paths revision-$(1)-coupling revision-$(1)-scan-shift revision-$(1)-reset-x
+$(1)_SIGNOFF = build/signoff/sussex_dmc_$(1)
+revision-$(1)-signoff: $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.gds
+	signoff run signoff/sussex_dmc_$(1).toml -j $$(THREADS) --out $$($(1)_SIGNOFF)
+
+# Layers of the revision's GDS against its base's: only metal and via layers may differ
+revision-$(1)-layers: $$($(1)_RESULTS)/6_final.gds
+	python3 scripts/gds_layers.py $(2) $$< --allowed $$(METAL_LAYERS)
+
+revision-$(1)-clocks:
+	LAYOUT_DB=$$($(1)_RESULTS)/6_final.odb SDC_FILE=$(3) CLOCK_TREE_BUILT=1 SPEF_DIR=$$($(1)_SIGNOFF)/parasitics \
+	  SPEF_CORNERS="slow slow_1p08V_125C fast fast_1p32V_m40C" $$(PNR_RUN) flow/check_clocks.tcl
+
+revision-$(1)-trees:
+	LAYOUT_DB=$$($(1)_RESULTS)/6_final.odb SDC_FILE=$(3) SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 \
+	  SPEF_DIR=$$($(1)_SIGNOFF)/parasitics SPEF_CORNERS="slow slow_1p08V_125C" $$(PNR_RUN) flow/check_trees.tcl
+
+revision-$(1)-report-paths:
+	LAYOUT_DB=$$($(1)_RESULTS)/6_final.odb SDC_FILE=$(3) SIGNOFF_MODE=func CLOCK_TREE_BUILT=1 \
+	  SPEF_DIR=$$($(1)_SIGNOFF)/parasitics SPEF_CORNERS="slow slow_1p08V_125C fast fast_1p32V_m40C" \
+	  SRAM_PINS="*u_macro/*" $$(PNR_RUN) flow/report_paths.tcl
+
+revision-$(1)-coupling:
+	@mkdir -p build/coupling/$(1)
+	@$$(COUPLING_SHARE) --signoff $$($(1)_SIGNOFF) > build/coupling/$(1)/coupling_share.txt; \
+	  status=$$$$?; cat build/coupling/$(1)/coupling_share.txt; exit $$$$status
+
+revision-$(1)-scan-shift:
+	$$(SCAN_RUN) $$($(1)_RESULTS)/6_final.odb $$(CHECK_DIR)/scan_$(1)
+
+revision-$(1)-reset-x:
+	RESET_X_LAYOUT=$$($(1)_RESULTS)/6_final.odb $$(RESET_X_RUN) $$(CHECK_DIR)/reset_x_$(1)
+endef
+
+# Metal and via layers of the kit's layer map (drawing and pin purposes)
+METAL_LAYERS = 8/0 8/2 19/0 10/0 10/2 29/0 30/0 30/2 49/0 50/0 50/2 66/0 67/0 67/2 125/0 126/0 126/2 133/0 134/0 134/2
+
+$(eval $(call revision_checks,a1,$(METAL_A_GDS),constraints/sussex_dmc.sdc))
+$(eval $(call revision_checks,b1,$(METAL_B_GDS),constraints/sussex_dmc_eco.sdc))
+
+# A revision's layout against the patched RTL, every compare point
+.PHONY: revision-a1-equivalence revision-b1-equivalence
+revision-a1-equivalence revision-b1-equivalence: RTL_FILES = $(REVISION_RTL_FILES)
+revision-a1-equivalence revision-b1-equivalence: revision-%-equivalence: $(REVISION)/patched
+	EQUIV_STRICT=1 $(EQUIV_RUN) $(WORK)/results/ihp-sg13g2/sussex_dmc/$*/6_final.odb build/equivalence_$* $(RQ_DEPTH) \
+	  $(REVISION_SYNTH_DIR)/stages

@@ -74,6 +74,40 @@ step eco-cases make eco-cases THREADS="$THREADS"
 step eco-handoff make handoff-eco ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
 step eco-views make check-views-eco THREADS="$THREADS"
 
+# Spares of every stage of the base and the ECO, and the check's bad edits
+step spares make check-spares THREADS="$THREADS"
+step spares-cases make spares-cases THREADS="$THREADS"
+
+# Metal revisions A1 and B1
+# Each starts from its base only where the base's DEF and GDS match the committed sums.
+# The two sign-off runs go side by side at half the threads each.
+HALF=$(( THREADS > 1 ? THREADS / 2 : 1 ))
+step metal-sums make metal-check-sums
+step metal-cases make metal-cases THREADS="$THREADS"
+step revision make revision revision-synth THREADS="$THREADS"
+step revision-edits make revision-edits THREADS="$THREADS"
+step revision-edits-cases make revision-edits-cases THREADS="$THREADS"
+step revision-a1 make revision-a1 THREADS="$THREADS"
+step revision-b1 make revision-b1 THREADS="$THREADS"
+step revision-signoff bash -c "make revision-a1-signoff THREADS=$HALF > build/signoff_steps/revision-a1-signoff.log 2>&1 & a1=\$!; \
+  make revision-b1-signoff THREADS=$HALF > build/signoff_steps/revision-b1-signoff.log 2>&1; b1=\$?; wait \$a1; a1=\$?; \
+  tail -3 build/signoff_steps/revision-a1-signoff.log build/signoff_steps/revision-b1-signoff.log; [ \$a1 -eq 0 ] && [ \$b1 -eq 0 ]"
+for stepping in a1 b1; do
+  step $stepping-layers make revision-$stepping-layers
+  step $stepping-clocks make revision-$stepping-clocks THREADS="$THREADS"
+  step $stepping-trees make revision-$stepping-trees THREADS="$THREADS"
+  step $stepping-report-paths make revision-$stepping-report-paths THREADS="$THREADS"
+  step $stepping-coupling make revision-$stepping-coupling
+  step $stepping-scan-shift make revision-$stepping-scan-shift
+  step $stepping-reset-x make revision-$stepping-reset-x
+  step $stepping-equivalence make revision-$stepping-equivalence THREADS="$THREADS"
+done
+step revision-bench-logs make revision-bench-logs REVISION_BENCH_DIR=build/signoff/sussex_dmc_a1/bench
+step revision-bench-logs-cases make revision-bench-logs-cases
+step revision-bench-cases make revision-bench-cases
+step revision-sim make revision-sim THREADS="$THREADS"
+step revision-sim-logs make revision-sim-logs
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
