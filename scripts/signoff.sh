@@ -85,10 +85,13 @@ HALF=$(( THREADS > 1 ? THREADS / 2 : 1 ))
 step metal-sums make metal-check-sums
 step metal-cases make metal-cases THREADS="$THREADS"
 step revision make revision revision-synth THREADS="$THREADS"
-step revision-edits make revision-edits THREADS="$THREADS"
+# A revision's first pass can stop on spares that the held wires shut in, or on hold
+# misses before routing; it writes what it found, which the next pass takes in.
+for stepping in a1 b1; do
+  step revision-$stepping bash -c "for round in 1 2 3; do make revision-edits-$stepping THREADS=$THREADS && \
+    make revision-$stepping THREADS=$THREADS && exit 0; done; exit 1"
+done
 step revision-edits-cases make revision-edits-cases THREADS="$THREADS"
-step revision-a1 make revision-a1 THREADS="$THREADS"
-step revision-b1 make revision-b1 THREADS="$THREADS"
 step revision-signoff bash -c "make revision-a1-signoff THREADS=$HALF > build/signoff_steps/revision-a1-signoff.log 2>&1 & a1=\$!; \
   make revision-b1-signoff THREADS=$HALF > build/signoff_steps/revision-b1-signoff.log 2>&1; b1=\$?; wait \$a1; a1=\$?; \
   tail -3 build/signoff_steps/revision-a1-signoff.log build/signoff_steps/revision-b1-signoff.log; [ \$a1 -eq 0 ] && [ \$b1 -eq 0 ]"
