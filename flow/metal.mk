@@ -11,6 +11,11 @@ METAL_A_GDS = $(METAL_BASE)/flow/sussex_dmc.gds
 METAL_B_ODB = $(METAL_BASE)/flow/results/ihp-sg13g2/sussex_dmc/eco/6_final.odb
 METAL_B_DEF = $(METAL_BASE)/flow/results/ihp-sg13g2/sussex_dmc/eco/6_final.def
 METAL_B_GDS = $(METAL_BASE)/flow/results/ihp-sg13g2/sussex_dmc/eco/6_final.gds
+# The splice holds untouched nets to the router's DEF of each base, which the DEF writer of
+# the revision repeats byte for byte; the DEFs that sign-off reads have their split nets
+# written again from the driver on top of that, the revisions' as well.
+METAL_A_ROUTED_DEF = $(METAL_BASE)/flow/sussex_dmc_routed.def
+METAL_B_ROUTED_DEF = $(METAL_BASE)/flow/results/ihp-sg13g2/sussex_dmc/eco/6_routed.def
 LAYOUT_SUMS = python3 scripts/layout_sums.py
 
 # Edit lists
@@ -121,7 +126,7 @@ $$($(1)_DIR)/scratch_routed.def: $$($(1)_DIR)/estimate.ok
 
 # Splice and the revision's database
 $$($(1)_RESULTS)/6_1_fill.odb: $$($(1)_DIR)/scratch_routed.def
-	$$(METAL_TIME) python3 scripts/metal_splice.py --start $(4) --patched $$($(1)_DIR)/patched.def \
+	$$(METAL_TIME) python3 scripts/metal_splice.py --start $(9) --patched $$($(1)_DIR)/patched.def \
 	  --routed $$($(1)_DIR)/scratch_routed.def --touched $$($(1)_DIR)/touched.txt --out $$($(1)_DIR)/spliced.def
 	rm -rf $$($(1)_RESULTS) $$(WORK)/reports/ihp-sg13g2/sussex_dmc/$(1) $$(WORK)/logs/ihp-sg13g2/sussex_dmc/$(1)
 	mkdir -p $$($(1)_RESULTS) $$(WORK)/reports/ihp-sg13g2/sussex_dmc/$(1) $$(WORK)/logs/ihp-sg13g2/sussex_dmc/$(1)
@@ -165,8 +170,8 @@ revision-$(1)-timing: $$($(1)_RESULTS)/6_final.def
 	done; exit $$$$status
 endef
 
-$(eval $(call metal_revision,a1,a,$(METAL_A_ODB),$(METAL_A_DEF),$(METAL_A_GDS),$(REVISION_EDITS_A1),constraints/sussex_dmc.sdc,1.0))
-$(eval $(call metal_revision,b1,b,$(METAL_B_ODB),$(METAL_B_DEF),$(METAL_B_GDS),$(REVISION_EDITS_B1),constraints/sussex_dmc_eco.sdc,0.75))
+$(eval $(call metal_revision,a1,a,$(METAL_A_ODB),$(METAL_A_DEF),$(METAL_A_GDS),$(REVISION_EDITS_A1),constraints/sussex_dmc.sdc,1.0,$(METAL_A_ROUTED_DEF)))
+$(eval $(call metal_revision,b1,b,$(METAL_B_ODB),$(METAL_B_DEF),$(METAL_B_GDS),$(REVISION_EDITS_B1),constraints/sussex_dmc_eco.sdc,0.75,$(METAL_B_ROUTED_DEF)))
 
 # Bad inputs of the revision's own checks (tests/cases), each of which must fail with the
 # text of its "Fails with:" line. A sum case is a sed script on a copy of A's DEF, with which
