@@ -579,3 +579,108 @@ full sign-off run. The
 ordering models (``make model``) were run on 2 threads in 7 min 18 s: no error
 in either model, and a counterexample for each of the eleven seeded faults
 (*sussex-dmc specification*, section Ordering models).
+
+Release 1.3 spare cells and metal change review
+===============================================
+
+The plan for release 1.3 was read against the requirements, the plan, the RTL, the
+testbench, the flow and ECO scripts, the run records and the sign-off command's help,
+hunting where it would fail or mislead. SR1 to SR5 are that reading. SR6 to SR10 came up
+while the work was done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SR1
+     - The change was planned in rtl/ and tb/ and the base rebuilt from an older commit
+       in a work tree, which an exported checkout lacks, and nothing recorded the base
+       layout to compare a rebuild with.
+     - high
+     - rtl/, tb/ and the flow stay at the base. The change is eco/rtl.patch and
+       eco/tb.patch, applied to a copy under build/revision with its own design
+       description (eco/design.json). The sums of A's and B's DEF and GDS are committed
+       in eco/base.sha256, and a revision stops when a rebuild differs.
+     - ``make metal-check-sums`` in ``make signoff``; the bad case
+       tests/cases/metal_sums_moved_cell.sed stops A1's first step.
+   * - SR2
+     - An incremental route also moves neighbours and the clock trunks, which the frozen
+       clock-tree check does not see, and sign-off holds the trunks to the LEF spacing
+       only.
+     - high
+     - Every untouched net is held as special wiring in a scratch session from the
+       DEF, only the touched nets are routed, and their wiring is spliced back. The
+       splice fails unless the rerouted nets are exactly the touched ones and every
+       other net is byte-equal to the base's.
+     - The splice step of ``make revision-a1`` and ``revision-b1``; clocks, coupling and
+       path reports on A1 and B1; its bad case tests/cases/metal_splice_untouched_wire.sed.
+   * - SR3
+     - The B ECO's remove, repair and fill steps break the base layers, the planned mix
+       had no diode and one delay cell, and the new paths are short.
+     - high
+     - Each group holds two delay cells and two diodes. The metal script applies
+       reconnections only and fails on any added, removed, moved or resized cell, fill
+       included. Hold on the new paths is timed before routing and mended with spare
+       delay cells.
+     - Sign-off's frozen base_layers on A1 and B1; the per-layer GDS comparison
+       (``make revision-a1-layers``); the estimate step of each revision.
+   * - SR4
+     - The bench's ECC check expected the DDR model's last error line, so the new rule
+       fails it, and the log comparison had no way to accept explained lines.
+     - medium
+     - The patched model holds the first uncorrectable address, the check reads bit 1,
+       a new run covers each outcome of the specification's table, and the patched
+       bench keeps its own logs (runs/bench_1.3) with each differing line explained.
+     - The bench on eco/design.json in A1's and B1's sign-off runs; ``make
+       revision-bench-logs`` and ``revision-sim-logs``; four hand-made bad RTL cases.
+   * - SR5
+     - Configurations named by their files do not include a locked limits file of that
+       name, so the lock check fails in a release run.
+     - medium
+     - signoff/sussex_dmc_a1.toml and sussex_dmc_b1.toml set name = "sussex_dmc-a1" and
+       "sussex_dmc-b1" and include the locked sussex_dmc limits.
+     - The lock group of their sign-off runs.
+   * - SR6
+     - Sign-off's extraction left net10782 of the spare base in two parts (driver and
+       loads on separate nodes) while LVS and the router found it whole. Its route began
+       at a T-junction on a load pin, and the same shapes written from the driver
+       extract whole.
+     - high
+     - Every DEF handed to sign-off goes through a step that extracts it and writes any
+       net that comes out in parts again from its driver, with the same shapes.
+     - ``make roots-cases`` and the routed extraction, which stops on a net in parts;
+       sign-off's parasitics group.
+   * - SR7
+     - With one mux a group, the change took its fourth mux from a group 450 um from the
+       driver, whose net read 1.14 ns of transition before routing, over A1's 1.0 ns.
+     - medium
+     - Two muxes a group; weak drivers of nets that gain far loads get the nearest free
+       spare buffer.
+     - The estimate step of each revision (transition against 1.0 and 0.75 ns).
+   * - SR8
+     - With every base wire held, two spare mux outputs had no access point, because base
+       wires ran on Metal2 over their pins.
+     - high
+     - The base routes no Metal2 over a spare cell, and the scratch session opens those
+       obstructions. A spare that is still shut in is left out on the next pass.
+     - The route step of each revision (router violations 0).
+   * - SR9
+     - The B ECO read the base's hold 34 ps under sign-off at the worst input, because it
+       read the constraints before the extraction and both corners in one session, and
+       it added 50 ps at the SRAM clock pins that the specification gives no reason for
+       once unchanged nets carry sign-off's extraction.
+     - medium
+     - The ECO times one corner a session on sign-off's extraction, read before the
+       constraints; the 50 ps are gone.
+     - Run 028; B's sign-off run.
+   * - SR10
+     - signoff/random_points.txt was a hand copy of sign-off's list, which changed on the
+       spare base (11 registers against 10).
+     - low
+     - ``make base-equivalence`` first checks the committed list against sign-off's.
+     - ``make random-points-cases``.

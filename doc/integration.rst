@@ -626,6 +626,40 @@ highest share (49% to 61%) were clock gate outputs of 0.8 to 8 fF, each feeding 
 buffer behind its gate; in release 1.2 the highest are nets under 1 fF. The reset and scan_en trees and the worst setup paths are routed as ordinary
 signals and couple several times as much.
 
+Spare cells and metal revisions
+===============================
+
+From release 1.3 the block carries 41 groups of spare cells (see the *sussex-dmc
+specification*, section Spare cells), and its metal revisions A1 and B1 change only
+metal and via layers against A and B. A chip that takes A1 or B1 reuses every base mask
+of A or B. The per-layer comparison of each revision's GDS with its base is in the run
+record of release 1.3.
+
+A further metal-only change is made the same way:
+
+1. The RTL change and its test change go into eco/rtl.patch and eco/tb.patch, the
+   specification states the new behaviour, and the patched bench's logs replace those
+   of runs/bench_1.3 with each changed line explained.
+2. ``make revision-edits`` synthesizes the patched RTL, compares it with the base's
+   synthesis and with the routed layout, and maps the changed registers' cones onto
+   free spares, nearest first. Spares used by an earlier revision are taken as used,
+   because their outputs have loads. The script proves its edits on random patterns
+   before it writes them.
+3. ``make revision-a1`` and ``revision-b1`` check the base sums in eco/base.sha256,
+   apply the edits, time the new paths before routing, route the touched nets with
+   every other wire held, and splice the result into the base DEF. A hold miss is
+   mended with a spare delay cell, and a spare that the held wires shut in is left out
+   on the next pass.
+4. Each revision is signed off with its own configuration, which holds the base layers,
+   clock tree, ports, pins, pin order and outline to the base, and proved equal to the
+   patched RTL.
+
+A change needs a new configuration name (for example sussex_dmc-a2), a copy of the
+revision's make rules with its own edit list, and a new sums file only when the base
+changes, which a metal-only change never does. After a second change the spare
+budget is smaller: release 1.3 uses 12 to 14 of the 615 spare gates and one of the 82
+spare flops.
+
 Checks left to the chip
 =======================
 

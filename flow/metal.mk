@@ -255,3 +255,20 @@ revision-a1-equivalence revision-b1-equivalence: RTL_FILES = $(REVISION_RTL_FILE
 revision-a1-equivalence revision-b1-equivalence: revision-%-equivalence: $(REVISION)/patched
 	EQUIV_STRICT=1 $(EQUIV_RUN) $(WORK)/results/ihp-sg13g2/sussex_dmc/$*/6_final.odb build/equivalence_$* $(RQ_DEPTH) \
 	  $(REVISION_SYNTH_DIR)/stages
+
+# The per-layer comparison on small pairs of tests/gds_layers: a new Metal2 wire must pass
+# as a metal difference, and each case of tests/cases must fail with its text
+GDS_LAYERS_CASES = build/gds_layers_cases
+gds-layers-cases:
+	@mkdir -p $(GDS_LAYERS_CASES); status=0; \
+	python3 tests/gds_layers/make_pair.py $(GDS_LAYERS_CASES)/base.gds $(GDS_LAYERS_CASES)/metal.gds metal; \
+	if python3 scripts/gds_layers.py $(GDS_LAYERS_CASES)/base.gds $(GDS_LAYERS_CASES)/metal.gds --allowed $(METAL_LAYERS) \
+	    > $(GDS_LAYERS_CASES)/metal.log 2>&1 && grep -q '10/0 differs' $(GDS_LAYERS_CASES)/metal.log; then \
+	  echo "tests/gds_layers: a new Metal2 wire passes as a metal difference"; \
+	else echo "tests/gds_layers: the metal pair does not pass (see $(GDS_LAYERS_CASES)/metal.log)"; status=1; fi; \
+	for case in tests/cases/gds_layers_*.txt; do \
+	  name=$$(basename $$case .txt); kind=$$(grep -v '^#' $$case); \
+	  python3 tests/gds_layers/make_pair.py $(GDS_LAYERS_CASES)/base.gds $(GDS_LAYERS_CASES)/$$name.gds $$kind; \
+	  $(call check_case,$$case,python3 scripts/gds_layers.py $(GDS_LAYERS_CASES)/base.gds $(GDS_LAYERS_CASES)/$$name.gds --allowed $(METAL_LAYERS),$(GDS_LAYERS_CASES)/$$name.log); \
+	done; exit $$status
+.PHONY: gds-layers-cases

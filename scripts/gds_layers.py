@@ -17,9 +17,34 @@ def cell_layers(layout, cell):
     return result
 
 
-def instances(cell, layout):
-    placed = sorted(f"{layout.cell(inst.cell_index).name} {inst.trans} {inst.cplx_trans}" for inst in cell.each_inst())
-    return hashlib.sha256("\n".join(placed).encode()).hexdigest(), len(placed)
+def cell_layer_sets(layout):
+    """Layers that each cell holds, its children included."""
+    result = {}
+    for cell in layout.each_cell():
+        layers = set()
+        for index in layout.layer_indexes():
+            if not cell.bbox(index).empty():
+                info = layout.get_info(index)
+                layers.add((info.layer, info.datatype))
+        result[cell.cell_index()] = layers
+    return result
+
+
+def instances(cell, layout, allowed):
+    """Placed cells of the top that hold a layer outside the allowed ones (devices), and the
+    count of those that hold only allowed layers (vias), by layer."""
+    layer_sets = cell_layer_sets(layout)
+    devices = []
+    vias = {}
+    for inst in cell.each_inst():
+        layers = layer_sets[inst.cell_index]
+        if layers <= allowed:
+            for key in layers:
+                vias[key] = vias.get(key, 0) + 1
+        else:
+            devices.append(f"{layout.cell(inst.cell_index).name} {inst.trans} {inst.cplx_trans}")
+    devices.sort()
+    return hashlib.sha256("\n".join(devices).encode()).hexdigest(), len(devices), vias
 
 
 def read(path):
@@ -56,12 +81,16 @@ def main():
             if left.get(key) != right.get(key):
                 differing.setdefault(key, []).append(f"cell {name}")
 
-    # Placed cells of the top
-    base_placed, base_count = instances(base_top, base)
-    revision_placed, revision_count = instances(revision_top, revision)
+    # Placed cells of the top: devices must be equal, vias may differ on their layers
+    allowed = {tuple(int(part) for part in item.split("/")) for item in arguments.allowed}
+    base_placed, base_count, base_vias = instances(base_top, base, allowed)
+    revision_placed, revision_count, revision_vias = instances(revision_top, revision, allowed)
     if base_placed != revision_placed:
-        print(f"GDS layers: FAIL the placed cells differ ({base_count} against {revision_count})")
+        print(f"GDS layers: FAIL the placed cells with device layers differ ({base_count} against {revision_count})")
         sys.exit(1)
+    for key in set(base_vias) | set(revision_vias):
+        if base_vias.get(key, 0) != revision_vias.get(key, 0):
+            differing.setdefault(key, []).append(f"{revision_vias.get(key, 0) - base_vias.get(key, 0):+d} placed vias")
 
     # The top's own shapes
     left = cell_layers(base, base_top)
@@ -74,8 +103,7 @@ def main():
         info = revision.get_info(index)
         counts[(info.layer, info.datatype)] = revision_top.shapes(index).size()
 
-    print(f"GDS layers: {base_count} placed cells equal in both files")
-    allowed = {tuple(int(part) for part in item.split("/")) for item in arguments.allowed}
+    print(f"GDS layers: {base_count} placed cells with device layers equal in both files")
     status = 0
     for key in sorted(differing):
         where = ", ".join(differing[key][:3])

@@ -84,6 +84,7 @@ step spares-cases make spares-cases THREADS="$THREADS"
 HALF=$(( THREADS > 1 ? THREADS / 2 : 1 ))
 step metal-sums make metal-check-sums
 step metal-cases make metal-cases THREADS="$THREADS"
+step gds-layers-cases make gds-layers-cases
 step revision make revision revision-synth THREADS="$THREADS"
 # A revision's first pass can stop on spares that the held wires shut in, or on hold
 # misses before routing; it writes what it found, which the next pass takes in.
