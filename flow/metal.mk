@@ -177,8 +177,7 @@ $(eval $(call metal_revision,b1,b,$(METAL_B_ODB),$(METAL_B_DEF),$(METAL_B_GDS),$
 # text of its "Fails with:" line. A sum case is a sed script on a copy of A's DEF, with which
 # A1's first step must stop. A splice case edits A1's patched DEF, an edit case is an edit
 # list for A, and a timing case sets variables of A1's estimate at the slow corner, so
-# those need a run of make revision-a1 with REVISION_EDITS_A1=tests/metal/trial_edits.tsv
-# first.
+# those need a run of make revision-a1 first.
 METAL_CASES = build/metal_cases
 metal-cases:
 	@mkdir -p $(METAL_CASES); status=0; \
@@ -190,14 +189,15 @@ metal-cases:
 	      $(call check_case,$$case,$(MAKE) --no-print-directory $(a1_DIR)/base.ok METAL_A_DEF=$(METAL_CASES)/$$name.def,$(METAL_CASES)/$$name.log); \
 	      rm -f $(a1_DIR)/base.ok ;; \
 	    metal_splice_*.sed) sed -f $$case $(a1_DIR)/patched.def > $(METAL_CASES)/$$name.def; \
-	      $(call check_case,$$case,python3 scripts/metal_splice.py --start $(METAL_A_DEF) --patched $(METAL_CASES)/$$name.def \
+	      $(call check_case,$$case,python3 scripts/metal_splice.py --start $(METAL_A_ROUTED_DEF) --patched $(METAL_CASES)/$$name.def \
 	        --routed $(a1_DIR)/scratch_routed.def --touched $(a1_DIR)/touched.txt --out $(METAL_CASES)/$$name.out.def,$(METAL_CASES)/$$name.log) ;; \
 	    metal_edits_*.tsv) \
 	      $(call check_case,$$case,env LAYOUT_DB=$(METAL_A_ODB) METAL_EDITS=$$case METAL_TOUCHED=$(METAL_CASES)/$$name.touched \
 	        METAL_REMOVED=$(METAL_CASES)/$$name.removed METAL_DB=$(METAL_CASES)/$$name.odb METAL_DEF=$(METAL_CASES)/$$name.def \
 	        $(PNR_RUN) flow/metal_edits.tcl,$(METAL_CASES)/$$name.log) ;; \
+	    metal_edits_*.sed) continue ;; \
 	    metal_timing_*.env) \
-	      $(call check_case,$$case,env $(a1_TIMING) METAL_CORNER=slow METAL_ESTIMATE=1 METAL_HOLD_MARGIN=$(METAL_HOLD_MARGIN) METAL_SPEF=$(a1_DIR)/estimate_slow.spef \
+	      $(call check_case,$$case,env $(a1_TIMING) LAYOUT_DB=$(a1_RESULTS)/6_final.odb METAL_CORNER=slow METAL_HOLD_MARGIN=0 METAL_SPEF=$(a1_DIR)/routed/slow.spef \
 	        METAL_REPORT=$(METAL_CASES)/$$name.txt METAL_HOLD_MISSES=$(METAL_CASES)/$$name.misses $$(grep -v '^#' $$case) \
 	        $(PNR_RUN) flow/metal_timing.tcl,$(METAL_CASES)/$$name.log) ;; \
 	    *) echo "$$case: no input of that kind"; status=1 ;; \

@@ -89,7 +89,12 @@ foreach name $touched {
       set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     say [format "Metal: %s, %s, transition on %s: %.3f ns (limit %.2f)" $kind $corner $name $worst $transition_limit]
-    if {$worst > $transition_limit} {
+    # Placement estimates read the transition of long new wires high (A1's _010149_: 0.848 ns
+    # estimated, 0.697 ns routed), so before routing an overshoot is only reported and the
+    # routed check decides.
+    if {$worst > $transition_limit && $estimate} {
+      say "Metal: estimate over the transition limit on $name, for the routed check to decide"
+    } elseif {$worst > $transition_limit} {
       say "Metal: MISS transition on $name"
       incr misses
     }

@@ -906,29 +906,42 @@ def run(arguments, report):
     # Spare buffers near the drivers of existing nets that gain far loads
     # A layout net that now reaches a spare gate more than REPEAT_DISTANCE microns from
     # its driver takes the far loads through the free spare buffer nearest the driver.
+    # Spare gates drive their new nets from their own places, which can be far from the
+    # loads too.
+    created_driver = {gate["output"]: spare["name"] for gate, spare, distance in used if gate.get("output")}
+
+    def driver_place(net):
+        if net in created_driver:
+            return spare_places[created_driver[net]]
+        if net in builder.created or net not in layout.driver:
+            return None
+        return locations.get(layout.driver[net][0])
+
+    def load_place(name):
+        return spare_places.get(name) or locations.get(name)
+
     far = defaultdict(list)
     for position, edit in enumerate(edits):
-        if edit[0] != "connect" or edit[3] in builder.created or edit[3] not in layout.driver:
+        if edit[0] != "connect" or edit[2] in layout.cell(cells, edit[1])["outputs"]:
             continue
-        if edit[2] in layout.cell(cells, edit[1])["outputs"] or edit[1] not in spare_places:
+        if edit[3] not in created_driver and edit[1] not in spare_places:
             continue
-        driver = layout.driver[edit[3]][0]
-        if driver not in locations:
+        start = driver_place(edit[3])
+        load = load_place(edit[1])
+        if start is None or load is None:
             continue
-        start = locations[driver]
-        load = spare_places[edit[1]]
         if abs(load[0] - start[0]) + abs(load[1] - start[1]) > REPEAT_DISTANCE:
             far[edit[3]].append(position)
     for net, positions in far.items():
-        start = locations[layout.driver[net][0]]
+        start = driver_place(net)
         choices = [s for s in free.values() if s["kind"] == "buf4" and s["master"] == SPARE_KINDS["buf4"]]
         if not choices:
             raise EditError(f"no free spare {SPARE_KINDS['buf4']} for the far loads of {net}")
         spare = min(choices, key=lambda s: abs(s["x"] - start[0]) + abs(s["y"] - start[1]))
-        nearest_load = min(abs(spare_places[edits[p][1]][0] - start[0]) + abs(spare_places[edits[p][1]][1] - start[1])
+        nearest_load = min(abs(load_place(edits[p][1])[0] - start[0]) + abs(load_place(edits[p][1])[1] - start[1])
                            for p in positions)
         if abs(spare["x"] - start[0]) + abs(spare["y"] - start[1]) > nearest_load / 2:
-            report.append(f"  layout net {net} reaches {len(positions)} far spare inputs, and no free spare buffer is near its driver")
+            report.append(f"  net {net} reaches {len(positions)} far loads, and no free spare buffer is near its driver")
             continue
         del free[spare["name"]]
         branch = builder.new_net()
@@ -946,7 +959,7 @@ def run(arguments, report):
         used.append(({"kind": "buf4", "output": branch, "inputs": {"A": net}}, spare,
                      abs(spare["x"] - start[0]) + abs(spare["y"] - start[1])))
         builder.created.add(branch)
-        report.append(f"  layout net {net} reaches {len(positions)} far spare inputs through {spare['name']}")
+        report.append(f"  net {net} reaches {len(positions)} far loads through {spare['name']}")
     # Spare buffers on new nets over the fanout limit
     # The loads past the first GATE_FANOUT - 1 move to a new net behind the nearest free
     # spare buf_4, which takes the last load of the first net.

@@ -83,7 +83,6 @@ step spares-cases make spares-cases THREADS="$THREADS"
 # The two sign-off runs go side by side at half the threads each.
 HALF=$(( THREADS > 1 ? THREADS / 2 : 1 ))
 step metal-sums make metal-check-sums
-step metal-cases make metal-cases THREADS="$THREADS"
 step gds-layers-cases make gds-layers-cases
 step revision make revision revision-synth THREADS="$THREADS"
 # A revision's first pass can stop on spares that the held wires shut in, or on hold
@@ -93,6 +92,7 @@ for stepping in a1 b1; do
     make revision-$stepping THREADS=$THREADS && exit 0; done; exit 1"
 done
 step revision-edits-cases make revision-edits-cases THREADS="$THREADS"
+step metal-cases make metal-cases THREADS="$THREADS"
 step revision-signoff bash -c "make revision-a1-signoff THREADS=$HALF > build/signoff_steps/revision-a1-signoff.log 2>&1 & a1=\$!; \
   make revision-b1-signoff THREADS=$HALF > build/signoff_steps/revision-b1-signoff.log 2>&1; b1=\$?; wait \$a1; a1=\$?; \
   tail -3 build/signoff_steps/revision-a1-signoff.log build/signoff_steps/revision-b1-signoff.log; [ \$a1 -eq 0 ] && [ \$b1 -eq 0 ]"

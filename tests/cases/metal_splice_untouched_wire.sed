@@ -1,3 +1,3 @@
 # Patched DEF in which an untouched net has one wire end moved by 5 nm
 # Fails with: changed and not touched: ['_000001_']
-/^    - _000001_ /,/ ;$/s/( 20160 584220 ) ( 20640 \* )/( 20160 584220 ) ( 20645 * )/
+/^    - _000001_ /,/ ;$/s/NEW Metal3 ( 26335 595980 ) ( 36960 \* )/NEW Metal3 ( 26335 595980 ) ( 36965 * )/
