@@ -664,10 +664,13 @@ while the work was done.
      - The estimate step of each revision (transition against 1.0 and 0.75 ns).
    * - SR8
      - With every base wire held, two spare mux outputs had no access point, because base
-       wires ran on Metal2 over their pins.
-     - high
-     - The base routes no Metal2 over a spare cell, and the scratch session opens those
-       obstructions. A spare that is still shut in is left out on the next pass.
+       wires ran on Metal2 over their pins. Keeping Metal2 off every spare cell by
+       obstructions in the base cured that, but the base's antenna repair then stopped
+       on 3,660 violations against the obstructions and left 5 antenna violations, which
+       sign-off failed (run 030).
+     - medium
+     - The obstructions are not used. A spare whose pins the held wires shut in is left
+       out on the next pass, which the second mux of each group makes affordable.
      - The route step of each revision (router violations 0).
    * - SR9
      - The B ECO read the base's hold 34 ps under sign-off at the worst input, because it

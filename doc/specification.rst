@@ -1828,7 +1828,7 @@ mean distance is 195 um.
 The spares are placed after global placement, before the scan chains are
 stitched and the clock tree is built, and fixed where the legalizer puts them.
 Spare flops are sinks of their domain's clock tree and reset tree and stand in
-the scan chains, which stay balanced (1,507 or 1,508 flops each), so that using
+the scan chains, which stay balanced (1,506 or 1,507 flops each, 12,054 in all), so that using
 one changes no tree and keeps it scanned. Spare gates and ties are dont_touch.
 The tree builder and the reset tree must reconnect the flops, which a dont_touch
 cell refuses, so the flops are dont_touch only while repair runs after the tree

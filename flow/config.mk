@@ -123,9 +123,6 @@ export SPARE_CLOCK = clk
 export SPARE_CTL_CLOCK = clk_ctl
 export SPARE_CTL_GROUPS = 2
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares_fix.tcl
-# Metal2 stays clear over the spare cells, so that a metal-only change can
-# reach their pins with every base wire held (spare_access.tcl, before global routing).
-export SPARE_KEEP_LAYER = Metal2
 
 # Scan chains
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
@@ -191,7 +188,7 @@ export CLOCK_TRUNK_SPACING = Metal2:Metal5 *2
 # Each net has SIGNAL_TREE_FANOUT loads at most, wires longer than SIGNAL_TREE_REPEAT
 # microns get repeaters, and repair leaves the trees alone. The clock gates' scan enables
 # (SIGNAL_TREE_EARLY_CELLS) get a shorter branch of their own.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/signal_trees.tcl
 export SIGNAL_TREE_PORTS = scan_en
 export SIGNAL_TREE_SYNCHRONIZERS = u_core_reset u_ctl_reset
 export SIGNAL_TREE_PASS_CELLS = ^sg13g2_(buf|inv)_[0-9]+$$
