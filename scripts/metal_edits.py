@@ -339,6 +339,14 @@ class Simulation:
 
 # Small resynthesis onto the spare masters
 
+# Wider spare gates that serve as simple ones: the simple gate's pins on theirs, the rest tied
+SUBSTITUTES = {
+    "nand2": [("o21ai", {"A": "A1", "B": "B1"}, {"A2": "1'b0"}), ("a21oi", {"A": "A1", "B": "A2"}, {"B1": "1'b0"}),
+              ("a22oi", {"A": "A1", "B": "A2"}, {"B1": "1'b0", "B2": "1'b0"})],
+    "nor2": [("a21oi", {"A": "A1", "B": "B1"}, {"A2": "1'b1"}), ("o21ai", {"A": "A1", "B": "A2"}, {"B1": "1'b1"})],
+    "inv": [("nand2", {"A": "A"}, {"B": "1'b1"}), ("nor2", {"A": "A"}, {"B": "1'b0"})],
+}
+SUBSTITUTE_PENALTY = 40
 SPARE_KINDS = {
     "nand2": "sg13g2_nand2_1", "nor2": "sg13g2_nor2_1", "a21oi": "sg13g2_a21oi_1",
     "o21ai": "sg13g2_o21ai_1", "a22oi": "sg13g2_a22oi_1", "mux2": "sg13g2_mux2_1",
@@ -831,10 +839,21 @@ def run(arguments, report):
                 if net in layout.driver and layout.driver[net][0] in locations:
                     points.extend([locations[layout.driver[net][0]]] * load_count)
             target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        choices = [s for s in free.values() if s["kind"] == gate["kind"] and s["master"] == SPARE_KINDS[gate["kind"]]]
-        if not choices:
+        # A wider gate with its extra inputs tied serves as a simple one where that is nearer
+        # by more than SUBSTITUTE_PENALTY microns.
+        candidates = []
+        for kind, pin_map, ties in [(gate["kind"], None, {})] + SUBSTITUTES.get(gate["kind"], []) * (not gate.get("flop")):
+            for s in free.values():
+                if s["kind"] == kind and s["master"] == SPARE_KINDS[kind]:
+                    cost = abs(s["x"] - target[0]) + abs(s["y"] - target[1]) + (SUBSTITUTE_PENALTY if pin_map else 0)
+                    candidates.append((cost, s["name"], s, kind, pin_map, ties))
+        if not candidates:
             raise EditError(f"no free spare {SPARE_KINDS[gate['kind']]} for net {gate['output'] or gate['q_net']}")
-        spare = min(choices, key=lambda s: abs(s["x"] - target[0]) + abs(s["y"] - target[1]))
+        cost, _, spare, kind, pin_map, ties = min(candidates, key=lambda c: (c[0], c[1]))
+        if pin_map:
+            report.append(f"  {spare['name']} serves as a {gate['kind']} for net {gate['output']}")
+            gate["kind"] = kind
+            gate["inputs"] = dict({pin_map[pin]: net for pin, net in gate["inputs"].items()}, **ties)
         del free[spare["name"]]
         gate["spare"] = spare
         placed[index] = (spare["x"], spare["y"])
@@ -932,7 +951,13 @@ def run(arguments, report):
             continue
         if abs(load[0] - start[0]) + abs(load[1] - start[1]) > REPEAT_DISTANCE:
             far[edit[3]].append(position)
-    for net, positions in far.items():
+    # The nets whose far loads lie farthest take the buffers near their drivers first.
+    def reach(item):
+        net, positions = item
+        start = driver_place(net)
+        return max(abs(load_place(edits[p][1])[0] - start[0]) + abs(load_place(edits[p][1])[1] - start[1]) for p in positions)
+
+    for net, positions in sorted(far.items(), key=reach, reverse=True):
         start = driver_place(net)
         choices = [s for s in free.values() if s["kind"] == "buf4" and s["master"] == SPARE_KINDS["buf4"]]
         if not choices:
@@ -940,8 +965,37 @@ def run(arguments, report):
         spare = min(choices, key=lambda s: abs(s["x"] - start[0]) + abs(s["y"] - start[1]))
         nearest_load = min(abs(load_place(edits[p][1])[0] - start[0]) + abs(load_place(edits[p][1])[1] - start[1])
                            for p in positions)
-        if abs(spare["x"] - start[0]) + abs(spare["y"] - start[1]) > nearest_load / 2:
-            report.append(f"  net {net} reaches {len(positions)} far loads, and no free spare buffer is near its driver")
+        if abs(spare["x"] - start[0]) + abs(spare["y"] - start[1]) > nearest_load * 0.75:
+            # Two free inverters of one group near the driver serve as the buffer instead.
+            pairs = defaultdict(list)
+            for candidate in free.values():
+                if candidate["kind"] == "inv" and candidate["master"] == SPARE_KINDS["inv"]:
+                    pairs[candidate["group"]].append(candidate)
+            pairs = [sorted(items, key=lambda c: c["name"])[:2] for items in pairs.values() if len(items) >= 2]
+            pair = min(pairs, key=lambda p: abs(p[0]["x"] - start[0]) + abs(p[0]["y"] - start[1]), default=None)
+            if pair is None or abs(pair[0]["x"] - start[0]) + abs(pair[0]["y"] - start[1]) > nearest_load * 0.75:
+                report.append(f"  net {net} reaches {len(positions)} far loads, and no free spare buffer is near its driver")
+                continue
+            middle = builder.new_net()
+            branch = builder.new_net()
+            for position in positions:
+                kind, name, pin, _ = edits[position]
+                edits[position] = (kind, name, pin, branch)
+            buffer_edits = []
+            for inverter, source, target in ((pair[0], net, middle), (pair[1], middle, branch)):
+                del free[inverter["name"]]
+                pins = layout.insts[inverter["name"]][1]
+                if pins.get("A"):
+                    buffer_edits.append(("disconnect", inverter["name"], "A"))
+                    tie_loads[pins["A"]] -= 1
+                buffer_edits.append(("connect", inverter["name"], "A", source))
+                buffer_edits.append(("connect", inverter["name"], "Y", target))
+                used.append(({"kind": "inv", "output": target, "inputs": {"A": source}}, inverter,
+                             abs(inverter["x"] - start[0]) + abs(inverter["y"] - start[1])))
+                builder.created.add(target)
+            buffered.append((middle, []))
+            buffered.append((branch, buffer_edits))
+            report.append(f"  net {net} reaches {len(positions)} far loads through {pair[0]['name']} and {pair[1]['name']}")
             continue
         del free[spare["name"]]
         branch = builder.new_net()
