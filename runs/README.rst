@@ -39,6 +39,8 @@ Run                   Stage reached                WNS (ns)                 TNS 
 027 release 1.2       make signoff, --release      +0.788                   0.0       +0.060/+0.080  0 (21 rounds)               0    1459964/1462978
 028 ECO per corner    ECO sign-off, three groups   +0.788                   0.0       +0.040         n/a                         n/a  n/a
 029 metal trial       routing of 5 nets, A and B   +0.786/+0.787 (flow)     n/a       +0.051/+0.068  n/a                         0    1459964/1462978
+030 spare base        sign-off A and B, 29 and 28  +0.791                   0.0       +0.054/+0.034  0                           0    1470522
+031 metal revisions   A1 and B1 routed, 33 nets    +0.816/+0.816 (flow)     n/a       +0.061/+0.041  n/a                         0    1470522
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
 
 From run 011 on, the area is the cell area of the routed layout; before it, the design
