@@ -8,12 +8,84 @@ longer mission profile with aging, with 60 ps of hold uncertainty (110 ps betwee
 and clk_ctl), a 0.75 ns core transition limit and up to 8% of cell area in hold
 buffers. Its clock tree, macros, pins and outline are those of the base.
 
-Release 1.2 (commit 4a4e7a4, RTL still frozen at 3fe7929) closes the timing margin and
-the correlation of the flow with sign-off on the same function. Release 1.1 (commit
+Release 1.3, not closed, adds spare cells and the first metal revisions. Release 1.2
+(commit 4a4e7a4, RTL still frozen at 3fe7929) closes the timing margin and the
+correlation of the flow with sign-off on the same function. Release 1.1 (commit
 947f5dd) and release 1.0 (commit 379bda9, RTL eb4f02b) follow below it. Every figure is
 from sign-off's own extraction at the slow corner (1.08 V, 125 C) for setup and
 transition and at the fast and slow corners for hold, and power is at the typical
 corner on the workload run.
+
+Release 1.3
+===========
+
+Release 1.3 is not closed. This section gives what its runs have shown so far: the
+spare base of A and B (run 030) and the metal revisions A1 and B1 (run 031).
+
+Spare cells
+-----------
+
+41 groups of 17 spare cells and 5 tie cells, 902 cells in all, 1.09% of the base's
+82,478 cells (*sussex-dmc specification*, section Spare cells). They cost 10,558 um2 of
+cell area (+0.72%, the spares themselves 13,390 um2), 0.26 points of utilization and
+0.73 mW at the typical corner, mostly the clocks of the 82 spare flops. Setup at the
+slow corner is +0.791 ns against +0.788 ns in release 1.2.
+
+A and B
+-------
+
+The B ECO finds nothing to repair on this base, so B's layout is A's, judged at B's
+limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, sign-off
+     - A
+     - B
+   * - setup WNS / TNS, slow, func and capture
+     - +0.791 / 0 ns
+     - +0.791 / 0 ns
+   * - setup WNS, typical and fast; shift, slow
+     - +1.907, +2.544; +18.197 ns
+     - +1.907, +2.544; +18.197 ns
+   * - hold WNS, fast, typical and slow, every mode
+     - +0.054, +0.105, +0.189 ns
+     - +0.034, +0.085, +0.169 ns
+   * - worst core-net transition, slow
+     - 0.683 ns of 1.0 ns
+     - 0.683 ns of 0.75 ns
+   * - worst SRAM input transition, slow
+     - 0.291 ns of 0.595 ns
+     - 0.291 ns of 0.595 ns
+   * - IR drop, worse rail (limit 3%)
+     - 0.081% (0.97 mV)
+     - 0.081%
+   * - power, typical corner (goal 60 mW)
+     - 55.56 mW
+     - 55.56 mW
+   * - hold-buffer share (limit 6% A, 8% B)
+     - 1.30%
+     - 1.30%
+   * - cells added, resized, moved by the ECO
+     - not applicable
+     - 0, 0, 0 (the ECO's own count)
+
+From this release every row gives two transition figures, since sign-off names only the
+pin with the least slack against its own limit: in release 1.1 that was an SRAM address
+pin (0.318 ns of 0.595 ns), in release 1.2 a core pin (0.786 ns of 1.0 ns, net15047).
+
+A1 and B1
+---------
+
+Both take the same 96 edits: 13 spare gates and one spare flop, 33 nets routed with
+every other net held, no cell added, removed, moved or resized, and only Metal1 to
+Metal5 and Via1 to Via4 different from the base in the GDS. The new paths have +2.141 ns
+of setup at the slow corner and +0.157 ns (A1) and +0.137 ns (B1) of hold at the fast
+corner; the ECC registers reach the clk_ctl read data with +0.128 ns and +0.108 ns of
+hold at 90 and 110 ps of uncertainty. Their worst new net reaches 0.860 ns of transition,
+within A1's 1.0 ns and over B1's 0.75 ns (run 031).
 
 Release 1.2
 ===========
