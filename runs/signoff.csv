@@ -5,7 +5,7 @@ sussex_dmc,bench_sustained_pct,83
 sussex_dmc,cell_area_um2,1.45996e+06
 sussex_dmc,core_area_um2,4.18874e+06
 sussex_dmc,die_area_um2,4.28074e+06
-sussex_dmc,excepted_endpoints,17354
+sussex_dmc,excepted_endpoints,17518
 sussex_dmc,exceptions,8
 sussex_dmc,hold_slack_ns,0.060433
 sussex_dmc,max_delays_ns,7.299
