@@ -130,7 +130,59 @@ not to 0.75 ns, because the ECC logic has only two spare groups within 150 um. A
 a spare XOR as repeater, made one net 1.13 ns and was taken out. The miss stands in
 signoff/pending for sussex_dmc-b1.
 
-Sign-off
---------
+Sign-off and own checks
+-----------------------
 
-signoff/sussex_dmc_a1.toml and sussex_dmc_b1.toml were running at this record's commit.
+A1 (signoff/sussex_dmc_a1.toml, name sussex_dmc-a1, 6 threads) passed 30 checks, among
+them frozen with base_layers (6 of 6), equiv against the patched RTL's synthesis, rtl,
+the bench of eco/design.json with its mutants and coverage, DRC, LVS, antennas and both
+goals. Its only failure is the record, which has no row for the new configuration yet::
+
+    PASS  frozen       6 of 6 items passed, 574 s
+    PASS  equiv        6 of 6 items passed
+    PASS  goals        6 of 6 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for sussex_dmc-a1: run once with --record, and commit it
+    SIGNOFF FAIL sussex_dmc-a1 (not signed off): 30 passed; failed: record
+    figures: ... power_mw=55.57 ... setup_slack_ns=0.79212 hold_slack_ns=0.054109
+
+Sign-off matched the spare flop to the new register unaided, so no 'tool:' row was
+needed for it. B1 (sussex_dmc_b1.toml, 5 threads) passed 29 checks, frozen, equiv and
+rtl among them, and failed the record likewise and the electrical group on the two
+new nets::
+
+    FAIL  electrical   25 of 28 items passed, 744 s
+            fail slew/func/slow_1p08V_125C: 6 pins over; worst spare_31_mux2_1/A1 0.8607 ns (at most 0.75), spare_21_o21ai/Y 0.8606 ns (at most 0.75)
+
+The equivalence tool proved A1 and B1 equal to the patched RTL at 4,632 of 4,632 compare
+points (201 s and 165 s). The scan shift through every chain and the four-state reset
+check pass on both netlists, and the per-layer GDS comparison passes for both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - measured again
+     - A1
+     - A (run 030)
+   * - clk skew, insertion, slow (own check)
+     - 0.253 ns (a miss, as A), 2.075 ns
+     - 0.253 ns, 2.075 ns
+   * - SRAM clock lead, slow / fast
+     - 0.571 / 0.159 ns
+     - 0.570 / 0.159 ns
+   * - clk_ctl against clk, slow / fast
+     - 0.021 / 0.018 ns
+     - 0.020 / 0.018 ns
+   * - SRAM input hold, slow / fast
+     - +0.552 / +0.153 ns
+     - not run on A
+   * - clk to clk_ctl hold, fast (90 ps)
+     - +0.128 ns
+     - not run on A
+   * - coupling share: trunks, leaves, core reset, scan_en, worst paths
+     - 0.9, 3.6, 15.4, 25.0, 26.2%
+     - not run on A (release 1.2: 0.6, 3.7, 15.1, 24.6, 29.7%)
+
+The clock trees are untouched, so A1's windows are A's within 6 ps. The coupling
+output is runs/coupling_031_a1.txt. B1's measurements were running at this commit.
