@@ -163,7 +163,7 @@ check pass on both netlists, and the per-layer GDS comparison passes for both.
    :widths: 40 30 30
 
    * - measured again
-     - A1
+     - A1 (B1 where it differs)
      - A (run 030)
    * - clk skew, insertion, slow (own check)
      - 0.253 ns (a miss, as A), 2.075 ns
@@ -175,14 +175,15 @@ check pass on both netlists, and the per-layer GDS comparison passes for both.
      - 0.021 / 0.018 ns
      - 0.020 / 0.018 ns
    * - SRAM input hold, slow / fast
-     - +0.552 / +0.153 ns
+     - +0.552 / +0.153 ns (B1, 60 ps: +0.532 / +0.133)
      - not run on A
-   * - clk to clk_ctl hold, fast (90 ps)
-     - +0.128 ns
+   * - clk to clk_ctl hold, fast
+     - +0.128 ns at 90 ps (B1: +0.108 ns at 110 ps)
      - not run on A
    * - coupling share: trunks, leaves, core reset, scan_en, worst paths
      - 0.9, 3.6, 15.4, 25.0, 26.2%
      - not run on A (release 1.2: 0.6, 3.7, 15.1, 24.6, 29.7%)
 
-The clock trees are untouched, so A1's windows are A's within 6 ps. The coupling
-output is runs/coupling_031_a1.txt. B1's measurements were running at this commit.
+The clock trees are untouched, so A1's windows are A's within 6 ps, and B1's equal
+A1's, its skew miss included. B1's coupling shares equal A1's to the tenth of a percent.
+The coupling output is runs/coupling_031_a1.txt.
