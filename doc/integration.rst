@@ -657,7 +657,7 @@ A further metal-only change is made the same way:
 A change needs a new configuration name (for example sussex_dmc-a2), a copy of the
 revision's make rules with its own edit list, and a new sums file only when the base
 changes, which a metal-only change never does. After a second change the spare
-budget is smaller: release 1.3 uses 12 to 14 of the 615 spare gates and one of the 82
+budget is smaller: release 1.3 uses 13 of the 615 spare gates and one of the 82
 spare flops.
 
 Checks left to the chip
