@@ -146,6 +146,11 @@ goals. Its only failure is the record, which has no row for the new configuratio
     SIGNOFF FAIL sussex_dmc-a1 (not signed off): 30 passed; failed: record
     figures: ... power_mw=55.57 ... setup_slack_ns=0.79212 hold_slack_ns=0.054109
 
+A second run of the same layout with ``--record``, which writes the record rows of the
+new configuration, passed::
+
+    SIGNOFF PASS sussex_dmc-a1: 30 passed; not applicable: rebuilt, levels, faults, record
+
 Sign-off matched the spare flop to the new register unaided, so no 'tool:' row was
 needed for it. B1 (sussex_dmc_b1.toml, 5 threads) passed 29 checks, frozen, equiv and
 rtl among them, and failed the record likewise and the electrical group on the two
