@@ -151,6 +151,10 @@ new configuration, passed::
 
     SIGNOFF PASS sussex_dmc-a1: 30 passed; not applicable: rebuilt, levels, faults, record
 
+B1's run with ``--record`` ended on its listed miss alone::
+
+    SIGNOFF OPEN sussex_dmc-b1 (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
 Sign-off matched the spare flop to the new register unaided, so no 'tool:' row was
 needed for it. B1 (sussex_dmc_b1.toml, 5 threads) passed 29 checks, frozen, equiv and
 rtl among them, and failed the record likewise and the electrical group on the two
