@@ -6,22 +6,59 @@ THREADS="${THREADS:-8}"
 mkdir -p build/signoff_steps
 passed=0
 failed=0
+open=0
 failures=()
+open_steps=()
 
+# Own checks whose miss stands in signoff/pending under a key of its own
+declare -A listed=([clocks]=clock_skew [eco-clocks]=clock_skew [a1-clocks]=clock_skew [b1-clocks]=clock_skew)
+
+# A step that returns 3 ended SIGNOFF OPEN, on rows of signoff/pending alone. An own
+# check whose key is listed there counts as open too, and its log shows the miss.
 step() {
     local name="$1"
     shift
     echo "=== $name: $*"
-    if "$@" > "build/signoff_steps/$name.log" 2>&1; then
+    "$@" > "build/signoff_steps/$name.log" 2>&1
+    local status=$?
+    local key="${listed[$name]:-}"
+    if [ $status -eq 0 ]; then
         passed=$((passed + 1))
         echo "--- $name passed"
         tail -3 "build/signoff_steps/$name.log"
+    elif [ $status -eq 3 ] || { [ -n "$key" ] && grep -q "^$key " signoff/pending; }; then
+        open=$((open + 1))
+        open_steps+=("$name")
+        echo "--- $name OPEN${key:+ (signoff/pending: $key)}"
+        tail -12 "build/signoff_steps/$name.log"
     else
         failed=$((failed + 1))
         failures+=("$name")
         echo "--- $name FAILED"
         tail -30 "build/signoff_steps/$name.log"
     fi
+}
+
+# Two sign-off runs side by side, each with its own log, judged by their verdict lines:
+# 0 when both give SIGNOFF PASS, 3 when the rest give SIGNOFF OPEN
+pair() {
+    local first_log="$1" second_log="$2"
+    bash -c "$3" > "$first_log" 2>&1 &
+    local first=$!
+    bash -c "$4" > "$second_log" 2>&1
+    wait $first
+    local result=0
+    for log in "$first_log" "$second_log"; do
+        echo "$log: $(grep -h '^SIGNOFF' "$log" | tail -1)"
+        if grep -q '^SIGNOFF PASS' "$log"; then
+            continue
+        elif grep -q '^SIGNOFF OPEN' "$log"; then
+            [ $result -eq 0 ] && result=3
+        else
+            result=1
+        fi
+    done
+    return $result
 }
 
 # Layout
@@ -32,7 +69,18 @@ step layout make layout THREADS="$THREADS"
 # Sign-off command
 # Its supply sources are committed, so they must be those of the layout just built.
 step power-sources bash -c "make power-sources POWER_SOURCES=build/power_sources.toml THREADS=$THREADS && cmp build/power_sources.toml signoff/sussex_dmc.sources.toml"
-step signoff signoff run signoff/sussex_dmc.toml -j "$THREADS" --out build/signoff/sussex_dmc
+
+# B-stepping ECO on the routed base
+# The ECO reads sign-off's extraction of the base from a run of its own, so that the
+# sign-off runs of A and B can then go side by side at half the threads each.
+HALF=$(( THREADS > 1 ? THREADS / 2 : 1 ))
+export ECO_BASE_SIGNOFF=build/signoff/extraction
+ECO_SIGNOFF=build/signoff/sussex_dmc_eco
+step eco-extraction make eco-extraction THREADS="$THREADS"
+step eco make eco THREADS="$THREADS"
+step signoff pair build/signoff_steps/signoff-a.log build/signoff_steps/signoff-b.log \
+  "signoff run signoff/sussex_dmc.toml -j $HALF --out build/signoff/sussex_dmc" \
+  "make eco-signoff ECO_SIGNOFF=$ECO_SIGNOFF THREADS=$HALF"
 
 # Own checks
 step floorplan make check-floorplan CHECK_LAYOUT=3_place THREADS="$THREADS"
@@ -59,10 +107,7 @@ step handoff-cases make handoff-cases THREADS="$THREADS"
 step views make check-views THREADS="$THREADS"
 step views-cases make views-cases THREADS="$THREADS"
 
-# B-stepping ECO on the routed base, its sign-off and its own checks
-ECO_SIGNOFF=build/signoff/sussex_dmc_eco
-step eco make eco THREADS="$THREADS"
-step eco-signoff make eco-signoff ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
+# Own checks of the B-stepping ECO
 step eco-hold-buffers make eco-check-hold-buffers THREADS="$THREADS"
 step eco-clocks make eco-check-clocks ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
 step eco-trees make eco-check-trees ECO_SIGNOFF="$ECO_SIGNOFF" THREADS="$THREADS"
@@ -81,7 +126,6 @@ step spares-cases make spares-cases THREADS="$THREADS"
 # Metal revisions A1 and B1
 # Each starts from its base only where the base's DEF and GDS match the committed sums.
 # The two sign-off runs go side by side at half the threads each.
-HALF=$(( THREADS > 1 ? THREADS / 2 : 1 ))
 step metal-sums make metal-check-sums
 step gds-layers-cases make gds-layers-cases
 step revision make revision revision-synth THREADS="$THREADS"
@@ -93,9 +137,8 @@ for stepping in a1 b1; do
 done
 step revision-edits-cases make revision-edits-cases THREADS="$THREADS"
 step metal-cases make metal-cases THREADS="$THREADS"
-step revision-signoff bash -c "make revision-a1-signoff THREADS=$HALF > build/signoff_steps/revision-a1-signoff.log 2>&1 & a1=\$!; \
-  make revision-b1-signoff THREADS=$HALF > build/signoff_steps/revision-b1-signoff.log 2>&1; b1=\$?; wait \$a1; a1=\$?; \
-  tail -3 build/signoff_steps/revision-a1-signoff.log build/signoff_steps/revision-b1-signoff.log; [ \$a1 -eq 0 ] && [ \$b1 -eq 0 ]"
+step revision-signoff pair build/signoff_steps/revision-a1-signoff.log build/signoff_steps/revision-b1-signoff.log \
+  "make revision-a1-signoff THREADS=$HALF" "make revision-b1-signoff THREADS=$HALF"
 for stepping in a1 b1; do
   step $stepping-layers make revision-$stepping-layers
   step $stepping-clocks make revision-$stepping-clocks THREADS="$THREADS"
@@ -113,5 +156,6 @@ step revision-sim make revision-sim THREADS="$THREADS"
 step revision-sim-logs make revision-sim-logs
 
 echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "open steps: ${open_steps[*]:-none}"
+echo "$passed passed, $open open, $failed failed"
+[ "$failed" -eq 0 ] && [ "$open" -eq 0 ]
