@@ -63,7 +63,7 @@ $(KEYS)/cts.key: $(KEYS)/global.key FORCE
 	$(call write_key,cat $< $(CTS_INPUTS); \
 	  for name in "Clock tree" "Timing repair"; do $(call config_section,$$name); done)
 
-ROUTE_INPUTS = flow/fastroute.tcl flow/signal_trees.tcl flow/tree_nets.tcl flow/spare_flops.tcl
+ROUTE_INPUTS = flow/fastroute.tcl flow/signal_trees.tcl flow/grt_post.tcl flow/tree_nets.tcl flow/spare_flops.tcl
 
 $(KEYS)/route.key: $(KEYS)/cts.key FORCE
 	$(call write_key,cat $< $(ROUTE_INPUTS); \

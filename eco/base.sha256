@@ -1,4 +1,4 @@
-4446ab1b7995227cb76e405f553fce70ad110002ecb06a49c37a941d2c8b092a  a_def
-e8a9c9329b52fdfbbd8b642b72bdef4ccf17277a50f25eca6d18c090000d7869  a_gds
-4446ab1b7995227cb76e405f553fce70ad110002ecb06a49c37a941d2c8b092a  b_def
-e8a9c9329b52fdfbbd8b642b72bdef4ccf17277a50f25eca6d18c090000d7869  b_gds
+b3869d79a5b24529d8d17e49b343f6eb355c77092c24c57e4f5d1c9cda7dede0  a_def
+37da257a619eb5c9813fad824fe622350fbcecab99b97692ffbe3f91286cfc9e  a_gds
+b3869d79a5b24529d8d17e49b343f6eb355c77092c24c57e4f5d1c9cda7dede0  b_def
+37da257a619eb5c9813fad824fe622350fbcecab99b97692ffbe3f91286cfc9e  b_gds

@@ -206,6 +206,14 @@ export SIGNAL_TREE_SLEW = 0.3
 # Fill without decap cells, which break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+# clk leaf buffers whose registers come more than CLOCK_LEAF_LATE after the mean on the
+# global routes are sized up after global routing (grt_post.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+export CLOCK_LEAF_CLOCK = clk
+export CLOCK_LEAF_SIZES = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_LEAF_LATE = 0.1
+export CLOCK_LEAF_ROUNDS = 3
+
 # Own checks
 # Targets of the specification that the sign-off command does not measure
 export CHECK_CLOCKS = clk clk_ctl
