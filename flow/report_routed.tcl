@@ -16,6 +16,13 @@ foreach library $libraries {
   read_liberty -corner $corner $library
 }
 read_db $::env(LAYOUT_DB)
+
+# Extraction, constraints, extraction again
+# The port budgets pick their reference registers when the constraints are read, so the
+# extraction comes first, as sign-off reads it. Read only after the constraints, it left
+# the budgets' reference 30 ps early on release 1.3's base (run 033). The second read
+# times the port loads that the constraints set.
+read_spef -corner $corner $::env(ROUTED_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_spef -corner $corner $::env(ROUTED_SPEF)

@@ -10,8 +10,9 @@ open=0
 failures=()
 open_steps=()
 
-# Own checks whose miss stands in signoff/pending under a key of its own
-declare -A listed=([clocks]=clock_skew [eco-clocks]=clock_skew [a1-clocks]=clock_skew [b1-clocks]=clock_skew)
+# Steps whose miss stands in signoff/pending under that key. B1's routed timing of the
+# new paths stops on the transition that sign-off's electrical check misses too.
+declare -A listed=([revision-b1]="sussex_dmc-b1:electrical:slew/*")
 
 # A step that returns 3 ended SIGNOFF OPEN, on rows of signoff/pending alone. An own
 # check whose key is listed there counts as open too, and its log shows the miss.
@@ -26,7 +27,7 @@ step() {
         passed=$((passed + 1))
         echo "--- $name passed"
         tail -3 "build/signoff_steps/$name.log"
-    elif [ $status -eq 3 ] || { [ -n "$key" ] && grep -q "^$key " signoff/pending; }; then
+    elif [ $status -eq 3 ] || { [ -n "$key" ] && awk -v key="$key" '$1 == key {found = 1} END {exit !found}' signoff/pending; }; then
         open=$((open + 1))
         open_steps+=("$name")
         echo "--- $name OPEN${key:+ (signoff/pending: $key)}"
