@@ -55,7 +55,7 @@ sussex_dmc-eco,cell_area_um2,1.46298e+06
 sussex_dmc-eco,cells_changed,513
 sussex_dmc-eco,core_area_um2,4.18874e+06
 sussex_dmc-eco,die_area_um2,4.28074e+06
-sussex_dmc-eco,excepted_endpoints,17354
+sussex_dmc-eco,excepted_endpoints,17518
 sussex_dmc-eco,exceptions,8
 sussex_dmc-eco,hold_slack_ns,0.080487
 sussex_dmc-eco,max_delays_ns,7.299
