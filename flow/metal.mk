@@ -174,8 +174,9 @@ $(eval $(call metal_revision,a1,a,$(METAL_A_ODB),$(METAL_A_DEF),$(METAL_A_GDS),$
 $(eval $(call metal_revision,b1,b,$(METAL_B_ODB),$(METAL_B_DEF),$(METAL_B_GDS),$(REVISION_EDITS_B1),constraints/sussex_dmc_eco.sdc,0.75,$(METAL_B_ROUTED_DEF)))
 
 # Bad inputs of the revision's own checks (tests/cases), each of which must fail with the
-# text of its "Fails with:" line. A sum case is a sed script on a copy of A's DEF, with which
-# A1's first step must stop. A splice case edits A1's patched DEF, an edit case is an edit
+# text of its "Fails with:" line. A sum case is a sed script on a copy of A's DEF, on which
+# the sum check of A1's first step must fail. It runs that check alone, since remaking the
+# step itself with another DEF would change A1's stage key and rebuild A1. A splice case edits A1's patched DEF, an edit case is an edit
 # list for A, and a timing case sets variables of A1's estimate at the slow corner, so
 # those need a run of make revision-a1 first.
 METAL_CASES = build/metal_cases
@@ -185,9 +186,7 @@ metal-cases:
 	  name=$$(basename $$case); \
 	  case $$name in \
 	    metal_sums_*.sed) sed -f $$case $(METAL_A_DEF) > $(METAL_CASES)/$$name.def; \
-	      rm -f $(a1_DIR)/base.ok; \
-	      $(call check_case,$$case,$(MAKE) --no-print-directory $(a1_DIR)/base.ok METAL_A_DEF=$(METAL_CASES)/$$name.def,$(METAL_CASES)/$$name.log); \
-	      rm -f $(a1_DIR)/base.ok ;; \
+	      $(call check_case,$$case,$(LAYOUT_SUMS) check $(METAL_SUMS) a_def=$(METAL_CASES)/$$name.def a_gds=$(METAL_A_GDS),$(METAL_CASES)/$$name.log) ;; \
 	    metal_splice_*.sed) sed -f $$case $(a1_DIR)/patched.def > $(METAL_CASES)/$$name.def; \
 	      $(call check_case,$$case,python3 scripts/metal_splice.py --start $(METAL_A_ROUTED_DEF) --patched $(METAL_CASES)/$$name.def \
 	        --routed $(a1_DIR)/scratch_routed.def --touched $(a1_DIR)/touched.txt --out $(METAL_CASES)/$$name.out.def,$(METAL_CASES)/$$name.log) ;; \

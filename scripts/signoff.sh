@@ -79,9 +79,11 @@ export ECO_BASE_SIGNOFF=build/signoff/extraction
 ECO_SIGNOFF=build/signoff/sussex_dmc_eco
 step eco-extraction make eco-extraction THREADS="$THREADS"
 step eco make eco THREADS="$THREADS"
+# The runs call sign-off directly, since two makes side by side would write the same
+# stage keys at once.
 step signoff pair build/signoff_steps/signoff-a.log build/signoff_steps/signoff-b.log \
   "signoff run signoff/sussex_dmc.toml -j $HALF --out build/signoff/sussex_dmc" \
-  "make eco-signoff ECO_SIGNOFF=$ECO_SIGNOFF THREADS=$HALF"
+  "signoff run signoff/sussex_dmc_eco.toml -j $HALF --out $ECO_SIGNOFF"
 
 # Own checks
 step floorplan make check-floorplan CHECK_LAYOUT=3_place THREADS="$THREADS"
@@ -139,7 +141,8 @@ done
 step revision-edits-cases make revision-edits-cases THREADS="$THREADS"
 step metal-cases make metal-cases THREADS="$THREADS"
 step revision-signoff pair build/signoff_steps/revision-a1-signoff.log build/signoff_steps/revision-b1-signoff.log \
-  "make revision-a1-signoff THREADS=$HALF" "make revision-b1-signoff THREADS=$HALF"
+  "signoff run signoff/sussex_dmc_a1.toml -j $HALF --out build/signoff/sussex_dmc_a1" \
+  "signoff run signoff/sussex_dmc_b1.toml -j $HALF --out build/signoff/sussex_dmc_b1"
 for stepping in a1 b1; do
   step $stepping-layers make revision-$stepping-layers
   step $stepping-clocks make revision-$stepping-clocks THREADS="$THREADS"
