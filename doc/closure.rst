@@ -8,7 +8,7 @@ longer mission profile with aging, with 60 ps of hold uncertainty (110 ps betwee
 and clk_ctl), a 0.75 ns core transition limit and up to 8% of cell area in hold
 buffers. Its clock tree, macros, pins and outline are those of the base.
 
-Release 1.3, not closed, adds spare cells and the first metal revisions. Release 1.2
+Release 1.3 adds spare cells and the first metal revisions A1 and B1. Release 1.2
 (commit 4a4e7a4, RTL still frozen at 3fe7929) closes the timing margin and the
 correlation of the flow with sign-off on the same function. Release 1.1 (commit
 947f5dd) and release 1.0 (commit 379bda9, RTL eb4f02b) follow below it. Every figure is
@@ -19,73 +19,138 @@ corner on the workload run.
 Release 1.3
 ===========
 
-Release 1.3 is not closed. This section gives what its runs have shown so far: the
-spare base of A and B (run 030) and the metal revisions A1 and B1 (run 031).
+Release 1.3 puts spare cells into the base, signs that base off as the all-layer masks
+of A and B, and makes the first functional change in metal and via layers only, as the
+revisions A1 (from A) and B1 (from B). Every figure in this section is from the clean
+``make signoff`` of run 033 unless a run is named.
 
 Spare cells
 -----------
 
 41 groups of 17 spare cells and 5 tie cells, 902 cells in all, 1.09% of the base's
-82,478 cells (*sussex-dmc specification*, section Spare cells). They cost 10,558 um2 of
-cell area (+0.72%, the spares themselves 13,390 um2), 0.26 points of utilization and
-0.73 mW at the typical corner, mostly the clocks of the 82 spare flops. Setup at the
-slow corner is +0.791 ns against +0.788 ns in release 1.2.
+82,478 cells (*sussex-dmc specification*, section Spare cells). Each group holds two
+scan flops with reset, NAND2, NOR2, AOI21, OAI21, AOI22, two MUX2, XOR2, two inverters, a
+drive-4 buffer, two delay cells and two antenna diodes, with their inputs on the group's
+tie cells and their outputs open. Two groups hold clk_ctl flops, the others clk flops.
+The farthest register from a group is u_return.macro_data[127], 1,046 um away in an SRAM
+pin channel where no group may stand, and the mean distance is 195 um. The spares cost
+10,558 um2 of cell area (+0.72%, the spares themselves 13,390 um2), 0.26 points of
+utilization and 0.73 mW at the typical corner, mostly in the clocks of the 82 spare
+flops (run 030).
 
-A and B
--------
+Base of the masks
+-----------------
 
-The B ECO finds nothing to repair on this base, so B's layout is A's, judged at B's
-limits.
+The base of the masks is commit 5c254ba. It differs from run 030's base by one step
+after global routing, which sizes up the two clk leaves that came 0.14 ns late under the
+write-data capture gate and so brings the clk skew from 0.253 to 0.197 ns (run 032). The
+B ECO changes no cell on this base, so B's layout is A's, judged at B's limits. The sums
+of A's and B's DEF and GDS are in eco/base.sha256. Both clean builds of run 033 rebuilt
+them byte for byte.
+
+Timing and power
+----------------
+
+Setup and hold are sign-off's, on its own extraction, in every mode. Setup in capture
+mode equals func mode in every database, and hold is the same in all three modes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 16 16 17 17
 
    * - figure, sign-off
      - A
      - B
-   * - setup WNS / TNS, slow, func and capture
-     - +0.791 / 0 ns
-     - +0.791 / 0 ns
-   * - setup WNS, typical and fast; shift, slow
-     - +1.907, +2.544; +18.197 ns
-     - +1.907, +2.544; +18.197 ns
-   * - hold WNS, fast, typical and slow, every mode
-     - +0.054, +0.105, +0.189 ns
-     - +0.034, +0.085, +0.169 ns
+     - A1
+     - B1
+   * - setup WNS, slow, func and capture (TNS 0)
+     - +0.811 ns
+     - +0.811 ns
+     - +0.813 ns
+     - +0.813 ns
+   * - setup WNS, typical and fast
+     - +1.920, +2.553 ns
+     - +1.920, +2.553 ns
+     - +1.922, +2.554 ns
+     - +1.922, +2.554 ns
+   * - setup WNS, shift, slow, typical and fast
+     - +18.204, +18.769, +19.094 ns
+     - +18.204, +18.769, +19.094 ns
+     - +18.206, +18.770, +19.094 ns
+     - +18.206, +18.770, +19.094 ns
+   * - hold WNS, fast, typical, slow, every mode
+     - +0.059, +0.112, +0.201 ns
+     - +0.039, +0.092, +0.181 ns
+     - +0.059, +0.113, +0.202 ns
+     - +0.039, +0.093, +0.182 ns
+   * - hold uncertainty (clk and clk_ctl)
+     - 40 ps (90 ps)
+     - 60 ps (110 ps)
+     - 40 ps (90 ps)
+     - 60 ps (110 ps)
    * - worst core-net transition, slow
-     - 0.683 ns of 1.0 ns
-     - 0.683 ns of 0.75 ns
+     - 0.683 ns of 1.0 (rebuffer14718/A)
+     - 0.683 ns of 0.75
+     - 0.771 ns of 1.0 (_022197_)
+     - 0.771 ns of 0.75 (_022197_), missed
    * - worst SRAM input transition, slow
-     - 0.291 ns of 0.595 ns
-     - 0.291 ns of 0.595 ns
+     - 0.291 ns of 0.595
+     - 0.291 ns of 0.595
+     - the base's, no SRAM input net touched
+     - the base's, no SRAM input net touched
    * - IR drop, worse rail (limit 3%)
      - 0.081% (0.97 mV)
+     - 0.081%
+     - 0.081%
      - 0.081%
    * - power, typical corner (goal 60 mW)
      - 55.56 mW
      - 55.56 mW
+     - 55.56 mW
+     - 55.56 mW
+   * - clk skew, slow and fast (own target 0.25 ns)
+     - 0.197, 0.131 ns
+     - 0.197, 0.131 ns
+     - 0.197, 0.131 ns
+     - 0.197, 0.131 ns
    * - hold-buffer share (limit 6% A, 8% B)
      - 1.30%
      - 1.30%
-   * - cells added, resized, moved by the ECO
-     - not applicable
-     - 0, 0, 0 (the ECO's own count)
+     - the base's
+     - the base's
 
-From this release every row gives two transition figures, since sign-off names only the
-pin with the least slack against its own limit: in release 1.1 that was an SRAM address
-pin (0.318 ns of 0.595 ns), in release 1.2 a core pin (0.786 ns of 1.0 ns, net15047).
+Sign-off names only the pin with the least slack against its own limit, so both
+transition figures are given: the worst core net and the worst SRAM input, whose limit
+is the SRAM view's 0.595 ns. In release 1.1 sign-off named an SRAM address pin
+(0.318 ns), in release 1.2 a core pin (0.786 ns, net15047).
 
-A1 and B1
----------
+The metal change
+----------------
 
-Both take the same 96 edits: 13 spare gates and one spare flop, 33 nets routed with
-every other net held, no cell added, removed, moved or resized, and only Metal1 to
-Metal5 and Via1 to Via4 different from the base in the GDS. The new paths have +2.141 ns
-of setup at the slow corner and +0.157 ns (A1) and +0.137 ns (B1) of hold at the fast
-corner; the ECC registers reach the clk_ctl read data with +0.128 ns and +0.108 ns of
-hold at 90 and 110 ps of uncertainty. Their worst new net reaches 0.860 ns of transition,
-within A1's 1.0 ns and over B1's 0.75 ns (run 031).
+A1 and B1 take the same 96 edits on their bases: 25 changed registers and one new one,
+10 pins rewired, and 13 spare gates and one spare flop used (the o21ai, nand2, inverters,
+the muxes of groups 19, 21, 31 and 33, an a22oi and an a21oi used as NAND2, and four buf_4,
+with spare_31_flop_1 as the new register and spare_31_mux2_1 as its hold mux). No spare
+delay cell or diode was needed. 33 nets were routed with every other wire held, 33
+rerouted against 33 touched, 82,846 nets byte-equal to the base and 0 router or antenna
+violations. The GDS of each revision differs from its base on Metal1 to Metal5 and Via1
+to Via4 only, and sign-off's frozen base_layers check passed on both.
+
+On the flow's extraction with sign-off's rules the new paths have at least +2.26 ns of
+setup at the slow corner. Hold on them at the fast corner is at least +0.155 ns (A1) and
++0.135 ns (B1), on the scan path out of the new flop, and the ECC registers reach the
+clk_ctl read data with +0.132 ns (A1, 90 ps) and +0.112 ns (B1, 110 ps) of hold. Their
+worst transition is 0.770 ns on _022197_, whose driver in the base now also reaches
+spare_31_mux2_1/S and spare_21_a22oi/A1. That is within A1's 1.0 ns and over B1's
+0.75 ns, where sign-off reads 0.771 ns. The miss stays listed after the three attempts of
+run 031.
+
+Both revisions are proved equal to the patched RTL by sign-off's equiv and rtl checks
+and by the equivalence tool on all 4,632 compare points. Their clock windows equal the
+base's within 2 ps (clk skew 0.197 ns, SRAM lead 0.569 and 0.159 ns, clk_ctl 0.017 and
+0.016 ns from clk). A1's and B1's coupling shares are 0.8% on the clock trunks, 3.8% on the
+leaves, 15.4% on the core reset tree, 25.1% on the scan_en tree and 25.0% on the worst
+setup paths.
 
 Release 1.2
 ===========

@@ -585,7 +585,7 @@ Release 1.3 spare cells and metal change review
 
 The plan for release 1.3 was read against the requirements, the plan, the RTL, the
 testbench, the flow and ECO scripts, the run records and the sign-off command's help,
-hunting where it would fail or mislead. SR1 to SR5 are that reading. SR6 to SR10 came up
+hunting where it would fail or mislead. SR1 to SR5 are that reading. SR6 to SR11 came up
 while the work was done.
 
 .. list-table::
@@ -687,3 +687,13 @@ while the work was done.
      - low
      - ``make base-equivalence`` first checks the committed list against sign-off's.
      - ``make random-points-cases``.
+   * - SR11
+     - On the spare base the clk skew on sign-off's extraction was 0.253 ns, over the
+       specification's 0.25 ns. Two leaves under the write-data capture gate, whose
+       subtree spans the five SRAM lanes, came 0.14 ns after the mean, while the tree
+       stage, which prices its trunks as straight wires, read no leaf over 0.056 ns late.
+     - medium
+     - After global routing, clk leaves more than 0.1 ns after the mean on the global
+       routes are sized up a step and their nets routed again (flow/grt_post.tcl). The
+       base of the masks moved to the commit that adds the step.
+     - ``make check-clocks`` in ``make signoff`` (0.197 ns, run 032).

@@ -1193,6 +1193,16 @@ arrival that the port budgets count from.
 The clk_ctl balance is judged on the mean of the slow and fast corners, so that one
 corner that reads worse on extraction cannot take the other out of the 0.1 ns target.
 
+A clock gate drives every register behind its enable, and the write-data capture gate
+clocks the 160 capture registers of all five lanes, so its subtree spans the SRAM
+column. Its trunks go round the SRAMs, which block Metal1 to Metal4, while the tree
+builder prices them as straight wires. On the spare base two of its leaves came 0.14 ns
+after the clk mean and the skew reached 0.253 ns (run 032). After global routing, each
+clk leaf buffer whose latest register arrives more than 0.1 ns after the mean, on the
+global routes priced with the extraction rules, is therefore sized up a step (buf_4,
+buf_8, buf_16) and its nets are routed again. On release 1.3's base this sizes those two
+leaves to buf_8, and the skew is 0.197 ns.
+
 Every clock net whose loads are all tree buffers, from the ports down to the leaf
 buffers, routes with twice the layers' spacing, so that neighbouring signals couple
 little into the trunks. A net that reaches a register, a clock gate or an SRAM clock pin

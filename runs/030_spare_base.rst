@@ -6,7 +6,8 @@ metal and via masks. The RTL stays at 3fe7929, so the bench and the equivalence 
 those of release 1.2 by construction. The spares are placed after global placement,
 ahead of the scan chains, and fixed after legalization (*sussex-dmc specification*,
 section Spare cells). The layout below is that of commit d62cba8 and later, rebuilt
-with 12 threads; the B ECO and the sums in eco/base.sha256 are of the same build.
+with 12 threads; the B ECO and the sums in eco/base.sha256 are of the same build. The base of
+the masks later moved to commit 5c254ba (run 032), whose sums eco/base.sha256 now holds.
 
 How the base got there
 ----------------------

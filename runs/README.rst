@@ -41,6 +41,8 @@ Run                   Stage reached                WNS (ns)                 TNS 
 029 metal trial       routing of 5 nets, A and B   +0.786/+0.787 (flow)     n/a       +0.051/+0.068  n/a                         0    1459964/1462978
 030 spare base        sign-off A and B, 29 and 28  +0.791                   0.0       +0.054/+0.034  0                           0    1470522
 031 metal revisions   A1 and B1 routed, 33 nets    +0.816/+0.816 (flow)     n/a       +0.061/+0.041  n/a                         0    1470522
+032 late leaves       sign-off extraction only     +0.841 (flow)            n/a       +0.063 (flow)  0                           0    n/a
+033 release 1.3       make signoff, 4 databases    +0.811                   0.0       +0.059/+0.039  0                           0    1470522
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
 
 From run 011 on, the area is the cell area of the routed layout; before it, the design
@@ -51,3 +53,5 @@ after 13 rounds of congestion repair; its earlier record of 1 track was the last
 that the router printed (run 026).
 Run 029's timing is the flow's routed report of the trial revisions A1 and B1, on either
 side of the slash, and its area that of the release 1.2 layouts, whose cells they keep.
+Run 033's hold is A's and B's on either side of the slash. Its A1 and B1 share A's and B's
+cells and have +0.002 ns more setup.
