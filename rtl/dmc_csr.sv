@@ -47,7 +47,8 @@ module dmc_csr
   input  logic [15:0]     ecc_corrected,
   input  logic [15:0]     ecc_uncorrected,
   input  logic [29:6]     ecc_address,
-  input  logic            ecc_address_valid
+  input  logic            ecc_address_valid,
+  input  logic            ecc_address_uncorrectable
 );
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -664,6 +665,7 @@ module dmc_csr
       end
       REG_ECC_ADDRESS: begin
         read_value[29:6] = ecc_address;
+        read_value[1] = ecc_address_uncorrectable;
         read_value[0] = ecc_address_valid;
       end
       default: begin

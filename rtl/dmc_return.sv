@@ -28,7 +28,8 @@ module dmc_return
   output logic [15:0]     ecc_corrected,
   output logic [15:0]     ecc_uncorrected,
   output logic [29:6]     ecc_address,
-  output logic            ecc_address_valid
+  output logic            ecc_address_valid,
+  output logic            ecc_address_uncorrectable
 );
 
   localparam int ISSUE_DEPTH = 16;
@@ -776,16 +777,22 @@ module dmc_return
       ecc_uncorrected <= '0;
       ecc_address <= '0;
       ecc_address_valid <= 1'b0;
+      ecc_address_uncorrectable <= 1'b0;
     end else if (ecc_clear) begin
       ecc_corrected <= '0;
       ecc_uncorrected <= '0;
       ecc_address <= '0;
       ecc_address_valid <= 1'b0;
+      ecc_address_uncorrectable <= 1'b0;
     end else if (correct_valid) begin
       ecc_corrected <= corrected_sum[16] ? 16'hFFFF : corrected_sum[15:0];
       ecc_uncorrected <= uncorrected_sum[16] ? 16'hFFFF : uncorrected_sum[15:0];
+      // Valid is set by every error, held or not, so that its flop keeps its logic.
       if (|{correct_corrected, correct_uncorrected}) begin
-        ecc_address <= correct_address;
+        if (!ecc_address_uncorrectable) begin
+          ecc_address <= correct_address;
+          ecc_address_uncorrectable <= |correct_uncorrected;
+        end
         ecc_address_valid <= 1'b1;
       end
     end

@@ -136,6 +136,7 @@ module sussex_dmc
   logic [15:0]     ecc_uncorrected;
   logic [29:6]     ecc_address;
   logic            ecc_address_valid;
+  logic            ecc_address_uncorrectable;
 
   dmc_csr u_csr (
     .clk_ctl           (clk_ctl),
@@ -178,7 +179,8 @@ module sussex_dmc
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrected   (ecc_uncorrected),
     .ecc_address       (ecc_address),
-    .ecc_address_valid (ecc_address_valid)
+    .ecc_address_valid (ecc_address_valid),
+    .ecc_address_uncorrectable (ecc_address_uncorrectable)
   );
 
   // The core runs only on loaded copies
@@ -533,7 +535,8 @@ module sussex_dmc
     .ecc_corrected     (ecc_corrected),
     .ecc_uncorrected   (ecc_uncorrected),
     .ecc_address       (ecc_address),
-    .ecc_address_valid (ecc_address_valid)
+    .ecc_address_valid (ecc_address_valid),
+    .ecc_address_uncorrectable (ecc_address_uncorrectable)
   );
 
 endmodule
