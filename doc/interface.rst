@@ -474,7 +474,10 @@ its four data cycles are contiguous. dfi_rddata_en is high for 2 cycles starting
 rd_lat cycles after a read CAS. dfi_wrdata_en is high for 2 cycles starting
 wr_lat cycles after a write CAS, and dfi_wrdata carries the burst's two rows in
 the same cycles. The PHY returns read data cycles in the order of the read
-commands, after a delay that the controller does not need to know.
+commands, after a delay that the controller does not need to know. At most 16
+read bursts wait for their data, so the full read rate of one line every 4
+cycles holds while the first data cycle comes at most 23 cycles after its read
+CAS on the pins. A longer delay only lowers the read rate.
 
 For example, with rd_lat = 3 a line whose read CAS commands are on the pins in
 cycles 10 and 12 has dfi_rddata_en high in cycles 13 to 16.

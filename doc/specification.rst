@@ -173,8 +173,16 @@ which one more handshake could break the cap.
 
 The scheduler issues a line as two read CAS, and each one is reported to the
 return path in command order. The PHY's read delay is not known to the core, so
-the return path pairs incoming data cycles with issued bursts in order (16
-bursts deep). The R sender streams one line at a time, critical lines first and
+the return path pairs incoming data cycles with issued bursts in order, in a
+queue of 16 bursts. A burst holds its entry from the cycle after its pick until
+its second data cycle is in the DFI input register. The first read CAS of a line
+is held while that queue, counting every burst already picked, has fewer than 2
+free entries, so the queue never overflows and the two CAS of a line are never
+split. The scheduler takes this room from a register loaded a cycle ahead, which
+leaves out entries freed in the cycle of the pick. At one line every 4 cycles the
+hold costs nothing while the first data cycle of a burst comes at most 23 cycles
+after its read CAS on the pins (rd_lat plus the PHY's delay). A longer delay
+lowers the read rate but never pairs data with the wrong burst. The R sender streams one line at a time, critical lines first and
 the others in turn by slot, and starts a line as soon as its first row is in the
 read buffer.
 

@@ -18,6 +18,7 @@ module dmc_return
   input  dmc_read_alloc_t alloc,
   input  logic            issue_valid,
   input  dmc_read_issue_t issue,
+  output logic [4:0]      issue_space,
   output logic [7:0]      s_axi_rid,
   output logic [127:0]    s_axi_rdata,
   output logic [1:0]      s_axi_rresp,
@@ -259,6 +260,7 @@ module dmc_return
   logic [$clog2(ISSUE_DEPTH)-1:0] issue_write_pointer;
   logic [$clog2(ISSUE_DEPTH)-1:0] issue_read_pointer;
   logic [$clog2(ISSUE_DEPTH):0]   issue_count;
+  logic [$clog2(ISSUE_DEPTH):0]   issue_count_next;
   logic                           issue_pop;
   dmc_read_issue_t                issue_head;
   logic                           data_phase;
@@ -308,6 +310,10 @@ module dmc_return
   assign data_valid = &rddata_valid_held;
   assign issue_head = issue_entry[issue_read_pointer];
   assign issue_pop = data_valid && data_phase;
+  assign issue_count_next = issue_count + {4'd0, issue_valid} - {4'd0, issue_pop};
+
+  // Free entries after this cycle, for the scheduler's hold on read CAS
+  assign issue_space = 5'(ISSUE_DEPTH) - issue_count_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -322,7 +328,7 @@ module dmc_return
       if (issue_pop) begin
         issue_read_pointer <= issue_read_pointer + 1'b1;
       end
-      issue_count <= issue_count + {4'd0, issue_valid} - {4'd0, issue_pop};
+      issue_count <= issue_count_next;
       if (data_valid) begin
         data_phase <= !data_phase;
       end

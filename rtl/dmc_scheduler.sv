@@ -41,6 +41,9 @@ module dmc_scheduler
   input  logic [1:0]                rank_closed_ready,
   input  logic [1:0]                refresh_pending_next,
   input  logic [1:0]                refresh_forced_next,
+
+  // Free entries of the return path's issued-burst queue after this cycle
+  input  logic [4:0]                issue_space,
   output logic [15:0]               activate_pick,
   output logic [15:0]               precharge_pick,
   output logic [15:0]               read_pick,
@@ -113,6 +116,12 @@ module dmc_scheduler
   logic [SLOT_BITS-1:0]       second_slot;
 
   assign line_pending = (phase != 2'd0);
+
+  // Room for both bursts of a line in the return path's issued-burst queue
+  // That queue pairs data cycles with bursts in order and would overwrite a burst still
+  // waiting for its data, so a first read CAS waits without room. The flag is taken a cycle
+  // ahead from the queue's free entries after this cycle, less a second read CAS picked in it.
+  logic read_room;
 
   // Occupancy summaries
   logic [7:0] read_nonempty;
@@ -319,7 +328,7 @@ module dmc_scheduler
 
       rank_free = !refresh_request[candidate_rank[c]];
       locked = (phase != 2'd0) && (second_rank == candidate_rank[c]) && (second_bank == candidate_bank_index[c][2:0]);
-      cas_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_cas_ok[c] && turnaround_free[c] && rank_free && (phase == 2'd0) && ((c < 8) ? read_ready[candidate_bank_index[c]] : write_ready[candidate_bank_index[c]]);
+      cas_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_cas_ok[c] && turnaround_free[c] && rank_free && (phase == 2'd0) && ((c < 8) ? (read_room && read_ready[candidate_bank_index[c]]) : write_ready[candidate_bank_index[c]]);
       precharge_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_non_cas_ok[c] && !locked && precharge_ready[candidate_bank_index[c]];
       activate_allowed[c] = (candidate_class[c] != CLASS_NONE) && candidate_non_cas_ok[c] && rank_free && activate_ready[candidate_bank_index[c]];
       secondary[c] = {passed_over[c], (candidate_rank[c] == last_rank), (3'(c % 8) >= rotate)};
@@ -640,7 +649,9 @@ module dmc_scheduler
       critical_issued <= 1'b0;
       sw_command_done <= 1'b0;
       sw_wait_low <= 1'b0;
+      read_room <= 1'b0;
     end else begin
+      read_room <= (issue_space >= (((phase == 2'd2) && !second_write) ? 5'd3 : 5'd2));
       phase <= (phase == 2'd0) ? (first_cas ? 2'd1 : 2'd0) : phase + 2'd1;
 
       if (first_cas) begin

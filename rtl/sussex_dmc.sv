@@ -401,6 +401,7 @@ module sussex_dmc
   dmc_command_t     command;
   logic             issue_valid;
   dmc_read_issue_t  issue;
+  logic [4:0]       issue_space;
   logic             write_issue_valid;
   dmc_write_issue_t write_issue;
 
@@ -432,6 +433,7 @@ module sussex_dmc
     .rank_closed_ready   (rank_closed_ready),
     .refresh_pending_next (refresh_pending_next),
     .refresh_forced_next (refresh_forced_next),
+    .issue_space         (issue_space),
     .activate_pick       (activate_pick),
     .precharge_pick      (precharge_pick),
     .read_pick           (read_pick),
@@ -525,6 +527,7 @@ module sussex_dmc
     .alloc             (alloc),
     .issue_valid       (issue_valid),
     .issue             (issue),
+    .issue_space       (issue_space),
     .s_axi_rid         (s_axi_rid),
     .s_axi_rdata       (s_axi_rdata),
     .s_axi_rresp       (s_axi_rresp),
