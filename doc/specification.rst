@@ -332,6 +332,8 @@ the core is enabled, so a newly loaded t_refi takes effect at once. Rank 1 falls
 due half an interval after the enable and rank 0 a whole interval after it. A
 refresh that falls due goes ahead of the reads and writes of its rank, but is
 postponed while a critical read is accepted and not yet issued or a batch runs.
+A read that is only offered at the AR port, with ARREADY low, is not accepted and
+postpones nothing.
 At most 8 may be owed per rank, and a rank that owes 8 is refreshed before
 anything else but the second CAS of a line. Before a REFRESH every bank of the
 rank is precharged, and the rank then takes no command for t_rfc cycles. Every

@@ -186,8 +186,8 @@ module dmc_axi_slave
 
   // Critical reads accepted and not yet issued, at most 2. ARREADY is a register and cannot
   // look at ARQOS, so it drops for every AR while one more critical read could pass the cap.
-  // The scheduler sees a critical read from the cycle after it is first offered, so a refresh
-  // or batch that has not started yet waits for it.
+  // The scheduler sees a critical read from the cycle after its handshake, so a refresh or
+  // batch that has not started yet waits for it.
   logic [1:0] critical_count;
   logic [1:0] critical_count_next;
   logic       critical_room;
@@ -203,8 +203,8 @@ module dmc_axi_slave
 
   // The scheduler's flag is registered from the port, so the line check of the AR input
   // register stays off the pick path. It is high while the count or the AR input register
-  // holds a critical read.
-  assign critical_at_port = s_axi_arvalid && !decode(s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst, s_axi_arqos).error && (s_axi_arqos >= qos_threshold);
+  // holds a critical read. A read that is only offered is not accepted, so ARREADY joins in.
+  assign critical_at_port = s_axi_arvalid && s_axi_arready && !decode(s_axi_arid, s_axi_araddr, s_axi_arlen, s_axi_arsize, s_axi_arburst, s_axi_arqos).error && (s_axi_arqos >= qos_threshold);
   assign critical_pending_next = (critical_count_next != '0) || critical_at_port;
 
   always_ff @(posedge clk or negedge rst_n) begin
