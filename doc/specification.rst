@@ -238,8 +238,8 @@ class, and the pick takes the highest class among the heads whose next command
      - always
    * - 6
      - critical reads
-     - outside a batch, and during a batch once a critical read has waited 20
-       cycles
+     - outside a batch, and during a batch the one at the head of a bank
+       queue while a critical read of that bank is late (waited 20 cycles)
    * - 5
      - writes that hold only normal reads
      - always
@@ -309,18 +309,21 @@ Writes are drained in batches of 8 lines. A batch starts in each of these cases:
 
 A batch ends after its 8th write line or when no write of its kind is left.
 Every write line issued during the batch counts toward the 8, including writes
-that hold a read. A batch does not start while a critical read is accepted and
-not yet issued. Between two batches every waiting critical read is served, and
-so is the oldest read of each bank that has a read in the parking buffer, before
-the next batch starts. The second rule keeps the AR port moving during a long
-drain.
+that hold a read. A batch may start while critical reads wait. When a batch
+ends, the critical reads that are accepted and not yet issued at that point are
+issued before the next batch starts, and so is the oldest read of each bank that
+has a read in the parking buffer. The first rule keeps a critical read behind at
+most one batch, and the second keeps the AR port moving during a long drain.
+Reads that arrive after the end of a batch do not hold the next one back, so
+the batches of the 48-line and full-bank triggers go on under a steady stream
+of critical reads.
 
 The rows that the next batch needs are opened outside the batch, in command
 cycles that the reads leave free (class 1), so a batch mostly finds its rows
 open. During a batch, row hits go first and the batch stays in the rank of the
 last CAS while it has row hits there, so its write CAS commands mostly go out
 every 2 cycles. A batch line whose row is closed gets its PRE and ACT inside
-the batch, which lengthens it, and the 20-cycle rule of the section on the
+the batch, which lengthens it, and the late rule of the section on the
 critical read bound covers that case too. The reads' closed banks are opened
 meanwhile (class 2).
 
@@ -591,28 +594,28 @@ scheduler picks it, and the command is on dfi_*_p0 4 cycles after the pick
 (scheduler register, two pipeline stages, output register).
 
 Waiting for a whole batch does not fit. A batch of 8 lines is 16 write CAS
-commands 2 cycles apart, so its last CAS comes 30 cycles after its first. A read
-CAS in the same rank may follow t_wtr (6 cycles) later, at 36, and the one other
-critical read that the cap allows ahead takes 36 and 38, so the read's first CAS
-could go at 40 after the batch's first write CAS. A batch decided in the cycle
-of the handshake, before the read is seen, puts its first write CAS on the pins
-up to 4 cycles after the handshake, which gives up to 44 cycles.
+commands 2 cycles apart, so its last CAS comes 30 cycles after its first, and a
+read CAS in the same rank may follow t_wtr (6 cycles) later. A batch may start
+while the read waits, so a read that waited for the whole batch would reach the
+pins more than 40 cycles after its handshake.
 
-Three rules therefore bound the wait:
+These rules therefore bound the wait:
 
-* No batch starts while a critical read is accepted and not yet issued.
+* At most 2 critical reads are accepted and not yet issued.
 * Outside a batch, critical reads go before everything but writes that hold a
   critical read, and a critical read at a queue head with its row open stops
   every lower-class write CAS so that its write-to-read turnaround can end.
-* Once a critical read has waited 20 cycles during a batch, the critical reads
-  at queue heads take class 6 again, and so stop the batch's write CAS in the
-  same way. The batch goes on when no critical read waits, and still takes 8
-  lines in all.
+* Each critical read counts its wait from the AR input register, whatever the
+  scheduler does. Once it has waited 20 cycles it is late, and until its first
+  CAS the critical read at the head of its bank's queue takes class 6 during a
+  batch, and so stops the batch's write CAS in the same way. The batch goes on
+  once no critical read is late, and still takes 8 lines in all. A read that
+  is not late waits, so each critical read pauses a batch at most once.
 
-The worst case is two critical reads A and B with handshakes one cycle apart,
-and a batch decided in the cycle that ends with A's handshake, just before A is
-counted. Cycle n below is the cycle that follows the n-th clock edge after A's
-handshake, and commands are given in the cycle of their pick.
+The worst case is a critical read A and the other critical read B that the cap
+allows, with B's handshake up to 7 cycles after A's. Cycle n below is the cycle
+that follows the n-th clock edge after A's handshake, and commands are given in
+the cycle of their pick.
 
 .. list-table::
    :header-rows: 1
@@ -621,27 +624,31 @@ handshake, and commands are given in the cycle of their pick.
    * - cycle
      - event
    * - 0
-     - A in the AR input register and counted from now on, and the batch's
-       first write CAS. B's handshake completes at the end of the cycle.
+     - A in the AR input register, counted, and waiting from now on. Write CAS
+       of a batch may go from any cycle before or after.
    * - 19
-     - latest first CAS of a batch line, since A has waited 20 cycles at 20
+     - latest first CAS of a batch line, since A is late at 20
    * - 21
      - its second CAS
    * - 27
-     - A's first CAS, t_wtr after the last write CAS. A's second CAS at 29.
+     - first read CAS, t_wtr after the last write CAS. B, late by then, may take
+       it ahead of A by the order within the class, with its second CAS at 29.
    * - 31
-     - B's first CAS, 2 cycles after A's second
+     - A's first CAS
    * - 35
-     - B's first CAS on the DFI pins, sampled at the edge that ends the cycle
+     - A's first CAS on the DFI pins, sampled at the edge that ends the cycle
 
-B's command is sampled 35 clock edges after B's handshake, and A's 32 after A's,
-which leaves 5 cycles to spare. A read to the other rank follows a write after
-t_rank (3 cycles) instead of t_wtr, which is shorter. A third critical AR waits
-at the AR port, and its wait starts only with its handshake. Writes that hold
-only normal reads rank below critical reads, so they never add to the bound. A
-critical read that matches queued writes to its own line waits for them too.
-They go at once, as the highest class, and each can add 4 cycles when they do
-not fit before the batch stops.
+A's command is sampled 36 clock edges after A's handshake, which leaves 4 cycles
+to spare. When B is older than A, it is late by cycle 19, the batch stops a
+cycle earlier and A's first CAS goes at 30 at the latest. A read to the other
+rank follows a write after t_rank (3 cycles) instead of t_wtr, which is
+shorter. A third critical AR waits at the AR port, and its wait starts only with
+its handshake. Writes that hold only normal reads rank below critical reads, so
+they never add to the bound. A critical read that matches queued writes to its
+own line waits for them too. They go at once, as the highest class, and each can
+add 4 cycles when they do not fit before the batch stops. The hold of a read
+CAS on the return path's burst queue (section Read path) never acts while the
+PHY's delay lets the full read rate through.
 
 A due refresh is postponed while a critical read is counted, but a refresh whose
 first command (PRECHARGE ALL, or REFRESH when the rank is already closed) was

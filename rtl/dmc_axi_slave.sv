@@ -62,11 +62,14 @@ module dmc_axi_slave
   output logic                     dispatch_critical,
   input  logic [7:0][2:0]          read_count,
   input  logic                     critical_issued,
+  input  logic [SLOT_BITS-1:0]     issue_slot,
+  input  logic                     batch_end,
 
   // Parking state for the scheduler
   output logic [7:0]               parked_banks,
-  output logic                     critical_pending,
   output logic                     critical_pending_next,
+  output logic [7:0]               critical_late_banks,
+  output logic                     critical_before_batch,
   output logic                     read_arriving,
 
   // Completed writes to the bank write queues
@@ -186,8 +189,10 @@ module dmc_axi_slave
 
   // Critical reads accepted and not yet issued, at most 2. ARREADY is a register and cannot
   // look at ARQOS, so it drops for every AR while one more critical read could pass the cap.
-  // The scheduler sees a critical read from the cycle after its handshake, so a refresh or
-  // batch that has not started yet waits for it.
+  // The scheduler sees a critical read from the cycle after its handshake, so a refresh that
+  // has not started yet waits for it. A read's class is fixed in the AR input register and
+  // kept in the skid FIFO, so that a new QOS.threshold cannot change it between the count
+  // and the allocation.
   logic [1:0] critical_count;
   logic [1:0] critical_count_next;
   logic       critical_room;
@@ -196,8 +201,10 @@ module dmc_axi_slave
   logic       read_slot_room;
   logic       critical_accepted;
   logic       critical_at_port;
+  logic       ar_in_critical;
 
-  assign critical_accepted = ar_in_valid && !ar_in.error && (ar_in.qos >= qos_threshold);
+  assign ar_in_critical = (ar_in.qos >= qos_threshold);
+  assign critical_accepted = ar_in_valid && !ar_in.error && ar_in_critical;
   assign critical_count_next = critical_count + (critical_accepted ? 2'd1 : 2'd0) - (critical_issued ? 2'd1 : 2'd0);
   assign critical_room = ({1'b0, critical_count_next} + {2'b0, s_axi_arready}) <= 3'd1;
 
@@ -210,10 +217,8 @@ module dmc_axi_slave
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       critical_count <= '0;
-      critical_pending <= 1'b0;
     end else begin
       critical_count <= critical_count_next;
-      critical_pending <= critical_pending_next;
     end
   end
 
@@ -233,6 +238,7 @@ module dmc_axi_slave
   logic       w_pop;
 
   address_t [SKID_DEPTH-1:0] ar_fifo;
+  logic [SKID_DEPTH-1:0]     ar_fifo_critical;
   logic [1:0] ar_head;
   logic [1:0] ar_tail;
   logic [1:0] ar_count;
@@ -255,6 +261,7 @@ module dmc_axi_slave
     address_t aw_entry;
     logic [144:0] w_entry;
     address_t ar_entry;
+    logic ar_entry_critical;
 
     dmc_clock_gate u_aw_gate (
       .clk       (clk),
@@ -296,14 +303,17 @@ module dmc_axi_slave
     always_ff @(posedge ar_clk or negedge rst_n) begin
       if (!rst_n) begin
         ar_entry <= '0;
+        ar_entry_critical <= 1'b0;
       end else begin
         ar_entry <= ar_in;
+        ar_entry_critical <= ar_in_critical;
       end
     end
 
     assign aw_fifo[i] = aw_entry;
     assign w_fifo[i] = w_entry;
     assign ar_fifo[i] = ar_entry;
+    assign ar_fifo_critical[i] = ar_entry_critical;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -805,7 +815,7 @@ module dmc_axi_slave
   logic [PARK_DEPTH-1:0] park_push;
 
   assign ar_head_entry = (ar_head == 2'd2) ? ar_fifo[2] : ((ar_head == 2'd1) ? ar_fifo[1] : ar_fifo[0]);
-  assign ar_critical = (ar_head_entry.qos >= qos_threshold);
+  assign ar_critical = (ar_head == 2'd2) ? ar_fifo_critical[2] : ((ar_head == 2'd1) ? ar_fifo_critical[1] : ar_fifo_critical[0]);
   assign park_free_any = (park_valid != '1);
   assign ar_pop = (ar_count != '0) && slot_available && (ar_head_entry.error || park_free_any);
   assign alloc_valid = ar_pop;
@@ -977,5 +987,100 @@ module dmc_axi_slave
   end
 
   assign read_arriving = ar_in_valid || (ar_count != '0) || dispatch_valid;
+
+  // Wait of each critical read in flight
+  // An entry is made when a critical read is accepted and takes the read's slot at its
+  // allocation, which is in AR order, so that the read's first CAS removes exactly that entry
+  // whatever order the banks issue in. A bank is late once a read of it has waited
+  // LATE_CYCLES, and the flag is registered from the next state so that it rises in the
+  // cycle in which the wait reaches LATE_CYCLES and falls in the cycle after the issue report.
+  localparam logic [4:0] LATE_CYCLES = 5'd20;
+
+  logic [1:0]                track_valid;
+  logic [1:0]                track_bound;
+  logic [1:0][SLOT_BITS-1:0] track_slot;
+  logic [1:0][2:0]           track_bank;
+  logic [1:0][4:0]           track_wait;
+  logic [1:0]                track_before_batch;
+  logic                      track_first_older;
+  logic [1:0]                track_issued;
+  logic                      track_bind_any;
+  logic [1:0]                track_bind;
+  logic [1:0]                track_make;
+  logic [1:0]                track_valid_next;
+  logic [1:0][2:0]           track_bank_next;
+  logic [1:0][4:0]           track_wait_next;
+  logic [1:0]                track_before_batch_next;
+  logic [7:0]                late_banks_next;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      track_issued[e] = critical_issued && track_valid[e] && track_bound[e] && (track_slot[e] == issue_slot);
+    end
+
+    // Slot to the older entry still without one
+    track_bind_any = ar_pop && ar_critical && !ar_head_entry.error;
+    track_bind[0] = track_bind_any && track_valid[0] && !track_bound[0] && (track_first_older || !track_valid[1] || track_bound[1]);
+    track_bind[1] = track_bind_any && !track_bind[0] && track_valid[1] && !track_bound[1];
+
+    // New read into a free entry, or one whose read issues now
+    track_make[0] = critical_accepted && (!track_valid[0] || track_issued[0]);
+    track_make[1] = critical_accepted && !track_make[0];
+
+    late_banks_next = '0;
+    for (int e = 0; e < 2; e++) begin
+      track_valid_next[e] = track_make[e] || (track_valid[e] && !track_issued[e]);
+      track_bank_next[e] = track_make[e] ? ar_in.bank : track_bank[e];
+      if (track_make[e]) begin
+        track_wait_next[e] = 5'd1;
+      end else if (track_wait[e] != LATE_CYCLES) begin
+        track_wait_next[e] = track_wait[e] + 5'd1;
+      end else begin
+        track_wait_next[e] = track_wait[e];
+      end
+      track_before_batch_next[e] = track_valid_next[e] && (batch_end || (track_before_batch[e] && !track_make[e]));
+      if (track_valid_next[e] && (track_wait_next[e] == LATE_CYCLES)) begin
+        late_banks_next[track_bank_next[e]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_valid <= '0;
+      track_bound <= '0;
+      track_slot <= '0;
+      track_bank <= '0;
+      track_wait <= '0;
+      track_before_batch <= '0;
+      track_first_older <= 1'b0;
+      critical_late_banks <= '0;
+      critical_before_batch <= 1'b0;
+    end else begin
+      track_valid <= track_valid_next;
+      track_bank <= track_bank_next;
+      track_wait <= track_wait_next;
+      track_before_batch <= track_before_batch_next;
+      critical_late_banks <= late_banks_next;
+      critical_before_batch <= (track_before_batch_next != '0);
+      for (int e = 0; e < 2; e++) begin
+        if (track_make[e]) begin
+          track_bound[e] <= 1'b0;
+        end else if (track_bind[e]) begin
+          track_bound[e] <= 1'b1;
+          track_slot[e] <= slot_next;
+        end
+      end
+      if (track_make[0]) begin
+        track_first_older <= 1'b0;
+      end else if (track_make[1]) begin
+        track_first_older <= 1'b1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) !track_make[1] || !track_valid[1] || track_issued[1]);
+  assert property (@(posedge clk) !track_bind_any || (track_bind != '0));
+  assert property (@(posedge clk) !critical_issued || (track_issued != '0));
 
 endmodule

@@ -23,8 +23,9 @@ module dmc_scheduler
 
   // AXI slave state
   input  logic [7:0]                parked_banks,
-  input  logic                      critical_pending,
   input  logic                      critical_pending_next,
+  input  logic [7:0]                critical_late_banks,
+  input  logic                      critical_before_batch,
   input  logic                      read_arriving,
   input  logic                      write_full_waiting,
   input  logic [2:0]                write_full_bank,
@@ -72,7 +73,8 @@ module dmc_scheduler
   output dmc_read_issue_t           issue,
   output logic                      write_issue_valid,
   output dmc_write_issue_t          write_issue,
-  output logic                      critical_issued
+  output logic                      critical_issued,
+  output logic                      batch_end
 );
 
   // Head classes, highest first
@@ -90,7 +92,6 @@ module dmc_scheduler
   localparam logic [6:0] DRAIN_STOP = 7'd16;
   localparam logic [3:0] BATCH_LINES = 4'd8;
   localparam logic [4:0] IDLE_CYCLES = 5'd16;
-  localparam logic [4:0] LATE_CYCLES = 5'd20;
 
   // Policy state
   logic       batch_active;
@@ -139,25 +140,13 @@ module dmc_scheduler
   logic batch_start;
   logic batch_done;
 
+  // A batch may start while critical reads wait, since each one stops a batch once it is
+  // late. The next batch waits only for the critical reads that waited at the end of the
+  // last one and for one read of each bank that had a parked read, so a steady stream of
+  // critical reads cannot hold the drain off.
   assign batch_wanted = draining || write_full_waiting || idle_request;
-  assign batch_blocked = critical_pending || ((serve_one & read_nonempty) != '0);
+  assign batch_blocked = critical_before_batch || ((serve_one & read_nonempty) != '0);
   assign batch_start = core_enable && !batch_active && batch_wanted && !batch_blocked && (write_total != '0);
-
-  // Once critical reads have waited LATE_CYCLES during a batch, those at a queue head take
-  // their own class again and so stop the batch's write CAS. The command pipeline to the pins and the AR path add some 10
-  // cycles to its wait, so waiting for the whole batch could pass the 40-cycle bound.
-  logic [4:0] critical_wait;
-  logic [4:0] critical_wait_next;
-  logic       critical_late;
-
-  always_comb begin
-    critical_wait_next = critical_wait;
-    if (!critical_pending || !batch_active) begin
-      critical_wait_next = '0;
-    end else if (!critical_late) begin
-      critical_wait_next = critical_wait + 5'd1;
-    end
-  end
 
   // A due refresh yields to a waiting critical read and to the batch in progress, until 8
   // are postponed. The decision is registered from the next values of its terms, so the
@@ -259,7 +248,8 @@ module dmc_scheduler
             candidate_cas_ok[b] = 1'b1;
             candidate_non_cas_ok[b] = 1'b1;
           end
-        end else if (read_head[b].critical && critical_late) begin
+        end else if (read_head[b].critical && critical_late_banks[b]) begin
+          // Late read of this bank, pausing the batch
           candidate_class[b] = CLASS_CRITICAL;
           candidate_cas_ok[b] = 1'b1;
           candidate_non_cas_ok[b] = 1'b1;
@@ -716,6 +706,7 @@ module dmc_scheduler
 
   assign batch_done = batch_active && ((batch_lines == BATCH_LINES) || (batch_bank_only ? (write_count[batch_bank] == '0) : (write_total == '0)));
   assign batch_active_next = batch_start || (batch_active && !batch_done);
+  assign batch_end = batch_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -730,16 +721,10 @@ module dmc_scheduler
       rotate <= '0;
       last_rank <= 1'b0;
       write_total <= '0;
-      critical_wait <= '0;
-      critical_late <= 1'b0;
       refresh_wanted <= '0;
     end else begin
       write_total <= write_total_next;
       refresh_wanted <= refresh_wanted_next;
-
-      // The late flag is a register of its own, so the count compare stays off the pick
-      critical_wait <= critical_wait_next;
-      critical_late <= (critical_wait_next == LATE_CYCLES);
 
       if (write_total >= DRAIN_START) begin
         draining <= 1'b1;

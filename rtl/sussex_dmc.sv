@@ -199,8 +199,11 @@ module sussex_dmc
   logic            dispatch_critical;
   logic            critical_issued;
   logic [7:0]      parked_banks;
-  logic            critical_pending;
   logic            critical_pending_next;
+  logic [7:0]      critical_late_banks;
+  logic            critical_before_batch;
+  logic            batch_end;
+  dmc_read_issue_t issue;
   logic            read_arriving;
   logic            write_push_valid;
   logic [2:0]      write_push_bank;
@@ -259,9 +262,12 @@ module sussex_dmc
     .dispatch_critical    (dispatch_critical),
     .read_count           (read_count),
     .critical_issued      (critical_issued),
+    .issue_slot           (issue.slot),
+    .batch_end            (batch_end),
     .parked_banks         (parked_banks),
-    .critical_pending     (critical_pending),
     .critical_pending_next (critical_pending_next),
+    .critical_late_banks  (critical_late_banks),
+    .critical_before_batch (critical_before_batch),
     .read_arriving        (read_arriving),
     .write_push_valid     (write_push_valid),
     .write_push_bank      (write_push_bank),
@@ -400,7 +406,6 @@ module sussex_dmc
   logic             command_valid;
   dmc_command_t     command;
   logic             issue_valid;
-  dmc_read_issue_t  issue;
   logic [4:0]       issue_space;
   logic             write_issue_valid;
   dmc_write_issue_t write_issue;
@@ -417,8 +422,9 @@ module sussex_dmc
     .read_pop            (read_pop),
     .write_pop           (write_pop),
     .parked_banks        (parked_banks),
-    .critical_pending    (critical_pending),
     .critical_pending_next (critical_pending_next),
+    .critical_late_banks (critical_late_banks),
+    .critical_before_batch (critical_before_batch),
     .read_arriving       (read_arriving),
     .write_full_waiting  (write_full_waiting),
     .write_full_bank     (write_full_bank),
@@ -456,7 +462,8 @@ module sussex_dmc
     .issue               (issue),
     .write_issue_valid   (write_issue_valid),
     .write_issue         (write_issue),
-    .critical_issued     (critical_issued)
+    .critical_issued     (critical_issued),
+    .batch_end           (batch_end)
   );
 
   // DFI command outputs
