@@ -239,7 +239,8 @@ class, and the pick takes the highest class among the heads whose next command
    * - 6
      - critical reads
      - outside a batch, and during a batch the one at the head of a bank
-       queue while a critical read of that bank is late (waited 20 cycles)
+       queue while a critical read of that bank is late (has waited 20
+       cycles)
    * - 5
      - writes that hold only normal reads
      - always
@@ -262,7 +263,9 @@ not ready does not block a ready one of a lower class, with one exception for
 bus turnarounds. A row-hit head of class 5 or higher stops the CAS commands of
 lower classes that go the other way (reads against writes) or to the other rank.
 Otherwise a stream of lower-class CAS commands could keep its turnaround or rank
-switch from ever ending. When the read and write heads of one bank want
+switch from ever ending. A row-hit critical read of class 6 at the head of a
+bank queue while a critical read of that bank is late stops every write CAS,
+those of class 7 included, and no write head stops its CAS. When the read and write heads of one bank want
 different rows, only the higher class may open or close the row. The second CAS
 of a line takes the cycle 2 after the first ahead of everything, and no other
 CAS goes in between. From the cycle after the first CAS to the cycle after the
@@ -608,9 +611,11 @@ These rules therefore bound the wait:
 * Each critical read counts its wait from the AR input register, whatever the
   scheduler does. Once it has waited 20 cycles it is late, and until its first
   CAS the critical read at the head of its bank's queue takes class 6 during a
-  batch, and so stops the batch's write CAS in the same way. The batch goes on
-  once no critical read is late, and still takes 8 lines in all. A read that
-  is not late waits, so each critical read pauses a batch at most once.
+  batch too. With its row open it then stops every write CAS, those of the
+  batch and those of writes that hold another critical read (class 7) alike.
+  The batch goes on once no critical read is late, and still takes 8 lines in
+  all. A read that is not late waits, so each critical read pauses a batch at
+  most once.
 
 The worst case is a critical read A and the other critical read B that the cap
 allows, with B's handshake up to 7 cycles after A's. Cycle n below is the cycle
@@ -625,9 +630,10 @@ the cycle of their pick.
      - event
    * - 0
      - A in the AR input register, counted, and waiting from now on. Write CAS
-       of a batch may go from any cycle before or after.
+       of a batch or of writes that hold B may go from any cycle before or
+       after.
    * - 19
-     - latest first CAS of a batch line, since A is late at 20
+     - latest first CAS of a write line, since A is late at 20
    * - 21
      - its second CAS
    * - 27
@@ -639,16 +645,21 @@ the cycle of their pick.
      - A's first CAS on the DFI pins, sampled at the edge that ends the cycle
 
 A's command is sampled 36 clock edges after A's handshake, which leaves 4 cycles
-to spare. When B is older than A, it is late by cycle 19, the batch stops a
-cycle earlier and A's first CAS goes at 30 at the latest. A read to the other
-rank follows a write after t_rank (3 cycles) instead of t_wtr, which is
-shorter. A third critical AR waits at the AR port, and its wait starts only with
-its handshake. Writes that hold only normal reads rank below critical reads, so
-they never add to the bound. A critical read that matches queued writes to its
-own line waits for them too. They go at once, as the highest class, and each can
-add 4 cycles when they do not fit before the batch stops. The hold of a read
-CAS on the return path's burst queue (section Read path) never acts while the
-PHY's delay lets the full read rate through.
+to spare. When B is older than A, it is late by cycle 19, the writes stop a
+cycle earlier and A's first CAS goes at 30 at the latest. B may instead be held
+by writes to its own line. These go ahead of A until A is late and then stop as
+above, so they add nothing to A's bound however many there are. While they wait,
+B is not at a queue head and takes no CAS before A, and a PRE or ACT of theirs
+can take at most one of the cycles from 27 on. A read to the other rank follows
+a write after t_rank (3 cycles) instead of t_wtr, which is shorter. A third
+critical AR waits at the AR port, and its wait starts only with its handshake.
+Writes that hold only normal reads rank below critical reads, so they never add
+to the bound. A critical read that matches queued writes to its own line waits
+for them too. They go at once, as the highest class, 4 cycles a line, and the
+other critical read can break into them once when it becomes late, which adds
+its two CAS and both turnarounds, about 10 cycles. The hold of a read CAS on the
+return path's burst queue (section Read path) never acts while the PHY's delay
+lets the full read rate through.
 
 A due refresh is postponed while a critical read is counted, but a refresh whose
 first command (PRECHARGE ALL, or REFRESH when the rank is already closed) was

@@ -42,9 +42,6 @@ module dmc_scheduler
   input  logic [1:0]                rank_closed_ready,
   input  logic [1:0]                refresh_pending_next,
   input  logic [1:0]                refresh_forced_next,
-
-  // Free entries of the return path's issued-burst queue after this cycle
-  input  logic [4:0]                issue_space,
   output logic [15:0]               activate_pick,
   output logic [15:0]               precharge_pick,
   output logic [15:0]               read_pick,
@@ -56,6 +53,9 @@ module dmc_scheduler
   output logic [15:0]               activate_possible,
   output logic [15:0]               precharge_possible,
   output logic [1:0]                rank_command_possible,
+
+  // Free entries of the return path's issued-burst queue after this cycle
+  input  logic [4:0]                issue_space,
 
   // Software command
   input  logic                      sw_command_valid,
@@ -205,6 +205,7 @@ module dmc_scheduler
   logic [15:0]          activate_allowed;
   logic [15:0][2:0]     secondary;
   logic [15:0]          turnaround_free;
+  logic [7:0]           late_head;
   logic [15:0]          head_hit;
   logic [15:0]          candidate_open;
   logic [15:0]          candidate_rank;
@@ -301,11 +302,21 @@ module dmc_scheduler
     // the same to the heads of its own and lower classes that were not. The queue's own hit
     // flag and, for the second rule, the classes are a cycle old, which is good enough here
     // and keeps the class compare off the pick.
+    // A late critical read stops every write CAS, and no write stops its own, also where the
+    // write holds another critical read and ranks above it. Otherwise all writes to that
+    // other read's line would go first, and they have no limit.
+    for (int b = 0; b < 8; b++) begin
+      late_head[b] = read_head[b].valid && read_head[b].critical && critical_late_banks[b];
+    end
+
     for (int c = 0; c < 16; c++) begin
       turnaround_free[c] = 1'b1;
       for (int d = 0; d < 16; d++) begin
         logic stops;
-        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c]));
+        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && (c >= 8) && late_head[d % 8]);
+        if ((d >= 8) && (c < 8) && late_head[c % 8]) begin
+          stops = 1'b0;
+        end
         if (head_hit[d] && stops && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
           turnaround_free[c] = 1'b0;
         end
