@@ -2,11 +2,81 @@
 sussex-dmc verification notes
 ===============================
 
-The RTL of sussex-dmc is simulated with one testbench, tb_sussex_dmc, in eleven
+The RTL of sussex-dmc is simulated with one testbench, tb_sussex_dmc, in thirteen
 runs that design.json selects with ``+test`` and ``+seed``. A scoreboard checks
 every AXI4 response against the reference model (tb/dmc_model.sv), and the
 DDR2 model behind the DFI checks every command against the programmed timing.
-All eleven runs take about 10 seconds together in Verilator.
+The twelve runs before ``+test=directed`` take about 16 seconds together in
+Verilator, and the directed run about 1.5 seconds.
+
+Directed scenarios
+==================
+
+``+test=directed +seed=12`` runs five scenarios in turn, each after a new load of
+the timing registers. Each one also runs alone under its own name (for example
+``+test=long_return``), after a bring-up at the reset values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - scenario
+     - input
+     - check
+   * - ``long_return``
+     - line reads to an open row in every bank of rank 0, banks in turn, up to
+       16 outstanding, 192 at rd_lat 3 with a PHY read delay of 30 cycles and
+       192 at rd_lat 15 with a delay of 13
+     - every R beat carries its own line's data, and every read gets its beats
+   * - ``critical_drain``
+     - QOS.threshold 0, so every read is critical. Line reads to the open rows
+       of the 8 banks of rank 0 and line writes to other lines of those rows in
+       banks 0 to 6, offered at 7 and 3 lines in 40 cycles with up to 8 ARs and
+       8 AWs outstanding, for 15,000 cycles
+     - every write has its B within 3,200 cycles of its AW handshake, at least
+       240 lines reach the DRAM, and at least 20 critical reads are measured,
+       each within the bound of 40 cycles
+   * - ``critical_idle_bank``
+     - row 600 of bank 2 and row 601 of bank 5 open in rank 0, normal reads to
+       rank 1 outside banks 2 and 5, seven line writes to one line X of bank 2
+       taken and answered, a critical read B of X and, 3 cycles after its
+       handshake, a critical read A of line 9 of bank 5 (0x012C_9340)
+     - A's first read CAS on the DFI no more than 40 cycles after its AR
+       handshake
+   * - ``critical_first``
+     - QOS.threshold 8, an error read of 256 beats (ID 1), then a normal line
+       read (ID 2) and two cycles later a critical one (ID 3), both to open rows
+     - the critical line's first R beat goes before the normal line's. Both
+       lines must have had their read CAS 40 cycles before the long read ends
+   * - ``critical_at_port``
+     - t_refi 100, RREADY low, 64 normal line reads issued, a critical line read
+       held at the AR port by the full read slots, ten line writes answered
+     - within the next 3,000 cycles all ten lines reach the DRAM, each rank
+       gets the refreshes that fall due less at most 2, and owes at most 2 at
+       the end
+
+The PHY read delay of ``long_return`` is set in the DDR2 model, which keeps its
+delay of 2 to 4 cycles for every other scenario and run. At rd_lat 15 a delay of
+13 puts the first data cycle 28 cycles after its read CAS on the pins.
+
+The bounds of ``critical_drain`` follow from the write slots and the peak of one
+line per 4 cycles. A write has its B once its line enters its bank's write
+queue, so at worst it waits for the 63 other lines that the write slots can
+hold. Each of those 64 write lines is allowed the 8 read lines that the
+outstanding ARs can hold beside it, and one read-to-write and one write-to-read
+turnaround (t_rtw 4, t_wtr 6). That is 64 times 46 cycles, or 2,944 cycles.
+Refresh of both ranks adds 24 cycles per rank in every 1,068 (t_rp, t_rfc and
+t_rcd), which gives about 3,100 cycles, and the bound is 3,200. At one write line
+in 46 cycles, 15,000 cycles less 672 cycles of refresh carry 311 write lines, of
+which up to 64 may still wait in the write buffer at the end. The floor of 240
+lies below the remaining 247. The critical reads are measured as in the
+workload run, and only bank 7 takes no writes, so the measured reads come mostly
+from there.
+
+``critical_at_port`` counts refreshes from the DDR2 model's record, from the
+enable on. Rank 1 falls due half an interval after the enable and rank 0 a
+whole interval after it. A rank may owe the refresh that has just fallen due
+and one more postponed behind a batch of the ten writes, hence the margin of 2.
 
 Code coverage
 =============
