@@ -2,19 +2,20 @@
 sussex-dmc verification notes
 ===============================
 
-The RTL of sussex-dmc is simulated with one testbench, tb_sussex_dmc, in thirteen
+The RTL of sussex-dmc is simulated with one testbench, tb_sussex_dmc, in twelve
 runs that design.json selects with ``+test`` and ``+seed``. A scoreboard checks
 every AXI4 response against the reference model (tb/dmc_model.sv), and the
 DDR2 model behind the DFI checks every command against the programmed timing.
-The twelve runs before ``+test=directed`` take about 16 seconds together in
-Verilator, and the directed run about 1.5 seconds.
 
 Directed scenarios
 ==================
 
-``+test=directed +seed=12`` runs five scenarios in turn, each after a new load of
-the timing registers. Each one also runs alone under its own name (for example
-``+test=long_return``), after a bring-up at the reset values.
+The critical run (``+test=critical +seed=5``) ends with five directed scenarios.
+After its own checks it drains, resets the core for 16 cycles and brings it up
+again at the reset values of the timing registers, and then runs the scenarios
+in turn, each after a new load of the timing registers. Each one also runs alone
+under its own name (for example ``+test=long_return``), after a bring-up at the
+reset values, and ``+test=directed`` runs all five that way.
 
 .. list-table::
    :header-rows: 1
@@ -39,10 +40,10 @@ the timing registers. Each one also runs alone under its own name (for example
    * - ``critical_idle_bank``
      - row 600 of bank 2 and row 601 of bank 5 open in rank 0, normal reads to
        rank 1 outside banks 2 and 5, seven line writes to one line X of bank 2
-       taken and answered, a critical read B of X and, 3 cycles after its
+       taken and answered, a critical read B of X and, a few cycles after its
        handshake, a critical read A of line 9 of bank 5 (0x012C_9340)
      - A's first read CAS on the DFI no more than 40 cycles after its AR
-       handshake
+       handshake, with A's handshake 1 to 6 cycles after B's in turn
    * - ``critical_first``
      - QOS.threshold 8, an error read of 256 beats (ID 1), then a normal line
        read (ID 2) and two cycles later a critical one (ID 3), both to open rows
