@@ -178,6 +178,16 @@ bursts deep). The R sender streams one line at a time, critical lines first and
 the others in turn by slot, and starts a line as soon as its first row is in the
 read buffer.
 
+A line is ready to start once its first row is in the read buffer (an error
+read at once) and no earlier read of its ID is still ahead of it. Its class is
+the one recorded in its slot, so a read is critical when its ARQOS was at least
+QOS.threshold at acceptance. When no line is being sent, the sender starts a
+ready critical line if there is one, and otherwise a ready normal line. Within
+each class it takes the first ready slot above the last slot of that class that
+it started, and wraps round to slot 0. A line in progress is never cut short,
+so a critical line that becomes ready meanwhile starts after that line's last
+beat. A normal line waits for as long as critical lines are ready.
+
 Scheduling
 ==========
 

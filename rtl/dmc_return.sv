@@ -54,6 +54,7 @@ module dmc_return
   logic [SLOTS-1:0]     slot_waiting;
   logic [SLOTS-1:0]     slot_error;
   logic [SLOTS-1:0]     slot_single;
+  logic [SLOTS-1:0]     slot_critical;
   logic [3:0]           slot_written [SLOTS];
   logic [ID_BITS-1:0]   slot_id [SLOTS];
   logic [7:0]           slot_len [SLOTS];
@@ -203,6 +204,7 @@ module dmc_return
     logic [7:0]           len_held;
     logic                 error_held;
     logic                 single_held;
+    logic                 critical_held;
     logic [SLOT_BITS-1:0] wait_on_held;
 
     always_ff @(posedge slot_clk) begin
@@ -210,6 +212,7 @@ module dmc_return
       len_held <= alloc.len;
       error_held <= alloc.error;
       single_held <= alloc.len == 8'd0;
+      critical_held <= alloc.critical;
       wait_on_held <= alloc_predecessor;
     end
 
@@ -217,6 +220,7 @@ module dmc_return
     assign slot_len[s] = len_held;
     assign slot_error[s] = error_held;
     assign slot_single[s] = single_held;
+    assign slot_critical[s] = critical_held;
     assign slot_wait_on[s] = wait_on_held;
   end
 
@@ -408,12 +412,17 @@ module dmc_return
 
   // Sender: one line at a time, beat 0 straight from the pick
   logic [SLOTS-1:0]     slot_ready;
-  logic [SLOTS-1:0]     pick_candidates;
-  logic [SLOTS-1:0]     pick_upper;
+  logic [SLOTS-1:0]     critical_candidates;
+  logic [SLOTS-1:0]     critical_upper;
+  logic [SLOTS-1:0]     critical_mask;
+  logic [SLOT_BITS-1:0] critical_start_slot;
+  logic [SLOTS-1:0]     normal_candidates;
+  logic [SLOTS-1:0]     normal_upper;
+  logic [SLOTS-1:0]     normal_mask;
+  logic [SLOT_BITS-1:0] normal_start_slot;
   logic                 pick_valid;
+  logic                 pick_critical;
   logic [SLOT_BITS-1:0] pick_slot;
-  logic [SLOTS-1:0]     pick_mask;
-  logic [SLOT_BITS-1:0] start_slot;
   logic                 current_valid;
   logic [SLOT_BITS-1:0] current_slot;
   logic [7:0]           current_beat;
@@ -440,17 +449,35 @@ module dmc_return
     end
   end
 
-  // Round robin from the slot after the last line started
-  assign pick_candidates = slot_ready;
-  assign pick_upper = pick_candidates & pick_mask;
+  // Critical lines first, each class in turn from the slot after its last line started
+  // The four lowest-set trees work side by side and only their results are chosen, which
+  // keeps the class choice off the depth of the pick.
+  assign critical_candidates = slot_ready & slot_critical;
+  assign normal_candidates = slot_ready & ~slot_critical;
+  assign critical_upper = critical_candidates & critical_mask;
+  assign normal_upper = normal_candidates & normal_mask;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      pick_mask[s] = SLOT_BITS'(s) > start_slot;
+      critical_mask[s] = SLOT_BITS'(s) > critical_start_slot;
+      normal_mask[s] = SLOT_BITS'(s) > normal_start_slot;
     end
   end
-  assign pick_valid = |pick_candidates;
-  assign pick_slot = (|pick_upper) ? lowest_set(pick_upper) : lowest_set(pick_candidates);
+
+  assign pick_valid = |slot_ready;
+  assign pick_critical = |critical_candidates;
+
+  always_comb begin
+    if (|critical_upper) begin
+      pick_slot = lowest_set(critical_upper);
+    end else if (pick_critical) begin
+      pick_slot = lowest_set(critical_candidates);
+    end else if (|normal_upper) begin
+      pick_slot = lowest_set(normal_upper);
+    end else begin
+      pick_slot = lowest_set(normal_candidates);
+    end
+  end
 
   assign credit = beats_in_flight < 3'(BEATS_IN_FLIGHT);
 
@@ -483,13 +510,17 @@ module dmc_return
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      start_slot <= '1;
+      critical_start_slot <= '1;
+      normal_start_slot <= '1;
     end else begin
       if (send) begin
         current_valid <= !send_last;
       end
-      if (send && !current_valid) begin
-        start_slot <= pick_slot;
+      if (send && !current_valid && pick_critical) begin
+        critical_start_slot <= pick_slot;
+      end
+      if (send && !current_valid && !pick_critical) begin
+        normal_start_slot <= pick_slot;
       end
     end
   end
@@ -801,10 +832,6 @@ module dmc_return
   // Checks
   logic unused_tag_spare;
   assign unused_tag_spare = ^macro_tag[15:13];
-
-  // Lines of different IDs may go in any order, so the read class plays no part here
-  logic unused_alloc_class;
-  assign unused_alloc_class = alloc.critical;
 
   assert property (@(posedge clk) !issue_valid || issue_count != 5'(ISSUE_DEPTH) || issue_pop);
   assert property (@(posedge clk) !data_valid || issue_count != '0);
