@@ -920,7 +920,7 @@ Register access rules
        command is busy
      - SLVERR. Nothing of the write takes effect
    * - any CTRL write while the end of a core reset has not yet been seen on
-       clk_ctl (up to 2 clk_ctl edges after rst_n rises)
+       clk_ctl (up to 3 clk_ctl edges after rst_n rises)
      - SLVERR. Nothing of the write takes effect
    * - COMMAND write with op 6 or 7
      - SLVERR. Nothing happens

@@ -924,13 +924,26 @@ and its rows may still be open. The AXI4 ports give no ready while in reset,
 and after it they stay closed until software has loaded the timing copies, run
 the DRAM commands again from CKE HIGH and PRECHARGE ALL, and set enable.
 
-The control side sees the core reset through a synchronizer into clk_ctl. It
-clears CTRL.enable and CTRL.init_start and drops a pending command or load.
-STATUS.core_reset_seen is set, and it is kept in the clk domain, so it also
-records a core reset that a control reset overlapped and reads 1 after power-on.
-The crossing stays unlinked while the core is in reset, and load_busy and
-command_busy read 1 until the core has aligned its side of every handshake to
-the control side, so nothing is replayed.
+The control side sees the core reset through a synchronizer into clk_ctl and a
+register behind it. It clears CTRL.enable and CTRL.init_start and drops a
+pending command or load. STATUS.core_reset_seen is set, and it is kept in the
+clk domain, so it also records a core reset that a control reset overlapped and
+reads 1 after power-on. The crossing stays unlinked while the core is in reset,
+and load_busy and command_busy read 1 until the core has aligned its side of
+every handshake to the control side, so nothing is replayed.
+
+The core reset clears the core's side of the crossing at any instant, also
+inside the setup window of a clk_ctl edge. The AXI4-Lite write channel
+therefore decides only on clk_ctl copies of that state: the register behind the
+synchronizer, and registers that take link_ready, the acknowledges of load,
+command and clear, core_config_valid and the core's enable at every clk_ctl
+edge. A core reset then reaches each write decision as one registered value,
+and every write stays whole, either taken and answered OKAY or answered SLVERR
+with nothing of it taken. A write decided before the register has taken the
+reset, at most 2 clk_ctl edges after rst_n falls, still sees the core as it was,
+and a load or command that it starts is dropped like any other pending one. The same copies feed
+STATUS.core_config_valid, load_busy and command_busy, which therefore follow
+the core one clk_ctl cycle later.
 
 Control reset alone
 -------------------
@@ -959,8 +972,9 @@ Each minimum covers every clock, pipeline and handshake that the reset must
 clear, with a factor of two:
 
 * rst_n resets every clk register asynchronously, and the control side must
-  see it on clk_ctl to clear CTRL and set the busy flags, which needs one
-  clk_ctl cycle (2 clk cycles). The minimum is 8 clk cycles.
+  see it on clk_ctl to clear CTRL and set the busy flags, which needs two
+  clk_ctl cycles (4 clk cycles), one for the register behind the synchronizer
+  and one for CTRL. The minimum is 8 clk cycles.
 * rst_ctl_n must last until the crossing registers on clk_ctl are cleared,
   from the second clk_ctl edge in reset, so 2 clk_ctl cycles. The minimum is 4
   clk_ctl cycles (8 clk cycles).
@@ -969,7 +983,7 @@ After the release the core runs from the second clk edge after rst_n rises. The
 crossing links again at the third clk edge after the later of rst_n and
 rst_ctl_n rises, or later if a software command is still being issued. The
 AXI4-Lite port gives ready from the third clk_ctl edge after rst_ctl_n rises.
-Until the control side has seen the end of a core reset (up to 2 clk_ctl edges
+Until the control side has seen the end of a core reset (up to 3 clk_ctl edges
 after rst_n rises) a CTRL write answers SLVERR and the busy flags read 1.
 
 Reset release

@@ -269,6 +269,38 @@ module dmc_csr
     end
   end
 
+  // Core state as the control side takes it
+  // Either reset clears the core's side at any instant, so every clk_ctl decision reads
+  // these copies. A reset next to a clk_ctl edge then reaches a write as one registered
+  // value and cannot split it between the write channel's registers.
+  logic core_running_control;
+  logic link_ready_control;
+  logic load_seen_control;
+  logic command_ack_control;
+  logic clear_seen_control;
+  logic config_valid_control;
+  logic enable_core_control;
+
+  always_ff @(posedge clk_ctl or negedge rst_ctl_n) begin
+    if (!rst_ctl_n) begin
+      core_running_control <= 1'b0;
+      link_ready_control <= 1'b0;
+      load_seen_control <= 1'b0;
+      command_ack_control <= 1'b0;
+      clear_seen_control <= 1'b0;
+      config_valid_control <= 1'b0;
+      enable_core_control <= 1'b0;
+    end else begin
+      core_running_control <= core_reset_control_n;
+      link_ready_control <= link_ready;
+      load_seen_control <= load_seen;
+      command_ack_control <= command_ack;
+      clear_seen_control <= clear_seen;
+      config_valid_control <= core_config_valid;
+      enable_core_control <= enable_core;
+    end
+  end
+
   // AXI4-Lite write channel
   logic       aw_full;
   logic [5:0] aw_register;
@@ -338,21 +370,21 @@ module dmc_csr
 
   // The crossing counts as busy until the core has realigned after either reset, and
   // CTRL is held while the core reset is still seen here
-  assign load_busy = (load_request != load_seen) || !link_ready || !core_reset_control_n;
-  assign command_busy = (command_request != command_ack) || !link_ready || !core_reset_control_n;
-  assign clear_busy = (clear_request != clear_seen) || !link_ready;
+  assign load_busy = (load_request != load_seen_control) || !link_ready_control || !core_running_control;
+  assign command_busy = (command_request != command_ack_control) || !link_ready_control || !core_running_control;
+  assign clear_busy = (clear_request != clear_seen_control) || !link_ready_control;
 
-  assign enable_refused = w_data[0] && (!core_config_valid || load_busy || command_busy);
-  assign load_refused = w_data[2] && (w_data[0] || ctrl_enable || enable_core || load_busy || command_busy);
-  assign command_refused = ctrl_enable || enable_core || load_busy || command_busy || (w_data[2:0] > 3'd5);
+  assign enable_refused = w_data[0] && (!config_valid_control || load_busy || command_busy);
+  assign load_refused = w_data[2] && (w_data[0] || ctrl_enable || enable_core_control || load_busy || command_busy);
+  assign command_refused = ctrl_enable || enable_core_control || load_busy || command_busy || (w_data[2:0] > 3'd5);
   assign latency_refused = (w_data[19:16] == 4'd0) || (w_data[27:24] == 4'd0);
 
-  // An ECC clear waits for the previous one, which takes two core cycles
+  // An ECC clear waits for the previous one, until the core's acknowledge is in the copy
   assign write_wait = aw_register == REG_ECC_CLEAR && w_data[0] && clear_busy;
 
   always_comb begin
     case (aw_register)
-      REG_CTRL: write_error = enable_refused || load_refused || !core_reset_control_n;
+      REG_CTRL: write_error = enable_refused || load_refused || !core_running_control;
       REG_COMMAND: write_error = command_refused;
       REG_TIMING3: write_error = latency_refused;
       default: write_error = 1'b0;
@@ -569,7 +601,7 @@ module dmc_csr
       clear_request <= 1'b0;
       reset_flag_request <= 1'b0;
     end else begin
-      if (!core_reset_control_n) begin
+      if (!core_running_control) begin
         ctrl_enable <= 1'b0;
         ctrl_init_start <= 1'b0;
       end else if (write_ctrl) begin
@@ -613,7 +645,7 @@ module dmc_csr
       end
       REG_STATUS: begin
         read_value[0] = init_complete_held;
-        read_value[1] = core_config_valid;
+        read_value[1] = config_valid_control;
         read_value[2] = load_busy;
         read_value[3] = command_busy;
         read_value[4] = core_reset_flag;

@@ -101,8 +101,24 @@ reason = "lockup latches where a scan chain passes from one clock to the other"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "rst_ctl_n"]
+to = ["u_core_reset.stage_*", "u_ctl_reset.stage_*"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through dmc_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_csr.u_core_reset_control.stage_*"]
+stages = 3
+modes = ["func"]
+reason = "the core reset reaches clk_ctl through dmc_reset_sync, and the control side reads it only through one more clk_ctl register"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ctl_n"]
+to = ["u_csr.u_control_reset_core.stage_*"]
+modes = ["func"]
+reason = "the control reset unlinks the crossing on the core side at once through dmc_reset_sync on clk, whose output only clears link_ready"
 
 [[crossing]]
 scheme = "other"
