@@ -182,14 +182,16 @@ split. The scheduler takes this room from a register loaded a cycle ahead, which
 leaves out entries freed in the cycle of the pick. At one line every 4 cycles the
 hold costs nothing while the first data cycle of a burst comes at most 23 cycles
 after its read CAS on the pins (rd_lat plus the PHY's delay). A longer delay
-lowers the read rate but never pairs data with the wrong burst. The R sender streams one line at a time, critical lines first and
-the others in turn by slot, and starts a line as soon as its first row is in the
-read buffer.
+lowers the read rate but never pairs data with the wrong burst.
+
+The R sender streams one line at a time, critical lines first and the others in
+turn by slot, and starts a line as soon as its first row is in the read buffer.
 
 A line is ready to start once its first row is in the read buffer (an error
 read at once) and no earlier read of its ID is still ahead of it. Its class is
-the one recorded in its slot, so a read is critical when its ARQOS was at least
-QOS.threshold at acceptance. When no line is being sent, the sender starts a
+the one recorded in its slot, so a line read is critical when its ARQOS was at
+least QOS.threshold at acceptance. An error read is never critical here, as
+toward the cap, and goes in turn with the normal lines. When no line is being sent, the sender starts a
 ready critical line if there is one, and otherwise a ready normal line. Within
 each class it takes the first ready slot above the last slot of that class that
 it started, and wraps round to slot 0. A line in progress is never cut short,

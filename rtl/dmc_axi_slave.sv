@@ -822,7 +822,8 @@ module dmc_axi_slave
   assign alloc.id = ar_head_entry.id;
   assign alloc.len = ar_head_entry.len;
   assign alloc.error = ar_head_entry.error;
-  assign alloc.critical = ar_critical;
+  // Only line reads are critical on R, as toward the cap
+  assign alloc.critical = ar_critical && !ar_head_entry.error;
 
   always_comb begin
     park_push = '0;
