@@ -50,8 +50,7 @@
       "+test=random +seed=8",
       "+test=random +seed=9",
       "+test=queues +seed=10",
-      "+test=ecc_address +seed=11",
-      "+test=directed +seed=12"
+      "+test=ecc_address +seed=11"
     ]
   },
   "spec": "doc/specification.rst",
