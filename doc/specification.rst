@@ -684,7 +684,9 @@ cycles after the handshake, within the bound.
 
 The testbench measures the bound on every critical read whose row is open and
 whose bank has no other request waiting, less the time its bank alone would
-need from the handshake. It counts from the clock edge that completes the AR
+need from the handshake and less the amount by which the programmed t_wtr, and
+behind a refresh of its rank t_rp, t_rfc and t_rcd, exceed their reset values.
+It counts from the clock edge that completes the AR
 handshake to the clock edge at which the read command is sampled on dfi_*_p0.
 Reads of a rank that was refreshed with 7 or more refreshes owed are left out.
 The workload run prints the largest wait as ``FIGURE critical_wait_max`` and
