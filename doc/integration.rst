@@ -61,7 +61,7 @@ Resets
      - minimum low
      - releases
    * - rst_n
-     - 8 clk cycles
+     - see the *sussex-dmc specification*, section Minimum lengths
      - the clk domain, on the second rising clk edge after release
    * - rst_ctl_n
      - 4 clk_ctl cycles
@@ -70,8 +70,9 @@ Resets
 Both resets are active low and may be asserted asynchronously. Their release
 is synchronized inside the block, so the chip needs no timing between them. At
 power-up both are asserted while the clocks start, and they may be released in
-any order once the clocks run. Both clocks must run during a reset. The
-AXI4-Lite port gives ready from the third clk_ctl edge after rst_ctl_n rises.
+any order once the clocks run. Both clocks must run during a reset. The clk_ctl
+edge of the first AXI4-Lite transfer after rst_ctl_n rises is given in the
+*sussex-dmc specification*, section Minimum lengths.
 
 Either may also be asserted alone later. A control reset alone leaves the
 memory traffic running. A core reset alone stops the traffic, loses every

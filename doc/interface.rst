@@ -32,7 +32,8 @@ Clocks, resets and scan
    * - rst_n
      - in
      - 1
-     - core reset, active low, at least 8 clk cycles
+     - core reset, active low, for at least the minimum length in the
+       *sussex-dmc specification*, section Minimum lengths
    * - rst_ctl_n
      - in
      - 1
@@ -230,7 +231,11 @@ burst = INCR. Only line requests reach the DRAM.
      - len+1 beats of zero data with RRESP SLVERR, RLAST on the last, in its
        place among the reads of its ID. No DRAM access
    * - line write, every strobe of every beat set
-     - one B with OKAY once the fourth beat is in, before the DRAM is written
+     - one B with OKAY once the fourth beat is in, before the DRAM is written.
+       When the controller is otherwise idle, BVALID rises at the seventh clk
+       edge after the handshake of the fourth W beat, so the B handshake can
+       come at the eighth. A line whose bank write queue is full waits for
+       room first
    * - line write with any strobe clear
      - one B with SLVERR. Nothing of the line is written
    * - write that is not a line request
@@ -268,7 +273,8 @@ set:
   at any time. ARREADY cannot look at ARQOS, so it is low for every read in a
   cycle in which one more handshake could break that cap. With one critical
   read outstanding the port therefore takes at most one read every second
-  cycle, and with two it takes none until one of them issues.
+  cycle, and with two it takes none until one of them issues. Only line reads
+  count toward the cap, and a read that is not a line request never does.
 * BVALID and RVALID wait for BREADY and RREADY for as long as needed, and no
   response is dropped or reordered while they are low.
 
@@ -282,9 +288,11 @@ of its ID is ahead, no other line is being sent and RREADY is high (see the
 beats already in the R pipeline go first, so the next line may take 7 or 8
 cycles.
 
-A critical read to an open row in an idle bank has its first read CAS on the DFI
-no more than 40 cycles after its AR handshake. The *sussex-dmc specification*
-(section Critical read bound) gives the derivation and what the bound excludes.
+A critical read to an open row has its first read CAS on the DFI no more than
+40 cycles after its AR handshake when its DRAM bank (rank and bank) has no other
+request waiting from its AR handshake to its first CAS. The *sussex-dmc
+specification* (section Critical read bound) gives the derivation, which
+requests count and what the bound excludes.
 
 Ordering at one address or resource
 -----------------------------------
@@ -469,23 +477,24 @@ A cycle without a command has both chip selects high.
    * - CKE high or low
      - dfi_cke of the selected ranks, from software only
 
-A line is two CAS commands to the same bank and row, exactly 2 cycles apart, so
-its four data cycles are contiguous. dfi_rddata_en is high for 2 cycles starting
-rd_lat cycles after a read CAS. dfi_wrdata_en is high for 2 cycles starting
-wr_lat cycles after a write CAS, and dfi_wrdata carries the burst's two rows in
-the same cycles. The PHY returns read data cycles in the order of the read
-commands, after a delay that the controller does not need to know. At most 16
-read bursts wait for their data, so the full read rate of one line every 4
-cycles holds while the first data cycle comes at most 23 cycles after its read
-CAS on the pins. A longer delay only lowers the read rate.
+A line is two CAS commands to the same bank and row, exactly 2 cycles apart,
+burst 0 (column bit 3 = 0) first, so its four data cycles are contiguous.
+dfi_rddata_en is high for 2 cycles starting rd_lat cycles after a read CAS.
+dfi_wrdata_en is high for 2 cycles starting wr_lat cycles after a write CAS, and
+dfi_wrdata carries the burst's two rows in the same cycles. The PHY returns read
+data cycles in the order of the read commands, after a delay that the controller
+does not need to know. At most 16 read bursts wait for their data, so the full
+read rate of one line every 4 cycles holds while the first data cycle comes at
+most 23 cycles after its read CAS on the pins. A longer delay only lowers the
+read rate.
 
 For example, with rd_lat = 3 a line whose read CAS commands are on the pins in
 cycles 10 and 12 has dfi_rddata_en high in cycles 13 to 16.
 
 Every programmed timing rule holds between the commands, counted in core cycles
 (two DRAM clocks each). The fields are in the TIMING registers below. A
-software command waits for the same rules, and a MODE REGISTER SET is followed
-by 2 cycles (tMRD) without a command to that rank.
+software command waits for the same rules, and the next command to that rank
+comes at least 2 cycles after a MODE REGISTER SET (tMRD).
 
 AXI4-Lite slave and registers
 =============================
@@ -951,10 +960,14 @@ Register access rules
    * - CTRL, load or COMMAND after a control reset alone, while the core is
        still enabled
      - CTRL reads 0 but STATUS.core_enabled reads 1. Load and COMMAND answer
-       SLVERR until CTRL has been written with enable = 0
+       SLVERR until CTRL has been written with enable = 0. A CTRL write with
+       load = 1 and enable = 0 is such a load. It is answered SLVERR, nothing
+       changes, and it does not count as the write with enable = 0
    * - enable cleared during traffic
      - the AXI4 ports close. Accepted requests stay queued and are served once
-       enable is set again
+       enable is set again. Responses that need no further DRAM command (B
+       responses, error reads and lines already read) still go out while
+       enable is 0
    * - STATUS write with bit 4 set
      - clears core_reset_seen. Other bits are ignored
    * - dfi_phyupd_req during traffic
@@ -980,9 +993,11 @@ Resets at the ports
    * - rst_ctl_n alone
      - traffic goes on with the loaded timing and enable unchanged
      - registers at reset values, no ready while in reset, a transfer in
-       progress is dropped. A command that the core had already taken is
-       still issued once, a command or load written less than one clk cycle
-       before the reset is dropped, and no other request reaches the core
+       progress is dropped. A command or load is dropped when rst_ctl_n falls
+       before the third clk edge after the clk_ctl edge that takes the last of
+       its AW, its W and the B handshake of the write before, where the core
+       takes it, and is carried out once when the reset falls later. No other
+       request reaches the core
    * - both
      - as rst_n alone
      - as rst_ctl_n alone

@@ -297,8 +297,10 @@ over and the line in progress, 17 lines of 4 cycles, and one rank switch or
 turnaround, beyond the commands of higher classes, a refresh of its rank and its
 own bank timing. With the 6 cycles from the AR handshake to the queue head and
 the 4 cycles from the pick to the pins, that is 81 cycles at the reset value of
-t_rank (3). The ``+test=queues`` run checks this bound against a stream of row
-hits to the other rank in every bank, and its longest wait was 79 cycles. Before
+t_rank (3). The bound holds for a read that finds no other read in its bank
+queue, which both ranks share. Each read ahead of it there adds its own wait.
+The ``+test=queues`` run checks this bound against a stream of row hits to the
+other rank in the seven other banks, and its longest wait was 79 cycles. Before
 the rule, a probe of the same case outside the bench measured 584 to 700 cycles.
 
 Write batches
@@ -319,7 +321,8 @@ Writes are drained in batches of 8 lines. A batch starts in each of these cases:
        enter it
      - up to 8 lines of that bank
    * - no read in the queues, the parking buffer or the AR path for 16 cycles
-       while writes are queued
+       while writes are queued. The AR path counts from the AR input register
+       on, and a read waiting at the port before its handshake does not count
      - one batch of up to 8 lines from any bank
 
 A batch ends after its 8th write line or when no write of its kind is left.
@@ -346,8 +349,9 @@ Refresh
 -------
 
 Each rank is refreshed once every t_refi cycles. The interval restarts whenever
-the core is enabled, so a newly loaded t_refi takes effect at once. Rank 1 falls
-due half an interval after the enable and rank 0 a whole interval after it. A
+the core is enabled, so a newly loaded t_refi takes effect at once. Rank 0 falls
+due a whole interval after the enable. Rank 1 falls due floor(t_refi/2) cycles
+before rank 0, that is half an interval rounded up after the enable. A
 refresh that falls due goes ahead of the reads and writes of its rank, but is
 postponed while a critical read is accepted and not yet issued or a batch runs.
 A read that is only offered at the AR port, with ARREADY low, is not accepted and
@@ -594,9 +598,13 @@ Critical read bound
 No critical read waits more than 40 cycles from its AR handshake to its first
 CAS on the DFI, beyond the time its own bank needs (precharge, activate and the
 bank's own timing counters) and beyond a refresh of its rank that could not be
-postponed any more. The bound is stated for a read whose bank has no other
-request waiting. In a busy bank, the requests of that bank that go first (an
-entry passed over 16 times, writes to the read's own line) add their own time.
+postponed any more. The bound is stated for a read whose DRAM bank (rank and
+bank) has no other request waiting from its AR handshake to its first CAS.
+Requests of the other rank in the same bank queue do not count. In a busy bank,
+the requests of that bank that go first (an entry passed over 16 times, writes
+to the read's own line) add their own time. A request to its bank that arrives
+while it waits adds its own time and the bank's, for example a batch write to
+another row that closes the read's row.
 The bound is derived for the reset values of the TIMING registers.
 Larger programmed values lengthen the wait by the difference (t_wtr behind a
 batch, t_rp, t_rfc and t_rcd behind a refresh).
@@ -683,13 +691,13 @@ goes then and its CAS t_rcd (3) later, at cycle 23. On the pins that is 28
 cycles after the handshake, within the bound.
 
 The testbench measures the bound on every critical read whose row is open and
-whose bank has no other request waiting, less the time its bank alone would
-need from the handshake. It counts from the clock edge that completes the AR
-handshake to the clock edge at which the read command is sampled on dfi_*_p0.
-Reads of a rank that was refreshed with 7 or more refreshes owed are left out.
-The workload run prints the largest wait as ``FIGURE critical_wait_max`` and
-fails above 40. Its latest figure is in the *sussex-dmc design review*, section
-Status of the covering runs.
+whose DRAM bank (rank and bank) has no other request waiting at its AR
+handshake, less the time its bank alone would need from the handshake. It counts
+from the clock edge that completes the AR handshake to the clock edge at which
+the read command is sampled on dfi_*_p0. Reads of a rank that was refreshed with
+7 or more refreshes owed are left out. The workload run prints the largest wait
+as ``FIGURE critical_wait_max`` and fails above 40. Its latest figure is in the
+*sussex-dmc design review*, section Status of the covering runs.
 
 Sustained rate
 ==============
@@ -931,7 +939,7 @@ Resets
    * - rst_n
      - clk
      - active low, asserted asynchronously, released through dmc_reset_sync
-     - 8 clk cycles
+     - see Minimum lengths
    * - rst_ctl_n
      - clk_ctl
      - the same, in its own domain
@@ -991,9 +999,9 @@ clears its request toggles and payloads synchronously from the second clk_ctl
 edge in reset, so no false request reaches the core, whatever the number of
 transfers before. After the release the core aligns to the cleared toggles
 before it links again. A software command that the core had already taken is
-still issued, once, and command_busy reads 1 until it is. A command or load
-whose register write completed less than one clk cycle before the reset is
-dropped.
+still issued, once, and command_busy reads 1 until it is. Which command or
+load the reset drops is given in the *sussex-dmc interface*, section Resets at
+the ports.
 
 Minimum lengths
 ---------------
@@ -1004,17 +1012,21 @@ clear, with a factor of two:
 * rst_n resets every clk register asynchronously, and the control side must
   see it on clk_ctl to clear CTRL and set the busy flags, which needs two
   clk_ctl cycles (4 clk cycles), one for the register behind the synchronizer
-  and one for CTRL. The minimum is 8 clk cycles.
+  and one for CTRL. The PHY is not reset. The minimum is at least 8 clk
+  cycles, and at least rd_lat plus the PHY's delay from dfi_rddata_en to
+  dfi_rddata_valid plus 2 clk cycles, so that every read data cycle still due
+  arrives while rst_n is low.
 * rst_ctl_n must last until the crossing registers on clk_ctl are cleared,
   from the second clk_ctl edge in reset, so 2 clk_ctl cycles. The minimum is 4
   clk_ctl cycles (8 clk cycles).
 
 After the release the core runs from the second clk edge after rst_n rises. The
 crossing links again at the third clk edge after the later of rst_n and
-rst_ctl_n rises, or later if a software command is still being issued. The
-AXI4-Lite port gives ready from the third clk_ctl edge after rst_ctl_n rises.
-Until the control side has seen the end of a core reset (up to 3 clk_ctl edges
-after rst_n rises) a CTRL write answers SLVERR and the busy flags read 1.
+rst_ctl_n rises, or later if a software command is still being issued. AWREADY,
+WREADY and ARREADY rise at the third clk_ctl edge after rst_ctl_n rises, so the
+first transfer is taken at the fourth. Until the control side has seen the end
+of a core reset (up to 3 clk_ctl edges after rst_n rises) a CTRL write answers
+SLVERR and the busy flags read 1.
 
 Reset release
 -------------

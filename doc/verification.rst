@@ -75,8 +75,8 @@ workload run, and only bank 7 takes no writes, so the measured reads come mostly
 from there.
 
 ``critical_at_port`` counts refreshes from the DDR2 model's record, from the
-enable on. Rank 1 falls due half an interval after the enable and rank 0 a
-whole interval after it. A rank may owe the refresh that has just fallen due
+enable on, and each rank falls due as the *sussex-dmc specification* gives in
+section Refresh. A rank may owe the refresh that has just fallen due
 and one more postponed behind a batch of the ten writes, hence the margin of 2.
 
 Code coverage
