@@ -630,13 +630,12 @@ signals and couple several times as much.
 Spare cells and metal revisions
 ===============================
 
-From release 1.3 the block carries 41 groups of spare cells (see the *sussex-dmc
-specification*, section Spare cells), and its metal revisions A1 and B1 change only
-metal and via layers against A and B. A chip that takes A1 or B1 reuses every base mask
-of A or B. The per-layer comparison of each revision's GDS with its base is in the run
-record of release 1.3.
+The block carries 41 groups of spare cells (see the *sussex-dmc specification*,
+section Spare cells). Release 1.3's metal revisions A1 and B1 carried the ECC_ADDRESS
+change (see the *sussex-dmc interface*, section ECC error address) on release 1.3's
+masks, and the design now carries it in every layer.
 
-A further metal-only change is made the same way:
+A metal-only change is made this way:
 
 1. The RTL change and its test change go into eco/rtl.patch and eco/tb.patch, the
    specification states the new behaviour, and the patched bench's logs replace those
@@ -657,9 +656,7 @@ A further metal-only change is made the same way:
 
 A change needs a new configuration name (for example sussex_dmc-a2), a copy of the
 revision's make rules with its own edit list, and a new sums file only when the base
-changes, which a metal-only change never does. After a second change the spare
-budget is smaller: release 1.3 uses 13 of the 615 spare gates and one of the 82
-spare flops.
+changes, which a metal-only change never does.
 
 Checks left to the chip
 =======================

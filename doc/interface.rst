@@ -838,15 +838,13 @@ Fields
      - [29:6]
      - ro
      - 0
-     - AXI line address of an error. In A and B, that of the last corrected or
-       uncorrectable error. In A1 and B1, that of the last error up to the
-       first uncorrectable one, which is then held (see below)
+     - AXI line address of the last error up to the first uncorrectable one,
+       which is then held (see ECC error address below)
    * - ECC_ADDRESS
      - [1]
      - ro
      - 0
-     - uncorrectable: the held address is of an uncorrectable error. A1 and B1
-       only, reads 0 in A and B
+     - uncorrectable: the held address is of an uncorrectable error
    * - ECC_ADDRESS
      - [0]
      - ro
@@ -861,26 +859,23 @@ Fields
 The core's copies of TIMING0 to TIMING3 and QOS reset to the same values as
 the registers, but core_config_valid stays 0 until the first load.
 
-ECC error address in A1 and B1
-------------------------------
+ECC error address
+-----------------
 
-The chip's safety reaction needs the address of an uncorrectable error, and in
-A and B a later corrected error overwrites it. From the metal revisions A1 and
-B1 on, ECC_ADDRESS works as follows. The counters are the same in every
-revision.
+The chip's safety reaction needs the address of an uncorrectable error, so a
+later corrected error does not overwrite it.
 
 After a core reset or an ECC_CLEAR, ECC_ADDRESS reads 0. Each DFI read data
 cycle that holds a corrected or an uncorrectable word writes its line address
 into [29:6], sets valid, and sets [1] when one of its words is uncorrectable.
 Once [1] is set, later errors leave [29:6] and [1] as they are until the next
-ECC_CLEAR or core reset. Valid stays set. In A and B every error writes
-[29:6], and [1] reads 0.
+ECC_CLEAR or core reset. Valid stays set.
 
 .. list-table::
    :header-rows: 1
    :widths: 45 55
 
-   * - event in A1 and B1
+   * - event
      - ECC_ADDRESS afterwards
    * - corrected error, nothing held
      - its line address, [1] = 0, valid
@@ -891,8 +886,7 @@ ECC_CLEAR or core reset. Valid stays set. In A and B every error writes
    * - any error while an address is held
      - unchanged. The counters still count
    * - error in the same clk cycle as the clear reaches the core
-     - lost, as in A and B: the register and counters read 0, and the next
-       error is taken
+     - lost. The register and counters read 0, and the next error is taken
    * - ECC_CLEAR while an address is held
      - 0. The next error's address is taken
    * - core reset alone, in mid-traffic
@@ -943,10 +937,8 @@ Register access rules
        next load, which needs enable = 0
    * - ECC_CLEAR during traffic
      - errors in the same clk cycle as the clear are lost. Later errors count
-   * - ECC_CLEAR while ECC_ADDRESS holds an uncorrectable error's address (A1
-       and B1)
-     - the address and [1] clear with the counters, and the next error's
-       address is taken
+   * - ECC_CLEAR while ECC_ADDRESS holds an uncorrectable error's address
+     - cleared with the counters (see ECC error address)
    * - ECC_CLEAR while the previous clear is still on its way to the core, or
        while the crossing is not linked
      - the write waits (its B response comes later) until the previous clear is

@@ -826,10 +826,11 @@ are counted per 32-bit word, so a data cycle can add up to 4 to a counter. A
 beat whose words are all correct or corrected is returned with RRESP OKAY and
 the corrected data. A beat with an uncorrectable word is returned with RRESP
 SLVERR, its uncorrectable words as read and its other words corrected. Both
-kinds are counted in saturating 16-bit counters, and the line address of the
-last data cycle with an error of either kind is kept. Counters and address live
-in the clk domain and are read as held values. A clear from software wins over
-errors in the same clk cycle, which are lost.
+kinds are counted in saturating 16-bit counters, and ECC_ADDRESS keeps the line
+address of an error as the *sussex-dmc interface* gives in section ECC error
+address. Counters and address live in the clk domain and are read as held
+values. A clear from software wins over errors in the same clk cycle, which are
+lost.
 
 Memories
 ========

@@ -247,26 +247,20 @@ The two release 1.1 branch points that the bench does not reach are the implicit
 arms of the ECC counters, whose block is clocked only on a clear or an error since
 release 1.1, so with scan_en low those arms cannot be reached.
 
-Error address of A1 and B1
-==========================
+ECC error address
+=================
 
-The metal revisions A1 and B1 change ECC_ADDRESS as the *sussex-dmc interface*
-describes in section ECC error address in A1 and B1. Their testbench is the patch
-``eco/tb.patch``, which ``make revision`` applies to a copy of tb/ beside the patched
-RTL, and ``eco/design.json`` adds one run, ``+test=ecc_address +seed=11``, to the
-eleven of release 1.0.
+ECC_ADDRESS holds the address of the first uncorrectable error as the *sussex-dmc
+interface* describes in section ECC error address, and the run ``+test=ecc_address
++seed=11`` checks it.
 
-The reference model now keeps ECC_ADDRESS itself. The DDR2 model reports every data
+The reference model keeps ECC_ADDRESS by that rule. The DDR2 model reports every data
 cycle that it sends with an error, with the clk cycle in which the DFI input register
-takes it, and the model decodes its four words as the specification's code does. A
-cycle with a corrected or an uncorrectable word writes its line address and sets
-valid until a cycle with an uncorrectable word, whose line and bit 1 are then held.
-An ECC_CLEAR or a core reset clears them. Every ECC check of the bench compares
-ECC_ADDRESS with the model under the mask 0x3FFF_FFC3, so bit 1 is read as well.
-Before the patch the bench took the line of the last error from the DDR2 model and
-masked bit 1 out.
+takes it, and the model decodes its four words as the specification's code does. Every
+ECC check of the bench compares ECC_ADDRESS with the model under the mask 0x3FFF_FFC3,
+so bit 1 is read as well.
 
-The new run covers each row of the interface's table in turn.
+The run covers each row of the interface's table in turn.
 
 .. list-table::
    :header-rows: 1
@@ -299,40 +293,12 @@ hold errors, and starts the clear one cycle later than the trial before. The lin
 built so that the cycle after each of their two uncorrectable words belongs to another
 line, and one uncorrectable word falls on an odd and one on an even cycle, because the
 handshake and the stream both keep to a grid of two clk cycles. With seed 11 one latency
-fits (1 cycle after the handshake), the clear meets an error cycle in 22 trials in
-Verilator and 23 in the four-state simulator, and meets an uncorrectable one in 2.
-The sweep fails when no trial puts an uncorrectable cycle under the clear.
+fits (1 cycle after the handshake), and in the four-state simulator the clear meets an
+error cycle in 23 trials and an uncorrectable one in 2. The sweep fails when no trial
+puts an uncorrectable cycle under the clear.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 36 36
-
-   * - runs of ``eco/design.json``
-     - base RTL, patched bench
-     - patched RTL, patched bench
-   * - ``+test=ecc_address``
-     - fails: 11 ECC_ADDRESS mismatches, bit 1 and the held line
-     - passes, in Verilator and in four states
-   * - ``+test=errors``
-     - fails: 3 ECC_ADDRESS mismatches, the held line
-     - passes, in Verilator and in four states
-   * - the other ten runs
-     - pass
-     - pass, logs equal to release 1.0's
-
-The base RTL was run in our own Verilator build only. The patched RTL was run by
-sign-off's bench check and by ``make revision-sim``.
-
-Sign-off's bench, coverage and mutant checks on ``eco/design.json`` pass. Lines are
-covered 1814 of 1814 (100%) and branches 660 of 662 (99.7%). The two branches left are
-the implicit else arms of the ECC register block, which is clocked only on a clear or
-an error, as in release 1.1. The draw catches 28 of 30 mutants over all modules and 16
-of 20 in control logic, and its six survivors are those of release 1.1 (4, 20, 96, 98,
-103 and 109). Mutant 17 of the draw, the lost reset of ``ecc_address`` in the patched
-ECC register block, is caught by the new run.
-
-Four mutants of the new hold logic are kept in tests/cases as patches on the revision's
-copy, and ``make revision-bench-cases`` runs the new run on each in four states.
+Four faults of the hold logic are kept in tests/cases as patches of dmc_return, each
+with the check that must catch it.
 
 .. list-table::
    :header-rows: 1
