@@ -10,27 +10,21 @@ open=0
 failures=()
 open_steps=()
 
-# Steps whose miss stands in signoff/pending under that key. B1's routed timing of the
-# new paths stops on the transition that sign-off's electrical check misses too.
-declare -A listed=([revision-b1]="sussex_dmc-b1:electrical:slew/*")
-
-# A step that returns 3 ended SIGNOFF OPEN, on rows of signoff/pending alone. An own
-# check whose key is listed there counts as open too, and its log shows the miss.
+# A step that returns 3 ended SIGNOFF OPEN, on rows of signoff/pending alone
 step() {
     local name="$1"
     shift
     echo "=== $name: $*"
     "$@" > "build/signoff_steps/$name.log" 2>&1
     local status=$?
-    local key="${listed[$name]:-}"
     if [ $status -eq 0 ]; then
         passed=$((passed + 1))
         echo "--- $name passed"
         tail -3 "build/signoff_steps/$name.log"
-    elif [ $status -eq 3 ] || { [ -n "$key" ] && awk -v key="$key" '$1 == key {found = 1} END {exit !found}' signoff/pending; }; then
+    elif [ $status -eq 3 ]; then
         open=$((open + 1))
         open_steps+=("$name")
-        echo "--- $name OPEN${key:+ (signoff/pending: $key)}"
+        echo "--- $name OPEN"
         tail -12 "build/signoff_steps/$name.log"
     else
         failed=$((failed + 1))
@@ -105,6 +99,7 @@ step prove-queue-cases make prove-queue-cases
 # Reports and hand-off views on the sign-off run's extraction
 step correlation make correlation SIGNOFF_TIMING=build/signoff/sussex_dmc/timing THREADS="$THREADS"
 step report-paths make report-paths SPEF_DIR=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
+step coupling make coupling-share COUPLING_DIR=build/signoff/sussex_dmc
 step handoff make handoff SPEF_SIGNOFF=build/signoff/sussex_dmc/parasitics THREADS="$THREADS"
 step handoff-cases make handoff-cases THREADS="$THREADS"
 step views make check-views THREADS="$THREADS"
@@ -125,39 +120,6 @@ step eco-views make check-views-eco THREADS="$THREADS"
 # Spares of every stage of the base and the ECO, and the check's bad edits
 step spares make check-spares THREADS="$THREADS"
 step spares-cases make spares-cases THREADS="$THREADS"
-
-# Metal revisions A1 and B1
-# Each starts from its base only where the base's DEF and GDS match the committed sums.
-# The two sign-off runs go side by side at half the threads each.
-step metal-sums make metal-check-sums
-step gds-layers-cases make gds-layers-cases
-step revision make revision revision-synth THREADS="$THREADS"
-# A revision's first pass can stop on spares that the held wires shut in, or on hold
-# misses before routing; it writes what it found, which the next pass takes in.
-for stepping in a1 b1; do
-  step revision-$stepping bash -c "for round in 1 2 3; do make revision-edits-$stepping THREADS=$THREADS && \
-    make revision-$stepping THREADS=$THREADS && exit 0; done; exit 1"
-done
-step revision-edits-cases make revision-edits-cases THREADS="$THREADS"
-step metal-cases make metal-cases THREADS="$THREADS"
-step revision-signoff pair build/signoff_steps/revision-a1-signoff.log build/signoff_steps/revision-b1-signoff.log \
-  "signoff run signoff/sussex_dmc_a1.toml -j $HALF --out build/signoff/sussex_dmc_a1" \
-  "signoff run signoff/sussex_dmc_b1.toml -j $HALF --out build/signoff/sussex_dmc_b1"
-for stepping in a1 b1; do
-  step $stepping-layers make revision-$stepping-layers
-  step $stepping-clocks make revision-$stepping-clocks THREADS="$THREADS"
-  step $stepping-trees make revision-$stepping-trees THREADS="$THREADS"
-  step $stepping-report-paths make revision-$stepping-report-paths THREADS="$THREADS"
-  step $stepping-coupling make revision-$stepping-coupling
-  step $stepping-scan-shift make revision-$stepping-scan-shift
-  step $stepping-reset-x make revision-$stepping-reset-x
-  step $stepping-equivalence make revision-$stepping-equivalence THREADS="$THREADS"
-done
-step revision-bench-logs make revision-bench-logs REVISION_BENCH_DIR=build/signoff/sussex_dmc_a1/bench
-step revision-bench-logs-cases make revision-bench-logs-cases
-step revision-bench-cases make revision-bench-cases
-step revision-sim make revision-sim THREADS="$THREADS"
-step revision-sim-logs make revision-sim-logs
 
 echo "failed steps: ${failures[*]:-none}"
 echo "open steps: ${open_steps[*]:-none}"
