@@ -1,4 +1,4 @@
-b3869d79a5b24529d8d17e49b343f6eb355c77092c24c57e4f5d1c9cda7dede0  a_def
-37da257a619eb5c9813fad824fe622350fbcecab99b97692ffbe3f91286cfc9e  a_gds
-b3869d79a5b24529d8d17e49b343f6eb355c77092c24c57e4f5d1c9cda7dede0  b_def
-37da257a619eb5c9813fad824fe622350fbcecab99b97692ffbe3f91286cfc9e  b_gds
+6f609cd316d6d9e04de8985166cbc9cdb93d61a50caa74054dd7fe5364528a66  a_def
+9bbd3a8a9c901453c7173576b68d32bcef64adad3ed55dfb20f9614a0c81e93c  a_gds
+6f609cd316d6d9e04de8985166cbc9cdb93d61a50caa74054dd7fe5364528a66  b_def
+9bbd3a8a9c901453c7173576b68d32bcef64adad3ed55dfb20f9614a0c81e93c  b_gds

@@ -73,6 +73,8 @@ export ECO_BASE_SIGNOFF=build/signoff/extraction
 ECO_SIGNOFF=build/signoff/sussex_dmc_eco
 step eco-extraction make eco-extraction THREADS="$THREADS"
 step eco make eco THREADS="$THREADS"
+# The masks: A's and B's DEF and GDS against the sums in eco/base.sha256
+step sums make metal-check-sums
 # The runs call sign-off directly, since two makes side by side would write the same
 # stage keys at once.
 step signoff pair build/signoff_steps/signoff-a.log build/signoff_steps/signoff-b.log \
