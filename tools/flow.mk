@@ -91,6 +91,25 @@ revision-bench-cases: revision
 	  $(call check_case,$$case,DESIGN=$$copy/design.json THREADS=$(THREADS) bash tools/sim.sh $$copy/sim,$$copy/check.log); \
 	done; exit $$status
 
+# Bad RTL of the ECC address hold (tests/cases/revision_bench_*.patch), each applied to a
+# copy of rtl/ and tb/, must fail the ecc_address run with its "Fails with:" text
+BENCH_CASES = build/bench_cases
+BENCH_CASE_RUN = +test=ecc_address +seed=11
+.PHONY: ecc-address-cases
+ecc-address-cases:
+	@mkdir -p $(BENCH_CASES); status=0; \
+	for case in tests/cases/revision_bench_*.patch; do \
+	  name=$$(basename $$case .patch); copy=$(BENCH_CASES)/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl tb $$copy/; \
+	  if ! patch -p1 -d $$copy --batch --fuzz=0 --no-backup-if-mismatch < $$case > $$copy/patch.log 2>&1; then \
+	    echo "$$case: does not apply to rtl/"; status=1; continue; fi; \
+	  python3 -c "import json, sys; d = json.load(open('design.json')); \
+	    d['files'] = ['$$copy/' + f for f in d['files']]; d['bench']['files'] = ['$$copy/' + f for f in d['bench']['files']]; \
+	    d['bench']['inc'] = ['$$copy/' + f for f in d['bench']['inc']]; d['bench']['plusargs'] = ['$(BENCH_CASE_RUN)']; \
+	    print(json.dumps(d))" > $$copy/design.json; \
+	  $(call check_case,$$case,DESIGN=$$copy/design.json THREADS=$(THREADS) bash tools/sim.sh $$copy/sim,$$copy/check.log); \
+	done; exit $$status
+
 # Own simulations
 # Scan shift through every chain of a saved layout (LAYOUT, 6_final unless given), and
 # the four-state reset check of the RTL or, with NETLIST_LAYOUT, of a layout's netlist.
