@@ -298,7 +298,7 @@ error cycle in 23 trials and an uncorrectable one in 2. The sweep fails when no 
 puts an uncorrectable cycle under the clear.
 
 Four faults of the hold logic are kept in tests/cases as patches of dmc_return, each
-with the check that must catch it.
+with the check that must catch it, and ``make ecc-address-cases`` runs them.
 
 .. list-table::
    :header-rows: 1

@@ -91,6 +91,7 @@ step current-density make check-current-density IR_DIR=build/signoff/sussex_dmc/
 step scan-shift make scan-shift LAYOUT=6_final
 step reset-x-rtl make reset-x
 step reset-x-netlist make reset-x NETLIST_LAYOUT=6_final
+step ecc-address-cases make ecc-address-cases THREADS="$THREADS"
 step random-points-cases make random-points-cases
 step roots-cases make roots-cases
 step base-equivalence make base-equivalence THREADS="$THREADS"
