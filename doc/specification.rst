@@ -193,8 +193,8 @@ the one recorded in its slot, so a line read is critical when its ARQOS was at
 least QOS.threshold at acceptance. An error read is never critical here, as
 toward the cap, and goes in turn with the normal lines. When no line is being sent, the sender starts a
 ready critical line if there is one, and otherwise a ready normal line. Within
-each class it takes the first ready slot above the last slot of that class that
-it started, and wraps round to slot 0. A line in progress is never cut short,
+each class it takes the first ready slot above the slot of the last line that it
+started, of either class, and wraps round to slot 0. A line in progress is never cut short,
 so a critical line that becomes ready meanwhile starts after that line's last
 beat. A normal line waits for as long as critical lines are ready.
 

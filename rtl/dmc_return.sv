@@ -418,14 +418,12 @@ module dmc_return
 
   // Sender: one line at a time, beat 0 straight from the pick
   logic [SLOTS-1:0]     slot_ready;
+  logic [SLOT_BITS-1:0] start_slot;
+  logic [SLOTS-1:0]     start_mask;
   logic [SLOTS-1:0]     critical_candidates;
   logic [SLOTS-1:0]     critical_upper;
-  logic [SLOTS-1:0]     critical_mask;
-  logic [SLOT_BITS-1:0] critical_start_slot;
   logic [SLOTS-1:0]     normal_candidates;
   logic [SLOTS-1:0]     normal_upper;
-  logic [SLOTS-1:0]     normal_mask;
-  logic [SLOT_BITS-1:0] normal_start_slot;
   logic                 pick_valid;
   logic                 pick_critical;
   logic [SLOT_BITS-1:0] pick_slot;
@@ -455,20 +453,20 @@ module dmc_return
     end
   end
 
-  // Critical lines first, each class in turn from the slot after its last line started
+  // Critical lines first, each class in turn from the slot after the last line started
   // The four lowest-set trees work side by side and only their results are chosen, which
-  // keeps the class choice off the depth of the pick.
-  assign critical_candidates = slot_ready & slot_critical;
-  assign normal_candidates = slot_ready & ~slot_critical;
-  assign critical_upper = critical_candidates & critical_mask;
-  assign normal_upper = normal_candidates & normal_mask;
-
+  // keeps the class choice off the depth of the pick. Both classes share one start slot,
+  // and so one set of comparators.
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      critical_mask[s] = SLOT_BITS'(s) > critical_start_slot;
-      normal_mask[s] = SLOT_BITS'(s) > normal_start_slot;
+      start_mask[s] = SLOT_BITS'(s) > start_slot;
     end
   end
+
+  assign critical_candidates = slot_ready & slot_critical;
+  assign normal_candidates = slot_ready & ~slot_critical;
+  assign critical_upper = critical_candidates & start_mask;
+  assign normal_upper = normal_candidates & start_mask;
 
   assign pick_valid = |slot_ready;
   assign pick_critical = |critical_candidates;
@@ -516,17 +514,13 @@ module dmc_return
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
-      critical_start_slot <= '1;
-      normal_start_slot <= '1;
+      start_slot <= '1;
     end else begin
       if (send) begin
         current_valid <= !send_last;
       end
-      if (send && !current_valid && pick_critical) begin
-        critical_start_slot <= pick_slot;
-      end
-      if (send && !current_valid && !pick_critical) begin
-        normal_start_slot <= pick_slot;
+      if (send && !current_valid) begin
+        start_slot <= pick_slot;
       end
     end
   end
