@@ -343,6 +343,11 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     }
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq $::env(SCAN_LOCKUP_MASTER)} {
+      foreach pattern $::env(SCAN_END_AVOID) {
+        if {$last ne "" && [string match $pattern $last]} {
+          fail "chain $chain hands over to the next clock after $last, a synchronizer stage"
+        }
+      }
       set after_latch 1
       set net [[$inst findITerm $::env(SCAN_LOCKUP_OUT_PIN)] getNet]
       continue

@@ -143,7 +143,7 @@ export SCAN_OUT_BUFFER_OUT = X
 export SCAN_TIE_HIGH_MASTER = sg13g2_tiehi
 export SCAN_TIE_HIGH_PIN = L_HI
 export SCAN_REMOVABLE_DRIVERS = ^sg13g2_(tielo|tiehi|buf_[0-9]+)$$
-export SCAN_END_AVOID = *u_core_reset* *u_ctl_reset* *sync*
+export SCAN_END_AVOID = *u_core_reset* *u_ctl_reset* *u_control_reset_core* *sync*
 export SCAN_END_RESET_PIN = RESET_B
 export SCAN_TIE_CELLS = sg13g2_tie*
 

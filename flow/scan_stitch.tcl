@@ -95,6 +95,43 @@ proc avoid_end {chain patterns} {
   return $chain
 }
 
+# Nor does a clock's part of a chain end on a synchronizer stage where a lockup latch
+# hands over to the next clock, since the latch would load that stage's output too.
+# The last other flop of the part moves to its end.
+proc avoid_hand_over {chain patterns} {
+  set result {}
+  set part {}
+  foreach flop $chain {
+    if {[llength $part] > 0 && [lindex $flop 1] ne [lindex $part end 1]} {
+      lappend result {*}[avoid_part_end $part $patterns]
+      set part {}
+    }
+    lappend part $flop
+  }
+  lappend result {*}$part
+  return $result
+}
+
+proc avoid_part_end {part patterns} {
+  for {set index [expr {[llength $part] - 1}]} {$index >= 0} {incr index -1} {
+    set name [[lindex $part $index 0] getName]
+    set avoided 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set avoided 1
+      }
+    }
+    if {!$avoided} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan: every flop of a clock's part of a chain is a synchronizer stage"
+  }
+  set end [lindex $part $index]
+  return [concat [lreplace $part $index $index] [list $end]]
+}
+
 # Removal of a net that nothing reads, with the tie cells and buffers that drive it
 proc remove_dead_driver {net} {
   while {$net ne "NULL"} {
@@ -137,6 +174,7 @@ set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
 set latches 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set order [strip_order [lindex $bands $chain] $strip]
+  set order [avoid_hand_over $order $::env(SCAN_END_AVOID)]
   set order [avoid_end $order $::env(SCAN_END_AVOID)]
 
   set in_port [$block findBTerm "$::env(SCAN_IN_PORT)\[$chain\]"]
