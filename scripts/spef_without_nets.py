@@ -1,4 +1,7 @@
-"""Copy of a SPEF file without the nets of a list, one name a line, as the layout names them."""
+"""Copy of a SPEF file without the nets of a list, one name a line, as the layout names them.
+
+Both sides are compared without their escapes, since the layout keeps the backslashes
+of a bracketed name that the extraction writes in its own way."""
 import sys
 
 spef_path, nets_path, output_path = sys.argv[1:4]
@@ -13,7 +16,7 @@ def plain(name):
     return name.replace("\\", "")
 
 
-wanted = {line.strip() for line in open(nets_path) if line.strip()}
+wanted = {plain(line.strip()) for line in open(nets_path) if line.strip()}
 codes = {}
 dropped = set()
 skipping = False
