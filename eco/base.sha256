@@ -1,4 +1,4 @@
-6f609cd316d6d9e04de8985166cbc9cdb93d61a50caa74054dd7fe5364528a66  a_def
-9bbd3a8a9c901453c7173576b68d32bcef64adad3ed55dfb20f9614a0c81e93c  a_gds
-6f609cd316d6d9e04de8985166cbc9cdb93d61a50caa74054dd7fe5364528a66  b_def
-9bbd3a8a9c901453c7173576b68d32bcef64adad3ed55dfb20f9614a0c81e93c  b_gds
+426be754fec3b82725f4582d30a74b9583782a3194ebc4a367a2ca5d388fb7f3  a_def
+c8ec6a52056b3a966745544810831dfc18c5753eeaf9a8c90fd1000269366352  a_gds
+37d26cef5a1580315373992dad578e17f6d6ceecaff8e5feb3b2ad7266a9cb33  b_def
+7ab9505bf80337874f28592aa52e2f6b68a65dd3f374b1acc48d167a38064a4e  b_gds
