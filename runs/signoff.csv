@@ -1,20 +1,20 @@
 name,figure,value
-sussex_dmc,bench_critical_wait_max,16
+sussex_dmc,bench_critical_wait_max,32
 sussex_dmc,bench_first_beat_latency_max,6
 sussex_dmc,bench_sustained_pct,83
-sussex_dmc,cell_area_um2,1.45996e+06
+sussex_dmc,cell_area_um2,1.46752e+06
 sussex_dmc,core_area_um2,4.18874e+06
 sussex_dmc,die_area_um2,4.28074e+06
-sussex_dmc,excepted_endpoints,17518
+sussex_dmc,excepted_endpoints,17570
 sussex_dmc,exceptions,8
-sussex_dmc,hold_slack_ns,0.060433
+sussex_dmc,hold_slack_ns,0.032885
 sussex_dmc,max_delays_ns,7.299
 sussex_dmc,period_ns,7.299
-sussex_dmc,power_mw,54.8316
-sussex_dmc,setup_slack_ns,0.788224
-sussex_dmc,synth_cells,57464
-sussex_dmc,timed_endpoints,101683
-sussex_dmc,wire_length_um,6.50471e+06
+sussex_dmc,power_mw,55.5714
+sussex_dmc,setup_slack_ns,0.883632
+sussex_dmc,synth_cells,57307
+sussex_dmc,timed_endpoints,102937
+sussex_dmc,wire_length_um,6.41853e+06
 sussex_dmc-a1,bench_critical_wait_max,16
 sussex_dmc-a1,bench_first_beat_latency_max,6
 sussex_dmc-a1,bench_sustained_pct,83
@@ -48,20 +48,20 @@ sussex_dmc-b1,setup_slack_ns,0.792125
 sussex_dmc-b1,synth_cells,57746
 sussex_dmc-b1,timed_endpoints,102178
 sussex_dmc-b1,wire_length_um,6.55343e+06
-sussex_dmc-eco,bench_critical_wait_max,16
+sussex_dmc-eco,bench_critical_wait_max,32
 sussex_dmc-eco,bench_first_beat_latency_max,6
 sussex_dmc-eco,bench_sustained_pct,83
-sussex_dmc-eco,cell_area_um2,1.46298e+06
-sussex_dmc-eco,cells_changed,513
+sussex_dmc-eco,cell_area_um2,1.46882e+06
+sussex_dmc-eco,cells_changed,183
 sussex_dmc-eco,core_area_um2,4.18874e+06
 sussex_dmc-eco,die_area_um2,4.28074e+06
-sussex_dmc-eco,excepted_endpoints,17518
+sussex_dmc-eco,excepted_endpoints,17570
 sussex_dmc-eco,exceptions,8
-sussex_dmc-eco,hold_slack_ns,0.080487
+sussex_dmc-eco,hold_slack_ns,0.07369
 sussex_dmc-eco,max_delays_ns,7.299
 sussex_dmc-eco,period_ns,7.299
-sussex_dmc-eco,power_mw,54.9142
-sussex_dmc-eco,setup_slack_ns,0.788479
-sussex_dmc-eco,synth_cells,57464
-sussex_dmc-eco,timed_endpoints,101683
-sussex_dmc-eco,wire_length_um,6.50757e+06
+sussex_dmc-eco,power_mw,55.5969
+sussex_dmc-eco,setup_slack_ns,0.883631
+sussex_dmc-eco,synth_cells,57307
+sussex_dmc-eco,timed_endpoints,102937
+sussex_dmc-eco,wire_length_um,6.41929e+06
