@@ -697,3 +697,82 @@ while the work was done.
        routes are sized up a step and their nets routed again (flow/grt_post.tcl). The
        base of the masks moved to the commit that adds the step.
      - ``make check-clocks`` in ``make signoff`` (0.197 ns, run 032).
+
+Faults of release 1.3
+=====================
+
+Six faults of the RTL as release 1.3 ships it (with the change of A1 and B1) were found
+after its masks, by working cases through the RTL against the requirements, the
+specification and the interface. RF7 came up while they were mended. Each fix is in the
+RTL of release 1.4, and each case has a test that fails on release 1.3's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RF1
+     - rd_lat 3 and a PHY read delay of 30 cycles, line reads to open rows at full rate:
+       a 17th burst overwrote the oldest entry of the return path's 16-entry queue of
+       issued bursts, and reads returned other lines' data with RRESP OKAY. Any round
+       trip over 27 cycles from read CAS to data failed.
+     - high
+     - The first read CAS of a line waits until that queue has room for both bursts,
+       from a flag registered a cycle ahead (*sussex-dmc specification*, section Read
+       path).
+     - ``long_return`` in ``+test=critical``
+   * - RF2
+     - QOS.threshold 0 with a steady stream of reads: a critical read was always
+       pending, so no batch started, writes stalled once the 64 write slots were
+       taken, and a started batch paused for as long as any critical read waited.
+     - high
+     - A batch may start while critical reads wait. Only those still waiting when the
+       last batch ended hold the next one, and each critical read pauses a batch once
+       it has waited 20 cycles, until its first CAS (section Write batches).
+     - ``critical_drain`` in ``+test=critical``
+   * - RF3
+     - A critical read to an idle bank waited more than 40 cycles (41 in the bench's
+       scenario) behind seven writes that held another critical read, since those writes
+       ranked above critical reads.
+     - medium
+     - A late critical read stops every write CAS, those of writes that hold another
+       critical read too (section Critical read bound).
+     - ``critical_idle_bank`` in ``+test=critical``
+   * - RF4
+     - The R sender took ready lines round robin by slot and never looked at the
+       read's class, so a normal line went before a critical one.
+     - medium
+     - Ready critical lines start first, each class in turn by slot. An error read is
+       never critical there (section Read path).
+     - ``critical_first`` in ``+test=critical``
+   * - RF5
+     - A critical read only offered at the AR port, with ARREADY low, held off every
+       batch and postponed refresh until 8 were owed.
+     - medium
+     - The AR port term of the pending flag includes ARREADY, so only a handshake
+       counts.
+     - ``critical_at_port`` in ``+test=critical``
+   * - RF6
+     - rst_n asserted alone next to a clk_ctl edge reached the AXI4-Lite write
+       channel's decision through clk flops and the core reset's synchronizer, so one
+       write could be split between its registers (B sent with the data kept, or no
+       B).
+     - high
+     - The write channel decides on clk_ctl copies of that state (section Resets).
+       The sign-off crossing rows of rst_n and rst_ctl_n name the synchronizer flops
+       alone.
+     - Sign-off's crossing check with the narrowed rows, which fails on release 1.3's
+       RTL. It sees the synchronizer's fan-out only, not the copies of the clk flops.
+   * - RF7
+     - With RF5 mended, a refresh may start in the cycle before a critical read's
+       handshake. The random run of seed 8 (t_rfc 33, t_rcd 5) then measured 41 cycles,
+       since the bench allowed nothing for programmed values above the reset values.
+     - low
+     - The bench measures the bound as the specification states it, less the amount by
+       which t_wtr, and behind a refresh t_rp, t_rfc and t_rcd, exceed their reset
+       values.
+     - ``+test=random +seed=8``

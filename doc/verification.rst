@@ -243,6 +243,22 @@ new ones are a lost reset on the gated part of a queue head.
   after reset reaches no port. The gate-level runs of sign-off, from random starts,
   exercise the same case.
 
+Release 1.4
+-----------
+
+The RTL of release 1.4 (commit 8a76371) gives a new draw. With the bench of commit
+fdae602 it catches 27 of 30 mutants over all modules and 16 of 20 in control logic,
+after 8 set aside by sign-off's rule and drawn again. Six survivors are known ones. 4
+and 96 are the lost resets of the queue heads above, and 98, 103 and 109 are release
+1.1's mutants of the same numbers and lines. Mutant 22 sits on the same term as
+release 1.0's mutant 17, and the mutated netlist shows its instance comparing the class
+of a write head with that of a read head, which can only be equal at class 0.
+
+Mutant 19 is new. It keeps bit 4 of the R sender's normal candidates at the slot's
+ready flag, so a critical line in slot 4 also counts as normal. The sender takes a
+normal line only while no critical line is ready, and then slot 4, if ready, is normal
+anyway, so the pick and the start slot are the same with and without the mutant.
+
 The two release 1.1 branch points that the bench does not reach are the implicit else
 arms of the ECC counters, whose block is clocked only on a clear or an error since
 release 1.1, so with scan_en low those arms cannot be reached.
