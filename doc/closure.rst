@@ -8,13 +8,107 @@ longer mission profile with aging, with 60 ps of hold uncertainty (110 ps betwee
 and clk_ctl), a 0.75 ns core transition limit and up to 8% of cell area in hold
 buffers. Its clock tree, macros, pins and outline are those of the base.
 
-Release 1.3 adds spare cells and the first metal revisions A1 and B1. Release 1.2
+Release 1.4 mends six faults of release 1.3's RTL and gives A and B new masks in every
+layer. Release 1.3 added spare cells and the metal revisions A1 and B1. Release 1.2
 (commit 4a4e7a4, RTL still frozen at 3fe7929) closes the timing margin and the
 correlation of the flow with sign-off on the same function. Release 1.1 (commit
 947f5dd) and release 1.0 (commit 379bda9, RTL eb4f02b) follow below it. Every figure is
 from sign-off's own extraction at the slow corner (1.08 V, 125 C) for setup and
 transition and at the fast and slow corners for hold, and power is at the typical
 corner on the workload run.
+
+Release 1.4
+===========
+
+Release 1.4 mends six faults of release 1.3's RTL and lays A and B out again, with the
+ECC_ADDRESS hold of release 1.3's metal revisions in the RTL. Every figure in this
+section is from the clean ``make signoff`` of run 035 unless a run is named.
+
+The new base
+------------
+
+Synthesis gives 57,307 cells and 2,016,052 um2 with the SRAMs, against 57,757 cells and
+2,014,484 um2 for release 1.3's RTL with the ECC_ADDRESS hold (run 034). The
+floorplan's utilization is 52.79% on the frozen outline. The R sender's first mend gave
+each class its own start slot and took it to 53.09%, so both classes now share one
+(run 034). The spare-cell grid placed 902 spare cells in 41 groups again, 1.29% of the 70,052 cells at
+global placement, and the farthest register is 1,048 um from a group
+(u_return.macro_data[126]), the mean 193 um. Scan stitching now also keeps a
+synchronizer stage off the end of a clock's part of a chain, which the narrowed crossing
+rows require (run 034).
+
+The B ECO adds 180 hold buffers and resizes 3 cells at the fast corner, where A's
+layout reads +0.013 ns of hold against 60 ps. It moves no cell and routes 338 nets
+again, so B's layout differs from A's and its frozen check measures it. The sums of A's
+and B's DEF and GDS are in eco/base.sha256, and the clean run rebuilt them byte for
+byte.
+
+Before and after the ECO
+------------------------
+
+Setup and hold are sign-off's, on its own extraction, in every mode. Setup in capture
+mode equals func mode. The column "A at B's limits" is the ECO's own reading of A's
+layout on sign-off's extraction with B's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure, sign-off
+     - A
+     - A at B's limits
+     - B
+   * - setup WNS, slow, func and capture (TNS 0)
+     - +0.884 ns
+     - +0.885 ns
+     - +0.884 ns
+   * - setup WNS, typical and fast
+     - +1.966, +2.590 ns
+     - not measured
+     - +1.966, +2.590 ns
+   * - setup WNS, shift, slow, typical and fast
+     - +18.309, +18.822, +19.117 ns
+     - not measured
+     - +18.309, +18.822, +19.117 ns
+   * - hold WNS, fast, typical and slow
+     - +0.033, +0.090, +0.157 ns (the fast figure in shift mode, +0.042 in func)
+     - +0.013 ns at fast
+     - +0.074, +0.153, +0.271 ns
+   * - hold uncertainty (clk and clk_ctl)
+     - 40 ps (90 ps)
+     - 60 ps (110 ps)
+     - 60 ps (110 ps)
+   * - worst core-net transition, slow
+     - 0.738 ns of 1.0 (rebuffer12464/A)
+     - 0 slew violations at 0.75 ns
+     - 0.738 ns of 0.75 (rebuffer12464/A)
+   * - SRAM input transition against the SRAM view's limits
+     - 0 pins over at every corner
+     - not measured
+     - 0 pins over at every corner
+   * - IR drop, worse rail (limit 3%)
+     - 0.124% (1.49 mV)
+     - not measured
+     - 0.124% (1.49 mV)
+   * - power, typical corner (goal 60 mW)
+     - 55.57 mW
+     - not measured
+     - 55.60 mW
+   * - clk skew, slow and fast (own target 0.25 ns)
+     - 0.216, 0.125 ns
+     - the same tree
+     - 0.216, 0.125 ns
+   * - hold-buffer share (limit 6% A, 8% B)
+     - 1.14% (1,621 cells)
+     - not applicable
+     - 1.23% (1,801 cells)
+   * - cells added or resized, and moved (limits 1,500 and 300)
+     - not applicable
+     - not applicable
+     - 183 and 0
+
+The faults and their tests are in run 034's record and the *sussex-dmc design review*,
+section Faults of release 1.3.
 
 Release 1.3
 ===========

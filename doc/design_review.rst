@@ -527,8 +527,8 @@ Status of the covering runs
 ===========================
 
 A case counts as covered only once its run passes on the current RTL. Every
-run below passed in the CI run of commit 4532ca4 (RTL commit eb4f02b, RQ_DEPTH
-2), in Verilator through the sign-off command and in the four-state simulator.
+run below passed in sign-off's bench of run 035 (commit 350bc72, RTL commit 8a76371,
+RQ_DEPTH 2) in Verilator, and in the four-state simulator. The figures are Verilator's.
 
 .. list-table::
    :header-rows: 1
@@ -539,7 +539,7 @@ run below passed in the CI run of commit 4532ca4 (RTL commit eb4f02b, RQ_DEPTH
      - cases and figures
    * - ``+test=workload``
      - pass
-     - DR7, DR11. Sustained rate 83%, longest critical wait 16 cycles, first
+     - DR7, DR11. Sustained rate 83%, longest critical wait 32 cycles, first
        beat at most 6 cycles after the DFI input register
    * - ``+test=resets``
      - pass
@@ -556,8 +556,10 @@ run below passed in the CI run of commit 4532ca4 (RTL commit eb4f02b, RQ_DEPTH
        every BID is checked
    * - ``+test=critical``
      - pass
-     - DR4, DR5, DR6, DR7, SR3. Longest critical wait 33 cycles beyond the
-       bank's own time
+     - DR4, DR5, DR6, DR7, SR3, RF1 to RF5. Longest critical wait 32 cycles
+       beyond the bank's own time, 36 with every read critical in
+       ``critical_drain``, and 32 for the read to an idle bank in
+       ``critical_idle_bank``
    * - ``+test=ordering``
      - pass
      - DR8, DR11, and the ordering models' counterexamples as directed cases
@@ -568,11 +570,14 @@ run below passed in the CI run of commit 4532ca4 (RTL commit eb4f02b, RQ_DEPTH
        cycles)
    * - ``+test=random``
      - pass on seeds 7, 8 and 9
-     - every case at random timing values
+     - every case at random timing values, RF7
 
-Runs with further seeds, outside the sign-off set, pass: the queues run with
-seeds 1 to 40, every other run with seeds 21 to 23, the critical run with seeds
-12 and 16 and the random run with seeds 11 to 14.
+Runs with further seeds, outside the sign-off set, were run in the four-state
+simulator on RTL commit 8a76371: the queues run with seeds 1 to 40, every other run
+with seeds 21 to 23, the critical run with seeds 12 and 16 and the random run with
+seeds 11 to 14. All pass but the workload run of seed 23, which measures only 4
+critical reads to open rows in idle banks against its floor of 10 (11 on release 1.3's
+RTL), at a rate of 80%. Its longest measured wait is within the bound.
 
 DR10 and SR4 (base) are covered by the routed layout of run 013, which passed the
 full sign-off run. The

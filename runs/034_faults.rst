@@ -1,5 +1,5 @@
 034: faults of release 1.3 and the new base
-==========================================
+===========================================
 
 Six faults were found in the RTL that release 1.3 ships (rtl/ with the change of A1 and
 B1). None can be mended from spare cells alone: the mends add registers to the AXI
