@@ -468,6 +468,26 @@ prove-queue-cases:
 	done; exit $$status
 .PHONY: prove-queue prove-queue-cases
 
+# Registers that read the link of the control reset into clk (u_csr.link_ready), which
+# that reset clears at any instant, against the committed list, and the bad RTL of
+# tests/cases, each a patch applied to a copy of rtl/
+RESET_CROSSINGS = python3 scripts/reset_crossings.py --list scripts/reset_crossings.tsv \
+  --synchronizer u_csr.u_control_reset_core \
+  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+reset-crossings:
+	$(RESET_CROSSINGS) --out build/reset_crossings/rtl
+
+reset-crossings-cases:
+	@mkdir -p build/reset_crossings; status=0; \
+	for case in tests/cases/reset_crossings_*.patch; do \
+	  name=$$(basename $$case .patch); copy=build/reset_crossings/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  if ! patch -p1 -d $$copy --batch --fuzz=0 --no-backup-if-mismatch < $$case > $$copy/patch.log 2>&1; then \
+	    echo "$$case: does not apply to rtl/"; status=1; continue; fi; \
+	  $(call check_case,$$case,$(RESET_CROSSINGS) --root $$copy --out $$copy/run,$$copy/check.log); \
+	done; exit $$status
+.PHONY: reset-crossings reset-crossings-cases
+
 clean-flow:
 	rm -rf $(WORK)
 

@@ -392,3 +392,26 @@ proof. The count has two bits, so its bound follows from its width.
 On the frozen RTL of release 1.1 the three assertions are proved in 5 s. The bad case
 (``make prove-queue-cases``) lets the read pointer wrap at 3 instead of 2, and the read
 pointer assertion fails at step 15 in about a minute.
+
+Reset crossings
+===============
+
+The control reset enters the clk domain through the synchronizer
+u_csr.u_control_reset_core, whose output clears u_csr.link_ready asynchronously. The
+link can therefore fall inside the setup and hold window of a clk edge, and two
+registers that read it for one decision can resolve it differently. Each request is
+taken from the link by one register, and the rest of the request follows that register.
+Sign-off's crossing check does not judge reset-domain crossings, so ``make
+reset-crossings`` checks this rule on the structure of the RTL.
+
+The check reads the whole RTL flattened, with each clock gate and synchronizer kept as a
+cell of its own. It finds the registers of the synchronizer's clock that the
+synchronizer's output resets, and lists every register whose next state reads one of
+them through logic alone, with its clock. The enable of a clock gate (dmc_clock_gate) counts as
+an input of every register behind that gate, because the gate's latch lies inside a kit
+cell and the registers behind it take the decision. The list must equal
+scripts/reset_crossings.tsv, which gives each allowed register with its clock and reason,
+and the step fails on a register missing from that file or a listed register that reads
+no link. It runs in CI and in ``scripts/signoff.sh``. The bad case (``make
+reset-crossings-cases``) lets enable_core and dfi_init_start take a CTRL write from the
+link again, and the check names both.

@@ -32,6 +32,8 @@ step equivalence make equivalence THREADS="$THREADS"
 step early make early THREADS="$THREADS"
 step floorplan make check-floorplan THREADS="$THREADS"
 step current-density-cases make current-density-cases
+step reset-crossings make reset-crossings
+step reset-crossings-cases make reset-crossings-cases
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

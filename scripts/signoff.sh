@@ -98,6 +98,8 @@ step base-equivalence make base-equivalence THREADS="$THREADS"
 step base-equivalence-cases make base-equivalence-cases THREADS="$THREADS"
 step prove-queue make prove-queue
 step prove-queue-cases make prove-queue-cases
+step reset-crossings make reset-crossings
+step reset-crossings-cases make reset-crossings-cases
 
 # Reports and hand-off views on the sign-off run's extraction
 step correlation make correlation SIGNOFF_TIMING=build/signoff/sussex_dmc/timing THREADS="$THREADS"
