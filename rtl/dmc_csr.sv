@@ -118,6 +118,7 @@ module dmc_csr
   logic            clear_request;
   logic            clear_seen;
   logic            clear_accept;
+  logic            ctrl_accept;
   logic            reset_flag_request;
   logic            reset_flag_seen;
   logic            core_reset_flag;
@@ -162,10 +163,12 @@ module dmc_csr
       load_accept <= 1'b0;
       command_accept <= 1'b0;
       clear_accept <= 1'b0;
+      ctrl_accept <= 1'b0;
     end else begin
       load_accept <= link_ready && (load_request != load_seen) && !load_accept;
       command_accept <= link_ready && (command_request != command_seen) && !command_accept && !sw_command_valid;
       clear_accept <= link_ready && (clear_request != clear_seen) && !clear_accept;
+      ctrl_accept <= link_ready && ctrl_written;
     end
   end
 
@@ -208,7 +211,7 @@ module dmc_csr
         core_config_valid <= 1'b1;
       end
 
-      if (link_ready && ctrl_written) begin
+      if (ctrl_accept) begin
         enable_core <= ctrl_enable;
         dfi_init_start <= ctrl_init_start;
       end
