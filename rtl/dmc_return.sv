@@ -33,7 +33,7 @@ module dmc_return
   output logic            ecc_address_uncorrectable
 );
 
-  localparam int ISSUE_DEPTH = 16;
+  localparam int ISSUE_LINES = 16;
   localparam int QUEUE_DEPTH = 3;
   localparam int BEATS_IN_FLIGHT = 4;
   localparam logic [1:0] RESP_OKAY = 2'b00;
@@ -259,30 +259,48 @@ module dmc_return
     lowest_set = {group, group_low[group]};
   endfunction
 
-  // Issued bursts, matched in order to DFI data cycles
-  dmc_read_issue_t              issue_entry [ISSUE_DEPTH];
-  logic [$clog2(ISSUE_DEPTH)-1:0] issue_write_pointer;
-  logic [$clog2(ISSUE_DEPTH)-1:0] issue_read_pointer;
-  logic [$clog2(ISSUE_DEPTH):0]   issue_count;
-  logic [$clog2(ISSUE_DEPTH):0]   issue_count_next;
-  logic                           issue_pop;
-  dmc_read_issue_t                issue_head;
-  logic                           data_phase;
+  // Issued lines, matched in order to DFI data cycles
+  // The second CAS of a line always follows the first by 2 cycles, so the two bursts of a
+  // line are next to each other in command order. One entry holds the line from its first
+  // CAS to its fourth data cycle, which halves the entries that a round trip takes.
+  typedef struct packed {
+    logic [SLOT_BITS-1:0] slot;
+    logic                 rank;
+    logic [2:0]           bank;
+    logic [ROW_BITS-1:0]  row;
+    logic [LINE_BITS-1:0] line;
+  } issued_line_t;
 
-  for (genvar e = 0; e < ISSUE_DEPTH; e++) begin : g_issue
+  issued_line_t                   issue_entry [ISSUE_LINES];
+  logic [$clog2(ISSUE_LINES)-1:0] issue_write_pointer;
+  logic [$clog2(ISSUE_LINES)-1:0] issue_read_pointer;
+  logic [$clog2(ISSUE_LINES):0]   issue_count;
+  logic [$clog2(ISSUE_LINES):0]   issue_count_next;
+  logic                           issue_push;
+  logic                           issue_pop;
+  issued_line_t                   issue_head;
+  logic [1:0]                     data_beat;
+
+  assign issue_push = issue_valid && !issue.half;
+
+  for (genvar e = 0; e < ISSUE_LINES; e++) begin : g_issue
     logic entry_clk;
 
     dmc_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (issue_valid && issue_write_pointer == e),
+      .enable    (issue_push && issue_write_pointer == e),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 
-    dmc_read_issue_t entry_held;
+    issued_line_t entry_held;
 
     always_ff @(posedge entry_clk) begin
-      entry_held <= issue;
+      entry_held.slot <= issue.slot;
+      entry_held.rank <= issue.rank;
+      entry_held.bank <= issue.bank;
+      entry_held.row <= issue.row;
+      entry_held.line <= issue.line;
     end
 
     assign issue_entry[e] = entry_held;
@@ -313,20 +331,20 @@ module dmc_return
 
   assign data_valid = &rddata_valid_held;
   assign issue_head = issue_entry[issue_read_pointer];
-  assign issue_pop = data_valid && data_phase;
-  assign issue_count_next = issue_count + {4'd0, issue_valid} - {4'd0, issue_pop};
+  assign issue_pop = data_valid && (data_beat == 2'd3);
+  assign issue_count_next = issue_count + {4'd0, issue_push} - {4'd0, issue_pop};
 
-  // Free entries after this cycle, for the scheduler's hold on read CAS
-  assign issue_space = 5'(ISSUE_DEPTH) - issue_count_next;
+  // Free entries after this cycle, in lines, for the scheduler's hold on read CAS
+  assign issue_space = 5'(ISSUE_LINES) - issue_count_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_write_pointer <= '0;
       issue_read_pointer <= '0;
       issue_count <= '0;
-      data_phase <= 1'b0;
+      data_beat <= '0;
     end else begin
-      if (issue_valid) begin
+      if (issue_push) begin
         issue_write_pointer <= issue_write_pointer + 1'b1;
       end
       if (issue_pop) begin
@@ -334,7 +352,7 @@ module dmc_return
       end
       issue_count <= issue_count_next;
       if (data_valid) begin
-        data_phase <= !data_phase;
+        data_beat <= data_beat + 2'd1;
       end
     end
   end
@@ -381,7 +399,7 @@ module dmc_return
 
   always_ff @(posedge syndrome_clk) begin
     syndrome_slot <= issue_head.slot;
-    syndrome_beat <= {issue_head.half, data_phase};
+    syndrome_beat <= data_beat;
     syndrome_address <= {issue_head.rank, issue_head.row, issue_head.line, issue_head.bank};
   end
 
@@ -833,8 +851,10 @@ module dmc_return
   logic unused_tag_spare;
   assign unused_tag_spare = ^macro_tag[15:13];
 
-  assert property (@(posedge clk) !issue_valid || issue_count != 5'(ISSUE_DEPTH) || issue_pop);
+  assert property (@(posedge clk) !issue_push || issue_count != 5'(ISSUE_LINES) || issue_pop);
   assert property (@(posedge clk) !data_valid || issue_count != '0);
+  assert property (@(posedge clk) !issue_valid || !issue.half || issue_count != '0);
+  assert property (@(posedge clk) !issue_valid || !issue.half || issue_entry[issue_write_pointer - 1'b1].slot == issue.slot);
   assert property (@(posedge clk) !alloc_valid || slot_available);
   assert property (@(posedge clk) !macro_valid || macro_error || macro_tag[9:8] == macro_beat);
   assert property (@(posedge clk) !queue_push || queue_count != 2'(QUEUE_DEPTH) || queue_pop);

@@ -53,6 +53,7 @@ module dmc_scheduler
   output logic [15:0]               activate_possible,
   output logic [15:0]               precharge_possible,
   output logic [1:0]                rank_command_possible,
+  output logic [1:0]                rank_refresh,
 
   // Free entries of the return path's issued-burst queue after this cycle
   input  logic [4:0]                issue_space,
@@ -118,10 +119,11 @@ module dmc_scheduler
 
   assign line_pending = (phase != 2'd0);
 
-  // Room for both bursts of a line in the return path's issued-burst queue
-  // That queue pairs data cycles with bursts in order and would overwrite a burst still
+  // Room for a line in the return path's queue of issued lines
+  // That queue pairs data cycles with lines in order and would overwrite a line still
   // waiting for its data, so a first read CAS waits without room. The flag is taken a cycle
-  // ahead from the queue's free entries after this cycle, less a second read CAS picked in it.
+  // ahead from the free entries after that cycle. A first CAS picked in that cycle is not
+  // counted yet, but it leaves no CAS to pick in the next one.
   logic read_room;
 
   // Occupancy summaries
@@ -162,6 +164,8 @@ module dmc_scheduler
       refresh_request[r] = core_enable && refresh_wanted[r];
     end
   end
+
+  assign rank_refresh = refresh_request;
 
   // Commands the pick may give, for the timing unit's clock gates
   // These flags enable clock gates, so they must come from registers, never from the pick, and
@@ -652,7 +656,7 @@ module dmc_scheduler
       sw_wait_low <= 1'b0;
       read_room <= 1'b0;
     end else begin
-      read_room <= (issue_space >= (((phase == 2'd2) && !second_write) ? 5'd3 : 5'd2));
+      read_room <= (issue_space != '0);
       phase <= (phase == 2'd0) ? (first_cas ? 2'd1 : 2'd0) : phase + 2'd1;
 
       if (first_cas) begin
