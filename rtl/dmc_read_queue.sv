@@ -1,8 +1,10 @@
 // Read queue of one bank.
 // Entries keep their arrival order in an age matrix. The head is registered a cycle ahead of
 // the pick and chosen from the entries that no queued write holds: an entry passed over 16
-// times first, then critical, then row hits, then the oldest. After a pop the head is marked
-// invalid for one cycle, because the entry it names is being removed.
+// times first, then critical, then row hits, then the oldest. Among critical entries one
+// whose DRAM bank can take its next command goes first, so that a critical read of the other
+// rank that waits for its own bank never holds it up. After a pop the head is marked invalid
+// for one cycle, because the entry it names is being removed.
 module dmc_read_queue
   import dmc_pkg::*;
 #(
@@ -29,6 +31,12 @@ module dmc_read_queue
   input  logic [1:0]               bank_open,
   input  logic [1:0][ROW_BITS-1:0] open_row,
   input  logic                     bank_event,
+
+  // Bank timing of both ranks, bus turnarounds left out
+  input  logic [1:0]               cas_ready,
+  input  logic [1:0]               precharge_ready,
+  input  logic [1:0]               activate_ready,
+  input  logic [1:0]               rank_refresh,
 
   output dmc_read_head_t           head,
   output logic [2:0]               count
@@ -198,7 +206,9 @@ module dmc_read_queue
   logic [RQ_DEPTH-1:0] eligible;
   logic [RQ_DEPTH-1:0] urgent_group;
   logic [RQ_DEPTH-1:0] critical_group;
+  logic [RQ_DEPTH-1:0] ready_critical_group;
   logic [RQ_DEPTH-1:0] hit_group;
+  logic [RQ_DEPTH-1:0] bank_ready;
   logic [RQ_DEPTH-1:0] group;
   logic [RQ_DEPTH-1:0] choice;
   logic [RQ_INDEX_BITS-1:0] choice_index;
@@ -212,10 +222,22 @@ module dmc_read_queue
       urgent_group[i] = eligible[i] && (passed[i] == 5'd16);
       critical_group[i] = eligible[i] && critical[i];
       hit_group[i] = eligible[i] && bank_open[request[i].rank] && (open_row[request[i].rank] == request[i].row);
+      if (rank_refresh[request[i].rank]) begin
+        bank_ready[i] = 1'b0;
+      end else if (!bank_open[request[i].rank]) begin
+        bank_ready[i] = activate_ready[request[i].rank];
+      end else if (open_row[request[i].rank] == request[i].row) begin
+        bank_ready[i] = cas_ready[request[i].rank];
+      end else begin
+        bank_ready[i] = precharge_ready[request[i].rank];
+      end
+      ready_critical_group[i] = critical_group[i] && bank_ready[i];
     end
 
     if (urgent_group != '0) begin
       group = urgent_group;
+    end else if (ready_critical_group != '0) begin
+      group = ready_critical_group;
     end else if (critical_group != '0) begin
       group = critical_group;
     end else if (hit_group != '0) begin
@@ -249,10 +271,12 @@ module dmc_read_queue
   end
 
   // Head register, clock gated on the events of the cycle before
-  // The head follows the entries and the bank's open rows alone. Those change only after a
-  // cycle with a state event (the enable of the state gate above) or a pop, seen here as
-  // popped, or after a row command to the bank, so the registered events cover every new
-  // head. The valid flag also drops on this cycle's pop and stays on the free clock.
+  // The head follows the entries and the bank's open rows, and, while two critical entries
+  // wait, the bank timing too. Entries and rows change only after a cycle with a state event
+  // (the enable of the state gate above) or a pop, seen here as popped, or after a row command
+  // to the bank, so the registered events cover every new head, and the gate stays open while
+  // the timing can choose. The valid flag also drops on this cycle's pop and stays on the
+  // free clock.
   logic                     head_clk;
   logic                     state_event;
   logic                     bank_event_seen;
@@ -261,6 +285,18 @@ module dmc_read_queue
   dmc_request_t             head_request;
   logic                     head_critical;
   logic                     head_hit;
+  logic                     critical_choice;
+
+  always_comb begin
+    critical_choice = 1'b0;
+    for (int i = 0; i < RQ_DEPTH; i++) begin
+      for (int j = i + 1; j < RQ_DEPTH; j++) begin
+        if (critical_group[i] && critical_group[j]) begin
+          critical_choice = 1'b1;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -276,7 +312,7 @@ module dmc_read_queue
 
   dmc_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (state_event || bank_event_seen || (popped != '0)),
+    .enable    (state_event || bank_event_seen || (popped != '0) || critical_choice),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );

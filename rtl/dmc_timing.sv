@@ -47,6 +47,7 @@ module dmc_timing
   output logic [15:0]               activate_ready,
   output logic [15:0]               precharge_ready,
   output logic [15:0]               read_ready,
+  output logic [15:0]               cas_bank_ready,
   output logic [15:0]               write_ready,
 
   // Rank state
@@ -407,6 +408,7 @@ module dmc_timing
     assign activate_ready[rb] = activate_bank_ok[rb] && activate_rank_ok[rb / 8];
     assign precharge_ready[rb] = precharge_bank_ok[rb] && rank_idle[rb / 8];
     assign read_ready[rb] = cas_bank_ok[rb] && read_rank_ok[rb / 8];
+    assign cas_bank_ready[rb] = cas_bank_ok[rb] && rank_idle[rb / 8];
     assign write_ready[rb] = cas_bank_ok[rb] && write_rank_ok[rb / 8];
   end
 

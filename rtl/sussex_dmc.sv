@@ -288,6 +288,8 @@ module sussex_dmc
   logic [15:0]               activate_ready;
   logic [15:0]               precharge_ready;
   logic [15:0]               read_ready;
+  logic [15:0]               cas_bank_ready;
+  logic [1:0]                rank_refresh;
   logic [15:0]               write_ready;
   logic [1:0]                any_open;
   logic [1:0]                precharge_all_ready;
@@ -340,6 +342,7 @@ module sussex_dmc
     .activate_ready      (activate_ready),
     .precharge_ready     (precharge_ready),
     .read_ready          (read_ready),
+    .cas_bank_ready      (cas_bank_ready),
     .write_ready         (write_ready),
     .any_open            (any_open),
     .precharge_all_ready (precharge_all_ready),
@@ -395,6 +398,10 @@ module sussex_dmc
       .bank_open       ({bank_open[8 + b], bank_open[b]}),
       .open_row        ({open_row[8 + b], open_row[b]}),
       .bank_event      (bank_event),
+      .cas_ready       ({cas_bank_ready[8 + b], cas_bank_ready[b]}),
+      .precharge_ready ({precharge_ready[8 + b], precharge_ready[b]}),
+      .activate_ready  ({activate_ready[8 + b], activate_ready[b]}),
+      .rank_refresh    (rank_refresh),
       .head            (read_head[b]),
       .count           (read_count[b])
     );
@@ -451,6 +458,7 @@ module sussex_dmc
     .activate_possible   (activate_possible),
     .precharge_possible  (precharge_possible),
     .rank_command_possible (rank_command_possible),
+    .rank_refresh        (rank_refresh),
     .sw_command_valid    (sw_command_valid),
     .sw_command          (sw_command),
     .sw_command_done     (sw_command_done),
