@@ -306,9 +306,12 @@ module dmc_scheduler
     // the same to the heads of its own and lower classes that were not. The queue's own hit
     // flag and, for the second rule, the classes are a cycle old, which is good enough here
     // and keeps the class compare off the pick.
-    // A late critical read stops every write CAS, and no write stops its own, also where the
-    // write holds another critical read and ranks above it. Otherwise all writes to that
-    // other read's line would go first, and they have no limit.
+    // A late critical read stops every write CAS, open row or not, and no write stops its
+    // own, also where the write holds another critical read and ranks above it. Otherwise all
+    // writes to that other read's line would go first, and they have no limit. The queue
+    // presents a critical read whose bank can go on, so its row may still be closed while the
+    // other critical read of the queue waits for its own bank, and a write started then would
+    // add its turnaround.
     for (int b = 0; b < 8; b++) begin
       late_head[b] = read_head[b].valid && read_head[b].critical && critical_late_banks[b];
     end
@@ -317,11 +320,14 @@ module dmc_scheduler
       turnaround_free[c] = 1'b1;
       for (int d = 0; d < 16; d++) begin
         logic stops;
-        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && (c >= 8) && late_head[d % 8]);
+        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c]));
         if ((d >= 8) && (c < 8) && late_head[c % 8]) begin
           stops = 1'b0;
         end
         if (head_hit[d] && stops && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
+          turnaround_free[c] = 1'b0;
+        end
+        if ((d < 8) && (c >= 8) && late_head[d]) begin
           turnaround_free[c] = 1'b0;
         end
       end
