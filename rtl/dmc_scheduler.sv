@@ -53,6 +53,7 @@ module dmc_scheduler
   output logic [15:0]               activate_possible,
   output logic [15:0]               precharge_possible,
   output logic [1:0]                rank_command_possible,
+  output logic [1:0]                rank_refresh,
 
   // Free entries of the return path's issued-burst queue after this cycle
   input  logic [4:0]                issue_space,
@@ -118,10 +119,11 @@ module dmc_scheduler
 
   assign line_pending = (phase != 2'd0);
 
-  // Room for both bursts of a line in the return path's issued-burst queue
-  // That queue pairs data cycles with bursts in order and would overwrite a burst still
+  // Room for a line in the return path's queue of issued lines
+  // That queue pairs data cycles with lines in order and would overwrite a line still
   // waiting for its data, so a first read CAS waits without room. The flag is taken a cycle
-  // ahead from the queue's free entries after this cycle, less a second read CAS picked in it.
+  // ahead from the free entries after that cycle. A first CAS picked in that cycle is not
+  // counted yet, but it leaves no CAS to pick in the next one.
   logic read_room;
 
   // Occupancy summaries
@@ -162,6 +164,8 @@ module dmc_scheduler
       refresh_request[r] = core_enable && refresh_wanted[r];
     end
   end
+
+  assign rank_refresh = refresh_request;
 
   // Commands the pick may give, for the timing unit's clock gates
   // These flags enable clock gates, so they must come from registers, never from the pick, and
@@ -302,9 +306,12 @@ module dmc_scheduler
     // the same to the heads of its own and lower classes that were not. The queue's own hit
     // flag and, for the second rule, the classes are a cycle old, which is good enough here
     // and keeps the class compare off the pick.
-    // A late critical read stops every write CAS, and no write stops its own, also where the
-    // write holds another critical read and ranks above it. Otherwise all writes to that
-    // other read's line would go first, and they have no limit.
+    // A late critical read stops every write CAS, open row or not, and no write stops its
+    // own, also where the write holds another critical read and ranks above it. Otherwise all
+    // writes to that other read's line would go first, and they have no limit. The queue
+    // presents a critical read whose bank can go on, so its row may still be closed while the
+    // other critical read of the queue waits for its own bank, and a write started then would
+    // add its turnaround.
     for (int b = 0; b < 8; b++) begin
       late_head[b] = read_head[b].valid && read_head[b].critical && critical_late_banks[b];
     end
@@ -313,11 +320,14 @@ module dmc_scheduler
       turnaround_free[c] = 1'b1;
       for (int d = 0; d < 16; d++) begin
         logic stops;
-        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && (c >= 8) && late_head[d % 8]);
+        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c]));
         if ((d >= 8) && (c < 8) && late_head[c % 8]) begin
           stops = 1'b0;
         end
         if (head_hit[d] && stops && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
+          turnaround_free[c] = 1'b0;
+        end
+        if ((d < 8) && (c >= 8) && late_head[d]) begin
           turnaround_free[c] = 1'b0;
         end
       end
@@ -652,7 +662,7 @@ module dmc_scheduler
       sw_wait_low <= 1'b0;
       read_room <= 1'b0;
     end else begin
-      read_room <= (issue_space >= (((phase == 2'd2) && !second_write) ? 5'd3 : 5'd2));
+      read_room <= (issue_space != '0);
       phase <= (phase == 2'd0) ? (first_cas ? 2'd1 : 2'd0) : phase + 2'd1;
 
       if (first_cas) begin
