@@ -399,19 +399,35 @@ Reset crossings
 The control reset enters the clk domain through the synchronizer
 u_csr.u_control_reset_core, whose output clears u_csr.link_ready asynchronously. The
 link can therefore fall inside the setup and hold window of a clk edge, and two
-registers that read it for one decision can resolve it differently. Each request is
-taken from the link by one register, and the rest of the request follows that register.
-Sign-off's crossing check does not judge reset-domain crossings, so ``make
-reset-crossings`` checks this rule on the structure of the RTL.
+registers that read it for one decision can resolve it differently. Each request (CTRL,
+load, command and ECC clear) is taken from the link by one accept register, and the rest
+of the request follows that register. The other registers that read the link are the
+link itself, its copy on clk_ctl, the clear of the core reset flag and those that align
+a request toggle while the crossing is down. Sign-off's crossing check does not judge
+reset-domain crossings, so ``make reset-crossings`` checks this rule on the structure of
+the RTL.
 
 The check reads the whole RTL flattened, with each clock gate and synchronizer kept as a
 cell of its own. It finds the registers of the synchronizer's clock that the
 synchronizer's output resets, and lists every register whose next state reads one of
-them through logic alone, with its clock. The enable of a clock gate (dmc_clock_gate) counts as
-an input of every register behind that gate, because the gate's latch lies inside a kit
-cell and the registers behind it take the decision. The list must equal
-scripts/reset_crossings.tsv, which gives each allowed register with its clock and reason,
-and the step fails on a register missing from that file or a listed register that reads
-no link. It runs in CI and in ``scripts/signoff.sh``. The bad case (``make
-reset-crossings-cases``) lets enable_core and dfi_init_start take a CTRL write from the
-link again, and the check names both.
+them through logic alone, with its clock. The enable of a clock gate (dmc_clock_gate)
+counts as an input of every register behind that gate, because the gate's latch lies
+inside a kit cell and the registers behind it carry the decision. The list must equal
+scripts/reset_crossings.tsv, which gives each allowed register with its clock and
+reason, and the step fails on a register missing from that file or a listed register
+that reads no link. It runs in CI and in ``scripts/signoff.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - result
+   * - commit c16aba9, CTRL taken by ctrl_accept
+     - PASS, 11 registers read u_csr.link_ready, 10 on clk and link_ready_control on clk_ctl
+   * - the commit before, CTRL taken from the link
+     - fails on enable_core and dfi_init_start, and ctrl_accept is not found
+   * - bad case (``make reset-crossings-cases``)
+     - fails on enable_core and dfi_init_start, which take a CTRL write from the link again
+   * - run time
+     - 6 to 7 s on one thread, 4 to 5 s of it in Yosys
