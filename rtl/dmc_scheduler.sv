@@ -320,14 +320,11 @@ module dmc_scheduler
       turnaround_free[c] = 1'b1;
       for (int d = 0; d < 16; d++) begin
         logic stops;
-        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c]));
+        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && (c >= 8) && late_head[d % 8]);
         if ((d >= 8) && (c < 8) && late_head[c % 8]) begin
           stops = 1'b0;
         end
-        if (head_hit[d] && stops && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
-          turnaround_free[c] = 1'b0;
-        end
-        if ((d < 8) && (c >= 8) && late_head[d]) begin
+        if ((head_hit[d] || ((d < 8) && (c >= 8) && late_head[d % 8])) && stops && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
           turnaround_free[c] = 1'b0;
         end
       end
