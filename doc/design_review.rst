@@ -781,3 +781,57 @@ RTL of release 1.4, and each case has a test that fails on release 1.3's RTL.
        which t_wtr, and behind a refresh t_rp, t_rfc and t_rcd, exceed their reset
        values.
      - ``+test=random +seed=8``
+
+Faults of release 1.4
+=====================
+
+Three faults of the RTL of release 1.4 were found after its masks, by working cases
+through the RTL against the requirements and the specification. RF11 came up while they
+were mended. Each fix is in the RTL of release 1.5, and each case has a test that fails
+on release 1.4's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RF8
+     - A critical read to an open row waited 41 cycles behind an older critical read of
+       the other rank in its bank queue, whose row a batch had closed. The queue
+       presents one head, the older read, and its closed row neither stopped the
+       writes nor let its bank go on until write recovery, precharge and activate were
+       over. Random traffic gave 46 cycles, and 42 behind a refresh of the other rank.
+     - high
+     - The queue presents a critical read whose bank can take its next command ahead
+       of an older one whose bank cannot, and a late critical head stops every write
+       CAS with its row open or not (*sussex-dmc specification*, sections Queue heads
+       and Critical read bound).
+     - ``critical_other_rank`` in ``+test=critical``
+   * - RF9
+     - Line reads at full rate lost rate from a round trip of 24 cycles (95.2% at 24,
+       91.9% at 25), where release 1.3 kept the peak to 27. Room for both bursts of a
+       line in 16 burst entries, counted a cycle late, took 4 cycles of round trip.
+     - medium
+     - The return path pairs data with issued lines, 16 entries of one line each, and a
+       first read CAS waits for one free entry (section Read path).
+     - ``read_rate_round_trip`` in ``+test=critical``
+   * - RF10
+     - rst_ctl_n falling next to the clk edge at which the core takes a new CTRL could
+       leave enable_core and dfi_init_start resolved apart, since both read link_ready,
+       which that reset clears asynchronously.
+     - medium
+     - One register, ctrl_accept, reads the link, and both load from it (section
+       Resets).
+     - ``make reset-crossings``, which lists the registers that read the link and
+       fails on release 1.4's RTL
+   * - RF11
+     - The DDR2 model left dfi_phyupd_req high for good when the bench turned its update
+       generator off during an update, so the controller held every command. Once CTRL
+       took a cycle more, the random run of seed 7 hung this way.
+     - low
+     - The model finishes an update in progress.
+     - ``+test=random +seed=7``

@@ -483,10 +483,9 @@ dfi_rddata_en is high for 2 cycles starting rd_lat cycles after a read CAS.
 dfi_wrdata_en is high for 2 cycles starting wr_lat cycles after a write CAS, and
 dfi_wrdata carries the burst's two rows in the same cycles. The PHY returns read
 data cycles in the order of the read commands, after a delay that the controller
-does not need to know. At most 16 read bursts wait for their data, so the full
-read rate of one line every 4 cycles holds while the first data cycle comes at
-most 23 cycles after its read CAS on the pins. A longer delay only lowers the
-read rate.
+does not need to know. At most 16 lines wait for their data. The full read rate
+of one line every 4 cycles holds up to the round trip given in the *sussex-dmc
+specification*, section Read path. A longer delay only lowers the read rate.
 
 For example, with rd_lat = 3 a line whose read CAS commands are on the pins in
 cycles 10 and 12 has dfi_rddata_en high in cycles 13 to 16.
@@ -985,7 +984,7 @@ Resets at the ports
    * - rst_ctl_n alone
      - traffic goes on with the loaded timing and enable unchanged
      - registers at reset values, no ready while in reset, a transfer in
-       progress is dropped. A command or load is dropped when rst_ctl_n falls
+       progress is dropped. A CTRL write reaches the core whole or not at all. A command or load is dropped when rst_ctl_n falls
        before the third clk edge after the clk_ctl edge that takes the last of
        its AW, its W and the B handshake of the write before, where the core
        takes it, and is carried out once when the reset falls later. No other

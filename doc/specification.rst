@@ -173,16 +173,19 @@ which one more handshake could break the cap.
 
 The scheduler issues a line as two read CAS, and each one is reported to the
 return path in command order. The PHY's read delay is not known to the core, so
-the return path pairs incoming data cycles with issued bursts in order, in a
-queue of 16 bursts. A burst holds its entry from the cycle after its pick until
-its second data cycle is in the DFI input register. The first read CAS of a line
-is held while that queue, counting every burst already picked, has fewer than 2
-free entries, so the queue never overflows and the two CAS of a line are never
+the return path pairs incoming data cycles with issued lines in order, in a
+queue of 16 lines. The second CAS of a line always follows the first by 2
+cycles, so the two bursts of a line are next to each other in command order and
+share one entry. A line holds its entry from the cycle after its first CAS is
+picked until its fourth data cycle is in the DFI input register. The first read
+CAS of a line is held while that queue, counting every line already picked, has
+no free entry, so the queue never overflows and the two CAS of a line are never
 split. The scheduler takes this room from a register loaded a cycle ahead, which
-leaves out entries freed in the cycle of the pick. At one line every 4 cycles the
-hold costs nothing while the first data cycle of a burst comes at most 23 cycles
-after its read CAS on the pins (rd_lat plus the PHY's delay). A longer delay
-lowers the read rate but never pairs data with the wrong burst.
+leaves out entries freed in the cycle of the pick. At one line every 4 cycles a
+line holds its entry for the round trip plus 7 cycles, so the hold costs nothing
+while the first data cycle of a burst comes at most 55 cycles after its read CAS
+on the pins (rd_lat plus the PHY's delay). A longer delay lowers the read rate
+but never pairs data with the wrong burst.
 
 The R sender streams one line at a time, critical lines first and the others in
 turn by slot, and starts a line as soon as its first row is in the read buffer.
@@ -221,9 +224,14 @@ Queue heads
 -----------
 
 Each read queue presents, in this order: an entry passed over 16 times, its
-oldest critical entry, its oldest row hit, its oldest entry. A read held by a
-write (see the section on ordering) is not presented until its writes are
-issued.
+oldest critical entry whose DRAM bank can take that entry's next command, its
+oldest critical entry, its oldest row hit, its oldest entry. Whether the bank can
+take the command (PRE, ACT or CAS) is judged by the bank's own counters, the
+rank's wait after a refresh or mode register set and a refresh that the rank
+needs, and not by bus turnarounds. Both ranks share a bank's queue, so this keeps
+a critical read that waits for its own bank from holding up a critical read of
+the other rank. A read held by a write (see the section on ordering) is not
+presented until its writes are issued.
 
 Each write queue presents, in this order: a write that holds a critical read, a
 write that holds a normal read, an entry passed over 16 times, its oldest row
@@ -275,9 +283,9 @@ not ready does not block a ready one of a lower class, with one exception for
 bus turnarounds. A row-hit head of class 5 or higher stops the CAS commands of
 lower classes that go the other way (reads against writes) or to the other rank.
 Otherwise a stream of lower-class CAS commands could keep its turnaround or rank
-switch from ever ending. A row-hit critical read of class 6 at the head of a
+switch from ever ending. A critical read of class 6 at the head of a
 bank queue while a critical read of that bank is late stops every write CAS,
-those of class 7 included, and no write head stops its CAS. When the read and write heads of one bank want
+those of class 7 included, with its row open or not, and no write head stops its CAS. When the read and write heads of one bank want
 different rows, only the higher class may open or close the row. The second CAS
 of a line takes the cycle 2 after the first ahead of everything, and no other
 CAS goes in between. From the cycle after the first CAS to the cycle after the
@@ -631,8 +639,13 @@ These rules therefore bound the wait:
 * Each critical read counts its wait from the AR input register, whatever the
   scheduler does. Once it has waited 20 cycles it is late, and until its first
   CAS the critical read at the head of its bank's queue takes class 6 during a
-  batch too. With its row open it then stops every write CAS, those of the
-  batch and those of writes that hold another critical read (class 7) alike.
+  batch too. It then stops every write CAS, with its row open or not, those of
+  the batch and those of writes that hold another critical read (class 7)
+  alike.
+* A bank queue presents a critical read whose own DRAM bank can take its next
+  command ahead of an older one whose bank cannot, so a critical read of the
+  other rank that waits for its own bank never holds a critical read to an
+  open row back.
   The batch goes on once no critical read is late, and still takes 8 lines in
   all. A read that is not late waits, so each critical read pauses a batch at
   most once.
@@ -666,7 +679,15 @@ the cycle of their pick.
 
 A's command is sampled 36 clock edges after A's handshake, which leaves 4 cycles
 to spare. When B is older than A, it is late by cycle 19, the writes stop a
-cycle earlier and A's first CAS goes at 30 at the latest. B may instead be held
+cycle earlier and A's first CAS goes at 30 at the latest. This holds whatever B
+needs, also where B shares A's bank queue in the other rank. While B's own bank
+cannot take B's next command (write recovery after the batch's writes to it, its
+precharge and activate, or a refresh of its rank that could not be postponed
+any more), the queue presents A, and A as a late head stops the writes. Each PRE
+or ACT that B's bank takes puts B at the head for the cycle of its pick and the
+next, so A's CAS waits 2 cycles at most for it, and that is no more than B's two
+CAS take in the table above. When A is older and its bank is ready, the queue
+presents A and B never goes first. B may instead be held
 by writes to its own line. These go ahead of A until A is late and then stop as
 above, so they add nothing to A's bound however many there are. While they wait,
 B is not at a queue head and takes no CAS before A, and a PRE or ACT of theirs
@@ -678,7 +699,7 @@ to the bound. A critical read that matches queued writes to its own line waits
 for them too. They go at once, as the highest class, 4 cycles a line, and the
 other critical read can break into them once when it becomes late, which adds
 its two CAS and both turnarounds, about 10 cycles. The hold of a read CAS on the
-return path's burst queue (section Read path) never acts while the PHY's delay
+return path's queue of issued lines (section Read path) never acts while the PHY's delay
 lets the full read rate through.
 
 A due refresh is postponed while a critical read is counted, but a refresh whose
@@ -992,7 +1013,10 @@ Control reset alone
 rst_ctl_n alone clears only the clk_ctl side: the registers return to their
 reset values, AXI4-Lite handshakes are dropped and the port gives no ready while
 in reset. The core keeps running on its copies, and keeps its own enable and
-init_start until software writes CTRL again. AXI4 traffic goes on. CTRL then
+init_start until software writes CTRL again. The core takes CTRL through one
+register, ctrl_accept, which reads the link, and enable and init_start both load
+from it a cycle later, so a control reset at any instant leaves a CTRL write
+taken whole or not at all. AXI4 traffic goes on. CTRL then
 reads 0 while STATUS.core_enabled reads 1, so software writes CTRL with enable
 set (or clears it on purpose) before anything else.
 
