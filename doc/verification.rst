@@ -10,12 +10,12 @@ DDR2 model behind the DFI checks every command against the programmed timing.
 Directed scenarios
 ==================
 
-The critical run (``+test=critical +seed=5``) ends with five directed scenarios.
+The critical run (``+test=critical +seed=5``) ends with seven directed scenarios.
 After its own checks it drains, resets the core for 16 cycles and brings it up
 again at the reset values of the timing registers, and then runs the scenarios
 in turn, each after a new load of the timing registers. Each one also runs alone
 under its own name (for example ``+test=long_return``), after a bring-up at the
-reset values, and ``+test=directed`` runs all five that way.
+reset values, and ``+test=directed`` runs all seven that way.
 
 .. list-table::
    :header-rows: 1
@@ -55,10 +55,28 @@ reset values, and ``+test=directed`` runs all five that way.
      - within the next 3,000 cycles all ten lines reach the DRAM, each rank
        gets the refreshes that fall due less at most 2, and owes at most 2 at
        the end
+   * - ``critical_other_rank``
+     - QOS.threshold 8 and t_refi 4095, loaded again for each of 20 cases.
+       Row 700 of rank 0 bank 4 open, 48 line writes to rank 1 that start a
+       drain, six per bank and those of bank 4 in row 300, then a critical read
+       B of row 701 of rank 1 bank 4 and, 4 or 5 cycles after its handshake, a
+       critical read A of line 9 of row 700 of rank 0 bank 4 (0x015E_1300).
+       B's AR goes 0 to 19 cycles after the last write's B response
+     - A's first read CAS on the DFI no more than 40 cycles after its AR
+       handshake in every case
+   * - ``read_rate_round_trip``
+     - line reads to an open row in every bank of rank 0, banks in turn, up to
+       16 outstanding, at rd_lat 3 with PHY read delays of 18 to 24, so that
+       the first data cycle of a burst comes 21 to 27 cycles after its read CAS
+       on the pins
+     - at each round trip, at least 968 lines have their read CAS in 4,000
+       cycles after 1,500 of warm-up, and every R beat carries its own line's
+       data
 
-The PHY read delay of ``long_return`` is set in the DDR2 model, which keeps its
-delay of 2 to 4 cycles for every other scenario and run. At rd_lat 15 a delay of
-13 puts the first data cycle 28 cycles after its read CAS on the pins.
+The PHY read delay of ``long_return`` and ``read_rate_round_trip`` is set in the
+DDR2 model, which keeps its delay of 2 to 4 cycles for every other scenario and
+run. The first data cycle of a burst comes rd_lat plus the PHY read delay after
+its read CAS on the pins, so at rd_lat 15 a delay of 13 puts it 28 cycles after.
 
 The bounds of ``critical_drain`` follow from the write slots and the peak of one
 line per 4 cycles. A write has its B once its line enters its bank's write
@@ -73,6 +91,23 @@ which up to 64 may still wait in the write buffer at the end. The floor of 240
 lies below the remaining 247. The critical reads are measured as in the
 workload run, and only bank 7 takes no writes, so the measured reads come mostly
 from there.
+
+In ``critical_other_rank`` reads A and B share bank queue 4 but not their DRAM
+bank, and the *sussex-dmc specification* (section Critical read bound) leaves
+requests of the other rank in the same bank queue out of the bound, so B must
+not hold A back. B's row is closed while the drain writes row 300 of its bank,
+so B waits for those writes and for its own precharge and activate. A's wait
+depends on where the write CAS commands stand when B arrives, and the cases move
+B's AR across the drain. The load before each case restarts the refresh
+interval, so no refresh falls in a case.
+
+The floor of ``read_rate_round_trip`` allows for refresh. Rank 0 falls due every
+1,068 cycles at the reset value of t_refi, so the window holds at most 4 of its
+refreshes. Each stops the reads for at most t_rtp, t_rp, t_rfc and t_rcd, which
+is 27 cycles and is taken as 8 lines. The peak of one line per 4 cycles, 1,000
+lines in the window, less 32 gives the floor. The scenario then measures round
+trips of 28, 31, 39, 47, 55, 56 and 60 cycles with up to 32 reads outstanding,
+over 2,000 cycles after 500 of warm-up, and prints their rates without a bound.
 
 ``critical_at_port`` counts refreshes from the DDR2 model's record, from the
 enable on, and each rank falls due as the *sussex-dmc specification* gives in
