@@ -176,6 +176,7 @@ export CLOCK_BALANCE_MAX = 24
 # Repair runs after the tree with the constraints read again, which the flow's own step
 # would skip, and passes the SDC under its own name because SDC_FILE is unset by then.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PORT_KEEP_PATTERNS = s_axi_* s_axil_* dfi_*
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/sussex_dmc.sdc
 export SETUP_SLACK_MARGIN = 0.5
 export HOLD_SLACK_MARGIN = 0.03

@@ -183,6 +183,31 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Port cells
+# Repair may fold the inverter behind an input port into the gate that it drives, which
+# leaves the port on logic with no buffer (s_axi_bready in one layout). The cell behind each
+# input port and the driver of each output port of the interfaces are therefore kept.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set matched 0
+  foreach pattern $::env(PORT_KEEP_PATTERNS) {
+    if {[string match $pattern $name]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {([$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]) || ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+puts "cts_post: $kept port cells kept from repair"
+
 # Repair at both corners
 source [file join [file dirname [info script]] spare_flops.tcl]
 spare_flops_dont_touch 1
