@@ -56,12 +56,16 @@ reset values, and ``+test=directed`` runs all seven that way.
        gets the refreshes that fall due less at most 2, and owes at most 2 at
        the end
    * - ``critical_other_rank``
-     - QOS.threshold 8 and t_refi 4095, loaded again for each of 20 cases.
+     - QOS.threshold 8 and t_refi 4095, loaded again for each of 30 cases.
        Row 700 of rank 0 bank 4 open, 48 line writes to rank 1 that start a
        drain, six per bank and those of bank 4 in row 300, then a critical read
        B of row 701 of rank 1 bank 4 and, 4 or 5 cycles after its handshake, a
        critical read A of line 9 of row 700 of rank 0 bank 4 (0x015E_1300).
-       B's AR goes 0 to 19 cycles after the last write's B response
+       B's AR goes 0 to 19 cycles after the last write's B response. Ten more
+       cases do the same in bank 1 (A at 0x015E_1240), with t_rp and t_rcd at
+       15 and every row closed at the load. There a critical read X of line 8
+       of row 700 opens the row, its AR 0 to 9 cycles after the last B
+       response, and B's AR is queued 17 cycles after X's handshake
      - A's first read CAS on the DFI no more than 40 cycles after its AR
        handshake in every case
    * - ``read_rate_round_trip``
@@ -100,6 +104,13 @@ so B waits for those writes and for its own precharge and activate. A's wait
 depends on where the write CAS commands stand when B arrives, and the cases move
 B's AR across the drain. The load before each case restarts the refresh
 interval, so no refresh falls in a case.
+
+The cases in bank 1 reverse the entries of the bank queue. B finds X in entry 0,
+and the cap on critical reads holds A at the AR port until X's first CAS, so in
+most cases A takes entry 0 and B entry 1, where bank 4 has B in entry 0. At 15
+cycles each, B's own precharge and activate outlast A's bound, which the larger
+values lengthen only behind a refresh, so A keeps its bound only if the queue
+presents A while B's bank cannot go on.
 
 The floor of ``read_rate_round_trip`` allows for refresh. Rank 0 falls due every
 1,068 cycles at the reset value of t_refi, so the window holds at most 4 of its
@@ -297,6 +308,23 @@ anyway, so the pick and the start slot are the same with and without the mutant.
 The two release 1.1 branch points that the bench does not reach are the implicit else
 arms of the ECC counters, whose block is clocked only on a clear or an error since
 release 1.1, so with scan_en low those arms cannot be reached.
+
+RTL with ctrl_accept and the line queue
+---------------------------------------
+
+Survivor 7 of this RTL's draw inverts the readiness flag of entry 0 (bank_ready[0])
+in the read queue of bank 1 alone. The flag only takes part in the queue's choice
+among its critical entries, which the bench of commit e71ff6d checked in bank 4
+alone. Applied by hand to a copy of the RTL, the mutant passed all twelve runs of
+that bench in both simulators. With B in entry 0 the inverted flag holds A back only
+while B's bank cannot go on, and in a trial of the bank 1 case at the reset timing
+A stayed within its bound at 30 positions in the drain. With A in entry 0 the queue
+presents B until B's first CAS, so A waits out B's precharge and activate. The bank 1
+cases of ``critical_other_rank`` set up that order, and the critical run now fails
+on the mutant in 6 of those 10 cases in each simulator, with A's first read CAS 50
+to 54 cycles after its handshake. On the RTL it passes, with A at 22 cycles at most
+in bank 1. The RTL of release 1.4 (commit 5e44f66) fails all 10 bank 1 cases and 2
+or 3 of the 20 in bank 4.
 
 ECC error address
 =================
