@@ -165,6 +165,8 @@ export SRAM_CLOCK_BUFFER_IN = A
 export SRAM_CLOCK_BUFFER_OUT = X
 export SRAM_CLOCK_FANOUT = 8
 export SRAM_CLOCK_REPEAT = 900
+export SRAM_CLOCK_LEAD_AIM = 0.6
+export SRAM_CLOCK_LEAD_MAX = 12
 export CLOCK_BALANCE_CLOCK = clk_ctl
 export CLOCK_BALANCE_PORT = clk_ctl
 export CLOCK_BALANCE_REFERENCE = clk
@@ -214,6 +216,7 @@ export CLOCK_LEAF_CLOCK = clk
 export CLOCK_LEAF_SIZES = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CLOCK_LEAF_LATE = 0.1
 export CLOCK_LEAF_ROUNDS = 3
+export CLOCK_LEAF_INPUT = A
 
 # Own checks
 # Targets of the specification that the sign-off command does not measure

@@ -162,6 +162,48 @@ puts [format "cts_post: %d buffers ahead of the %s tree, which now arrives %.3f 
 if {abs($gap) >= $::env(CLOCK_BALANCE_TOLERANCE)} {
   error "cts_post: $::env(CLOCK_BALANCE_CLOCK) and $::env(CLOCK_BALANCE_REFERENCE) still $gap ns apart after $added buffers"
 }
+
+# SRAM clock lead
+# The branch above is as short as the column allows, so its lead follows the register
+# tree's insertion, and a later tree takes it past its window (0.918 ns at the slow corner
+# on the RTL with the line queue, against 0.3 to 0.8). Buffers go between the root buffer
+# and the branch until the SRAM clock pins lead the mean clk register by at most
+# SRAM_CLOCK_LEAD_AIM at the slow corner, on the same estimates as the balance above.
+proc pin_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "cts_post: no rising arrival of $clock at [get_full_name $pin] in the $corner corner"
+  }
+  expr {($early + $late) / 2.0}
+}
+proc sram_lead {} {
+  set pins [get_pins -hierarchical $::env(CHECK_SRAM_CLOCK_PINS)]
+  if {![llength $pins]} {
+    error "cts_post: no SRAM clock pins match $::env(CHECK_SRAM_CLOCK_PINS)"
+  }
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin $::env(SRAM_CLOCK_PORT) slow]}]
+  }
+  expr {[mean_clock_arrival $::env(SRAM_CLOCK_PORT) slow] - $sum / [llength $pins]}
+}
+set branch_head $previous
+set delays 0
+while {[set lead [sram_lead]] > $::env(SRAM_CLOCK_LEAD_AIM) && $delays < $::env(SRAM_CLOCK_LEAD_MAX)} {
+  set delay [new_buffer sram_clock_delay_$delays $source_x $source_y]
+  $branch_head disconnect
+  $branch_head connect [[$delay findITerm $buffer_out] getNet]
+  [input_of $delay] connect $source_net
+  set branch_head [input_of $delay]
+  incr delays
+  estimate_parasitics -placement
+}
+puts [format "cts_post: %d buffers ahead of the SRAM clock branch, which now leads the clk registers by %.3f ns at the slow corner" $delays $lead]
+if {$lead > $::env(SRAM_CLOCK_LEAD_AIM)} {
+  error "cts_post: SRAM clock lead still $lead ns after $delays buffers"
+}
 source $::env(LAYER_PARASITICS_FILE)
 
 # Legal sites for the new cells

@@ -64,14 +64,27 @@ for {set round 1} {$round <= $::env(CLOCK_LEAF_ROUNDS)} {incr round} {
     break
   }
   global_route -start_incremental
+  # A leaf at the largest size passes the step to the nearest tree buffer above it that
+  # has a larger size left, once a round, since a clock gate's subtree can lie far from
+  # its gate (u_return.g_queue[0] on the RTL with the line queue).
+  set sized {}
   foreach {name excess} $late {
     set inst [$block findInst $name]
-    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
-    if {$index + 1 >= [llength $sizes]} {
+    while {[lsearch -exact $sizes [[$inst getMaster] getName]] + 1 >= [llength $sizes]} {
+      set driver [[[$inst findITerm $::env(CLOCK_LEAF_INPUT)] getNet] getFirstOutput]
+      if {$driver eq "NULL" || [lsearch -exact $sizes [[[$driver getInst] getMaster] getName]] < 0} {
+        set inst NULL
+        break
+      }
+      set inst [$driver getInst]
+    }
+    if {$inst eq "NULL" || [$inst getName] in $sized} {
       continue
     }
+    lappend sized [$inst getName]
+    set index [lsearch -exact $sizes [[$inst getMaster] getName]]
     set master [lindex $sizes [expr {$index + 1}]]
-    puts [format "grt_post: leaf %s %.3f ns late, %s -> %s" $name $excess [[$inst getMaster] getName] $master]
+    puts [format "grt_post: leaf %s %.3f ns late, %s %s -> %s" $name $excess [$inst getName] [[$inst getMaster] getName] $master]
     $inst swapMaster [$db findMaster $master]
     incr resized
   }
@@ -79,7 +92,7 @@ for {set round 1} {$round <= $::env(CLOCK_LEAF_ROUNDS)} {incr round} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
-puts "grt_post: $resized late leaves of $clock sized up"
+puts "grt_post: $resized buffers above late leaves of $clock sized up"
 
 # Guides again, since the flow wrote them before this step
 if {$resized} {
