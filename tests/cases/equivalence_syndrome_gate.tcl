@@ -1,11 +1,11 @@
 # Bad layout for the routed base equivalence: the xnor2 that drives syndrome bit 2 of ECC
-# word 1 becomes a nor2, so the syndrome and the corrected data differ from the RTL
+# word 0 becomes a nor2, so the syndrome and the corrected data differ from the RTL
 # (make base-equivalence-cases)
-# Fails with: u_return.u_ecc_decode.g_word[1].syndrome[2]: differs from the RTL
+# Fails with: u_return.u_ecc_decode.g_word[0].syndrome[2]: differs from the RTL
 set block [ord::get_db_block]
-set flop [$block findInst {u_return.u_ecc_decode.g_word[1].syndrome[2]$_DFF_P_}]
+set flop [$block findInst {u_return.u_ecc_decode.g_word[0].syndrome[2]$_DFF_P_}]
 if {$flop eq "NULL"} {
-  error "case: no flop for syndrome bit 2 of word 1"
+  error "case: no flop for syndrome bit 2 of word 0"
 }
 
 set driver ""
