@@ -1294,7 +1294,11 @@ after the clk mean and the skew reached 0.253 ns (run 032). After global routing
 clk leaf buffer whose latest register arrives more than 0.1 ns after the mean, on the
 global routes priced with the extraction rules, is therefore sized up a step (buf_4,
 buf_8, buf_16) and its nets are routed again. On release 1.3's base this sizes those two
-leaves to buf_8, and the skew is 0.197 ns.
+leaves to buf_8, and the skew is 0.197 ns. A leaf that is already buf_16 passes the step
+to the nearest tree buffer above it with a size left, once a round. On the RTL of
+release 1.5 the leaves under the R output queue's first clock gate, whose registers
+spread over 650 um, stayed 0.155 ns late at buf_16 and the skew read 0.253 ns. Sizing
+the buffer above them to buf_16 brought it to 0.202 ns.
 
 Every clock net whose loads are all tree buffers, from the ports down to the leaf
 buffers, routes with twice the layers' spacing, so that neighbouring signals couple
@@ -1348,7 +1352,13 @@ branch of their own starts at the output of the tree's root buffer and runs
 through a repeater and a trunk buffer to two middle buffers and one leaf buffer
 under each macro's two clock pins. The SRAMs are then clocked ahead of the
 registers around them. This gives back part of the 1.0 ns hold that A_DIN needs
-at the slow corner, and adds the same time to the read path.
+at the slow corner, and adds the same time to the read path. The branch is as short as
+the column allows, so its lead grows with the register tree's insertion. Buffers are
+put between the root buffer and the branch until the SRAM clock pins lead the mean clk
+register by at most 0.6 ns at the slow corner, on the flow's estimates from the
+extraction rules. On release 1.5's layout the register tree came 0.17 ns later than on
+release 1.4's, and three buffers took the lead from 0.918 ns to 0.543 ns on sign-off's
+extraction.
 
 The project's own check (``make check-clocks``) measures each register's clock
 arrival, midway between its early and late edge, on extracted parasitics. It
