@@ -1,4 +1,4 @@
-f9b4edba60c343ba942039ccd8c589df171573d9e878bcfdfd5f1653a0cc1d2f  a_def
-63f278136dfa4a04be5caa9bfc8215b75cc66b332f79b976cae86f531de31fe1  a_gds
-f9b4edba60c343ba942039ccd8c589df171573d9e878bcfdfd5f1653a0cc1d2f  b_def
-63f278136dfa4a04be5caa9bfc8215b75cc66b332f79b976cae86f531de31fe1  b_gds
+a3f3046bef9fede030e8cf5ff5a4ee47459e389565456cce78450795fb60a5c7  a_def
+57722ea5b5d958a4f4c340e3530230f7c0d4d24eda38ad480dc24365e7283af0  a_gds
+a3f3046bef9fede030e8cf5ff5a4ee47459e389565456cce78450795fb60a5c7  b_def
+57722ea5b5d958a4f4c340e3530230f7c0d4d24eda38ad480dc24365e7283af0  b_gds
