@@ -276,7 +276,7 @@ def reset_group(netlist, synchronizer):
         nets = netlist.walk(netlist.net_of(flop, "Q"), (flop, "Q"), through_buffers)
         found = {inst for net, _ in nets for inst, pin in netlist.nets[net]
                  if inst and inst != flop and not REGISTER.match(netlist.cells[inst])
-                 and not through_buffers(netlist, inst, pin)}
+                 and pin != netlist.output_of(inst) and not through_buffers(netlist, inst, pin)}
         if found:
             feed += [net for net, _ in nets]
         gates |= found
