@@ -8,14 +8,98 @@ longer mission profile with aging, with 60 ps of hold uncertainty (110 ps betwee
 and clk_ctl), a 0.75 ns core transition limit and up to 8% of cell area in hold
 buffers. Its clock tree, macros, pins and outline are those of the base.
 
-Release 1.4 mends six faults of release 1.3's RTL and gives A and B new masks in every
-layer. Release 1.3 added spare cells and the metal revisions A1 and B1. Release 1.2
+Release 1.5 mends three faults of release 1.4's RTL and gives A and B new masks in every
+layer. Release 1.4 mended six faults of release 1.3's RTL. Release 1.3 added spare cells and the metal revisions A1 and B1. Release 1.2
 (commit 4a4e7a4, RTL still frozen at 3fe7929) closes the timing margin and the
 correlation of the flow with sign-off on the same function. Release 1.1 (commit
 947f5dd) and release 1.0 (commit 379bda9, RTL eb4f02b) follow below it. Every figure is
 from sign-off's own extraction at the slow corner (1.08 V, 125 C) for setup and
 transition and at the fast and slow corners for hold, and power is at the typical
 corner on the workload run.
+
+Release 1.5
+===========
+
+Release 1.5 mends three faults of release 1.4's RTL (a critical read held back by a
+critical read of the other rank in its bank queue, the read rate at round trips of 24 to
+27 cycles, and a CTRL write split by a control reset) and lays A and B out again. Every
+figure in this section is from the clean ``make signoff`` of run 036.
+
+The new base
+------------
+
+Synthesis gives 57,928 cells and 2,019,007 um2 with the SRAMs, against 57,318 cells and
+2,016,052 um2 for release 1.4's RTL. The floorplan's utilization is 52.93% on the frozen
+outline. The spare-cell grid placed 924 spare cells in 42 groups, 1.30% of the 70,952
+cells at global placement, and the farthest register is 975 um from a group
+(u_return.macro_data[124]), the mean 193 um.
+
+The register tree came about 0.17 ns later than on release 1.4's layout. Three buffers
+ahead of the SRAM clock branch hold the SRAM lead at 0.543 ns at the slow corner, and
+the buffer above the late leaves of the R output queue's first clock gate is sized to
+buf_16, for a clk skew of 0.202 ns (*sussex-dmc specification*, section Clock trees).
+The SRAM clocks now come later against the registers than in release 1.4 (0.699 ns of
+lead), so hold at the SRAM inputs is the worst hold of the layout and took more buffers:
+1.80% of the cell area against 1.14%.
+
+B's ECO adds, resizes and moves no cell, since A's layout already reads +0.024 ns of
+hold at the fast corner with 60 ps and no net over 0.75 ns. B's DEF and GDS therefore
+equal A's, and B is not signed off: sign-off's frozen check stops on a start that equals
+the final layout (a fault of the command, listed in ``signoff/pending``), and every
+other check of B passes at B's limits.
+
+A and B
+-------
+
+Setup and hold are sign-off's, on its own extraction, in every mode. Setup in capture
+mode equals func mode. B's layout is A's, read at B's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, sign-off
+     - A
+     - B
+   * - setup WNS, slow, func and capture (TNS 0)
+     - +0.668 ns
+     - +0.668 ns
+   * - setup WNS, typical and fast
+     - +1.832, +2.497 ns
+     - +1.832, +2.497 ns
+   * - setup WNS, shift, slow, typical and fast
+     - +18.776, +19.185, +19.343 ns
+     - the same
+   * - hold WNS, fast, typical and slow
+     - +0.044, +0.137, +0.111 ns
+     - +0.024, +0.117, +0.091 ns
+   * - hold uncertainty (clk and clk_ctl)
+     - 40 ps (90 ps)
+     - 60 ps (110 ps)
+   * - worst core-net transition, slow
+     - 0.722 ns of 1.0 (rebuffer22445/A)
+     - 0.722 ns of 0.75
+   * - SRAM input transition against the SRAM view's limits
+     - 0 pins over at every corner
+     - 0 pins over at every corner
+   * - IR drop, worse rail (limit 3%)
+     - 0.085% (1.02 mV)
+     - 0.085% (1.02 mV)
+   * - power, typical corner (goal 60 mW)
+     - 55.51 mW
+     - 55.51 mW
+   * - clk skew, slow and fast (own target 0.25 ns)
+     - 0.202, 0.164 ns
+     - the same tree
+   * - hold-buffer share (limit 6% A, 8% B)
+     - 1.80% (2,561 cells)
+     - 1.80%
+   * - cells added or resized, and moved (limits 1,500 and 300)
+     - not applicable
+     - 0 and 0 (the ECO's count)
+
+The faults and their tests are in run 036's record and the *sussex-dmc design review*,
+section Faults of release 1.4.
 
 Release 1.4
 ===========

@@ -527,7 +527,7 @@ Status of the covering runs
 ===========================
 
 A case counts as covered only once its run passes on the current RTL. Every
-run below passed in sign-off's bench of run 035 (commit 350bc72, RTL commit 8a76371,
+run below passed in sign-off's bench of run 036 (commit 4047737, RTL commit 1865b89,
 RQ_DEPTH 2) in Verilator, and in the four-state simulator. The figures are Verilator's.
 
 .. list-table::
@@ -556,10 +556,12 @@ RQ_DEPTH 2) in Verilator, and in the four-state simulator. The figures are Veril
        every BID is checked
    * - ``+test=critical``
      - pass
-     - DR4, DR5, DR6, DR7, SR3, RF1 to RF5. Longest critical wait 32 cycles
-       beyond the bank's own time, 36 with every read critical in
-       ``critical_drain``, and 32 for the read to an idle bank in
-       ``critical_idle_bank``
+     - DR4, DR5, DR6, DR7, SR3, RF1 to RF5, RF8, RF9. Longest critical wait 32
+       cycles beyond the bank's own time, 36 with every read critical in
+       ``critical_drain``, 32 for the read to an idle bank in ``critical_idle_bank``,
+       35 behind a critical read of the other rank in ``critical_other_rank``, and
+       97.4% of the peak read rate at round trips of 21 to 27 cycles in
+       ``read_rate_round_trip``
    * - ``+test=ordering``
      - pass
      - DR8, DR11, and the ordering models' counterexamples as directed cases
@@ -570,14 +572,15 @@ RQ_DEPTH 2) in Verilator, and in the four-state simulator. The figures are Veril
        cycles)
    * - ``+test=random``
      - pass on seeds 7, 8 and 9
-     - every case at random timing values, RF7
+     - every case at random timing values, RF7, RF11
 
 Runs with further seeds, outside the sign-off set, were run in the four-state
-simulator on RTL commit 8a76371: the queues run with seeds 1 to 40, every other run
+simulator on RTL commit 1865b89: the queues run with seeds 1 to 40, every other run
 with seeds 21 to 23, the critical run with seeds 12 and 16 and the random run with
 seeds 11 to 14. All pass but the workload run of seed 23, which measures only 4
 critical reads to open rows in idle banks against its floor of 10 (11 on release 1.3's
-RTL), at a rate of 80%. Its longest measured wait is within the bound.
+RTL), at a rate of 80%. Its longest measured wait is within the bound. RF10 is covered
+by ``make reset-crossings``, which runs in CI and in ``make signoff``.
 
 DR10 and SR4 (base) are covered by the routed layout of run 013, which passed the
 full sign-off run. The

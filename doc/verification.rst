@@ -324,7 +324,11 @@ cases of ``critical_other_rank`` set up that order, and the critical run now fai
 on the mutant in 6 of those 10 cases in each simulator, with A's first read CAS 50
 to 54 cycles after its handshake. On the RTL it passes, with A at 22 cycles at most
 in bank 1. The RTL of release 1.4 (commit 5e44f66) fails all 10 bank 1 cases and 2
-or 3 of the 20 in bank 4.
+or 3 of the 20 in bank 4. Sign-off's mutants check of run 036 on this bench caught 27
+of 30 and 17 of 20, survivor 7 among them. The survivors left are 4 (a write queue's
+head register without reset), 19 (the R sender's normal candidates), 23 (an order term of
+the pick) and, of the control logic, 97 (a read queue's head_critical without reset), 99
+and 104 (the write queue's wait for an older write to its line).
 
 ECC error address
 =================
