@@ -201,5 +201,11 @@ was the pick loop, from a read queue's head_critical to a rank's write counter, 
 against the registers (lead 0.543 against 0.699 ns), so hold at the SRAM inputs is now
 the worst hold and the hold-buffer share rose from 1.14% to 1.80%.
 
-CI (``.ci/run`` from a fresh clone of 4047737 with an empty HOME, 4 threads) passed 9 of
-9 steps in 15 minutes, with mutants 27 of 30 and 17 of 20.
+``signoff run --release`` of A, from a clone of 9994e18 beside the lock whose build folder
+was run 036's, at 6 threads (30 minutes)::
+
+    SIGNOFF PASS sussex_dmc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+B's release run was not made, since its four 'tool:' rows are open items. CI (``.ci/run``
+from a fresh clone of 4047737 with an empty HOME, 4 threads) passed 9 of 9 steps in 15
+minutes, with mutants 27 of 30 and 17 of 20.
