@@ -290,7 +290,8 @@ cycles.
 
 A critical read to an open row has its first read CAS on the DFI no more than
 40 cycles after its AR handshake when its DRAM bank (rank and bank) has no other
-request waiting from its AR handshake to its first CAS. The *sussex-dmc
+request waiting from its AR handshake to its first CAS and the PHY's delay lets
+the full read rate through (section Commands). The *sussex-dmc
 specification* (section Critical read bound) gives the derivation, which
 requests count and what the bound excludes.
 
@@ -483,9 +484,10 @@ dfi_rddata_en is high for 2 cycles starting rd_lat cycles after a read CAS.
 dfi_wrdata_en is high for 2 cycles starting wr_lat cycles after a write CAS, and
 dfi_wrdata carries the burst's two rows in the same cycles. The PHY returns read
 data cycles in the order of the read commands, after a delay that the controller
-does not need to know. At most 16 lines wait for their data. The full read rate
-of one line every 4 cycles holds up to the round trip given in the *sussex-dmc
-specification*, section Read path. A longer delay only lowers the read rate.
+does not need to know. At most 16 lines wait for their data in the return path's
+queue. The full read rate of one line every 4 cycles holds up to the round trip
+given in the *sussex-dmc specification*, section Read path. A longer delay lowers
+the read rate, and a read CAS then also waits for room in that queue.
 
 For example, with rd_lat = 3 a line whose read CAS commands are on the pins in
 cycles 10 and 12 has dfi_rddata_en high in cycles 13 to 16.

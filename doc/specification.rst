@@ -305,7 +305,8 @@ over and the line in progress, 17 lines of 4 cycles, and one rank switch or
 turnaround, beyond the commands of higher classes, a refresh of its rank and its
 own bank timing. With the 6 cycles from the AR handshake to the queue head and
 the 4 cycles from the pick to the pins, that is 81 cycles at the reset value of
-t_rank (3). The bound holds for a read that finds no other read in its bank
+t_rank (3). The bound holds while the PHY's delay lets the full read rate
+through (section Read path), for a read that finds no other read in its bank
 queue, which both ranks share. Each read ahead of it there adds its own wait.
 The ``+test=queues`` run checks this bound against a stream of row hits to the
 other rank in the seven other banks, and its longest wait was 79 cycles. Before
@@ -361,7 +362,8 @@ the core is enabled, so a newly loaded t_refi takes effect at once. Rank 0 falls
 due a whole interval after the enable. Rank 1 falls due floor(t_refi/2) cycles
 before rank 0, that is half an interval rounded up after the enable. A
 refresh that falls due goes ahead of the reads and writes of its rank, but is
-postponed while a critical read is accepted and not yet issued or a batch runs.
+postponed while a critical read is accepted and not yet issued or a batch runs,
+its REFRESH also after its PRECHARGE ALL, unless the rank owes 8.
 A read that is only offered at the AR port, with ARREADY low, is not accepted and
 postpones nothing.
 At most 8 may be owed per rank, and a rank that owes 8 is refreshed before
@@ -700,15 +702,15 @@ for them too. They go at once, as the highest class, 4 cycles a line, and the
 other critical read can break into them once when it becomes late, which adds
 its two CAS and both turnarounds, about 10 cycles. The hold of a read CAS on the
 return path's queue of issued lines (section Read path) never acts while the PHY's delay
-lets the full read rate through.
+lets the full read rate through. Beyond that the hold adds its own wait, and the bound
+is not given.
 
-A due refresh is postponed while a critical read is counted, but a refresh whose
-first command (PRECHARGE ALL, or REFRESH when the rank is already closed) was
-picked before the read was counted goes on, and the read waits for it. Such a
-command can reach the pins up to 4 cycles after the handshake. With the
-PRECHARGE ALL picked in the cycle that ends with the handshake, the REFRESH
-follows t_rp (3) later, the rank is free t_rfc (18) after that, the read's ACT
-goes then and its CAS t_rcd (3) later, at cycle 23. On the pins that is 28
+A due refresh is postponed while a critical read is counted, its REFRESH also
+after its PRECHARGE ALL, unless the rank owes 8. A REFRESH that was picked before
+the read was counted goes on, and the read waits for it. Such a command can reach
+the pins up to 4 cycles after the handshake. With the REFRESH picked in the cycle
+that ends with the handshake, the rank is free t_rfc (18) after it, the read's
+ACT goes then and its CAS t_rcd (3) later, at cycle 20. On the pins that is 25
 cycles after the handshake, within the bound.
 
 The testbench measures the bound on every critical read whose row is open and
@@ -1034,7 +1036,7 @@ Minimum lengths
 ---------------
 
 Each minimum covers every clock, pipeline and handshake that the reset must
-clear, with a factor of two:
+clear, the clock crossings with a factor of two:
 
 * rst_n resets every clk register asynchronously, and the control side must
   see it on clk_ctl to clear CTRL and set the busy flags, which needs two
