@@ -210,6 +210,7 @@ module dmc_scheduler
   logic [15:0][2:0]     secondary;
   logic [15:0]          turnaround_free;
   logic [7:0]           late_head;
+  logic [7:0]           late_stop;
   logic [15:0]          head_hit;
   logic [15:0]          candidate_open;
   logic [15:0]          candidate_rank;
@@ -311,20 +312,22 @@ module dmc_scheduler
     // writes to that other read's line would go first, and they have no limit. The queue
     // presents a critical read whose bank can go on, so its row may still be closed while the
     // other critical read of the queue waits for its own bank, and a write started then would
-    // add its turnaround.
+    // add its turnaround. A late read whose row is closed and whose PRE and ACT the write head
+    // of its bank outranks stops nothing, because it waits for those writes to end.
     for (int b = 0; b < 8; b++) begin
       late_head[b] = read_head[b].valid && read_head[b].critical && critical_late_banks[b];
+      late_stop[b] = late_head[b] && (head_hit[b] || candidate_non_cas_ok[b]);
     end
 
     for (int c = 0; c < 16; c++) begin
       turnaround_free[c] = 1'b1;
       for (int d = 0; d < 16; d++) begin
         logic stops;
-        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && (c >= 8) && late_head[d % 8]);
+        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && (c >= 8) && late_stop[d % 8]);
         if ((d >= 8) && (c < 8) && late_head[c % 8]) begin
           stops = 1'b0;
         end
-        if ((head_hit[d] || ((d < 8) && (c >= 8) && late_head[d % 8])) && stops && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
+        if ((head_hit[d] || ((d < 8) && (c >= 8) && late_stop[d % 8])) && stops && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
           turnaround_free[c] = 1'b0;
         end
       end
