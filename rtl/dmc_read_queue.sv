@@ -1,10 +1,12 @@
 // Read queue of one bank.
 // Entries keep their arrival order in an age matrix. The head is registered a cycle ahead of
 // the pick and chosen from the entries that no queued write holds: an entry passed over 16
-// times first, then critical, then row hits, then the oldest. Among critical entries one
-// whose DRAM bank can take its next command goes first, so that a critical read of the other
-// rank that waits for its own bank never holds it up. After a pop the head is marked invalid
-// for one cycle, because the entry it names is being removed.
+// times first, then critical, then row hits, then the oldest. Both ranks share the queue, so
+// requests of one rank must not hold up a critical read of the other: a passed-over entry
+// waits while a critical entry of the other rank is queued, and the oldest critical entry of
+// a rank whose DRAM bank can take its next command goes ahead of one whose bank cannot.
+// After a pop the head is marked invalid for one cycle, because the entry it names is being
+// removed.
 module dmc_read_queue
   import dmc_pkg::*;
 #(
@@ -204,8 +206,10 @@ module dmc_read_queue
 
   // Head selection
   logic [RQ_DEPTH-1:0] eligible;
+  logic [1:0]          rank_critical;
   logic [RQ_DEPTH-1:0] urgent_group;
   logic [RQ_DEPTH-1:0] critical_group;
+  logic [RQ_DEPTH-1:0] rank_first_critical;
   logic [RQ_DEPTH-1:0] ready_critical_group;
   logic [RQ_DEPTH-1:0] hit_group;
   logic [RQ_DEPTH-1:0] bank_ready;
@@ -217,10 +221,17 @@ module dmc_read_queue
   logic                choice_critical;
 
   always_comb begin
+    rank_critical = '0;
     for (int i = 0; i < RQ_DEPTH; i++) begin
       eligible[i] = valid[i] && (hold[i] == '0);
-      urgent_group[i] = eligible[i] && (passed[i] == 5'd16);
       critical_group[i] = eligible[i] && critical[i];
+      if (critical_group[i]) begin
+        rank_critical[request[i].rank] = 1'b1;
+      end
+    end
+
+    for (int i = 0; i < RQ_DEPTH; i++) begin
+      urgent_group[i] = eligible[i] && (passed[i] == 5'd16) && !rank_critical[!request[i].rank];
       hit_group[i] = eligible[i] && bank_open[request[i].rank] && (open_row[request[i].rank] == request[i].row);
       if (rank_refresh[request[i].rank]) begin
         bank_ready[i] = 1'b0;
@@ -231,7 +242,17 @@ module dmc_read_queue
       end else begin
         bank_ready[i] = precharge_ready[request[i].rank];
       end
-      ready_critical_group[i] = critical_group[i] && bank_ready[i];
+
+      // Two critical entries of one rank share the DRAM bank and keep their age order.
+      // Otherwise a younger one whose PRE is allowed would close the row that an older one
+      // waits on for its CAS, and the two would take turns opening it.
+      rank_first_critical[i] = critical_group[i];
+      for (int j = 0; j < RQ_DEPTH; j++) begin
+        if (critical_group[j] && older[j][i] && (request[j].rank == request[i].rank)) begin
+          rank_first_critical[i] = 1'b0;
+        end
+      end
+      ready_critical_group[i] = rank_first_critical[i] && bank_ready[i];
     end
 
     if (urgent_group != '0) begin
