@@ -125,6 +125,86 @@ enable on, and each rank falls due as the *sussex-dmc specification* gives in
 section Refresh. A rank may owe the refresh that has just fallen due
 and one more postponed behind a batch of the ten writes, hence the margin of 2.
 
+Critical reads in one bank queue
+================================
+
+The queues run (``+test=queues +seed=10``) ends with two scenarios of two critical
+reads to one DRAM bank, and a third scenario runs at RQ_DEPTH 6 in a run of its own.
+Each one also runs alone under its own name (for example ``+test=critical_held_bank``),
+after a bring-up at the reset values. Every case loads the timing registers again
+after a PRECHARGE ALL, with QOS.threshold 8 and t_refi 4095, so that every row is closed
+and no refresh falls in the case. The queues run then loads its own timing again. A case
+whose reads get no data ends with a core reset, so that the next case starts clean, and
+the scoreboard checks the data of every read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - scenario
+     - input
+     - check
+   * - ``critical_held_bank``
+     - timing at the reset values. While a PHY update holds the command bus, 4 to 8
+       line writes to line 12 of row 103 of rank 0 bank 2 (line X) are taken and
+       answered. No read is queued, so a batch opens row 103 once the bus is free. A
+       critical read C of X has its AR handshake 1 to 4 cycles after that ACTIVATE on
+       the DFI, and a critical read L of row 303 of the same bank 3 cycles after C's,
+       20 cases in all
+     - C and L both have their R data within 3,000 cycles, and C returns the line
+       of the last write
+   * - ``critical_short_ras``
+     - t_rcd 8, t_ras 2, t_rp 3 and t_rc 5, the other fields at the reset values.
+       Critical reads R1 and R2 to rows 100 and 400 of one closed bank, R2's AR
+       handshake in the cycle after R1's, in both orders of the rows and in banks 5
+       and 2 of each rank, 8 cases in all
+     - R1 and R2 both have their R data within 300 cycles
+   * - ``critical_passed_over``
+     - RQ_DEPTH 6, timing at the reset values, row 800 of rank 0 bank 3 open. While a
+       PHY update holds the command bus, a normal read X of row 900 of rank 1 bank 3,
+       16 normal row hits to row 800 of rank 0 bank 3 and 8 line writes that fill the
+       write queue of rank 1 bank 4 are taken. A ninth write to rank 1 bank 4 is
+       queued 28 to 59 cycles after the first row hit's read CAS on the DFI, 32 cases
+       in all, and a critical read A of line 20 of row 800 (0x0190_28C0) once the
+       last row hit's first read CAS is on the DFI
+     - A's first read CAS on the DFI no more than 40 cycles after its AR handshake
+       in every case, with no row hit of rank 0 bank 3 left at that handshake
+
+In ``critical_held_bank`` the writes to X hold C, so they go ahead of the reads as
+writes that hold a critical read, while L needs another row of their bank. The writes
+are taken while the bus is held, so that all of them wait in the bank's write queue
+when their batch starts. The first write CAS comes 2 cycles after C's handshake at the
+earliest and each line takes 4 cycles, so with 7 or 8 writes some of them still wait
+when L has waited 20 cycles and is late. L's DRAM bank has C and the writes waiting at
+L's handshake, so the bound of the *sussex-dmc specification* (section Critical read
+bound) does not apply to L. The scenario therefore checks that the writes, C and L are
+all served and prints the first read CAS of C and L.
+
+The *sussex-dmc interface* supports t_ras from 2 and t_rcd from 1, with t_rc at least
+t_ras plus t_rp, and ties t_ras to no other field. In ``critical_short_ras`` R1's CAS may
+go only t_rcd (8 cycles) after its ACTIVATE, while the bank may take the PRECHARGE that
+R2 needs t_ras (2 cycles) after it. Both reads are critical and to the same DRAM bank,
+and both must get their data.
+
+In ``critical_passed_over`` X and A share bank queue 3 but not their DRAM bank, as A and
+B do in ``critical_other_rank``, and the *sussex-dmc specification* (section Critical read
+bound) leaves requests of the other rank in the same bank queue out of A's bound. A
+normal read may take every entry of its bank queue but the last, so at RQ_DEPTH 6 the row
+hits enter the queue beside X, go first as row hits and pass X over 16 times. The ninth
+write waits for room in the full write queue of rank 1 bank 4, which starts a batch of
+that bank, and its 32 placements move the start of the batch over the last row hits and
+past them. A's AR is queued once the last row hit's first read CAS is on the DFI, so that
+no other request of rank 0 bank 3 waits at A's handshake, and A's wait is counted as the
+workload run counts it, from the clock edge that completes the handshake to the edge at
+which the read command is sampled on dfi_*_p0.
+
+The design uses RQ_DEPTH 2 (*sussex-dmc specification*, section Size and RQ_DEPTH),
+where a normal read takes only the first entry of its bank queue and the row hits cannot
+pass X. The sign-off bench runs the top with its default parameters, so ``make
+sim-depth`` copies rtl/ and tb/ to build/sim_depth, sets the copy's default of RQ_DEPTH
+to 6 and runs ``+test=critical_passed_over +seed=12`` there in the four-state simulator.
+The step fails when the top's line ``parameter int RQ_DEPTH = 2`` is not found.
+
 Code coverage
 =============
 
