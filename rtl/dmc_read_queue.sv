@@ -2,11 +2,11 @@
 // Entries keep their arrival order in an age matrix. The head is registered a cycle ahead of
 // the pick and chosen from the entries that no queued write holds: an entry passed over 16
 // times first, then critical, then row hits, then the oldest. Both ranks share the queue, so
-// requests of one rank must not hold up a critical read of the other: a passed-over entry
-// waits while a critical entry of the other rank is queued, and the oldest critical entry of
-// a rank whose DRAM bank can take its next command goes ahead of one whose bank cannot.
-// After a pop the head is marked invalid for one cycle, because the entry it names is being
-// removed.
+// requests of one rank must not hold up a late critical read of the other: a passed-over
+// entry waits while a critical read of this bank is late and a critical entry of the other
+// rank is queued, and the oldest critical entry of a rank whose DRAM bank can take its next
+// command goes ahead of one whose bank cannot. After a pop the head is marked invalid for one
+// cycle, because the entry it names is being removed.
 module dmc_read_queue
   import dmc_pkg::*;
 #(
@@ -39,6 +39,9 @@ module dmc_read_queue
   input  logic [1:0]               precharge_ready,
   input  logic [1:0]               activate_ready,
   input  logic [1:0]               rank_refresh,
+
+  // A critical read of this bank has waited 20 cycles
+  input  logic                     bank_late,
 
   output dmc_read_head_t           head,
   output logic [2:0]               count
@@ -231,7 +234,7 @@ module dmc_read_queue
     end
 
     for (int i = 0; i < RQ_DEPTH; i++) begin
-      urgent_group[i] = eligible[i] && (passed[i] == 5'd16) && !rank_critical[!request[i].rank];
+      urgent_group[i] = eligible[i] && (passed[i] == 5'd16) && !(bank_late && rank_critical[!request[i].rank]);
       hit_group[i] = eligible[i] && bank_open[request[i].rank] && (open_row[request[i].rank] == request[i].row);
       if (rank_refresh[request[i].rank]) begin
         bank_ready[i] = 1'b0;
@@ -296,11 +299,12 @@ module dmc_read_queue
   // wait, the bank timing too. Entries and rows change only after a cycle with a state event
   // (the enable of the state gate above) or a pop, seen here as popped, or after a row command
   // to the bank, so the registered events cover every new head, and the gate stays open while
-  // the timing can choose. The valid flag also drops on this cycle's pop and stays on the
+  // the timing can choose or the bank's late flag is set or has just fallen. The valid flag also drops on this cycle's pop and stays on the
   // free clock.
   logic                     head_clk;
   logic                     state_event;
   logic                     bank_event_seen;
+  logic                     bank_late_seen;
   logic                     head_valid;
   logic [RQ_INDEX_BITS-1:0] head_index;
   dmc_request_t             head_request;
@@ -323,17 +327,19 @@ module dmc_read_queue
     if (!rst_n) begin
       state_event <= 1'b0;
       bank_event_seen <= 1'b0;
+      bank_late_seen <= 1'b0;
       head_valid <= 1'b0;
     end else begin
       state_event <= state_enable;
       bank_event_seen <= bank_event;
+      bank_late_seen <= bank_late;
       head_valid <= (eligible != '0) && !pop_valid;
     end
   end
 
   dmc_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (state_event || bank_event_seen || (popped != '0) || critical_choice),
+    .enable    (state_event || bank_event_seen || (popped != '0) || critical_choice || bank_late || bank_late_seen),
     .scan_en   (scan_en),
     .gated_clk (head_clk)
   );

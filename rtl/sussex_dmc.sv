@@ -402,6 +402,7 @@ module sussex_dmc
       .precharge_ready ({precharge_ready[8 + b], precharge_ready[b]}),
       .activate_ready  ({activate_ready[8 + b], activate_ready[b]}),
       .rank_refresh    (rank_refresh),
+      .bank_late       (critical_late_banks[b]),
       .head            (read_head[b]),
       .count           (read_count[b])
     );
