@@ -27,6 +27,7 @@ step() {
 
 step signoff signoff run signoff/sussex_dmc.toml --only "$SIGNOFF_CHECKS" -j "$THREADS" --out build/signoff/ci
 step simulation make sim THREADS="$THREADS"
+step simulation-depth make sim-depth THREADS="$THREADS"
 step flow make ci-flow THREADS="$THREADS"
 step equivalence make equivalence THREADS="$THREADS"
 step early make early THREADS="$THREADS"

@@ -90,6 +90,7 @@ step trees-cases make check-trees-cases THREADS="$THREADS"
 step current-density make check-current-density IR_DIR=build/signoff/sussex_dmc/ir
 step scan-shift make scan-shift LAYOUT=6_final
 step reset-x-rtl make reset-x
+step simulation-depth make sim-depth THREADS="$THREADS"
 step reset-x-netlist make reset-x NETLIST_LAYOUT=6_final
 step ecc-address-cases make ecc-address-cases THREADS="$THREADS"
 step random-points-cases make random-points-cases
