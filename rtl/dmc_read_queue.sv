@@ -3,9 +3,9 @@
 // the pick and chosen from the entries that no queued write holds: an entry passed over 16
 // times first, then critical, then row hits, then the oldest. Both ranks share the queue, so
 // requests of one rank must not hold up a late critical read of the other: a passed-over
-// entry waits while a critical read of this bank is late and a critical entry of the other
-// rank is queued, and the oldest critical entry of a rank whose DRAM bank can take its next
-// command goes ahead of one whose bank cannot. After a pop the head is marked invalid for one
+// normal entry waits while a critical read of this bank is late and a critical entry of the
+// other rank is queued, and the oldest critical entry of a rank whose DRAM bank can take its
+// next command goes ahead of one whose bank cannot. After a pop the head is marked invalid for one
 // cycle, because the entry it names is being removed.
 module dmc_read_queue
   import dmc_pkg::*;
@@ -234,7 +234,7 @@ module dmc_read_queue
     end
 
     for (int i = 0; i < RQ_DEPTH; i++) begin
-      urgent_group[i] = eligible[i] && (passed[i] == 5'd16) && !(bank_late && rank_critical[!request[i].rank]);
+      urgent_group[i] = eligible[i] && (passed[i] == 5'd16) && !(bank_late && !critical[i] && rank_critical[!request[i].rank]);
       hit_group[i] = eligible[i] && bank_open[request[i].rank] && (open_row[request[i].rank] == request[i].row);
       if (rank_refresh[request[i].rank]) begin
         bank_ready[i] = 1'b0;

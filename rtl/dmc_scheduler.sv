@@ -291,13 +291,7 @@ module dmc_scheduler
 
     // Two heads of one bank on one rank with different rows: only the higher class may
     // open or close the row, so they never take turns closing each other's row.
-    // While a critical read of the bank is late, its write head takes no PRE or ACT below
-    // class 7. The queue may present a read of the other rank while the late read waits for
-    // its own bank, and the write would then close the late read's row.
     for (int b = 0; b < 8; b++) begin
-      if (critical_late_banks[b] && !write_head[b].holds_critical) begin
-        candidate_non_cas_ok[b + 8] = 1'b0;
-      end
       if ((candidate_class[b] != CLASS_NONE) && (candidate_class[b + 8] != CLASS_NONE) && (candidate_rank[b] == candidate_rank[b + 8]) && (read_head[b].request.row != write_head[b].request.row)) begin
         if (candidate_class[b] > candidate_class[b + 8]) begin
           candidate_non_cas_ok[b + 8] = 1'b0;
