@@ -34,7 +34,10 @@ set_design_rules -same_polarity
 read_rtl -top sussex_dmc -parameter RQ_DEPTH=$rq_depth {*}$::env(RTL_FILES)
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
-synthesize -stages $out_dir/stages
+# Effort high also builds at the default effort and keeps the better. At the default, forms
+# of the same RTL drew floorplan utilizations of 53.00 to 53.06% in the frozen outline,
+# against 52 +/- 1; high took 52.76%.
+synthesize -effort high -stages $out_dir/stages
 
 # Results
 write_netlist $out_dir/sussex_dmc.v
