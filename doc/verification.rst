@@ -129,7 +129,9 @@ Critical reads in one bank queue
 ================================
 
 The queues run (``+test=queues +seed=10``) ends with two scenarios of two critical
-reads to one DRAM bank, and a third scenario runs at RQ_DEPTH 6 in a run of its own.
+reads to one DRAM bank and two of a stream of critical reads that shares its bank
+queue with a read of the other rank. A fifth scenario runs at RQ_DEPTH 6 in a run of
+its own.
 Each one also runs alone under its own name (for example ``+test=critical_held_bank``),
 after a bring-up at the reset values. Every case loads the timing registers again
 after a PRECHARGE ALL, with QOS.threshold 8 and t_refi 4095, so that every row is closed
@@ -159,6 +161,20 @@ the scoreboard checks the data of every read.
        handshake in the cycle after R1's, in both orders of the rows and in banks 5
        and 2 of each rank, 8 cases in all
      - R1 and R2 both have their R data within 300 cycles
+   * - ``critical_stream_normal``
+     - timing at the reset values. A normal read N of line 0 of row 5 of rank 1
+       bank 3, and right behind it 40 critical reads of rank 0 bank 3 that alternate
+       between rows 100 and 400
+     - N has its R data within 300 cycles of its AR handshake, and at most 17
+       reads of the stream have their first read CAS on the DFI before N's
+   * - ``critical_stream_late``
+     - t_rcd 8, t_ras 2, t_rp 3 and t_rc 5, the other fields at the reset values.
+       Nine line writes to row 400 of rank 0 bank 5, then a critical read A of
+       line 9 of row 100 of that bank, queued 4 to 22 cycles after the ACTIVATE
+       of row 400 for their batch, 19 cases in all. Right behind A come 24
+       critical reads of rank 1 bank 5 that alternate between rows 200 and 500
+     - A has its R data within 500 cycles of its AR handshake, and at most 17
+       reads of the stream have their first read CAS on the DFI before A's
    * - ``critical_passed_over``
      - RQ_DEPTH 6, timing at the reset values, row 800 of rank 0 bank 3 open. While a
        PHY update holds the command bus, a normal read X of row 900 of rank 1 bank 3,
@@ -179,6 +195,32 @@ when L has waited 20 cycles and is late. L's DRAM bank has C and the writes wait
 L's handshake, so the bound of the *sussex-dmc specification* (section Critical read
 bound) does not apply to L. The scenario therefore checks that the writes, C and L are
 all served and prints the first read CAS of C and L.
+
+In ``critical_stream_normal`` N and the stream share bank queue 3 but not their DRAM
+bank. The cap on critical reads lets one read of the stream at a time into the queue
+beside N, and each one goes ahead of N as a critical read. The *sussex-dmc
+specification* (section Queue heads) presents an entry passed over 16 times first, so
+N waits for 16 reads of the stream and the line in progress at most. Each of them is
+a row miss of its bank, 11 cycles at the reset values (t_rcd, the second CAS, t_rtp
+and t_rp). N's R data therefore comes about 230 cycles after its handshake at the
+latest, with its rank switch, its own activate and the return path. The run prints
+N's first read CAS and the number of reads of the stream that went before it.
+
+In ``critical_stream_late`` eight of the writes fill the write queue of rank 0 bank 5,
+and the ninth, waiting for room, starts a batch of that bank. A's DRAM bank has these
+writes waiting at A's handshake, so the bound of the *sussex-dmc specification*
+(section Critical read bound) does not apply to A. The writes go ahead of A until A
+is late, and with t_ras below t_rcd the batch's write head may close A's row soon
+after A's ACTIVATE. The delays move A's handshake over the batch's first write CAS.
+A is older than every read of the stream, and the rule of the pass-over count
+(section Queue heads) puts it first once 16 of them have passed it over, so 17 reads
+of the stream may go first with the line in progress. The specification gives no
+tighter rule for a read whose bank has writes waiting. Each read of the stream takes
+about 22 cycles here (the cap on critical reads, the 6 cycles to the queue head, its
+own precharge and activate and t_rcd), so 17 of them take about 370 cycles, and the
+batch, A's own row and the return path fit in the rest of the data bound. Each case
+line prints A's handshake against the ACTIVATE, A's first read CAS and the number of
+reads of the stream that went before it.
 
 The *sussex-dmc interface* supports t_ras from 2 and t_rcd from 1, with t_rc at least
 t_ras plus t_rp, and ties t_ras to no other field. In ``critical_short_ras`` R1's CAS may
