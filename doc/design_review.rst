@@ -838,3 +838,82 @@ on release 1.4's RTL.
      - low
      - The model finishes an update in progress.
      - ``+test=random +seed=7``
+
+Faults of release 1.5
+=====================
+
+Three faults of the RTL of release 1.5 were found after its masks, by working cases
+through the RTL against the requirements and the specification. Two reviews of the
+mends, each working cases through the mended RTL with short probes in the simulator,
+found RF15 to RF17. The fixes of RF12 to RF16 are in the RTL of release 1.6, and each
+case has a test that fails on the RTL that it names. RF17 has no fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RF12
+     - Seven writes to one line of rank 0 bank 2 held a critical read C of that line,
+       and a critical read L of another row of the bank became late. L stopped every
+       write CAS, while the writes, as the higher class, kept L from closing their
+       row. No command issued again, and neither read was answered.
+     - high
+     - A late critical read stops the write CAS commands only while its row is open
+       or it may take its own PRE and ACT (*sussex-dmc specification*, section
+       Read-first policy).
+     - ``critical_held_bank`` in ``+test=queues``, which hangs on release 1.5's RTL
+   * - RF13
+     - With t_ras 2 and t_rcd 8, two critical reads to two rows of one DRAM bank
+       closed each other's row for good. The queue presented the younger read, whose
+       PRE its bank could take, while the older one waited out t_rcd for its CAS.
+     - high
+     - Only the oldest critical entry of each rank goes ahead for its bank's
+       readiness (section Queue heads).
+     - ``critical_short_ras`` in ``+test=queues``, which hangs on release 1.5's RTL
+   * - RF14
+     - At RQ_DEPTH 6 a normal read of rank 1, passed over by 16 row hits of rank 0,
+       headed the shared bank queue through a batch with no class, and a critical
+       read to the open row of rank 0 waited 45 cycles.
+     - high
+     - A normal entry passed over 16 times waits while a critical read of its bank is
+       late and a critical entry of the other rank is queued (section Queue heads).
+     - ``critical_passed_over`` at RQ_DEPTH 6 in ``make sim-depth``, 46 cycles on
+       release 1.5's RTL
+   * - RF15
+     - The first form of the RF14 fix kept a passed-over entry back whenever a
+       critical entry of the other rank was queued. A stream of critical reads of
+       rank 0 then held a normal read of rank 1 back for as long as it ran (1,130
+       cycles behind 100 reads, against 184 on release 1.5's RTL).
+     - high
+     - The exception holds only while a critical read of the bank is late, and for
+       normal entries only.
+     - ``critical_stream_normal`` in ``+test=queues``, which fails on RTL 8646d2b
+   * - RF16
+     - With t_ras 2 and t_rcd 8, a late critical read of rank 0 waited out t_rcd while
+       the queue presented critical reads of rank 1, and the batch's write head closed
+       its row each time. Under RF15's form it waited behind a whole stream (1,272
+       cycles behind 60). A second form, which kept the writes of a late read's bank
+       from PRE and ACT, hung a batch of one bank whose queue head was a normal read
+       passed over 16 times, since that read has no class during a batch.
+     - medium
+     - Neither form is kept. The read goes first once 16 reads have passed it over
+       (348 cycles behind 60). Its bank has writes waiting, so the critical bound is
+       not given for it (section Queue heads).
+     - ``critical_stream_late`` in ``+test=queues``, which fails on RTL 8646d2b. The
+       second form's hang was shown on RTL 572b24c by a probe in the four-state
+       simulator, outside the bench
+   * - RF17
+     - A critical read that finds every entry of its bank queue taken waits in the
+       parking buffer and is no queue head, so it stops no write. Behind a normal
+       read and a critical read of the other rank that 8 writes to its own line hold,
+       at RQ_DEPTH 2, it waited 55 cycles, on release 1.4's and 1.5's RTL as well.
+     - medium
+     - None in release 1.6. The queue would need an entry that the other rank cannot
+       fill, which changes its size. The specification (section Critical read bound)
+       states that the bound is not met in this case, and the README lists it.
+     - a four-state probe outside the bench (53 cycles with 7 writes, 55 with 8)

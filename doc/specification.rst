@@ -223,15 +223,24 @@ write latency of 1.
 Queue heads
 -----------
 
-Each read queue presents, in this order: an entry passed over 16 times, its
-oldest critical entry whose DRAM bank can take that entry's next command, its
-oldest critical entry, its oldest row hit, its oldest entry. Whether the bank can
-take the command (PRE, ACT or CAS) is judged by the bank's own counters, the
-rank's wait after a refresh or mode register set and a refresh that the rank
-needs, and not by bus turnarounds. Both ranks share a bank's queue, so this keeps
-a critical read that waits for its own bank from holding up a critical read of
-the other rank. A read held by a write (see the section on ordering) is not
-presented until its writes are issued.
+Each read queue presents, in this order: an entry passed over 16 times, a
+critical entry whose DRAM bank can take that entry's next command, its oldest
+critical entry, its oldest row hit, its oldest entry. Both ranks share a bank's
+queue, and the requests of one rank must not hold up a critical read of the
+other. A normal entry passed over 16 times therefore waits while a critical
+read of its bank is late (section Critical read bound) and a critical entry of
+the other rank is queued. A critical entry goes ahead for its bank's readiness
+only as the oldest critical entry of its rank, and the oldest of those goes
+first. Whether the bank can take the command (PRE, ACT or CAS) is judged by the
+bank's own counters, the rank's wait after a refresh or mode register set and a
+refresh that the rank needs, and not by bus turnarounds. Two critical entries of
+one rank keep their age order because they share the DRAM bank. The younger
+one's PRE would close the row that the older one waits on for its CAS, and with
+t_ras below t_rcd the two would open it in turn for good. While a critical read
+waits for its own bank, the queue may present a critical read of the other rank,
+and a write of the first read's bank may then close its row. Such a read goes
+first once 16 younger reads have passed it over. A read held by a write (see
+the section on ordering) is not presented until its writes are issued.
 
 Each write queue presents, in this order: a write that holds a critical read, a
 write that holds a normal read, an entry passed over 16 times, its oldest row
@@ -283,10 +292,14 @@ not ready does not block a ready one of a lower class, with one exception for
 bus turnarounds. A row-hit head of class 5 or higher stops the CAS commands of
 lower classes that go the other way (reads against writes) or to the other rank.
 Otherwise a stream of lower-class CAS commands could keep its turnaround or rank
-switch from ever ending. A critical read of class 6 at the head of a
-bank queue while a critical read of that bank is late stops every write CAS,
-those of class 7 included, with its row open or not, and no write head stops its CAS. When the read and write heads of one bank want
-different rows, only the higher class may open or close the row. The second CAS
+switch from ever ending. When the read and write heads of one bank want
+different rows, only the higher class may open or close the row. A critical read
+of class 6 at the head of a bank queue while a critical read of that bank is
+late stops every write CAS, those of class 7 included, while its row is open or
+it may take its own PRE and ACT, and no write head stops its CAS. A late read
+that needs its bank's row, where the write head of that bank holds the other
+critical read and wants another row, stops nothing and waits for those writes,
+since each would otherwise hold the other for good. The second CAS
 of a line takes the cycle 2 after the first ahead of everything, and no other
 CAS goes in between. From the cycle after the first CAS to the cycle after the
 second, the line's bank takes no PRE either, even where its read-to-precharge
@@ -303,7 +316,9 @@ other way or to the other rank. A normal read at the head of its queue with its
 row open therefore waits for at most 16 lines of its own class that pass it
 over and the line in progress, 17 lines of 4 cycles, and one rank switch or
 turnaround, beyond the commands of higher classes, a refresh of its rank and its
-own bank timing. With the 6 cycles from the AR handshake to the queue head and
+own bank timing. Critical reads that join its bank queue go ahead of it until
+16 of them have passed it over, and a late one of the other rank still does
+after that. With the 6 cycles from the AR handshake to the queue head and
 the 4 cycles from the pick to the pins, that is 81 cycles at the reset value of
 t_rank (3). The bound holds while the PHY's delay lets the full read rate
 through (section Read path), for a read that finds no other read in its bank
@@ -610,7 +625,13 @@ CAS on the DFI, beyond the time its own bank needs (precharge, activate and the
 bank's own timing counters) and beyond a refresh of its rank that could not be
 postponed any more. The bound is stated for a read whose DRAM bank (rank and
 bank) has no other request waiting from its AR handshake to its first CAS.
-Requests of the other rank in the same bank queue do not count. In a busy bank,
+Requests of the other rank in the same bank queue do not count while they leave
+the read an entry of the queue. A critical read that finds every entry taken
+waits in the parking buffer until one frees, and is no queue head meanwhile, so
+it stops nothing. Where the entries hold reads of the other rank that wait for
+their own bank, the bound is not met. At RQ_DEPTH 2, behind a normal read and a
+critical read of the other rank that 8 writes to its own line hold, the read
+waits 55 cycles. In a busy bank,
 the requests of that bank that go first (an entry passed over 16 times, writes
 to the read's own line) add their own time. A request to its bank that arrives
 while it waits adds its own time and the bank's, for example a batch write to
@@ -643,14 +664,17 @@ These rules therefore bound the wait:
   CAS the critical read at the head of its bank's queue takes class 6 during a
   batch too. It then stops every write CAS, with its row open or not, those of
   the batch and those of writes that hold another critical read (class 7)
-  alike.
-* A bank queue presents a critical read whose own DRAM bank can take its next
-  command ahead of an older one whose bank cannot, so a critical read of the
-  other rank that waits for its own bank never holds a critical read to an
-  open row back.
+  alike, unless it needs its bank's row and a write of its own DRAM bank
+  outranks it for the row.
   The batch goes on once no critical read is late, and still takes 8 lines in
   all. A read that is not late waits, so each critical read pauses a batch at
   most once.
+* A bank queue presents the critical read of one rank whose DRAM bank can take
+  its next command ahead of an older critical read of the other rank whose bank
+  cannot. While a critical read of the bank is late, it presents no normal read
+  of the other rank, not even one passed over 16 times. So a request of the
+  other rank in the same bank queue never holds a late critical read to an open
+  row back beyond what the table below allows.
 
 The worst case is a critical read A and the other critical read B that the cap
 allows, with B's handshake up to 7 cycles after A's. Cycle n below is the cycle
@@ -688,7 +712,11 @@ precharge and activate, or a refresh of its rank that could not be postponed
 any more), the queue presents A, and A as a late head stops the writes. Each PRE
 or ACT that B's bank takes puts B at the head for the cycle of its pick and the
 next, so A's CAS waits 2 cycles at most for it, and that is no more than B's two
-CAS take in the table above. When A is older and its bank is ready, the queue
+CAS take in the table above. A normal read of the other rank in A's bank queue,
+for example one that 16 row hits have passed over, may head the queue until A
+is late. The queue then presents A in the next cycle, so the writes stop a cycle
+later than in the table, and A's first CAS goes at 32 at the latest, 37 clock
+edges after its handshake. Until A is late, the writes go on anyway. When A is older and its bank is ready, the queue
 presents A and B never goes first. B may instead be held
 by writes to its own line. These go ahead of A until A is late and then stop as
 above, so they add nothing to A's bound however many there are. While they wait,
@@ -700,7 +728,10 @@ Writes that hold only normal reads rank below critical reads, so they never add
 to the bound. A critical read that matches queued writes to its own line waits
 for them too. They go at once, as the highest class, 4 cycles a line, and the
 other critical read can break into them once when it becomes late, which adds
-its two CAS and both turnarounds, about 10 cycles. The hold of a read CAS on the
+its two CAS and both turnarounds, about 10 cycles. Where the other read is in
+the same DRAM bank and needs another row, it cannot break in, because the
+writes outrank it for the row. It then waits for them, and they are requests of
+its own bank, outside its bound. The hold of a read CAS on the
 return path's queue of issued lines (section Read path) never acts while the PHY's delay
 lets the full read rate through. Beyond that the hold adds its own wait, and the bound
 is not given.
