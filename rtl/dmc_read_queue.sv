@@ -4,9 +4,9 @@
 // times first, then critical, then row hits, then the oldest. Both ranks share the queue, so
 // requests of one rank must not hold up a late critical read of the other: a passed-over
 // normal entry waits while a critical read of this bank is late and a critical entry of the
-// other rank is queued, and the oldest critical entry of a rank whose DRAM bank can take its
-// next command goes ahead of one whose bank cannot. After a pop the head is marked invalid for one
-// cycle, because the entry it names is being removed.
+// other rank is queued, for up to 8 more passes, and the oldest critical entry of a rank whose
+// DRAM bank can take its next command goes ahead of one whose bank cannot. After a pop the
+// head is marked invalid for one cycle, because the entry it names is being removed.
 module dmc_read_queue
   import dmc_pkg::*;
 #(
@@ -53,6 +53,9 @@ module dmc_read_queue
   logic [RQ_DEPTH-1:0][WQ_DEPTH-1:0] hold;
   logic [RQ_DEPTH-1:0][4:0]          passed;
   logic [RQ_DEPTH-1:0][RQ_DEPTH-1:0] older;
+
+  // Passed over from 16 on, up to 8 more passes for late critical reads of the other rank
+  localparam logic [4:0] PASSED_LAST = 5'd24;
 
   // One age bit per pair i < j: entry i older than entry j
   localparam int PAIRS = RQ_DEPTH * (RQ_DEPTH - 1) / 2;
@@ -187,7 +190,7 @@ module dmc_read_queue
       for (int i = 0; i < RQ_DEPTH; i++) begin
         hold[i] <= hold[i] & ~write_pop_select;
 
-        if (valid[i] && ((older[i] & popped) != '0) && (passed[i] != 5'd16)) begin
+        if (valid[i] && ((older[i] & popped) != '0) && (passed[i] != PASSED_LAST)) begin
           passed[i] <= passed[i] + 5'd1;
         end
 
@@ -234,7 +237,7 @@ module dmc_read_queue
     end
 
     for (int i = 0; i < RQ_DEPTH; i++) begin
-      urgent_group[i] = eligible[i] && (passed[i] == 5'd16) && !(bank_late && !critical[i] && rank_critical[!request[i].rank]);
+      urgent_group[i] = eligible[i] && passed[i][4] && !(bank_late && !critical[i] && rank_critical[!request[i].rank] && (passed[i] != PASSED_LAST));
       hit_group[i] = eligible[i] && bank_open[request[i].rank] && (open_row[request[i].rank] == request[i].row);
       if (rank_refresh[request[i].rank]) begin
         bank_ready[i] = 1'b0;
