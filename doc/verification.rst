@@ -129,9 +129,10 @@ Critical reads in one bank queue
 ================================
 
 The queues run (``+test=queues +seed=10``) ends with two scenarios of two critical
-reads to one DRAM bank and two of a stream of critical reads that shares its bank
-queue with a read of the other rank. A fifth scenario runs at RQ_DEPTH 6 in a run of
-its own.
+reads to one DRAM bank, two of a stream of critical reads that shares its bank
+queue with a read of the other rank, and one of a batch of one bank under a stream
+of critical reads of that bank. A sixth scenario runs at RQ_DEPTH 6 in a run of its
+own.
 Each one also runs alone under its own name (for example ``+test=critical_held_bank``),
 after a bring-up at the reset values. Every case loads the timing registers again
 after a PRECHARGE ALL, with QOS.threshold 8 and t_refi 4095, so that every row is closed
@@ -175,6 +176,16 @@ the scoreboard checks the data of every read.
        critical reads of rank 1 bank 5 that alternate between rows 200 and 500
      - A has its R data within 500 cycles of its AR handshake, and at most 17
        reads of the stream have their first read CAS on the DFI before A's
+   * - ``critical_batch_head``
+     - timing at the reset values. Normal reads of rank 0 to row 0x702 of every
+       bank but 3 run throughout. Eight line writes to rows 200 to 207 of bank 3
+       of one rank are taken and answered, then a normal read N of line 0 of row
+       50 of rank 0 bank 3, and right behind it 40 critical reads of rank 0 bank 3
+       that alternate between rows 100 and 400. A ninth write, to row 208, is
+       queued once 5, 8, 11 or 14 reads of the stream have their first read CAS on
+       the DFI, with the writes in rank 1 and then in rank 0, 8 cases in all
+     - N and every read of the stream have their R data, and the ninth write its
+       B, within 800 cycles of N's AR handshake
    * - ``critical_passed_over``
      - RQ_DEPTH 6, timing at the reset values, row 800 of rank 0 bank 3 open. While a
        PHY update holds the command bus, a normal read X of row 900 of rank 1 bank 3,
@@ -221,6 +232,25 @@ own precharge and activate and t_rcd), so 17 of them take about 370 cycles, and 
 batch, A's own row and the return path fit in the rest of the data bound. Each case
 line prints A's handshake against the ACTIVATE, A's first read CAS and the number of
 reads of the stream that went before it.
+
+In ``critical_batch_head`` the reads of the other banks keep the idle trigger off, so
+the eight writes wait in the full write queue of bank 3 until the ninth arrives and
+starts a batch of that bank alone. N is older than every read of the stream and heads
+bank queue 3 once 16 of them have passed it over. During a batch a normal read has a class
+only for the activate of a closed bank (*sussex-dmc specification*, section Read-first
+policy), so once N's row is open only the batch's own writes can move bank 3 on. Each of them needs its precharge and
+activate while reads of the stream wait and become late, and the batch must end for N
+and the rest of the stream to go. The placements of the ninth write start the batch
+before N has been passed over 16 times, and in every case bank 3 must go on until all
+its requests are answered. At worst bank 3 serves N, the 40 reads of the stream and the
+eight writes of the batch one after the other. At the reset values each read is a row
+miss of 11 cycles (t_rcd, the second CAS, t_rtp and t_rp) and each write one of 15
+cycles (t_rcd, the second CAS, t_wr and t_rp), 571 cycles in all. A turnaround each way
+for every write (t_wtr and t_rtw) and the return path add about 100 cycles, which gives
+the bound of 800. Writes to rank 1 use another DRAM bank than the stream and overlap
+its reads. Each case line prints N's first read CAS and the last answer, counted from
+N's handshake. A case that misses the bound names the requests without an answer and
+counts the CAS and ACTIVATE commands on the DFI in its last 400 cycles.
 
 The *sussex-dmc interface* supports t_ras from 2 and t_rcd from 1, with t_rc at least
 t_ras plus t_rp, and ties t_ras to no other field. In ``critical_short_ras`` R1's CAS may
