@@ -843,10 +843,10 @@ Faults of release 1.5
 =====================
 
 Three faults of the RTL of release 1.5 were found after its masks, by working cases
-through the RTL against the requirements and the specification. Two reviews of the
+through the RTL against the requirements and the specification. Four reviews of the
 mends, each working cases through the mended RTL with short probes in the simulator,
-found RF15 to RF17. The fixes of RF12 to RF16 are in the RTL of release 1.6, and each
-case has a test that fails on the RTL that it names. RF17 has no fix.
+found RF15 to RF18. The fixes of RF12 to RF16 are in the RTL of release 1.6, and each
+case has a test that fails on the RTL that it names. RF17 and RF18 have no fix.
 
 .. list-table::
    :header-rows: 1
@@ -890,8 +890,11 @@ case has a test that fails on the RTL that it names. RF17 has no fix.
        rank 0 then held a normal read of rank 1 back for as long as it ran (1,130
        cycles behind 100 reads, against 184 on release 1.5's RTL).
      - high
-     - The exception holds only while a critical read of the bank is late, and for
-       normal entries only.
+     - The exception holds only while a critical read of the bank is late, for normal
+       entries only, and for at most 8 more passes. With slow timing (t_rcd, t_rp and
+       t_ras 8) two critical reads at a time keep their bank late, and the form
+       without the limit held the normal read behind a whole stream again (1,263
+       cycles behind 60 on RTL b1db249, 507 cycles and 24 reads now).
      - ``critical_stream_normal`` in ``+test=queues``, which fails on RTL 8646d2b
    * - RF16
      - With t_ras 2 and t_rcd 8, a late critical read of rank 0 waited out t_rcd while
@@ -917,3 +920,15 @@ case has a test that fails on the RTL that it names. RF17 has no fix.
        fill, which changes its size. The specification (section Critical read bound)
        states that the bound is not met in this case, and the README lists it.
      - a four-state probe outside the bench (53 cycles with 7 writes, 55 with 8)
+   * - RF18
+     - At t_rank of 6 or more a late critical read of rank 0 waited behind a stream of
+       critical reads of rank 1 in other banks, 145 cycles at t_rank 6 against 14 at
+       t_rank 3, with its own bank idle. Within class 6 the pick prefers the rank of
+       the last CAS, and each read of rank 1 starts the rank switch again. Release
+       1.5's RTL gives the same 145 cycles.
+     - medium
+     - None in release 1.6, which mends the scheduling within a bank queue. A fix
+       would let a late critical read stop the other rank's read CAS in the pick. The
+       specification (section Critical read bound) states that the bound is not met
+       there, and the README lists it.
+     - a four-state probe outside the bench

@@ -229,7 +229,9 @@ critical entry, its oldest row hit, its oldest entry. Both ranks share a bank's
 queue, and the requests of one rank must not hold up a critical read of the
 other. A normal entry passed over 16 times therefore waits while a critical
 read of its bank is late (section Critical read bound) and a critical entry of
-the other rank is queued. A critical entry goes ahead for its bank's readiness
+the other rank is queued, for up to 8 more reads that pass it. After 24 it goes
+first whatever waits, so a stream of late critical reads cannot hold it back for
+good. A critical entry goes ahead for its bank's readiness
 only as the oldest critical entry of its rank, and the oldest of those goes
 first. Whether the bank can take the command (PRE, ACT or CAS) is judged by the
 bank's own counters, the rank's wait after a refresh or mode register set and a
@@ -317,7 +319,7 @@ row open therefore waits for at most 16 lines of its own class that pass it
 over and the line in progress, 17 lines of 4 cycles, and one rank switch or
 turnaround, beyond the commands of higher classes, a refresh of its rank and its
 own bank timing. Critical reads that join its bank queue go ahead of it until
-16 of them have passed it over, and a late one of the other rank still does
+16 of them have passed it over, and up to 8 more late ones of the other rank
 after that. With the 6 cycles from the AR handshake to the queue head and
 the 4 cycles from the pick to the pins, that is 81 cycles at the reset value of
 t_rank (3). The bound holds while the PHY's delay lets the full read rate
@@ -638,7 +640,11 @@ while it waits adds its own time and the bank's, for example a batch write to
 another row that closes the read's row.
 The bound is derived for the reset values of the TIMING registers.
 Larger programmed values lengthen the wait by the difference (t_wtr behind a
-batch, t_rp, t_rfc and t_rcd behind a refresh).
+batch, t_rp, t_rfc and t_rcd behind a refresh). At t_rank of 6 or more the
+bound is not met where critical reads of the other rank keep arriving in other
+banks. Within class 6 the pick prefers the rank of the last CAS, each of them
+starts the read's rank switch again, and the next one is ready before the
+switch ends, so up to 16 of them go first (145 cycles at t_rank 6).
 
 Four parts of the design lie between the handshake and the pins. A read counts
 as accepted from the AR input register, the cycle after its handshake. It
