@@ -130,9 +130,9 @@ Critical reads in one bank queue
 
 The queues run (``+test=queues +seed=10``) ends with two scenarios of two critical
 reads to one DRAM bank, two of a stream of critical reads that shares its bank
-queue with a read of the other rank, and one of a batch of one bank under a stream
-of critical reads of that bank. A sixth scenario runs at RQ_DEPTH 6 in a run of its
-own.
+queue with a read of the other rank, one of a batch of one bank under a stream
+of critical reads of that bank, and a third stream beside a read of the other rank
+at slow row timing. A seventh scenario runs at RQ_DEPTH 6 in a run of its own.
 Each one also runs alone under its own name (for example ``+test=critical_held_bank``),
 after a bring-up at the reset values. Every case loads the timing registers again
 after a PRECHARGE ALL, with QOS.threshold 8 and t_refi 4095, so that every row is closed
@@ -186,6 +186,12 @@ the scoreboard checks the data of every read.
        the DFI, with the writes in rank 1 and then in rank 0, 8 cases in all
      - N and every read of the stream have their R data, and the ninth write its
        B, within 800 cycles of N's AR handshake
+   * - ``critical_stream_slow``
+     - t_rcd 8, t_rp 8, t_ras 8 and t_rc 16, the other fields at the reset values.
+       A normal read N of line 0 of row 5 of rank 1 bank 3, and right behind it 40
+       critical reads of rank 0 bank 3 that alternate between rows 100 and 400
+     - N has its R data within 680 cycles of its AR handshake, and at most 25
+       reads of the stream have their first read CAS on the DFI before N's
    * - ``critical_passed_over``
      - RQ_DEPTH 6, timing at the reset values, row 800 of rank 0 bank 3 open. While a
        PHY update holds the command bus, a normal read X of row 900 of rank 1 bank 3,
@@ -251,6 +257,21 @@ the bound of 800. Writes to rank 1 use another DRAM bank than the stream and ove
 its reads. Each case line prints N's first read CAS and the last answer, counted from
 N's handshake. A case that misses the bound names the requests without an answer and
 counts the CAS and ACTIVATE commands on the DFI in its last 400 cycles.
+
+``critical_stream_slow`` has the input of ``critical_stream_normal`` with slower row
+misses. Each read of the stream now holds its DRAM bank for 21 cycles (t_rcd, the
+second CAS, t_rtp and t_rp). The cap on critical reads accepts two of them at a
+time, and the one beside N waits out the row miss of the one before it, so bank 3 of
+rank 0 has a late critical read for most of the stream. The *sussex-dmc specification* (section Queue
+heads) lets a late critical read of the other rank pass an entry that has been passed
+over 16 times, for up to 8 more reads. With the line in progress, at most 25 reads
+of the stream may therefore go before N. N waits about 6 cycles to the queue head and
+525 cycles for those 25 row misses. Its rank switch, its own activate, the 4 cycles to
+the pins and the return path bring its R data to about 570 cycles, which gives the
+bound of 680. A read queue without the limit of 8 keeps N waiting behind the whole
+stream, and the 40 reads take longer than the bound. The run prints N's first read
+CAS and R data, counted from its handshake, and the number of reads of the stream
+that went before it.
 
 The *sussex-dmc interface* supports t_ras from 2 and t_rcd from 1, with t_rc at least
 t_ras plus t_rp, and ties t_ras to no other field. In ``critical_short_ras`` R1's CAS may
