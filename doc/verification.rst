@@ -131,8 +131,9 @@ Critical reads in one bank queue
 The queues run (``+test=queues +seed=10``) ends with two scenarios of two critical
 reads to one DRAM bank, two of a stream of critical reads that shares its bank
 queue with a read of the other rank, one of a batch of one bank under a stream
-of critical reads of that bank, and a third stream beside a read of the other rank
-at slow row timing. A seventh scenario runs at RQ_DEPTH 6 in a run of its own.
+of critical reads of that bank, a third stream beside a read of the other rank
+at slow row timing, and one of a late critical read behind a held read of the other
+rank. An eighth scenario runs at RQ_DEPTH 6 in a run of its own.
 Each one also runs alone under its own name (for example ``+test=critical_held_bank``),
 after a bring-up at the reset values. Every case loads the timing registers again
 after a PRECHARGE ALL, with QOS.threshold 8 and t_refi 4095, so that every row is closed
@@ -192,6 +193,19 @@ the scoreboard checks the data of every read.
        critical reads of rank 0 bank 3 that alternate between rows 100 and 400
      - N has its R data within 680 cycles of its AR handshake, and at most 25
        reads of the stream have their first read CAS on the DFI before N's
+   * - ``critical_held_passed``
+     - timing at the reset values, row 800 of rank 0 bank 3 open. While a PHY update
+       holds the command bus, a line write W to line 2 of row 5 of rank 1 bank 3
+       (line L) is taken and answered, then a normal read N of L, 8 line writes to
+       rank 1 bank 4 and 24 critical row hits to row 800 of rank 0 bank 3. Once the
+       last row hit's first read CAS is on the DFI, a ninth write to rank 1 bank 4
+       and a critical read A of line 40 of row 800 are queued, with the eight writes
+       in one row or over eight rows. A third case has no ninth write. There 8 line
+       writes to line 9 of row 700 of rank 1 bank 5 are taken with the others, and a
+       critical read B of that line is queued just behind A, 3 cases in all
+     - all 24 row hits have their first read CAS on the DFI before N's, A's first
+       read CAS comes no more than 40 cycles after its AR handshake, and every read
+       has its R data within 400 cycles of that handshake
    * - ``critical_passed_over``
      - RQ_DEPTH 6, timing at the reset values, row 800 of rank 0 bank 3 open. While a
        PHY update holds the command bus, a normal read X of row 900 of rank 1 bank 3,
@@ -272,6 +286,25 @@ bound of 680. A read queue without the limit of 8 keeps N waiting behind the who
 stream, and the 40 reads take longer than the bound. The run prints N's first read
 CAS and R data, counted from its handshake, and the number of reads of the stream
 that went before it.
+
+In ``critical_held_passed`` W holds N, and N is older than every row hit in bank
+queue 3, so each row hit that goes passes N over. The read queue counts these passes
+while W holds N, and with all 24 row hits before N's first read CAS, N has reached the
+count at which it goes first whatever waits (*sussex-dmc specification*, section Queue
+heads). It heads the bank queue when A arrives. The ninth write starts a batch of rank 1 bank 4,
+while in the third case the writes to B's line hold a critical read and go as class 7.
+A's row is open and its DRAM bank has no other request waiting at A's handshake, so A
+is held to the bound of 40 cycles, counted as in ``critical_passed_over``. The head of
+a bank queue with a late critical read takes class 6 and stops those writes, whatever
+read it is (section Read-first policy), so N goes and A follows. A scheduler that gives
+that class and the stop only to a critical head lets the batch go on with A's bank
+idle, and outside a batch the writes that hold B. A then waits 54 cycles with the batch in one row, 120 with it over eight rows and 56 behind
+the writes that hold B, against 34, 30 and 36 cycles on the current RTL. The data bound
+allows for the batch over eight rows, W and the writes to B's line going first as row
+misses of 15 cycles each (t_rcd, the second CAS, t_wr and t_rp), 255 cycles, with the
+turnaround, the rows of N, A and B and the return path in the rest. Each case line
+prints the cycles that the row hits took, how many of them went before N, the first
+read CAS of A (and of B) and the last answer, counted from A's handshake.
 
 The *sussex-dmc interface* supports t_ras from 2 and t_rcd from 1, with t_rc at least
 t_ras plus t_rp, and ties t_ras to no other field. In ``critical_short_ras`` R1's CAS may
