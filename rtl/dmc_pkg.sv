@@ -105,6 +105,7 @@ package dmc_pkg;
     logic [RQ_INDEX_BITS-1:0] index;
     dmc_request_t             request;
     logic                     critical;
+    logic                     critical_behind;
     logic                     hit;
   } dmc_read_head_t;
 

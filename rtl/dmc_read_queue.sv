@@ -225,6 +225,7 @@ module dmc_read_queue
   dmc_request_t        choice_request;
   logic                choice_hit;
   logic                choice_critical;
+  logic                choice_critical_behind;
 
   always_comb begin
     rank_critical = '0;
@@ -287,6 +288,7 @@ module dmc_read_queue
     choice_request = '0;
     choice_hit = 1'b0;
     choice_critical = 1'b0;
+    choice_critical_behind = ((critical_group & ~choice) != '0);
     for (int i = 0; i < RQ_DEPTH; i++) begin
       if (choice[i]) begin
         choice_index = RQ_INDEX_BITS'(i);
@@ -312,6 +314,7 @@ module dmc_read_queue
   logic [RQ_INDEX_BITS-1:0] head_index;
   dmc_request_t             head_request;
   logic                     head_critical;
+  logic                     head_critical_behind;
   logic                     head_hit;
   logic                     critical_choice;
 
@@ -353,15 +356,17 @@ module dmc_read_queue
       head_request <= '0;
       head_hit <= '0;
       head_critical <= '0;
+      head_critical_behind <= '0;
     end else begin
       head_index <= choice_index;
       head_request <= choice_request;
       head_hit <= choice_hit;
       head_critical <= choice_critical;
+      head_critical_behind <= choice_critical_behind;
     end
   end
 
-  assign head = {head_valid, head_index, head_request, head_critical, head_hit};
+  assign head = {head_valid, head_index, head_request, head_critical, head_critical_behind, head_hit};
 
   // Occupancy
   always_comb begin

@@ -245,7 +245,7 @@ module dmc_scheduler
       candidate_non_cas_ok[b] = 1'b0;
       if (read_head[b].valid) begin
         if (!batch_active) begin
-          if (read_head[b].critical || critical_late_banks[b]) begin
+          if (read_head[b].critical || (read_head[b].critical_behind && critical_late_banks[b])) begin
             candidate_class[b] = CLASS_CRITICAL;
             candidate_cas_ok[b] = 1'b1;
             candidate_non_cas_ok[b] = 1'b1;
@@ -254,7 +254,7 @@ module dmc_scheduler
             candidate_cas_ok[b] = 1'b1;
             candidate_non_cas_ok[b] = 1'b1;
           end
-        end else if (critical_late_banks[b]) begin
+        end else if ((read_head[b].critical || read_head[b].critical_behind) && critical_late_banks[b]) begin
           // Late read of this bank, pausing the batch
           candidate_class[b] = CLASS_CRITICAL;
           candidate_cas_ok[b] = 1'b1;
@@ -311,14 +311,16 @@ module dmc_scheduler
     // not, and no write stops its own, also where the write holds another critical read and
     // ranks above it. Otherwise all writes to that other read's line would go first, and they
     // have no limit. The head may be the late read, the other critical read, or a normal read
-    // of the other rank passed over 24 times, and it takes class 6 so that it goes at once
-    // and the late read comes next. The queue presents a critical read whose bank can go on,
+    // of the other rank passed over 24 times with a critical read queued behind it, and it
+    // takes class 6 so that it goes at once and the critical read comes next. A normal head
+    // with no critical read queued behind it, for example while writes hold the late read,
+    // keeps its class, so that it never stops the writes that the late read waits for. The queue presents a critical read whose bank can go on,
     // so its row may still be closed while the other critical read of the queue waits for its
     // own bank, and a write started then would add its turnaround. A head whose row is closed
     // and whose PRE and ACT the write head of its bank outranks stops nothing, because it
     // waits for those writes to end.
     for (int b = 0; b < 8; b++) begin
-      late_head[b] = read_head[b].valid && critical_late_banks[b];
+      late_head[b] = read_head[b].valid && (read_head[b].critical || read_head[b].critical_behind) && critical_late_banks[b];
       late_stop[b] = late_head[b] && (head_hit[b] || candidate_non_cas_ok[b]);
     end
 
