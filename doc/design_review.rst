@@ -845,8 +845,8 @@ Faults of release 1.5
 Three faults of the RTL of release 1.5 were found after its masks, by working cases
 through the RTL against the requirements and the specification. Four reviews of the
 mends, each working cases through the mended RTL with short probes in the simulator,
-found RF15 to RF18. The fixes of RF12 to RF16 are in the RTL of release 1.6, and each
-case has a test that fails on the RTL that it names. RF17 and RF18 have no fix.
+found RF15 to RF19. The fixes of RF12 to RF16 and RF19 are in the RTL of release 1.6,
+and each case has a test that fails on the RTL that it names. RF17 and RF18 have no fix.
 
 .. list-table::
    :header-rows: 1
@@ -895,7 +895,8 @@ case has a test that fails on the RTL that it names. RF17 and RF18 have no fix.
        t_ras 8) two critical reads at a time keep their bank late, and the form
        without the limit held the normal read behind a whole stream again (1,263
        cycles behind 60 on RTL b1db249, 507 cycles and 24 reads now).
-     - ``critical_stream_normal`` in ``+test=queues``, which fails on RTL 8646d2b
+     - ``critical_stream_normal`` and ``critical_stream_slow`` in ``+test=queues``,
+       which fail on RTL 8646d2b and b1db249
    * - RF16
      - With t_ras 2 and t_rcd 8, a late critical read of rank 0 waited out t_rcd while
        the queue presented critical reads of rank 1, and the batch's write head closed
@@ -907,9 +908,8 @@ case has a test that fails on the RTL that it names. RF17 and RF18 have no fix.
      - Neither form is kept. The read goes first once 16 reads have passed it over
        (348 cycles behind 60). Its bank has writes waiting, so the critical bound is
        not given for it (section Queue heads).
-     - ``critical_stream_late`` in ``+test=queues``, which fails on RTL 8646d2b. The
-       second form's hang was shown on RTL 572b24c by a probe in the four-state
-       simulator, outside the bench
+     - ``critical_stream_late`` in ``+test=queues``, which fails on RTL 8646d2b, and
+       ``critical_batch_head`` there, which hangs on RTL 572b24c
    * - RF17
      - A critical read that finds every entry of its bank queue taken waits in the
        parking buffer and is no queue head, so it stops no write. Behind a normal
@@ -932,3 +932,20 @@ case has a test that fails on the RTL that it names. RF17 and RF18 have no fix.
        specification (section Critical read bound) states that the bound is not met
        there, and the README lists it.
      - a four-state probe outside the bench
+   * - RF19
+     - A normal read of rank 1 that a write held while 24 critical row hits of rank 0
+       passed it reached the end of its count without yielding, and then headed the
+       bank queue in front of a late critical read of rank 0. During a batch it had no
+       class, so the batch went on, and the critical read waited 54 to 120 cycles with
+       its own bank idle (56 outside a batch, behind writes that held another critical
+       read).
+     - high
+     - The read at the head of a bank queue with a late critical read takes class 6
+       and stops the writes, if it is critical or has a critical read queued behind
+       it (section Read-first policy). A first form raised every head of a late bank,
+       and at RQ_DEPTH 6 normal reads that kept heading the queue stopped the writes
+       that held the late read to its own line, so it waited behind all of them
+       (1,251 cycles behind 300).
+     - ``critical_held_passed`` in ``+test=queues``, which fails on RTL bccc830, and
+       ``critical_held_stream`` at RQ_DEPTH 6 in ``make sim-depth``, which fails on
+       RTL 86942c7

@@ -268,10 +268,11 @@ class, and the pick takes the highest class among the heads whose next command
      - writes that hold a critical read
      - always
    * - 6
-     - critical reads
-     - outside a batch, and during a batch the one at the head of a bank
-       queue while a critical read of that bank is late (has waited 20
-       cycles)
+     - critical reads, and a normal read at the head of a bank queue with a
+       critical read queued behind it, while a critical read of that bank is
+       late (has waited 20 cycles)
+     - outside a batch, and during a batch only the read at the head of a bank
+       queue with a late critical read
    * - 5
      - writes that hold only normal reads
      - always
@@ -295,11 +296,13 @@ bus turnarounds. A row-hit head of class 5 or higher stops the CAS commands of
 lower classes that go the other way (reads against writes) or to the other rank.
 Otherwise a stream of lower-class CAS commands could keep its turnaround or rank
 switch from ever ending. When the read and write heads of one bank want
-different rows, only the higher class may open or close the row. A critical read
-of class 6 at the head of a bank queue while a critical read of that bank is
-late stops every write CAS, those of class 7 included, while its row is open or
-it may take its own PRE and ACT, and no write head stops its CAS. A late read
-that needs its bank's row, where the write head of that bank holds the other
+different rows, only the higher class may open or close the row. While a
+critical read of a bank is late, the read at the head of its bank queue, if it
+is critical or has a critical read queued behind it, stops every write CAS,
+those of class 7 included, while its row is open or it may take its own PRE and
+ACT, and no write head stops its CAS. A normal head with no critical read
+queued behind it, for example while writes hold the late read, stops nothing,
+because those writes must go first. A late head that needs its bank's row, where the write head of that bank holds the other
 critical read and wants another row, stops nothing and waits for those writes,
 since each would otherwise hold the other for good. The second CAS
 of a line takes the cycle 2 after the first ahead of everything, and no other
@@ -667,20 +670,21 @@ These rules therefore bound the wait:
   every lower-class write CAS so that its write-to-read turnaround can end.
 * Each critical read counts its wait from the AR input register, whatever the
   scheduler does. Once it has waited 20 cycles it is late, and until its first
-  CAS the critical read at the head of its bank's queue takes class 6 during a
-  batch too. It then stops every write CAS, with its row open or not, those of
-  the batch and those of writes that hold another critical read (class 7)
-  alike, unless it needs its bank's row and a write of its own DRAM bank
-  outranks it for the row.
+  CAS the read at the head of its bank's queue takes class 6 during a batch
+  too, if it is critical or has a critical read queued behind it. It then stops every write CAS, with its row open
+  or not, those of the batch and those of writes that hold another critical
+  read (class 7) alike, unless it needs its bank's row and a write of its own
+  DRAM bank outranks it for the row.
   The batch goes on once no critical read is late, and still takes 8 lines in
   all. A read that is not late waits, so each critical read pauses a batch at
   most once.
 * A bank queue presents the critical read of one rank whose DRAM bank can take
   its next command ahead of an older critical read of the other rank whose bank
   cannot. While a critical read of the bank is late, it presents no normal read
-  of the other rank, not even one passed over 16 times. So a request of the
-  other rank in the same bank queue never holds a late critical read to an open
-  row back beyond what the table below allows.
+  of the other rank that fewer than 24 reads have passed over. A normal read at
+  the head then takes class 6 and goes at once. So a request of the other rank
+  in the same bank queue never holds a late critical read to an open row back
+  beyond what the table below allows.
 
 The worst case is a critical read A and the other critical read B that the cap
 allows, with B's handshake up to 7 cycles after A's. Cycle n below is the cycle
@@ -722,7 +726,9 @@ CAS take in the table above. A normal read of the other rank in A's bank queue,
 for example one that 16 row hits have passed over, may head the queue until A
 is late. The queue then presents A in the next cycle, so the writes stop a cycle
 later than in the table, and A's first CAS goes at 32 at the latest, 37 clock
-edges after its handshake. Until A is late, the writes go on anyway. When A is older and its bank is ready, the queue
+edges after its handshake. Until A is late, the writes go on anyway. A normal
+read that 24 reads have passed over stays at the head, takes class 6 and stops
+the writes from cycle 20, and takes the place of B in the table. When A is older and its bank is ready, the queue
 presents A and B never goes first. B may instead be held
 by writes to its own line. These go ahead of A until A is late and then stop as
 above, so they add nothing to A's bound however many there are. While they wait,
