@@ -110,10 +110,10 @@ ecc-address-cases:
 	  $(call check_case,$$case,DESIGN=$$copy/design.json THREADS=$(THREADS) bash tools/sim.sh $$copy/sim,$$copy/check.log); \
 	done; exit $$status
 
-# The critical_passed_over run at RQ_DEPTH 6, which the sign-off bench cannot set, on a copy of
-# rtl/ and tb/ whose top takes 6 as its default
+# The critical_passed_over and critical_held_stream runs at RQ_DEPTH 6, which the sign-off bench
+# cannot set, on a copy of rtl/ and tb/ whose top takes 6 as its default
 SIM_DEPTH = build/sim_depth
-SIM_DEPTH_RUN = +test=critical_passed_over +seed=12
+SIM_DEPTH_RUNS = +test=critical_passed_over +seed=12,+test=critical_held_stream +seed=13
 .PHONY: sim-depth
 sim-depth:
 	@rm -rf $(SIM_DEPTH); mkdir -p $(SIM_DEPTH); cp -r rtl tb $(SIM_DEPTH)/
@@ -121,7 +121,7 @@ sim-depth:
 	@if [ ! -s $(SIM_DEPTH)/depth.txt ]; then echo "sim-depth: no line 'parameter int RQ_DEPTH = 2' in rtl/sussex_dmc.sv"; exit 1; fi
 	@python3 -c "import json; d = json.load(open('design.json')); \
 	  d['files'] = ['$(SIM_DEPTH)/' + f for f in d['files']]; d['bench']['files'] = ['$(SIM_DEPTH)/' + f for f in d['bench']['files']]; \
-	  d['bench']['inc'] = ['$(SIM_DEPTH)/' + f for f in d['bench']['inc']]; d['bench']['plusargs'] = ['$(SIM_DEPTH_RUN)']; \
+	  d['bench']['inc'] = ['$(SIM_DEPTH)/' + f for f in d['bench']['inc']]; d['bench']['plusargs'] = '$(SIM_DEPTH_RUNS)'.split(','); \
 	  print(json.dumps(d, indent=2))" > $(SIM_DEPTH)/design.json
 	DESIGN=$(SIM_DEPTH)/design.json THREADS=$(THREADS) bash tools/sim.sh $(SIM_DEPTH)/sim
 
