@@ -133,7 +133,7 @@ reads to one DRAM bank, two of a stream of critical reads that shares its bank
 queue with a read of the other rank, one of a batch of one bank under a stream
 of critical reads of that bank, a third stream beside a read of the other rank
 at slow row timing, and one of a late critical read behind a held read of the other
-rank. An eighth scenario runs at RQ_DEPTH 6 in a run of its own.
+rank. Two more scenarios run at RQ_DEPTH 6, each in a run of its own.
 Each one also runs alone under its own name (for example ``+test=critical_held_bank``),
 after a bring-up at the reset values. Every case loads the timing registers again
 after a PRECHARGE ALL, with QOS.threshold 8 and t_refi 4095, so that every row is closed
@@ -216,6 +216,17 @@ the scoreboard checks the data of every read.
        last row hit's first read CAS is on the DFI
      - A's first read CAS on the DFI no more than 40 cycles after its AR handshake
        in every case, with no row hit of rank 0 bank 3 left at that handshake
+   * - ``critical_held_stream``
+     - RQ_DEPTH 6, timing at the reset values, row 800 of rank 0 bank 3 and of rank 1
+       bank 3 open. Normal reads of rank 1 to row 0x702 of every bank but 3 run
+       until C is queued. Eight line writes to line 2 of row 800 of rank 0 bank 3
+       (line X) are taken and answered, then a critical read C of X and right
+       behind it 60 normal reads to lines 3 to 62 of row 800 of bank 3, of rank 0
+       in one case and of rank 1 in the other
+     - at most 1 read of the stream has its first read CAS on the DFI before C's,
+       C's comes no more than 72 cycles after its AR handshake, and C and the
+       stream have their R data and the writes are in the DRAM within 560 cycles
+       of that handshake
 
 In ``critical_held_bank`` the writes to X hold C, so they go ahead of the reads as
 writes that hold a critical read, while L needs another row of their bank. The writes
@@ -324,11 +335,34 @@ no other request of rank 0 bank 3 waits at A's handshake, and A's wait is counte
 workload run counts it, from the clock edge that completes the handshake to the edge at
 which the read command is sampled on dfi_*_p0.
 
+In ``critical_held_stream`` the reads of the other banks keep the idle trigger off, so the
+writes to X wait in their write queue until C arrives. C matches them and is held, and
+they go as writes that hold a critical read (class 7), 4 cycles a line, and stop the read
+CAS commands of the lower classes. C then goes as a critical read ahead of the normal
+reads (*sussex-dmc specification*, sections Queue heads and Read-first policy). No read
+of the stream may therefore go first, and one is allowed as the line in progress in the
+cycle in which C's hold ends. The writes are requests of C's own DRAM bank that go
+first, and their 32 cycles on top of the bound of 40 (section Critical read bound) give
+C's limit of 72. At most 39 reads of the other banks are taken before C, 5 in each of
+their bank queues and 4 in the parking buffer. With the writes, C and the stream, 108
+lines of 4 cycles share the bus, 432 cycles. Both turnarounds, a rank switch for every
+16 lines at most and the return path bring the last answer to about 490 cycles, which
+gives the data bound of 560. A scheduler that raises any read at the head of a bank
+queue with a late critical read to class 6 lets each read of the stream stop the writes
+that hold C. All 60 reads then go before C, which waits 297 cycles with the stream of
+rank 0 and 291 with that of rank 1. The current RTL gives 51 and 48 cycles with no
+read of the stream first, and the last answers 436 and 389 cycles after C's handshake.
+At RQ_DEPTH 2 a normal read takes a queue entry only when the queue is empty, so the
+stream cannot head bank queue 3 beside C, and both schedulers give 48 cycles. Each
+case line prints C's first read CAS, the number of reads of the stream before it and
+the last answer, counted from C's handshake.
+
 The design uses RQ_DEPTH 2 (*sussex-dmc specification*, section Size and RQ_DEPTH),
 where a normal read takes only the first entry of its bank queue and the row hits cannot
 pass X. The sign-off bench runs the top with its default parameters, so ``make
 sim-depth`` copies rtl/ and tb/ to build/sim_depth, sets the copy's default of RQ_DEPTH
-to 6 and runs ``+test=critical_passed_over +seed=12`` there in the four-state simulator.
+to 6 and runs ``+test=critical_passed_over +seed=12`` and ``+test=critical_held_stream
++seed=13`` there in the four-state simulator.
 The step fails when the top's line ``parameter int RQ_DEPTH = 2`` is not found.
 
 Code coverage
