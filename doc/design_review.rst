@@ -845,8 +845,9 @@ Faults of release 1.5
 Three faults of the RTL of release 1.5 were found after its masks, by working cases
 through the RTL against the requirements and the specification. Four reviews of the
 mends, each working cases through the mended RTL with short probes in the simulator,
-found RF15 to RF19. The fixes of RF12 to RF16 and RF19 are in the RTL of release 1.6,
-and each case has a test that fails on the RTL that it names. RF17 and RF18 have no fix.
+found RF15 to RF20. The fixes of RF12 to RF16 and RF19 are in the RTL of release 1.6,
+and each case has a test that fails on the RTL that it names. RF17, RF18 and RF20 have
+no fix.
 
 .. list-table::
    :header-rows: 1
@@ -949,3 +950,15 @@ and each case has a test that fails on the RTL that it names. RF17 and RF18 have
      - ``critical_held_passed`` in ``+test=queues``, which fails on RTL bccc830, and
        ``critical_held_stream`` at RQ_DEPTH 6 in ``make sim-depth``, which fails on
        RTL 86942c7
+   * - RF20
+     - With t_rcd, t_rp and t_ras 8, a stream of 300 critical reads to one bank, two
+       accepted at a time, kept that bank late for 5,893 of 5,900 cycles, and its
+       queue head stopped every write CAS in every bank. A full-bank batch issued
+       nothing until the stream ended (first write CAS 5,900 cycles after the writes
+       were queued). Release 1.5's RTL gives the same figure.
+     - medium
+     - None in release 1.6. A late read stops the writes so that the critical bound
+       holds, and a limit on the pauses would need its own derivation of that bound.
+       The specification (section Write batches) states the case, and the README
+       lists it.
+     - a four-state probe outside the bench

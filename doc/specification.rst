@@ -363,7 +363,11 @@ has a read in the parking buffer. The first rule keeps a critical read behind at
 most one batch, and the second keeps the AR port moving during a long drain.
 Reads that arrive after the end of a batch do not hold the next one back, so
 the batches of the 48-line and full-bank triggers go on under a steady stream
-of critical reads.
+of critical reads, as long as the reads do not keep their bank late. Where each
+row miss takes more than about 14 cycles (t_rcd and t_rp of 7 or more), two
+critical reads at a time to one bank keep one of them late, its queue head
+stops every write CAS, and the writes wait for the stream to end (5,900 cycles
+behind 300 reads at t_rcd, t_rp and t_ras 8).
 
 The rows that the next batch needs are opened outside the batch, in command
 cycles that the reads leave free (class 1), so a batch mostly finds its rows
