@@ -44,9 +44,10 @@ $(KEYS)/eco.key: $(WORK)/sussex_dmc_final.def FORCE
 	$(call write_key,cat $(ECO_INPUTS) $<; cat $(ECO_SPEF_FILES) 2>/dev/null | sha256sum)
 
 # Each corner is timed in a session of its own, as sign-off times it: transition repair at
-# the slow corner, hold repair at the fast one, then setup and transition checked at the
-# slow corner again. Each session reads sign-off's extraction without the nets that the
-# rounds before it changed.
+# the slow corner, hold repair at the fast one, transition repair at the slow corner again
+# for the nets that the hold buffers lengthened, then setup and transition checked at the
+# slow corner and hold at the fast one. Each session reads sign-off's extraction without
+# the nets that the rounds before it changed.
 ECO_RUN = SDC_FILE=$(ECO_SDC) ECO_REPORTS=$(ECO_REPORTS) $(PNR_RUN)
 ECO_SPEF_WITHOUT = python3 scripts/spef_without_nets.py
 $(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco.key $(RESULTS)/6_final.odb | eco-inputs
@@ -57,14 +58,23 @@ $(ECO_RESULTS)/6_1_fill.odb: $(KEYS)/eco.key $(RESULTS)/6_final.odb | eco-inputs
 	  $(ECO_RUN) flow/eco.tcl > $(ECO_LOGS)/eco_slow.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_slow.log; exit 1; }
 	$(ECO_SPEF_WITHOUT) $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef $(ECO_RESULTS)/eco_slow.nets $(ECO_RESULTS)/fast.spef
 	ECO_CORNER=fast LAYOUT_DB=$(ECO_RESULTS)/eco_slow.odb ECO_SPEF=$(ECO_RESULTS)/fast.spef \
-	  ECO_DB=$(ECO_RESULTS)/6_1_fill.odb.new ECO_NETS=$(ECO_RESULTS)/eco_fast.nets \
+	  ECO_DB=$(ECO_RESULTS)/eco_fast.odb ECO_NETS=$(ECO_RESULTS)/eco_fast.nets \
 	  $(ECO_RUN) flow/eco.tcl > $(ECO_LOGS)/eco_fast.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_fast.log; exit 1; }
-	sort -u $(ECO_RESULTS)/eco_slow.nets $(ECO_RESULTS)/eco_fast.nets > $(ECO_RESULTS)/eco.nets
+	sort -u $(ECO_RESULTS)/eco_slow.nets $(ECO_RESULTS)/eco_fast.nets > $(ECO_RESULTS)/eco_first.nets
+	$(ECO_SPEF_WITHOUT) $(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_RESULTS)/eco_first.nets $(ECO_RESULTS)/slow.spef
+	ECO_CORNER=slow LAYOUT_DB=$(ECO_RESULTS)/eco_fast.odb ECO_SPEF=$(ECO_RESULTS)/slow.spef \
+	  ECO_DB=$(ECO_RESULTS)/6_1_fill.odb.new ECO_NETS=$(ECO_RESULTS)/eco_slow_again.nets \
+	  $(ECO_RUN) flow/eco.tcl > $(ECO_LOGS)/eco_slow_again.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_slow_again.log; exit 1; }
+	sort -u $(ECO_RESULTS)/eco_first.nets $(ECO_RESULTS)/eco_slow_again.nets > $(ECO_RESULTS)/eco.nets
 	$(ECO_SPEF_WITHOUT) $(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_RESULTS)/eco.nets $(ECO_RESULTS)/slow.spef
+	$(ECO_SPEF_WITHOUT) $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef $(ECO_RESULTS)/eco.nets $(ECO_RESULTS)/fast.spef
+	ECO_CORNER=fast LAYOUT_DB=$(ECO_RESULTS)/6_1_fill.odb.new ECO_SPEF=$(ECO_RESULTS)/fast.spef \
+	  $(ECO_RUN) flow/eco_check.tcl > $(ECO_LOGS)/eco_check_fast.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_check_fast.log; exit 1; }
 	ECO_CORNER=slow LAYOUT_DB=$(ECO_RESULTS)/6_1_fill.odb.new ECO_SPEF=$(ECO_RESULTS)/slow.spef \
 	  ECO_SDC_OUT=$(ECO_RESULTS)/6_1_fill.sdc \
 	  $(ECO_RUN) flow/eco_check.tcl > $(ECO_LOGS)/eco_check.log 2>&1 || { tail -30 $(ECO_LOGS)/eco_check.log; exit 1; }
-	@grep -h '^ECO:' $(ECO_LOGS)/eco_slow.log $(ECO_LOGS)/eco_fast.log $(ECO_LOGS)/eco_check.log
+	@grep -h '^ECO:' $(ECO_LOGS)/eco_slow.log $(ECO_LOGS)/eco_fast.log $(ECO_LOGS)/eco_slow_again.log \
+	  $(ECO_LOGS)/eco_check_fast.log $(ECO_LOGS)/eco_check.log
 	rm -f $(ECO_RESULTS)/fast.spef $(ECO_RESULTS)/slow.spef
 	mv $@.new $@
 
