@@ -1,4 +1,4 @@
-a3f3046bef9fede030e8cf5ff5a4ee47459e389565456cce78450795fb60a5c7  a_def
-57722ea5b5d958a4f4c340e3530230f7c0d4d24eda38ad480dc24365e7283af0  a_gds
-a3f3046bef9fede030e8cf5ff5a4ee47459e389565456cce78450795fb60a5c7  b_def
-57722ea5b5d958a4f4c340e3530230f7c0d4d24eda38ad480dc24365e7283af0  b_gds
+6a3e2b2d34887d5f73a193a21563350e0f46dff056bfeae876ac9fd9defc8fbf  a_def
+815cdef021e636c009cf62a08660874ac67192ac4bae85e652cfa481bf5fd80e  a_gds
+a8b40362695bec87b788830cfbf5cd10b27942c3528b59ceb8cb339be77b51ae  b_def
+38c4dbaaa690945a0674e225eee2e1087616cbd6330909e676ec2fc605844a83  b_gds
