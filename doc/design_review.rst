@@ -527,8 +527,8 @@ Status of the covering runs
 ===========================
 
 A case counts as covered only once its run passes on the current RTL. Every
-run below passed in sign-off's bench of run 036 (commit 4047737, RTL commit 1865b89,
-RQ_DEPTH 2) in Verilator, and in the four-state simulator. The figures are Verilator's.
+run below passed in sign-off's bench of run 039 (RTL commit f8ccf02, RQ_DEPTH 2) in
+Verilator, and in the four-state simulator. The figures are Verilator's.
 
 .. list-table::
    :header-rows: 1
@@ -567,19 +567,28 @@ RQ_DEPTH 2) in Verilator, and in the four-state simulator. The figures are Veril
      - DR8, DR11, and the ordering models' counterexamples as directed cases
    * - ``+test=queues``
      - pass
-     - DR5, DR6 with the queues filled behind a held command bus, and the
+     - DR5, DR6 with the queues filled behind a held command bus, the
        normal read bound against the other rank's row hits (longest 79 of 81
-       cycles)
+       cycles), RF12, RF13, RF15, RF16 and RF19 (``critical_held_bank``,
+       ``critical_short_ras``, ``critical_stream_normal``, ``critical_stream_late``,
+       ``critical_batch_head``, ``critical_stream_slow``, ``critical_held_passed``;
+       longest critical wait of ``critical_held_passed`` 36 cycles)
+   * - ``make sim-depth`` (RQ_DEPTH 6, four-state simulator only)
+     - pass
+     - RF14 and RF19 (``critical_passed_over``, longest wait 28 cycles;
+       ``critical_held_stream``, 51 cycles behind 8 writes to its own line and none
+       of 60 normal reads)
    * - ``+test=random``
      - pass on seeds 7, 8 and 9
      - every case at random timing values, RF7, RF11
 
 Runs with further seeds, outside the sign-off set, were run in the four-state
-simulator on RTL commit 1865b89: the queues run with seeds 1 to 40, every other run
+simulator on RTL commit f8ccf02: the queues run with seeds 1 to 40, every other run
 with seeds 21 to 23, the critical run with seeds 12 and 16 and the random run with
 seeds 11 to 14. All pass but the workload run of seed 23, which measures only 4
 critical reads to open rows in idle banks against its floor of 10 (11 on release 1.3's
-RTL), at a rate of 80%. Its longest measured wait is within the bound. RF10 is covered
+RTL). The review of that RTL ran the random, critical, queues and workload runs with
+seeds 801 to 808 at RQ_DEPTH 2 and 801 to 806 at RQ_DEPTH 6, and all passed. RF10 is covered
 by ``make reset-crossings``, which runs in CI and in ``make signoff``.
 
 DR10 and SR4 (base) are covered by the routed layout of run 013, which passed the

@@ -657,7 +657,7 @@ A metal-only change is made this way:
 A change needs a new configuration name (for example sussex_dmc-a2), a copy of the
 revision's make rules with its own edit list, and a new sums file only when the base
 changes, which a metal-only change never does. These scripts last ran on release 1.3's
-base, at its commit aded8d1. On release 1.5's base, whose sums eco/base.sha256 holds, a
+base, at its commit aded8d1. On release 1.6's base, whose sums eco/base.sha256 holds, a
 change starts from a new patch against the current RTL.
 
 Checks left to the chip

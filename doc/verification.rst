@@ -570,6 +570,17 @@ head register without reset), 19 (the R sender's normal candidates), 23 (an orde
 the pick) and, of the control logic, 97 (a read queue's head_critical without reset), 99
 and 104 (the write queue's wait for an older write to its line).
 
+Release 1.6
+-----------
+
+The mends of release 1.6 give a new draw. CI's sign-off run on commit f8b421f caught
+27 of 30 mutants over all modules and 17 of 20 in control logic, and covered 100% of
+lines and 99.7% of branches, the two ECC arms above being the points left. The
+survivors are of the same kinds as before: 4 (a write queue's head register without
+reset), 19 (the R sender's normal candidates), 23 (an order term of the pick) and, of
+the control logic, 97 (a read queue's head_critical without reset), 99 and 103 (the
+write queue's wait for an older write to its line, in banks 6 and 5).
+
 ECC error address
 =================
 
@@ -649,38 +660,38 @@ Routed netlist against the RTL
 ------------------------------
 
 Sign-off's own rtl check pairs the routed base's registers with the RTL by name and proves
-39,494 compare points, but on run 025 it left 10 of them to 20,000 random cycles. These are
-the next states of the ECC decoder's parity bits of words 0 to 3 and its syndrome bit 2 of
-words 0 and 3 (u_return.u_ecc_decode), and of bits 2 to 5 of u_scheduler.write_total.
+most compare points, but it leaves a few to 20,000 random cycles, and which ones depends on
+the netlist. On the layout of run 039 they are the next states of the ECC decoder's parity
+registers of words 0 to 3 and its syndrome bit 1 of word 2 (u_return.u_ecc_decode), and of
+bits 2 to 5 of u_scheduler.write_total, 9 of 39,818.
 
 ``make base-equivalence`` proves the netlist of 6_final against the RTL with the
 equivalence tool, with scan_en held low as in CI's own proof after global placement. The
 tool leaves registers free and compares the outputs and the SRAM pins over every reachable
-state, so we make each of the 10 registers an output of both designs (listed in
-signoff/random_points.txt) to have it proved as a compare point of its own. The step fails
-unless the tool's report shows every compare point compared and proved, none open,
-one-sided or skipped, every output among them, and no budget spent. It then names each of
-the 10 registers as proved. The ECO's equivalence step is judged on the same report
-fields.
+state, so we make each listed register an output of both designs (listed in
+signoff/random_points.txt, which ``make random-points`` holds to sign-off's list) to have
+it proved as a compare point of its own. The step fails unless the tool's report shows
+every compare point compared and proved, none open, one-sided or skipped, every output
+among them, and no budget spent. It then names each listed register as proved. The ECO's
+equivalence step is judged on the same report fields.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - run 025, routed base
+   * - run 039, routed base
      - result
    * - compare points
-     - 4642 of 4642 proved (460 outputs, 3132 SRAM pins, 1050 register inputs)
-   * - the 10 registers of sign-off's random cycles
-     - all 10 proved
-   * - run time on 4 threads
-     - 24 s in the tool, 27 s with the netlist written
+     - 4641 of 4641 proved (459 outputs, 3132 SRAM pins)
+   * - the 9 registers of sign-off's random cycles
+     - all 9 proved
+   * - run time on 6 threads
+     - 37 s in the tool
    * - bad case (``make base-equivalence-cases``)
-     - fails on u_return.u_ecc_decode.g_word[0].syndrome[2] in 67 s
+     - fails on u_return.u_ecc_decode.g_word[0].parity
 
-The bad case turns the xnor2 in front of syndrome bit 2 of word 0 into a nor2 before the
-netlist is written, and the tool shows the register differing from the RTL within four
-cycles.
+The bad case turns the xnor2 in front of word 0's parity register into a nor2 before the
+netlist is written, and the tool shows the register differing from the RTL.
 
 R output queue
 --------------
