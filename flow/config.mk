@@ -156,6 +156,10 @@ export SCAN_TIE_CELLS = sg13g2_tie*
 # own branch (cts_pre.tcl, cts_post.tcl).
 export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.15 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+# Clock gates whose registers' median lies farther than this (um, Manhattan) are moved there
+# before the tree is built (cts_pre.tcl)
+export CLOCK_GATE_REACH = 150
+export CLOCK_GATE_OUTPUT = GCLK
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SRAM_CLOCK_PORT = clk
 export SRAM_CLOCK_PINS = A_CLK B_CLK
