@@ -1,4 +1,4 @@
-6a3e2b2d34887d5f73a193a21563350e0f46dff056bfeae876ac9fd9defc8fbf  a_def
-815cdef021e636c009cf62a08660874ac67192ac4bae85e652cfa481bf5fd80e  a_gds
-a8b40362695bec87b788830cfbf5cd10b27942c3528b59ceb8cb339be77b51ae  b_def
-38c4dbaaa690945a0674e225eee2e1087616cbd6330909e676ec2fc605844a83  b_gds
+88f76e7c5a3c517a0a8fe32798c106f419a10dcab21aeb1df4036ba85032cb8f  a_def
+dc43e9d3176566b2e438699d660bf307b329a49e7ac438a2d531916a35103451  a_gds
+49497702b39d6d5b7047e020f915f2933fd76ffe3003d18f2cbf701026e0a6fa  b_def
+8722b3b41ad0eb6c4d0e37d8dbd06d84e81a0a334d0767bd8d6642c6a357d3ba  b_gds
