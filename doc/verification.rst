@@ -662,8 +662,8 @@ Routed netlist against the RTL
 Sign-off's own rtl check pairs the routed base's registers with the RTL by name and proves
 most compare points, but it leaves a few to 20,000 random cycles, and which ones depends on
 the netlist. On the layout of run 039 they are the next states of the ECC decoder's parity
-registers of words 0 to 3 and its syndrome bit 1 of word 2 (u_return.u_ecc_decode), and of
-bits 2 to 5 of u_scheduler.write_total, 9 of 39,818.
+registers of words 0 to 3 (u_return.u_ecc_decode) and of bits 2 to 5 of
+u_scheduler.write_total, 8 of 39,818.
 
 ``make base-equivalence`` proves the netlist of 6_final against the RTL with the
 equivalence tool, with scan_en held low as in CI's own proof after global placement. The
@@ -682,11 +682,11 @@ equivalence step is judged on the same report fields.
    * - run 039, routed base
      - result
    * - compare points
-     - 4641 of 4641 proved (459 outputs, 3132 SRAM pins)
-   * - the 9 registers of sign-off's random cycles
-     - all 9 proved
+     - 4640 of 4640 proved (458 outputs, 3132 SRAM pins)
+   * - the 8 registers of sign-off's random cycles
+     - all 8 proved
    * - run time on 6 threads
-     - 37 s in the tool
+     - 23 s in the tool
    * - bad case (``make base-equivalence-cases``)
      - fails on u_return.u_ecc_decode.g_word[0].parity
 
