@@ -1349,6 +1349,15 @@ release 1.5 the leaves under the R output queue's first clock gate, whose regist
 spread over 650 um, stayed 0.155 ns late at buf_16 and the skew read 0.253 ns. Sizing
 the buffer above them to buf_16 brought it to 0.202 ns.
 
+Placement puts a clock gate by its enable logic, and its registers can lie far from it.
+Before the tree is built, each gate whose registers' median lies more than 150 um away
+(Manhattan) is moved there and legalized, so that its subtree starts among its
+registers. On release 1.6's layout this moves 205 of the gates. Without it the write-data
+capture gate stood about 600 um west of its registers, its leaves came up to 0.22 ns
+after the clk mean at buf_16 already, and the skew read 0.306 ns. With it the clk mean
+falls from 2.21 to 1.87 ns at the slow corner, no leaf needs sizing up, and the skew is
+0.183 ns.
+
 Every clock net whose loads are all tree buffers, from the ports down to the leaf
 buffers, routes with twice the layers' spacing, so that neighbouring signals couple
 little into the trunks. A net that reaches a register, a clock gate or an SRAM clock pin
