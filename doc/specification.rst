@@ -289,27 +289,27 @@ class, and the pick takes the highest class among the heads whose next command
      - PRE and ACT for the rows of queued writes in banks with no read
      - outside a batch
 
-Within a class, a CAS goes before a PRE or ACT, then a command to the rank of
-the last CAS, then the banks in turn after the last one served. A head that is
-not ready does not block a ready one of a lower class, with one exception for
-bus turnarounds. A row-hit head of class 5 or higher stops the CAS commands of
-lower classes that go the other way (reads against writes) or to the other rank.
+Within a class, a CAS goes before a PRE or ACT, then a command to the rank of the
+last CAS, then the banks in turn after the last one served. A head that is not
+ready does not block a ready one of a lower class, with one exception for bus
+turnarounds. A row-hit head of class 5 or higher stops the CAS commands of lower
+classes that go the other way (reads against writes) or to the other rank.
 Otherwise a stream of lower-class CAS commands could keep its turnaround or rank
-switch from ever ending. When the read and write heads of one bank want
-different rows, only the higher class may open or close the row. While a
-critical read of a bank is late, the read at the head of its bank queue, if it
-is critical or has a critical read queued behind it, stops every write CAS,
-those of class 7 included, while its row is open or it may take its own PRE and
-ACT, and no write head stops its CAS. A normal head with no critical read
-queued behind it, for example while writes hold the late read, stops nothing,
-because those writes must go first. A late head that needs its bank's row, where the write head of that bank holds the other
-critical read and wants another row, stops nothing and waits for those writes,
-since each would otherwise hold the other for good. The second CAS
-of a line takes the cycle 2 after the first ahead of everything, and no other
-CAS goes in between. From the cycle after the first CAS to the cycle after the
-second, the line's bank takes no PRE either, even where its read-to-precharge
-time would allow one. The ACT and PRE of a row miss use the free command cycles
-between CAS commands.
+switch from ever ending. When the read and write heads of one bank want different
+rows, only the higher class may open or close the row. While a critical read of a
+bank is late, the read at the head of its bank queue, if it is critical or has a
+critical read queued behind it, stops every write CAS, those of class 7 included,
+while its row is open or it may take its own PRE and ACT, and no write head stops
+its CAS. A normal head with no critical read queued behind it, for example while
+writes hold the late read, stops nothing, because those writes must go first. A
+late head that needs its bank's row, where the write head of that bank holds the
+other critical read and wants another row, stops nothing and waits for those
+writes, since each would otherwise hold the other for good. The second CAS of a
+line takes the cycle 2 after the first ahead of everything, and no other CAS goes
+in between. From the cycle after the first CAS to the cycle after the second, the
+line's bank takes no PRE either, even where its read-to-precharge time would allow
+one. The ACT and PRE of a row miss use the free command cycles between CAS
+commands.
 
 The rank preference alone would let a stream of row hits to one rank hold off a
 normal read to the other rank for hundreds of cycles, so every queue head also
@@ -670,25 +670,24 @@ These rules therefore bound the wait:
 
 * At most 2 critical reads are accepted and not yet issued.
 * Outside a batch, critical reads go before everything but writes that hold a
-  critical read, and a critical read at a queue head with its row open stops
-  every lower-class write CAS so that its write-to-read turnaround can end.
+  critical read, and a critical read at a queue head with its row open stops every
+  lower-class write CAS so that its write-to-read turnaround can end.
 * Each critical read counts its wait from the AR input register, whatever the
-  scheduler does. Once it has waited 20 cycles it is late, and until its first
-  CAS the read at the head of its bank's queue takes class 6 during a batch
-  too, if it is critical or has a critical read queued behind it. It then stops every write CAS, with its row open
-  or not, those of the batch and those of writes that hold another critical
-  read (class 7) alike, unless it needs its bank's row and a write of its own
-  DRAM bank outranks it for the row.
-  The batch goes on once no critical read is late, and still takes 8 lines in
-  all. A read that is not late waits, so each critical read pauses a batch at
-  most once.
-* A bank queue presents the critical read of one rank whose DRAM bank can take
-  its next command ahead of an older critical read of the other rank whose bank
-  cannot. While a critical read of the bank is late, it presents no normal read
-  of the other rank that fewer than 24 reads have passed over. A normal read at
-  the head then takes class 6 and goes at once. So a request of the other rank
-  in the same bank queue never holds a late critical read to an open row back
-  beyond what the table below allows.
+  scheduler does. Once it has waited 20 cycles it is late, and until its first CAS
+  the read at the head of its bank's queue takes class 6 during a batch too, if it
+  is critical or has a critical read queued behind it. It then stops every write
+  CAS, with its row open or not, those of the batch and those of writes that hold
+  another critical read (class 7) alike, unless it needs its bank's row and a
+  write of its own DRAM bank outranks it for the row. The batch goes on once no
+  critical read is late, and still takes 8 lines in all. A read that is not late
+  waits, so each critical read pauses a batch at most once.
+* A bank queue presents the critical read of one rank whose DRAM bank can take its
+  next command ahead of an older critical read of the other rank whose bank
+  cannot. While a critical read of the bank is late, it presents no normal read of
+  the other rank that fewer than 24 reads have passed over. A normal read at the
+  head then takes class 6 and goes at once. So a request of the other rank in the
+  same bank queue never holds a late critical read to an open row back beyond what
+  the table below allows.
 
 The worst case is a critical read A and the other critical read B that the cap
 allows, with B's handshake up to 7 cycles after A's. Cycle n below is the cycle
@@ -718,39 +717,38 @@ the cycle of their pick.
      - A's first CAS on the DFI pins, sampled at the edge that ends the cycle
 
 A's command is sampled 36 clock edges after A's handshake, which leaves 4 cycles
-to spare. When B is older than A, it is late by cycle 19, the writes stop a
-cycle earlier and A's first CAS goes at 30 at the latest. This holds whatever B
-needs, also where B shares A's bank queue in the other rank. While B's own bank
-cannot take B's next command (write recovery after the batch's writes to it, its
-precharge and activate, or a refresh of its rank that could not be postponed
-any more), the queue presents A, and A as a late head stops the writes. Each PRE
-or ACT that B's bank takes puts B at the head for the cycle of its pick and the
-next, so A's CAS waits 2 cycles at most for it, and that is no more than B's two
-CAS take in the table above. A normal read of the other rank in A's bank queue,
-for example one that 16 row hits have passed over, may head the queue until A
-is late. The queue then presents A in the next cycle, so the writes stop a cycle
-later than in the table, and A's first CAS goes at 32 at the latest, 37 clock
-edges after its handshake. Until A is late, the writes go on anyway. A normal
-read that 24 reads have passed over stays at the head, takes class 6 and stops
-the writes from cycle 20, and takes the place of B in the table. When A is older and its bank is ready, the queue
-presents A and B never goes first. B may instead be held
-by writes to its own line. These go ahead of A until A is late and then stop as
-above, so they add nothing to A's bound however many there are. While they wait,
-B is not at a queue head and takes no CAS before A, and a PRE or ACT of theirs
-can take at most one of the cycles from 27 on. A read to the other rank follows
-a write after t_rank (3 cycles) instead of t_wtr, which is shorter. A third
-critical AR waits at the AR port, and its wait starts only with its handshake.
-Writes that hold only normal reads rank below critical reads, so they never add
-to the bound. A critical read that matches queued writes to its own line waits
-for them too. They go at once, as the highest class, 4 cycles a line, and the
-other critical read can break into them once when it becomes late, which adds
-its two CAS and both turnarounds, about 10 cycles. Where the other read is in
-the same DRAM bank and needs another row, it cannot break in, because the
-writes outrank it for the row. It then waits for them, and they are requests of
-its own bank, outside its bound. The hold of a read CAS on the
-return path's queue of issued lines (section Read path) never acts while the PHY's delay
-lets the full read rate through. Beyond that the hold adds its own wait, and the bound
-is not given.
+to spare. When B is older than A, it is late by cycle 19, the writes stop a cycle
+earlier and A's first CAS goes at 30 at the latest. This holds whatever B needs,
+also where B shares A's bank queue in the other rank. While B's own bank cannot
+take B's next command (write recovery after the batch's writes to it, its
+precharge and activate, or a refresh of its rank that could not be postponed any
+more), the queue presents A, and A as a late head stops the writes. Each PRE or
+ACT that B's bank takes puts B at the head for the cycle of its pick and the next,
+so A's CAS waits 2 cycles at most for it, and that is no more than B's two CAS
+take in the table above. A normal read of the other rank in A's bank queue, for
+example one that 16 row hits have passed over, may head the queue until A is late.
+The queue then presents A in the next cycle, so the writes stop a cycle later than
+in the table, and A's first CAS goes at 32 at the latest, 37 clock edges after its
+handshake. Until A is late, the writes go on anyway. A normal read that 24 reads
+have passed over stays at the head, takes class 6 and stops the writes from cycle
+20, and takes the place of B in the table. When A is older and its bank is ready,
+the queue presents A and B never goes first. B may instead be held by writes to
+its own line. These go ahead of A until A is late and then stop as above, so they
+add nothing to A's bound however many there are. While they wait, B is not at a
+queue head and takes no CAS before A, and a PRE or ACT of theirs can take at most
+one of the cycles from 27 on. A read to the other rank follows a write after
+t_rank (3 cycles) instead of t_wtr, which is shorter. A third critical AR waits at
+the AR port, and its wait starts only with its handshake. Writes that hold only
+normal reads rank below critical reads, so they never add to the bound. A critical
+read that matches queued writes to its own line waits for them too. They go at
+once, as the highest class, 4 cycles a line, and the other critical read can break
+into them once when it becomes late, which adds its two CAS and both turnarounds,
+about 10 cycles. Where the other read is in the same DRAM bank and needs another
+row, it cannot break in, because the writes outrank it for the row. It then waits
+for them, and they are requests of its own bank, outside its bound. The hold of a
+read CAS on the return path's queue of issued lines (section Read path) never acts
+while the PHY's delay lets the full read rate through. Beyond that the hold adds
+its own wait, and the bound is not given.
 
 A due refresh is postponed while a critical read is counted, its REFRESH also
 after its PRECHARGE ALL, unless the rank owes 8. A REFRESH that was picked before
