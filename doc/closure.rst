@@ -8,14 +8,107 @@ longer mission profile with aging, with 60 ps of hold uncertainty (110 ps betwee
 and clk_ctl), a 0.75 ns core transition limit and up to 8% of cell area in hold
 buffers. Its clock tree, macros, pins and outline are those of the base.
 
-Release 1.5 mends three faults of release 1.4's RTL and gives A and B new masks in every
-layer. Release 1.4 mended six faults of release 1.3's RTL. Release 1.3 added spare cells and the metal revisions A1 and B1. Release 1.2
+Release 1.6 mends three faults of release 1.5's RTL and gives A and B new masks in every
+layer. Release 1.5 mended three faults of release 1.4's RTL. Release 1.4 mended six faults of release 1.3's RTL. Release 1.3 added spare cells and the metal revisions A1 and B1. Release 1.2
 (commit 4a4e7a4, RTL still frozen at 3fe7929) closes the timing margin and the
 correlation of the flow with sign-off on the same function. Release 1.1 (commit
 947f5dd) and release 1.0 (commit 379bda9, RTL eb4f02b) follow below it. Every figure is
 from sign-off's own extraction at the slow corner (1.08 V, 125 C) for setup and
 transition and at the fast and slow corners for hold, and power is at the typical
 corner on the workload run.
+
+Release 1.6
+===========
+
+Release 1.6 mends three faults in the scheduling of critical reads of release 1.5's RTL
+(two hangs and a critical read held 45 cycles at RQ_DEPTH 6 behind a read of the other
+rank) and lays A and B out again. Every figure in this section is from run 039.
+
+The new base
+------------
+
+Synthesis now runs at effort high and gives 55,847 cells and 2,012,025 um2 with the
+SRAMs, against 57,928 cells and 2,019,007 um2 for release 1.5's RTL at the default
+effort. The floorplan's utilization is 52.75% on the frozen outline. The spare-cell grid
+placed 902 spare cells in 41 groups, 1.31% of the 68,865 cells at global placement, and
+the farthest register is 938 um from a group (u_return.macro_data[127]), the mean 187 um.
+
+Before the tree is built, 205 clock gates are moved to the median of their registers
+(*sussex-dmc specification*, section Clock trees). The mean clk register arrival at the
+slow corner falls from 2.21 to 1.87 ns, the SRAM lead is 0.451 ns, and no clk leaf needs
+sizing up after global routing. Hold buffers take 1.48% of the cell area (2,062 cells).
+
+B's ECO resizes one cell for three nets over 0.75 ns at the slow corner and adds none,
+since A's layout already reads +0.041 ns of hold at the fast corner with 60 ps. Sign-off's
+frozen check counts 1 cell changed and 4 nets routed again, with the clock tree, ports,
+pins, pin order and outline unchanged.
+
+Before and after the ECO
+------------------------
+
+Setup and hold are sign-off's, on its own extraction, in every mode. Setup in capture
+mode equals func mode. The column "A at B's limits" is the ECO's own reading of A's
+layout on sign-off's extraction with B's constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure, sign-off
+     - A
+     - A at B's limits
+     - B
+   * - setup WNS, slow, func and capture (TNS 0)
+     - +0.810 ns
+     - +0.810 ns
+     - +0.809 ns
+   * - setup WNS, typical and fast
+     - +2.040, +2.641 ns
+     - not measured
+     - +2.040, +2.641 ns
+   * - setup WNS, shift, slow, typical and fast
+     - +18.729, +19.161, +19.366 ns
+     - not measured
+     - +18.729, +19.161, +19.366 ns
+   * - hold WNS, fast, typical and slow
+     - +0.075, +0.154, +0.237 ns
+     - +0.041 ns at fast
+     - +0.055, +0.134, +0.217 ns
+   * - hold uncertainty (clk and clk_ctl)
+     - 40 ps (90 ps)
+     - 60 ps (110 ps)
+     - 60 ps (110 ps)
+   * - worst core-net transition, slow
+     - 0.768 ns of 1.0 (_061856_/B)
+     - 3 nets over 0.75 ns
+     - 0.674 ns of 0.75 (rebuffer11744/A)
+   * - SRAM input transition against the SRAM view's limits
+     - 0 pins over at every corner
+     - not measured
+     - 0 pins over at every corner
+   * - IR drop, worse rail (limit 3%)
+     - 0.088% (1.05 mV)
+     - not measured
+     - 0.088% (1.05 mV)
+   * - power, typical corner (goal 60 mW)
+     - 55.71 mW
+     - not measured
+     - 55.71 mW
+   * - clk skew, slow and fast (own target 0.25 ns)
+     - 0.183, 0.134 ns
+     - the same tree
+     - 0.183, 0.134 ns
+   * - hold-buffer share (limit 6% A, 8% B)
+     - 1.48% (2,062 cells)
+     - not applicable
+     - 1.48% (2,062 cells)
+   * - cells added or resized, and moved (limits 1,500 and 300)
+     - not applicable
+     - not applicable
+     - 1 and 0
+
+The faults and their tests are in run 039's record and the *sussex-dmc design review*,
+section Faults of release 1.5.
 
 Release 1.5
 ===========
