@@ -852,9 +852,9 @@ Faults of release 1.5
 =====================
 
 Three faults of the RTL of release 1.5 were found after its masks, by working cases
-through the RTL against the requirements and the specification. Four reviews of the
-mends, each working cases through the mended RTL with short probes in the simulator,
-found RF15 to RF20. The fixes of RF12 to RF16 and RF19 are in the RTL of release 1.6,
+through the RTL against the requirements and the specification. Six reviews of the
+mends, each working cases through one form of the mended RTL with short probes in the
+simulator, found RF15 to RF20. The fixes of RF12 to RF16 and RF19 are in the RTL of release 1.6,
 and each case has a test that fails on the RTL that it names. RF17, RF18 and RF20 have
 no fix.
 

@@ -36,9 +36,9 @@ that need RQ_DEPTH 6 run in ``make sim-depth``, which CI and ``make signoff`` ca
      - release 1.5's RTL: 46 cycles in 6 of 32 placements
      - at most 28 cycles
 
-The mends went through four forms before the last, and a review that worked cases
+The mends went through five forms before the last, and a review that worked cases
 through each form with short probes in the four-state simulator found a fault in each of
-the first four. Each became a test that fails on the form that had it:
+them. Each became a test that fails on the form that had it:
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +70,7 @@ the first four. Each became a test that fails on the form that had it:
      - ``critical_held_stream`` (RQ_DEPTH 6): 297 and 291 cycles behind all 60, now 51
        and 48 behind none
 
-The review of the fifth form found no fault of that form. Three faults that the reviews
+The review of the last form (f8ccf02) found no fault of that form. Three faults that the reviews
 found are older than release 1.6 and stay open, each stated in the specification and
 the README: a critical read that finds its bank queue full of the other rank's reads
 waits in the parking buffer (55 cycles, RF17), at t_rank 6 or more a late critical read
