@@ -210,7 +210,6 @@ module dmc_scheduler
   logic [15:0][2:0]     secondary;
   logic [15:0]          turnaround_free;
   logic [7:0]           late_head;
-  logic [7:0]           late_stop;
   logic [15:0]          head_hit;
   logic [15:0]          candidate_open;
   logic [15:0]          candidate_rank;
@@ -307,32 +306,28 @@ module dmc_scheduler
     // the same to the heads of its own and lower classes that were not. The queue's own hit
     // flag and, for the second rule, the classes are a cycle old, which is good enough here
     // and keeps the class compare off the pick.
-    // The head of a bank queue with a late critical read stops every write CAS, open row or
-    // not, and no write stops its own, also where the write holds another critical read and
-    // ranks above it. Otherwise all writes to that other read's line would go first, and they
-    // have no limit. The head may be the late read, the other critical read, or a normal read
-    // of the other rank passed over 24 times with a critical read queued behind it, and it
-    // takes class 6 so that it goes at once and the critical read comes next. A normal head
-    // with no critical read queued behind it, for example while writes hold the late read,
-    // keeps its class, so that it never stops the writes that the late read waits for. The queue presents a critical read whose bank can go on,
-    // so its row may still be closed while the other critical read of the queue waits for its
-    // own bank, and a write started then would add its turnaround. A head whose row is closed
-    // and whose PRE and ACT the write head of its bank outranks stops nothing, because it
-    // waits for those writes to end.
+    // The head of a bank queue with a late critical read stops every write CAS while its row is
+    // open, and no write stops its own CAS, also where the write holds another critical read and
+    // ranks above it, since all writes to that read's line would otherwise go first. The head
+    // may be the late read, the other critical read, or a normal read of the other rank passed
+    // over 24 times with a critical read queued behind it, and it takes class 6 so that it goes
+    // at once and the critical read comes next. A normal head with no critical read queued
+    // behind it, for example while writes hold the late read, keeps its class. A late head whose
+    // row is closed stops nothing while it takes its PRE and ACT, so that a stream of late row
+    // misses to one bank leaves the writes their share of the bus.
     for (int b = 0; b < 8; b++) begin
       late_head[b] = read_head[b].valid && (read_head[b].critical || read_head[b].critical_behind) && critical_late_banks[b];
-      late_stop[b] = late_head[b] && (head_hit[b] || candidate_non_cas_ok[b]);
     end
 
     for (int c = 0; c < 16; c++) begin
       turnaround_free[c] = 1'b1;
       for (int d = 0; d < 16; d++) begin
         logic stops;
-        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && (c >= 8) && late_stop[d % 8]);
+        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && (c >= 8) && late_head[d % 8]);
         if ((d >= 8) && (c < 8) && late_head[c % 8]) begin
           stops = 1'b0;
         end
-        if ((head_hit[d] || ((d < 8) && (c >= 8) && late_stop[d % 8])) && stops && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
+        if (head_hit[d] && stops && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
           turnaround_free[c] = 1'b0;
         end
       end
