@@ -306,14 +306,16 @@ module dmc_scheduler
     // the same to the heads of its own and lower classes that were not. The queue's own hit
     // flag and, for the second rule, the classes are a cycle old, which is good enough here
     // and keeps the class compare off the pick.
-    // The head of a bank queue with a late critical read stops every write CAS while its row is
-    // open, and no write stops its own CAS, also where the write holds another critical read and
-    // ranks above it, since all writes to that read's line would otherwise go first. The head
-    // may be the late read, the other critical read, or a normal read of the other rank passed
-    // over 24 times with a critical read queued behind it, and it takes class 6 so that it goes
-    // at once and the critical read comes next. A normal head with no critical read queued
-    // behind it, for example while writes hold the late read, keeps its class. A late head whose
-    // row is closed stops nothing while it takes its PRE and ACT, so that a stream of late row
+    // The head of a bank queue with a late critical read stops, while its row is open, every
+    // write CAS and the read CAS of heads of the other rank that are not late. No write stops
+    // its own CAS, also where the write holds another critical read and ranks above it, since
+    // all writes to that read's line would otherwise go first. Without the read term each
+    // read of the other rank starts the late read's rank switch again. The head may be the
+    // late read, the other critical read, or a normal read of the other rank passed over 24
+    // times with a critical read queued behind it, and it takes class 6 so that it goes at
+    // once and the critical read comes next. A normal head with no critical read queued behind
+    // it, for example while writes hold the late read, keeps its class. A late head whose row
+    // is closed stops nothing while it takes its PRE and ACT, so that a stream of late row
     // misses to one bank leaves the writes their share of the bus.
     for (int b = 0; b < 8; b++) begin
       late_head[b] = read_head[b].valid && (read_head[b].critical || read_head[b].critical_behind) && critical_late_banks[b];
@@ -323,7 +325,7 @@ module dmc_scheduler
       turnaround_free[c] = 1'b1;
       for (int d = 0; d < 16; d++) begin
         logic stops;
-        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && (c >= 8) && late_head[d % 8]);
+        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && late_head[d % 8] && ((c >= 8) || !late_head[c % 8]));
         if ((d >= 8) && (c < 8) && late_head[c % 8]) begin
           stops = 1'b0;
         end
