@@ -61,6 +61,7 @@ module dmc_axi_slave
   output dmc_request_t             dispatch_request,
   output logic                     dispatch_critical,
   input  logic [7:0][2:0]          read_count,
+  input  logic [7:0][1:0]          read_rank_entries,
   input  logic                     critical_issued,
   input  logic [SLOT_BITS-1:0]     issue_slot,
   input  logic                     batch_end,
@@ -913,13 +914,17 @@ module dmc_axi_slave
     end
   end
 
-  // The last queue entry of a bank is kept for a critical read
+  // The last queue entry of a bank is kept for a critical read whose DRAM bank has no read in
+  // the queue. A critical read of a rank that already has a read there waits for another entry,
+  // so that it never takes the last one from a critical read of the other rank to an idle bank.
   always_comb begin
     for (int i = 0; i < PARK_DEPTH; i++) begin
       logic [3:0] occupancy;
+      logic       rank_queued;
       occupancy = {1'b0, read_count[park_bank[i]]} + ((dispatch_valid && (dispatch_bank == park_bank[i])) ? 4'd1 : 4'd0);
+      rank_queued = read_rank_entries[park_bank[i]][park_request[i].rank] || (dispatch_valid && (dispatch_bank == park_bank[i]) && (dispatch_request.rank == park_request[i].rank));
       if (park_critical[i]) begin
-        park_eligible[i] = park_valid[i] && (occupancy < 4'(RQ_DEPTH));
+        park_eligible[i] = park_valid[i] && ((occupancy < 4'(RQ_DEPTH - 1)) || ((occupancy < 4'(RQ_DEPTH)) && !rank_queued));
       end else begin
         park_eligible[i] = park_valid[i] && (occupancy < 4'(RQ_DEPTH - 1));
       end

@@ -44,7 +44,8 @@ module dmc_read_queue
   input  logic                     bank_late,
 
   output dmc_read_head_t           head,
-  output logic [2:0]               count
+  output logic [2:0]               count,
+  output logic [1:0]               rank_entries
 );
 
   logic [RQ_DEPTH-1:0]               valid;
@@ -371,8 +372,12 @@ module dmc_read_queue
   // Occupancy
   always_comb begin
     count = '0;
+    rank_entries = '0;
     for (int i = 0; i < RQ_DEPTH; i++) begin
       count = count + {2'b0, valid[i]};
+      if (valid[i]) begin
+        rank_entries[request[i].rank] = 1'b1;
+      end
     end
   end
 

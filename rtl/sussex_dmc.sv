@@ -216,6 +216,7 @@ module sussex_dmc
   logic            readout_done;
   logic [5:0]      readout_slot;
   logic [7:0][2:0] read_count;
+  logic [7:0][1:0] read_rank_entries;
   logic [7:0][3:0] write_count;
 
   dmc_axi_slave #(
@@ -261,6 +262,7 @@ module sussex_dmc
     .dispatch_request     (dispatch_request),
     .dispatch_critical    (dispatch_critical),
     .read_count           (read_count),
+    .read_rank_entries    (read_rank_entries),
     .critical_issued      (critical_issued),
     .issue_slot           (issue.slot),
     .batch_end            (batch_end),
@@ -404,7 +406,8 @@ module sussex_dmc
       .rank_refresh    (rank_refresh),
       .bank_late       (critical_late_banks[b]),
       .head            (read_head[b]),
-      .count           (read_count[b])
+      .count           (read_count[b]),
+      .rank_entries    (read_rank_entries[b])
     );
   end
 
