@@ -106,6 +106,7 @@ package dmc_pkg;
     dmc_request_t             request;
     logic                     critical;
     logic                     critical_behind;
+    logic                     critical_hit;
     logic                     hit;
   } dmc_read_head_t;
 

@@ -227,6 +227,7 @@ module dmc_read_queue
   logic                choice_hit;
   logic                choice_critical;
   logic                choice_critical_behind;
+  logic                choice_critical_hit;
 
   always_comb begin
     rank_critical = '0;
@@ -298,6 +299,14 @@ module dmc_read_queue
         choice_critical = critical[i];
       end
     end
+
+    // A critical entry of the other rank whose row is open
+    choice_critical_hit = 1'b0;
+    for (int i = 0; i < RQ_DEPTH; i++) begin
+      if (critical_group[i] && hit_group[i] && (request[i].rank != choice_request.rank)) begin
+        choice_critical_hit = 1'b1;
+      end
+    end
   end
 
   // Head register, clock gated on the events of the cycle before
@@ -316,6 +325,7 @@ module dmc_read_queue
   dmc_request_t             head_request;
   logic                     head_critical;
   logic                     head_critical_behind;
+  logic                     head_critical_hit;
   logic                     head_hit;
   logic                     critical_choice;
 
@@ -358,16 +368,18 @@ module dmc_read_queue
       head_hit <= '0;
       head_critical <= '0;
       head_critical_behind <= '0;
+      head_critical_hit <= '0;
     end else begin
       head_index <= choice_index;
       head_request <= choice_request;
       head_hit <= choice_hit;
       head_critical <= choice_critical;
       head_critical_behind <= choice_critical_behind;
+      head_critical_hit <= choice_critical_hit;
     end
   end
 
-  assign head = {head_valid, head_index, head_request, head_critical, head_critical_behind, head_hit};
+  assign head = {head_valid, head_index, head_request, head_critical, head_critical_behind, head_critical_hit, head_hit};
 
   // Occupancy
   always_comb begin

@@ -210,6 +210,7 @@ module dmc_scheduler
   logic [15:0][2:0]     secondary;
   logic [15:0]          turnaround_free;
   logic [7:0]           late_head;
+  logic [7:0]           write_stop;
   logic [15:0]          head_hit;
   logic [15:0]          candidate_open;
   logic [15:0]          candidate_rank;
@@ -316,20 +317,27 @@ module dmc_scheduler
     // once and the critical read comes next. A normal head with no critical read queued behind
     // it, for example while writes hold the late read, keeps its class. A late head whose row
     // is closed stops nothing while it takes its PRE and ACT, so that a stream of late row
-    // misses to one bank leaves the writes their share of the bus.
+    // misses to one bank leaves the writes their share of the bus. A critical head does stop
+    // the writes then if another critical entry of its queue, of the other rank, has its row
+    // open, because that read waits behind the head's PRE and ACT and would add a write's
+    // turnaround.
     for (int b = 0; b < 8; b++) begin
       late_head[b] = read_head[b].valid && (read_head[b].critical || read_head[b].critical_behind) && critical_late_banks[b];
+      write_stop[b] = late_head[b] && (read_head[b].hit || (read_head[b].critical && read_head[b].critical_hit));
     end
 
     for (int c = 0; c < 16; c++) begin
       turnaround_free[c] = 1'b1;
       for (int d = 0; d < 16; d++) begin
         logic stops;
-        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && late_head[d % 8] && ((c >= 8) || !late_head[c % 8]));
+        stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && (c < 8) && late_head[d % 8] && !late_head[c % 8]);
         if ((d >= 8) && (c < 8) && late_head[c % 8]) begin
           stops = 1'b0;
         end
         if (head_hit[d] && stops && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
+          turnaround_free[c] = 1'b0;
+        end
+        if ((d < 8) && (c >= 8) && write_stop[d % 8]) begin
           turnaround_free[c] = 1'b0;
         end
       end
