@@ -110,7 +110,7 @@ ecc-address-cases:
 	  $(call check_case,$$case,DESIGN=$$copy/design.json THREADS=$(THREADS) bash tools/sim.sh $$copy/sim,$$copy/check.log); \
 	done; exit $$status
 
-# The critical_passed_over and critical_held_stream runs at RQ_DEPTH 6, which the sign-off bench
+# The critical_passed_over, critical_held_stream and critical_full_queue runs at RQ_DEPTH 6, which the sign-off bench
 # cannot set, on a copy of rtl/ and tb/ whose top takes 6 as its default
 SIM_DEPTH = build/sim_depth
 SIM_DEPTH_RUNS = +test=critical_passed_over +seed=12,+test=critical_held_stream +seed=13,+test=critical_full_queue +seed=14
