@@ -819,9 +819,10 @@ on release 1.4's RTL.
        over. Random traffic gave 46 cycles, and 42 behind a refresh of the other rank.
      - high
      - The queue presents a critical read whose bank can take its next command ahead
-       of an older one whose bank cannot, and a late critical head stops every write
-       CAS with its row open or not (*sussex-dmc specification*, sections Queue heads
-       and Critical read bound).
+       of an older one whose bank cannot, and a late critical head whose row is closed
+       stops every write CAS while a critical read of the other rank behind it in the
+       queue has its row open (*sussex-dmc specification*, sections Queue heads,
+       Read-first policy and Critical read bound).
      - ``critical_other_rank`` in ``+test=critical``
    * - RF9
      - Line reads at full rate lost rate from a round trip of 24 cycles (95.2% at 24,
@@ -855,8 +856,8 @@ Three faults of the RTL of release 1.5 were found after its masks, by working ca
 through the RTL against the requirements and the specification. Six reviews of the
 mends, each working cases through one form of the mended RTL with short probes in the
 simulator, found RF15 to RF20. The fixes of RF12 to RF16 and RF19 are in the RTL of release 1.6,
-and each case has a test that fails on the RTL that it names. RF17, RF18 and RF20 have
-no fix.
+and those of RF17, RF18 and RF20 in the RTL of release 1.7. Each case has a test that
+fails on the RTL that it names.
 
 .. list-table::
    :header-rows: 1
@@ -873,9 +874,9 @@ no fix.
        write CAS, while the writes, as the higher class, kept L from closing their
        row. No command issued again, and neither read was answered.
      - high
-     - A late critical read stops the write CAS commands only while its row is open
-       or it may take its own PRE and ACT (*sussex-dmc specification*, section
-       Read-first policy).
+     - A late critical read whose row is closed stops no write CAS, except for a
+       critical read of the other rank with its row open behind it (*sussex-dmc
+       specification*, section Read-first policy).
      - ``critical_held_bank`` in ``+test=queues``, which hangs on release 1.5's RTL
    * - RF13
      - With t_ras 2 and t_rcd 8, two critical reads to two rows of one DRAM bank
@@ -926,10 +927,12 @@ no fix.
        read and a critical read of the other rank that 8 writes to its own line hold,
        at RQ_DEPTH 2, it waited 55 cycles, on release 1.4's and 1.5's RTL as well.
      - medium
-     - None in release 1.6. The queue would need an entry that the other rank cannot
-       fill, which changes its size. The specification (section Critical read bound)
-       states that the bound is not met in this case, and the README lists it.
-     - a four-state probe outside the bench (53 cycles with 7 writes, 55 with 8)
+     - The last entry of a bank queue is kept for a critical read whose DRAM bank has
+       no read in the queue, so a critical read of a rank that already has a read
+       there waits for an entry below the last (sections Read path and Critical read
+       bound).
+     - ``critical_full_queue`` in ``+test=queues`` and at RQ_DEPTH 6 in ``make
+       sim-depth``, 44 to 51 cycles on RTL b479729
    * - RF18
      - At t_rank of 6 or more a late critical read of rank 0 waited behind a stream of
        critical reads of rank 1 in other banks, 145 cycles at t_rank 6 against 14 at
@@ -937,11 +940,10 @@ no fix.
        the last CAS, and each read of rank 1 starts the rank switch again. Release
        1.5's RTL gives the same 145 cycles.
      - medium
-     - None in release 1.6, which mends the scheduling within a bank queue. A fix
-       would let a late critical read stop the other rank's read CAS in the pick. The
-       specification (section Critical read bound) states that the bound is not met
-       there, and the README lists it.
-     - a four-state probe outside the bench
+     - A late critical read with its row open stops the read CAS of the other rank's
+       heads that are not late (section Read-first policy).
+     - ``critical_rank_switch`` in ``+test=queues``, 142 and 145 cycles at t_rank 6
+       and 9 on RTL 6bc1dfe
    * - RF19
      - A normal read of rank 1 that a write held while 24 critical row hits of rank 0
        passed it reached the end of its count without yielding, and then headed the
@@ -966,8 +968,7 @@ no fix.
        nothing until the stream ended (first write CAS 5,900 cycles after the writes
        were queued). Release 1.5's RTL gives the same figure.
      - medium
-     - None in release 1.6. A late read stops the writes so that the critical bound
-       holds, and a limit on the pauses would need its own derivation of that bound.
-       The specification (section Write batches) states the case, and the README
-       lists it.
-     - a four-state probe outside the bench
+     - A late read whose row is closed stops no write while it takes its PRE and ACT
+       (sections Read-first policy and Write batches).
+     - ``critical_stream_writes`` in ``+test=queues``, no line written in 15,000
+       cycles on release 1.6's RTL

@@ -163,7 +163,10 @@ recorded, and a read that passes the line check then enters the 4-entry parking
 buffer. An error read takes a slot but never parks. The parking buffer
 dispatches one read per cycle to its bank's read queue, critical reads first,
 then the oldest. A normal read may not take a queue's last entry, which is kept
-for a critical read. ARREADY is given only while every read already accepted,
+for a critical read whose DRAM bank (rank and bank) has no read in the queue. A
+critical read of a rank that already has a read there waits for an entry below
+the last, as a normal read does, so it never takes the last entry from a
+critical read of the other rank to an idle bank. ARREADY is given only while every read already accepted,
 and one more, will find both a read slot and a parking entry, so an accepted
 read never waits for either behind a stalled R channel or full bank queues.
 
@@ -298,13 +301,17 @@ Otherwise a stream of lower-class CAS commands could keep its turnaround or rank
 switch from ever ending. When the read and write heads of one bank want different
 rows, only the higher class may open or close the row. While a critical read of a
 bank is late, the read at the head of its bank queue, if it is critical or has a
-critical read queued behind it, stops every write CAS, those of class 7 included,
-while its row is open or it may take its own PRE and ACT, and no write head stops
-its CAS. A normal head with no critical read queued behind it, for example while
-writes hold the late read, stops nothing, because those writes must go first. A
-late head that needs its bank's row, where the write head of that bank holds the
-other critical read and wants another row, stops nothing and waits for those
-writes, since each would otherwise hold the other for good. The second CAS of a
+critical read queued behind it, is a late head. While its row is open it stops
+every write CAS, those of class 7 included, and the read CAS of heads of the other
+rank that are not late, and no write head stops its CAS. Without the read rule,
+each read of the other rank would start its rank switch again. While its row is
+closed it stops nothing, so its own PRE and ACT leave the writes their command
+cycles even where late reads follow each other for as long as a stream lasts. The
+one exception is a critical late head with a critical read of the other rank
+behind it in its queue whose row is open. That read waits for the head's PRE and
+ACT, so the head stops the writes then too. A normal head with no critical read
+queued behind it, for example while writes hold the late read, stops nothing,
+because those writes must go first. The second CAS of a
 line takes the cycle 2 after the first ahead of everything, and no other CAS goes
 in between. From the cycle after the first CAS to the cycle after the second, the
 line's bank takes no PRE either, even where its read-to-precharge time would allow
@@ -363,11 +370,12 @@ has a read in the parking buffer. The first rule keeps a critical read behind at
 most one batch, and the second keeps the AR port moving during a long drain.
 Reads that arrive after the end of a batch do not hold the next one back, so
 the batches of the 48-line and full-bank triggers go on under a steady stream
-of critical reads, as long as the reads do not keep their bank late. Where each
-row miss takes more than about 14 cycles (t_rcd and t_rp of 7 or more), two
-critical reads at a time to one bank keep one of them late, its queue head
-stops every write CAS, and the writes wait for the stream to end (5,900 cycles
-behind 300 reads at t_rcd, t_rp and t_ras 8).
+of critical reads. A late read stops the writes only while its row is open
+(section Read-first policy), so a stream that keeps its bank late still leaves
+the writes the command cycles of its precharges and activates. Two critical
+reads at a time to one bank that alternate rows at t_rcd, t_rp and t_ras 8 keep
+one of them late throughout, and the writes still drain at 96 to 192 lines in
+5,000 cycles beside about 236 reads (``critical_stream_writes`` in the bench).
 
 The rows that the next batch needs are opened outside the batch, in command
 cycles that the reads leave free (class 1), so a batch mostly finds its rows
@@ -634,24 +642,23 @@ CAS on the DFI, beyond the time its own bank needs (precharge, activate and the
 bank's own timing counters) and beyond a refresh of its rank that could not be
 postponed any more. The bound is stated for a read whose DRAM bank (rank and
 bank) has no other request waiting from its AR handshake to its first CAS.
-Requests of the other rank in the same bank queue do not count while they leave
-the read an entry of the queue. A critical read that finds every entry taken
-waits in the parking buffer until one frees, and is no queue head meanwhile, so
-it stops nothing. Where the entries hold reads of the other rank that wait for
-their own bank, the bound is not met. At RQ_DEPTH 2, behind a normal read and a
-critical read of the other rank that 8 writes to its own line hold, the read
-waits 55 cycles. In a busy bank,
+Requests of the other rank in the same bank queue do not count. Such a read
+always finds an entry of its bank queue, because the last entry is kept for a
+critical read whose DRAM bank has no read in the queue (section Read path). In a
+busy bank,
 the requests of that bank that go first (an entry passed over 16 times, writes
 to the read's own line) add their own time. A request to its bank that arrives
 while it waits adds its own time and the bank's, for example a batch write to
 another row that closes the read's row.
 The bound is derived for the reset values of the TIMING registers.
 Larger programmed values lengthen the wait by the difference (t_wtr behind a
-batch, t_rp, t_rfc and t_rcd behind a refresh). At t_rank of 6 or more the
-bound is not met where critical reads of the other rank keep arriving in other
-banks. Within class 6 the pick prefers the rank of the last CAS, each of them
-starts the read's rank switch again, and the next one is ready before the
-switch ends, so up to 16 of them go first (145 cycles at t_rank 6).
+batch, t_rp, t_rfc and t_rcd behind a refresh, t_rank once for each rank
+switch). Critical reads of the other rank that keep arriving in other banks
+would each start the read's rank switch again, because within class 6 the pick
+prefers the rank of the last CAS. A late read with its row open therefore stops
+the read CAS of the other rank's heads that are not late, and at t_rank 6 and 9
+its first CAS comes 30 and 33 cycles after its handshake behind such a stream
+(``critical_rank_switch``).
 
 Four parts of the design lie between the handshake and the pins. A read counts
 as accepted from the AR input register, the cycle after its handshake. It
@@ -675,10 +682,12 @@ These rules therefore bound the wait:
 * Each critical read counts its wait from the AR input register, whatever the
   scheduler does. Once it has waited 20 cycles it is late, and until its first CAS
   the read at the head of its bank's queue takes class 6 during a batch too, if it
-  is critical or has a critical read queued behind it. It then stops every write
-  CAS, with its row open or not, those of the batch and those of writes that hold
-  another critical read (class 7) alike, unless it needs its bank's row and a
-  write of its own DRAM bank outranks it for the row. The batch goes on once no
+  is critical or has a critical read queued behind it. While its row is open it
+  then stops every write CAS, those of the batch and those of writes that hold
+  another critical read (class 7) alike, and the read CAS of heads of the other
+  rank that are not late. While its row is closed it stops the writes only if it
+  is critical and a critical read of the other rank behind it in its queue has
+  its row open. The batch goes on once no
   critical read is late, and still takes 8 lines in all. A read that is not late
   waits, so each critical read pauses a batch at most once.
 * A bank queue presents the critical read of one rank whose DRAM bank can take its
@@ -722,10 +731,17 @@ earlier and A's first CAS goes at 30 at the latest. This holds whatever B needs,
 also where B shares A's bank queue in the other rank. While B's own bank cannot
 take B's next command (write recovery after the batch's writes to it, its
 precharge and activate, or a refresh of its rank that could not be postponed any
-more), the queue presents A, and A as a late head stops the writes. Each PRE or
+more), the queue presents A, and A as a late head stops the writes. While the
+queue presents B for its own PRE or ACT, B stops the writes because A's row is
+open. Each PRE or
 ACT that B's bank takes puts B at the head for the cycle of its pick and the next,
 so A's CAS waits 2 cycles at most for it, and that is no more than B's two CAS
-take in the table above. A normal read of the other rank in A's bank queue, for
+take in the table above. When A's own row is closed or open to another row, A
+takes its PRE and ACT as class 6 once it is late, and the writes go on until its
+row is open. During a batch that is cycle 26 at the latest (PRE at 20, ACT at 23,
+t_rcd), the last write line's second CAS comes at 27 and A's first CAS at 33, 38
+clock edges after the handshake and 32 beyond the 6 cycles of its own PRE and ACT.
+Outside a batch A is class 6 from the start and opens its row before it is late. A normal read of the other rank in A's bank queue, for
 example one that 16 row hits have passed over, may head the queue until A is late.
 The queue then presents A in the next cycle, so the writes stop a cycle later than
 in the table, and A's first CAS goes at 32 at the latest, 37 clock edges after its

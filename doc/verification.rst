@@ -227,6 +227,30 @@ the scoreboard checks the data of every read.
        C's comes no more than 72 cycles after its AR handshake, and C and the
        stream have their R data and the writes are in the DRAM within 560 cycles
        of that handshake
+   * - ``critical_rank_switch``
+     - t_rank 6, then 9, the other fields at the reset values. Row 700 of rank 1 is
+       open in every bank but 6, row 800 of rank 0 bank 6 is open. Critical reads to
+       row 700 of rank 1 in random banks other than 6 follow each other at the AR
+       port, and a critical read A of row 800 of rank 0 bank 6 is queued 60, 65, 70,
+       75 and 80 cycles into that stream, 10 cases in all
+     - A's first read CAS on the DFI no more than 40 cycles after its AR handshake
+       plus twice the rise of t_rank over 3, that is 46 and 52 cycles
+   * - ``critical_full_queue``
+     - timing at the reset values, row 800 of rank 0 bank 0 open. While a PHY update
+       holds the command bus, 8 or 7 line writes to line Y of row 5 of rank 1 bank 0
+       are taken and answered, then RQ_DEPTH - 1 normal reads of rank 1 bank 0 (rows
+       6 on) and a critical read B of Y. A critical read A of row 800 of rank 0 bank
+       0 has its AR handshake 0 to 7 cycles after the update ends, 16 cases in all
+     - A's first read CAS on the DFI no more than 40 cycles after its AR handshake,
+       and B, the normal reads and the writes answered within 600 cycles
+   * - ``critical_stream_writes``
+     - t_rcd 8, t_rp 8, t_ras 8 and t_rc 16, t_refi 4095. For 15,000 cycles critical
+       reads of rank 1 bank 0 that alternate between rows 100 and 400 follow each
+       other at the AR port, and line writes to rows 50 and 51 of the other seven
+       banks of both ranks come at random, about one every 33 cycles
+     - every write has its B within 2,900 cycles of its AW handshake, each window of
+       5,000 cycles writes at least the lines offered in it less 56 to the DRAM, and
+       issues at least 80 reads
 
 In ``critical_held_bank`` the writes to X hold C, so they go ahead of the reads as
 writes that hold a critical read, while L needs another row of their bank. The writes
@@ -357,12 +381,48 @@ stream cannot head bank queue 3 beside C, and both schedulers give 48 cycles. Ea
 case line prints C's first read CAS, the number of reads of the stream before it and
 the last answer, counted from C's handshake.
 
+In ``critical_rank_switch`` A's DRAM bank is idle and its row is open, so A is held to
+the bound of the *sussex-dmc specification* (section Critical read bound), with the rise
+of t_rank counted once for each rank switch. The cap on critical reads lets one read of
+the stream at a time beside A, and each one is ready before A's rank switch ends. A
+scheduler in which the late rule stops only the writes lets each read of the stream
+start A's rank switch again, and A goes once 16 of them have passed it over, 142 cycles
+after its handshake at t_rank 6 and 145 at 9. The current RTL gives 30 and 33 cycles.
+Each t_rank prints A's first read CAS for each case and the number of reads of the
+stream that went before it.
+
+In ``critical_full_queue`` the writes to Y hold B, and the normal reads and B are of the
+other rank than A, so A's DRAM bank is idle and A is held to the bound of 40 cycles. The
+update holds the bus while the queue fills, so every request waits when it ends, and the
+placements move A's handshake over the first commands after it. A read queue that gives
+its last entry to B leaves A in the parking buffer until the writes and B are done, 44 to
+51 cycles with 8 writes and 40 to 47 with 7 at both depths. The current RTL keeps that
+entry for A and gives 10 to 14 cycles. B and the normal reads are requests of B's own
+DRAM bank and have no bound of their own here, and B now waits for the normal read ahead
+of it, about 60 to 70 cycles after A's handshake. The run reads RQ_DEPTH from the design,
+and ``make sim-depth`` runs it at 6 too. Each case line prints the first read CAS of A,
+of B and of the last normal read, counted from A's handshake.
+
+In ``critical_stream_writes`` each read of the stream is a row miss of 21 cycles (t_rcd,
+the second CAS, t_rtp and t_rp), the cap on critical reads accepts two at a time, and the
+one that waits behind the other is late for the whole stream. The writes trigger batches
+of 48 lines, so at most the 48 of the trigger and one batch of 8 may wait at a window's
+end, which gives the floor of lines written. A write's B waits only for its line to enter
+its bank's write queue, behind the 4 older lines of the completion queue. Each of those
+waits at most a batch of 8 row misses under the stream and the 2 critical reads between
+batches, about 580 cycles, which gives the B bound of 2,900. A scheduler whose late head
+stops the writes while its row is closed writes no line once the stream runs, and the B
+responses stop once the 64 write slots are full (the oldest write without its B 13,637
+cycles after its handshake on release 1.6's RTL). The current RTL writes 96 to 192 lines
+a window beside about 236 reads. The run prints the lines written and the reads of each
+window and the longest B wait.
+
 The design uses RQ_DEPTH 2 (*sussex-dmc specification*, section Size and RQ_DEPTH),
 where a normal read takes only the first entry of its bank queue and the row hits cannot
 pass X. The sign-off bench runs the top with its default parameters, so ``make
 sim-depth`` copies rtl/ and tb/ to build/sim_depth, sets the copy's default of RQ_DEPTH
-to 6 and runs ``+test=critical_passed_over +seed=12`` and ``+test=critical_held_stream
-+seed=13`` there in the four-state simulator.
+to 6 and runs ``+test=critical_passed_over +seed=12``, ``+test=critical_held_stream
++seed=13`` and ``+test=critical_full_queue +seed=14`` there in the four-state simulator.
 The step fails when the top's line ``parameter int RQ_DEPTH = 2`` is not found.
 
 Code coverage
