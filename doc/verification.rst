@@ -399,8 +399,9 @@ its last entry to B leaves A in the parking buffer until the writes and B are do
 51 cycles with 8 writes and 40 to 47 with 7 at both depths. The current RTL keeps that
 entry for A and gives 10 to 14 cycles. B and the normal reads are requests of B's own
 DRAM bank and have no bound of their own here, and B now waits for the normal read ahead
-of it, about 60 to 70 cycles after A's handshake. The run reads RQ_DEPTH from the design,
-and ``make sim-depth`` runs it at 6 too. Each case line prints the first read CAS of A,
+of it, about 60 to 70 cycles after A's handshake. The bench sees no parameter of the
+design, so the run takes the depth from ``+rq_depth`` (2 unless given), and ``make
+sim-depth`` runs it at 6 with ``+rq_depth=6``. Each case line prints the first read CAS of A,
 of B and of the last normal read, counted from A's handshake.
 
 In ``critical_stream_writes`` each read of the stream is a row miss of 21 cycles (t_rcd,
@@ -422,7 +423,7 @@ where a normal read takes only the first entry of its bank queue and the row hit
 pass X. The sign-off bench runs the top with its default parameters, so ``make
 sim-depth`` copies rtl/ and tb/ to build/sim_depth, sets the copy's default of RQ_DEPTH
 to 6 and runs ``+test=critical_passed_over +seed=12``, ``+test=critical_held_stream
-+seed=13`` and ``+test=critical_full_queue +seed=14`` there in the four-state simulator.
++seed=13`` and ``+test=critical_full_queue +seed=14 +rq_depth=6`` there in the four-state simulator.
 The step fails when the top's line ``parameter int RQ_DEPTH = 2`` is not found.
 
 Code coverage
