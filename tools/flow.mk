@@ -113,7 +113,7 @@ ecc-address-cases:
 # The critical_passed_over, critical_held_stream and critical_full_queue runs at RQ_DEPTH 6, which the sign-off bench
 # cannot set, on a copy of rtl/ and tb/ whose top takes 6 as its default
 SIM_DEPTH = build/sim_depth
-SIM_DEPTH_RUNS = +test=critical_passed_over +seed=12,+test=critical_held_stream +seed=13,+test=critical_full_queue +seed=14
+SIM_DEPTH_RUNS = +test=critical_passed_over +seed=12,+test=critical_held_stream +seed=13,+test=critical_full_queue +seed=14 +rq_depth=6
 .PHONY: sim-depth
 sim-depth:
 	@rm -rf $(SIM_DEPTH); mkdir -p $(SIM_DEPTH); cp -r rtl tb $(SIM_DEPTH)/
