@@ -308,10 +308,12 @@ module dmc_scheduler
     // flag and, for the second rule, the classes are a cycle old, which is good enough here
     // and keeps the class compare off the pick.
     // The head of a bank queue with a late critical read stops, while its row is open, every
-    // write CAS and the read CAS of heads of the other rank that are not late. No write stops
-    // its own CAS, also where the write holds another critical read and ranks above it, since
-    // all writes to that read's line would otherwise go first. Without the read term each
-    // read of the other rank starts the late read's rank switch again. The head may be the
+    // write CAS and the read CAS of heads of the other rank that are not late. No head that
+    // is not late stops its own CAS, also where a write holds another critical read and ranks
+    // above it, since all writes to that read's line would otherwise go first. Without the
+    // read term each read of the other rank starts the late read's rank switch again, and a
+    // critical head that has taken over its queue's passed-over count would stop it in turn
+    // until that head is late too. The head may be the
     // late read, the other critical read, or a normal read of the other rank passed over 24
     // times with a critical read queued behind it, and it takes class 6 so that it goes at
     // once and the critical read comes next. A normal head with no critical read queued behind
@@ -331,7 +333,7 @@ module dmc_scheduler
       for (int d = 0; d < 16; d++) begin
         logic stops;
         stops = ((candidate_class[d] >= CLASS_HOLDS_NORMAL) && (candidate_class[d] > candidate_class[c])) || (passed_over[d] && !passed_over[c] && (class_before[d] >= class_before[c])) || ((d < 8) && (c < 8) && late_head[d % 8] && !late_head[c % 8]);
-        if ((d >= 8) && (c < 8) && late_head[c % 8]) begin
+        if ((c < 8) && late_head[c % 8] && !((d < 8) && late_head[d % 8])) begin
           stops = 1'b0;
         end
         if (head_hit[d] && stops && (((d < 8) != (c < 8)) || (candidate_rank[d] != candidate_rank[c]))) begin
