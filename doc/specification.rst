@@ -303,8 +303,11 @@ rows, only the higher class may open or close the row. While a critical read of 
 bank is late, the read at the head of its bank queue, if it is critical or has a
 critical read queued behind it, is a late head. While its row is open it stops
 every write CAS, those of class 7 included, and the read CAS of heads of the other
-rank that are not late, and no write head stops its CAS. Without the read rule,
-each read of the other rank would start its rank switch again. While its row is
+rank that are not late, and no head that is not late stops its CAS. Without the
+read rule, each read of the other rank would start its rank switch again. The
+pass-over count belongs to a queue's position, so a critical read can take over
+the count of the normal read that headed its queue before it, and without the
+exemption it would stop the late read in turn until it was late too. While its row is
 closed it stops nothing, so its own PRE and ACT leave the writes their command
 cycles even where late reads follow each other for as long as a stream lasts. The
 one exception is a critical late head with a critical read of the other rank
@@ -645,9 +648,10 @@ bank) has no other request waiting from its AR handshake to its first CAS.
 Requests of the other rank in the same bank queue do not count. Such a read
 always finds an entry of its bank queue, because the last entry is kept for a
 critical read whose DRAM bank has no read in the queue (section Read path). In a
-busy bank,
-the requests of that bank that go first (an entry passed over 16 times, writes
-to the read's own line) add their own time. A request to its bank that arrives
+busy bank, the requests of that bank that go first add their own time: an entry
+passed over 16 times, writes to the read's own line, and, where only the queue's
+last entry is free, the reads of its DRAM bank in the queue. The read then waits
+in the parking buffer until one of them goes, behind a batch in progress too. A request to its bank that arrives
 while it waits adds its own time and the bank's, for example a batch write to
 another row that closes the read's row.
 The bound is derived for the reset values of the TIMING registers.
