@@ -319,13 +319,14 @@ module dmc_scheduler
     // once and the critical read comes next. A normal head with no critical read queued behind
     // it, for example while writes hold the late read, keeps its class. A late head whose row
     // is closed stops nothing while it takes its PRE and ACT, so that a stream of late row
-    // misses to one bank leaves the writes their share of the bus. A critical head does stop
-    // the writes then if another critical entry of its queue, of the other rank, has its row
-    // open, because that read waits behind the head's PRE and ACT and would add a write's
-    // turnaround.
+    // misses to one bank leaves the writes their share of the bus. The head does stop the
+    // writes then if a critical entry of the other rank in its queue has its row open, since
+    // that read waits behind the head's PRE and ACT and each write would add its turnaround,
+    // but only while the head may take its PRE and ACT. Where a write of its DRAM bank outranks
+    // it for the row, stopping that write would hold both for good.
     for (int b = 0; b < 8; b++) begin
       late_head[b] = read_head[b].valid && (read_head[b].critical || read_head[b].critical_behind) && critical_late_banks[b];
-      write_stop[b] = late_head[b] && (read_head[b].hit || (read_head[b].critical && read_head[b].critical_hit));
+      write_stop[b] = late_head[b] && (read_head[b].hit || (read_head[b].critical_hit && candidate_non_cas_ok[b]));
     end
 
     for (int c = 0; c < 16; c++) begin
