@@ -819,9 +819,9 @@ on release 1.4's RTL.
        over. Random traffic gave 46 cycles, and 42 behind a refresh of the other rank.
      - high
      - The queue presents a critical read whose bank can take its next command ahead
-       of an older one whose bank cannot, and a late critical head whose row is closed
-       stops every write CAS while a critical read of the other rank behind it in the
-       queue has its row open (*sussex-dmc specification*, sections Queue heads,
+       of an older one whose bank cannot, and a late head whose row is closed stops
+       every write CAS while a critical read of the other rank behind it in the queue
+       has its row open (*sussex-dmc specification*, sections Queue heads,
        Read-first policy and Critical read bound).
      - ``critical_other_rank`` in ``+test=critical``
    * - RF9

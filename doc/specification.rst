@@ -310,9 +310,11 @@ the count of the normal read that headed its queue before it, and without the
 exemption it would stop the late read in turn until it was late too. While its row is
 closed it stops nothing, so its own PRE and ACT leave the writes their command
 cycles even where late reads follow each other for as long as a stream lasts. The
-one exception is a critical late head with a critical read of the other rank
-behind it in its queue whose row is open. That read waits for the head's PRE and
-ACT, so the head stops the writes then too. A normal head with no critical read
+one exception is a late head with a critical read of the other rank behind it in
+its queue whose row is open. That read waits for the head's PRE and ACT, so the
+head stops the writes then too, as long as no write of its own DRAM bank outranks
+it for the row. Such a write must go first, and stopping it would hold both for
+good. A normal head with no critical read
 queued behind it, for example while writes hold the late read, stops nothing,
 because those writes must go first. The second CAS of a
 line takes the cycle 2 after the first ahead of everything, and no other CAS goes
@@ -689,9 +691,9 @@ These rules therefore bound the wait:
   is critical or has a critical read queued behind it. While its row is open it
   then stops every write CAS, those of the batch and those of writes that hold
   another critical read (class 7) alike, and the read CAS of heads of the other
-  rank that are not late. While its row is closed it stops the writes only if it
-  is critical and a critical read of the other rank behind it in its queue has
-  its row open. The batch goes on once no
+  rank that are not late. While its row is closed it stops the writes only if a
+  critical read of the other rank behind it in its queue has its row open and no
+  write of its own DRAM bank outranks it for the row. The batch goes on once no
   critical read is late, and still takes 8 lines in all. A read that is not late
   waits, so each critical read pauses a batch at most once.
 * A bank queue presents the critical read of one rank whose DRAM bank can take its
