@@ -967,8 +967,81 @@ fails on the RTL that it names.
        queue head stopped every write CAS in every bank. A full-bank batch issued
        nothing until the stream ended (first write CAS 5,900 cycles after the writes
        were queued). Release 1.5's RTL gives the same figure.
-     - medium
-     - A late read whose row is closed stops no write while it takes its PRE and ACT
+     - high
+     - A late read whose row is closed stops no write while it takes its PRE and ACT,
+       unless a critical read of the other rank with its row open waits behind it
        (sections Read-first policy and Write batches).
      - ``critical_stream_writes`` in ``+test=queues``, no line written in 15,000
        cycles on release 1.6's RTL
+
+Faults of release 1.6
+=====================
+
+Release 1.7 mends RF17, RF18 and RF20 of the table above. Two reviews of the mends,
+each working cases through the RTL with short probes in the four-state simulator, and a
+sweep of read streams against the write drain found RF21 to RF25. RF21 to RF23 were
+faults of a form of the mends, and each is fixed in release 1.7's RTL with a test that
+fails on the form that had it. RF24 and RF25 are older than release 1.7, since release
+1.6's RTL gives the same figures, and have no fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RF21
+     - With the write stop kept to a late head's own open row, a late critical read B
+       of rank 1 that took its PRE and ACT hid the critical read A of rank 0 behind it
+       in the same bank queue, and the batch's write lines went on until B's row was
+       open. A's first read CAS came 41 cycles after its handshake.
+     - high
+     - A late head whose row is closed stops the writes while a critical read of the
+       other rank behind it in its queue has its row open (*sussex-dmc specification*,
+       section Read-first policy).
+     - ``critical_other_rank`` in ``+test=critical``, 41 cycles in the sign-off bench
+       on RTL 4183382
+   * - RF22
+     - The pass-over count belongs to a queue's position. A critical read P of rank 1
+       that headed a queue whose normal read had been passed over 16 times took that
+       count over, and at class 6 it stopped a late critical read A of rank 0, which
+       stopped P through the new rule on the other rank's reads. No CAS went until P
+       was late too, and A waited up to 45 cycles with its bank idle.
+     - high
+     - No head that is not late stops a late head's CAS (section Read-first policy).
+     - ``critical_passed_head`` in ``+test=queues``, 41 to 45 cycles on RTL ac35773
+   * - RF23
+     - With the closed-row stop kept to critical heads, at RQ_DEPTH 6 a normal read N
+       passed over 24 times headed the queue in front of a late critical read A, and
+       writes to another row of N's DRAM bank went on after A was late, each adding
+       write recovery before N's PRE. A waited up to 66 cycles.
+     - high
+     - The closed-row stop applies to every late head, as long as no write of its
+       DRAM bank outranks it for the row (section Read-first policy).
+     - ``critical_passed_writes`` at RQ_DEPTH 6 in ``make sim-depth``, which fails on
+       RTL d0c4b48
+   * - RF24
+     - In the input of RF23, the writes stop after the line in progress, but N takes
+       its own PRE and ACT before A, since a normal read passed over 24 times heads
+       the queue whatever waits. A waits 37 to 44 cycles, 11 of 16 placements over 40,
+       with its bank idle. Release 1.6's RTL gives the same figures. It was shown at
+       RQ_DEPTH 6 only.
+     - medium
+     - None in release 1.7. The queue would present A while N's bank cannot take its
+       next command, a change of the head choice beyond these mends. The README lists
+       it.
+     - a four-state probe outside the bench
+   * - RF25
+     - With t_rank 11 to 15 and critical row hits that alternate between the ranks, two
+       at a time, each read waits out the rank switch as a late head with its row open
+       and stops the writes meanwhile. At t_rank 15 no write line went in 15,000 cycles,
+       and at 11 to 14 the writes drained below the batch rules (backlogs of 83 to 160
+       lines). Release 1.6's RTL gives the same figures. The interface allows t_rank up
+       to 15, and the DDR2 part needs far less.
+     - medium
+     - None in release 1.7. The README lists it.
+     - a four-state probe outside the bench
+
