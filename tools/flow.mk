@@ -110,10 +110,11 @@ ecc-address-cases:
 	  $(call check_case,$$case,DESIGN=$$copy/design.json THREADS=$(THREADS) bash tools/sim.sh $$copy/sim,$$copy/check.log); \
 	done; exit $$status
 
-# The critical_passed_over, critical_held_stream and critical_full_queue runs at RQ_DEPTH 6, which the sign-off bench
-# cannot set, on a copy of rtl/ and tb/ whose top takes 6 as its default
+# The critical_passed_over, critical_held_stream, critical_full_queue and critical_passed_writes runs at RQ_DEPTH 6,
+# which the sign-off bench cannot set, on a copy of rtl/ and tb/ whose rtl/sussex_dmc.sv sets RQ_DEPTH to 6. The
+# bench sees no design parameter, so the tests that need the depth take it from +rq_depth.
 SIM_DEPTH = build/sim_depth
-SIM_DEPTH_RUNS = +test=critical_passed_over +seed=12,+test=critical_held_stream +seed=13,+test=critical_full_queue +seed=14 +rq_depth=6
+SIM_DEPTH_RUNS = +test=critical_passed_over +seed=12,+test=critical_held_stream +seed=13,+test=critical_full_queue +seed=14 +rq_depth=6,+test=critical_passed_writes +seed=15 +rq_depth=6
 .PHONY: sim-depth
 sim-depth:
 	@rm -rf $(SIM_DEPTH); mkdir -p $(SIM_DEPTH); cp -r rtl tb $(SIM_DEPTH)/
