@@ -243,6 +243,28 @@ the scoreboard checks the data of every read.
        0 has its AR handshake 0 to 7 cycles after the update ends, 16 cases in all
      - A's first read CAS on the DFI no more than 40 cycles after its AR handshake,
        and B, the normal reads and the writes answered within 600 cycles
+   * - ``critical_passed_head``
+     - timing at the reset values. A normal read N of row 900 of rank 0 bank 1 is
+       passed over by 16 or more normal row hits of rank 1 in banks 2, 3, 5, 6 and 7,
+       a batch of rank 0 bank 4 starts before N's CAS, a critical read A of the open
+       row 800 of rank 0 bank 0 is queued 4, 6 or 8 cycles after the batch's first
+       write CAS, and a critical read P of the open row 901 of rank 1 bank 1 10 or 14
+       cycles after A, 6 cases in all
+     - A's first read CAS on the DFI no more than 40 cycles after its AR handshake,
+       and N, P, A, the row hits and the writes answered within 300 cycles of P's
+       handshake
+   * - ``critical_held_banks``
+     - timing at the reset values. In each bank 0 to 7, the rank alternating, while a
+       PHY update holds the command bus, 8 line writes with distinct data to one line
+       are taken and answered, then a critical read of that line, with the line's row
+       closed and then open, 16 cases in all
+     - the read returns the data of the last write and is answered within 3,000 cycles
+   * - ``critical_stream_banks``
+     - t_rcd 8, t_rp 8, t_ras 8 and t_rc 16. In each bank 0 to 7, the rank alternating,
+       for 1,400 cycles the stream of ``critical_stream_writes`` with 40 line writes to
+       the other banks offered at its start and about one every 33 cycles after
+     - from cycle 200 of each stream, the lines written reach the lines waiting then
+       and offered since, less 56, and every write has its B once the stream ends
    * - ``critical_stream_writes``
      - t_rcd 8, t_rp 8, t_ras 8 and t_rc 16, t_refi 4095. For 15,000 cycles critical
        reads of rank 1 bank 0 that alternate between rows 100 and 400 follow each
@@ -251,6 +273,17 @@ the scoreboard checks the data of every read.
      - every write has its B within 2,900 cycles of its AW handshake, each window of
        5,000 cycles writes at least the lines offered in it less 56 to the DRAM, and
        issues at least 80 reads
+   * - ``critical_passed_writes``
+     - RQ_DEPTH 6, timing at the reset values, row 800 of rank 0 bank 3 open. While a
+       PHY update holds the command bus, a write W and a normal read N of its line
+       (rank 1 bank 3 row 5), 1 to 4 writes to line X of row 600 of that bank, 8 writes
+       to rank 1 bank 4 and 24 critical row hits to row 800 are taken, and the hits
+       pass N over 24 times. Then a normal read of X and a ninth write to bank 4 that
+       starts a batch, and a critical read A of row 800 after 4 times the writes to X
+       less 2 cycles or after 15 cycles, 8 cases in all
+     - no write line begins on the DFI from 25 clock edges after A's handshake until
+       A's first read CAS, and every request is answered within 300 cycles of A's
+       handshake
 
 In ``critical_held_bank`` the writes to X hold C, so they go ahead of the reads as
 writes that hold a critical read, while L needs another row of their bank. The writes
@@ -418,12 +451,48 @@ cycles after its handshake on release 1.6's RTL). The current RTL writes 96 to 1
 a window beside about 236 reads. The run prints the lines written and the reads of each
 window and the longest B wait.
 
+In ``critical_passed_head`` the pass-over count of bank queue 1 comes from N, and P heads
+that queue once N has gone, with that count, as the *sussex-dmc specification* (section
+Read-first policy) allows, since the count belongs to the queue's position. A's DRAM bank
+is idle and its row open, so A is held to the bound of 40 cycles. A scheduler in which a
+head that is not late may stop a late head lets P stop A while A stops P, and no CAS goes
+until P is late too. A then waits 41 to 45 cycles in 5 of the 6 cases (RTL ac35773). The
+current RTL gives 27 to 31. The run checks that the row hits pass N over and that N
+waits for the batch, so that the scenario holds, and prints A's wait for each case.
+
+``critical_held_banks`` and ``critical_stream_banks`` repeat in every bank index the
+scenarios of ``critical_held_bank`` and ``critical_stream_writes``, which use one bank.
+A fault in the logic of one bank queue or of one bank's late rule shows only in that
+bank, and sign-off's mutants are drawn in one instance each. With the hold of one read
+queue ignored (a read held by writes to its line eligible at once), the read takes its
+CAS between two of the writes and returns older data. With the late rule of one bank
+stopping the writes while its head takes its own PRE and ACT, no line is written during
+that bank's stream. Both fail on such copies of the RTL, with the fault in every bank and
+in one bank alone. Each stream of ``critical_stream_banks`` offers 40 lines at its start,
+since its own rate would bring fewer than the 48 that start a batch. The batch rules
+then leave at most 48 lines waiting and the few that arrive while the first batch
+goes, which gives the floor of 56 below the lines waiting and offered.
+
+In ``critical_passed_writes`` N heads bank queue 3 with A behind it, takes class 6 once
+A is late and stops the writes from cycle 20 (section Critical read bound, the place of
+B in the table), also while its own row is closed. A command picked in cycle n is
+sampled at the edge n + 5 after the handshake, so the last write line may begin at edge
+24 and only the line in progress may finish after it. A scheduler that gives that stop
+only to a critical head lets the batch and the writes to X go on, each write to X adding
+write recovery before N's PRE: on RTL d0c4b48 one or two write lines begin after A is
+late in every case, and A waits up to 46 cycles in these cases (66 with 7 writes to X).
+The current RTL gives 37 to 40 cycles here. With fewer cycles between the ninth write and
+A, A waits 41 to 44 cycles on the current RTL and on release 1.6's alike, since N takes
+its own PRE and ACT ahead of A (*sussex-dmc design review*, RF24), so those placements are
+left out, and the bench's own check of the bound would fail them.
+
 The design uses RQ_DEPTH 2 (*sussex-dmc specification*, section Size and RQ_DEPTH),
 where a normal read takes only the first entry of its bank queue and the row hits cannot
 pass X. The sign-off bench runs the top with its default parameters, so ``make
 sim-depth`` copies rtl/ and tb/ to build/sim_depth, sets the copy's default of RQ_DEPTH
 to 6 and runs ``+test=critical_passed_over +seed=12``, ``+test=critical_held_stream
-+seed=13`` and ``+test=critical_full_queue +seed=14 +rq_depth=6`` there in the four-state simulator.
++seed=13``, ``+test=critical_full_queue +seed=14 +rq_depth=6`` and
+``+test=critical_passed_writes +seed=15 +rq_depth=6`` there in the four-state simulator.
 The step fails when the top's line ``parameter int RQ_DEPTH = 2`` is not found.
 
 Code coverage
@@ -722,9 +791,9 @@ Routed netlist against the RTL
 
 Sign-off's own rtl check pairs the routed base's registers with the RTL by name and proves
 most compare points, but it leaves a few to 20,000 random cycles, and which ones depends on
-the netlist. On the layout of run 039 they are the next states of the ECC decoder's parity
-registers of words 0 to 3 (u_return.u_ecc_decode) and of bits 2 to 5 of
-u_scheduler.write_total, 8 of 39,818.
+the netlist. On the layout of run 040 they are the next states of the ECC decoder's parity
+registers of words 0 to 3 and its syndrome bit 1 of word 1 (u_return.u_ecc_decode), and of
+bits 2 to 5 of u_scheduler.write_total.
 
 ``make base-equivalence`` proves the netlist of 6_final against the RTL with the
 equivalence tool, with scan_en held low as in CI's own proof after global placement. The
@@ -740,14 +809,14 @@ equivalence step is judged on the same report fields.
    :header-rows: 1
    :widths: 40 60
 
-   * - run 039, routed base
+   * - run 040, routed base
      - result
    * - compare points
-     - 4640 of 4640 proved (458 outputs, 3132 SRAM pins)
-   * - the 8 registers of sign-off's random cycles
-     - all 8 proved
+     - 4641 of 4641 proved (459 outputs, 3132 SRAM pins)
+   * - the 9 registers of sign-off's random cycles
+     - all 9 proved
    * - run time on 6 threads
-     - 23 s in the tool
+     - 32 s in the tool
    * - bad case (``make base-equivalence-cases``)
      - fails on u_return.u_ecc_decode.g_word[0].parity
 
