@@ -527,8 +527,9 @@ Status of the covering runs
 ===========================
 
 A case counts as covered only once its run passes on the current RTL. Every
-run below passed in sign-off's bench of run 039 (RTL commit f8ccf02, RQ_DEPTH 2) in
-Verilator, and in the four-state simulator. The figures are Verilator's.
+run below passed in sign-off's bench of run 040 (RTL commit ccd5eb2, RQ_DEPTH 2) in
+Verilator, and in the four-state simulator. The figures are Verilator's, but for
+``make sim-depth``, which runs in the four-state simulator only.
 
 .. list-table::
    :header-rows: 1
@@ -556,10 +557,10 @@ Verilator, and in the four-state simulator. The figures are Verilator's.
        every BID is checked
    * - ``+test=critical``
      - pass
-     - DR4, DR5, DR6, DR7, SR3, RF1 to RF5, RF8, RF9. Longest critical wait 32
+     - DR4, DR5, DR6, DR7, SR3, RF1 to RF5, RF8, RF9, RF21. Longest critical wait 32
        cycles beyond the bank's own time, 36 with every read critical in
        ``critical_drain``, 32 for the read to an idle bank in ``critical_idle_bank``,
-       35 behind a critical read of the other rank in ``critical_other_rank``, and
+       26 behind a critical read of the other rank in ``critical_other_rank``, and
        97.4% of the peak read rate at round trips of 21 to 27 cycles in
        ``read_rate_round_trip``
    * - ``+test=ordering``
@@ -569,27 +570,31 @@ Verilator, and in the four-state simulator. The figures are Verilator's.
      - pass
      - DR5, DR6 with the queues filled behind a held command bus, the
        normal read bound against the other rank's row hits (longest 79 of 81
-       cycles), RF12, RF13, RF15, RF16 and RF19 (``critical_held_bank``,
+       cycles), RF12, RF13, RF15 to RF20 and RF22 (``critical_held_bank``,
        ``critical_short_ras``, ``critical_stream_normal``, ``critical_stream_late``,
-       ``critical_batch_head``, ``critical_stream_slow``, ``critical_held_passed``;
-       longest critical wait of ``critical_held_passed`` 36 cycles)
+       ``critical_batch_head``, ``critical_stream_slow``, ``critical_held_passed``,
+       ``critical_rank_switch`` 30 and 33 cycles at t_rank 6 and 9,
+       ``critical_full_queue`` 14 cycles, ``critical_passed_head`` 31 cycles,
+       ``critical_held_banks``, ``critical_stream_banks`` and ``critical_stream_writes``
+       120 to 176 lines a window)
    * - ``make sim-depth`` (RQ_DEPTH 6, four-state simulator only)
      - pass
-     - RF14 and RF19 (``critical_passed_over``, longest wait 28 cycles;
-       ``critical_held_stream``, 51 cycles behind 8 writes to its own line and none
-       of 60 normal reads)
+     - RF14, RF17, RF19 and RF23 (``critical_passed_over``, longest wait 28 cycles;
+       ``critical_held_stream``, 51 cycles behind 8 writes to its own line;
+       ``critical_full_queue``, 14 cycles; ``critical_passed_writes``, 37 to 40 cycles
+       with only the line in progress after A is late)
    * - ``+test=random``
      - pass on seeds 7, 8 and 9
      - every case at random timing values, RF7, RF11
 
 Runs with further seeds, outside the sign-off set, were run in the four-state
-simulator on RTL commit f8ccf02: the queues run with seeds 1 to 40, every other run
-with seeds 21 to 23, the critical run with seeds 12 and 16 and the random run with
-seeds 11 to 14. All pass but the workload run of seed 23, which measures only 4
-critical reads to open rows in idle banks against its floor of 10 (11 on release 1.3's
-RTL). The review of that RTL ran the random, critical, queues and workload runs with
-seeds 801 to 808 at RQ_DEPTH 2 and 801 to 806 at RQ_DEPTH 6, and all passed. RF10 is covered
-by ``make reset-crossings``, which runs in CI and in ``make signoff``.
+simulator on RTL commit ccd5eb2 with the bench of d3f34b2: the queues run with seeds 1
+to 40, every other run with seeds 21 to 23, the critical run with seeds 12 and 16 and
+the random run with seeds 11 to 14, 73 runs, all passed. The workload run, which fails
+when it measures fewer than 10 critical reads to open rows in idle banks, passes with
+seeds 23, 504, 530 and 3911, which earlier RTL failed, and still fails with seeds 702,
+3926 and 3940 (3, 7 and 9 reads measured). RF10 is covered by ``make reset-crossings``,
+which runs in CI and in ``make signoff``.
 
 DR10 and SR4 (base) are covered by the routed layout of run 013, which passed the
 full sign-off run. The
