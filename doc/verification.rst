@@ -257,7 +257,8 @@ the scoreboard checks the data of every read.
      - timing at the reset values. In each bank 0 to 7, the rank alternating, while a
        PHY update holds the command bus, 8 line writes with distinct data to one line
        are taken and answered, then a critical read of that line, with the line's row
-       closed and then open, 16 cases in all
+       closed and then open, and a third time with the row open behind a normal read of
+       the other rank taken first, 24 cases in all
      - the read returns the data of the last write and is answered within 3,000 cycles
    * - ``critical_stream_banks``
      - t_rcd 8, t_rp 8, t_ras 8 and t_rc 16. In each bank 0 to 7, the rank alternating,
@@ -465,7 +466,9 @@ scenarios of ``critical_held_bank`` and ``critical_stream_writes``, which use on
 A fault in the logic of one bank queue or of one bank's late rule shows only in that
 bank, and sign-off's mutants are drawn in one instance each. With the hold of one read
 queue ignored (a read held by writes to its line eligible at once), the read takes its
-CAS between two of the writes and returns older data. With the late rule of one bank
+CAS between two of the writes and returns older data. The third case puts the held read
+into the queue's second entry, since the first holds the normal read, so that the hold of
+either entry is tried. With the late rule of one bank
 stopping the writes while its head takes its own PRE and ACT, no line is written during
 that bank's stream. Both fail on such copies of the RTL, with the fault in every bank and
 in one bank alone. Each stream of ``critical_stream_banks`` offers 40 lines at its start,
