@@ -8,14 +8,96 @@ longer mission profile with aging, with 60 ps of hold uncertainty (110 ps betwee
 and clk_ctl), a 0.75 ns core transition limit and up to 8% of cell area in hold
 buffers. Its clock tree, macros, pins and outline are those of the base.
 
-Release 1.6 mends three faults of release 1.5's RTL and gives A and B new masks in every
-layer. Release 1.5 mended three faults of release 1.4's RTL. Release 1.4 mended six faults of release 1.3's RTL. Release 1.3 added spare cells and the metal revisions A1 and B1. Release 1.2
+Release 1.7 mends three faults of release 1.6's RTL and gives A and B new masks in every
+layer. Release 1.6 mended three faults of release 1.5's RTL. Release 1.5 mended three faults of release 1.4's RTL. Release 1.4 mended six faults of release 1.3's RTL. Release 1.3 added spare cells and the metal revisions A1 and B1. Release 1.2
 (commit 4a4e7a4, RTL still frozen at 3fe7929) closes the timing margin and the
 correlation of the flow with sign-off on the same function. Release 1.1 (commit
 947f5dd) and release 1.0 (commit 379bda9, RTL eb4f02b) follow below it. Every figure is
 from sign-off's own extraction at the slow corner (1.08 V, 125 C) for setup and
 transition and at the fast and slow corners for hold, and power is at the typical
 corner on the workload run.
+
+Release 1.7
+===========
+
+Release 1.7 mends three faults in the scheduling of critical reads of release 1.6's RTL
+(writes held back for as long as a stream of late row misses lasted, a late critical read
+held about 145 cycles at t_rank 6 and 9, and a critical read held 48 cycles behind a full
+bank queue of the other rank) and lays A and B out again. Every figure in this section is
+from run 040.
+
+The new base
+------------
+
+Synthesis at effort high gives 56,636 cells with the SRAMs, against 55,836 for release
+1.6's RTL, and the floorplan's utilization is 52.90% on the frozen outline. No flow
+setting changed. The spare-cell grid placed 902 spare cells in 41 groups, 1.30% of the
+69,615 cells at global placement, and the farthest register is 1,024 um from a group
+(u_return.macro_data[125]), the mean 199 um. The clock gates are moved to their
+registers' median before the tree as in release 1.6, the clk skew is 0.186 ns and the
+SRAM lead 0.515 ns at the slow corner, and hold buffers take 1.50% (2,062 cells) of the
+cell area.
+
+B's ECO reads A's hold at the fast corner with 60 ps as +0.029 ns and finds no net over
+0.75 ns at the slow corner, so it adds, resizes, removes and moves no cell, and B's DEF and
+GDS equal A's byte for byte. Sign-off's frozen check stops on a start equal to the final
+layout, so the ECO's own count of 0 cells stands for its figures.
+
+Before and after the ECO
+------------------------
+
+Setup and hold are sign-off's, on its own extraction, in every mode. Setup in capture
+mode equals func mode. A and B are one layout, so the column "A at B's limits" is B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure, sign-off
+     - A
+     - B (A at B's limits)
+   * - setup WNS, slow, func and capture (TNS 0)
+     - +0.813 ns
+     - +0.813 ns
+   * - setup WNS, typical and fast
+     - +1.930, +2.554 ns
+     - +1.930, +2.554 ns
+   * - setup WNS, shift, slow, typical and fast
+     - +18.925, +19.181, +19.353 ns
+     - +18.925, +19.181, +19.353 ns
+   * - hold WNS, fast, typical and slow
+     - +0.049, +0.090, +0.140 ns
+     - +0.029, +0.070, +0.120 ns
+   * - hold uncertainty (clk and clk_ctl)
+     - 40 ps (90 ps)
+     - 60 ps (110 ps)
+   * - worst core-net transition, slow
+     - 0.691 ns of 1.0 (_079193_/D)
+     - 0.691 ns of 0.75 (_079193_/D)
+   * - SRAM input transition against the SRAM view's limits
+     - 0 pins over at every corner
+     - 0 pins over at every corner
+   * - IR drop, worse rail (limit 3%)
+     - 0.078% (0.94 mV)
+     - 0.078% (0.94 mV)
+   * - power, typical corner (goal 60 mW)
+     - 55.69 mW
+     - 55.69 mW
+   * - clk skew, slow and fast (own target 0.25 ns)
+     - 0.186, 0.168 ns
+     - the same tree
+   * - hold-buffer share (limit 6% A, 8% B)
+     - 1.50% (2,062 cells)
+     - 1.50% (2,062 cells)
+   * - cells added or resized, and moved (limits 1,500 and 300)
+     - not applicable
+     - 0 and 0 (the ECO's own count)
+
+The worst setup path runs from the return path's broadcast slot register to the address of
+a read-buffer SRAM (u_return.broadcast_slot[5] to u_return.u_rbuf_word3 B_ADDR[4]), and the
+worst hold at the fast corner is the AXI4 input port s_axi_awaddr[20] into its register.
+The faults and their tests are in run 040's record and the *sussex-dmc design review*,
+section Faults of release 1.6.
 
 Release 1.6
 ===========

@@ -527,6 +527,12 @@ command bus, so the critical run now holds one for 10 intervals at t_refi =
 600. It then checks that each rank gets exactly 8 refreshes before its next
 due, where a count without the limit would give 10.
 
+On release 1.7's RTL the bench of run 040 reaches 99.9% of lines and 99.6% of branches.
+The branches left are the two ECC arms named under Mutants, which scan_en low cannot
+reach, and the age order between two critical entries of one rank in a read queue
+(dmc_read_queue, rank_first_critical). At RQ_DEPTH 2 the second critical read of a DRAM
+bank now waits for an entry below the last, so the queue never holds two of one rank.
+
 No code is excluded from coverage and no pragma switches it off. The check
 leaves out 5 points that lie in constant functions or in code that parameters
 switch off.
@@ -713,6 +719,24 @@ survivors are of the same kinds as before: 4 (a write queue's head register with
 reset), 19 (the R sender's normal candidates), 23 (an order term of the pick) and, of
 the control logic, 97 (a read queue's head_critical without reset), 99 and 103 (the
 write queue's wait for an older write to its line, in banks 6 and 5).
+
+Release 1.7
+-----------
+
+The mends of release 1.7 give a new draw. The full sign-off runs on the new layout, with
+the bench before ``critical_held_banks`` and ``critical_stream_banks``, caught 25 of 30
+mutants over all modules, below the bar of 26. Two survivors were new and sat in one
+bank each: the closed-row write stop inverted in one bank's late rule (mutant 0), and the
+hold of one entry of bank queue 4 ignored (mutant 29). The tests of one bank could not
+reach them, so both scenarios now run in every bank index. The clean run of commit
+d3f34b2 (run 040) caught 26 of 30 and 17 of 20. Mutant 0 is caught, and mutant 29
+survived, since it ignores the hold of the queue's second entry only, where the held
+read never sat. The third case of ``critical_held_banks`` puts it there, and fails on
+copies of the RTL with that entry's hold ignored in every bank and in bank 4 alone.
+The release commit's bench is judged by its own sign-off run. The other survivors are of the same kinds as before: 4 (a write queue's
+head register without reset), 20 (the R sender's normal candidates), 25 (an order term
+of the pick) and, of the control logic, 97 (a read queue's head_critical without reset),
+99 and 103 (the write queue's wait for an older write to its line).
 
 ECC error address
 =================

@@ -47,6 +47,7 @@ Run                   Stage reached                WNS (ns)                 TNS 
 035 release 1.4       make signoff, A and B        +0.884                   0.0       +0.033/+0.074  0                           0    1467516/1468818
 036 release 1.5       make signoff, B OPEN         +0.668                   0.0       +0.044/+0.024  4 (adjusted, free tracks)   0    1483934/1483934
 039 release 1.6       make signoff, A and B        +0.810                   0.0       +0.075/+0.055  8 (adjusted, free tracks)   0    1476346/1476350
+040 release 1.7       make signoff, B OPEN         +0.813                   0.0       +0.049/+0.029  1 (adjusted, free tracks)   0    1494746/1494746
 ====================  ===========================  =======================  ========  =============  ==========================  ===  ==================
 
 From run 011 on, the area is the cell area of the routed layout; before it, the design
@@ -58,5 +59,5 @@ that the router printed (run 026).
 Run 029's timing is the flow's routed report of the trial revisions A1 and B1, on either
 side of the slash, and its area that of the release 1.2 layouts, whose cells they keep.
 Run 033's hold is A's and B's on either side of the slash. Its A1 and B1 share A's and B's
-cells and have +0.002 ns more setup. Runs 034 to 039 give A and B on either side of the
+cells and have +0.002 ns more setup. Runs 034 to 040 give A and B on either side of the
 slash.
