@@ -733,7 +733,7 @@ d3f34b2 (run 040) caught 26 of 30 and 17 of 20. Mutant 0 is caught, and mutant 2
 survived, since it ignores the hold of the queue's second entry only, where the held
 read never sat. The third case of ``critical_held_banks`` puts it there, and fails on
 copies of the RTL with that entry's hold ignored in every bank and in bank 4 alone.
-The release commit's bench is judged by its own sign-off run. The other survivors are of the same kinds as before: 4 (a write queue's
+On the release commit c58eb4f, CI's sign-off run and the ``--release`` run of A caught 27 of 30 and 17 of 20, mutant 29 among them. The survivors left are of the same kinds as before: 4 (a write queue's
 head register without reset), 20 (the R sender's normal candidates), 25 (an order term
 of the pick) and, of the control logic, 97 (a read queue's head_critical without reset),
 99 and 103 (the write queue's wait for an older write to its line).

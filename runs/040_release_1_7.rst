@@ -142,7 +142,11 @@ for byte against eco/base.sha256 and ended::
     open steps: signoff
     43 passed, 1 open, 0 failed
 
-``signoff run --release`` of A on the release commit and CI follow.
+``signoff run --release`` of A, from a clone of the release commit c58eb4f beside the lock
+on the same build, gave ``SIGNOFF PASS`` (30 checks, in 31 minutes at 8 threads), with 27
+of 30 mutants and 17 of 20 caught by that commit's bench. B was not given to
+``--release``, since its 'tool:' rows stay open. CI passed 10 of 10 steps on c58eb4f from
+a fresh clone with an empty HOME in 21 minutes at 6 threads.
 
 The coupling shares are in runs/coupling_040.txt: 0.4% on the clock trunks, 3.3% on the
 leaves, 15.9% on the core reset tree, 25.4% on the scan_en tree and 20.0% on the nets of
@@ -198,7 +202,7 @@ the five worst setup paths.
      - 1 gcell edge 1 track over the adjusted capacity, with free tracks; 0 violations
      - the same layout
    * - mutants, all and control; coverage, lines and branches
-     - 26 of 30, 17 of 20; 99.9%, 99.6%
+     - 26 of 30 (27 on the release commit's bench), 17 of 20; 99.9%, 99.6%
      - the same bench
 
 Not run: no further review of the last form of the mends (ccd5eb2) beyond its own test
